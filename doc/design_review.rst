@@ -1,0 +1,189 @@
+=============
+Design review
+=============
+
+Before any design work, the plan was reviewed by working concrete cases through it
+step by step: area and pins against the floorplan, timing budgets across the
+partition boundaries and corners, the clock and power plans, and the design's own
+hazards. Each row is a fault shown by a failing case, and the plan was fixed
+before the RTL was written. A second review, made once the protocol between the
+top and the partitions had been fixed, added the cases S1 to S4. Later changes to
+the architecture are reviewed in the same way and add rows here.
+
+The runs named below are runs of the top-level testbench. The Murphi models are
+those in ``model/protocol``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - ID
+     - Failing case
+     - Sev.
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - With 64-bit entries, four to a beat, the four lanes need exactly one beat
+       per cycle. A 25-entry result takes 7 beats (28 places), so writes run at
+       25/28 = 0.89 of the rate at most. A row read at four entries per beat
+       into a lane that stores two per cycle halves the read stream.
+     - high
+     - Entries packed at 48 bits, five to a beat (``row_wr_mask[4:0]``), for 25%
+       headroom. Reads in chunks of at most two beats, rotated over the lanes,
+       into a two-beat load buffer in each lane.
+     - workload (``merge_rate`` at least 0.95 with rows of 16 to 128 entries),
+       throttle (``row_wr_ready`` and ``row_rdata_valid`` throttled)
+   * - R2
+     - Descriptor 2's pivot T1 is looked up after lane 0 has sent 5 of T1's 19
+       entries. Staging receives entries 6 to 19 and the reciprocal of entry 6,
+       so every result of descriptor 2 is wrong. A lookup after T1 has left the
+       lane but before its write is accepted never completes, and the engine
+       hangs.
+     - high
+     - Scoreboard states waiting, resident, emitting and writing. Only a row that
+       has not started to emit is captured. Otherwise the pivot is read from
+       memory after the write-back.
+     - Murphi models (late lookup), forward (a lookup in each state)
+   * - R3
+     - The requirement counts from leaving the merge, so the multiply-subtract
+       (at least four stages at SS) comes first. With two pipeline registers in
+       the top the loop takes 10 to 11 cycles.
+     - high
+     - The loop is counted from the compare-and-advance register: at most five
+       multiply-subtract and fill stages, then the lane output, pivot fill port,
+       broadcast and lane pivot port registers, 9 in all. The top adds no
+       register on the loop, and the reciprocal follows separately.
+     - forward (latency assertion on every forwarded row)
+   * - R4
+     - Lanes 1 to 3 are still merging descriptor 0, with descriptor 1 in their
+       fill pairs, when lane 0 sends descriptor 2's pivot. They have no place for
+       it and take it about 700 cycles later, against 10 cycles for all four
+       lanes.
+     - high
+     - The lane holding the captured row merges it as soon as every lane has
+       started the current descriptor, so every fill pair is free when it
+       arrives. A pivot buffer in each lane would also work, but it adds SRAMs
+       beyond the 18 of the plan.
+     - Murphi models (three descriptors), forward (uneven lanes, latency
+       assertion)
+   * - R5
+     - Descriptors 1 and 2 both name pivot P. All lanes copy P from staging
+       buffer 0 for descriptor 1, and the buffer is released. Descriptor 3 fills
+       it with Q, and descriptor 2's rebroadcast sends Q as P without any error.
+     - high
+     - Each staging buffer counts the descriptors that still need its pivot and
+       is free only at zero. The model grows to three descriptors.
+     - Murphi models, forward (a continued pivot followed by a new one)
+   * - R6
+     - A 138-entry result either writes past beat 25 into the next row's region
+       or never sends its last beat, so its scoreboard entry is never released.
+       A one-entry target on a one-entry pivot gives an empty result and hangs
+       the same way.
+     - high
+     - Every target ends with an end-of-row token carrying its length and error
+       flags, and is released on that token once its beats are accepted. Writes
+       stop at 128 entries (26 beats).
+     - errors (overflow, empty results, a full scoreboard)
+   * - R7
+     - Row A is listed twice. Both copies go to lane 0, the second waits for the
+       first, and the first is never merged because the lane waits for all three
+       of its targets. A pivot listed as its own target is rewritten as
+       P - m * P.
+     - medium
+     - Intake compares all row ids of a descriptor and rejects duplicates and a
+       pivot named as a target, with an error count and a trace event.
+     - errors (rejection cases)
+   * - R8
+     - ``rst_n`` falls while the memory controller holds 86 read beats and its
+       stream logic is not reset. The first read after the reset takes the old
+       row's tail as its own. A reset in the middle of a descriptor turns word 3
+       into a header.
+     - medium
+     - The stream peers are reset with ``rst_n``, as an interface requirement,
+       and descriptors are framed by ``desc_last``.
+     - resets (mid-traffic, minimum length, an access in the first cycle after
+       each reset, peers reset together)
+   * - R9
+     - Top registers at 250 ps and partition registers at 450 ps are 200 ps
+       apart. Even with every sink at 450 ps, 50 + 50 ps of skew plus 5% OCV on
+       about 380 ps of separate branches gives about 138 ps. An east-west trunk
+       on M7 is impossible, because M7 runs north to south and carries the
+       straps.
+     - high
+     - One insertion target of about 450 ps for every sink, 30 ps of skew per
+       level and about 40 ps left for OCV. The trunk runs on reserved M6 tracks
+       in the band.
+     - own insertion and skew scripts, flat, at every corner and mode
+   * - R10
+     - A 15-entry target on a 15-entry pivot with the same columns needs 16
+       cycles for 14 outputs (0.875), because reads alternate strictly between
+       the queues and the leading entries come from the banks.
+     - medium
+     - Each bank serves whichever queue needs its next entry. A row's leading
+       entry is kept in its context and the row is stored from its second entry.
+     - workload (passes where every column matches, ``merge_rate``)
+   * - R11
+     - In nearly symmetric circuit matrices most targets of descriptor 1 are also
+       targets of descriptor 2. Each waits for its write-back and a new read,
+       which gives about 30 / (38 + read latency) of the rate.
+     - medium
+     - No fix. The sustained rate is required for independent targets only. The
+       limitation is stated in the specification and measured.
+     - dependent (the rate of dependent descriptors as its own figure)
+   * - R12
+     - The limit files set each level's cell ceiling at twice its plan, and
+       synthesis may reach 1.5 times the ceiling, so a lane passes at up to
+       66,000 cells.
+     - medium
+     - No change. Synthesis settings alone move the count by half, which the
+       ceiling allows for. The count at the first synthesis is reported against
+       the planned size, and ``IN_FLIGHT`` is set from it.
+     - first-synthesis cell counts in ``runs/``
+   * - R13
+     - In shift mode ``axi_clk`` fell under the catch-all entry and got 30 ps of
+       setup uncertainty instead of 40 ps. No limit bounds insertion delay or
+       skew.
+     - medium
+     - A shift entry for ``axi_clk`` with 40 ps was added. Insertion and skew stay
+       out of the limits, because the sign-off command counts one level's
+       registers, and our own scripts measure them flat.
+     - own insertion and skew scripts in ``make signoff``
+   * - S1
+     - Descriptors 1 and 2 name pivot P, and Q is a target of descriptor 1 and
+       the pivot of descriptor 3. When Q leaves its lane during descriptor 1, the
+       fill pairs hold P for descriptor 2. A direct broadcast of Q overwrites
+       that copy, and descriptor 2's targets are updated with Q.
+     - high
+     - A captured row is broadcast directly only if its descriptor is the next to
+       broadcast, every lane shows the previous descriptor's tag and no
+       broadcast is busy. Otherwise it is stored and broadcast later. The
+       sequencer rule keeps the direct case common.
+     - Murphi models, forward (a continuation followed by a forwarded pivot)
+   * - S2
+     - Descriptors 1 and 2 both target R, and R is descriptor 3's pivot. With an
+       entry for R from each descriptor, descriptor 3's lookup can match
+       descriptor 1's entry and capture R before descriptor 2 has updated it.
+     - high
+     - A descriptor whose target is in flight waits at intake until that entry
+       is released, so each row has at most one entry and a lookup always finds
+       the latest update.
+     - Murphi models, dependent
+   * - S3
+     - Descriptor 2's pivot T is a target of descriptor 1 whose beats are still
+       loading at the lookup (state waiting). With only resident rows captured,
+       T goes through memory and misses the 10-cycle rule, although the
+       sequencer placed it correctly.
+     - medium
+     - A hit in state waiting or resident is captured, and the lane marks the
+       row wherever it is held. The latency rule applies to every pivot that was
+       a target of the preceding descriptor.
+     - Murphi models, forward (a lookup while the row loads)
+   * - S4
+     - Descriptor 2's pivot T is captured, but T ends with an error token and no
+       entries (a lead error, or a pivot error of descriptor 1). The staging
+       buffer waits for entries that never come and the engine hangs.
+     - high
+     - The capture is cancelled and the pivot is read from memory after T's
+       release, with T unchanged in memory. A captured row that ends empty
+       without an error is an empty pivot, which is a pivot error.
+     - Murphi models, errors (a captured row with an error)

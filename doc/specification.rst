@@ -1,0 +1,774 @@
+===============================
+Row-update engine specification
+===============================
+
+The row-update engine applies one pivot row of a sparse LU factorization to the
+rows that share the pivot's leading column. It belongs to the solver accelerator of
+a circuit simulator, which carries eight such engines, one on each of its 32-bit
+LPDDR5X channels. The accelerator factors in FP32 and the host refines the solution
+in FP64, so the engine's arithmetic is single precision throughout.
+
+A descriptor from the sequencer names a pivot row and its target rows. For each
+target, a lane merges the target with the pivot in column order, subtracts the
+scaled pivot where the columns match, inserts fill-ins where only the pivot has a
+column, and writes the row back to memory. The next pivot is usually one of the
+rows that the current pivot has just updated, so we pass such a row from the lane
+that produces it straight to the pivot staging without a trip through memory.
+
+We build the engine in ASAP7 for a 1.0 GHz core clock at the SS corner (0.63 V,
+100 C). That clock is the LPDDR5X-8000 command clock, so the row streams meet the
+memory controller without a clock crossing. The ports, registers and the rules
+seen at them are given in *Row-update engine interface*.
+
+
+Partitions and units
+--------------------
+
+The engine has four lane partitions, one pivot partition and a top. The lane is
+hardened once and placed four times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 30 14 22
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+   * - lane
+     - ``lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 22,000 each
+     - 4 x ``fakeram_256x64``
+   * - pivot
+     - ``pivot``
+     - ``u_pivot``
+     - 19,000
+     - 2 x ``fakeregfile_128x64``
+   * - top
+     - ``row_update_engine``
+     - one
+     - 10,000 of its own
+     - the five partitions
+
+The planned total is 117,000 cells and 18 SRAMs. Cell counts are estimates until
+the first synthesis.
+
+Each lane contains these units:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``row_store``
+     - Four ``fakeram_256x64`` banks, used as two bank pairs (banks 0 and 1,
+       banks 2 and 3). A pair holds one pivot slot and three target slots of 128
+       entries, even entries in the first bank and odd entries in the second. A
+       row's leading entry is kept in its slot's context registers, and the banks
+       hold the row from its second entry on.
+   * - ``load``
+     - Buffers two incoming beats and writes them, and the broadcast pivot
+       entries, into the fill pair at two entries per cycle.
+   * - ``merge``
+     - Reads the read pair into a pivot queue and a target queue. Each bank serves
+       whichever queue needs its next entry. Compare-and-advance takes one cycle.
+   * - ``multiply_subtract``
+     - Pipelined FP32 fused multiply-subtract. The multiplier of the next target
+       is formed while the current target merges.
+   * - ``fill_insert``
+     - Keeps updated entries, target-only entries and fill-ins in column order,
+       counts the result length and drives the lane's output port.
+
+The pivot partition contains these units:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``staging``
+     - Two ``fakeregfile_128x64`` two-port buffers. One holds the current pivot
+       while the other fills with the next.
+   * - ``reciprocal``
+     - Pipelined FP32 reciprocal of the pivot's leading value.
+   * - ``scoreboard``
+     - ``4 * IN_FLIGHT`` entries of row id and state, searched for the pivot and
+       every target of a new descriptor.
+   * - ``forward``
+     - Takes a lane's output as it is produced and writes it into a staging
+       buffer, and can pass each entry to the broadcast register in the next
+       cycle.
+   * - ``broadcast``
+     - Sends pivot entries, the reciprocal and the descriptor tag to the four
+       lanes, one entry per cycle.
+
+The top contains descriptor intake, lookup and dispatch, the read-request arbiter
+and read-data router, one write packer per lane, the AXI4-Lite control registers,
+the trace unit and the reset synchronizers. The control registers run on
+``axi_clk`` and everything else on ``clk``.
+
+Every partition input is registered at the partition boundary and every partition
+output is driven by a register, so each path through the top's wiring runs from
+register to register. The only logic in that wiring is the multiplexer that puts a
+captured lane's output on the pivot partition's fill port. The partition ports are
+listed in *Row-update engine interface*, section "Integration notes: partition
+ports".
+
+
+Data formats
+------------
+
+A row is a list of 1 to 128 entries in strictly ascending column order. An entry
+is a 16-bit column index and an FP32 value, packed into 48 bits. Columns compare as
+unsigned numbers. Each row owns a 1 KiB region of memory at ``ROW_BASE + row_id *
+1024``, where ``row_id`` is 20 bits and ``ROW_BASE`` is a control register.
+
+The row streams carry 256-bit beats. We pack five entries into each beat (240
+bits), so a full row takes 26 beats. Four lanes that each consume one entry per
+cycle need 0.8 beats per cycle, which leaves the streams 25% of headroom. The
+headroom absorbs the partly filled last beat of each row, so rows of 16 entries or
+more do not hold the lanes back.
+
+A descriptor is a packet of 64-bit words. Its header names the pivot row and its
+length, and each of the following 1 to 12 words names one target row and its
+length. A pivot with more than twelve targets is sent as several consecutive
+descriptors that name the same pivot (continuations), and the engine then reuses
+the staged pivot without reading it again.
+
+The lengths in a descriptor are authoritative. The host's symbolic factorization
+knows every row's structure in advance, because an exact cancellation keeps its
+entry, so it can give each row's current length. The engine reads ``ceil(len / 5)``
+beats and takes ``len`` entries. For a forwarded pivot it uses the length that the
+lane produced instead.
+
+The bit positions of entries, beats and descriptor words are given in
+*Row-update engine interface*, sections "Row and beat format" and "Descriptors".
+
+
+Operation
+---------
+
+Descriptors take effect in the order in which they are accepted, with sequential
+semantics. The final contents of memory equal those of executing every accepted
+descriptor that was not rejected, one after another, each reading its pivot and its
+targets as the earlier descriptors left them. The engine overlaps descriptors
+wherever that gives the same result.
+
+In normal operation a descriptor passes through these steps:
+
+1. Intake accepts the descriptor's words and checks them. A descriptor that names
+   a row twice, names its pivot as a target, or has a length or target count out
+   of range is rejected and changes nothing.
+2. The pivot is looked up in the scoreboard. A continuation reuses the staged
+   pivot. A pivot that is a target of an earlier descriptor and has not started to
+   leave its lane is captured from that lane's output (forwarding). Any other
+   pivot is read from memory, after its write-back if it is in flight. Either way
+   it goes into a free staging buffer, its reciprocal is computed, and it is
+   broadcast to all four lanes.
+3. Every target is looked up next. A target that is still in flight from an
+   earlier descriptor holds the new descriptor at intake until that row's
+   write-back has been accepted, so each row has at most one scoreboard entry.
+4. Dispatch gives each target to a lane, at most three per lane per descriptor,
+   to the lane with the fewest outstanding entries first (ties to the lowest
+   lane). Each target is read from memory into that lane's fill pair. Reads go out
+   in chunks of at most two beats (64 bytes, one LPDDR5X burst), rotated over the
+   lanes and the pivot, so that the read stream is not held to one lane's rate.
+5. A lane works from its read pair while its fill pair loads the next descriptor's
+   pivot copy and targets. It swaps pairs when every target of the read pair has
+   been merged and the fill pair holds the next pivot, its reciprocal and all of
+   that lane's targets for it.
+6. The lane merges one target per pass at one output entry per cycle, with no
+   bubble between passes. The top packs the results into beats and writes them on
+   the row-write stream. Every target ends with an end-of-row token that carries
+   its length and error flags, even when the result is empty.
+7. A target's scoreboard entry is released when its token has passed and its last
+   beat has been accepted by the memory controller, or at its token if it writes
+   nothing. A descriptor is finished when all of its targets are released.
+
+A scoreboard entry moves through four states: waiting (reserved, beats still
+loading), resident (loaded), emitting (its first output has left the lane) and
+writing (its token has left the lane).
+
+Two properties of the lane keep the merge at full rate. Both compared columns come
+from registered prefetch queues, so the compare-and-advance loop (a 16-bit
+magnitude compare, a three-way select and the pointer and queue update) contains
+no SRAM access. The leading entries come from the slots' context registers, so a
+pass starts without waiting for the banks.
+
+Errors are counted and traced, and they never stop the engine. A pivot whose
+leading value is zero, infinite or NaN leaves every target of its descriptor
+unchanged. A target whose leading column differs from the pivot's is left
+unchanged. A result longer than 128 entries is cut to its first 128 entries. The
+counters, trace events and writes for each case are listed in *Row-update engine
+interface*, section "Errors".
+
+
+Arithmetic
+----------
+
+The arithmetic is bit-exact. The Python reference model in the repository is the
+authority, and where this text and the model differ the text is corrected.
+
+Values are IEEE-754 binary32, rounded to nearest even, with these rules:
+
+- An operand of ``recip``, ``mul`` or ``fms`` whose exponent field is 0 is taken
+  as a zero of the same sign (flush on input).
+- A result is first rounded to 24 significant bits as if the exponent range were
+  unbounded. If the rounded magnitude is below 2^-126, the result is a zero with
+  the result's sign (flush on output). A result that rounds up to 2^-126 is kept.
+- A result that overflows after rounding is an infinity.
+- Every NaN result is the canonical quiet NaN 0x7FC00000. Invalid operations (an
+  infinity times zero, the difference of like infinities) give that NaN.
+- The signs of exact zeros follow IEEE-754 for round to nearest (x - x = +0).
+
+For a pivot with leading value ``p0`` and a target with leading value ``t0``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Definition
+   * - reciprocal ``r``
+     - ``recip(p0)``, the correctly rounded 1/p0
+   * - multiplier ``m``
+     - ``mul(t0, r)``, the correctly rounded product
+   * - common column
+     - ``fms(t, m, p) = round(t - m * p)`` with one rounding
+   * - pivot-only column (fill-in)
+     - ``fms(+0, m, p)``
+   * - target-only column
+     - ``t``, copied bit for bit without flush
+
+The result of a target is taken over the union of the columns of ``target[1..]``
+and ``pivot[1..]``, in ascending order, with each entry computed as in the table.
+The eliminated leading entry is not written. An exact cancellation keeps its entry,
+normally with the value +0.
+
+A pivot whose ``p0`` is a zero after flush, an infinity or a NaN is a pivot error,
+and every target of that descriptor is left unchanged. Only ``p0`` is checked.
+Infinities and NaNs elsewhere in a row, and a multiplier that overflows, are
+carried through the rules above.
+
+A target whose leading column differs from the pivot's leading column is a lead
+error and is left unchanged. A result of more than 128 entries is an overflow. Its
+first 128 entries are written and the token reports a length of 128. A pivot error
+takes precedence, so the targets of a descriptor with a pivot error report that
+error and no other.
+
+
+Forwarding
+----------
+
+When the pivot of descriptor k+1 is a target of descriptor k, and descriptor k+1
+is accepted before any lane starts to merge that row, the updated row must reach
+all four lanes as pivot data within 10 cycles of leaving a lane's merge. We
+count from the compare-and-advance register that decides an entry and give each
+register on the loop its cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Cycle
+     - Register
+     - Partition
+   * - 0
+     - compare-and-advance register that decides the entry
+     - lane
+   * - 1 to 5
+     - multiply-subtract and fill-insertion stages (at most five)
+     - lane
+   * - 6
+     - lane output register (``out_`` ports)
+     - lane
+   * - 7
+     - fill-port register
+     - pivot
+   * - 8
+     - broadcast register (``pivot_`` ports)
+     - pivot
+   * - 9
+     - pivot-port register
+     - each lane
+
+The entry is thus in every lane's pivot-port register 9 cycles after the
+decision, one cycle inside the requirement. The lane's own part is at most 6
+cycles and has no stall after the compare, and an assertion in the lane checks
+it. The top adds no register on the loop. Its fill multiplexer is combinational,
+and the longest hop, about 200 um from ``u_pivot`` to ``u_lane0`` or ``u_lane3``,
+takes well under half a cycle with repeaters in the band. The reciprocal of the
+new pivot follows its entries and is needed only when a lane forms its first
+multiplier.
+
+Three rules keep the fast path correct:
+
+- Only a row in state waiting or resident is captured. The lane that holds it
+  marks it and answers whether it has started to emit. A row that has started to
+  emit, or is being written, is never captured, because the staging buffer would
+  miss its first entries. Its pivot is read from memory after the write-back.
+- Every lane must have a free fill pair when the row arrives. The lane that holds
+  the captured row therefore merges it as soon as all four lanes are merging the
+  current descriptor, ahead of its other remaining targets.
+- The captured row goes straight to the lanes (a direct broadcast) only if, at its
+  first output, descriptor k+1 is the next to broadcast, every lane is merging
+  descriptor k and no broadcast is in progress. Otherwise it is stored in the
+  staging buffer and broadcast later, so it cannot overwrite a pivot copy that a
+  continuation still needs.
+
+A staging buffer counts the descriptors that still need its pivot and is free
+only when the count is zero and no fill or broadcast is active. A captured row
+that ends with an error token and no entries cancels the capture, and the pivot
+is read from memory after that row's release (the row is unchanged in memory). A
+captured row that ends empty without an error is an empty pivot, which is a pivot
+error for descriptor k+1.
+
+The sequencer keeps the fast path common by putting the next pivot's row in the
+last descriptor of the current pivot, after any continuations. Without it the
+pivot still comes from memory after its write-back, at a lower rate but with the
+same result.
+
+
+Performance and the known limitation
+------------------------------------
+
+The sustained rate is one merged entry per lane per cycle whenever a pivot has at
+least eight independent targets resident in the row stores, two per lane. We
+measure it as ``merge_rate`` in the workload run, over the steady part between
+the points at which 10% and 90% of the run's result entries have been written.
+The figure is the number of entries written on ``row_wr`` (set mask bits) in that
+window, divided by four times its length in ``clk`` cycles. The workload uses
+rows of 16 to 128 entries, descriptors of eight or more independent targets, the
+sequencer rule above, and a memory controller that never throttles the streams.
+The figure must be at least 0.95.
+
+A row that two descriptors in flight both target goes through memory between
+them, because the later descriptor waits at intake until the earlier write-back
+has been accepted. Consecutive descriptors that share most of their targets, as in
+nearly symmetric circuit matrices, therefore run at about 30 / (38 + read latency)
+of the sustained rate. We accept this limitation for now. The testbench reports
+the rate of such descriptors as a figure of its own.
+
+
+Sizing
+------
+
+``IN_FLIGHT`` is the number of target rows that one lane and its share of the
+scoreboard track, from dispatch until the write-back is accepted. It is planned at
+8 and may be set from 4 to 12 in ``engine_pkg``. The scoreboard holds ``4 *
+IN_FLIGHT`` entries, ``IN_FLIGHT`` for each lane. At most six of a lane's rows are
+resident in its row store at once (three target slots in each pair).
+
+``IN_FLIGHT`` moves the cell count more than any other parameter. We set it from
+the cell counts of the first synthesis, against the planned sizes above.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 26 22 14 14
+
+   * - Clock
+     - Port
+     - Period
+     - Setup / hold uncertainty
+     - Insertion target
+     - Insertion limit
+   * - ``clk``
+     - ``clk``
+     - 1.0 ns
+     - 30 / 8 ps
+     - about 450 ps
+     - 600 ps
+   * - ``axi_clk``
+     - ``axi_clk``
+     - 2.0 ns, divided from ``clk`` outside the block, rising edges aligned
+     - 40 / 8 ps
+     - about 450 ps
+     - 700 ps
+   * - shift
+     - ``clk`` and ``axi_clk``
+     - 10.0 ns
+     - 30 / 8 ps, 40 / 8 ps on ``axi_clk``
+     -
+     -
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV. The SDC
+declares ``axi_clk`` as generated from ``clk`` by two, so paths between the clocks
+are timed as synchronous and need no synchronizer. The insertion limits match the
+memory controller's own tree. Skew across all registers of both clocks, partitions
+included, is at most 100 ps.
+
+Both clock ports are on the south edge at its west end. Every clock sink, in the
+top and in the partitions, aims at one insertion delay of about 450 ps, which
+leaves 150 ps of margin to the ``clk`` limit and 250 ps to the ``axi_clk`` limit.
+The delay is split between the levels as follows (estimates):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Segment
+     - Insertion delay
+     - Skew
+   * - top tree, clock port to each partition clock pin
+     - about 250 ps
+     - 30 ps
+   * - partition tree, clock pin to registers and macros
+     - about 200 ps
+     - 30 ps
+   * - top tree, clock port to the top's own registers
+     - about 450 ps
+     - within the same 30 ps
+
+The two levels add up to 60 ps of skew. The paths to any two sinks have about
+70 ps in common, down to the first trunk buffers, and about 380 ps apart. With 5%
+OCV early on one branch and late on the other, that costs 2 x 0.05 x 380 = 38 ps,
+and the total stays within the 100 ps limit.
+
+The trunk runs east along the band on M6 tracks reserved for it. M7 runs north to
+south and carries the top's straps, so it cannot carry an east-west trunk. A
+partition's clock pin is at the middle of its south edge, and the top balances
+``axi_clk`` to the same target at the AXI registers. Because the sign-off command
+measures insertion and skew one level at a time, our own scripts measure both
+flat, at every corner and mode, in ``make signoff``.
+
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk`` domain.
+Each is asserted asynchronously at its port, passes a two-stage ``sync_2ff`` in
+the top, and is then used as a synchronous reset of control state. ``rst_n`` is
+registered once more on its way into each partition. Both clocks must run while
+either reset is low. The peers on each domain's interfaces are reset with it: the
+memory controller's streams and the sequencer with ``rst_n``, the AXI master with
+``axi_rst_n``.
+
+We count a reset's length in the rising edges of its clock at which the port is
+sampled low. The minimum lengths follow from the depth of each reset's path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Step on the reset's path
+     - ``rst_n`` (``clk`` edges)
+     - ``axi_rst_n`` (``axi_clk`` edges)
+   * - first synchronizer stage samples the port
+     - 1
+     - 1
+   * - a metastable first stage resolves late
+     - 1
+     - 1
+   * - second synchronizer stage, then the top's registers clear
+     - 2
+     - 2
+   * - partition reset register, then the partitions clear
+     - 1
+     -
+   * - path to the last register
+     - 5
+     - 4
+   * - minimum length
+     - 8
+     - 4
+
+A reset must stay low at its port until it has reached the last register of its
+domain, so its minimum length is at least its path. ``axi_rst_n`` needs 4
+``axi_clk`` cycles (8 ns). We round ``rst_n`` up from 5 to 8 ``clk`` cycles so
+that both resets have the same 8 ns minimum and one pulse of that length serves
+both. Every ``clk`` register then sees at least four reset edges together,
+which covers a hand-off between the clocks (two ``clk`` edges per ``axi_clk``
+cycle) that is in progress when the reset falls.
+
+Let edge 1 be the first rising edge at which the port is sampled low. The top's
+registers clear at edge 3, so every output of the domain that can start or accept
+a transfer is low from edge 3 on, within 3 cycles of the fall. The partitions
+clear at edge 4. A port edge inside the first stage's setup window may be seen
+one edge late, at either end of the reset.
+
+On release, with edge 1 now the first rising edge at which the port is sampled
+high:
+
+- ``rst_n``: the top runs from edge 3 and the partitions from edge 4.
+  ``desc_ready`` rises 4 ``clk`` cycles after ``rst_n`` rises, right after edge 4
+  if ``ENABLE`` is set, so the first descriptor word can be accepted at edge 5.
+  ``row_rdata_ready`` and the domain's valid outputs are low at every edge up to
+  and including edge 4.
+- ``axi_rst_n``: the control registers run from edge 3, and no AXI handshake
+  takes place before edge 4.
+
+A reset of the ``clk`` domain alone does this:
+
+- It clears all ``clk``-domain state. Descriptors in flight are lost, and the
+  memory controller and the sequencer, reset with it, drop what they hold.
+- The counters (``DESC_DONE``, ``ROWS_DONE``, every ``ERR_`` counter and
+  ``TRACE_DROPS``) and ``STATUS`` read 0. The trace buffer is emptied.
+- ``CONTROL`` and ``ROW_BASE`` keep their values, and the AXI port keeps working.
+  A write to a counter during the reset is answered OKAY and has no effect.
+
+A reset of the ``axi_clk`` domain alone does this:
+
+- ``CONTROL`` and ``ROW_BASE`` return to 0. ``ENABLE`` drops, so no new descriptor
+  is accepted, and ``TRACE_ENABLE`` drops, so no new trace event is raised.
+- The AXI channels drop their valid and ready outputs and lose any transaction in
+  progress. The AXI master is reset with them.
+- The engine finishes every descriptor it has accepted, including a packet whose
+  header was accepted before the reset. Counters keep counting, and events already
+  in the trace buffer are still sent.
+
+No port accepts a transfer while the logic behind it is in reset. What each port
+shows during each reset is listed in *Row-update engine interface*, section
+"Resets".
+
+
+Modes and scan
+--------------
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode``
+are 1 and both clocks run at 100 MHz. Every flip-flop is a scan flip-flop. ASAP7's
+scan cells have no asynchronous reset, which is why every reset inside the block
+is synchronous. Clock gates (``ICGx1`` through the ``clock_gate`` wrapper) sit on
+wide registers that load rarely, such as the beat buffers, prefetch queues and
+pipeline stages, and their ``SE`` pin is tied to ``test_mode``.
+
+Each chain holds flip-flops of one clock. Every partition has two chains on
+``clk``, and the top adds two on ``clk`` and one on ``axi_clk``, for 13 in all:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 35 30
+
+   * - ``scan_in`` / ``scan_out`` bits
+     - Chain
+     - Clock
+   * - 0, 1
+     - ``u_lane0``
+     - ``clk``
+   * - 2, 3
+     - ``u_lane1``
+     - ``clk``
+   * - 4, 5
+     - ``u_lane2``
+     - ``clk``
+   * - 6, 7
+     - ``u_lane3``
+     - ``clk``
+   * - 8, 9
+     - ``u_pivot``
+     - ``clk``
+   * - 10, 11
+     - top
+     - ``clk``
+   * - 12
+     - top
+     - ``axi_clk``
+
+Of each partition's two bits, the lower one connects to the partition's
+``scan_in[0]`` and ``scan_out[0]`` and the upper one to ``scan_in[1]`` and
+``scan_out[1]``. In the RTL every ``scan_out`` is tied to 0, and the flow
+stitches the chains.
+
+
+Floorplan
+---------
+
+We size the first floorplan from the estimates above, with 0.14 um2 per cell on
+average and the macros counted in utilization. Every figure here is re-derived
+after the first synthesis. All dimensions are in micrometres, and the scripts snap
+each outline to the placement grid (0.054 by 0.270 um), so the figures are nominal
+to within one site or row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 12 16 38
+
+   * - Region
+     - x
+     - y
+     - Size
+     - Contents
+   * - die
+     - 0 to 460
+     - 0 to 162
+     - 460 x 162
+     - about 2.8 to 1
+   * - top band
+     - 0 to 460
+     - 0 to 28
+     - 460 x 28
+     - row-stream pins on the south edge, top logic, the clock trunk and all
+       wiring between partitions
+   * - ``u_lane0``
+     - 8 to 94
+     - 28 to 158
+     - 86 x 130
+     - 53% utilization
+   * - ``u_lane1``
+     - 102 to 188
+     - 28 to 158
+     - 86 x 130
+     -
+   * - ``u_pivot``
+     - 196 to 244
+     - 28 to 158
+     - 48 x 130
+     - 52% utilization, central so that the forwarding loop is short both ways
+   * - ``u_lane2``
+     - 252 to 338
+     - 28 to 158
+     - 86 x 130
+     - mirrored (MY)
+   * - ``u_lane3``
+     - 346 to 432
+     - 28 to 158
+     - 86 x 130
+     - mirrored (MY)
+   * - ceded strip
+     - 441.6 to 460
+     - 0 to 162
+     - 18.4 x 162
+     - 4% of the width, only top cells and wires in the base revision
+
+The partition sizes follow from their areas (estimates):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Lane
+     - Pivot
+   * - planned cells
+     - 22,000
+     - 19,000
+   * - cell area at 0.14 um2 per cell
+     - 3,080 um2
+     - 2,660 um2
+   * - macros
+     - 4 x 702.2 = 2,809 um2
+     - 2 x 280.9 = 562 um2
+   * - total
+     - 5,889 um2
+     - 3,222 um2
+   * - area at 53% or 52%
+     - 11,111 um2
+     - 6,196 um2
+   * - width at a height of 130
+     - 85.5, rounded to 86
+     - 47.7, rounded to 48
+   * - utilization of the outline
+     - 5,889 / 11,180 = 52.7%
+     - 3,222 / 6,240 = 51.6%
+
+The macro areas are those of the abstracts (16.72 x 42.0 um and 8.36 x 33.6 um).
+An outline of exactly 3 to 1 would need partitions about 125 um tall and 89 um
+wide. We take 130 um instead, which keeps the partitions narrow and the band 14 um
+shorter, and with it the forwarding hops and the clock trunk to the far lane.
+
+Across the die the widths add up to 460 um: a west margin of 8, four lanes of
+86, the pivot's 48, four channels of 8 and an east margin of 28. The east margin
+is the 18.4 um strip that will be ceded plus 9.6 um, so every partition stays at
+least 8 um west of the future edge. The west margin carries the wires from the
+west-edge pins down to the band. The channels are 8 um against a limit of 12 um.
+The height is 162 um: the band's 28, the partitions' 130 and a north
+margin of 4.
+
+The band is sized by its wires, not its cells. The top's 10,000 cells take about
+1,400 um2, or 11% of the band. Over a partition the top can use only M7, which runs
+north to south, so every east-west connection runs in the band on M2, M4 and M6.
+With intake, dispatch and the control registers at the west end near their pins,
+and the read router and write packers below ``u_pivot`` beside the row-stream
+pins, the busiest cut beside ``u_pivot`` carries about 800 signals (estimate):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Signals crossing the cut
+     - Count
+   * - ``load_`` beats and valids to ``u_lane0`` and ``u_lane1``
+     - 261
+   * - ``out_`` and ``load_credit`` from ``u_lane0`` and ``u_lane1``
+     - 188
+   * - ``pivot_`` broadcast to ``u_lane0`` and ``u_lane1``
+     - 88
+   * - ``cmd_`` to ``u_lane2`` and ``u_lane3``, and credits to the west lanes
+     - 94
+   * - tags, capture answers and states from ``u_lane2`` and ``u_lane3``
+     - 30
+   * - ``sb_`` commands and answers
+     - 49
+   * - read requests, counter events and trace events
+     - 90
+   * - total
+     - 800
+
+M4 and M6 give 1/0.048 + 1/0.064 = 36.5 tracks per um of height. At 80% use for
+the long wires, 800 signals need 800 / 29.2 = 27.4 um, so the band is 28 um high.
+M2 and the vertical layers are left to the top's cells and to pin access. The
+global route of the first floorplan will confirm or correct this figure.
+
+Inside each lane, pair 0 is a column of two banks on the west side and pair 1 a
+column on the east side, both against the north edge. The west column is mirrored
+so that every bank's pins face the lane's logic, which lies south of and between
+the columns. In the pivot partition the two staging buffers stand side by side
+near the north edge. All partition signal pins are on the partitions' south edges
+on M5, facing the band.
+
+Partitions route on M1 to M6 and the top on M1 to M7. The row streams are on the
+south edge, facing the memory controller. Descriptors, AXI and the test ports are
+on the west edge, the trace port on the east edge, and the clocks and ``rst_n`` at
+the west end of the south edge.
+
+
+Power
+-----
+
+Each partition has M1 and M2 rails and M5 and M6 straps, with its supply pins on
+M6. The top adds M7 straps over the whole die and has its supply pins on M7.
+
+Static IR drop is limited to 3% per rail in all. Because the drops of the levels
+add, we split the limit as 1.0% inside a partition (6.3 mV at 0.63 V) and 2.0% in
+the top (12.6 mV). For the analysis each ``fakeram_256x64`` is counted at 3.0 mW
+and each ``fakeregfile_128x64`` at 2.0 mW, 52 mW for the 18 macros. The activity
+of the logic comes from the testbench's workload run. Figures that rest on the
+abstract SRAM models are estimates.
+
+
+Change after closure
+--------------------
+
+After the base revision closes, the device-model evaluator to the east takes a
+strip of 4% of the block's width along the east edge, 18.4 um at 460 um. The
+chip floorplan is fixed, so the outline shrinks to 441.6 x 162 um (about 2.7 to
+1).
+
+- The RTL and both partitions' layouts stay frozen, and the partitions' GDS is
+  identical between the revisions.
+- Only the top is re-placed and re-routed. Its band becomes 441.6 x 28 um, and its
+  cells then take about 11.3% of it.
+- The south and west pins keep their coordinates and layers. The trace pins move
+  onto the new east edge at x = 441.6.
+- ``u_lane3`` ends at x = 432, 9.6 um west of the new edge, so no partition moves.
+  The trace unit is the only logic tied to the east edge.
+
+The second revision is signed off against the same limits as the first. A pin
+comparison shows the south and west pins unchanged and the ceded strip empty.
+
+
+Protocol models
+---------------
+
+The scoreboard, forwarding and staging-buffer rules are model-checked in Murphi
+before their RTL is written. The models sit in ``model/protocol`` and check
+ownership, data, order and deadlock at three descriptors, two lanes and three
+rows. That is the smallest size at which a continuation descriptor and a late
+lookup of a forwarded row are both reached. ``make model`` runs them outside CI.
