@@ -1,0 +1,18 @@
+// Row of full adders reducing three vectors to a sum and a carry vector.
+module carry_save_adder #(
+  parameter int WIDTH = 8
+) (
+  input  logic [WIDTH-1:0] a,
+  input  logic [WIDTH-1:0] b,
+  input  logic [WIDTH-1:0] c,
+  output logic [WIDTH-1:0] sum,
+  output logic [WIDTH-1:0] carry
+);
+
+  logic [WIDTH-1:0] majority;
+
+  assign sum = a ^ b ^ c;
+  assign majority = (a & b) | (a & c) | (b & c);
+  assign carry = {majority[WIDTH-2:0], 1'b0};
+
+endmodule
