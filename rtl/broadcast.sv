@@ -1,0 +1,181 @@
+// Pivot broadcast to the four lanes, one entry per cycle and the reciprocal after.
+module broadcast
+  import engine_pkg::*;
+#(
+  localparam int ADDRESS_W = $clog2(MAX_LEN)
+)
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      test_mode,
+
+  // stored broadcast command
+  input  logic                      start_command,
+  input  logic                      start_buffer,
+  input  logic [TAG_W-1:0]          start_tag,
+
+  // direct entries from the fill port register
+  input  logic                      direct_valid,
+  input  logic [ENTRY_W-1:0]        direct_entry,
+  input  logic                      direct_last,
+  input  logic                      direct_buffer,
+  input  logic [TAG_W-1:0]          direct_tag,
+
+  // staging
+  output logic                      read_enable,
+  output logic [ADDRESS_W-1:0]      read_address,
+  input  logic [ENTRY_W-1:0]        read_data,
+  input  logic [1:0][ADDRESS_W-1:0] last_index,
+  input  logic [1:0]                recip_ready,
+  input  logic [1:0][VALUE_W-1:0]   recip_value,
+  input  logic [1:0]                recip_fault,
+  output logic                      active,
+  output logic                      active_buffer,
+  output logic                      done,
+
+  // lanes
+  output logic                      pivot_valid,
+  output logic [ENTRY_W-1:0]        pivot_entry,
+  output logic                      pivot_last,
+  output logic [TAG_W-1:0]          pivot_tag,
+  output logic                      pivot_recip_valid,
+  output logic [VALUE_W-1:0]        pivot_recip,
+  output logic                      pivot_error,
+  output logic                      pivot_error_event
+);
+
+  // STORED READS
+  logic                 reading;
+  logic [ADDRESS_W-1:0] read_index;
+  logic                 read_final;
+  logic                 data_pending;
+  logic                 data_last;
+
+  assign read_enable = reading;
+  assign read_address = read_index;
+  assign read_final = read_index == last_index[active_buffer];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reading <= 1'b0;
+      data_pending <= 1'b0;
+    end else begin
+      reading <= start_command | (reading & !read_final);
+      data_pending <= reading;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_command) begin
+      read_index <= '0;
+    end else if (reading) begin
+      read_index <= read_index + 1'b1;
+    end
+    data_last <= read_final;
+  end
+
+  // BROADCAST STATE
+  // A broadcast lasts from its start or first direct entry until its
+  // reciprocal has been sent, and only then gives back its claim.
+  logic entry_load;
+  logic entry_last;
+  logic entries_done;
+  logic recip_send;
+
+  assign entry_load = data_pending | direct_valid;
+  assign entry_last = direct_valid ? direct_last : data_last;
+  assign recip_send = active & entries_done & recip_ready[active_buffer];
+  assign done = recip_send;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      entries_done <= 1'b0;
+    end else begin
+      active <= start_command | direct_valid | (active & !recip_send);
+      entries_done <= (entries_done & !recip_send) | (entry_load & entry_last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_command) begin
+      active_buffer <= start_buffer;
+    end else if (direct_valid) begin
+      active_buffer <= direct_buffer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pivot_tag <= '0;
+    end else if (start_command) begin
+      pivot_tag <= start_tag;
+    end else if (direct_valid) begin
+      pivot_tag <= direct_tag;
+    end
+  end
+
+  // BROADCAST REGISTER
+  // Register 8 of the forwarding loop: a direct entry arrives here in the
+  // cycle after the fill port register took it.
+  logic entry_clk;
+
+  clock_gate u_entry_gate (
+    .clk       (clk),
+    .enable    (entry_load),
+    .test_mode (test_mode),
+    .gated_clk (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    pivot_entry <= direct_valid ? direct_entry : read_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pivot_valid <= 1'b0;
+      pivot_last <= 1'b0;
+    end else begin
+      pivot_valid <= entry_load;
+      pivot_last <= entry_load & entry_last;
+    end
+  end
+
+  // RECIPROCAL
+  logic recip_clk;
+
+  clock_gate u_recip_gate (
+    .clk       (clk),
+    .enable    (recip_send),
+    .test_mode (test_mode),
+    .gated_clk (recip_clk)
+  );
+
+  always_ff @(posedge recip_clk) begin
+    pivot_recip <= recip_value[active_buffer];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pivot_recip_valid <= 1'b0;
+      pivot_error <= 1'b0;
+      pivot_error_event <= 1'b0;
+    end else begin
+      pivot_recip_valid <= recip_send;
+      pivot_error_event <= recip_send & recip_fault[active_buffer];
+      if (recip_send) begin
+        pivot_error <= recip_fault[active_buffer];
+      end
+    end
+  end
+
+  // PROTOCOL CHECKS
+  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
+    start_command |-> !active & !direct_valid)
+    else $error("broadcast: BROADCAST while a broadcast is busy");
+
+  direct_when_free: assert property (@(posedge clk) disable iff (!rst_n)
+    direct_valid & active |-> !entries_done & !reading & !data_pending & (direct_buffer == active_buffer))
+    else $error("broadcast: direct entry during another broadcast");
+
+endmodule
