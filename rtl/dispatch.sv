@@ -1,0 +1,673 @@
+// Dispatch of descriptors with pivot and target lookups, lane choice, reservations and lane commands.
+module dispatch
+  import engine_pkg::*;
+#(
+  localparam int INDEX_COUNT = 1 << INDEX_W,
+  localparam int OUTSTANDING_W = $clog2(IN_FLIGHT * MAX_LEN + 1),
+  localparam int DESC_SLOTS = 8,
+  localparam int DESC_SLOT_W = 3
+)
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                test_mode,
+
+  // intake buffer
+  input  logic                                desc_held,
+  input  logic [ROW_W-1:0]                    desc_pivot_row,
+  input  logic [LEN_W-1:0]                    desc_pivot_len,
+  input  logic [3:0]                          desc_target_count,
+  input  logic [21:0]                         desc_base,
+  output logic [3:0]                          target_select,
+  input  logic [ROW_W-1:0]                    target_row,
+  input  logic [LEN_W-1:0]                    target_len,
+  output logic                                desc_take,
+
+  // lane status
+  input  logic [LANES-1:0][TAG_W-1:0]         lane_out_tag,
+
+  // lane commands
+  output logic [LANES-1:0]                    cmd_valid,
+  output logic [LANES-1:0][1:0]               cmd_op,
+  output logic [LANES-1:0][TAG_W-1:0]         cmd_tag,
+  output logic [LANES-1:0][1:0]               cmd_count,
+  output logic [LANES-1:0][SLOT_W-1:0]        cmd_slot,
+  output logic [LANES-1:0][ROW_W-1:0]         cmd_row,
+  output logic [LANES-1:0][LEN_W-1:0]         cmd_len,
+  output logic [LANES-1:0][INDEX_W-1:0]       cmd_index,
+  output logic                                cmd_aligned,
+
+  // scoreboard and staging commands
+  output logic                                sb_valid,
+  output logic [2:0]                          sb_op,
+  output logic [ROW_W-1:0]                    sb_row,
+  output logic [INDEX_W-1:0]                  sb_index,
+  output logic [1:0]                          sb_state,
+  output logic                                sb_buffer,
+  output logic [TAG_W-1:0]                    sb_tag,
+  input  logic                                sb_resp_valid,
+  input  logic                                sb_resp_hit,
+  input  logic [INDEX_W-1:0]                  sb_resp_index,
+  input  logic [1:0]                          sb_resp_state,
+  input  logic [1:0]                          sb_buffer_free,
+
+  // pivot fill jobs and broadcasts
+  input  logic                                job_ready,
+  output logic                                job_push,
+  output logic [1:0]                          job_kind,
+  output logic [TAG_W-1:0]                    job_tag,
+  output logic                                job_buffer,
+  output logic [INDEX_W-1:0]                  job_index,
+  output logic [ROW_W-1:0]                    job_row,
+  output logic [21:0]                         job_region,
+  output logic [LEN_W-1:0]                    job_len,
+  input  logic                                broadcast_queue_ready,
+  output logic                                broadcast_queue_push,
+  output logic                                broadcast_queue_buffer,
+  output logic                                broadcast_queue_fill,
+  input  logic [1:0]                          fill_pending,
+  input  logic                                capture_request,
+  input  logic [1:0]                          capture_lane,
+  input  logic [ROW_W-1:0]                    capture_row,
+  output logic                                capture_grant,
+  input  logic                                broadcast_request,
+  input  logic                                broadcast_buffer,
+  input  logic [TAG_W-1:0]                    broadcast_tag,
+  output logic                                broadcast_grant,
+
+  // completion
+  input  logic                                completion_request,
+  input  logic [2:0]                          completion_op,
+  input  logic [INDEX_W-1:0]                  completion_index,
+  input  logic [1:0]                          completion_state,
+  output logic                                completion_grant,
+  output logic                                reserve_event,
+  output logic [INDEX_W-1:0]                  reserve_index,
+  output logic                                desc_start,
+  output logic [DESC_SLOT_W-1:0]              desc_start_slot,
+  output logic [3:0]                          desc_start_count,
+  output logic [ROW_W-1:0]                    desc_start_pivot,
+  output logic [21:0]                         desc_start_base,
+  input  logic [DESC_SLOTS-1:0]               desc_slot_busy,
+  input  logic [INDEX_W-1:0]                  table_index,
+  output logic [DESC_SLOT_W-1:0]              table_desc_slot,
+
+  // target reads
+  output logic [LANES-1:0]                    read_push,
+  output logic [LANES-1:0][LOCAL_W-1:0]       read_push_local,
+  output logic [LANES-1:0][LEN_W-1:0]         read_push_len,
+  output logic [LANES-1:0][SLOT_W-1:0]        read_push_slot,
+
+  // row regions
+  input  logic [LANES-1:0][LOCAL_W-1:0]       packer_local,
+  output logic [LANES-1:0][21:0]              packer_region,
+  input  logic [LANES-1:0][LOCAL_W-1:0]       reader_local,
+  output logic [LANES-1:0][21:0]              reader_region,
+
+  // index status
+  output logic [INDEX_COUNT-1:0]              reserved,
+  output logic [INDEX_COUNT-1:0]              commanded,
+
+  output logic                                busy
+);
+
+  localparam logic [1:0] JOB_MEMORY = 2'd0;
+  localparam logic [1:0] JOB_CAPTURE = 2'd1;
+  localparam logic [1:0] JOB_WAIT = 2'd2;
+
+  // RESOLVE STATES
+  typedef enum logic [3:0] {
+    R_IDLE,
+    R_BUFFER,
+    R_CLAIM,
+    R_PIVOT_LOOKUP,
+    R_PIVOT_RESPONSE,
+    R_TARGET_LOOKUP,
+    R_TARGET_WAIT,
+    R_CHOOSE,
+    R_RESERVE,
+    R_FINISH
+  } resolve_state_t;
+
+  resolve_state_t resolve_state;
+  resolve_state_t resolve_next;
+
+  // DESCRIPTOR CONTEXT
+  logic [TAG_W-1:0] tag;
+  logic             continuation;
+  logic             buffer;
+  logic             last_valid;
+  logic [ROW_W-1:0] last_pivot;
+  logic             last_buffer;
+  logic [1:0]       claim_guard;
+  logic [3:0]       lookups_issued;
+  logic [3:0]       responses_seen;
+  logic [3:0]       assign_count;
+  logic [INDEX_COUNT-1:0] wait_mask;
+
+  logic [1:0] buffer_usable;
+
+  // The pivot reports a CLAIM in sb_buffer_free three cycles after the sb_ command
+  // register, so the flags are not trusted until then.
+  assign buffer_usable = sb_buffer_free & ~fill_pending & {2{claim_guard == '0}};
+
+  // LANE CHOICE
+  logic [LANES-1:0][OUTSTANDING_W-1:0] outstanding;
+  logic [LANES-1:0][1:0]               lane_assigned;
+  logic [1:0]                          best_lane;
+  logic [1:0]                          chosen_lane;
+  logic [LOCAL_W-1:0]                  free_local;
+  logic                                free_found;
+
+  always_comb begin
+    best_lane = '0;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (lane_assigned[l] < 2'(TARGETS_PER_LANE)) begin
+        if ((lane_assigned[best_lane] >= 2'(TARGETS_PER_LANE)) | (outstanding[l] <= outstanding[best_lane])) begin
+          best_lane = 2'(l);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    free_local = '0;
+    free_found = 1'b0;
+    for (int i = IN_FLIGHT - 1; i >= 0; i--) begin
+      if (!reserved[{chosen_lane, LOCAL_W'(i)}]) begin
+        free_local = LOCAL_W'(i);
+        free_found = 1'b1;
+      end
+    end
+  end
+
+  // SCOREBOARD PORT ARBITRATION
+  logic             resolve_request;
+  logic [2:0]       resolve_op;
+  logic [ROW_W-1:0] resolve_row;
+  logic             resolve_grant;
+
+  always_comb begin
+    resolve_request = 1'b0;
+    resolve_op = SB_LOOKUP;
+    resolve_row = target_row;
+    case (resolve_state)
+      R_CLAIM: begin
+        resolve_request = 1'b1;
+        resolve_op = SB_CLAIM;
+      end
+      R_PIVOT_LOOKUP: begin
+        resolve_request = 1'b1;
+        resolve_row = desc_pivot_row;
+      end
+      R_TARGET_LOOKUP: begin
+        resolve_request = lookups_issued != desc_target_count;
+      end
+      R_RESERVE: begin
+        resolve_request = free_found;
+        resolve_op = SB_RESERVE;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign broadcast_grant = broadcast_request;
+  assign resolve_grant = resolve_request & !broadcast_request;
+  assign completion_grant = completion_request & !broadcast_request & !resolve_request;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sb_valid <= 1'b0;
+    end else begin
+      sb_valid <= broadcast_request | resolve_request | completion_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (broadcast_request) begin
+      sb_op <= SB_BROADCAST;
+      sb_buffer <= broadcast_buffer;
+      sb_tag <= broadcast_tag;
+    end else if (resolve_request) begin
+      sb_op <= resolve_op;
+      sb_row <= resolve_row;
+      sb_index <= {chosen_lane, free_local};
+      sb_buffer <= buffer;
+    end else if (completion_request) begin
+      sb_op <= completion_op;
+      sb_index <= completion_index;
+      sb_state <= completion_state;
+    end
+  end
+
+  // RESOLVE SEQUENCE
+  logic                   reserve_done;
+  logic                   release_done;
+  logic                   issue_active;
+  logic [INDEX_COUNT-1:0] target_sent;
+
+  assign reserve_done = resolve_grant & (resolve_state == R_RESERVE);
+  assign release_done = completion_grant & (completion_op == SB_RELEASE);
+
+  always_comb begin
+    resolve_next = resolve_state;
+    case (resolve_state)
+      R_IDLE: begin
+        if (desc_held & !desc_slot_busy[tag[DESC_SLOT_W-1:0]] & broadcast_queue_ready) begin
+          if (last_valid & (desc_pivot_row == last_pivot)) begin
+            resolve_next = R_CLAIM;
+          end else begin
+            resolve_next = R_BUFFER;
+          end
+        end
+      end
+      R_BUFFER: begin
+        if (job_ready & (|buffer_usable)) begin
+          resolve_next = R_CLAIM;
+        end
+      end
+      R_CLAIM: begin
+        if (resolve_grant) begin
+          resolve_next = continuation ? R_TARGET_LOOKUP : R_PIVOT_LOOKUP;
+        end
+      end
+      R_PIVOT_LOOKUP: begin
+        if (resolve_grant) begin
+          resolve_next = R_PIVOT_RESPONSE;
+        end
+      end
+      R_PIVOT_RESPONSE: begin
+        if (sb_resp_valid) begin
+          resolve_next = R_TARGET_LOOKUP;
+        end
+      end
+      R_TARGET_LOOKUP: begin
+        if (sb_resp_valid & (responses_seen + 1'b1 == desc_target_count)) begin
+          resolve_next = R_TARGET_WAIT;
+        end
+      end
+      R_TARGET_WAIT: begin
+        if (((wait_mask & reserved) == '0) & !issue_active) begin
+          resolve_next = R_CHOOSE;
+        end
+      end
+      R_CHOOSE: begin
+        resolve_next = R_RESERVE;
+      end
+      R_RESERVE: begin
+        if (reserve_done) begin
+          resolve_next = (assign_count + 1'b1 == desc_target_count) ? R_FINISH : R_CHOOSE;
+        end
+      end
+      R_FINISH: begin
+        resolve_next = R_IDLE;
+      end
+      default: begin
+        resolve_next = R_IDLE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resolve_state <= R_IDLE;
+    end else begin
+      resolve_state <= resolve_next;
+    end
+  end
+
+  assign target_select = (resolve_state == R_TARGET_LOOKUP) ? lookups_issued : assign_count;
+
+  // DESCRIPTOR CONTEXT REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag <= '0;
+      last_valid <= 1'b0;
+      claim_guard <= '0;
+    end else begin
+      if (resolve_state == R_FINISH) begin
+        tag <= tag + 1'b1;
+      end
+      if ((resolve_state == R_CLAIM) & resolve_grant) begin
+        last_valid <= 1'b1;
+        claim_guard <= 2'd3;
+      end else if (claim_guard != '0) begin
+        claim_guard <= claim_guard - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (resolve_state == R_IDLE) begin
+      continuation <= last_valid & (desc_pivot_row == last_pivot);
+      buffer <= last_buffer;
+    end else if ((resolve_state == R_BUFFER) & (|buffer_usable)) begin
+      buffer <= !buffer_usable[0];
+    end
+    if ((resolve_state == R_CLAIM) & resolve_grant) begin
+      last_pivot <= desc_pivot_row;
+      last_buffer <= buffer;
+    end
+  end
+
+  // LOOKUP COUNTS
+  always_ff @(posedge clk) begin
+    if (resolve_state == R_IDLE) begin
+      lookups_issued <= '0;
+      responses_seen <= '0;
+      wait_mask <= '0;
+    end else if (resolve_state == R_TARGET_LOOKUP) begin
+      if (resolve_grant) begin
+        lookups_issued <= lookups_issued + 1'b1;
+      end
+      if (sb_resp_valid) begin
+        responses_seen <= responses_seen + 1'b1;
+        if (sb_resp_hit) begin
+          wait_mask[sb_resp_index] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // PIVOT JOB
+  assign job_push = (resolve_state == R_PIVOT_RESPONSE) & sb_resp_valid;
+  assign job_tag = tag;
+  assign job_buffer = buffer;
+  assign job_index = sb_resp_index;
+  assign job_row = desc_pivot_row;
+  assign job_region = desc_base + 22'(desc_pivot_row);
+  assign job_len = desc_pivot_len;
+
+  always_comb begin
+    if (!sb_resp_hit) begin
+      job_kind = JOB_MEMORY;
+    end else if ((sb_resp_state == STATE_WAITING) | (sb_resp_state == STATE_RESIDENT)) begin
+      job_kind = JOB_CAPTURE;
+    end else begin
+      job_kind = JOB_WAIT;
+    end
+  end
+
+  assign broadcast_queue_push = (resolve_state == R_CLAIM) & resolve_grant;
+  assign broadcast_queue_buffer = buffer;
+  assign broadcast_queue_fill = !continuation;
+
+  // TARGET ASSIGNMENT
+  logic [LANES-1:0][TARGETS_PER_LANE-1:0][ROW_W-1:0]   list_row;
+  logic [LANES-1:0][TARGETS_PER_LANE-1:0][LEN_W-1:0]   list_len;
+  logic [LANES-1:0][TARGETS_PER_LANE-1:0][LOCAL_W-1:0] list_local;
+
+  always_ff @(posedge clk) begin
+    if (resolve_state == R_TARGET_WAIT) begin
+      assign_count <= '0;
+      lane_assigned <= '0;
+    end else if (reserve_done) begin
+      assign_count <= assign_count + 1'b1;
+      lane_assigned[chosen_lane] <= lane_assigned[chosen_lane] + 1'b1;
+    end
+    if (resolve_state == R_CHOOSE) begin
+      chosen_lane <= best_lane;
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_list
+    for (genvar t = 0; t < TARGETS_PER_LANE; t++) begin : g_entry
+      logic               list_clk;
+      logic [ROW_W-1:0]   entry_row;
+      logic [LEN_W-1:0]   entry_len;
+      logic [LOCAL_W-1:0] entry_local;
+
+      // list entry gate
+      clock_gate u_list_gate (
+        .clk       (clk),
+        .enable    (reserve_done & (chosen_lane == 2'(l)) & (lane_assigned[l] == 2'(t))),
+        .test_mode (test_mode),
+        .gated_clk (list_clk)
+      );
+
+      always_ff @(posedge list_clk) begin
+        entry_row <= target_row;
+        entry_len <= target_len;
+        entry_local <= free_local;
+      end
+
+      assign list_row[l][t] = entry_row;
+      assign list_len[l][t] = entry_len;
+      assign list_local[l][t] = entry_local;
+    end
+  end
+
+  assign reserve_event = reserve_done;
+  assign reserve_index = {chosen_lane, free_local};
+
+  // DESCRIPTOR START
+  assign desc_take = resolve_state == R_FINISH;
+  assign desc_start = resolve_state == R_FINISH;
+  assign desc_start_slot = tag[DESC_SLOT_W-1:0];
+  assign desc_start_count = desc_target_count;
+  assign desc_start_pivot = desc_pivot_row;
+  assign desc_start_base = desc_base;
+
+  // INDEX TABLES
+  logic [INDEX_COUNT-1:0] release_select;
+  logic [LEN_W-1:0]       index_len [INDEX_COUNT];
+  logic [21:0]            index_region [INDEX_COUNT];
+  logic [DESC_SLOT_W-1:0] index_desc_slot [INDEX_COUNT];
+  logic [21:0]            target_region;
+
+  assign target_region = desc_base + 22'(target_row);
+
+  for (genvar i = 0; i < INDEX_COUNT; i++) begin : g_index
+    logic                   load;
+    logic                   table_clk;
+    logic [LEN_W-1:0]       entry_len;
+    logic [21:0]            entry_region;
+    logic [DESC_SLOT_W-1:0] entry_desc_slot;
+
+    assign load = reserve_done & ({chosen_lane, free_local} == INDEX_W'(i));
+    assign release_select[i] = release_done & (completion_index == INDEX_W'(i));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        reserved[i] <= 1'b0;
+        commanded[i] <= 1'b0;
+      end else begin
+        if (load) begin
+          reserved[i] <= 1'b1;
+        end else if (release_select[i]) begin
+          reserved[i] <= 1'b0;
+        end
+        if (target_sent[i]) begin
+          commanded[i] <= 1'b1;
+        end else if (release_select[i]) begin
+          commanded[i] <= 1'b0;
+        end
+      end
+    end
+
+    // index table gate
+    clock_gate u_table_gate (
+      .clk       (clk),
+      .enable    (load),
+      .test_mode (test_mode),
+      .gated_clk (table_clk)
+    );
+
+    always_ff @(posedge table_clk) begin
+      entry_len <= target_len;
+      entry_region <= target_region;
+      entry_desc_slot <= tag[DESC_SLOT_W-1:0];
+    end
+
+    assign index_len[i] = entry_len;
+    assign index_region[i] = entry_region;
+    assign index_desc_slot[i] = entry_desc_slot;
+  end
+
+  logic [LEN_W-1:0] release_len;
+
+  always_comb begin
+    table_desc_slot = '0;
+    release_len = '0;
+    for (int i = 0; i < INDEX_COUNT; i++) begin
+      table_desc_slot = table_desc_slot | (index_desc_slot[i] & {DESC_SLOT_W{table_index == INDEX_W'(i)}});
+      release_len = release_len | (index_len[i] & {LEN_W{completion_index == INDEX_W'(i)}});
+    end
+  end
+
+  // The region read ports are AND-OR selects, which map far smaller than
+  // indexed reads of the whole table.
+  for (genvar l = 0; l < LANES; l++) begin : g_region
+    always_comb begin
+      packer_region[l] = '0;
+      reader_region[l] = '0;
+      for (int i = 0; i < IN_FLIGHT; i++) begin
+        packer_region[l] = packer_region[l] | (index_region[(l << LOCAL_W) + i] & {22{packer_local[l] == LOCAL_W'(i)}});
+        reader_region[l] = reader_region[l] | (index_region[(l << LOCAL_W) + i] & {22{reader_local[l] == LOCAL_W'(i)}});
+      end
+    end
+  end
+
+  // OUTSTANDING ENTRIES
+  logic [1:0] release_lane;
+
+  assign release_lane = completion_index[INDEX_W-1 -: 2];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_outstanding
+    logic [OUTSTANDING_W-1:0] added;
+    logic [OUTSTANDING_W-1:0] removed;
+
+    assign added = (reserve_done & (chosen_lane == 2'(l))) ? OUTSTANDING_W'(target_len) : '0;
+    assign removed = (release_done & (release_lane == 2'(l))) ? OUTSTANDING_W'(release_len) : '0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        outstanding[l] <= '0;
+      end else begin
+        outstanding[l] <= outstanding[l] + added - removed;
+      end
+    end
+  end
+
+  // ISSUE STAGE
+  // The commands of one descriptor go to each lane once its fill pair is free,
+  // that is once its out_tag shows the previous tag.
+  logic [TAG_W-1:0]      issue_tag;
+  logic [LANES-1:0][1:0] issue_count;
+  logic [LANES-1:0]      header_sent;
+  logic [LANES-1:0][1:0] sent_count;
+  logic [LANES-1:0]      lane_done;
+  logic [LANES-1:0]      send_header;
+  logic [LANES-1:0]      send_target;
+  logic [LANES-1:0]      capture_here;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_issue
+    logic [LOCAL_W-1:0] local_index;
+
+    assign lane_done[l] = header_sent[l] & (sent_count[l] == issue_count[l]);
+    assign capture_here[l] = capture_request & (capture_lane == 2'(l));
+    assign send_header[l] = issue_active & !header_sent[l] & !capture_here[l]
+                          & (lane_out_tag[l] == issue_tag - 1'b1);
+    assign send_target[l] = issue_active & header_sent[l] & !lane_done[l] & !capture_here[l];
+    assign local_index = list_local[l][sent_count[l]];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        header_sent[l] <= 1'b0;
+        sent_count[l] <= '0;
+      end else if (resolve_state == R_FINISH) begin
+        header_sent[l] <= 1'b0;
+        sent_count[l] <= '0;
+      end else begin
+        if (send_header[l]) begin
+          header_sent[l] <= 1'b1;
+        end
+        if (send_target[l]) begin
+          sent_count[l] <= sent_count[l] + 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        cmd_valid[l] <= 1'b0;
+      end else begin
+        cmd_valid[l] <= send_header[l] | send_target[l] | capture_here[l];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (capture_here[l]) begin
+        cmd_op[l] <= CMD_CAPTURE;
+        cmd_row[l] <= capture_row;
+      end else if (send_header[l]) begin
+        cmd_op[l] <= CMD_HEADER;
+        cmd_tag[l] <= issue_tag;
+        cmd_count[l] <= issue_count[l];
+      end else if (send_target[l]) begin
+        cmd_op[l] <= CMD_TARGET;
+        cmd_tag[l] <= issue_tag;
+        cmd_slot[l] <= SLOT_W'(sent_count[l]);
+        cmd_row[l] <= list_row[l][sent_count[l]];
+        cmd_len[l] <= list_len[l][sent_count[l]];
+        cmd_index[l] <= {2'(l), local_index};
+      end
+    end
+
+    assign read_push[l] = send_target[l];
+    assign read_push_local[l] = local_index;
+    assign read_push_len[l] = list_len[l][sent_count[l]];
+    assign read_push_slot[l] = SLOT_W'(sent_count[l]);
+  end
+
+  always_comb begin
+    target_sent = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (send_target[l]) begin
+        target_sent[{2'(l), list_local[l][sent_count[l]]}] = 1'b1;
+      end
+    end
+  end
+
+  assign capture_grant = capture_request;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_active <= 1'b0;
+    end else if (resolve_state == R_FINISH) begin
+      issue_active <= 1'b1;
+    end else if (&lane_done) begin
+      issue_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (resolve_state == R_FINISH) begin
+      issue_tag <= tag;
+      issue_count <= lane_assigned;
+    end
+  end
+
+  // ALIGNMENT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_aligned <= 1'b0;
+    end else begin
+      cmd_aligned <= (lane_out_tag[0] == lane_out_tag[1]) & (lane_out_tag[0] == lane_out_tag[2])
+                   & (lane_out_tag[0] == lane_out_tag[3]);
+    end
+  end
+
+  assign busy = (resolve_state != R_IDLE) | issue_active;
+
+  // PROTOCOL CHECKS
+  response_expected: assert property (@(posedge clk) disable iff (!rst_n)
+    sb_resp_valid |-> (resolve_state == R_PIVOT_RESPONSE) | (resolve_state == R_TARGET_LOOKUP))
+    else $error("dispatch: scoreboard answer without a lookup");
+
+  release_reserved: assert property (@(posedge clk) disable iff (!rst_n)
+    release_done |-> reserved[completion_index])
+    else $error("dispatch: RELEASE of an index that is not reserved");
+
+endmodule

@@ -1,0 +1,122 @@
+// Fill port multiplexer between the captured lane's output and pivot entries read from memory.
+module fill_mux
+  import engine_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // lane outputs
+  input  logic [LANES-1:0]              lane_out_valid,
+  input  logic [LANES-1:0][ENTRY_W-1:0] lane_out_entry,
+  input  logic [LANES-1:0]              lane_out_eor,
+  input  logic [LANES-1:0][1:0]         lane_out_error,
+  input  logic [LANES-1:0]              lane_out_fwd,
+  input  logic [LANES-1:0]              lane_out_first,
+
+  // capture control
+  input  logic                          capture_armed,
+  input  logic [1:0]                    capture_lane,
+  input  logic                          capture_buffer,
+  input  logic [TAG_W-1:0]              capture_tag,
+  input  logic                          direct_ok,
+  output logic                          capture_direct_start,
+  output logic                          capture_end,
+  output logic                          capture_end_empty_error,
+
+  // pivot entries from memory
+  input  logic                          memory_valid,
+  input  logic [ENTRY_W-1:0]            memory_entry,
+  input  logic                          memory_last,
+  input  logic                          memory_buffer,
+
+  // fill port
+  output logic                          fill_valid,
+  output logic [ENTRY_W-1:0]            fill_entry,
+  output logic                          fill_last,
+  output logic                          fill_empty,
+  output logic                          fill_buffer,
+  output logic                          fill_direct,
+  output logic [TAG_W-1:0]              fill_tag
+);
+
+  // CAPTURED LANE
+  // This path runs from the lane output register to the pivot fill-port
+  // register with no register between them, because the forwarding loop
+  // allows none. The select is a register and the lane bits are only gated.
+  logic               selected_valid;
+  logic [ENTRY_W-1:0] selected_entry;
+  logic               selected_eor;
+  logic [1:0]         selected_error;
+  logic               selected_fwd;
+  logic               selected_first;
+
+  assign selected_valid = lane_out_valid[capture_lane];
+  assign selected_entry = lane_out_entry[capture_lane];
+  assign selected_eor = lane_out_eor[capture_lane];
+  assign selected_error = lane_out_error[capture_lane];
+  assign selected_fwd = lane_out_fwd[capture_lane];
+  assign selected_first = lane_out_first[capture_lane];
+
+  logic forwarded;
+  logic entry_present;
+  logic empty_row;
+  logic empty_pivot;
+  logic empty_error;
+
+  assign forwarded = capture_armed & selected_fwd;
+  assign entry_present = forwarded & selected_valid;
+  assign empty_row = forwarded & selected_eor & !selected_valid & selected_first;
+  assign empty_pivot = empty_row & (selected_error == ERROR_NONE);
+  assign empty_error = empty_row & (selected_error != ERROR_NONE);
+
+  // ENTRY COUNT AND DIRECT MODE
+  // The 128th entry ends the fill by itself, because an overflowed row sends
+  // its token in a later cycle.
+  logic [LEN_W-1:0] entry_count;
+  logic [LEN_W-1:0] entry_base;
+  logic             direct_held;
+  logic             direct_now;
+  logic             entry_final;
+
+  assign entry_base = selected_first ? '0 : entry_count;
+  assign entry_final = entry_base == LEN_W'(MAX_LEN - 1);
+  assign direct_now = selected_first ? direct_ok : direct_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_count <= '0;
+      direct_held <= 1'b0;
+    end else if (forwarded & (selected_valid | selected_eor)) begin
+      entry_count <= entry_base + LEN_W'(selected_valid);
+      direct_held <= direct_now & !empty_error;
+    end
+  end
+
+  // FILL PORT
+  // An empty captured row without an error becomes a one-entry pivot of value
+  // zero, which the reciprocal reports as a pivot error.
+  assign fill_valid = entry_present | empty_pivot | (memory_valid & !capture_armed);
+  assign fill_entry = capture_armed ? (selected_entry & {ENTRY_W{selected_valid}}) : memory_entry;
+  assign fill_last = capture_armed ? (selected_eor | entry_final) : memory_last;
+  assign fill_empty = empty_error;
+  assign fill_buffer = capture_armed ? capture_buffer : memory_buffer;
+  assign fill_direct = (entry_present | empty_pivot) & direct_now;
+  assign fill_tag = capture_tag;
+
+  // CAPTURE EVENTS
+  assign capture_direct_start = forwarded & selected_first & direct_ok & !empty_error;
+  assign capture_end = forwarded & selected_eor;
+  assign capture_end_empty_error = empty_error;
+
+  // PROTOCOL CHECKS
+  for (genvar l = 0; l < LANES; l++) begin : g_check
+    forward_owner: assert property (@(posedge clk) disable iff (!rst_n)
+      lane_out_fwd[l] & (lane_out_valid[l] | lane_out_eor[l]) |-> capture_armed & (capture_lane == 2'(l)))
+      else $error("fill_mux: forwarded output from lane %0d without a capture", l);
+  end
+
+  memory_alone: assert property (@(posedge clk) disable iff (!rst_n)
+    memory_valid |-> !capture_armed)
+    else $error("fill_mux: memory fill while a capture owns the fill port");
+
+endmodule

@@ -1,0 +1,278 @@
+// Row read requests in chunks of at most two beats, rotated over the lanes and the pivot.
+module read_request
+  import engine_pkg::*;
+#(
+  localparam int BEAT_COUNT_W = 5,
+  localparam int REQUESTERS = LANES + 1,
+  localparam int PENDING = TARGETS_PER_LANE
+)
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          test_mode,
+
+  // targets to read, in slot order per lane
+  input  logic [LANES-1:0]              push,
+  input  logic [LANES-1:0][LOCAL_W-1:0] push_local,
+  input  logic [LANES-1:0][LEN_W-1:0]   push_len,
+  input  logic [LANES-1:0][SLOT_W-1:0]  push_slot,
+
+  // row regions of the current targets
+  output logic [LANES-1:0][LOCAL_W-1:0] reader_local,
+  input  logic [LANES-1:0][21:0]        reader_region,
+
+  // pivot read
+  input  logic                          pivot_valid,
+  input  logic [21:0]                   pivot_region,
+  input  logic [LEN_W-1:0]              pivot_len,
+  input  logic                          pivot_buffer,
+  output logic                          pivot_accept,
+
+  // request port
+  output logic                          row_rreq_valid,
+  input  logic                          row_rreq_ready,
+  output logic [31:0]                   row_rreq_addr,
+  output logic [1:0]                    row_rreq_beats,
+
+  // chunk descriptions for the read router, in request order
+  input  logic                          chunk_space,
+  output logic                          chunk_push,
+  output logic [2:0]                    chunk_dest,
+  output logic                          chunk_two,
+  output logic [SLOT_W-1:0]             chunk_slot,
+  output logic [LOCAL_W-1:0]            chunk_local,
+  output logic                          chunk_row_last,
+  output logic [2:0]                    chunk_last_entries,
+  output logic                          chunk_buffer
+);
+
+  // REQUESTER STATE
+  // Each requester keeps its row's region, the next beat and the entries not
+  // yet requested. Counting entries down avoids dividing lengths by five.
+  logic [REQUESTERS-1:0]                   current_valid;
+  logic [REQUESTERS-1:0][21:0]             current_region;
+  logic [REQUESTERS-1:0][BEAT_COUNT_W-1:0] current_beat;
+  logic [REQUESTERS-1:0][LEN_W-1:0]        current_left;
+  logic [LANES-1:0][SLOT_W-1:0]            current_slot;
+  logic [LANES-1:0][LOCAL_W-1:0]           current_local;
+  logic                                    pivot_row_buffer;
+
+  // LANE QUEUES
+  logic [LANES-1:0][1:0]                      queue_count;
+  logic [LANES-1:0][PENDING-1:0][LOCAL_W-1:0] queue_local;
+  logic [LANES-1:0][PENDING-1:0][LEN_W-1:0]   queue_len;
+  logic [LANES-1:0][PENDING-1:0][SLOT_W-1:0]  queue_slot;
+
+  // CHUNK SELECTION
+  logic [2:0]            pointer;
+  logic [REQUESTERS-1:0] pick_onehot;
+  logic [2:0]            pick;
+  logic                  pick_valid;
+  logic                  load;
+  logic                  take;
+  logic [21:0]           pick_region;
+  logic [BEAT_COUNT_W-1:0] pick_beat;
+  logic [LEN_W-1:0]      pick_left;
+  logic                  pick_two;
+  logic                  pick_row_last;
+
+  always_comb begin
+    pick = '0;
+    pick_valid = 1'b0;
+    for (int step = REQUESTERS - 1; step >= 0; step--) begin
+      logic [3:0] candidate;
+      candidate = 4'(pointer) + 4'(step);
+      if (candidate >= 4'(REQUESTERS)) begin
+        candidate = candidate - 4'(REQUESTERS);
+      end
+      if (current_valid[candidate[2:0]]) begin
+        pick = candidate[2:0];
+        pick_valid = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    pick_region = '0;
+    pick_beat = '0;
+    pick_left = '0;
+    for (int r = 0; r < REQUESTERS; r++) begin
+      pick_onehot[r] = pick == 3'(r);
+      pick_region = pick_region | (current_region[r] & {22{pick_onehot[r]}});
+      pick_beat = pick_beat | (current_beat[r] & {BEAT_COUNT_W{pick_onehot[r]}});
+      pick_left = pick_left | (current_left[r] & {LEN_W{pick_onehot[r]}});
+    end
+  end
+
+  assign pick_two = pick_left > LEN_W'(ENTRIES_PER_BEAT);
+  assign pick_row_last = pick_left <= LEN_W'(2 * ENTRIES_PER_BEAT);
+
+  // A new chunk enters the request register when it is empty or sends now.
+  assign load = !row_rreq_valid | row_rreq_ready;
+  assign take = load & pick_valid & chunk_space;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= '0;
+    end else if (take) begin
+      pointer <= (pick == 3'(REQUESTERS - 1)) ? '0 : pick + 1'b1;
+    end
+  end
+
+  // REQUEST REGISTER
+  logic request_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_rreq_valid <= 1'b0;
+    end else if (load) begin
+      row_rreq_valid <= take;
+    end
+  end
+
+  // request payload gate
+  clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (take),
+    .test_mode (test_mode),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    row_rreq_addr <= {pick_region, pick_beat, 5'b0};
+    row_rreq_beats <= pick_two ? 2'd2 : 2'd1;
+  end
+
+  assign chunk_push = take;
+  assign chunk_dest = pick;
+  assign chunk_two = pick_two;
+  assign chunk_slot = (pick < 3'(LANES)) ? current_slot[pick[1:0]] : '0;
+  assign chunk_local = (pick < 3'(LANES)) ? current_local[pick[1:0]] : '0;
+  assign chunk_row_last = pick_row_last;
+  assign chunk_last_entries = 3'(pick_two ? pick_left - LEN_W'(ENTRIES_PER_BEAT) : pick_left);
+  assign chunk_buffer = pivot_row_buffer;
+
+  // REQUESTER UPDATE
+  logic [REQUESTERS-1:0] start;
+  logic [REQUESTERS-1:0] finish;
+
+  for (genvar r = 0; r < REQUESTERS; r++) begin : g_requester
+    logic taken;
+
+    assign taken = take & pick_onehot[r];
+    assign finish[r] = taken & pick_row_last;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        current_valid[r] <= 1'b0;
+      end else if (start[r]) begin
+        current_valid[r] <= 1'b1;
+      end else if (finish[r]) begin
+        current_valid[r] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (start[r]) begin
+        current_beat[r] <= '0;
+      end else if (taken) begin
+        current_beat[r] <= current_beat[r] + (pick_two ? BEAT_COUNT_W'(2) : BEAT_COUNT_W'(1));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (start[r]) begin
+        current_left[r] <= (r < LANES) ? queue_len[r % LANES][0] : pivot_len;
+      end else if (taken) begin
+        current_left[r] <= pick_left - (pick_two ? LEN_W'(2 * ENTRIES_PER_BEAT) : LEN_W'(ENTRIES_PER_BEAT));
+      end
+    end
+  end
+
+  // LANE TARGETS
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic [1:0]         count_after_pop;
+    logic               start_clk;
+    logic [21:0]        target_region;
+    logic [SLOT_W-1:0]  target_slot;
+    logic [LOCAL_W-1:0] target_local;
+
+    assign start[l] = (queue_count[l] != '0) & (!current_valid[l] | finish[l]);
+    assign count_after_pop = queue_count[l] - 2'(start[l]);
+    assign reader_local[l] = queue_local[l][0];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue_count[l] <= '0;
+      end else begin
+        queue_count[l] <= count_after_pop + 2'(push[l]);
+      end
+    end
+
+    // A push lands behind the entries that remain after this cycle's shift.
+    for (genvar q = 0; q < PENDING; q++) begin : g_queue
+      logic write_here;
+      logic shift_here;
+
+      assign write_here = push[l] & (count_after_pop == 2'(q));
+      assign shift_here = start[l] & (q < PENDING - 1);
+
+      always_ff @(posedge clk) begin
+        if (write_here) begin
+          queue_local[l][q] <= push_local[l];
+          queue_len[l][q] <= push_len[l];
+          queue_slot[l][q] <= push_slot[l];
+        end else if (shift_here) begin
+          queue_local[l][q] <= queue_local[l][(q < PENDING - 1) ? q + 1 : q];
+          queue_len[l][q] <= queue_len[l][(q < PENDING - 1) ? q + 1 : q];
+          queue_slot[l][q] <= queue_slot[l][(q < PENDING - 1) ? q + 1 : q];
+        end
+      end
+    end
+
+    // target start gate
+    clock_gate u_start_gate (
+      .clk       (clk),
+      .enable    (start[l]),
+      .test_mode (test_mode),
+      .gated_clk (start_clk)
+    );
+
+    always_ff @(posedge start_clk) begin
+      target_region <= reader_region[l];
+      target_slot <= queue_slot[l][0];
+      target_local <= queue_local[l][0];
+    end
+
+    assign current_region[l] = target_region;
+    assign current_slot[l] = target_slot;
+    assign current_local[l] = target_local;
+
+    queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+      push[l] |-> count_after_pop != 2'(PENDING))
+      else $error("read_request: lane read queue overflow");
+  end
+
+  // PIVOT
+  logic        pivot_clk;
+  logic [21:0] pivot_row_region;
+
+  assign start[LANES] = pivot_valid & !current_valid[LANES];
+  assign pivot_accept = start[LANES];
+
+  // pivot read gate
+  clock_gate u_pivot_gate (
+    .clk       (clk),
+    .enable    (start[LANES]),
+    .test_mode (test_mode),
+    .gated_clk (pivot_clk)
+  );
+
+  always_ff @(posedge pivot_clk) begin
+    pivot_row_region <= pivot_region;
+    pivot_row_buffer <= pivot_buffer;
+  end
+
+  assign current_region[LANES] = pivot_row_region;
+
+endmodule

@@ -1,0 +1,342 @@
+// Read data routing of beats to the lanes by load credits and of pivot beats to the fill port.
+module read_router
+  import engine_pkg::*;
+#(
+  localparam int CHUNKS = 16,
+  localparam int POINTER_W = $clog2(CHUNKS),
+  localparam int DATA_W = ENTRIES_PER_BEAT * ENTRY_W
+)
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   test_mode,
+
+  // chunk descriptions, in request order
+  output logic                   chunk_space,
+  input  logic                   chunk_push,
+  input  logic [2:0]             chunk_dest,
+  input  logic                   chunk_two,
+  input  logic [SLOT_W-1:0]      chunk_slot,
+  input  logic [LOCAL_W-1:0]     chunk_local,
+  input  logic                   chunk_row_last,
+  input  logic [2:0]             chunk_last_entries,
+  input  logic                   chunk_buffer,
+
+  // read data port
+  input  logic                   row_rdata_valid,
+  output logic                   row_rdata_ready,
+  input  logic [BEAT_W-1:0]      row_rdata_data,
+  input  logic                   row_rdata_last,
+
+  // lane loads
+  output logic [LANES-1:0]       load_valid,
+  output logic [BEAT_W-1:0]      load_data,
+  output logic [SLOT_W-1:0]      load_slot,
+  output logic                   load_last,
+  input  logic [LANES-1:0]       load_credit,
+
+  // last beat of a target loaded
+  output logic                   resident_valid,
+  output logic [1:0]             resident_lane,
+  output logic [LOCAL_W-1:0]     resident_local,
+
+  // pivot entries from memory
+  output logic                   memory_valid,
+  output logic [ENTRY_W-1:0]     memory_entry,
+  output logic                   memory_last,
+  output logic                   memory_buffer,
+  output logic                   memory_fill_done
+);
+
+  localparam logic [2:0] DEST_PIVOT = 3'(LANES);
+  localparam int CHUNK_W = 3 + 1 + SLOT_W + LOCAL_W + 1 + 3 + 1;
+
+  // CHUNK QUEUE
+  typedef struct packed {
+    logic [2:0]         dest;
+    logic               two;
+    logic [SLOT_W-1:0]  slot;
+    logic [LOCAL_W-1:0] local_index;
+    logic               row_last;
+    logic [2:0]         last_entries;
+    logic               buffer;
+  } chunk_t;
+
+  chunk_t                chunks [CHUNKS];
+  chunk_t                pushed;
+  chunk_t                head;
+  chunk_t                second;
+  chunk_t                upcoming;
+  logic [POINTER_W-1:0]  head_pointer;
+  logic [POINTER_W-1:0]  tail_pointer;
+  logic [POINTER_W:0]    chunk_count;
+  logic                  second_beat;
+
+  assign pushed = '{dest: chunk_dest, two: chunk_two, slot: chunk_slot, local_index: chunk_local,
+                    row_last: chunk_row_last, last_entries: chunk_last_entries, buffer: chunk_buffer};
+  logic [POINTER_W-1:0] second_pointer;
+
+  assign second_pointer = head_pointer + 1'b1;
+
+  always_comb begin
+    head = '0;
+    second = '0;
+    for (int i = 0; i < CHUNKS; i++) begin
+      head = head | (chunks[i] & {CHUNK_W{head_pointer == POINTER_W'(i)}});
+      second = second | (chunks[i] & {CHUNK_W{second_pointer == POINTER_W'(i)}});
+    end
+  end
+  assign chunk_space = chunk_count != (POINTER_W + 1)'(CHUNKS);
+
+  for (genvar i = 0; i < CHUNKS; i++) begin : g_chunk
+    logic   chunk_clk;
+    chunk_t chunk;
+
+    // chunk entry gate
+    clock_gate u_chunk_gate (
+      .clk       (clk),
+      .enable    (chunk_push & (tail_pointer == POINTER_W'(i))),
+      .test_mode (test_mode),
+      .gated_clk (chunk_clk)
+    );
+
+    always_ff @(posedge chunk_clk) begin
+      chunk <= pushed;
+    end
+
+    assign chunks[i] = chunk;
+  end
+
+  // BEAT ACCEPTANCE
+  logic accept;
+  logic chunk_done;
+  logic to_pivot;
+  logic [POINTER_W:0] count_after;
+
+  assign accept = row_rdata_valid & row_rdata_ready;
+  assign chunk_done = accept & row_rdata_last;
+  assign to_pivot = head.dest == DEST_PIVOT;
+  assign count_after = chunk_count - (POINTER_W + 1)'(chunk_done);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_pointer <= '0;
+      tail_pointer <= '0;
+      chunk_count <= '0;
+      second_beat <= 1'b0;
+    end else begin
+      head_pointer <= head_pointer + POINTER_W'(chunk_done);
+      tail_pointer <= tail_pointer + POINTER_W'(chunk_push);
+      chunk_count <= count_after + (POINTER_W + 1)'(chunk_push);
+      if (accept) begin
+        second_beat <= !row_rdata_last;
+      end
+    end
+  end
+
+  // The entry that owns the next beat, as seen after this cycle.
+  logic upcoming_valid;
+
+  always_comb begin
+    if (count_after == '0) begin
+      upcoming = pushed;
+      upcoming_valid = chunk_push;
+    end else begin
+      upcoming = chunk_done ? second : head;
+      upcoming_valid = 1'b1;
+    end
+  end
+
+  // LOAD CREDITS
+  logic [LANES-1:0][1:0] credit;
+  logic [LANES-1:0][1:0] credit_next;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_credit
+    assign credit_next[l] = credit[l] - 2'(accept & (head.dest == 3'(l))) + 2'(load_credit[l]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credit[l] <= 2'(LOAD_CREDITS);
+      end else begin
+        credit[l] <= credit_next[l];
+      end
+    end
+
+    credit_overrun: assert property (@(posedge clk) disable iff (!rst_n)
+      credit[l] <= 2'(LOAD_CREDITS))
+      else $error("read_router: lane %0d returned more load credits than it had", l);
+  end
+
+  // PIVOT BEAT BUFFER
+  logic [1:0]        beat_count;
+  logic [1:0]        beat_count_next;
+  logic              beat_write;
+  logic              beat_free;
+  logic              write_slot;
+  logic              read_slot;
+  logic [2:0]        position;
+  logic [DATA_W-1:0] beat_data [2];
+  logic [2:0]        beat_entries [2];
+  logic [1:0]        beat_last;
+  logic [1:0]        beat_buffer;
+  logic              unpack;
+  logic              entry_final;
+
+  assign beat_write = accept & to_pivot;
+  assign unpack = beat_count != '0;
+  assign entry_final = position == beat_entries[read_slot] - 1'b1;
+  assign beat_free = unpack & entry_final;
+  assign beat_count_next = beat_count + 2'(beat_write) - 2'(beat_free);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_count <= '0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+      position <= '0;
+    end else begin
+      beat_count <= beat_count_next;
+      write_slot <= write_slot ^ beat_write;
+      read_slot <= read_slot ^ beat_free;
+      if (beat_free) begin
+        position <= '0;
+      end else if (unpack) begin
+        position <= position + 1'b1;
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_beat
+    logic              slot_clk;
+    logic [DATA_W-1:0] slot_data;
+    logic [2:0]        slot_entries;
+    logic              slot_last;
+    logic              slot_buffer;
+
+    // pivot beat gate
+    clock_gate u_beat_gate (
+      .clk       (clk),
+      .enable    (beat_write & (write_slot == 1'(b))),
+      .test_mode (test_mode),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_data <= row_rdata_data[DATA_W-1:0];
+      slot_entries <= (head.row_last & row_rdata_last) ? head.last_entries : 3'(ENTRIES_PER_BEAT);
+      slot_last <= head.row_last & row_rdata_last;
+      slot_buffer <= head.buffer;
+    end
+
+    assign beat_data[b] = slot_data;
+    assign beat_entries[b] = slot_entries;
+    assign beat_last[b] = slot_last;
+    assign beat_buffer[b] = slot_buffer;
+  end
+
+  // ENTRY SELECT
+  logic [ENTRY_W-1:0] selected_entry;
+
+  always_comb begin
+    selected_entry = '0;
+    for (int b = 0; b < 2; b++) begin
+      for (int p = 0; p < ENTRIES_PER_BEAT; p++) begin
+        selected_entry = selected_entry
+                       | (beat_data[b][ENTRY_W * p +: ENTRY_W] & {ENTRY_W{(read_slot == 1'(b)) & (position == 3'(p))}});
+      end
+    end
+  end
+
+  // FILL REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      memory_valid <= 1'b0;
+    end else begin
+      memory_valid <= unpack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (unpack) begin
+      memory_entry <= selected_entry;
+      memory_last <= beat_last[read_slot] & entry_final;
+      memory_buffer <= beat_buffer[read_slot];
+    end
+  end
+
+  assign memory_fill_done = memory_valid & memory_last;
+
+  // READY
+  // The ready register looks one beat ahead. The beat after this cycle belongs
+  // to the chunk at the head then, and needs a credit or a free pivot beat.
+  logic destination_ready;
+
+  always_comb begin
+    if (upcoming.dest == DEST_PIVOT) begin
+      destination_ready = beat_count_next != 2'd2;
+    end else begin
+      destination_ready = credit_next[upcoming.dest[1:0]] != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_rdata_ready <= 1'b0;
+    end else begin
+      row_rdata_ready <= upcoming_valid & destination_ready;
+    end
+  end
+
+  // LANE LOAD REGISTER
+  logic              lane_write;
+  logic              load_clk;
+  logic [DATA_W-1:0] load_entries;
+
+  assign lane_write = accept & !to_pivot;
+
+  // load data gate
+  clock_gate u_load_gate (
+    .clk       (clk),
+    .enable    (lane_write),
+    .test_mode (test_mode),
+    .gated_clk (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    load_entries <= row_rdata_data[DATA_W-1:0];
+    load_slot <= head.slot;
+    load_last <= head.row_last & row_rdata_last;
+  end
+
+  // Bits 255:240 carry no entry.
+  assign load_data = {{(BEAT_W - DATA_W){1'b0}}, load_entries};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_valid <= '0;
+      resident_valid <= 1'b0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        load_valid[l] <= lane_write & (head.dest == 3'(l));
+      end
+      resident_valid <= lane_write & head.row_last & row_rdata_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_write) begin
+      resident_lane <= head.dest[1:0];
+      resident_local <= head.local_index;
+    end
+  end
+
+  // PROTOCOL CHECKS
+  beat_expected: assert property (@(posedge clk) disable iff (!rst_n)
+    accept |-> chunk_count != '0)
+    else $error("read_router: read beat with no request outstanding");
+
+  chunk_length: assert property (@(posedge clk) disable iff (!rst_n)
+    accept |-> row_rdata_last == (second_beat | !head.two))
+    else $error("read_router: row_rdata_last does not match the requested beat count");
+
+endmodule
