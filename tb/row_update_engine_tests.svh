@@ -1,0 +1,582 @@
+  // WORKLOAD
+  // merge_rate counts result entries in accepted row_wr beats. Its window opens at the
+  // clk edge where the run's written entries first reach 10% of all it will write, and
+  // closes where they first reach 90%. The rate is the entries written in between,
+  // divided by four lanes times the cycles in between.
+  task automatic test_workload();
+    longint unsigned entries_before;
+    int descriptors;
+    int forward_percent;
+    int match_percent;
+    int continue_percent;
+    descriptors = 48;
+    forward_percent = 30;
+    match_percent = 20;
+    continue_percent = 20;
+    void'($value$plusargs("descriptors=%d", descriptors));
+    void'($value$plusargs("forward_percent=%d", forward_percent));
+    void'($value$plusargs("match_percent=%d", match_percent));
+    void'($value$plusargs("continue_percent=%d", continue_percent));
+    start(10, 5);
+    configure(32'h0040_0000, 1'b1, 1'b1);
+    read_latency_min = 20;
+    read_latency_max = 60;
+    entries_before = row_reference::entries_expected;
+    stimulus::workload(descriptors, forward_percent, match_percent, continue_percent);
+    u_memory.arm_rate(row_reference::entries_expected - entries_before);
+    checkpoint("workload", 300000);
+    $display("merge window: cycles %0d to %0d, %0d entries", u_memory.rate_low_cycle, u_memory.rate_high_cycle,
+             u_memory.rate_high_entries - u_memory.rate_low_entries);
+    $display("FIGURE merge_rate %.4f", window_rate());
+  endtask
+
+  // DEPENDENT DESCRIPTORS
+  task automatic test_dependent();
+    longint unsigned entries_before;
+    start(10, 5);
+    configure(32'h0080_0000, 1'b1, 1'b1);
+    entries_before = row_reference::entries_expected;
+    stimulus::dependent(16, 8, 90);
+    u_memory.arm_rate(row_reference::entries_expected - entries_before);
+    checkpoint("dependent", 300000);
+    $display("dependent window: cycles %0d to %0d, %0d entries", u_memory.rate_low_cycle, u_memory.rate_high_cycle,
+             u_memory.rate_high_entries - u_memory.rate_low_entries);
+    $display("FIGURE dependent_rate %.4f", window_rate());
+  endtask
+
+  // FORWARDING
+  task automatic test_forward();
+    int delays[$];
+    int unsigned pivot;
+    int unsigned row;
+    int unsigned targets[$];
+    start(10, 5);
+    configure(32'h0100_0000, 1'b1, 1'b1);
+
+    stimulus::chain(6, 4, 12, 1'b0);
+    checkpoint("chain", 100000);
+    stimulus::chain(8, 1, 11, 1'b1);
+    checkpoint("uneven chain", 100000);
+    stimulus::continuations();
+    checkpoint("continuations", 100000);
+    stimulus::one_row_chain();
+    checkpoint("one row in three descriptors", 100000);
+
+    // Pivot still loading at its lookup
+    read_latency_min = 200;
+    read_latency_max = 260;
+    stimulus::chain(4, 2, 4, 1'b1);
+    checkpoint("slow reads", 100000);
+    default_peers();
+
+    stimulus::error_pivots();
+    checkpoint("error pivots", 100000);
+
+    // Lookup of the next pivot at a spread of times after its descriptor
+    delays = '{0, 8, 20, 35, 55, 80, 120, 180, 300};
+    foreach (delays[i]) begin
+      pivot = stimulus::make_pivot(stimulus::random_range(16, 30000), stimulus::random_range(40, 120), 200);
+      stimulus::targets_for(pivot, stimulus::random_range(1, 4), 1'b1, targets);
+      row = targets[targets.size() - 1];
+      stimulus::send(pivot, targets);
+      clk_cycles(delays[i]);
+      stimulus::targets_for(row, 3, 1'b1, targets);
+      stimulus::send(row, targets);
+      clk_cycles(30);
+    end
+    checkpoint("lookup timing", 100000);
+
+    // Lookup while the next pivot waits for its write
+    wr_hold = 1;
+    pivot = stimulus::make_pivot(stimulus::random_range(16, 30000), stimulus::random_range(40, 120), 200);
+    stimulus::targets_for(pivot, 4, 1'b1, targets);
+    row = targets[3];
+    stimulus::send(pivot, targets);
+    clk_cycles(800);
+    stimulus::targets_for(row, 5, 1'b1, targets);
+    stimulus::send(row, targets);
+    clk_cycles(300);
+    wr_hold = 0;
+    checkpoint("lookup while writing", 100000);
+
+    stimulus::chain(6, 6, 12, 1'b1);
+    checkpoint("long chain", 100000);
+  endtask
+
+  // ERRORS
+  task automatic test_errors();
+    int unsigned targets[$];
+    int unsigned pivot;
+    logic [31:0] drops;
+    start(10, 5);
+
+    // Row regions wrap past the top of the address space.
+    configure(32'hFFC0_0000, 1'b1, 1'b1);
+    stimulus::rejections();
+    checkpoint("rejections", 100000);
+    stimulus::pivot_errors();
+    checkpoint("pivot errors", 100000);
+    stimulus::lead_mismatches();
+    checkpoint("lead errors", 100000);
+    stimulus::overflows();
+    checkpoint("overflows", 100000);
+    stimulus::short_rows();
+    checkpoint("short rows", 100000);
+    stimulus::special_values();
+    checkpoint("special values", 100000);
+
+    // Full scoreboard, with the trace buffer full too
+    wr_hold = 1;
+    trace_hold = 1;
+    for (int d = 0; d < 6; d++) begin
+      pivot = stimulus::make_pivot(stimulus::random_range(16, 30000), stimulus::random_range(16, 40), 100);
+      stimulus::targets_for(pivot, 12, 1'b0, targets);
+      stimulus::send(pivot, targets);
+    end
+    stimulus::rejections();
+    clk_cycles(1500);
+    wr_hold = 0;
+    clk_cycles(1000);
+    trace_hold = 0;
+    checkpoint("full scoreboard", 100000);
+
+    // Error counters clear on any write
+    stimulus::pivot_errors();
+    stimulus::lead_mismatches();
+    stimulus::overflows();
+    stimulus::rejections();
+    checkpoint("errors again", 100000);
+    register_write(REG_ERR_DESC, 32'h0000_0001);
+    clear_with_strobe(REG_ERR_PIVOT, 4'b0001);
+    clear_with_strobe(REG_ERR_LEAD, 4'b1000);
+    clear_with_strobe(REG_ERR_OVERFLOW, 4'b0110);
+    row_reference::expected_err_desc = 0;
+    row_reference::expected_err_pivot = 0;
+    row_reference::expected_err_lead = 0;
+    row_reference::expected_err_overflow = 0;
+    check_counters();
+
+    // Trace off
+    configure(32'hFFC0_0000, 1'b1, 1'b0);
+    stimulus::pivot_errors();
+    stimulus::rejections();
+    stimulus::good_descriptor();
+    checkpoint("trace off", 100000);
+    register_read(REG_TRACE_DROPS, drops);
+    if (drops != 32'd0) begin
+      fail($sformatf("TRACE_DROPS is %0d after a run with the trace off; expected 0", drops));
+    end
+
+    // Lengths that disagree with memory
+    stimulus::loose_rows();
+    idle(100000);
+    clear_error_counters();
+    check_memory("loose rows");
+    check_counters();
+    stimulus::segment_regions.delete();
+    configure(32'hFFC0_0000, 1'b1, 1'b1);
+    stimulus::good_descriptor();
+    stimulus::good_descriptor();
+    checkpoint("after loose rows", 100000);
+  endtask
+
+  task automatic clear_with_strobe(input logic [11:0] address, input logic [3:0] strobe);
+    logic [1:0] response;
+    bit done;
+    axi_write(address, stimulus::random32(), strobe, 0, 0, 0, response, done);
+    if (!done || response != RESP_OKAY) begin
+      fail($sformatf("axi: write of 0x%03h with strobe %04b gave response %0d; expected OKAY", address, strobe, response));
+    end
+  endtask
+
+  // THROTTLING
+  task automatic test_throttle();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit done;
+    bit busy_seen;
+    start(10, 5);
+    configure(32'h0200_0000, 1'b1, 1'b1);
+
+    // Writes held for long stretches
+    wr_ready_percent = 40;
+    stimulus::workload(5, 40, 20, 20);
+    clk_cycles(600);
+    wr_hold = 1;
+    clk_cycles(1500);
+    wr_hold = 0;
+    clk_cycles(300);
+    wr_hold = 1;
+    clk_cycles(600);
+    wr_hold = 0;
+    checkpoint("write backpressure", 200000);
+    default_peers();
+
+    // Read data with gaps
+    rdata_valid_percent = 35;
+    stimulus::workload(5, 40, 20, 20);
+    clk_cycles(500);
+    rdata_hold = 1;
+    clk_cycles(1000);
+    rdata_hold = 0;
+    checkpoint("read data gaps", 200000);
+    default_peers();
+
+    // Read requests held, with a shallow controller
+    rreq_ready_percent = 25;
+    read_queue_beats = 4;
+    read_latency_min = 60;
+    read_latency_max = 120;
+    stimulus::workload(4, 40, 20, 20);
+    clk_cycles(600);
+    rreq_hold = 1;
+    clk_cycles(1000);
+    rreq_hold = 0;
+    checkpoint("read request backpressure", 200000);
+    default_peers();
+
+    // Descriptor words with gaps inside packets
+    desc_valid_percent = 20;
+    stimulus::chain(6, 1, 12, 1'b1);
+    stimulus::dependent(3, 6, 80);
+    clk_cycles(400);
+    desc_hold = 1;
+    clk_cycles(800);
+    desc_hold = 0;
+    checkpoint("descriptor gaps", 200000);
+    default_peers();
+
+    // Trace held, so events are dropped
+    trace_ready_percent = 10;
+    stimulus::workload(4, 40, 20, 20);
+    stimulus::rejections();
+    clk_cycles(300);
+    trace_hold = 1;
+    clk_cycles(1000);
+    trace_hold = 0;
+    checkpoint("trace backpressure", 200000);
+    default_peers();
+
+    // Register traffic with slow response ready during row traffic
+    stimulus::workload(4, 40, 20, 20);
+    busy_seen = 0;
+    for (int i = 0; i < 6; i++) begin
+      axi_read(REG_STATUS, stimulus::random_range(0, 6), stimulus::random_range(10, 60), data, response, done);
+      if (!done || response != RESP_OKAY) begin
+        fail("axi: STATUS read with a slow rready did not complete with OKAY");
+      end
+      busy_seen |= data[0];
+      axi_write(REG_CONTROL, 32'h3, 4'hF, stimulus::random_range(0, 8), stimulus::random_range(0, 8),
+                stimulus::random_range(10, 60), response, done);
+      if (!done || response != RESP_OKAY) begin
+        fail("axi: CONTROL write with a slow bready did not complete with OKAY");
+      end
+      expect_register(REG_CONTROL, 32'h3, "CONTROL");
+    end
+    if (!busy_seen) begin
+      fail("STATUS.BUSY was never 1 while descriptors were running");
+    end
+    checkpoint("register traffic", 200000);
+
+    // Everything at once
+    read_latency_min = 4;
+    read_latency_max = 150;
+    rreq_ready_percent = 50;
+    rdata_valid_percent = 50;
+    wr_ready_percent = 50;
+    desc_valid_percent = 50;
+    trace_ready_percent = 30;
+    stimulus::workload(4, 50, 20, 20);
+    stimulus::chain(4, 1, 12, 1'b1);
+    stimulus::dependent(2, 6, 80);
+    checkpoint("all throttled", 300000);
+    default_peers();
+  endtask
+
+  // REGISTERS
+  task automatic test_axi();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] row_base;
+    logic [1:0] response;
+    logic [1:0] write_response;
+    bit done;
+    logic [11:0] unmapped[$];
+    longint unsigned accepted;
+    int unsigned pivot;
+    int unsigned targets[$];
+    start(10, 5);
+
+    // Reset values
+    expect_register(REG_ID, ID_VALUE, "ID");
+    expect_register(REG_CONTROL, 32'd0, "CONTROL");
+    expect_register(REG_ROW_BASE, 32'd0, "ROW_BASE");
+    check_counters();
+    expect_register(REG_TRACE_DROPS, 32'd0, "TRACE_DROPS");
+
+    // No descriptor is taken while ENABLE is 0
+    stimulus::current_base = 32'd0;
+    row_reference::trace_enabled = 1'b1;
+    register_write(REG_CONTROL, CONTROL_TRACE);
+    stimulus::good_descriptor();
+    clk_cycles(400);
+    if (u_sequencer.words_accepted != 0) begin
+      fail($sformatf("%0d descriptor words taken with ENABLE at 0", u_sequencer.words_accepted));
+    end
+    register_write(REG_CONTROL, CONTROL_TRACE | CONTROL_ENABLE);
+    checkpoint("enable", 50000);
+
+    // Write strobes
+    register_write(REG_CONTROL, 32'h0000_0000);
+    axi_write(REG_CONTROL, 32'hFFFF_FF03, 4'b1110, 0, 0, 0, response, done);
+    data = 32'd0;
+    register_read(REG_CONTROL, data);
+    if (data[1:0] != 2'b00) begin
+      fail($sformatf("CONTROL reads 0x%08h after a write without byte 0; expected bits 1:0 at 0", data));
+    end
+    axi_write(REG_CONTROL, 32'h0000_0003, 4'b0001, 0, 0, 0, response, done);
+    register_read(REG_CONTROL, data);
+    if (data[1:0] != 2'b11) begin
+      fail($sformatf("CONTROL reads 0x%08h after a byte 0 write; expected bits 1:0 at 3", data));
+    end
+    row_base = 32'd0;
+    for (int b = 0; b < 4; b++) begin
+      data = stimulus::random32();
+      axi_write(REG_ROW_BASE, data, 4'(1 << b), stimulus::random_range(0, 3), stimulus::random_range(0, 3), 0, response,
+                done);
+      row_base[8*b +: 8] = data[8*b +: 8];
+      expect_register(REG_ROW_BASE, row_base & 32'hFFFF_FC00, "ROW_BASE after a one-byte write");
+    end
+    data = stimulus::random32();
+    axi_write(REG_ROW_BASE, data, 4'b1010, 0, 0, 0, response, done);
+    row_base[31:24] = data[31:24];
+    row_base[15:8] = data[15:8];
+    expect_register(REG_ROW_BASE, row_base & 32'hFFFF_FC00, "ROW_BASE after a two-byte write");
+
+    // Unmapped offsets
+    unmapped = '{12'h02C, 12'h030, 12'h040, 12'h100, 12'h400, 12'h7FC, 12'hFFC};
+    foreach (unmapped[i]) begin
+      axi_read(unmapped[i], 0, 0, data, response, done);
+      if (!done || response != RESP_SLVERR || data != 32'd0) begin
+        fail($sformatf("axi: read of 0x%03h gave 0x%08h, response %0d; expected 0 with SLVERR", unmapped[i], data,
+                       response));
+      end
+      axi_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, 0, 0, 0, response, done);
+      if (!done || response != RESP_SLVERR) begin
+        fail($sformatf("axi: write of 0x%03h gave response %0d; expected SLVERR", unmapped[i], response));
+      end
+    end
+    expect_register(REG_CONTROL, 32'h3, "CONTROL after writes to unmapped offsets");
+    expect_register(REG_ROW_BASE, row_base & 32'hFFFF_FC00, "ROW_BASE after writes to unmapped offsets");
+
+    // Writes to read-only registers are ignored with OKAY
+    register_write(REG_ID, 32'h0);
+    register_write(REG_STATUS, 32'hFFFF_FFFF);
+    register_write(REG_DESC_DONE, 32'h0);
+    register_write(REG_ROWS_DONE, 32'h0);
+    expect_register(REG_ID, ID_VALUE, "ID after a write");
+    check_counters();
+
+    // Address and data in either order
+    for (int i = 0; i < 6; i++) begin
+      data = stimulus::random32();
+      axi_write(REG_ROW_BASE, data, 4'hF, (i % 2 == 0) ? i + 1 : 0, (i % 2 == 0) ? 0 : i + 1, i * 3, response, done);
+      if (!done || response != RESP_OKAY) begin
+        fail("axi: a write with address and data apart did not complete with OKAY");
+      end
+      axi_read(REG_ROW_BASE, i, i * 4, old_value, response, done);
+      if (old_value != (data & 32'hFFFF_FC00)) begin
+        fail($sformatf("ROW_BASE reads 0x%08h; expected 0x%08h", old_value, data & 32'hFFFF_FC00));
+      end
+    end
+
+    // Read and write in the same cycle
+    configure(32'h0300_0000, 1'b1, 1'b1);
+    for (int i = 0; i < 4; i++) begin
+      register_read(REG_ROW_BASE, old_value);
+      data = stimulus::random32();
+      axi_read_write(REG_ROW_BASE, REG_ROW_BASE, data, 4'hF, row_base, response, write_response, done);
+      check_same_cycle("ROW_BASE", old_value, data & 32'hFFFF_FC00, row_base);
+    end
+    configure(32'h0300_0000, 1'b1, 1'b1);
+    stimulus::rejections();
+    idle(50000);
+    register_read(REG_ERR_DESC, old_value);
+    axi_read_write(REG_ERR_DESC, REG_ERR_DESC, 32'd0, 4'hF, data, response, write_response, done);
+    check_same_cycle("ERR_DESC", old_value, 32'd0, data);
+    row_reference::expected_err_desc = 0;
+    register_read(REG_CONTROL, old_value);
+    axi_read_write(REG_CONTROL, REG_CONTROL, 32'h3, 4'hF, data, response, write_response, done);
+    check_same_cycle("CONTROL", old_value, 32'h3, data);
+
+    // BUSY while descriptors run
+    stimulus::workload(4, 30, 20, 0);
+    accepted = cycle;
+    data = 32'd0;
+    while (!data[0] && cycle - accepted < 2000) begin
+      register_read(REG_STATUS, data);
+    end
+    if (!data[0]) begin
+      fail("STATUS.BUSY did not rise while descriptors were running");
+    end
+    checkpoint("busy", 100000);
+
+    // Each descriptor uses the ROW_BASE of its header, also for a pivot id that the
+    // descriptor before named under another base.
+    pivot = stimulus::make_pivot(stimulus::random_range(16, 30000), 40, 200);
+    stimulus::targets_for(pivot, 8, 1'b1, targets);
+    stimulus::send(pivot, targets);
+    checkpoint("first base", 50000);
+    configure(32'h0340_0000, 1'b1, 1'b1);
+    stimulus::row_serial -= 9;
+    pivot = stimulus::make_pivot(stimulus::random_range(16, 30000), 40, 200);
+    stimulus::targets_for(pivot, 8, 1'b1, targets);
+    stimulus::send(pivot, targets);
+    checkpoint("second base, same row ids", 50000);
+  endtask
+
+  task automatic check_same_cycle(input string name, input logic [31:0] old_value, input logic [31:0] new_value,
+                                  input logic [31:0] seen);
+    logic [31:0] wanted;
+    longint unsigned written;
+    written = (u_axi.aw_cycle > u_axi.w_cycle) ? u_axi.aw_cycle : u_axi.w_cycle;
+    wanted = (u_axi.ar_cycle <= written) ? old_value : new_value;
+    if (seen != wanted) begin
+      fail($sformatf("%s read with a write (read taken at axi cycle %0d, write at %0d) gave 0x%08h; expected 0x%08h",
+                     name, u_axi.ar_cycle, written, seen, wanted));
+    end
+    if (u_axi.ar_cycle == written) begin
+      $display("%s: read and write taken in the same cycle", name);
+    end
+  endtask
+
+  // RESETS
+  task automatic traffic();
+    stimulus::workload(4, 40, 20, 20);
+    stimulus::chain(3, 1, 12, 1'b1);
+    stimulus::dependent(2, 6, 80);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [31:0] expected_control;
+    logic [31:0] expected_done;
+    logic [1:0] response;
+    bit done;
+    longint unsigned headers;
+
+    // Both resets at their minimum length from the start
+    start(8, 4);
+    configure(32'h0500_0000, 1'b1, 1'b1);
+    traffic();
+    checkpoint("after the first reset", 200000);
+
+    // rst_n alone in mid-traffic, with the AXI side still answering
+    for (int i = 0; i < 4; i++) begin
+      traffic();
+      clk_cycles(stimulus::random_range(200, 3000));
+      fork
+        reset_engine(i % 2, 8, 1'b1);
+        begin
+          clk_cycles(3);
+          axi_read(REG_CONTROL, 0, 0, data, response, done);
+          if (!done || data[1:0] != 2'b11) begin
+            fail($sformatf("CONTROL read during rst_n gave 0x%08h (done %0b); expected 3", data, done));
+          end
+        end
+      join
+      first_descriptor_after_reset();
+      checkpoint("rst_n in mid-traffic", 200000);
+    end
+
+    // axi_rst_n alone in mid-traffic: the engine finishes what it took and takes no more.
+    // The trace is off here, since the reset also clears TRACE_ENABLE.
+    for (int i = 0; i < 2; i++) begin
+      configure(stimulus::current_base, 1'b1, 1'b0);
+      traffic();
+      clk_cycles(stimulus::random_range(300, 1500));
+      reset_axi(i, 4, 1'b1);
+      clk_cycles(20);
+      headers = u_sequencer.headers_accepted;
+      clk_cycles(600);
+      if (descriptor_words.size() > 0 && u_sequencer.headers_accepted != headers) begin
+        fail("descriptors taken after axi_rst_n cleared ENABLE");
+      end
+      configure(stimulus::current_base, 1'b1, 1'b0);
+      checkpoint("axi_rst_n in mid-traffic", 200000);
+      configure(stimulus::current_base, 1'b1, 1'b1);
+    end
+
+    // Both together in mid-traffic
+    for (int i = 0; i < 2; i++) begin
+      traffic();
+      clk_cycles(stimulus::random_range(300, 2500));
+      reset_both(i, 8, 4, 1'b1);
+      configure(stimulus::current_base, 1'b1, 1'b1);
+      checkpoint("both resets in mid-traffic", 200000);
+    end
+
+    // Each reset in each clk cycle of a register transfer
+    for (int offset = 0; offset < 8; offset++) begin
+      expected_control = (offset % 2 == 0) ? 32'h1 : 32'h3;
+      row_reference::trace_enabled = expected_control[1];
+      fork
+        begin
+          axi_write(REG_CONTROL, expected_control, 4'hF, 0, 0, 0, response, done);
+          if (!done || response != RESP_OKAY) begin
+            fail($sformatf("CONTROL write with rst_n at offset %0d did not complete", offset));
+          end
+        end
+        begin
+          clk_cycles(offset);
+          reset_engine(-1, 8, 1'b1);
+        end
+      join
+      expect_register(REG_CONTROL, expected_control, "CONTROL after rst_n");
+      first_descriptor_after_reset();
+      checkpoint("rst_n during a register write", 50000);
+
+      stimulus::good_descriptor();
+      idle(50000);
+      expected_done = row_reference::expected_desc_done;
+      fork
+        begin
+          axi_read(REG_DESC_DONE, 0, 0, data, response, done);
+          if (!done || response != RESP_OKAY || (data != expected_done && data != 32'd0)) begin
+            fail($sformatf("DESC_DONE read with rst_n at offset %0d gave 0x%08h (done %0b)", offset, data, done));
+          end
+        end
+        begin
+          clk_cycles(offset);
+          reset_engine(-1, 8, 1'b1);
+        end
+      join
+      first_descriptor_after_reset();
+      checkpoint("rst_n during a register read", 50000);
+
+      fork
+        axi_write(REG_ROW_BASE, stimulus::current_base + 32'h0000_0400 * offset, 4'hF, 0, 0, 0, response, done);
+        begin
+          clk_cycles(offset);
+          reset_axi(-1, 4, 1'b1);
+        end
+      join
+      configure(stimulus::current_base, 1'b1, expected_control[1]);
+
+      fork
+        axi_read(REG_ID, 0, 0, data, response, done);
+        begin
+          clk_cycles(offset);
+          reset_both(-1, 8, 4, 1'b1);
+        end
+      join
+      if (done && data != ID_VALUE) begin
+        fail($sformatf("ID read during both resets gave 0x%08h", data));
+      end
+      configure(stimulus::current_base, 1'b1, expected_control[1]);
+      checkpoint("both resets during a register read", 50000);
+    end
+
+    traffic();
+    checkpoint("after the resets", 200000);
+  endtask
