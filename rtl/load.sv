@@ -1,0 +1,300 @@
+// Beat buffer and pivot port that write rows into the fill pair of the row store.
+module load
+  import engine_pkg::*;
+#(
+  localparam int STORED_W = LEN_W - 1             // stored entries of a row, length - 1
+)
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+
+  // LOAD PORT
+  input  logic load_valid,
+  input  logic [BEAT_W-1:0] load_data,
+  input  logic [SLOT_W-1:0] load_slot,
+  input  logic load_last,
+  output logic load_credit,
+
+  // PIVOT PORT
+  input  logic pivot_valid,
+  input  logic [ENTRY_W-1:0] pivot_entry,
+  input  logic pivot_last,
+
+  // FILL PAIR CONTEXT
+  input  logic [TARGETS_PER_LANE-1:0][STORED_W-1:0] target_stored,
+  output logic target_lead_valid,
+  output logic [SLOT_W-1:0] target_lead_slot,
+  output logic [ENTRY_W-1:0] target_lead_entry,
+  output logic target_loaded_valid,
+  output logic [SLOT_W-1:0] target_loaded_slot,
+  output logic pivot_lead_valid,
+  output logic [COL_W-1:0] pivot_lead_column,
+  output logic pivot_done_valid,
+  output logic [STORED_W-1:0] pivot_stored,
+
+  // BANK WRITES BY ENTRY PARITY
+  output logic [1:0] write_valid,
+  output logic [1:0][7:0] write_address,
+  output logic [1:0][ENTRY_W-1:0] write_entry
+);
+
+  localparam int BEAT_ENTRIES_W = ENTRIES_PER_BEAT * ENTRY_W;
+  localparam int POSITION_W = 3;
+
+  // LOAD PORT REGISTER
+  logic port_valid;
+  logic [BEAT_ENTRIES_W-1:0] port_data;
+  logic [SLOT_W-1:0] port_slot;
+  logic port_last;
+  logic port_clk;
+
+  clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (load_valid),
+    .test_mode (test_mode),
+    .gated_clk (port_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= load_valid;
+    end
+  end
+
+  always_ff @(posedge port_clk) begin
+    port_data <= load_data[BEAT_ENTRIES_W-1:0];
+    port_slot <= load_slot;
+    port_last <= load_last;
+  end
+
+  // ROW POSITION OF THE ARRIVING BEAT
+  logic [STORED_W-1:0] arrival_base;             // row index of the beat's first entry
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_base <= '0;
+    end else if (port_valid) begin
+      if (port_last) begin
+        arrival_base <= '0;
+      end else begin
+        arrival_base <= arrival_base + STORED_W'(ENTRIES_PER_BEAT);
+      end
+    end
+  end
+
+  // Entries past the row length carry no data, and the leading entry goes to the
+  // slot context instead of the banks.
+  logic [ENTRIES_PER_BEAT-1:0] arrival_pending;
+  logic [STORED_W-1:0] arrival_stored;
+
+  assign arrival_stored = target_stored[port_slot];
+
+  always_comb begin
+    for (int p = 0; p < ENTRIES_PER_BEAT; p++) begin
+      arrival_pending[p] = ({1'b0, arrival_base} + LEN_W'(p)) <= {1'b0, arrival_stored};
+    end
+    if (arrival_base == '0) begin
+      arrival_pending[0] = 1'b0;
+    end
+  end
+
+  assign target_lead_valid = port_valid && arrival_base == '0;
+  assign target_lead_slot = port_slot;
+  assign target_lead_entry = port_data[ENTRY_W-1:0];
+
+  // BEAT BUFFER
+  logic [1:0] buffer_valid;
+  logic buffer_head;
+  logic [1:0][BEAT_ENTRIES_W-1:0] buffer_data;
+  logic [1:0][SLOT_W-1:0] buffer_slot;
+  logic [1:0][STORED_W-1:0] buffer_base;
+  logic [1:0] buffer_last;
+  logic [1:0][ENTRIES_PER_BEAT-1:0] buffer_pending;
+  logic buffer_tail;
+  logic [1:0] buffer_fill;
+  logic [1:0] buffer_clk;
+
+  assign buffer_tail = buffer_valid[buffer_head] ? !buffer_head : buffer_head;
+
+  for (genvar k = 0; k < 2; k++) begin : g_buffer
+    assign buffer_fill[k] = port_valid && buffer_tail == 1'(k);
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (buffer_fill[k]),
+      .test_mode (test_mode),
+      .gated_clk (buffer_clk[k])
+    );
+
+    logic [BEAT_ENTRIES_W-1:0] data;
+    logic [SLOT_W-1:0] slot;
+    logic [STORED_W-1:0] base;
+    logic last;
+
+    always_ff @(posedge buffer_clk[k]) begin
+      data <= port_data;
+      slot <= port_slot;
+      base <= arrival_base;
+      last <= port_last;
+    end
+
+    assign buffer_data[k] = data;
+    assign buffer_slot[k] = slot;
+    assign buffer_base[k] = base;
+    assign buffer_last[k] = last;
+  end
+
+  // PIVOT PORT REGISTER
+  logic pivot_port_valid;
+  logic [ENTRY_W-1:0] pivot_port_entry;
+  logic pivot_port_last;
+  logic [STORED_W-1:0] pivot_index;               // row index of the registered entry
+  logic pivot_clk;
+
+  clock_gate u_pivot_gate (
+    .clk       (clk),
+    .enable    (pivot_valid),
+    .test_mode (test_mode),
+    .gated_clk (pivot_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pivot_port_valid <= 1'b0;
+      pivot_index <= '0;
+    end else begin
+      pivot_port_valid <= pivot_valid;
+      if (pivot_port_valid) begin
+        if (pivot_port_last) begin
+          pivot_index <= '0;
+        end else begin
+          pivot_index <= pivot_index + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge pivot_clk) begin
+    pivot_port_entry <= pivot_entry;
+    pivot_port_last <= pivot_last;
+  end
+
+  assign pivot_lead_valid = pivot_port_valid && pivot_index == '0;
+  assign pivot_lead_column = pivot_port_entry[ENTRY_W-1:VALUE_W];
+  assign pivot_done_valid = pivot_port_valid && pivot_port_last;
+  assign pivot_stored = pivot_index;
+
+  // WRITE SELECTION
+  // Each bank takes the first pending entry of its parity, from the head beat and
+  // then from the second beat. Pivot entries have priority on their bank.
+  // The pivot slot is stored one position up (row entry i at position i, not
+  // i - 1), so a pass starts its pivot and target reads on different banks.
+  logic [1:0] pivot_write;
+  logic [1:0][1:0][ENTRIES_PER_BEAT-1:0] candidate;  // [beat][parity]
+  logic [1:0][1:0] candidate_any;
+  logic [1:0][1:0][POSITION_W-1:0] candidate_position;
+  logic [1:0] load_write;
+  logic [1:0] load_beat;
+  logic [1:0][POSITION_W-1:0] load_position;
+  logic [1:0][1:0][ENTRIES_PER_BEAT-1:0] clear;      // [beat][parity]
+
+  assign pivot_write[0] = pivot_port_valid && pivot_index != '0 && !pivot_index[0];
+  assign pivot_write[1] = pivot_port_valid && pivot_index != '0 && pivot_index[0];
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      for (int e = 0; e < 2; e++) begin
+        for (int p = 0; p < ENTRIES_PER_BEAT; p++) begin
+          // stored index base + p - 1 has parity base[0] ^ p[0] ^ 1
+          candidate[k][e][p] = buffer_valid[k] && buffer_pending[k][p]
+                               && ((buffer_base[k][0] ^ 1'(p) ^ 1'b1) == 1'(e));
+        end
+        candidate_any[k][e] = |candidate[k][e];
+        candidate_position[k][e] = '0;
+        for (int p = ENTRIES_PER_BEAT - 1; p >= 0; p--) begin
+          if (candidate[k][e][p]) begin
+            candidate_position[k][e] = POSITION_W'(p);
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    clear = '0;
+    for (int e = 0; e < 2; e++) begin
+      load_beat[e] = candidate_any[buffer_head][e] ? buffer_head : !buffer_head;
+      load_write[e] = !pivot_write[e] && candidate_any[load_beat[e]][e];
+      load_position[e] = candidate_position[load_beat[e]][e];
+      if (load_write[e]) begin
+        clear[load_beat[e]][e][load_position[e]] = 1'b1;
+      end
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_write
+    logic [STORED_W-1:0] load_stored;
+
+    assign load_stored = buffer_base[load_beat[e]] + STORED_W'(load_position[e]) - 1'b1;
+
+    assign write_valid[e] = pivot_write[e] || load_write[e];
+    assign write_address[e] = pivot_write[e]
+                              ? {2'd0, pivot_index[STORED_W-1:1]}
+                              : {buffer_slot[load_beat[e]] + 2'd1, load_stored[STORED_W-1:1]};
+    assign write_entry[e] = pivot_write[e]
+                            ? pivot_port_entry
+                            : buffer_data[load_beat[e]][load_position[e]*ENTRY_W +: ENTRY_W];
+  end
+
+  // BUFFER RELEASE
+  // Only the head is released, one beat per cycle, so one credit pulse covers it.
+  logic [1:0][ENTRIES_PER_BEAT-1:0] pending_left;
+  logic head_release;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      pending_left[k] = buffer_pending[k] & ~(clear[k][0] | clear[k][1]);
+    end
+  end
+
+  assign head_release = buffer_valid[buffer_head] && pending_left[buffer_head] == '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_valid <= '0;
+      buffer_head <= 1'b0;
+      buffer_pending <= '0;
+      load_credit <= 1'b0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (buffer_fill[k]) begin
+          buffer_valid[k] <= 1'b1;
+          buffer_pending[k] <= arrival_pending;
+        end else if (head_release && buffer_head == 1'(k)) begin
+          buffer_valid[k] <= 1'b0;
+          buffer_pending[k] <= '0;
+        end else begin
+          buffer_pending[k] <= pending_left[k];
+        end
+      end
+      if (head_release) begin
+        buffer_head <= !buffer_head;
+      end
+      load_credit <= head_release;
+    end
+  end
+
+  assign target_loaded_valid = head_release && buffer_last[buffer_head];
+  assign target_loaded_slot = buffer_slot[buffer_head];
+
+  // Credits keep at most two beats in the buffer, so an arriving beat always finds room.
+  always_ff @(posedge clk) begin
+    if (rst_n && port_valid) begin
+      assert (!(buffer_valid[0] && buffer_valid[1]));
+    end
+  end
+
+endmodule
