@@ -7,11 +7,15 @@ step by step: area and pins against the floorplan, timing budgets across the
 partition boundaries and corners, the clock and power plans, and the design's own
 hazards. Each row is a fault shown by a failing case, and the plan was fixed
 before the RTL was written. A second review, made once the protocol between the
-top and the partitions had been fixed, added the cases S1 to S4. Later changes to
-the architecture are reviewed in the same way and add rows here.
+top and the partitions had been fixed, added the cases S1 to S4. The Murphi
+models of that protocol then found F1 to F4 (*Protocol model findings*), and the
+rules were changed as those rows state. Later changes to the architecture are
+reviewed in the same way and add rows here.
 
 The runs named below are runs of the top-level testbench. The Murphi models are
-those in ``model/protocol``.
+those in ``model/protocol``, run by ``make model``. Their ``model-faults`` target
+switches each repair off again and requires the model to fail. Where the models
+check an earlier form of a repair than the rule adopted, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -49,19 +53,26 @@ those in ``model/protocol``.
        (at least four stages at SS) comes first. With two pipeline registers in
        the top the loop takes 10 to 11 cycles.
      - high
-     - The loop is counted from the compare-and-advance register: at most five
-       multiply-subtract and fill stages, then the lane output, pivot fill port,
-       broadcast and lane pivot port registers, 9 in all. The top adds no
-       register on the loop, and the reciprocal follows separately.
-     - forward (latency assertion on every forwarded row)
+     - The loop is counted from the compare-and-advance register, with a budget
+       of 9 registers (up to five multiply-subtract and fill stages). The RTL has
+       four multiply-subtract stages with fill insertion beside them, then the
+       lane output, pivot fill port, broadcast and lane pivot port registers, 8
+       in all. The top adds no register on the loop, and the reciprocal follows
+       separately.
+     - ``scripts/loop`` (8 registers counted on the synthesized netlists of the
+       lane, the pivot partition and the top, fails above 9). The lane's
+       assertion that ``out_`` follows the compare register by exactly 5 cycles
+       and the top's ``forwarding_latency`` assertion (a direct fill entry on
+       ``pivot_`` 2 cycles later), in every run, with captured rows in forward.
    * - R4
      - Lanes 1 to 3 are still merging descriptor 0, with descriptor 1 in their
        fill pairs, when lane 0 sends descriptor 2's pivot. They have no place for
        it and take it about 700 cycles later, against 10 cycles for all four
        lanes.
      - high
-     - The lane holding the captured row merges it as soon as every lane has
-       started the current descriptor, so every fill pair is free when it
+     - The lane holding the captured row merges it ahead of its other targets,
+       but a lane that is ahead waits until no lane is on an earlier descriptor
+       (the rule as corrected for F1), so every fill pair is free when it
        arrives. A pivot buffer in each lane would also work, but it adds SRAMs
        beyond the 18 of the plan.
      - Murphi models (three descriptors), forward (uneven lanes, latency
@@ -187,3 +198,58 @@ those in ``model/protocol``.
        release, with T unchanged in memory. A captured row that ends empty
        without an error is an empty pivot, which is a pivot error.
      - Murphi models, errors (a captured row with an error)
+   * - F1
+     - Descriptors (P; T), (P; U), (T; U, P) on two lanes, with T and U on lane 1.
+       Lane 0 has no targets in either descriptor of P and moves on to the
+       continuation. Lane 1 is still on the first descriptor when T is captured,
+       and T waits for all lanes to be on one descriptor, which never happens.
+       Lane 1 never swaps and the broadcast of T's descriptor never starts
+       (deadlock).
+     - high
+     - Each lane's ``cmd_aligned`` is 1 when no lane is on an earlier descriptor,
+       so a lane that is behind merges its captured row at once and no lane
+       waits on a lane that is ahead. A row that starts while some lane's fill
+       pair holds another descriptor is stored and broadcast later.
+     - Murphi models, which fail with the earlier rule but check an earlier form
+       of the repair (the last unstarted row merges unaligned), not the adopted
+       rule. The forward run does not cover F1: the one continuation in it that
+       follows a descriptor holding the next pivot gives every lane targets, and
+       nothing shows a lane moving ahead while the captured row waits. Testbench
+       case to be added (a continuation that gives a lane no targets).
+   * - F2
+     - Descriptors (P; T, U), (T; P), (U; P) with T and U on different lanes.
+       Both are captured while unstarted, both lanes are aligned, and both rows
+       leave their lanes with ``out_fwd`` in the same cycles. The fill port
+       carries two rows and a pivot is corrupted.
+     - high
+     - A capture is requested only after the previous fill, captured or from
+       memory, has ended, so the fill port carries one captured row at a time.
+     - Murphi models, which fail without a repair but check an earlier form of it
+       (no buffer is claimed while a captured row is open), not the adopted rule.
+       No run captures two targets of one descriptor: testbench case to be
+       added.
+   * - F3
+     - (P; T) with T ending in a lead error, then (P; T). The second lookup of T
+       hits, T's token releases the index before the answer is taken, and the
+       dispatch then waits for a release that has already passed (deadlock). The
+       same happens on the pivot path after a refused capture.
+     - high
+     - The top keeps its own table of indexes in use, set at RESERVE and cleared
+       when it issues RELEASE. A descriptor waiting on a row waits on that table,
+       not on a release event.
+     - Murphi models, with the adopted rule. The dependent and forward runs wait
+       on rows close to their release, but nothing shows a release inside the
+       lookup window: testbench case to be added.
+   * - F4
+     - A lane marks a captured row and starts it in the same cycle, so the
+       capture answer and the row's first forwarded entry reach the top together.
+       A top that needs the answer first finds a forwarded entry that belongs to
+       no capture, and the pivot is staged without it.
+     - high
+     - The top keys the fill multiplexer on ``out_fwd`` of the captured lane, so
+       the answer and the first forwarded entry may arrive in the same cycle.
+     - Murphi pipeline model, which fails when the lane answers late but checks
+       only the order in which the lane answers first, not the adopted top rule.
+       The forward run sends every capture through the multiplexer, but the lane
+       as built answers before the row's first output, so the same cycle is not
+       reached: testbench case to be added.

@@ -633,7 +633,7 @@ Resets
 
 The minimum lengths, the cycle timing of assertion and release, and what a reset
 of one domain alone does are given in *Row-update engine specification*, section
-"Resets". At the ports this means:
+"Resets", which also numbers the edges named below. At the ports this means:
 
 .. list-table::
    :header-rows: 1
@@ -644,10 +644,16 @@ of one domain alone does are given in *Row-update engine specification*, section
      - During and after ``axi_rst_n``
    * - ``desc_ready``, ``row_rdata_ready``, ``row_rreq_valid``,
        ``row_wr_valid``, ``trace_valid``
-     - 0 during the reset and until the release has reached the partitions.
+     - 0 from edge 3 of the reset up to and including edge 4 after its release.
        ``desc_ready`` then rises if ``ENABLE`` is 1.
      - unchanged, except that ``desc_ready`` falls between packets because
        ``ENABLE`` returns to 0
+   * - ``row_rreq_beats``, ``row_wr_mask``, ``scan_out``
+     - known (0 or 1) from edge 3 of the reset on
+     - unchanged
+   * - ``row_rreq_addr``, ``row_wr_addr``, ``row_wr_data``, ``trace_data``
+     - defined only while their valid is 1
+     - unchanged
    * - AXI ready and valid outputs
      - unchanged, the port keeps working
      - 0 during the reset, and any transaction in progress is lost
@@ -658,7 +664,9 @@ of one domain alone does are given in *Row-update engine specification*, section
      - keep their values
      - return to 0
 
-No port accepts a transfer while the logic behind it is in reset.
+Every AXI output is known (0 or 1) from edge 3 of ``axi_rst_n`` on, except
+``axi_rdata``, which is defined only while ``axi_rvalid`` is 1. No port accepts a transfer while the logic behind it is in
+reset.
 
 
 Where requests meet
@@ -683,7 +691,12 @@ Where requests meet
        together, in any order, and the target is written only after the earlier
        pivot has been read in full.
    * - consecutive descriptors with the same pivot (a continuation)
-     - The staged pivot is reused and not read again.
+     - The staged pivot is reused and not read again when the descriptor's pivot
+       row id and ``ROW_BASE`` equal those of the descriptor accepted just before
+       it (rejected descriptors do not count) and that descriptor has not
+       finished yet. Otherwise the pivot is staged again, read from memory or
+       captured from a lane. Whether it is read again can thus depend on timing.
+       The result does not.
    * - a row named twice in one descriptor, or the pivot named as a target
      - The descriptor is rejected.
    * - a read of a row that is being written
@@ -723,9 +736,12 @@ These ports join the top to the partitions. They do not appear at the block's
 boundary, but each hardened partition is built and signed off against them.
 Every partition input is registered at the partition boundary and every output is
 driven by a register inside it. The top's wiring between partitions has no logic
-except the ``fill_`` multiplexer, which puts the captured lane's ``out_`` (where
-``out_valid`` and ``out_fwd`` are both 1) onto ``fill_`` without a register, and
-otherwise carries pivot entries read from memory.
+except the ``fill_`` multiplexer. It puts the ``out_`` entries and token of the
+lane that the top sent a CAPTURE to onto ``fill_`` without a register, in every
+cycle in which that lane's ``out_fwd`` is 1, and otherwise carries pivot entries
+read from memory. It follows ``out_fwd`` and not the capture answer, so the
+answer and the row's first forwarded output may reach the top in the same cycle.
+An entry read from memory waits while the captured lane sends.
 
 Every partition has ``clk``, ``rst_n`` (synchronous, active low, already
 synchronized and registered by the top), ``scan_en``, ``test_mode``,
@@ -736,6 +752,14 @@ synchronized and registered by the top), ``scan_en``, ``test_mode``,
 local entry below them. A descriptor's tag is its number, modulo 16, among the
 descriptors accepted since reset that were not rejected, counting from 0. Rejected
 descriptors take no tag, so the lanes see no gap.
+
+A lane clears its state one edge after the top, and the pivot partition one edge
+after the lanes, because it registers ``rst_n`` again at its boundary. Once a
+partition's reset has taken effect, each of its control outputs (valids, flags,
+tags, levels, credits, ``sb_resp_hit``, ``sb_resp_state`` and ``scan_out``) is
+known (0 or 1). Payload outputs (``out_entry``, ``out_len``, ``out_row``,
+``out_index``, ``sb_resp_index``, ``pivot_entry`` and ``pivot_recip``) are
+defined only while their valid is 1.
 
 Lane inputs, from the top:
 
@@ -772,7 +796,7 @@ Lane inputs, from the top:
      - TARGET: scoreboard index, returned on ``out_index``
    * - ``cmd_aligned``
      - 1
-     - level: all four lanes are merging the same descriptor
+     - level: no lane is on an earlier descriptor than this lane
    * - ``cmd_credit``
      - 1
      - pulse: one ``out_`` place freed in the top
@@ -892,7 +916,8 @@ Lane rules:
   Otherwise it answers 0. A marked row is merged next as soon as ``cmd_aligned``
   is 1 and the row is in the read pair, ahead of the lane's other remaining
   targets. Until then other targets may be merged. Every output cycle of a marked
-  row carries ``out_fwd`` = 1.
+  row carries ``out_fwd`` = 1. The answer must leave the lane no later than the
+  row's first output, and may leave in the same cycle.
 - The ``pivot_`` inputs are registered once, in the lane's pivot-port register,
   and written to the fill pair's pivot slot.
 
@@ -1006,20 +1031,28 @@ Pivot rules:
 
 The top drives these ports as follows:
 
-- A continuation claims the buffer of the previous descriptor and reads nothing.
-  Any other descriptor waits for a free buffer, claims it and looks up its pivot.
-  A hit in state waiting or resident sends CAPTURE to that lane. A miss, a hit in
-  another state, a refused capture, or a captured row that ends empty with an
-  error, leads to a read of the pivot from memory, after the release of the hit
-  entry if there was one.
+- The top keeps a table of the scoreboard indexes in use. An index is set at
+  RESERVE and cleared when the top issues RELEASE. Every wait on a hit entry
+  below lasts until its index is clear in this table, so a release issued before
+  the LOOKUP answer arrives is not missed.
+- A continuation (as defined in "Where requests meet") claims the buffer of the
+  previous descriptor and reads nothing. Any other descriptor waits for a free
+  buffer, claims it and looks up its pivot. A hit in state waiting or resident
+  sends CAPTURE to that lane, once the previous fill, captured or from memory, has
+  ended. A miss, a hit in another state, a refused capture, or a captured row that
+  ends empty with an error, leads to a read of the pivot from memory, after the
+  hit entry's index is clear if there was one.
 - A captured fill is direct if, at the row's first output, the descriptor is the
   next to broadcast, all lanes show the previous tag and no broadcast is busy.
-  Otherwise it is stored and broadcast later.
+  Otherwise it is stored and broadcast later. A row that starts while some lane's
+  fill pair still holds another descriptor is therefore always stored.
 - Each target is then looked up, and the descriptor waits while any of them hits
-  until that entry is released. The top then chooses lanes, reserves an index per
-  target (waiting for a free one in that lane), sends HEADER to every lane, even
-  with a count of 0, sends TARGET commands once the lane's fill pair is free, and
-  requests the reads.
+  until that entry's index is clear. The top then chooses lanes, reserves an
+  index per target (waiting for a free one in that lane), sends HEADER to every
+  lane, even with a count of 0, sends TARGET commands once the lane's fill pair
+  is free, and requests the reads.
+- The top drives each lane's ``cmd_aligned`` to 1 when every other lane's
+  ``out_tag`` equals this lane's ``out_tag`` or the next tag (modulo 16).
 - A target's state becomes resident when its last beat has been loaded, emitting
   at its first output and writing at its token. It is released when its last beat
   has been accepted on ``row_wr``, or at its token if it writes nothing.

@@ -136,8 +136,8 @@ more do not hold the lanes back.
 A descriptor is a packet of 64-bit words. Its header names the pivot row and its
 length, and each of the following 1 to 12 words names one target row and its
 length. A pivot with more than twelve targets is sent as several consecutive
-descriptors that name the same pivot (continuations), and the engine then reuses
-the staged pivot without reading it again.
+descriptors that name the same pivot (continuations), and the engine then
+normally reuses the staged pivot without reading it again.
 
 The lengths in a descriptor are authoritative. The host's symbolic factorization
 knows every row's structure in advance, because an exact cancellation keeps its
@@ -163,12 +163,15 @@ In normal operation a descriptor passes through these steps:
 1. Intake accepts the descriptor's words and checks them. A descriptor that names
    a row twice, names its pivot as a target, or has a length or target count out
    of range is rejected and changes nothing.
-2. The pivot is looked up in the scoreboard. A continuation reuses the staged
-   pivot. A pivot that is a target of an earlier descriptor and has not started to
-   leave its lane is captured from that lane's output (forwarding). Any other
-   pivot is read from memory, after its write-back if it is in flight. Either way
-   it goes into a free staging buffer, its reciprocal is computed, and it is
-   broadcast to all four lanes.
+2. A continuation reuses the staged pivot. A descriptor is a continuation when
+   its pivot row id and its ``ROW_BASE`` equal those of the descriptor accepted
+   just before it (rejected descriptors do not count) and that descriptor has not
+   finished yet. Every other descriptor stages its pivot again, and looks it up in
+   the scoreboard first. A pivot that is a target of an earlier descriptor and
+   has not started to leave its lane is captured from that lane's output
+   (forwarding). Any other pivot is read from memory, after its write-back if it
+   is in flight. Either way it goes into a free staging buffer, its reciprocal is
+   computed, and it is broadcast to all four lanes.
 3. Every target is looked up next. A target that is still in flight from an
    earlier descriptor holds the new descriptor at intake until that row's
    write-back has been accepted, so each row has at most one scoreboard entry.
@@ -192,6 +195,13 @@ In normal operation a descriptor passes through these steps:
 A scoreboard entry moves through four states: waiting (reserved, beats still
 loading), resident (loaded), emitting (its first output has left the lane) and
 writing (its token has left the lane).
+
+The top keeps its own table of the scoreboard indexes in use. An index is set
+there at RESERVE and cleared when the top issues RELEASE. A descriptor that waits
+on a row in flight, as its pivot or as a target, waits until that row's index is
+clear in this table. It does not wait for a release event, because the release
+can come before the lookup answer that names the index. Only the top reserves
+indexes, so an index cannot be reused while a descriptor waits on it.
 
 Two properties of the lane keep the merge at full rate. Both compared columns come
 from registered prefetch queues, so the compare-and-advance loop (a 16-bit
@@ -280,57 +290,76 @@ register on the loop its cycle:
    * - 0
      - compare-and-advance register that decides the entry
      - lane
-   * - 1 to 5
-     - multiply-subtract and fill-insertion stages (at most five)
+   * - 1 to 4
+     - multiply-subtract stages, with fill insertion beside them
      - lane
-   * - 6
+   * - 5
      - lane output register (``out_`` ports)
      - lane
-   * - 7
+   * - 6
      - fill-port register
      - pivot
-   * - 8
+   * - 7
      - broadcast register (``pivot_`` ports)
      - pivot
-   * - 9
+   * - 8
      - pivot-port register
      - each lane
 
-The entry is thus in every lane's pivot-port register 9 cycles after the
-decision, one cycle inside the requirement. The lane's own part is at most 6
-cycles and has no stall after the compare, and an assertion in the lane checks
-it. The top adds no register on the loop. Its fill multiplexer is combinational,
-and the longest hop, about 200 um from ``u_pivot`` to ``u_lane0`` or ``u_lane3``,
-takes well under half a cycle with repeaters in the band. The reciprocal of the
-new pivot follows its entries and is needed only when a lane forms its first
-multiplier.
+The entry is thus in every lane's pivot-port register 8 cycles after the
+decision. We budgeted 9 registers, with up to five multiply-subtract and
+fill-insertion stages, and the RTL needs four of them. Our own script
+(``scripts/loop``) counts the registers on this loop in the synthesized netlists
+of the lane, the pivot partition and the top, and fails above 9. The lane's own
+part is a constant 5 cycles with no stall after the compare (the partition ports
+allow up to 6), and an assertion in the lane checks it. An assertion in the top
+checks that a directly forwarded entry is on the ``pivot_`` ports two cycles
+after it left the lane. The top adds no register on the loop. Its fill
+multiplexer is combinational, and the longest hop, about 200 um from ``u_pivot``
+to ``u_lane0`` or ``u_lane3``, takes well under half a cycle with repeaters in the
+band. The reciprocal of the new pivot follows its entries and is needed only when
+a lane forms its first multiplier.
 
-Three rules keep the fast path correct:
+These rules keep the fast path correct:
 
 - Only a row in state waiting or resident is captured. The lane that holds it
   marks it and answers whether it has started to emit. A row that has started to
   emit, or is being written, is never captured, because the staging buffer would
   miss its first entries. Its pivot is read from memory after the write-back.
-- Every lane must have a free fill pair when the row arrives. The lane that holds
-  the captured row therefore merges it as soon as all four lanes are merging the
-  current descriptor, ahead of its other remaining targets.
-- The captured row goes straight to the lanes (a direct broadcast) only if, at its
-  first output, descriptor k+1 is the next to broadcast, every lane is merging
-  descriptor k and no broadcast is in progress. Otherwise it is stored in the
-  staging buffer and broadcast later, so it cannot overwrite a pivot copy that a
-  continuation still needs.
+- The top drives each lane's ``cmd_aligned`` to 1 when no lane is on an earlier
+  descriptor than that lane. Lanes are at most one descriptor apart, so this
+  means that every other lane shows this lane's tag or the next one. A captured
+  row is merged as soon as its lane's ``cmd_aligned`` is 1 and the row is in the
+  read pair, ahead of the lane's other remaining targets. A lane that is ahead
+  therefore waits for the lanes behind it, so that every fill pair is free when
+  the row arrives, but a lane that is behind never waits for a lane that is
+  ahead. This removes a deadlock of the earlier rule, which waited until all
+  four lanes were on the same descriptor. A continuation that gave some lane no
+  targets let that lane move on while the captured row's lane was still behind,
+  and the two could never line up again.
+- The captured row goes straight to the lanes (a direct broadcast) only if, at
+  its first output, its descriptor is the next to broadcast, every lane shows the
+  previous descriptor's tag and no broadcast is in progress. A row that starts
+  while some lane's fill pair still holds another descriptor, as when its own
+  lane is behind, is stored in the staging buffer and broadcast later. It then
+  cannot overwrite a pivot copy that a continuation still needs.
+- The fill port carries one captured row at a time. The top requests a new
+  capture only after the previous fill, captured or from memory, has ended.
+- The top selects the captured lane onto the fill port by that lane's
+  ``out_fwd``, not by its capture answer, so the answer and the row's first
+  forwarded entry may arrive in the same cycle.
 
 A staging buffer counts the descriptors that still need its pivot and is free
 only when the count is zero and no fill or broadcast is active. A captured row
 that ends with an error token and no entries cancels the capture, and the pivot
-is read from memory after that row's release (the row is unchanged in memory). A
-captured row that ends empty without an error is an empty pivot, which is a pivot
-error for descriptor k+1.
+is read from memory once that row's index is clear in the top's table (the row is
+unchanged in memory). A captured row that ends empty without an error is an empty
+pivot, which is a pivot error for descriptor k+1.
 
 The sequencer keeps the fast path common by putting the next pivot's row in the
 last descriptor of the current pivot, after any continuations. Without it the
-pivot still comes from memory after its write-back, at a lower rate but with the
-same result.
+pivot still comes from memory after its write-back, or is captured and stored,
+at a lower rate but with the same result.
 
 
 Performance and the known limitation
@@ -445,9 +474,10 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk`` domain.
 Each is asserted asynchronously at its port, passes a two-stage ``sync_2ff`` in
-the top, and is then used as a synchronous reset of control state. ``rst_n`` is
-registered once more on its way into each partition. Both clocks must run while
-either reset is low. The peers on each domain's interfaces are reset with it: the
+the top, and is then used as a synchronous reset of control state. The top
+registers ``rst_n`` once more on its way into each partition, and the pivot
+partition registers it again at its boundary. Both clocks must run while either
+reset is low. The peers on each domain's interfaces are reset with it: the
 memory controller's streams and the sequencer with ``rst_n``, the AXI master with
 ``axi_rst_n``.
 
@@ -470,11 +500,15 @@ sampled low. The minimum lengths follow from the depth of each reset's path:
    * - second synchronizer stage, then the top's registers clear
      - 2
      - 2
-   * - partition reset register, then the partitions clear
+   * - partition reset register in the top, then the lanes clear
+     - 1
+     -
+   * - reset register at the pivot partition's boundary, then the pivot
+       partition clears
      - 1
      -
    * - path to the last register
-     - 5
+     - 6
      - 4
    * - minimum length
      - 8
@@ -482,7 +516,7 @@ sampled low. The minimum lengths follow from the depth of each reset's path:
 
 A reset must stay low at its port until it has reached the last register of its
 domain, so its minimum length is at least its path. ``axi_rst_n`` needs 4
-``axi_clk`` cycles (8 ns). We round ``rst_n`` up from 5 to 8 ``clk`` cycles so
+``axi_clk`` cycles (8 ns). We round ``rst_n`` up from 6 to 8 ``clk`` cycles so
 that both resets have the same 8 ns minimum and one pulse of that length serves
 both. Every ``clk`` register then sees at least four reset edges together,
 which covers a hand-off between the clocks (two ``clk`` edges per ``axi_clk``
@@ -490,16 +524,26 @@ cycle) that is in progress when the reset falls.
 
 Let edge 1 be the first rising edge at which the port is sampled low. The top's
 registers clear at edge 3, so every output of the domain that can start or accept
-a transfer is low from edge 3 on, within 3 cycles of the fall. The partitions
-clear at edge 4. A port edge inside the first stage's setup window may be seen
-one edge late, at either end of the reset.
+a transfer is low from edge 3 on, within 3 cycles of the fall. The lanes clear at
+edge 4 and the pivot partition at edge 5. A port edge inside the first stage's
+setup window may be seen one edge late, at either end of the reset.
+
+Once the reset has taken effect at a level, every control output of that level
+is known (0 or 1) and stays known. This holds for the top's ports from edge 3,
+for the lanes from edge 4 and for the pivot partition from edge 5. Control
+outputs are the valids, readies, flags, responses, tags, levels and credits, and
+also ``row_rreq_beats``, ``row_wr_mask`` and ``scan_out``. Payload outputs
+(addresses, data, entries, row ids, indexes, lengths and the reciprocal) are
+defined only while their valid is 1.
 
 On release, with edge 1 now the first rising edge at which the port is sampled
 high:
 
-- ``rst_n``: the top runs from edge 3 and the partitions from edge 4.
-  ``desc_ready`` rises 4 ``clk`` cycles after ``rst_n`` rises, right after edge 4
-  if ``ENABLE`` is set, so the first descriptor word can be accepted at edge 5.
+- ``rst_n``: the top runs from edge 3, the lanes from edge 4 and the pivot
+  partition from edge 5. ``desc_ready`` rises 4 ``clk`` cycles after ``rst_n``
+  rises, right after edge 4 if ``ENABLE`` is set, so the first descriptor word
+  can be accepted at edge 5. That descriptor's first command reaches the pivot
+  partition some cycles later, when the partition is already running.
   ``row_rdata_ready`` and the domain's valid outputs are low at every edge up to
   and including edge 4.
 - ``axi_rst_n``: the control registers run from edge 3, and no AXI handshake
@@ -527,6 +571,11 @@ A reset of the ``axi_clk`` domain alone does this:
 No port accepts a transfer while the logic behind it is in reset. What each port
 shows during each reset is listed in *Row-update engine interface*, section
 "Resets".
+
+The assertions in the RTL are disabled while the reset of their module is
+asserted. The RTL testbench does not start from a random state. Power-up from a
+random state is exercised by the gate-level simulations of sign-off, which run
+every testbench run from three random start states and from all ones.
 
 
 Modes and scan
@@ -772,3 +821,41 @@ before their RTL is written. The models sit in ``model/protocol`` and check
 ownership, data, order and deadlock at three descriptors, two lanes and three
 rows. That is the smallest size at which a continuation descriptor and a late
 lookup of a forwarded row are both reached. ``make model`` runs them outside CI.
+Their results and what they leave out are in *Protocol model findings*.
+
+The models found three faults in the first form of the rules and a missing
+rule (F4). The rules in this specification and in *Row-update engine interface*
+are the corrected ones:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Finding
+     - Fault
+     - Rule now
+   * - F1
+     - A captured row waited until all four lanes were on one descriptor. After a
+       continuation that gave a lane no targets, that lane moved on and the
+       engine deadlocked.
+     - ``cmd_aligned`` of a lane is 1 when no lane is on an earlier descriptor,
+       so a lane that is behind merges its captured row at once (section
+       "Forwarding").
+   * - F2
+     - Two captured rows could leave their lanes together and meet on the fill
+       port.
+     - A capture is requested only after the previous captured or memory fill
+       has ended.
+   * - F3
+     - A wait for a release event missed a release that came before the lookup
+       answer, and the engine deadlocked.
+     - Waits read the top's own table of indexes in use (section "Operation").
+   * - F4
+     - A capture answer that arrived with the row's first forwarded entry left
+       the entry without a capture.
+     - The fill multiplexer follows ``out_fwd`` of the captured lane, so both may
+       arrive in the same cycle.
+
+The models check the F3 rule as written here. For F1, F2 and F4 they carry an
+earlier form of the repair (see *Protocol model findings*), and they have not yet
+been run with the rules above.
