@@ -237,7 +237,7 @@ module row_update_engine_tb;
     end
   end
 
-  // TIMING HELPERS
+  // TIMING TASKS
   task automatic clk_cycles(input int count);
     repeat (count) @(posedge clk);
   endtask

@@ -3,7 +3,7 @@ const
   MAXTARGETS: 2;
   LOADQ: 4;                    -- target reads in flight
 
-  -- Repairs of the contract rules. With any of them false the model fails.
+  -- Repairs of the first protocol rules. With any of them false the model fails.
   FIX_ALIGN: true;             -- a marked row that is the last one left is merged unaligned
   FIX_ONE_CAPTURE: true;       -- no CAPTURE while an earlier captured row has not ended
   RELEASE_LEVEL: true;         -- a release wait reads the index table, not a release event

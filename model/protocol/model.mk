@@ -38,7 +38,7 @@ $(MODEL_NAMES:%=model-%): model-%: $(MODEL_BUILD)/%
 	echo "model $*: exit $$status after $$((end - start)) s"; \
 	test $$status -eq 0
 
-# Each contract rule that the models repair is switched back once, and the
+# Each first protocol rule that the models repair is switched back once, and the
 # verifier must then fail with the expected error.
 model-faults:
 	@mkdir -p $(MODEL_BUILD)

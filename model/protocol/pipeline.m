@@ -8,7 +8,7 @@ const
   RDQ: 6;                      -- read stream requests
   WRQ: 4;                      -- write-back rows
 
-  -- Repairs of the contract rules and the lane answer order. With any of them
+  -- Repairs of the first protocol rules and the lane answer order. With any of them
   -- false the model fails.
   FIX_ALIGN: true;             -- a marked row that is the last one left is merged unaligned
   FIX_ONE_CAPTURE: true;       -- no CAPTURE while an earlier captured row has not ended

@@ -464,7 +464,7 @@ module pivot_tb;
     end
   end
 
-  // HELPERS
+  // SUPPORT TASKS
   task automatic idle(int cycles);
     repeat (cycles) @(negedge clk);
   endtask
