@@ -1,0 +1,166 @@
+FLOW_HOME ?= /opt/orfs/flow
+SHELL := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+NUM_CORES := 8
+LEVELS := lane pivot row_update_engine
+PARTITIONS := lane pivot
+
+# SOURCES
+# STUB names a folder of stand-in modules for flow work while the RTL is incomplete.
+RTL := rtl/engine_pkg.sv $(filter-out rtl/engine_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+STUB ?=
+RTL += $(if $(STUB),$(filter-out $(addprefix $(STUB)/,$(notdir $(RTL))),$(sort $(wildcard $(STUB)/*.sv))))
+
+# TOOLS
+# The platform sets DONT_USE_CELLS after the design's configuration, so the
+# list goes on the command line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+OPENROAD := $(shell command -v openroad)
+YOSYS := $(shell command -v yosys)
+TOOL_VERSIONS := $(shell openroad -version 2>/dev/null | head -1) $(shell yosys -V 2>/dev/null)
+
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
+	FLOW_RTL='$(abspath $(RTL))' NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+	OPENROAD_EXE=$(OPENROAD) OPENSTA_EXE=$(OPENROAD) YOSYS_EXE=$(YOSYS)
+results = build/$(1)/results/asap7/$(1)/base
+reports = build/$(1)/reports/asap7/$(1)/base
+
+# The files under flow/STAGE that a level's configuration names.
+hooks = $(sort $(filter flow/$(2)/%,$(subst $$(FLOW_ROOT)/,,$(shell cat flow/common.mk flow/$(1)/config.mk))))
+
+# CONTENT HASHES
+# A stage's stamp holds the hash of its inputs' contents and of the settings
+# that reach it, and its done file the hash it was last built from. The stamp
+# is rewritten only when the hash changes, and it is dated back to the done
+# file when the hash is the one built from, so a stage reruns on a change of
+# content and never on a file's date alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ for file in $(1); do echo "$$file $$(sha256sum < $$file | cut -c1-64)"; done; echo '$(subst ',,$(2))'; } \
+		| sha256sum | cut -c1-64 > $@.new
+	@if [ -f $(@:.hash=.done) ] && cmp -s $@.new $(@:.hash=.done); then mv $@.new $@; touch -r $(@:.hash=.done) $@; \
+	elif cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs of $(@D) changed"; fi
+endef
+
+# A stage whose output is gone runs again whatever its stamp says.
+missing = $(if $(wildcard $(1)),,FORCE)
+
+.PHONY: all ci clean top FORCE $(LEVELS) $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) check-$(level) clean-$(level)) \
+	$(foreach level,$(PARTITIONS),views-$(level))
+all: $(LEVELS)
+FORCE:
+
+build:
+	mkdir -p "$$(readlink -m build)"
+
+# SYNTHESIS BY LEVEL
+# The top's synthesis sees the partitions as black boxes and no views, so that
+# it can run beside theirs; its floorplan reads their views. The macros' Liberty
+# stays, so that the partitions' sources parse.
+MACRO_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.lib fakeregfile_128x64.lib)
+# The pivot partition meets timing with room, so its synthesis maps no SLVT
+# cell; repair may still swap critical cells to SLVT.
+SYNTH_OVERRIDES_pivot := DONT_USE_CELLS='$(DONT_USE) *_ASAP7_75t_SL'
+SYNTH_OVERRIDES_row_update_engine := ADDITIONAL_LEFS= ADDITIONAL_LIBS='$(MACRO_LIBS)' ADDITIONAL_SLOW_LIBS= ADDITIONAL_FAST_LIBS= ADDITIONAL_TYPICAL_LIBS=
+FLOORPLAN_DEPENDS_row_update_engine := $(foreach level,$(PARTITIONS),build/$(level)/stamps/views.done)
+FLOORPLAN_VIEWS_row_update_engine = $(wildcard $(foreach level,$(PARTITIONS),build/$(level)/views/*))
+
+# Other work shares build/LEVEL, so a clean removes only what the flow writes.
+FLOW_OUTPUTS := logs objects reports results stamps views cells.txt synth.v floorplan.odb place.odb timing_place.txt
+
+# LEVELS
+# synth:     Yosys netlist (synth.v), cell count
+# floorplan: scan swap, outline, pins, macros, taps, power grid
+# place:     global placement, scan stitching, placed timing
+# views:     abstract LEF and Liberty at each corner of a partition, for the top
+define LEVEL
+$(1): place-$(1)
+synth-$(1): build/$(1)/stamps/synth.done
+floorplan-$(1): build/$(1)/stamps/floorplan.done
+place-$(1): build/$(1)/stamps/place.done build/$(1)/stamps/timing.done
+clean-$(1):
+	rm -rf $$(addprefix build/$(1)/,$$(FLOW_OUTPUTS))
+
+check-$(1): build/$(1)/stamps/place.done
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan \
+		CHECK_LEVEL=$(1) CHECK_ODB=$(CURDIR)/build/$(1)/place.odb
+
+build/$(1)/stamps/synth.hash: FORCE | build
+	$$(call stamp,$$(RTL) flow/common.mk flow/$(1)/config.mk constraints/$(1)/func.sdc $$(call hooks,$(1),synth),$$(DONT_USE) $$(SYNTH_OVERRIDES_$(1)) $$(TOOL_VERSIONS))
+
+build/$(1)/stamps/synth.done: build/$(1)/stamps/synth.hash $$(call missing,build/$(1)/synth.v)
+	rm -f $(call results,$(1))/clock_period.txt
+	$$(call orfs,$(1)) $$(SYNTH_OVERRIDES_$(1)) do-yosys-canonicalize do-yosys
+	cp $(call results,$(1))/1_2_yosys.v build/$(1)/synth.v
+	python3 flow/synth/cell_count.py $(call reports,$(1))/synth_stat.txt $(1) > build/$(1)/cells.txt
+	cat build/$(1)/cells.txt
+	cp $$< $$@
+
+build/$(1)/stamps/floorplan.hash: build/$(1)/stamps/synth.done $$(FLOORPLAN_DEPENDS_$(1)) FORCE
+	$$(call stamp,build/$(1)/synth.v flow/common.mk flow/$(1)/config.mk constraints/$(1)/func.sdc \
+		$$(call hooks,$(1),floorplan) $$(FLOORPLAN_VIEWS_$(1)),$$(DONT_USE) $$(TOOL_VERSIONS) $(NUM_CORES))
+
+build/$(1)/stamps/floorplan.done: build/$(1)/stamps/floorplan.hash $$(call missing,build/$(1)/floorplan.odb)
+	$$(call orfs,$(1)) do-1_synth do-floorplan
+	cp $(call results,$(1))/2_floorplan.odb build/$(1)/floorplan.odb
+	cp $$< $$@
+
+build/$(1)/stamps/place.hash: build/$(1)/stamps/floorplan.done FORCE
+	$$(call stamp,build/$(1)/floorplan.odb $(call results,$(1))/2_floorplan.sdc flow/common.mk flow/$(1)/config.mk \
+		$$(call hooks,$(1),place),$$(DONT_USE) $$(TOOL_VERSIONS) $(NUM_CORES))
+
+build/$(1)/stamps/place.done: build/$(1)/stamps/place.hash $$(call missing,build/$(1)/place.odb)
+	$$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(call results,$(1))/3_3_place_gp.odb build/$(1)/place.odb
+	cp $$< $$@
+
+build/$(1)/stamps/timing.hash: build/$(1)/stamps/place.done FORCE
+	$$(call stamp,build/$(1)/place.odb constraints/$(1)/func.sdc constraints/$(1)/shift.sdc \
+		flow/place/report_timing.tcl flow/common.mk flow/$(1)/config.mk,$$(TOOL_VERSIONS) $(NUM_CORES))
+
+build/$(1)/stamps/timing.done: build/$(1)/stamps/timing.hash $$(call missing,build/$(1)/timing_place.txt)
+	rm -f build/$(1)/timing_place.txt
+	for mode in func shift; do \
+		$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/place/report_timing.tcl RUN_LOG_NAME_STEM=3_9_timing_$$$$mode \
+			TIMING_ODB=$(CURDIR)/build/$(1)/place.odb TIMING_SDC=$(CURDIR)/constraints/$(1)/$$$$mode.sdc \
+			TIMING_MODE=$$$$mode TIMING_REPORT=$(CURDIR)/build/$(1)/timing_place.txt > /dev/null; \
+	done
+	grep -A12 "^== " build/$(1)/timing_place.txt | grep -v "^Startpoint" || true
+	cp $$< $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call LEVEL,$(level))))
+
+# PARTITION VIEWS
+# The top reads each partition through an abstract LEF and one Liberty view per
+# corner, written from the partition's placed database. Each view is written in
+# a session with that corner alone.
+define VIEWS
+views-$(1): build/$(1)/stamps/views.done
+build/$(1)/stamps/views.hash: build/$(1)/stamps/place.done FORCE
+	$$(call stamp,build/$(1)/place.odb constraints/$(1)/func.sdc flow/views/write_views.tcl \
+		flow/common.mk flow/$(1)/config.mk,$$(TOOL_VERSIONS) $(NUM_CORES))
+
+build/$(1)/stamps/views.done: build/$(1)/stamps/views.hash $$(call missing,build/$(1)/views/$(1).lef)
+	mkdir -p build/$(1)/views
+	for corner in slow typical fast; do \
+		$$(call orfs,$(1)) run CORNERS=$$$$corner RUN_SCRIPT=$(CURDIR)/flow/views/write_views.tcl \
+			RUN_LOG_NAME_STEM=views_$$$$corner VIEW_ODB=$(CURDIR)/build/$(1)/place.odb \
+			VIEW_DIR=$(CURDIR)/build/$(1)/views VIEW_CORNER=$$$$corner; \
+	done
+	cp $$< $$@
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call VIEWS,$(level))))
+
+top: row_update_engine
+
+# CONTINUOUS INTEGRATION
+ci: | build
+	scripts/ci.sh
+
+clean: $(foreach level,$(LEVELS),clean-$(level))
+	rm -rf build/signoff-ci

@@ -1,0 +1,51 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name axi_clk -period 10000 [get_ports axi_clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -setup 40 [get_clocks axi_clk]
+set_clock_uncertainty -hold 8 [get_clocks {clk axi_clk}]
+
+# TEST PINS
+# shift mode: scan flops take SI
+set_case_analysis 1 [get_ports scan_en]
+# shift mode: clock gates pass every edge
+set_case_analysis 1 [get_ports test_mode]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+set_load 4 [all_outputs]
+
+# RESETS
+# rst_n and axi_rst_n are asynchronous at their ports and feed only the first
+# stage of their two-flop synchronizers. The bound keeps each wire from the
+# southwest corner short.
+set_max_delay 500 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+# Hold has no meaning on an asynchronous input; the synchronizer takes its place.
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set axi [at_mean_arrival axi_clk]
+
+# memory streams, descriptors, trace and test; chain 12 holds the axi_clk flops
+set core_inputs [get_ports {row_* desc_* trace_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]} -filter "direction == input"]
+set core_outputs [get_ports {row_* desc_* trace_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]} -filter "direction == output"]
+set_input_delay {*}$core -max 2000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 2000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# control registers and the axi_clk chain
+set axi_inputs [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready scan_in[12]}]
+set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*] scan_out[12]}]
+set_input_delay {*}$axi -max 2000 $axi_inputs
+set_input_delay {*}$axi -min 0 $axi_inputs
+set_output_delay {*}$axi -max 2000 $axi_outputs
+set_output_delay {*}$axi -min 0 $axi_outputs

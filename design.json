@@ -1,0 +1,98 @@
+{
+  "top": "row_update_engine",
+  "files": [
+    "rtl/engine_pkg.sv",
+    "rtl/booth_product_tree.sv",
+    "rtl/broadcast.sv",
+    "rtl/carry_save_adder.sv",
+    "rtl/clock_gate.sv",
+    "rtl/completion.sv",
+    "rtl/control_regs.sv",
+    "rtl/dispatch.sv",
+    "rtl/event_counters.sv",
+    "rtl/fill_insert.sv",
+    "rtl/fill_mux.sv",
+    "rtl/forward.sv",
+    "rtl/fp_multiply.sv",
+    "rtl/intake.sv",
+    "rtl/lane.sv",
+    "rtl/lane_context.sv",
+    "rtl/leading_zero_count.sv",
+    "rtl/load.sv",
+    "rtl/merge.sv",
+    "rtl/multiply_subtract.sv",
+    "rtl/packer_lane.sv",
+    "rtl/pivot.sv",
+    "rtl/pivot_control.sv",
+    "rtl/read_request.sv",
+    "rtl/read_router.sv",
+    "rtl/reciprocal.sv",
+    "rtl/reciprocal_step.sv",
+    "rtl/regfile_128x64.sv",
+    "rtl/reset_sync.sv",
+    "rtl/row_store.sv",
+    "rtl/row_update_engine.sv",
+    "rtl/scoreboard.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/staging.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/trace.sv",
+    "rtl/write_packer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "row_update_engine_tb",
+    "files": [
+      "tb/row_update_engine_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": []
+  },
+  "spec": null,
+  "model": null,
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "lane",
+    "pivot"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/row_update_engine/config.mk",
+    "sdc": [
+      "constraints/row_update_engine/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

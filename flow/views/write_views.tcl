@@ -1,0 +1,28 @@
+# PARTITION VIEWS
+# One corner is loaded (CORNERS), because with several the fast view would get
+# the slow corner's clock-to-output. The abstract LEF is written with the slow
+# view.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(VIEW_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The views are timed without the input drivers, because write_timing_model
+# would count the clock port's driver into every arc.
+set sdc [open $::env(SDC_FILE)]
+set constraints [read $sdc]
+close $sdc
+regsub -all -line {^\s*set_driving_cell .*$} $constraints "" constraints
+set view_sdc $::env(OBJECTS_DIR)/view_$::env(VIEW_CORNER).sdc
+set sdc [open $view_sdc w]
+puts $sdc $constraints
+close $sdc
+read_sdc $view_sdc
+estimate_parasitics -placement
+
+set name $::env(DESIGN_NAME)
+write_timing_model -library_name ${name}_$::env(VIEW_CORNER) -cell_name $name \
+  $::env(VIEW_DIR)/${name}_$::env(VIEW_CORNER).lib
+if {$::env(VIEW_CORNER) eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
+}

@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Steps of make ci, each logged under build/ci, with a count at the end.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+rm -f build/ci/*.log build/ci/summary
+started=$(date +%s)
+
+step() {
+  local name=$1
+  shift
+  local begin=$(date +%s)
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    echo "PASS $name ($(( $(date +%s) - begin )) s)" | tee -a build/ci/summary
+  else
+    echo "FAIL $name ($(( $(date +%s) - begin )) s), see build/ci/$name.log" | tee -a build/ci/summary
+    tail -n 20 "build/ci/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# An early run's best verdict is SIGNOFF PARTIAL (exit 0); a failed item gives
+# SIGNOFF FAIL (exit 1).
+early() {
+  signoff run "signoff/$1.toml" --early "$2" -j 4
+}
+
+# SOURCES
+step rtl_list python3 scripts/check_rtl_list.py
+for level in lane pivot row_update_engine; do
+  step "design_$level" signoff run "signoff/$level.toml" --only lock,design,bench --out "build/signoff-ci/$level" -j 4
+done
+
+# FLOW
+# The lane runs through global placement beside the pivot partition and the
+# top's synthesis, two runs at a time. The partitions' views let the top's
+# early run time the paths into and out of them.
+step flow_lane make --no-print-directory place-lane views-lane &
+lane_flow=$!
+step flow_pivot make --no-print-directory place-pivot views-pivot
+step synth_row_update_engine make --no-print-directory synth-row_update_engine
+wait $lane_flow
+
+# CONSTRAINTS AND TAPS
+step early_lane early lane build/lane/place.odb &
+early_lane=$!
+step early_pivot early pivot build/pivot/synth.v
+wait $early_lane
+step early_row_update_engine early row_update_engine build/row_update_engine/synth.v
+
+# PLACED LANE
+step macros_lane signoff run signoff/lane.toml --only macros -D stage=place --out build/signoff-ci/lane-placed -j 4
+step floorplan_scan_lane make --no-print-directory check-lane
+
+passed=$(grep -c "^PASS" build/ci/summary)
+failed=$(grep -c "^FAIL" build/ci/summary)
+echo "ci took $(( $(date +%s) - started )) s"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
