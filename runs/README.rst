@@ -1,0 +1,135 @@
+====
+Runs
+====
+
+One row per level of each run that decided something. Each run has its own
+record in this folder, with the report lines, the diagnosis and what was left
+unchecked. Timing is setup on ``clk`` in the functional mode, in picoseconds.
+Until a clock tree is built, clocks are ideal and hold is the flow's own
+metric. Overflow is the placer's final weighted routing congestion (GPL-1005,
+1.0 is full) until a global route exists. Cells and area are standard cells,
+macros left out. Utilization is that of ``scripts/check_floorplan.py``, over the
+core for a partition and over the band's rows for the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 9 9 10 10 8 10 7 8 7 8 6 8 8 8
+
+   * - Run
+     - Date
+     - Commit
+     - Level
+     - Stage
+     - WNS SS
+     - TNS SS
+     - WNS FF
+     - TNS FF
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Util.
+   * - r01
+     - not kept
+     - before ``d3c7af4``
+     - lane
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 29,520
+     - 3,802
+     -
+   * - r01
+     - not kept
+     - before ``d3c7af4``
+     - pivot
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 10,791
+     - 1,538
+     -
+   * - r01
+     - not kept
+     - before ``d3c7af4``
+     - top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 44,537
+     - 6,051
+     -
+   * - r02
+     - 2026-12-25
+     - ``d3c7af4`` (tree before it)
+     - lane
+     - global placement
+     - -2.0
+     - -3.2
+     - 118.6
+     - 0
+     - -0.2
+     - 1.01
+     - not run
+     - 29,254
+     - 4,104
+     - 52.6%
+   * - r02
+     - 2026-12-25
+     - ``d3c7af4`` (tree before it)
+     - pivot
+     - global placement
+     - 98.9
+     - 0
+     - 183.5
+     - 0
+     - -0.4
+     - 0.95
+     - not run
+     - 13,473
+     - 1,979
+     - 52.6%
+   * - r02
+     - 2026-12-25
+     - ``d3c7af4`` (tree before it)
+     - top
+     - global placement
+     - -588.4
+     - -188,330
+     - -159.4
+     - -3,650
+     - 2.6
+     - 1.71
+     - not run
+     - 41,640
+     - 7,255
+     - 52.9%
+
+The r02 netlists are the latest synthesis of r01 (lane 28,580 cells, pivot
+partition 12,164, top 37,221), to which the floorplan adds scan flops, taps and
+ties and placement adds buffers.
+
+Records:
+
+- ``r01_first_synthesis.rst``: cell counts against the planned sizes (design
+  review R12). The top is 3.7 times its plan and over its size bar.
+- ``r02_first_placement.rst``: outlines re-derived from the first synthesis,
+  placed timing by level, the top's failing paths by unit and its congestion.
+
+The pictures in ``pictures/`` are written by ``scripts/layout_picture.py``.
