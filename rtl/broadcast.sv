@@ -26,6 +26,7 @@ module broadcast
   output logic [ADDRESS_W-1:0]      read_address,
   input  logic [ENTRY_W-1:0]        read_data,
   input  logic [1:0][ADDRESS_W-1:0] last_index,
+  input  logic [1:0]                filling,
   input  logic [1:0]                recip_ready,
   input  logic [1:0][VALUE_W-1:0]   recip_value,
   input  logic [1:0]                recip_fault,
@@ -45,15 +46,19 @@ module broadcast
 );
 
   // STORED READS
+  // A broadcast may start while its buffer still fills. While it does, the
+  // last index is the next entry to be written, and reads wait there.
   logic                 reading;
   logic [ADDRESS_W-1:0] read_index;
+  logic                 read_ready;
   logic                 read_final;
   logic                 data_pending;
   logic                 data_last;
 
-  assign read_enable = reading;
+  assign read_ready = !filling[active_buffer] | (read_index != last_index[active_buffer]);
+  assign read_enable = reading & read_ready;
   assign read_address = read_index;
-  assign read_final = read_index == last_index[active_buffer];
+  assign read_final = !filling[active_buffer] & (read_index == last_index[active_buffer]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -61,14 +66,14 @@ module broadcast
       data_pending <= 1'b0;
     end else begin
       reading <= start_command | (reading & !read_final);
-      data_pending <= reading;
+      data_pending <= reading & read_ready;
     end
   end
 
   always_ff @(posedge clk) begin
     if (start_command) begin
       read_index <= '0;
-    end else if (reading) begin
+    end else if (reading & read_ready) begin
       read_index <= read_index + 1'b1;
     end
     data_last <= read_final;

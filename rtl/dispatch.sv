@@ -22,6 +22,7 @@ module dispatch
   input  logic [ROW_W-1:0]                    target_row,
   input  logic [LEN_W-1:0]                    target_len,
   output logic                                desc_take,
+  input  logic [MAX_TARGETS-1:0][LEN_W-1:0]   desc_target_lens,
 
   // lane status
   input  logic [LANES-1:0][TAG_W-1:0]         lane_out_tag,
@@ -93,10 +94,13 @@ module dispatch
   output logic [DESC_SLOT_W-1:0]              table_desc_slot,
 
   // target reads
-  output logic [LANES-1:0]                    read_push,
-  output logic [LANES-1:0][LOCAL_W-1:0]       read_push_local,
-  output logic [LANES-1:0][LEN_W-1:0]         read_push_len,
-  output logic [LANES-1:0][SLOT_W-1:0]        read_push_slot,
+  output logic                                read_push,
+  output logic [1:0]                          read_push_lane,
+  output logic [LOCAL_W-1:0]                  read_push_local,
+  output logic [LEN_W-1:0]                    read_push_len,
+  output logic [SLOT_W-1:0]                   read_push_slot,
+  output logic [TAG_W-1:0]                    read_push_tag,
+  output logic                                read_push_open,
 
   // row regions
   input  logic [LANES-1:0][LOCAL_W-1:0]       packer_local,
@@ -147,6 +151,17 @@ module dispatch
 
   logic [1:0] buffer_usable;
 
+  // A continuation names the pivot row and ROW_BASE of the descriptor accepted
+  // just before it, while that one is still in flight, and so finds the pivot
+  // staged. Any other descriptor stages its pivot again.
+  logic [21:0]            last_base;
+  logic [DESC_SLOT_W-1:0] previous_slot;
+  logic                   continues;
+
+  assign previous_slot = tag[DESC_SLOT_W-1:0] - 1'b1;
+  assign continues = last_valid & (desc_pivot_row == last_pivot) & (desc_base == last_base)
+                   & desc_slot_busy[previous_slot];
+
   // The pivot reports a CLAIM in sb_buffer_free three cycles after the sb_ command
   // register, so the flags are not trusted until then.
   assign buffer_usable = sb_buffer_free & ~fill_pending & {2{claim_guard == '0}};
@@ -159,11 +174,17 @@ module dispatch
   logic [LOCAL_W-1:0]                  free_local;
   logic                                free_found;
 
+  // Targets come longest first, and each goes to the lane with the fewest
+  // entries of this descriptor to read so far, then the least outstanding
+  // work, which balances both the read stream and the merges.
+  logic [LANES-1:0][LEN_W+1:0] descriptor_load;
+
   always_comb begin
     best_lane = '0;
     for (int l = LANES - 1; l >= 0; l--) begin
       if (lane_assigned[l] < 2'(TARGETS_PER_LANE)) begin
-        if ((lane_assigned[best_lane] >= 2'(TARGETS_PER_LANE)) | (outstanding[l] <= outstanding[best_lane])) begin
+        if ((lane_assigned[best_lane] >= 2'(TARGETS_PER_LANE)) | (descriptor_load[l] < descriptor_load[best_lane])
+            | ((descriptor_load[l] == descriptor_load[best_lane]) & (outstanding[l] <= outstanding[best_lane]))) begin
           best_lane = 2'(l);
         end
       end
@@ -255,7 +276,7 @@ module dispatch
     case (resolve_state)
       R_IDLE: begin
         if (desc_held & !desc_slot_busy[tag[DESC_SLOT_W-1:0]] & broadcast_queue_ready) begin
-          if (last_valid & (desc_pivot_row == last_pivot)) begin
+          if (continues) begin
             resolve_next = R_CLAIM;
           end else begin
             resolve_next = R_BUFFER;
@@ -317,7 +338,7 @@ module dispatch
     end
   end
 
-  assign target_select = (resolve_state == R_TARGET_LOOKUP) ? lookups_issued : assign_count;
+  assign target_select = (resolve_state == R_TARGET_LOOKUP) ? lookups_issued : picked_target;
 
   // DESCRIPTOR CONTEXT REGISTERS
   always_ff @(posedge clk) begin
@@ -340,13 +361,14 @@ module dispatch
 
   always_ff @(posedge clk) begin
     if (resolve_state == R_IDLE) begin
-      continuation <= last_valid & (desc_pivot_row == last_pivot);
+      continuation <= continues;
       buffer <= last_buffer;
     end else if ((resolve_state == R_BUFFER) & (|buffer_usable)) begin
       buffer <= !buffer_usable[0];
     end
     if ((resolve_state == R_CLAIM) & resolve_grant) begin
       last_pivot <= desc_pivot_row;
+      last_base <= desc_base;
       last_buffer <= buffer;
     end
   end
@@ -393,6 +415,73 @@ module dispatch
   assign broadcast_queue_buffer = buffer;
   assign broadcast_queue_fill = !continuation;
 
+  // TARGET ORDER
+  // The longest target not yet assigned is found in two steps. The longest of
+  // each group of four is registered in every cycle, and R_CHOOSE picks among
+  // the groups. In R_RESERVE the groups already leave out the target that is
+  // being reserved, and in R_TARGET_WAIT the done flags of the descriptor
+  // before, which clear only at its end, do not count.
+  localparam int GROUP_SIZE = 4;
+  localparam int GROUPS = MAX_TARGETS / GROUP_SIZE;
+
+  logic [MAX_TARGETS-1:0]       target_done;
+  logic [MAX_TARGETS-1:0]       target_left;
+  logic [3:0]                   picked_target;
+  logic [3:0]                   longest;
+  logic [GROUPS-1:0]            group_any;
+  logic [GROUPS-1:0][LEN_W-1:0] group_len;
+  logic [GROUPS-1:0][1:0]       group_member;
+
+  always_comb begin
+    for (int j = 0; j < MAX_TARGETS; j++) begin
+      target_left[j] = (4'(j) < desc_target_count) & !(target_done[j] & (resolve_state != R_TARGET_WAIT))
+                     & !((resolve_state == R_RESERVE) & (picked_target == 4'(j)));
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [GROUP_SIZE-1:0]            left;
+    logic [GROUP_SIZE-1:0][LEN_W-1:0] lens;
+    logic                             low_first;
+    logic                             high_first;
+    logic                             low_any;
+    logic                             high_any;
+    logic [LEN_W-1:0]                 low_len;
+    logic [LEN_W-1:0]                 high_len;
+    logic                             low_wins;
+
+    assign left = target_left[g * GROUP_SIZE +: GROUP_SIZE];
+    assign lens = desc_target_lens[g * GROUP_SIZE +: GROUP_SIZE];
+    assign low_first = left[0] & (!left[1] | (lens[0] >= lens[1]));
+    assign high_first = left[2] & (!left[3] | (lens[2] >= lens[3]));
+    assign low_any = left[0] | left[1];
+    assign high_any = left[2] | left[3];
+    assign low_len = low_first ? lens[0] : lens[1];
+    assign high_len = high_first ? lens[2] : lens[3];
+    assign low_wins = low_any & (!high_any | (low_len >= high_len));
+
+    always_ff @(posedge clk) begin
+      group_any[g] <= low_any | high_any;
+      group_len[g] <= low_wins ? low_len : high_len;
+      group_member[g] <= low_wins ? {1'b0, !low_first} : {1'b1, !high_first};
+    end
+  end
+
+  always_comb begin
+    logic [LEN_W-1:0] best_len;
+    logic             best_any;
+    longest = '0;
+    best_len = '0;
+    best_any = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (group_any[g] & (!best_any | (group_len[g] > best_len))) begin
+        longest = 4'(g * GROUP_SIZE) + 4'(group_member[g]);
+        best_len = group_len[g];
+        best_any = 1'b1;
+      end
+    end
+  end
+
   // TARGET ASSIGNMENT
   logic [LANES-1:0][TARGETS_PER_LANE-1:0][ROW_W-1:0]   list_row;
   logic [LANES-1:0][TARGETS_PER_LANE-1:0][LEN_W-1:0]   list_len;
@@ -402,12 +491,17 @@ module dispatch
     if (resolve_state == R_TARGET_WAIT) begin
       assign_count <= '0;
       lane_assigned <= '0;
+      descriptor_load <= '0;
+      target_done <= '0;
     end else if (reserve_done) begin
       assign_count <= assign_count + 1'b1;
       lane_assigned[chosen_lane] <= lane_assigned[chosen_lane] + 1'b1;
+      descriptor_load[chosen_lane] <= descriptor_load[chosen_lane] + (LEN_W + 2)'(target_len);
+      target_done[picked_target] <= 1'b1;
     end
     if (resolve_state == R_CHOOSE) begin
       chosen_lane <= best_lane;
+      picked_target <= longest;
     end
   end
 
@@ -441,6 +535,20 @@ module dispatch
   assign reserve_event = reserve_done;
   assign reserve_index = {chosen_lane, free_local};
 
+  // TARGET READS
+  // A target's read is queued when it is reserved, a descriptor ahead of its
+  // TARGET command, so that its beats are in the read stream when its lane
+  // swaps. The read router holds them until the command has been sent. The
+  // reads of a descriptor start once all of its targets are reserved, so that
+  // the lanes' chunks interleave from the first.
+  assign read_push_open = (resolve_state == R_CHOOSE) | (resolve_state == R_RESERVE);
+  assign read_push = reserve_done;
+  assign read_push_lane = chosen_lane;
+  assign read_push_local = free_local;
+  assign read_push_len = target_len;
+  assign read_push_slot = SLOT_W'(lane_assigned[chosen_lane]);
+  assign read_push_tag = tag;
+
   // DESCRIPTOR START
   assign desc_take = resolve_state == R_FINISH;
   assign desc_start = resolve_state == R_FINISH;
@@ -451,17 +559,23 @@ module dispatch
 
   // INDEX TABLES
   logic [INDEX_COUNT-1:0] release_select;
-  logic [LEN_W-1:0]       index_len [INDEX_COUNT];
+  logic [LEN_W-1:0]       index_work [INDEX_COUNT];
   logic [21:0]            index_region [INDEX_COUNT];
   logic [DESC_SLOT_W-1:0] index_desc_slot [INDEX_COUNT];
   logic [21:0]            target_region;
 
   assign target_region = desc_base + 22'(target_row);
 
+  // A target's merge work is at least the longer of the target and the pivot,
+  // and the lanes are balanced on that rather than on the target alone.
+  logic [LEN_W-1:0] target_work;
+
+  assign target_work = (target_len > desc_pivot_len) ? target_len : desc_pivot_len;
+
   for (genvar i = 0; i < INDEX_COUNT; i++) begin : g_index
     logic                   load;
     logic                   table_clk;
-    logic [LEN_W-1:0]       entry_len;
+    logic [LEN_W-1:0]       entry_work;
     logic [21:0]            entry_region;
     logic [DESC_SLOT_W-1:0] entry_desc_slot;
 
@@ -495,24 +609,24 @@ module dispatch
     );
 
     always_ff @(posedge table_clk) begin
-      entry_len <= target_len;
+      entry_work <= target_work;
       entry_region <= target_region;
       entry_desc_slot <= tag[DESC_SLOT_W-1:0];
     end
 
-    assign index_len[i] = entry_len;
+    assign index_work[i] = entry_work;
     assign index_region[i] = entry_region;
     assign index_desc_slot[i] = entry_desc_slot;
   end
 
-  logic [LEN_W-1:0] release_len;
+  logic [LEN_W-1:0] release_work;
 
   always_comb begin
     table_desc_slot = '0;
-    release_len = '0;
+    release_work = '0;
     for (int i = 0; i < INDEX_COUNT; i++) begin
       table_desc_slot = table_desc_slot | (index_desc_slot[i] & {DESC_SLOT_W{table_index == INDEX_W'(i)}});
-      release_len = release_len | (index_len[i] & {LEN_W{completion_index == INDEX_W'(i)}});
+      release_work = release_work | (index_work[i] & {LEN_W{completion_index == INDEX_W'(i)}});
     end
   end
 
@@ -538,8 +652,8 @@ module dispatch
     logic [OUTSTANDING_W-1:0] added;
     logic [OUTSTANDING_W-1:0] removed;
 
-    assign added = (reserve_done & (chosen_lane == 2'(l))) ? OUTSTANDING_W'(target_len) : '0;
-    assign removed = (release_done & (release_lane == 2'(l))) ? OUTSTANDING_W'(release_len) : '0;
+    assign added = (reserve_done & (chosen_lane == 2'(l))) ? OUTSTANDING_W'(target_work) : '0;
+    assign removed = (release_done & (release_lane == 2'(l))) ? OUTSTANDING_W'(release_work) : '0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -614,11 +728,6 @@ module dispatch
         cmd_index[l] <= {2'(l), local_index};
       end
     end
-
-    assign read_push[l] = send_target[l];
-    assign read_push_local[l] = local_index;
-    assign read_push_len[l] = list_len[l][sent_count[l]];
-    assign read_push_slot[l] = SLOT_W'(sent_count[l]);
   end
 
   always_comb begin

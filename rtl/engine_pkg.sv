@@ -23,7 +23,7 @@ package engine_pkg;
   localparam int TARGETS_PER_LANE = 3;
 
   // FLOW CONTROL
-  localparam int OUT_CREDITS = 16;
+  localparam int OUT_CREDITS = 12;
   localparam int LOAD_CREDITS = 2;
 
   // COMMAND CODES

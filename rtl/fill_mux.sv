@@ -28,6 +28,7 @@ module fill_mux
   input  logic [ENTRY_W-1:0]            memory_entry,
   input  logic                          memory_last,
   input  logic                          memory_buffer,
+  output logic                          memory_hold,
 
   // fill port
   output logic                          fill_valid,
@@ -94,12 +95,19 @@ module fill_mux
 
   // FILL PORT
   // An empty captured row without an error becomes a one-entry pivot of value
-  // zero, which the reciprocal reports as a pivot error.
-  assign fill_valid = entry_present | empty_pivot | (memory_valid & !capture_armed);
-  assign fill_entry = capture_armed ? (selected_entry & {ENTRY_W{selected_valid}}) : memory_entry;
-  assign fill_last = capture_armed ? (selected_eor | entry_final) : memory_last;
+  // zero, which the reciprocal reports as a pivot error. The captured lane has
+  // the port whenever it sends, and an entry read from memory waits meanwhile
+  // in the read router's fill register.
+  logic capture_take;
+
+  assign capture_take = entry_present | empty_row;
+  assign memory_hold = memory_valid & capture_take;
+
+  assign fill_valid = entry_present | empty_pivot | (memory_valid & !capture_take);
+  assign fill_entry = capture_take ? (selected_entry & {ENTRY_W{selected_valid}}) : memory_entry;
+  assign fill_last = capture_take ? (selected_eor | entry_final) : memory_last;
   assign fill_empty = empty_error;
-  assign fill_buffer = capture_armed ? capture_buffer : memory_buffer;
+  assign fill_buffer = capture_take ? capture_buffer : memory_buffer;
   assign fill_direct = (entry_present | empty_pivot) & direct_now;
   assign fill_tag = capture_tag;
 
@@ -115,8 +123,8 @@ module fill_mux
       else $error("fill_mux: forwarded output from lane %0d without a capture", l);
   end
 
-  memory_alone: assert property (@(posedge clk) disable iff (!rst_n)
-    memory_valid |-> !capture_armed)
-    else $error("fill_mux: memory fill while a capture owns the fill port");
+  separate_fills: assert property (@(posedge clk) disable iff (!rst_n)
+    memory_valid & capture_armed |-> memory_buffer != capture_buffer)
+    else $error("fill_mux: memory fill into the buffer of the capture");
 
 endmodule

@@ -25,6 +25,7 @@ module intake
   output logic [ROW_W-1:0]   target_row,
   output logic [LEN_W-1:0]   target_len,
   input  logic               take,
+  output logic [MAX_TARGETS-1:0][LEN_W-1:0] target_lens,
 
   // rejection event
   output logic               reject_valid,
@@ -170,6 +171,7 @@ module intake
 
     assign rows[j] = slot_row;
     assign lens[j] = slot_len;
+    assign target_lens[j] = slot_len;
   end
 
   always_comb begin

@@ -302,18 +302,22 @@ module lane
   // LATENCY CHECKS
   // Every decision of the compare register reaches out_ exactly OUTPUT_LATENCY
   // cycles later, which the forwarding loop of captured rows depends on.
-  always_ff @(posedge clk) begin
-    if (rst_n && $past(rst_n, OUTPUT_LATENCY)) begin
-      assert (out_valid == $past(step_entry, OUTPUT_LATENCY));
-      assert (out_eor == $past(step_token, OUTPUT_LATENCY));
-      if ($past(step_forward && (step_entry || step_token), OUTPUT_LATENCY)) begin
-        assert (out_fwd && out_row == $past(step_row, OUTPUT_LATENCY));
-        assert (!out_valid || out_entry[ENTRY_W-1:VALUE_W] == $past(step_column, OUTPUT_LATENCY));
-      end
-    end
-    if (rst_n && $past(rst_n, ARITHMETIC_LATENCY)) begin
-      assert (arithmetic_valid == $past(step_entry && !step_passthrough, ARITHMETIC_LATENCY));
-    end
-  end
+  entry_latency: assert property (@(posedge clk) disable iff (!rst_n)
+    out_valid == $past(step_entry, OUTPUT_LATENCY))
+    else $error("lane: result entry not OUTPUT_LATENCY cycles after its decision");
+
+  token_latency: assert property (@(posedge clk) disable iff (!rst_n)
+    out_eor == $past(step_token, OUTPUT_LATENCY))
+    else $error("lane: end-of-row token not OUTPUT_LATENCY cycles after its decision");
+
+  forward_latency: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(step_forward && (step_entry || step_token), OUTPUT_LATENCY)
+    |-> out_fwd && out_row == $past(step_row, OUTPUT_LATENCY)
+        && (!out_valid || out_entry[ENTRY_W-1:VALUE_W] == $past(step_column, OUTPUT_LATENCY)))
+    else $error("lane: captured row output not OUTPUT_LATENCY cycles after its decision");
+
+  arithmetic_latency: assert property (@(posedge clk) disable iff (!rst_n)
+    arithmetic_valid == $past(step_entry && !step_passthrough, ARITHMETIC_LATENCY))
+    else $error("lane: multiply-subtract result not ARITHMETIC_LATENCY cycles after its operands");
 
 endmodule

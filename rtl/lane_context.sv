@@ -278,11 +278,9 @@ module lane_context
     product_slot <= {product_slot[MULTIPLY_LATENCY-2:0], multiply_slot};
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (product_valid == product_pending[MULTIPLY_LATENCY-1]);
-    end
-  end
+  multiplier_latency: assert property (@(posedge clk) disable iff (!rst_n)
+    product_valid == product_pending[MULTIPLY_LATENCY-1])
+    else $error("lane_context: multiplier result not MULTIPLY_LATENCY cycles after its operands");
 
   // PASS ERRORS
   // Registered every cycle from registered context, so they settle one cycle

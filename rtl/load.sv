@@ -188,29 +188,53 @@ module load
   assign pivot_stored = pivot_index;
 
   // WRITE SELECTION
-  // Each bank takes the first pending entry of its parity, from the head beat and
-  // then from the second beat. Pivot entries have priority on their bank.
-  // The pivot slot is stored one position up (row entry i at position i, not
-  // i - 1), so a pass starts its pivot and target reads on different banks.
+  // Each bank takes the first pending entry of its parity, from the head beat,
+  // then the second beat, then the beat in the port register, which starts
+  // writing before it reaches the buffer. Pivot entries have priority on their
+  // bank. The pivot slot is stored one position up (row entry i at position i,
+  // not i - 1), so a pass starts its pivot and target reads on different banks.
+  localparam int SOURCES = 3;                     // buffer beats 0 and 1, port beat
+  localparam int PORT = 2;
+
   logic [1:0] pivot_write;
-  logic [1:0][1:0][ENTRIES_PER_BEAT-1:0] candidate;  // [beat][parity]
-  logic [1:0][1:0] candidate_any;
-  logic [1:0][1:0][POSITION_W-1:0] candidate_position;
+  logic [SOURCES-1:0] source_valid;
+  logic [SOURCES-1:0][ENTRIES_PER_BEAT-1:0] source_pending;
+  logic [SOURCES-1:0][STORED_W-1:0] source_base;
+  logic [SOURCES-1:0][SLOT_W-1:0] source_slot;
+  logic [SOURCES-1:0][BEAT_ENTRIES_W-1:0] source_data;
+  logic [SOURCES-1:0][1:0][ENTRIES_PER_BEAT-1:0] candidate;  // [source][parity]
+  logic [SOURCES-1:0][1:0] candidate_any;
+  logic [SOURCES-1:0][1:0][POSITION_W-1:0] candidate_position;
   logic [1:0] load_write;
-  logic [1:0] load_beat;
+  logic [1:0][1:0] load_source;
   logic [1:0][POSITION_W-1:0] load_position;
-  logic [1:0][1:0][ENTRIES_PER_BEAT-1:0] clear;      // [beat][parity]
+  logic [SOURCES-1:0][1:0][ENTRIES_PER_BEAT-1:0] clear;      // [source][parity]
 
   assign pivot_write[0] = pivot_port_valid && pivot_index != '0 && !pivot_index[0];
   assign pivot_write[1] = pivot_port_valid && pivot_index != '0 && pivot_index[0];
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
+      source_valid[k] = buffer_valid[k];
+      source_pending[k] = buffer_pending[k];
+      source_base[k] = buffer_base[k];
+      source_slot[k] = buffer_slot[k];
+      source_data[k] = buffer_data[k];
+    end
+    source_valid[PORT] = port_valid;
+    source_pending[PORT] = arrival_pending;
+    source_base[PORT] = arrival_base;
+    source_slot[PORT] = port_slot;
+    source_data[PORT] = port_data;
+  end
+
+  always_comb begin
+    for (int k = 0; k < SOURCES; k++) begin
       for (int e = 0; e < 2; e++) begin
         for (int p = 0; p < ENTRIES_PER_BEAT; p++) begin
           // stored index base + p - 1 has parity base[0] ^ p[0] ^ 1
-          candidate[k][e][p] = buffer_valid[k] && buffer_pending[k][p]
-                               && ((buffer_base[k][0] ^ 1'(p) ^ 1'b1) == 1'(e));
+          candidate[k][e][p] = source_valid[k] && source_pending[k][p]
+                               && ((source_base[k][0] ^ 1'(p) ^ 1'b1) == 1'(e));
         end
         candidate_any[k][e] = |candidate[k][e];
         candidate_position[k][e] = '0;
@@ -226,11 +250,17 @@ module load
   always_comb begin
     clear = '0;
     for (int e = 0; e < 2; e++) begin
-      load_beat[e] = candidate_any[buffer_head][e] ? buffer_head : !buffer_head;
-      load_write[e] = !pivot_write[e] && candidate_any[load_beat[e]][e];
-      load_position[e] = candidate_position[load_beat[e]][e];
+      if (candidate_any[buffer_head][e]) begin
+        load_source[e] = 2'(buffer_head);
+      end else if (candidate_any[!buffer_head][e]) begin
+        load_source[e] = 2'(!buffer_head);
+      end else begin
+        load_source[e] = 2'(PORT);
+      end
+      load_write[e] = !pivot_write[e] && candidate_any[load_source[e]][e];
+      load_position[e] = candidate_position[load_source[e]][e];
       if (load_write[e]) begin
-        clear[load_beat[e]][e][load_position[e]] = 1'b1;
+        clear[load_source[e]][e][load_position[e]] = 1'b1;
       end
     end
   end
@@ -238,63 +268,85 @@ module load
   for (genvar e = 0; e < 2; e++) begin : g_write
     logic [STORED_W-1:0] load_stored;
 
-    assign load_stored = buffer_base[load_beat[e]] + STORED_W'(load_position[e]) - 1'b1;
+    assign load_stored = source_base[load_source[e]] + STORED_W'(load_position[e]) - 1'b1;
 
     assign write_valid[e] = pivot_write[e] || load_write[e];
     assign write_address[e] = pivot_write[e]
                               ? {2'd0, pivot_index[STORED_W-1:1]}
-                              : {buffer_slot[load_beat[e]] + 2'd1, load_stored[STORED_W-1:1]};
+                              : {source_slot[load_source[e]] + 2'd1, load_stored[STORED_W-1:1]};
     assign write_entry[e] = pivot_write[e]
                             ? pivot_port_entry
-                            : buffer_data[load_beat[e]][load_position[e]*ENTRY_W +: ENTRY_W];
+                            : source_data[load_source[e]][load_position[e]*ENTRY_W +: ENTRY_W];
   end
 
   // BUFFER RELEASE
-  // Only the head is released, one beat per cycle, so one credit pulse covers it.
-  logic [1:0][ENTRIES_PER_BEAT-1:0] pending_left;
+  // Only the head is released, one beat per cycle. Its credit goes back as soon
+  // as at most one entry of each parity is left, because those are written
+  // within two cycles even when pivot entries take every other cycle of a
+  // bank, and the earliest beat that the credit can bring reaches the buffer
+  // after that.
+  logic [SOURCES-1:0][ENTRIES_PER_BEAT-1:0] pending_left;
+  logic [1:0][ENTRIES_PER_BEAT-1:0] head_parity;  // [parity] entries left in the head
   logic head_release;
+  logic head_nearly_done;
+  logic [1:0] credited;
+  logic early_credit;
 
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      pending_left[k] = buffer_pending[k] & ~(clear[k][0] | clear[k][1]);
+    for (int k = 0; k < SOURCES; k++) begin
+      pending_left[k] = source_pending[k] & ~(clear[k][0] | clear[k][1]);
+    end
+    for (int e = 0; e < 2; e++) begin
+      for (int p = 0; p < ENTRIES_PER_BEAT; p++) begin
+        head_parity[e][p] = pending_left[buffer_head][p]
+                            && ((buffer_base[buffer_head][0] ^ 1'(p) ^ 1'b1) == 1'(e));
+      end
     end
   end
 
   assign head_release = buffer_valid[buffer_head] && pending_left[buffer_head] == '0;
+  assign head_nearly_done = (head_parity[0] & (head_parity[0] - 1'b1)) == '0
+                            && (head_parity[1] & (head_parity[1] - 1'b1)) == '0;
+  assign early_credit = buffer_valid[buffer_head] && !credited[buffer_head] && head_nearly_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_valid <= '0;
       buffer_head <= 1'b0;
       buffer_pending <= '0;
+      credited <= '0;
       load_credit <= 1'b0;
     end else begin
       for (int k = 0; k < 2; k++) begin
         if (buffer_fill[k]) begin
           buffer_valid[k] <= 1'b1;
-          buffer_pending[k] <= arrival_pending;
+          buffer_pending[k] <= pending_left[PORT];
+          credited[k] <= 1'b0;
         end else if (head_release && buffer_head == 1'(k)) begin
           buffer_valid[k] <= 1'b0;
           buffer_pending[k] <= '0;
         end else begin
           buffer_pending[k] <= pending_left[k];
+          if (early_credit && buffer_head == 1'(k)) begin
+            credited[k] <= 1'b1;
+          end
         end
       end
       if (head_release) begin
         buffer_head <= !buffer_head;
       end
-      load_credit <= head_release;
+      load_credit <= early_credit;
     end
   end
 
   assign target_loaded_valid = head_release && buffer_last[buffer_head];
   assign target_loaded_slot = buffer_slot[buffer_head];
 
-  // Credits keep at most two beats in the buffer, so an arriving beat always finds room.
-  always_ff @(posedge clk) begin
-    if (rst_n && port_valid) begin
-      assert (!(buffer_valid[0] && buffer_valid[1]));
-    end
-  end
+  // PROTOCOL CHECKS
+  // A credit goes back only when its slot will be free before the earliest beat
+  // that it can bring, so an arriving beat always finds room.
+  beat_room: assert property (@(posedge clk) disable iff (!rst_n)
+    port_valid |-> !(buffer_valid[0] && buffer_valid[1]))
+    else $error("load: beat arrives with both beat buffers full");
 
 endmodule

@@ -136,10 +136,35 @@ module merge
   logic plan_clean;
   pass_record_t new_record;
 
+  // A captured row is not planned before the lanes are aligned, so that its
+  // first output finds every lane ready for a direct broadcast. For two cycles
+  // after a swap the aligned level still describes the previous descriptor,
+  // because it returns through the top and the port register. The planner
+  // waits out those cycles when a captured row is pending, so that it goes
+  // first when this lane was the last to swap.
+  logic [1:0] pair_history;
+  logic settled;
+  logic captured_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_history <= '0;
+    end else begin
+      pair_history <= {pair_history[0], fill_pair};
+    end
+  end
+
+  assign settled = fill_pair == pair_history[0] && pair_history[0] == pair_history[1];
+
   always_comb begin
+    captured_pending = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
-      unplanned[s] = 2'(s) < source_count && !source_planned[s];
-      captured_first[s] = unplanned[s] && aligned && source_captured[s];
+      captured_pending = captured_pending || (2'(s) < source_count && !source_planned[s] && source_captured[s]);
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      unplanned[s] = 2'(s) < source_count && !source_planned[s] && (settled || !captured_pending)
+                     && (aligned || !source_captured[s]);
+      captured_first[s] = unplanned[s] && source_captured[s];
     end
     plan_slot = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
@@ -451,12 +476,13 @@ module merge
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (rst_n) begin
-        assert (!(queue_valid[x][QUEUE_DEPTH-1] && land_any[x] && !pop[x]));
-        assert (total[x] <= TOTAL_W'(QUEUE_DEPTH));
-      end
-    end
+    queue_room: assert property (@(posedge clk) disable iff (!rst_n)
+      !(queue_valid[x][QUEUE_DEPTH-1] && land_any[x] && !pop[x]))
+      else $error("merge: entry lands in a full prefetch queue");
+
+    queue_total: assert property (@(posedge clk) disable iff (!rst_n)
+      total[x] <= TOTAL_W'(QUEUE_DEPTH))
+      else $error("merge: more entries requested than the prefetch queue holds");
   end
 
   // LOOKAHEAD COMPARE
@@ -654,20 +680,25 @@ module merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(pass_done && fetch_record[TARGET] == head && !fetch_done[TARGET]));
-      assert (!(pass_done && fetch_record[PIVOT] == head && !fetch_done[PIVOT]));
-      for (int x = 0; x < 2; x++) begin
-        assert (!record_valid[fetch_record[x]]
-                || fetch_done[x] == (fetch_index[x] == record_count(record[fetch_record[x]], x)));
-      end
-      assert (credits <= 5'(OUT_CREDITS));
-      if (queue_valid[TARGET][0] && queue_valid[PIVOT][0]) begin
-        assert (less == (target_column < pivot_column));
-        assert (equal == (target_column == pivot_column));
-      end
-    end
+  // PROTOCOL CHECKS
+  for (genvar x = 0; x < 2; x++) begin : g_check
+    fetched_before_done: assert property (@(posedge clk) disable iff (!rst_n)
+      !(pass_done && fetch_record[x] == head && !fetch_done[x]))
+      else $error("merge: pass retires before its entries are fetched");
+
+    fetch_flag: assert property (@(posedge clk) disable iff (!rst_n)
+      record_valid[fetch_record[x]]
+      |-> fetch_done[x] == (fetch_index[x] == record_count(record[fetch_record[x]], x)))
+      else $error("merge: fetch flag disagrees with the fetch position");
   end
+
+  credit_limit: assert property (@(posedge clk) disable iff (!rst_n)
+    credits <= 5'(OUT_CREDITS))
+    else $error("merge: more output credits than OUT_CREDITS");
+
+  compare_flags: assert property (@(posedge clk) disable iff (!rst_n)
+    queue_valid[TARGET][0] && queue_valid[PIVOT][0]
+    |-> less == (target_column < pivot_column) && equal == (target_column == pivot_column))
+    else $error("merge: registered compare flags disagree with the queue heads");
 
 endmodule

@@ -79,8 +79,12 @@ module packer_lane
       fill <= '0;
       cmd_credit <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + POINTER_W'(push);
-      read_pointer <= read_pointer + POINTER_W'(pop);
+      if (push) begin
+        write_pointer <= (write_pointer == POINTER_W'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == POINTER_W'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      end
       fill <= fill + (POINTER_W + 1)'(push) - (POINTER_W + 1)'(pop);
       cmd_credit <= pop;
     end
@@ -190,6 +194,8 @@ module packer_lane
   end
 
   // BEAT ASSEMBLY
+  // A complete beat moves to the output register, so that assembly goes on
+  // while the beat waits for the write port.
   logic                        row_open;
   logic [LOCAL_W-1:0]          row_local;
   logic [21:0]                 row_region;
@@ -199,6 +205,8 @@ module packer_lane
   logic [ENTRIES_PER_BEAT-1:0] mask;
   logic                        full;
   logic                        full_release;
+  logic                        transfer;
+  logic [DATA_W-1:0]           assembled;
 
   logic                        starting;
   logic [LEN_W-1:0]            base_count;
@@ -213,7 +221,8 @@ module packer_lane
 
   assign region_local = head.local_index;
   assign starting = !row_open;
-  assign pop = (fill != '0) & (!full | beat_grant) & (!head.eor | release_room);
+  assign transfer = full & (!beat_ready | beat_grant);
+  assign pop = (fill != '0) & (!full | transfer) & (!head.eor | release_room);
 
   assign base_count = starting ? '0 : count;
   assign base_mask = (full | starting) ? '0 : mask;
@@ -241,7 +250,7 @@ module packer_lane
       row_open <= !closing;
       full <= (beat_filled & !closing) | (closing & (new_mask != '0));
       full_release <= closing & (new_mask != '0);
-    end else if (beat_grant) begin
+    end else if (transfer) begin
       full <= 1'b0;
       full_release <= 1'b0;
     end
@@ -257,7 +266,7 @@ module packer_lane
       position <= beat_filled ? '0 : base_position + 3'(write);
       beat <= base_beat;
       mask <= new_mask;
-    end else if (beat_grant) begin
+    end else if (transfer) begin
       beat <= beat + 1'b1;
       mask <= '0;
     end
@@ -279,14 +288,37 @@ module packer_lane
       stored <= head.entry;
     end
 
-    assign beat_data[ENTRY_W * p +: ENTRY_W] = stored;
+    assign assembled[ENTRY_W * p +: ENTRY_W] = stored;
   end
 
-  assign beat_ready = full;
-  assign beat_mask = mask;
-  assign beat_region = row_region;
-  assign beat_number = beat;
-  assign beat_release = full_release;
+  // OUTPUT BEAT
+  logic output_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_ready <= 1'b0;
+    end else if (transfer) begin
+      beat_ready <= 1'b1;
+    end else if (beat_grant) begin
+      beat_ready <= 1'b0;
+    end
+  end
+
+  // output beat gate
+  clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (transfer),
+    .test_mode (test_mode),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    beat_data <= assembled;
+    beat_mask <= mask;
+    beat_region <= row_region;
+    beat_number <= beat;
+    beat_release <= full_release;
+  end
 
   // PROTOCOL CHECKS
   fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n)
@@ -298,7 +330,7 @@ module packer_lane
     else $error("packer_lane: token after a complete beat, so the row's last beat was already sent");
 
   grant_when_full: assert property (@(posedge clk) disable iff (!rst_n)
-    beat_grant |-> full)
+    beat_grant |-> beat_ready)
     else $error("packer_lane: grant without a beat");
 
 endmodule

@@ -152,6 +152,7 @@ module pivot
   logic [ADDRESS_W-1:0]      read_address;
   logic [ENTRY_W-1:0]        read_data;
   logic [1:0][ADDRESS_W-1:0] last_index;
+  logic [1:0]                filling;
   logic [1:0]                recip_ready;
   logic [1:0][VALUE_W-1:0]   recip_value;
   logic [1:0]                recip_fault;
@@ -181,6 +182,7 @@ module pivot
     .read_address     (read_address),
     .read_data        (read_data),
     .last_index       (last_index),
+    .filling          (filling),
     .recip_ready      (recip_ready),
     .recip_value      (recip_value),
     .recip_fault      (recip_fault),
@@ -218,6 +220,7 @@ module pivot
     .read_address      (read_address),
     .read_data         (read_data),
     .last_index        (last_index),
+    .filling           (filling),
     .recip_ready       (recip_ready),
     .recip_value       (recip_value),
     .recip_fault       (recip_fault),
@@ -241,7 +244,7 @@ module pivot
   assign scan_out = '0;
 
   // FORWARDING LATENCY CHECK
-  direct_latency: assert property (@(posedge clk) disable iff (!partition_rst_n)
+  direct_latency: assert property (@(posedge clk) disable iff (!rst_n)
     direct_valid |=> pivot_valid & (pivot_entry == $past(entry)) & (pivot_tag == $past(direct_tag)))
     else $error("pivot: direct entry not in the broadcast register one cycle after the fill port register");
 

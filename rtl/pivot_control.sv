@@ -1,4 +1,4 @@
-// Pivot fills in descriptor order (capture, or a memory read) and broadcast starts.
+// Pivot fills by capture or memory read, the read order they impose, and broadcast starts.
 module pivot_control
   import engine_pkg::*;
 #(
@@ -52,7 +52,14 @@ module pivot_control
   output logic [LEN_W-1:0]            pivot_read_len,
   output logic                        pivot_read_buffer,
   input  logic                        pivot_read_accept,
+  input  logic                        pivot_read_busy,
   input  logic                        memory_fill_done,
+  input  logic                        memory_fill_buffer,
+
+  // read order
+  output logic                        open_valid,
+  output logic [TAG_W-1:0]            open_tag,
+  output logic                        pivot_hold,
 
   // fill multiplexer
   output logic                        capture_armed,
@@ -61,26 +68,22 @@ module pivot_control
   output logic                        direct_ok,
   input  logic                        capture_direct_start,
   input  logic                        capture_end,
-  input  logic                        capture_end_empty_error
+  input  logic                        capture_end_empty_error,
+
+  // fill port
+  input  logic                        fill_valid,
+  input  logic                        fill_empty,
+  input  logic                        fill_buffer
 );
 
   localparam logic [1:0] JOB_CAPTURE = 2'd1;
   localparam logic [1:0] JOB_WAIT = 2'd2;
   localparam int QUEUE_DEPTH = 4;
 
-  // JOB SLOTS
-  // The next job waits while the active one owns the fill port. Its CAPTURE
-  // is sent only when it becomes active, because an earlier fill must end
-  // before a later captured row may appear on the fill port.
-  typedef enum logic [2:0] {
-    A_CAPTURE_REQUEST,
-    A_CAPTURE_ANSWER,
-    A_ARMED,
-    A_WAIT_RELEASE,
-    A_READ_REQUEST,
-    A_FILLING
-  } phase_t;
-
+  // NEXT JOB
+  // Captures and memory reads run in two engines, so that a memory pivot is
+  // read while an earlier captured row is still on its way. Their fills
+  // interleave on the fill port, each into its own staging buffer.
   logic               next_valid;
   logic [1:0]         next_kind;
   logic [TAG_W-1:0]   next_tag;
@@ -89,30 +92,24 @@ module pivot_control
   logic [ROW_W-1:0]   next_row;
   logic [21:0]        next_region;
   logic [LEN_W-1:0]   next_len;
+  logic               next_capture;
+  logic               capture_start;
+  logic               memory_start;
 
-  logic               active_valid;
-  phase_t             active_phase;
-  logic [TAG_W-1:0]   active_tag;
-  logic               active_buffer;
-  logic [INDEX_W-1:0] active_index;
-  logic [ROW_W-1:0]   active_row;
-  logic [21:0]        active_region;
-  logic [LEN_W-1:0]   active_len;
-
-  logic activate;
-  logic job_done;
-  logic [1:0] active_lane;
+  logic               capture_valid;
+  logic               memory_valid;
 
   assign job_ready = !next_valid;
-  assign activate = next_valid & !active_valid;
-  assign active_lane = active_index[INDEX_W-1 -: 2];
+  assign next_capture = next_kind == JOB_CAPTURE;
+  assign capture_start = next_valid & next_capture & !capture_valid;
+  assign memory_start = next_valid & !next_capture & !memory_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_valid <= 1'b0;
     end else if (job_push) begin
       next_valid <= 1'b1;
-    end else if (activate) begin
+    end else if (capture_start | memory_start) begin
       next_valid <= 1'b0;
     end
   end
@@ -129,103 +126,253 @@ module pivot_control
     end
   end
 
-  // ACTIVE JOB
-  phase_t phase_next;
+  // READ PORT
+  // A capture that falls back to a read goes first. The engine whose read the
+  // request unit is still cutting into chunks is remembered, because those
+  // chunks are not yet ahead of later target reads.
+  logic capture_reading;
+  logic memory_reading;
+  logic capture_read_grant;
+  logic memory_read_grant;
+  logic chunks_for_capture;
+
+  assign pivot_read_valid = capture_reading | memory_reading;
+  assign capture_read_grant = pivot_read_accept & capture_reading;
+  assign memory_read_grant = pivot_read_accept & !capture_reading;
+
+  always_ff @(posedge clk) begin
+    if (pivot_read_accept) begin
+      chunks_for_capture <= capture_reading;
+    end
+  end
+
+  // CAPTURE ENGINE
+  typedef enum logic [2:0] {
+    C_REQUEST,
+    C_ANSWER,
+    C_ARMED,
+    C_WAIT_RELEASE,
+    C_READ_REQUEST,
+    C_FILLING
+  } capture_phase_t;
+
+  capture_phase_t     c_phase;
+  capture_phase_t     c_phase_next;
+  logic [TAG_W-1:0]   c_tag;
+  logic               c_buffer;
+  logic [INDEX_W-1:0] c_index;
+  logic [ROW_W-1:0]   c_row;
+  logic [21:0]        c_region;
+  logic [LEN_W-1:0]   c_len;
+  logic [1:0]         c_lane;
+  logic               c_done;
+
+  assign c_lane = c_index[INDEX_W-1 -: 2];
+  assign capture_reading = capture_valid & (c_phase == C_READ_REQUEST);
 
   always_comb begin
-    phase_next = active_phase;
-    job_done = 1'b0;
-    case (active_phase)
-      A_CAPTURE_REQUEST: begin
-        if (!reserved[active_index]) begin
-          phase_next = A_READ_REQUEST;
+    c_phase_next = c_phase;
+    c_done = 1'b0;
+    case (c_phase)
+      C_REQUEST: begin
+        if (!reserved[c_index]) begin
+          c_phase_next = C_READ_REQUEST;
         end else if (capture_grant) begin
-          phase_next = A_CAPTURE_ANSWER;
+          c_phase_next = C_ANSWER;
         end
       end
-      A_CAPTURE_ANSWER: begin
+      C_ANSWER: begin
         if (capture_end) begin
-          job_done = !capture_end_empty_error;
-          phase_next = A_WAIT_RELEASE;
-        end else if (lane_capture_valid[active_lane]) begin
-          phase_next = lane_capture_ok[active_lane] ? A_ARMED : A_WAIT_RELEASE;
+          c_done = !capture_end_empty_error;
+          c_phase_next = C_WAIT_RELEASE;
+        end else if (lane_capture_valid[c_lane]) begin
+          c_phase_next = lane_capture_ok[c_lane] ? C_ARMED : C_WAIT_RELEASE;
         end
       end
-      A_ARMED: begin
+      C_ARMED: begin
         if (capture_end) begin
-          job_done = !capture_end_empty_error;
-          phase_next = A_WAIT_RELEASE;
+          c_done = !capture_end_empty_error;
+          c_phase_next = C_WAIT_RELEASE;
         end
       end
-      A_WAIT_RELEASE: begin
-        if (!reserved[active_index]) begin
-          phase_next = A_READ_REQUEST;
+      C_WAIT_RELEASE: begin
+        if (!reserved[c_index]) begin
+          c_phase_next = C_READ_REQUEST;
         end
       end
-      A_READ_REQUEST: begin
-        if (pivot_read_accept) begin
-          phase_next = A_FILLING;
+      C_READ_REQUEST: begin
+        if (capture_read_grant) begin
+          c_phase_next = C_FILLING;
         end
-      end
-      A_FILLING: begin
-        job_done = memory_fill_done;
       end
       default: begin
+        c_done = memory_fill_done & (memory_fill_buffer == c_buffer);
       end
     endcase
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active_valid <= 1'b0;
-    end else if (activate) begin
-      active_valid <= 1'b1;
-    end else if (job_done) begin
-      active_valid <= 1'b0;
+      capture_valid <= 1'b0;
+    end else if (capture_start) begin
+      capture_valid <= 1'b1;
+    end else if (c_done) begin
+      capture_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (activate) begin
-      case (next_kind)
-        JOB_CAPTURE: active_phase <= A_CAPTURE_REQUEST;
-        JOB_WAIT: active_phase <= A_WAIT_RELEASE;
-        default: active_phase <= A_READ_REQUEST;
-      endcase
-      active_tag <= next_tag;
-      active_buffer <= next_buffer;
-      active_index <= next_index;
-      active_row <= next_row;
-      active_region <= next_region;
-      active_len <= next_len;
+    if (capture_start) begin
+      c_phase <= C_REQUEST;
+      c_tag <= next_tag;
+      c_buffer <= next_buffer;
+      c_index <= next_index;
+      c_row <= next_row;
+      c_region <= next_region;
+      c_len <= next_len;
     end else begin
-      active_phase <= phase_next;
+      c_phase <= c_phase_next;
+    end
+  end
+
+  // MEMORY ENGINE
+  typedef enum logic [1:0] {
+    M_WAIT_RELEASE,
+    M_READ_REQUEST,
+    M_FILLING
+  } memory_phase_t;
+
+  memory_phase_t      m_phase;
+  memory_phase_t      m_phase_next;
+  logic [TAG_W-1:0]   m_tag;
+  logic               m_buffer;
+  logic [INDEX_W-1:0] m_index;
+  logic [21:0]        m_region;
+  logic [LEN_W-1:0]   m_len;
+  logic               m_done;
+
+  assign memory_reading = memory_valid & (m_phase == M_READ_REQUEST);
+
+  always_comb begin
+    m_phase_next = m_phase;
+    m_done = 1'b0;
+    case (m_phase)
+      M_WAIT_RELEASE: begin
+        if (!reserved[m_index]) begin
+          m_phase_next = M_READ_REQUEST;
+        end
+      end
+      M_READ_REQUEST: begin
+        if (memory_read_grant) begin
+          m_phase_next = M_FILLING;
+        end
+      end
+      default: begin
+        m_done = memory_fill_done & (memory_fill_buffer == m_buffer);
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      memory_valid <= 1'b0;
+    end else if (memory_start) begin
+      memory_valid <= 1'b1;
+    end else if (m_done) begin
+      memory_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (memory_start) begin
+      m_phase <= (next_kind == JOB_WAIT) ? M_WAIT_RELEASE : M_READ_REQUEST;
+      m_tag <= next_tag;
+      m_buffer <= next_buffer;
+      m_index <= next_index;
+      m_region <= next_region;
+      m_len <= next_len;
+    end else begin
+      m_phase <= m_phase_next;
     end
   end
 
   // CAPTURE REQUEST
-  assign capture_request = active_valid & (active_phase == A_CAPTURE_REQUEST)
-                         & reserved[active_index] & commanded[active_index];
-  assign capture_lane = active_lane;
-  assign capture_row = active_row;
+  assign capture_request = capture_valid & (c_phase == C_REQUEST) & reserved[c_index] & commanded[c_index];
+  assign capture_lane = c_lane;
+  assign capture_row = c_row;
 
   // MEMORY READ
-  assign pivot_read_valid = active_valid & (active_phase == A_READ_REQUEST);
-  assign pivot_read_region = active_region;
-  assign pivot_read_len = active_len;
-  assign pivot_read_buffer = active_buffer;
+  assign pivot_read_region = capture_reading ? c_region : m_region;
+  assign pivot_read_len = capture_reading ? c_len : m_len;
+  assign pivot_read_buffer = capture_reading ? c_buffer : m_buffer;
+
+  // OPEN PIVOT
+  // The oldest pivot that may still be read from memory and whose read is not
+  // yet cut into chunks: a job still waiting, a capture that can still fall
+  // back to a read, or a read in progress. Target reads of later descriptors
+  // wait for it (see the read request unit).
+  logic c_open;
+  logic m_open;
+  logic capture_older;
+  logic [TAG_W-1:0] tag_gap;
+
+  assign c_open = capture_valid & ((c_phase != C_FILLING) | (pivot_read_busy & chunks_for_capture));
+  assign m_open = memory_valid & ((m_phase != M_FILLING) | (pivot_read_busy & !chunks_for_capture));
+  assign tag_gap = m_tag - c_tag;
+  assign capture_older = !tag_gap[TAG_W-1];
+
+  always_comb begin
+    open_valid = 1'b1;
+    open_tag = next_tag;
+    if (c_open & (!m_open | capture_older)) begin
+      open_tag = c_tag;
+    end else if (m_open) begin
+      open_tag = m_tag;
+    end else if (!next_valid) begin
+      open_valid = 1'b0;
+    end
+  end
+
+  // PIVOT READ HOLD
+  // An armed capture takes the fill port while its row is emitted, and memory
+  // pivot beats that arrive then wait in the read router and stop the read
+  // stream. A later pivot's read therefore waits for the capture to end. An
+  // earlier pivot's read never waits, because the capture needs it.
+  logic [TAG_W-1:0] reader_gap;
+
+  assign reader_gap = (chunks_for_capture ? c_tag : m_tag) - c_tag;
+  assign pivot_hold = capture_valid & ((c_phase == C_ANSWER) | (c_phase == C_ARMED))
+                    & (reader_gap != '0) & !reader_gap[TAG_W-1];
 
   // FILL PENDING
   // Set by the CLAIM of a new pivot and cleared when its fill ends, so that
-  // neither a BROADCAST nor a new CLAIM can use the buffer in between.
+  // no new CLAIM can use the buffer in between. A BROADCAST may start once
+  // the fill has written its first entry, because the broadcast unit waits
+  // for entries not yet written, and a fill with an entry is never dropped.
+  logic [1:0] fill_started;
+
   for (genvar b = 0; b < 2; b++) begin : g_pending
+    logic done_here;
+
+    assign done_here = (c_done & (c_buffer == 1'(b))) | (m_done & (m_buffer == 1'(b)));
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         fill_pending[b] <= 1'b0;
       end else if (broadcast_queue_push & broadcast_queue_fill & (broadcast_queue_buffer == 1'(b))) begin
         fill_pending[b] <= 1'b1;
-      end else if (job_done & (active_buffer == 1'(b))) begin
+      end else if (done_here) begin
         fill_pending[b] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fill_started[b] <= 1'b0;
+      end else if (broadcast_queue_push & broadcast_queue_fill & (broadcast_queue_buffer == 1'(b))) begin
+        fill_started[b] <= 1'b0;
+      end else if (fill_valid & !fill_empty & (fill_buffer == 1'(b))) begin
+        fill_started[b] <= 1'b1;
       end
     end
   end
@@ -271,7 +418,8 @@ module pivot_control
     end
   end
 
-  assign broadcast_request = (queue_count != '0) & !fill_pending[head_buffer] & lanes_ready & !sb_bcast_busy;
+  assign broadcast_request = (queue_count != '0) & (!fill_pending[head_buffer] | fill_started[head_buffer])
+                           & lanes_ready & !sb_bcast_busy;
   assign broadcast_buffer = head_buffer;
 
   // DIRECT BROADCAST CONDITION
@@ -279,16 +427,16 @@ module pivot_control
   // to broadcast and every lane has taken the previous pivot.
   logic capture_phase;
 
-  assign capture_phase = active_valid & ((active_phase == A_CAPTURE_ANSWER) | (active_phase == A_ARMED));
+  assign capture_phase = capture_valid & ((c_phase == C_ANSWER) | (c_phase == C_ARMED));
   assign capture_armed = capture_phase;
-  assign capture_buffer = active_buffer;
-  assign capture_tag = active_tag;
+  assign capture_buffer = c_buffer;
+  assign capture_tag = c_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       direct_ok <= 1'b0;
     end else begin
-      direct_ok <= capture_phase & (queue_count != '0) & (broadcast_tag == active_tag)
+      direct_ok <= capture_phase & (queue_count != '0) & (broadcast_tag == c_tag)
                  & lanes_ready & !sb_bcast_busy & !queue_pop;
     end
   end
@@ -299,7 +447,11 @@ module pivot_control
     else $error("pivot_control: job pushed into a full slot");
 
   direct_is_head: assert property (@(posedge clk) disable iff (!rst_n)
-    capture_direct_start |-> (queue_count != '0) & (broadcast_tag == active_tag) & !broadcast_grant)
+    capture_direct_start |-> (queue_count != '0) & (broadcast_tag == c_tag) & !broadcast_grant)
     else $error("pivot_control: direct fill for a descriptor that is not next to broadcast");
+
+  separate_buffers: assert property (@(posedge clk) disable iff (!rst_n)
+    capture_valid & memory_valid |-> c_buffer != m_buffer)
+    else $error("pivot_control: capture and memory read fill one staging buffer");
 
 endmodule

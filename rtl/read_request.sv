@@ -4,18 +4,26 @@ module read_request
 #(
   localparam int BEAT_COUNT_W = 5,
   localparam int REQUESTERS = LANES + 1,
-  localparam int PENDING = TARGETS_PER_LANE
+  localparam int PENDING = 2 * TARGETS_PER_LANE,
+  localparam int PENDING_W = $clog2(PENDING + 1)
 )
 (
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          test_mode,
 
-  // targets to read, in slot order per lane
-  input  logic [LANES-1:0]              push,
-  input  logic [LANES-1:0][LOCAL_W-1:0] push_local,
-  input  logic [LANES-1:0][LEN_W-1:0]   push_len,
-  input  logic [LANES-1:0][SLOT_W-1:0]  push_slot,
+  // targets to read, one per reservation, in slot order per lane
+  input  logic                          push,
+  input  logic [1:0]                    push_lane,
+  input  logic [LOCAL_W-1:0]            push_local,
+  input  logic [LEN_W-1:0]              push_len,
+  input  logic [SLOT_W-1:0]             push_slot,
+  input  logic [TAG_W-1:0]              push_tag,
+  input  logic                          push_open,              // reservation of push_tag in progress
+
+  // oldest pivot that may still be read from memory
+  input  logic                          open_valid,
+  input  logic [TAG_W-1:0]              open_tag,
 
   // row regions of the current targets
   output logic [LANES-1:0][LOCAL_W-1:0] reader_local,
@@ -27,6 +35,9 @@ module read_request
   input  logic [LEN_W-1:0]              pivot_len,
   input  logic                          pivot_buffer,
   output logic                          pivot_accept,
+  output logic                          pivot_busy,
+  input  logic                          pivot_beat_done,
+  input  logic                          pivot_hold,
 
   // request port
   output logic                          row_rreq_valid,
@@ -55,16 +66,23 @@ module read_request
   logic [REQUESTERS-1:0][LEN_W-1:0]        current_left;
   logic [LANES-1:0][SLOT_W-1:0]            current_slot;
   logic [LANES-1:0][LOCAL_W-1:0]           current_local;
+  logic [LANES-1:0][TAG_W-1:0]             current_tag;
+  logic [LANES-1:0]                        oldest_valid;
+  logic [LANES-1:0][TAG_W-1:0]             oldest_tag;
   logic                                    pivot_row_buffer;
 
   // LANE QUEUES
-  logic [LANES-1:0][1:0]                      queue_count;
+  // A lane holds the reads of at most two descriptors here, because a third
+  // is reserved only after every lane has loaded the first.
+  logic [LANES-1:0][PENDING_W-1:0]            queue_count;
+  logic [LANES-1:0][PENDING-1:0][TAG_W-1:0]   queue_tag;
   logic [LANES-1:0][PENDING-1:0][LOCAL_W-1:0] queue_local;
   logic [LANES-1:0][PENDING-1:0][LEN_W-1:0]   queue_len;
   logic [LANES-1:0][PENDING-1:0][SLOT_W-1:0]  queue_slot;
 
   // CHUNK SELECTION
   logic [2:0]            pointer;
+  logic [REQUESTERS-1:0] eligible;
   logic [REQUESTERS-1:0] pick_onehot;
   logic [2:0]            pick;
   logic                  pick_valid;
@@ -76,6 +94,41 @@ module read_request
   logic                  pick_two;
   logic                  pick_row_last;
 
+  // PIVOT PACING
+  // The fill port takes one pivot entry per cycle, a beat every five cycles,
+  // and a pivot beat that finds the router's two pivot beat buffers full
+  // stops the whole read stream. A pivot chunk therefore follows at least
+  // eight lane beats, or, when no lane has a read to make, goes with at most
+  // two pivot beats still undelivered. It also waits while a captured row is
+  // about to take the fill port.
+  localparam int PIVOT_SPACING = 8;
+  localparam int PIVOT_AHEAD = 2;
+
+  logic [3:0] lane_beats_since;
+  logic [5:0] pivot_outstanding;                  // pivot beats requested and not yet unpacked
+  logic       pivot_taken;
+  logic       pivot_paced;
+
+  assign pivot_taken = take & (pick == 3'(LANES));
+  assign pivot_paced = (lane_beats_since >= 4'(PIVOT_SPACING))
+                     | (!(|current_valid[LANES-1:0]) & (pivot_outstanding <= 6'(PIVOT_AHEAD)));
+  assign eligible = {current_valid[LANES] & pivot_paced & !pivot_hold, current_valid[LANES-1:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_beats_since <= 4'(PIVOT_SPACING);
+      pivot_outstanding <= '0;
+    end else begin
+      if (pivot_taken) begin
+        lane_beats_since <= '0;
+      end else if (take & (lane_beats_since < 4'(PIVOT_SPACING))) begin
+        lane_beats_since <= lane_beats_since + (pick_two ? 4'd2 : 4'd1);
+      end
+      pivot_outstanding <= pivot_outstanding + (pivot_taken ? (pick_two ? 6'd2 : 6'd1) : 6'd0)
+                         - 6'(pivot_beat_done);
+    end
+  end
+
   always_comb begin
     pick = '0;
     pick_valid = 1'b0;
@@ -85,7 +138,7 @@ module read_request
       if (candidate >= 4'(REQUESTERS)) begin
         candidate = candidate - 4'(REQUESTERS);
       end
-      if (current_valid[candidate[2:0]]) begin
+      if (eligible[candidate[2:0]]) begin
         pick = candidate[2:0];
         pick_valid = 1'b1;
       end
@@ -191,21 +244,49 @@ module read_request
 
   // LANE TARGETS
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [1:0]         count_after_pop;
-    logic               start_clk;
-    logic [21:0]        target_region;
-    logic [SLOT_W-1:0]  target_slot;
-    logic [LOCAL_W-1:0] target_local;
+    logic [PENDING_W-1:0] count_after_pop;
+    logic                 push_here;
+    logic                 allowed;
+    logic                 start_clk;
+    logic [21:0]          target_region;
+    logic [SLOT_W-1:0]    target_slot;
+    logic [LOCAL_W-1:0]   target_local;
+    logic [TAG_W-1:0]     target_tag;
 
-    assign start[l] = (queue_count[l] != '0) & (!current_valid[l] | finish[l]);
-    assign count_after_pop = queue_count[l] - 2'(start[l]);
+    // A target read of descriptor d waits for every read of an earlier
+    // descriptor and for the pivots of the earlier descriptors to be read or
+    // captured. Its beats wait at the head of the read stream until the lane
+    // has swapped to d - 1, and nothing that this swap needs may queue behind
+    // them. A captured pivot can still fall back to a read until its row ends.
+    logic             earlier_pending;
+    logic [TAG_W-1:0] open_gap;
+
+    always_comb begin
+      earlier_pending = 1'b0;
+      for (int m = 0; m < LANES; m++) begin
+        logic [TAG_W-1:0] gap;
+        gap = queue_tag[l][0] - oldest_tag[m];
+        if ((m != l) & oldest_valid[m] & (gap != '0) & !gap[TAG_W-1]) begin
+          earlier_pending = 1'b1;
+        end
+      end
+    end
+
+    assign open_gap = open_tag - queue_tag[l][0];
+    assign oldest_valid[l] = current_valid[l] | (queue_count[l] != '0);
+    assign oldest_tag[l] = current_valid[l] ? current_tag[l] : queue_tag[l][0];
+    assign allowed = !earlier_pending & (!open_valid | !open_gap[TAG_W-1])
+                   & !(push_open & (queue_tag[l][0] == push_tag));
+    assign push_here = push & (push_lane == 2'(l));
+    assign start[l] = (queue_count[l] != '0) & allowed & (!current_valid[l] | finish[l]);
+    assign count_after_pop = queue_count[l] - PENDING_W'(start[l]);
     assign reader_local[l] = queue_local[l][0];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         queue_count[l] <= '0;
       end else begin
-        queue_count[l] <= count_after_pop + 2'(push[l]);
+        queue_count[l] <= count_after_pop + PENDING_W'(push_here);
       end
     end
 
@@ -214,15 +295,17 @@ module read_request
       logic write_here;
       logic shift_here;
 
-      assign write_here = push[l] & (count_after_pop == 2'(q));
+      assign write_here = push_here & (count_after_pop == PENDING_W'(q));
       assign shift_here = start[l] & (q < PENDING - 1);
 
       always_ff @(posedge clk) begin
         if (write_here) begin
-          queue_local[l][q] <= push_local[l];
-          queue_len[l][q] <= push_len[l];
-          queue_slot[l][q] <= push_slot[l];
+          queue_tag[l][q] <= push_tag;
+          queue_local[l][q] <= push_local;
+          queue_len[l][q] <= push_len;
+          queue_slot[l][q] <= push_slot;
         end else if (shift_here) begin
+          queue_tag[l][q] <= queue_tag[l][(q < PENDING - 1) ? q + 1 : q];
           queue_local[l][q] <= queue_local[l][(q < PENDING - 1) ? q + 1 : q];
           queue_len[l][q] <= queue_len[l][(q < PENDING - 1) ? q + 1 : q];
           queue_slot[l][q] <= queue_slot[l][(q < PENDING - 1) ? q + 1 : q];
@@ -242,14 +325,16 @@ module read_request
       target_region <= reader_region[l];
       target_slot <= queue_slot[l][0];
       target_local <= queue_local[l][0];
+      target_tag <= queue_tag[l][0];
     end
 
     assign current_region[l] = target_region;
     assign current_slot[l] = target_slot;
     assign current_local[l] = target_local;
+    assign current_tag[l] = target_tag;
 
     queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-      push[l] |-> count_after_pop != 2'(PENDING))
+      push_here |-> count_after_pop != PENDING_W'(PENDING))
       else $error("read_request: lane read queue overflow");
   end
 
@@ -274,5 +359,6 @@ module read_request
   end
 
   assign current_region[LANES] = pivot_row_region;
+  assign pivot_busy = current_valid[LANES];
 
 endmodule

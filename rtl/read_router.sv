@@ -2,7 +2,7 @@
 module read_router
   import engine_pkg::*;
 #(
-  localparam int CHUNKS = 16,
+  localparam int CHUNKS = 32,                     // covers the read latency at one beat per cycle
   localparam int POINTER_W = $clog2(CHUNKS),
   localparam int DATA_W = ENTRIES_PER_BEAT * ENTRY_W
 )
@@ -34,6 +34,7 @@ module read_router
   output logic [SLOT_W-1:0]      load_slot,
   output logic                   load_last,
   input  logic [LANES-1:0]       load_credit,
+  input  logic [(1 << INDEX_W)-1:0] commanded,   // TARGET command sent, by scoreboard index
 
   // last beat of a target loaded
   output logic                   resident_valid,
@@ -45,7 +46,9 @@ module read_router
   output logic [ENTRY_W-1:0]     memory_entry,
   output logic                   memory_last,
   output logic                   memory_buffer,
-  output logic                   memory_fill_done
+  output logic                   memory_fill_done,
+  input  logic                   memory_hold,
+  output logic                   pivot_beat_done
 );
 
   localparam logic [2:0] DEST_PIVOT = 3'(LANES);
@@ -183,10 +186,11 @@ module read_router
   logic              entry_final;
 
   assign beat_write = accept & to_pivot;
-  assign unpack = beat_count != '0;
+  assign unpack = (beat_count != '0) & !memory_hold;
   assign entry_final = position == beat_entries[read_slot] - 1'b1;
   assign beat_free = unpack & entry_final;
   assign beat_count_next = beat_count + 2'(beat_write) - 2'(beat_free);
+  assign pivot_beat_done = beat_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -248,10 +252,11 @@ module read_router
   end
 
   // FILL REGISTER
+  // An entry that the fill port did not take stays here for the next cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       memory_valid <= 1'b0;
-    end else begin
+    end else if (!memory_hold) begin
       memory_valid <= unpack;
     end
   end
@@ -264,18 +269,20 @@ module read_router
     end
   end
 
-  assign memory_fill_done = memory_valid & memory_last;
+  assign memory_fill_done = memory_valid & memory_last & !memory_hold;
 
   // READY
   // The ready register looks one beat ahead. The beat after this cycle belongs
   // to the chunk at the head then, and needs a credit or a free pivot beat.
+  // Target reads are requested ahead of their lane commands, so a lane beat
+  // also waits until the TARGET command of its row has been sent.
   logic destination_ready;
 
   always_comb begin
     if (upcoming.dest == DEST_PIVOT) begin
       destination_ready = beat_count_next != 2'd2;
     end else begin
-      destination_ready = credit_next[upcoming.dest[1:0]] != '0;
+      destination_ready = (credit_next[upcoming.dest[1:0]] != '0) & commanded[{upcoming.dest[1:0], upcoming.local_index}];
     end
   end
 

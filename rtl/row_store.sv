@@ -52,11 +52,9 @@ module row_store
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(|(read_valid & write_here)));
-    end
-  end
+  read_write_apart: assert property (@(posedge clk) disable iff (!rst_n)
+    !(|(read_valid & write_here)))
+    else $error("row_store: read and write of one bank in the same cycle");
 
   // Both pairs' banks of one parity share the write data register, and only the
   // fill pair's bank has its write enable set.

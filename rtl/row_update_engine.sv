@@ -430,6 +430,7 @@ module row_update_engine
   logic [ROW_W-1:0]   target_row;
   logic [LEN_W-1:0]   target_len;
   logic               desc_take;
+  logic [MAX_TARGETS-1:0][LEN_W-1:0] desc_target_lens;
   logic               reject_valid;
   logic [ROW_W-1:0]   reject_row;
   logic               intake_busy;
@@ -453,6 +454,7 @@ module row_update_engine
     .target_row    (target_row),
     .target_len    (target_len),
     .take          (desc_take),
+    .target_lens   (desc_target_lens),
     .reject_valid  (reject_valid),
     .reject_row    (reject_row),
     .busy          (intake_busy)
@@ -496,10 +498,13 @@ module row_update_engine
   logic [DESC_SLOTS-1:0]               desc_slot_busy;
   logic [INDEX_W-1:0]                  table_index;
   logic [DESC_SLOT_W-1:0]              table_desc_slot;
-  logic [LANES-1:0]                    read_push;
-  logic [LANES-1:0][LOCAL_W-1:0]       read_push_local;
-  logic [LANES-1:0][LEN_W-1:0]         read_push_len;
-  logic [LANES-1:0][SLOT_W-1:0]        read_push_slot;
+  logic                                read_push;
+  logic [1:0]                          read_push_lane;
+  logic [LOCAL_W-1:0]                  read_push_local;
+  logic [LEN_W-1:0]                    read_push_len;
+  logic [SLOT_W-1:0]                   read_push_slot;
+  logic [TAG_W-1:0]                    read_push_tag;
+  logic                                read_push_open;
   logic [LANES-1:0][LOCAL_W-1:0]       packer_local;
   logic [LANES-1:0][21:0]              packer_region;
   logic [LANES-1:0][LOCAL_W-1:0]       reader_local;
@@ -521,6 +526,7 @@ module row_update_engine
     .target_row             (target_row),
     .target_len             (target_len),
     .desc_take              (desc_take),
+    .desc_target_lens       (desc_target_lens),
     .lane_out_tag           (lane_out_tag),
     .cmd_valid              (cmd_valid),
     .cmd_op                 (cmd_op),
@@ -581,9 +587,12 @@ module row_update_engine
     .table_index            (table_index),
     .table_desc_slot        (table_desc_slot),
     .read_push              (read_push),
+    .read_push_lane         (read_push_lane),
     .read_push_local        (read_push_local),
     .read_push_len          (read_push_len),
     .read_push_slot         (read_push_slot),
+    .read_push_tag          (read_push_tag),
+    .read_push_open         (read_push_open),
     .packer_local           (packer_local),
     .packer_region          (packer_region),
     .reader_local           (reader_local),
@@ -599,7 +608,14 @@ module row_update_engine
   logic [LEN_W-1:0]   pivot_read_len;
   logic               pivot_read_buffer;
   logic               pivot_read_accept;
+  logic               pivot_read_busy;
   logic               memory_fill_done;
+  logic               memory_buffer;
+  logic               memory_hold;
+  logic               pivot_beat_done;
+  logic               open_valid;
+  logic [TAG_W-1:0]   open_tag;
+  logic               pivot_hold;
   logic               capture_armed;
   logic               capture_buffer;
   logic [TAG_W-1:0]   capture_tag;
@@ -644,14 +660,22 @@ module row_update_engine
     .pivot_read_len          (pivot_read_len),
     .pivot_read_buffer       (pivot_read_buffer),
     .pivot_read_accept       (pivot_read_accept),
+    .pivot_read_busy         (pivot_read_busy),
     .memory_fill_done        (memory_fill_done),
+    .memory_fill_buffer      (memory_buffer),
+    .open_valid              (open_valid),
+    .open_tag                (open_tag),
+    .pivot_hold              (pivot_hold),
     .capture_armed           (capture_armed),
     .capture_buffer          (capture_buffer),
     .capture_tag             (capture_tag),
     .direct_ok               (direct_ok),
     .capture_direct_start    (capture_direct_start),
     .capture_end             (capture_end),
-    .capture_end_empty_error (capture_end_empty_error)
+    .capture_end_empty_error (capture_end_empty_error),
+    .fill_valid              (fill_valid),
+    .fill_empty              (fill_empty),
+    .fill_buffer             (fill_buffer)
   );
 
   // READ REQUESTS
@@ -670,9 +694,14 @@ module row_update_engine
     .rst_n              (core_rst_n),
     .test_mode          (test_mode),
     .push               (read_push),
+    .push_lane          (read_push_lane),
     .push_local         (read_push_local),
     .push_len           (read_push_len),
     .push_slot          (read_push_slot),
+    .push_tag           (read_push_tag),
+    .push_open          (read_push_open),
+    .open_valid         (open_valid),
+    .open_tag           (open_tag),
     .reader_local       (reader_local),
     .reader_region      (reader_region),
     .pivot_valid        (pivot_read_valid),
@@ -680,6 +709,9 @@ module row_update_engine
     .pivot_len          (pivot_read_len),
     .pivot_buffer       (pivot_read_buffer),
     .pivot_accept       (pivot_read_accept),
+    .pivot_busy         (pivot_read_busy),
+    .pivot_beat_done    (pivot_beat_done),
+    .pivot_hold         (pivot_hold),
     .row_rreq_valid     (row_rreq_valid),
     .row_rreq_ready     (row_rreq_ready),
     .row_rreq_addr      (row_rreq_addr),
@@ -702,7 +734,6 @@ module row_update_engine
   logic               memory_valid;
   logic [ENTRY_W-1:0] memory_entry;
   logic               memory_last;
-  logic               memory_buffer;
 
   read_router u_read_router (
     .clk                (clk),
@@ -726,6 +757,7 @@ module row_update_engine
     .load_slot          (load_slot),
     .load_last          (load_last),
     .load_credit        (load_credit),
+    .commanded          (commanded),
     .resident_valid     (resident_valid),
     .resident_lane      (resident_lane),
     .resident_local     (resident_local),
@@ -733,7 +765,9 @@ module row_update_engine
     .memory_entry       (memory_entry),
     .memory_last        (memory_last),
     .memory_buffer      (memory_buffer),
-    .memory_fill_done   (memory_fill_done)
+    .memory_fill_done   (memory_fill_done),
+    .memory_hold        (memory_hold),
+    .pivot_beat_done    (pivot_beat_done)
   );
 
   // FILL PORT
@@ -758,6 +792,7 @@ module row_update_engine
     .memory_entry            (memory_entry),
     .memory_last             (memory_last),
     .memory_buffer           (memory_buffer),
+    .memory_hold             (memory_hold),
     .fill_valid              (fill_valid),
     .fill_entry              (fill_entry),
     .fill_last               (fill_last),
@@ -897,7 +932,7 @@ module row_update_engine
   // FORWARDING LOOP CHECK
   // A directly forwarded entry passes the pivot fill-port register (7) and the
   // broadcast register (8), so it is on the pivot_ wires two cycles later.
-  forwarding_latency: assert property (@(posedge clk) disable iff (!core_rst_n)
+  forwarding_latency: assert property (@(posedge clk) disable iff (!rst_n)
     $past(fill_valid & fill_direct, 2) |-> pivot_valid & (pivot_entry == $past(fill_entry, 2)))
     else $error("row_update_engine: forwarded entry not on the pivot broadcast two cycles after the lane output");
 

@@ -35,6 +35,7 @@ module staging
   input  logic [ADDRESS_W-1:0]       read_address,
   output logic [ENTRY_W-1:0]         read_data,
   output logic [1:0][ADDRESS_W-1:0]  last_index,
+  output logic [1:0]                 filling,
   output logic [1:0]                 recip_ready,
   output logic [1:0][VALUE_W-1:0]    recip_value,
   output logic [1:0]                 recip_fault,
@@ -48,7 +49,6 @@ module staging
   // FILL POINTERS
   // A pointer holds the next entry index while its buffer fills and the index
   // of the last entry afterwards, which is the length the broadcast reads.
-  logic [1:0]                filling;
   logic [1:0][ADDRESS_W-1:0] fill_pointer;
   logic [ADDRESS_W-1:0]      write_address;
 

@@ -111,7 +111,7 @@ module lane_tb;
   int credit_mode = 0;            // 0 prompt, 1 random delay, 2 withheld in long bursts
   int load_gap = 0;               // percent of cycles without a beat
   int pivot_gap = 0;              // percent of cycles without a pivot entry
-  int aligned_mode = 1;           // 0 low, 1 high, 2 random level
+  int aligned_mode = 1;           // 0 low, 1 high, 2 random level, 3 low for a while after each swap
   int recip_late = 0;             // reciprocal after the last pivot entry
   int command_delay = 0;          // cycles from the free fill pair to the commands
   int pivot_delay = 0;            // cycles from the free fill pair to the broadcast
@@ -248,12 +248,35 @@ module lane_tb;
   end
 
   // ALIGNED LEVEL
+  // Mode 3 stands for other lanes that swap up to 60 cycles after this one.
+  // A row captured in the fill pair may leave only once the lanes have been
+  // aligned for its descriptor.
+  logic [TAG_W-1:0] aligned_tag = '1;
+  int aligned_wait = 0;
+  bit aligned_seen = 1'b0;
+
   always @(negedge clk) begin
+    if (out_tag != aligned_tag) begin
+      aligned_tag <= out_tag;
+      if (aligned_mode == 3) begin
+        aligned_wait <= int'(random_next() % 61);
+      end
+      aligned_seen <= 1'b0;
+    end else if (aligned_wait > 0) begin
+      aligned_wait <= aligned_wait - 1;
+    end
     case (aligned_mode)
       0: cmd_aligned <= 1'b0;
       1: cmd_aligned <= 1'b1;
-      default: if (chance(5)) cmd_aligned <= !cmd_aligned;
+      2: if (chance(5)) cmd_aligned <= !cmd_aligned;
+      default: cmd_aligned <= out_tag == aligned_tag && aligned_wait == 0;
     endcase
+  end
+
+  always @(posedge clk) begin
+    if (cmd_aligned && out_tag == aligned_tag) begin
+      aligned_seen <= 1'b1;
+    end
   end
 
   // OUTPUT CREDITS
@@ -352,6 +375,10 @@ module lane_tb;
 
       if (out_first && expect_capture[current_row] == CAPTURE_STARTED) begin
         push_capture(current_row, 0);
+      end
+
+      if (out_first && aligned_mode == 3 && expect_capture[current_row] == CAPTURE_FILL && !aligned_seen) begin
+        fail($sformatf("captured row %05x leaves before the lanes are aligned", current_row));
       end
 
       if (out_fwd !== row_forwarded[current_row]) begin
@@ -594,7 +621,7 @@ module lane_tb;
               end
             end
           end
-          // Beats follow their TARGET commands, as reads are requested after them.
+          // Beats follow their TARGET commands, as the top holds them until then.
           // Early beats may share a cycle with the last TARGET command.
           while (command_queue.size() > captures_pushed + int'(beats_early != 0)) begin
             @(negedge clk);

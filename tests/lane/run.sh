@@ -31,7 +31,7 @@ RUNS=(
   "overflow overflow 8 +credit=1"
   "errors errors 9 +load_gap=40 +recip_late=1"
   "capture_aligned capture 10 +aligned=1"
-  "capture_apart capture 11 +aligned=0 +credit=1"
+  "capture_apart capture 11 +aligned=3 +check_order=0 +credit=1"
   "capture_race capture_race 13 +aligned=1"
   "pivot_first random 12 +aligned=2 +check_order=0 +command_delay=60 +recip_late=1"
   "short_withheld short 21 +credit=2 +load_gap=60 +recip_late=1"

@@ -111,7 +111,11 @@ module pivot_tb;
   int       broadcasts_seen = 0;
 
   // BUFFER MODEL
+  // A broadcast that starts while its buffer still fills sends the whole row
+  // that is being written.
   logic [ENTRY_W-1:0] model_entries [2][$];
+  logic [ENTRY_W-1:0] filling_row [2][$];
+  bit                 filling_row_valid [2];
   bit                 model_empty [2];
   int                 model_claims [2];
   int                 recip_requests = 0;
@@ -215,8 +219,14 @@ module pivot_tb;
         model_claims[command.buffer]++;
       end
       SB_BROADCAST: begin
-        expected_broadcasts.push_back(expect_from_entries(command.buffer, command.tag,
-                                      model_entries[command.buffer], model_empty[command.buffer]));
+        if (filling_row_valid[command.buffer]) begin
+          expected_broadcasts.push_back(expect_from_entries(command.buffer, command.tag,
+                                        filling_row[command.buffer], 1'b0));
+          filling_row_valid[command.buffer] = 1'b0;
+        end else begin
+          expected_broadcasts.push_back(expect_from_entries(command.buffer, command.tag,
+                                        model_entries[command.buffer], model_empty[command.buffer]));
+        end
       end
       default: begin
         fail("testbench: bad command");
@@ -997,6 +1007,36 @@ module pivot_tb;
     check_idle("empty pivot after reset");
   endtask
 
+  // TEST: BROADCAST DURING ITS OWN FILL
+  // The top may start a broadcast once the first entry of its buffer's fill
+  // is on the fill port. The broadcast waits for the entries still to come.
+  task automatic test_broadcast_during_own_fill();
+    logic [ENTRY_W-1:0] row[$];
+    int                 lengths[$];
+    int                 gaps[$];
+    lengths = '{1, 2, 17, 60, MAX_LEN};
+    gaps = '{0, 50, 0, 70, 30};
+    foreach (lengths[k]) begin
+      bit buffer;
+      int queued;
+      buffer = 1'(k);
+      push_command(SB_CLAIM, '0, '0, '0, buffer);
+      drain();
+      make_row(row, lengths[k]);
+      queue_fill(buffer, row, 1'b0, '0, gaps[k]);
+      queued = fill_queue.size();
+      while (fill_queue.size() > 0 && !(model_entries[buffer].size() == 1 && !model_empty[buffer]
+                                        && fill_queue.size() < queued)) begin
+        @(negedge clk);
+      end
+      filling_row[buffer] = row;
+      filling_row_valid[buffer] = 1'b1;
+      push_command(SB_BROADCAST, '0, '0, '0, buffer, 4'(k + 12));
+      wait_broadcasts(600);
+    end
+    check_idle("broadcasts during their fills");
+  endtask
+
   // SEQUENCE
   task automatic run_test(string name);
     int failures_before;
@@ -1010,6 +1050,7 @@ module pivot_tb;
       "continuation": test_continuation();
       "direct": test_direct();
       "stored_during_fill": test_stored_during_fill();
+      "broadcast_during_own_fill": test_broadcast_during_own_fill();
       "fill_empty": test_fill_empty();
       "pivot_error": test_pivot_error();
       "full_rows": test_full_rows();
@@ -1044,6 +1085,7 @@ module pivot_tb;
     run_test("continuation");
     run_test("direct");
     run_test("stored_during_fill");
+    run_test("broadcast_during_own_fill");
     run_test("fill_empty");
     run_test("pivot_error");
     run_test("full_rows");

@@ -17,6 +17,7 @@ module intake_tb;
   logic [3:0]        target_select = '0;
   logic [ROW_W-1:0]  target_row;
   logic [LEN_W-1:0]  target_len;
+  logic [MAX_TARGETS-1:0][LEN_W-1:0] target_lens;
   logic              take = 1'b0;
   logic              reject_valid;
   logic [ROW_W-1:0]  reject_row;
@@ -40,6 +41,7 @@ module intake_tb;
     .target_select (target_select),
     .target_row    (target_row),
     .target_len    (target_len),
+    .target_lens   (target_lens),
     .take          (take),
     .reject_valid  (reject_valid),
     .reject_row    (reject_row),
@@ -135,6 +137,7 @@ module intake_tb;
         target_select = 4'(i - 1);
         #0.1;
         check(target_row == words[i][19:0] && target_len == words[i][27:20], {name, ": target fields"});
+        check(target_lens[i - 1] == words[i][27:20], {name, ": target length in the length vector"});
       end
       @(negedge clk);
       take = 1'b1;

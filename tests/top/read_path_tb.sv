@@ -7,10 +7,16 @@ module read_path_tb;
   logic rst_n = 1'b0;
 
   // DESIGN
-  logic [LANES-1:0]              push = '0;
-  logic [LANES-1:0][LOCAL_W-1:0] push_local = '0;
-  logic [LANES-1:0][LEN_W-1:0]   push_len = '0;
-  logic [LANES-1:0][SLOT_W-1:0]  push_slot = '0;
+  logic                          push = 1'b0;
+  logic [1:0]                    push_lane = '0;
+  logic [LOCAL_W-1:0]            push_local = '0;
+  logic [LEN_W-1:0]              push_len = '0;
+  logic [SLOT_W-1:0]             push_slot = '0;
+  logic [TAG_W-1:0]              push_tag = '0;
+  logic [(1 << INDEX_W)-1:0]     commanded = '0;
+  logic                          memory_hold = 1'b0;
+  logic                          pivot_busy;
+  logic                          pivot_beat_done;
   logic [LANES-1:0][LOCAL_W-1:0] reader_local;
   logic [LANES-1:0][21:0]        reader_region;
   logic                          pivot_valid = 1'b0;
@@ -54,9 +60,13 @@ module read_path_tb;
     .rst_n              (rst_n),
     .test_mode          (1'b0),
     .push               (push),
+    .push_lane          (push_lane),
     .push_local         (push_local),
     .push_len           (push_len),
     .push_slot          (push_slot),
+    .push_tag           (push_tag),
+    .open_valid         (1'b0),
+    .open_tag           ('0),
     .reader_local       (reader_local),
     .reader_region      (reader_region),
     .pivot_valid        (pivot_valid),
@@ -64,6 +74,9 @@ module read_path_tb;
     .pivot_len          (pivot_len),
     .pivot_buffer       (pivot_buffer),
     .pivot_accept       (pivot_accept),
+    .pivot_busy         (pivot_busy),
+    .pivot_beat_done    (pivot_beat_done),
+    .pivot_hold         (1'b0),
     .row_rreq_valid     (row_rreq_valid),
     .row_rreq_ready     (row_rreq_ready),
     .row_rreq_addr      (row_rreq_addr),
@@ -101,6 +114,7 @@ module read_path_tb;
     .load_slot          (load_slot),
     .load_last          (load_last),
     .load_credit        (load_credit),
+    .commanded          (commanded),
     .resident_valid     (resident_valid),
     .resident_lane      (resident_lane),
     .resident_local     (resident_local),
@@ -108,7 +122,9 @@ module read_path_tb;
     .memory_entry       (memory_entry),
     .memory_last        (memory_last),
     .memory_buffer      (memory_buffer),
-    .memory_fill_done   (memory_fill_done)
+    .memory_fill_done   (memory_fill_done),
+    .memory_hold        (memory_hold),
+    .pivot_beat_done    (pivot_beat_done)
   );
 
   always #1 clk = !clk;
@@ -212,11 +228,13 @@ module read_path_tb;
         check(load_data == {16'h0, beat_at({target.region, 5'(lane_beat[l]), 5'b0})[239:0]},
               $sformatf("lane %0d data of beat %0d", l, lane_beat[l]));
         check(load_last == (lane_beat[l] == beats - 1), $sformatf("lane %0d load_last", l));
+        check(commanded[{2'(l), LOCAL_W'(target.local_index)}], $sformatf("lane %0d beat before its TARGET command", l));
         lane_credit_held[l]++;
         check(lane_credit_held[l] <= LOAD_CREDITS, $sformatf("lane %0d beat beyond its load credits", l));
         return_queue.push_back($urandom_range(1, 8));
         lane_beat[l]++;
         if (lane_beat[l] == beats) begin
+          commanded[{2'(l), LOCAL_W'(target.local_index)}] <= 1'b0;
           lane_beat[l] = 0;
           void'(lane_targets[l].pop_front());
           targets_done[l]++;
@@ -248,7 +266,7 @@ module read_path_tb;
   int          pivots_done;
 
   always @(posedge clk) begin
-    if (rst_n && memory_valid) begin
+    if (rst_n && memory_valid && !memory_hold) begin
       logic [31:0] address;
       check(pivot_regions.size() > 0, "pivot entry with no pivot read");
       address = {pivot_regions[0], 5'(pivot_entry_index / 5), 5'b0};
@@ -267,23 +285,52 @@ module read_path_tb;
     end
   end
 
+  // The fill port is taken by a captured row now and then, and the memory
+  // entry waits. The second half runs without such stalls.
+  int hold_percent = 20;
+
+  always @(negedge clk) begin
+    memory_hold = memory_valid && $urandom_range(99) < hold_percent;
+  end
+
   // ROTATION CHECK
+  // Requesters take turns. A pivot chunk follows at least eight lane beats,
+  // or, when no lane has a read to make, at most two pivot beats that have
+  // not yet been unpacked.
   logic [2:0] last_pick = 3'd4;
+  int         lane_beats_since = 8;
+  int         pivot_beats_open;
+  int         pivot_paced_chunks;
 
   always @(posedge clk) begin
     if (rst_n && u_read_request.take) begin
       logic [2:0] expected;
+      logic [4:0] eligible;
+      eligible = u_read_request.current_valid;
+      if (lane_beats_since < 8 && ((|u_read_request.current_valid[3:0]) || pivot_beats_open > 2)) begin
+        eligible[4] = 1'b0;
+      end
       expected = last_pick;
       for (int step = 1; step <= 5; step++) begin
         logic [2:0] candidate;
         candidate = 3'((int'(last_pick) + step) % 5);
-        if (u_read_request.current_valid[candidate]) begin
+        if (eligible[candidate]) begin
           expected = candidate;
           break;
         end
       end
       check(u_read_request.pick == expected, $sformatf("rotation: picked %0d, expected %0d", u_read_request.pick, expected));
       last_pick = u_read_request.pick;
+      if (u_read_request.pick == 3'd4) begin
+        if (lane_beats_since < 8) pivot_paced_chunks++;
+        lane_beats_since = 0;
+        pivot_beats_open += u_read_request.pick_two ? 2 : 1;
+      end else begin
+        lane_beats_since += u_read_request.pick_two ? 2 : 1;
+      end
+    end
+    if (rst_n && pivot_beat_done) begin
+      pivot_beats_open--;
     end
   end
 
@@ -301,7 +348,6 @@ module read_path_tb;
       for (int l = 0; l < LANES; l++) counts[l] = $urandom_range(3);
       for (int s = 0; s < 3; s++) begin
         for (int l = 0; l < LANES; l++) begin
-          push[l] = 1'b0;
           if (s < counts[l]) begin
             target_t target;
             target.local_index = (targets_pushed[l] * 3 + s) % IN_FLIGHT;
@@ -310,15 +356,25 @@ module read_path_tb;
             target.region = 22'($urandom);
             region_table[l][target.local_index] = target.region;
             lane_targets[l].push_back(target);
-            push[l] = 1'b1;
-            push_local[l] = LOCAL_W'(target.local_index);
-            push_len[l] = LEN_W'(target.len);
-            push_slot[l] = SLOT_W'(s);
+            push = 1'b1;
+            push_lane = 2'(l);
+            push_local = LOCAL_W'(target.local_index);
+            push_len = LEN_W'(target.len);
+            push_slot = SLOT_W'(s);
+            push_tag = TAG_W'(round);
+            // The TARGET command follows the read request after a while.
+            fork
+              automatic int index = (l << LOCAL_W) + target.local_index;
+              begin
+                repeat ($urandom_range(40)) @(negedge clk);
+                commanded[index] = 1'b1;
+              end
+            join_none
+            @(negedge clk);
+            push = 1'b0;
           end
         end
-        @(negedge clk);
       end
-      push = '0;
       for (int l = 0; l < LANES; l++) targets_pushed[l] += counts[l];
       if ($urandom_range(99) < 80) begin
         pivot_valid = 1'b1;
@@ -336,7 +392,10 @@ module read_path_tb;
         @(negedge clk);
         pivot_valid = 1'b0;
       end
-      if (round == ROUNDS / 2) rdata_percent = 100;
+      if (round == ROUNDS / 2) begin
+        rdata_percent = 100;
+        hold_percent = 0;
+      end
       // The next round waits until every lane has its targets loaded.
       while (lane_targets[0].size() + lane_targets[1].size() + lane_targets[2].size() + lane_targets[3].size() > 0)
         @(negedge clk);
@@ -347,8 +406,8 @@ module read_path_tb;
       check(resident_seen[l] == targets_pushed[l], $sformatf("lane %0d: %0d resident events for %0d targets", l, resident_seen[l], targets_pushed[l]));
     end
     check(!row_rreq_valid && pending_address.size() == 0, "no request left");
-    $display("requests %0d, pivots %0d, targets %0d %0d %0d %0d", request_count, pivots_done,
-             targets_done[0], targets_done[1], targets_done[2], targets_done[3]);
+    $display("requests %0d, pivots %0d, pivot chunks alone %0d, targets %0d %0d %0d %0d", request_count, pivots_done,
+             pivot_paced_chunks, targets_done[0], targets_done[1], targets_done[2], targets_done[3]);
     if (errors == 0) begin
       $display("PASS read_path");
     end else begin
