@@ -55,14 +55,33 @@
   "bench": {
     "top": "row_update_engine_tb",
     "files": [
+      "tb/fp32_reference_pkg.sv",
+      "tb/bench_pkg.sv",
+      "tb/row_reference_pkg.sv",
+      "tb/stimulus_pkg.sv",
+      "tb/memory_controller_model.sv",
+      "tb/descriptor_sequencer.sv",
+      "tb/trace_sink.sv",
+      "tb/axi_lite_master.sv",
       "tb/row_update_engine_tb.sv"
     ],
-    "inc": [],
-    "instance": "dut.u_lane0",
-    "plusargs": []
+    "inc": [
+      "tb"
+    ],
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=dependent +seed=2",
+      "+test=forward +seed=3",
+      "+test=forward +seed=8",
+      "+test=errors +seed=4",
+      "+test=throttle +seed=5",
+      "+test=axi +seed=6",
+      "+test=resets +seed=10"
+    ],
+    "instance": "dut.u_lane0"
   },
-  "spec": null,
-  "model": null,
+  "spec": "doc/specification.rst",
+  "model": "model/engine_model.py",
   "macros": [
     "fakeram_256x64",
     "fakeregfile_128x64"
