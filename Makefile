@@ -158,6 +158,18 @@ $(foreach level,$(PARTITIONS),$(eval $(call VIEWS,$(level))))
 
 top: row_update_engine
 
+# PICTURES
+define PICTURE
+picture-$(1): build/$(1)/stamps/place.done
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/layout_picture.py $(1) build/$(1)/place.odb runs/pictures/$(1)_place.png
+endef
+$(foreach level,$(LEVELS),$(eval $(call PICTURE,$(level))))
+.PHONY: $(foreach level,$(LEVELS),picture-$(level))
+
+# PROTOCOL MODELS
+# Outside CI: both models take about five minutes on four threads.
+include model/protocol/model.mk
+
 # CONTINUOUS INTEGRATION
 ci: | build
 	scripts/ci.sh
