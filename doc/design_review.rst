@@ -10,7 +10,11 @@ before the RTL was written. A second review, made once the protocol between the
 top and the partitions had been fixed, added the cases S1 to S4. The Murphi
 models of that protocol then found F1 to F4 (*Protocol model findings*), and the
 rules were changed as those rows state. Later changes to the architecture are
-reviewed in the same way and add rows here.
+reviewed in the same way and add rows here. The changes made to reach the merge
+rate (reads queued a descriptor ahead, early load credits, a broadcast that
+starts during its fill, a memory fill beside a capture, the lane choice by work
+and the double-buffered write packers, all in *Row-update engine
+specification*) have not had this review yet.
 
 The runs named below are runs of the top-level testbench. The Murphi models are
 those in ``model/protocol``, run by ``make model``. Their ``model-faults`` target
@@ -36,7 +40,10 @@ check an earlier form of a repair than the rule adopted, the row says so.
        headroom. Reads in chunks of at most two beats, rotated over the lanes,
        into a two-beat load buffer in each lane.
      - workload (``merge_rate`` at least 0.95 with rows of 16 to 128 entries),
-       throttle (``row_wr_ready`` and ``row_rdata_valid`` throttled)
+       throttle (``row_wr_ready`` and ``row_rdata_valid`` throttled). Measured
+       0.9507 at ``+test=workload +seed=1``. Over workload seeds 1 to 40 the
+       mean is 0.945 (0.904 to 0.979), so the margin is thin and depends on the
+       mix of row lengths.
    * - R2
      - Descriptor 2's pivot T1 is looked up after lane 0 has sent 5 of T1's 19
        entries. Staging receives entries 6 to 19 and the reciprocal of entry 6,
@@ -132,7 +139,8 @@ check an earlier form of a repair than the rule adopted, the row says so.
      - medium
      - Each bank serves whichever queue needs its next entry. A row's leading
        entry is kept in its context and the row is stored from its second entry.
-     - workload (passes where every column matches, ``merge_rate``)
+     - workload (passes where every column matches, ``merge_rate``), 0.9507
+       at ``+test=workload +seed=1``, mean 0.945 over seeds 1 to 40
    * - R11
      - In nearly symmetric circuit matrices most targets of descriptor 1 are also
        targets of descriptor 2. Each waits for its write-back and a new read,
@@ -140,7 +148,9 @@ check an earlier form of a repair than the rule adopted, the row says so.
      - medium
      - No fix. The sustained rate is required for independent targets only. The
        limitation is stated in the specification and measured.
-     - dependent (the rate of dependent descriptors as its own figure)
+     - dependent (the rate of dependent descriptors as its own figure), 0.4586
+       at ``+test=dependent +seed=2``, against about 0.47 from the formula at
+       that run's mean read latency of 26 cycles
    * - R12
      - The limit files set each level's cell ceiling at twice its plan, and
        synthesis may reach 1.5 times the ceiling, so a lane passes at up to
@@ -148,8 +158,11 @@ check an earlier form of a repair than the rule adopted, the row says so.
      - medium
      - No change. Synthesis settings alone move the count by half, which the
        ceiling allows for. The count at the first synthesis is reported against
-       the planned size, and ``IN_FLIGHT`` is set from it.
-     - first-synthesis cell counts in ``runs/``
+       the planned size, and ``IN_FLIGHT`` is set from it. It stays at 8.
+     - run record r01: first synthesis lane 29,520, pivot 10,791, top 44,537
+       cells, latest lane 28,580, pivot 12,164, top 37,221. The top is 3.7
+       times its plan and over its size bar (34,861 logic cells against
+       30,000). The counts predate the changes for the merge rate.
    * - R13
      - In shift mode ``axi_clk`` fell under the catch-all entry and got 30 ps of
        setup uncertainty instead of 40 ps. No limit bounds insertion delay or
@@ -222,12 +235,17 @@ check an earlier form of a repair than the rule adopted, the row says so.
        leave their lanes with ``out_fwd`` in the same cycles. The fill port
        carries two rows and a pivot is corrupted.
      - high
-     - A capture is requested only after the previous fill, captured or from
-       memory, has ended, so the fill port carries one captured row at a time.
+     - One capture engine, which requests a capture only after the previous
+       captured fill has ended, so the fill port carries one captured row at a
+       time. A memory fill of the other staging buffer may go on meanwhile, and
+       its entries wait while the captured lane sends.
      - Murphi models, which fail without a repair but check an earlier form of it
        (no buffer is claimed while a captured row is open), not the adopted rule.
        No run captures two targets of one descriptor: testbench case to be
-       added.
+       added. The workload, forward, throttle, axi and resets runs have a memory
+       fill and a capture in progress together, but in none of the eight runs,
+       nor in workload seeds 1 to 40, does a memory entry wait for a captured
+       lane on the fill port: testbench case to be added.
    * - F3
      - (P; T) with T ending in a lead error, then (P; T). The second lookup of T
        hits, T's token releases the index before the answer is taken, and the

@@ -405,7 +405,9 @@ Requirements on the memory controller
 - A write stores the entry positions whose mask bit is set and bits [255:240], and
   leaves the other positions unchanged.
 - Writes keep being accepted while read data waits on ``row_rdata_ready``. The
-  engine may hold read data back until earlier results have been written.
+  engine requests target reads up to one descriptor ahead of the lanes, and it
+  holds a target's data back until the lane that takes it has finished its
+  current targets, which needs their results to be written first.
 - Every request and every write beat is served in finite time. No latency is
   fixed, and each ready and valid may be throttled.
 - The controller's streams are reset with ``rst_n``. After the reset it holds no
@@ -665,8 +667,8 @@ of one domain alone does are given in *Row-update engine specification*, section
      - return to 0
 
 Every AXI output is known (0 or 1) from edge 3 of ``axi_rst_n`` on, except
-``axi_rdata``, which is defined only while ``axi_rvalid`` is 1. No port accepts a transfer while the logic behind it is in
-reset.
+``axi_rdata``, which is defined only while ``axi_rvalid`` is 1. No port accepts a
+transfer while the logic behind it is in reset.
 
 
 Where requests meet
@@ -705,6 +707,12 @@ Where requests meet
        while a read of it is outstanding.
    * - read requests and write beats in the same cycle
      - Independent. They may address different rows in any order.
+   * - read data for a lane that is not ready for it, and writes
+     - The engine holds ``row_rdata_ready`` low, which holds every later
+       response too, until the lane's fill pair is free for the row's
+       descriptor and the lane has a load credit. It goes on writing results
+       meanwhile, and the memory controller must accept those writes, or the
+       engine deadlocks.
    * - beats of different rows on ``row_wr``
      - May interleave. The order of rows is free, and each row's beats ascend.
    * - AXI read and write accepted at the same edge
@@ -881,7 +889,7 @@ Lane outputs, to the top:
      - with it: the row is held and has not started to emit
    * - ``load_credit``
      - 1
-     - pulse: one load beat buffer freed
+     - pulse: one load beat buffer will be free within two cycles
 
 Lane rules:
 
@@ -889,10 +897,15 @@ Lane rules:
   Lanes are never more than one descriptor apart, and after reset ``out_tag`` shows
   15, the tag of descriptor -1.
 - For descriptor k, once the fill pair is free, the top sends one HEADER (tag,
-  count), then ``count`` TARGET commands for slots 0 to ``count - 1`` in order,
-  then the targets' beats in slot order. Beats of other lanes interleave on the
-  common bus. The lane starts with 2 load credits after reset and pulses
-  ``load_credit`` once for each beat that it has written.
+  count), then ``count`` TARGET commands for slots 0 to ``count - 1`` in order.
+  The targets' beats arrive in slot order. A row's beats come only after that
+  row's own TARGET command, and may come before the TARGET commands of later
+  slots. Beats of other lanes interleave on the common bus.
+- The lane starts with 2 load credits after reset and pulses ``load_credit``
+  once for each beat. The pulse may come up to two cycles before the beat's
+  last entries are written, once at most one entry of each bank parity is left.
+  The top registers ``load_valid``, so a beat that a credit allows reaches the
+  lane's port at least two cycles after the pulse, when the buffer is free.
 - The pivot partition broadcasts descriptor k's pivot only after all four lanes
   show the tag of k-1, so every lane writes it into its fill pair. Broadcast
   writes take priority over load writes on the banks, and ``pivot_`` has no
@@ -902,7 +915,7 @@ Lane rules:
   holds the HEADER, all ``count`` targets complete, the whole pivot and its
   reciprocal. A lane with a count of 0 swaps as soon as the pivot and reciprocal
   are in.
-- The lane starts with 16 output credits (``OUT_CREDITS``), spends one per output
+- The lane starts with 12 output credits (``OUT_CREDITS``), spends one per output
   cycle (an entry, a token, or both together) and regains one per ``cmd_credit``
   pulse. It stalls only at the compare-and-advance step, so nothing after the
   merge stalls. An entry decided at cycle t appears on ``out_`` at t + D, with D
@@ -944,7 +957,7 @@ Pivot inputs, from the top:
      - the row ended with no entries, discard the fill
    * - ``fill_buffer``
      - 1
-     - staging buffer 0 or 1
+     - staging buffer 0 or 1, which may change from entry to entry
    * - ``fill_direct``
      - 1
      - also pass each entry to the broadcast register in the next cycle
@@ -1014,7 +1027,9 @@ Pivot rules:
   searches the valid entries for the row, of which at most one can match, and
   answers after every earlier command has taken effect.
 - CLAIM adds one to a staging buffer's claim count. A fill, from memory or from a
-  capture, writes entries 0 onwards and computes the reciprocal of entry 0.
+  capture, writes entries 0 onwards and computes the reciprocal of entry 0. A
+  fill of each buffer can be in progress at once, and their entries may
+  interleave on ``fill_``. Each buffer keeps its own fill pointer.
   BROADCAST sends the stored row and its reciprocal to the lanes and subtracts one
   from the count. A direct fill counts as that buffer's BROADCAST for
   ``fill_tag``, and its count drops by one at the fill's end without a BROADCAST
@@ -1022,8 +1037,11 @@ Pivot rules:
 - ``fill_empty`` is a one-cycle marker that stands for a whole fill with no
   entries, and it never follows entries of the same fill. It carries no entry and
   takes precedence over ``fill_valid`` in the same cycle.
-- The top never starts a BROADCAST before the fill of that buffer has ended, and
-  never while ``sb_bcast_busy`` is 1.
+- The top may start a BROADCAST while the buffer still fills, but only after
+  the fill's first entry has been on ``fill_``, and never while ``sb_bcast_busy``
+  is 1. The broadcast then waits at each entry that has not been written yet,
+  so it never overtakes the fill, and ``pivot_last`` goes with the fill's last
+  entry.
 - A direct entry goes from the fill-port register to the broadcast register in
   the next cycle, and the reciprocal follows when it is ready.
 - A pivot error sets ``pivot_error`` with ``pivot_recip_valid`` and pulses
@@ -1038,23 +1056,30 @@ The top drives these ports as follows:
 - A continuation (as defined in "Where requests meet") claims the buffer of the
   previous descriptor and reads nothing. Any other descriptor waits for a free
   buffer, claims it and looks up its pivot. A hit in state waiting or resident
-  sends CAPTURE to that lane, once the previous fill, captured or from memory, has
-  ended. A miss, a hit in another state, a refused capture, or a captured row that
-  ends empty with an error, leads to a read of the pivot from memory, after the
-  hit entry's index is clear if there was one.
+  sends CAPTURE to that lane once the row's TARGET command has gone out and the
+  previous captured fill has ended. A miss, a hit in another state, a refused
+  capture, or a captured row that ends empty with an error, leads to a read of
+  the pivot from memory, after the hit entry's index is clear if there was one.
+  Captures and memory reads have an engine each, so a memory fill of one buffer
+  can run beside a captured fill of the other. The captured lane's entries go
+  first, and a memory entry waits in the top meanwhile.
 - A captured fill is direct if, at the row's first output, the descriptor is the
   next to broadcast, all lanes show the previous tag and no broadcast is busy.
   Otherwise it is stored and broadcast later. A row that starts while some lane's
   fill pair still holds another descriptor is therefore always stored.
 - Each target is then looked up, and the descriptor waits while any of them hits
-  until that entry's index is clear. The top then chooses lanes, reserves an
-  index per target (waiting for a free one in that lane), sends HEADER to every
-  lane, even with a count of 0, sends TARGET commands once the lane's fill pair
-  is free, and requests the reads.
+  until that entry's index is clear. The top then chooses lanes, longest target
+  first, and reserves an index per target (waiting for a free one in that lane).
+  It queues each target's read at its RESERVE. It sends HEADER to every lane,
+  even with a count of 0, and the TARGET commands, once the lane's fill pair is
+  free. The read router holds a row's beats until its TARGET command has gone
+  out. The lane choice and the order of the reads are given in *Row-update
+  engine specification*, section "Operation".
 - The top drives each lane's ``cmd_aligned`` to 1 when every other lane's
   ``out_tag`` equals this lane's ``out_tag`` or the next tag (modulo 16).
 - A target's state becomes resident when its last beat has been loaded, emitting
   at its first output and writing at its token. It is released when its last beat
   has been accepted on ``row_wr``, or at its token if it writes nothing.
 - A buffer is broadcast for descriptor k once all lanes show the tag of k-1, its
-  fill has ended and no broadcast is busy.
+  fill has sent its first entry and no broadcast is busy. A continuation
+  rebroadcasts the fill of the descriptor before it.

@@ -52,8 +52,8 @@ hardened once and placed four times.
      - 10,000 of its own
      - the five partitions
 
-The planned total is 117,000 cells and 18 SRAMs. Cell counts are estimates until
-the first synthesis.
+The planned total is 117,000 cells and 18 SRAMs. The counts of the first
+synthesis are in section "Sizing".
 
 Each lane contains these units:
 
@@ -71,7 +71,9 @@ Each lane contains these units:
        hold the row from its second entry on.
    * - ``load``
      - Buffers two incoming beats and writes them, and the broadcast pivot
-       entries, into the fill pair at two entries per cycle.
+       entries, into the fill pair at two entries per cycle. A beat starts
+       writing from the port register before it reaches the buffer, and its
+       load credit goes back once at most one entry of each bank parity is left.
    * - ``merge``
      - Reads the read pair into a pivot queue and a target queue. Each bank serves
        whichever queue needs its next entry. Compare-and-advance takes one cycle.
@@ -104,12 +106,17 @@ The pivot partition contains these units:
        cycle.
    * - ``broadcast``
      - Sends pivot entries, the reciprocal and the descriptor tag to the four
-       lanes, one entry per cycle.
+       lanes, one entry per cycle. It can start while its buffer still fills,
+       and then waits at each entry that has not been written yet.
 
 The top contains descriptor intake, lookup and dispatch, the read-request arbiter
-and read-data router, one write packer per lane, the AXI4-Lite control registers,
-the trace unit and the reset synchronizers. The control registers run on
-``axi_clk`` and everything else on ``clk``.
+and read-data router, the pivot control, one write packer per lane, the AXI4-Lite
+control registers, the trace unit and the reset synchronizers. The pivot control
+has two fill engines, one for captured rows and one for pivots read from memory.
+Each write packer holds a result FIFO of ``OUT_CREDITS`` entries and two beat
+registers, so that the next beat is assembled while a finished one waits for
+``row_wr``. The control registers run on ``axi_clk`` and everything else on
+``clk``.
 
 Every partition input is registered at the partition boundary and every partition
 output is driven by a register, so each path through the top's wiring runs from
@@ -171,15 +178,22 @@ In normal operation a descriptor passes through these steps:
    has not started to leave its lane is captured from that lane's output
    (forwarding). Any other pivot is read from memory, after its write-back if it
    is in flight. Either way it goes into a free staging buffer, its reciprocal is
-   computed, and it is broadcast to all four lanes.
+   computed, and it is broadcast to all four lanes. The broadcast can start once
+   the first entry of the fill has reached the fill port, and it then sends each
+   entry as soon as it has been written.
 3. Every target is looked up next. A target that is still in flight from an
    earlier descriptor holds the new descriptor at intake until that row's
    write-back has been accepted, so each row has at most one scoreboard entry.
 4. Dispatch gives each target to a lane, at most three per lane per descriptor,
-   to the lane with the fewest outstanding entries first (ties to the lowest
-   lane). Each target is read from memory into that lane's fill pair. Reads go out
-   in chunks of at most two beats (64 bytes, one LPDDR5X burst), rotated over the
-   lanes and the pivot, so that the read stream is not held to one lane's rate.
+   longest target first. Each goes to the lane that has been given the fewest
+   entries of this descriptor so far, then to the lane with the least
+   outstanding work, then to the lowest lane. A row's work is estimated as the
+   larger of its length and the pivot's, since its pass emits about that many
+   entries at least, and a lane's outstanding work adds up its rows from RESERVE
+   to release. Each target is read from memory into its lane's fill pair. Reads
+   go out in chunks of at most two beats (64 bytes, one LPDDR5X burst), rotated
+   over the lanes and the pivot, so that the read stream is not held to one
+   lane's rate.
 5. A lane works from its read pair while its fill pair loads the next descriptor's
    pivot copy and targets. It swaps pairs when every target of the read pair has
    been merged and the fill pair holds the next pivot, its reciprocal and all of
@@ -195,6 +209,31 @@ In normal operation a descriptor passes through these steps:
 A scoreboard entry moves through four states: waiting (reserved, beats still
 loading), resident (loaded), emitting (its first output has left the lane) and
 writing (its token has left the lane).
+
+Target reads run one descriptor ahead of the lanes. A target's read is queued
+when its index is reserved, before its TARGET command, so that its beats are
+already in the read stream when its lane swaps. The reads of a descriptor start
+once all of its targets are reserved, so that the lanes' chunks interleave from
+the first. The read router holds a lane's beats until the TARGET command of
+their row has gone out, which happens only once the lane's fill pair is free.
+Read responses return in request order, so held beats stop every read behind
+them, and the data waits in the memory controller, which must keep accepting
+writes meanwhile. To avoid a deadlock, nothing that a swap needs is requested
+behind beats that wait for that swap:
+
+- A target read of descriptor d waits until no other lane has a read of an
+  earlier descriptor still to request.
+- It also waits until the pivot of every earlier descriptor has been captured
+  or requested from memory in full. A capture counts only once its row has
+  ended, because until then it can still fall back to a read.
+- Pivot chunks are paced, because a pivot beat that finds the router's two
+  pivot beat buffers full stops the stream. A pivot chunk follows at least eight
+  lane beats, or, when no lane has a read to make, goes out with at most two
+  pivot beats not yet unpacked.
+- The chunks of a pivot read wait while the capture for an earlier descriptor
+  waits for its answer or is armed, because pivot entries read from memory wait
+  in the router while a captured lane sends. The read of an earlier
+  descriptor's pivot never waits for a capture.
 
 The top keeps its own table of the scoreboard indexes in use. An index is set
 there at RESERVE and cleared when the top issues RELEASE. A descriptor that waits
@@ -343,8 +382,16 @@ These rules keep the fast path correct:
   while some lane's fill pair still holds another descriptor, as when its own
   lane is behind, is stored in the staging buffer and broadcast later. It then
   cannot overwrite a pivot copy that a continuation still needs.
-- The fill port carries one captured row at a time. The top requests a new
-  capture only after the previous fill, captured or from memory, has ended.
+- The fill port carries one captured row at a time. The top has one capture
+  engine, which requests a new capture only after the previous captured fill has
+  ended and the row's TARGET command has gone out.
+- A pivot read from memory has an engine of its own, so its job can start while
+  a capture is pending or armed. It waits for its row's release if need be and
+  is queued for reading, but its chunks wait while the capture for an earlier
+  descriptor waits for its answer or is armed (section "Operation"). The two
+  fills go to different staging buffers and may interleave entry by entry on the
+  fill port. The captured lane has priority, because its output cannot stall,
+  and a memory entry waits in the read router's fill register meanwhile.
 - The top selects the captured lane onto the fill port by that lane's
   ``out_fwd``, not by its capture answer, so the answer and the row's first
   forwarded entry may arrive in the same cycle.
@@ -372,8 +419,8 @@ the points at which 10% and 90% of the run's result entries have been written.
 The figure is the number of entries written on ``row_wr`` (set mask bits) in that
 window, divided by four times its length in ``clk`` cycles. The workload uses
 rows of 16 to 128 entries, descriptors of eight or more independent targets, the
-sequencer rule above, and a memory controller that never throttles the streams.
-The figure must be at least 0.95.
+sequencer rule above, a read latency of 20 to 60 cycles, and a memory controller
+that never throttles the streams. The figure must be at least 0.95.
 
 A row that two descriptors in flight both target goes through memory between
 them, because the later descriptor waits at intake until the earlier write-back
@@ -381,6 +428,34 @@ has been accepted. Consecutive descriptors that share most of their targets, as 
 nearly symmetric circuit matrices, therefore run at about 30 / (38 + read latency)
 of the sustained rate. We accept this limitation for now. The testbench reports
 the rate of such descriptors as a figure of its own.
+
+Measured on the RTL with Verilator. The first and last rows are testbench runs
+of sign-off, and the second repeats the workload run with other seeds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 14 32
+
+   * - Figure
+     - Run
+     - Result
+     - Against
+   * - ``merge_rate``
+     - ``+test=workload +seed=1``
+     - 0.9507
+     - at least 0.95
+   * - ``merge_rate``
+     - ``+test=workload``, seeds 1 to 40
+     - mean 0.945, 0.904 to 0.979
+     - 15 of the 40 seeds reach 0.95
+   * - ``dependent_rate``
+     - ``+test=dependent +seed=2``
+     - 0.4586
+     - 30 / (38 + 26) = 0.47 at that run's mean read latency of 26 cycles
+
+The sign-off run meets the rate, but the margin is thin. The seed sets the mix
+of row lengths, and the rate depends on that mix, so most of the other mixes fall
+short of 0.95.
 
 
 Sizing
@@ -393,7 +468,50 @@ IN_FLIGHT`` entries, ``IN_FLIGHT`` for each lane. At most six of a lane's rows a
 resident in its row store at once (three target slots in each pair).
 
 ``IN_FLIGHT`` moves the cell count more than any other parameter. We set it from
-the cell counts of the first synthesis, against the planned sizes above.
+the cell counts of the first synthesis (run record *r01: first synthesis against
+the plan*), which are Yosys cells
+before scan, taps and placement buffers, with the macros left out. The size bar
+of sign-off is 1.5 times each level's locked cell limit, counted in logic cells
+(cells less buffers and ties).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 20 30 22
+
+   * - Level
+     - Planned
+     - First synthesis
+     - Latest synthesis in r01
+     - Size bar
+   * - lane
+     - 22,000
+     - 29,520
+     - 28,580
+     - 66,000
+   * - pivot
+     - 19,000
+     - 10,791
+     - 12,164
+     - 57,000
+   * - top
+     - 10,000
+     - 44,537 (hierarchical)
+     - 37,221 (flat), 34,861 logic cells
+     - 30,000
+
+The lane is 30% over its plan and the pivot partition at 64% of it, both well
+within their bars. The top is 3.7 times its plan and over its size bar, so the
+size check of sign-off fails at the top until the top shrinks. Most of its excess
+is in the write packers' result FIFOs and beat buffers and in the dispatch's
+address table per scoreboard index. We keep ``IN_FLIGHT`` at 8, because it sizes
+the scoreboard and the address table but not the result FIFOs, and we have not
+synthesized the top at a smaller value.
+
+These counts predate the changes made to reach the merge rate. The changes
+shrink each result FIFO from 16 to 12 entries, but add a second beat register to
+each write packer, deeper read and chunk queues, a second pivot fill engine and the
+ordering logic of the reads, so the top's count for the RTL as it stands has not
+been measured.
 
 
 Clocks
@@ -629,11 +747,12 @@ stitches the chains.
 Floorplan
 ---------
 
-We size the first floorplan from the estimates above, with 0.14 um2 per cell on
-average and the macros counted in utilization. Every figure here is re-derived
-after the first synthesis. All dimensions are in micrometres, and the scripts snap
-each outline to the placement grid (0.054 by 0.270 um), so the figures are nominal
-to within one site or row.
+We size the floorplan from the first synthesis (section "Sizing"), with the
+macros counted in utilization. The first plan sized it at 0.14 um2 per cell, for
+a die of 460 x 162 um with lanes of 86 um and a pivot partition of 48 um. Those
+figures are superseded. All dimensions are in micrometres, and the scripts snap
+each outline to the placement grid (0.054 by 0.270 um), so the figures are
+nominal to within one site or row.
 
 .. list-table::
    :header-rows: 1
@@ -645,48 +764,51 @@ to within one site or row.
      - Size
      - Contents
    * - die
-     - 0 to 460
+     - 0 to 530
      - 0 to 162
-     - 460 x 162
-     - about 2.8 to 1
+     - 530 x 162
+     - about 3.3 to 1
    * - top band
-     - 0 to 460
+     - 0 to 530
      - 0 to 28
-     - 460 x 28
+     - 530 x 28
      - row-stream pins on the south edge, top logic, the clock trunk and all
        wiring between partitions
    * - ``u_lane0``
-     - 8 to 94
+     - 8 to 113
      - 28 to 158
-     - 86 x 130
+     - 105 x 130
      - 53% utilization
    * - ``u_lane1``
-     - 102 to 188
+     - 121 to 226
      - 28 to 158
-     - 86 x 130
+     - 105 x 130
      -
    * - ``u_pivot``
-     - 196 to 244
+     - 234 to 274
      - 28 to 158
-     - 48 x 130
+     - 40 x 130
      - 52% utilization, central so that the forwarding loop is short both ways
    * - ``u_lane2``
-     - 252 to 338
+     - 282 to 387
      - 28 to 158
-     - 86 x 130
+     - 105 x 130
      - mirrored (MY)
    * - ``u_lane3``
-     - 346 to 432
+     - 395 to 500
      - 28 to 158
-     - 86 x 130
+     - 105 x 130
      - mirrored (MY)
    * - ceded strip
-     - 441.6 to 460
+     - 508.8 to 530
      - 0 to 162
-     - 18.4 x 162
-     - 4% of the width, only top cells and wires in the base revision
+     - 21.2 x 162
+     - 4% of the width, free of partitions, top cells and wires only in the
+       base revision
 
-The partition sizes follow from their areas (estimates):
+The partition sizes follow from their synthesized areas. The lane is sized from
+its first synthesis. The pivot partition is sized from the latest synthesis of
+r01, because its RTL had grown since the first (10,791 cells, 1,538 um2).
 
 .. list-table::
    :header-rows: 1
@@ -695,43 +817,55 @@ The partition sizes follow from their areas (estimates):
    * - Figure
      - Lane
      - Pivot
-   * - planned cells
-     - 22,000
-     - 19,000
-   * - cell area at 0.14 um2 per cell
-     - 3,080 um2
-     - 2,660 um2
+   * - cells after synthesis
+     - 29,520
+     - 12,164
+   * - cell area after synthesis
+     - 3,802 um2
+     - 1,766 um2
+   * - with scan flops, taps and ties
+     - 4,153 um2
+     - 1,976 um2
    * - macros
      - 4 x 702.2 = 2,809 um2
      - 2 x 280.9 = 562 um2
    * - total
-     - 5,889 um2
-     - 3,222 um2
-   * - area at 53% or 52%
-     - 11,111 um2
-     - 6,196 um2
-   * - width at a height of 130
-     - 85.5, rounded to 86
-     - 47.7, rounded to 48
-   * - utilization of the outline
-     - 5,889 / 11,180 = 52.7%
-     - 3,222 / 6,240 = 51.6%
+     - 6,962 um2
+     - 2,538 um2
+   * - core at 53% or 52%
+     - 13,136 um2
+     - 4,880 um2
+   * - core width over rows of 127.7 um
+     - 102.9
+     - 38.2
+   * - outline, with 1.08 um from each edge to the core
+     - 105 x 130
+     - 40 x 130
+   * - utilization of the core
+     - 6,962 / 13,134 = 53.0%
+     - 2,538 / 4,833 = 52.5%
+   * - at the start of placement (run record r02)
+     - 53.2%
+     - 52.6%
 
 The macro areas are those of the abstracts (16.72 x 42.0 um and 8.36 x 33.6 um).
-An outline of exactly 3 to 1 would need partitions about 125 um tall and 89 um
-wide. We take 130 um instead, which keeps the partitions narrow and the band 14 um
-shorter, and with it the forwarding hops and the clock trunk to the far lane.
+The pivot partition's outline is rounded down to 40 um, so its core is 37.84 um
+wide and its utilization 52.5%, within the check's 2 points of 52%. We kept the
+plan's partition height of 130 um, so the larger areas widened the row of
+partitions instead. An outline of exactly 3 to 1 would need partitions about
+137 um tall and lanes about 100 um wide, for a die of about 506 x 169 um.
 
-Across the die the widths add up to 460 um: a west margin of 8, four lanes of
-86, the pivot's 48, four channels of 8 and an east margin of 28. The east margin
-is the 18.4 um strip that will be ceded plus 9.6 um, so every partition stays at
-least 8 um west of the future edge. The west margin carries the wires from the
+Across the die the widths add up to 530 um: a west margin of 8, four lanes of
+105, the pivot's 40, four channels of 8 and an east margin of 30. The east margin
+is the 21.2 um strip that will be ceded plus 8.8 um, so every partition stays
+8.8 um west of the future edge. The west margin carries the wires from the
 west-edge pins down to the band. The channels are 8 um against a limit of 12 um.
-The height is 162 um: the band's 28, the partitions' 130 and a north
-margin of 4.
+The height is 162 um: the band's 28, the partitions' 130 and a north margin of 4.
 
-The band is sized by its wires, not its cells. The top's 10,000 cells take about
-1,400 um2, or 11% of the band. Over a partition the top can use only M7, which runs
+The band is sized by its wires, not its cells. The top's cells, about 6,900 um2
+with scan in the netlist placed in r02, fill 50% of the band's rows at the start
+of placement and 53% after global placement, against a limit of 70% in our
+floorplan check. Over a partition the top can use only M7, which runs
 north to south, so every east-west connection runs in the band on M2, M4 and M6.
 With intake, dispatch and the control registers at the west end near their pins,
 and the read router and write packers below ``u_pivot`` beside the row-stream
@@ -763,7 +897,10 @@ pins, the busiest cut beside ``u_pivot`` carries about 800 signals (estimate):
 M4 and M6 give 1/0.048 + 1/0.064 = 36.5 tracks per um of height. At 80% use for
 the long wires, 800 signals need 800 / 29.2 = 27.4 um, so the band is 28 um high.
 M2 and the vertical layers are left to the top's cells and to pin access. The
-global route of the first floorplan will confirm or correct this figure.
+first global placement (r02) did not reach the placer's routability target. Its
+least congested state had a weighted congestion of 1.15, with 2.7% of the tiles
+overflowed, which is the first measured sign that 28 um may be tight. No global
+route has been run yet to settle it.
 
 Inside each lane, pair 0 is a column of two banks on the west side and pair 1 a
 column on the east side, both against the north edge. The west column is mirrored
@@ -796,17 +933,18 @@ Change after closure
 --------------------
 
 After the base revision closes, the device-model evaluator to the east takes a
-strip of 4% of the block's width along the east edge, 18.4 um at 460 um. The
-chip floorplan is fixed, so the outline shrinks to 441.6 x 162 um (about 2.7 to
+strip of 4% of the block's width along the east edge, 21.2 um at 530 um. The
+chip floorplan is fixed, so the outline shrinks to 508.8 x 162 um (about 3.1 to
 1).
 
 - The RTL and both partitions' layouts stay frozen, and the partitions' GDS is
   identical between the revisions.
-- Only the top is re-placed and re-routed. Its band becomes 441.6 x 28 um, and its
-  cells then take about 11.3% of it.
+- Only the top is re-placed and re-routed. Its band becomes 508.8 x 28 um. Its
+  rows are about 4% shorter, so the same cells fill about 52% of them at the
+  start of placement instead of 50% (estimate).
 - The south and west pins keep their coordinates and layers. The trace pins move
-  onto the new east edge at x = 441.6.
-- ``u_lane3`` ends at x = 432, 9.6 um west of the new edge, so no partition moves.
+  onto the new east edge at x = 508.8.
+- ``u_lane3`` ends at x = 500, 8.8 um west of the new edge, so no partition moves.
   The trace unit is the only logic tied to the east edge.
 
 The second revision is signed off against the same limits as the first. A pin
@@ -844,8 +982,9 @@ are the corrected ones:
    * - F2
      - Two captured rows could leave their lanes together and meet on the fill
        port.
-     - A capture is requested only after the previous captured or memory fill
-       has ended.
+     - One capture engine, so a capture is requested only after the previous
+       captured fill has ended. A memory fill of the other buffer may go on
+       meanwhile (section "Forwarding").
    * - F3
      - A wait for a release event missed a release that came before the lookup
        answer, and the engine deadlocked.
@@ -858,4 +997,7 @@ are the corrected ones:
 
 The models check the F3 rule as written here. For F1, F2 and F4 they carry an
 earlier form of the repair (see *Protocol model findings*), and they have not yet
-been run with the rules above.
+been run with the rules above. Nor do they have the changes made to reach the
+merge rate: target reads queued before their TARGET commands and the order they
+keep, a broadcast that starts during its fill, and a memory fill beside a
+capture.
