@@ -51,6 +51,11 @@ step early_row_update_engine early row_update_engine build/row_update_engine/syn
 step macros_lane signoff run signoff/lane.toml --only macros -D stage=place --out build/signoff-ci/lane-placed -j 4
 step floorplan_scan_lane make --no-print-directory check-lane
 
+# MUTANTS
+# The top's draw covers every module of the engine, so the partitions' own
+# configurations run no mutants of their own here.
+step mutants_row_update_engine signoff run signoff/row_update_engine.toml --only mutants --out build/signoff-ci/mutants -j 8
+
 passed=$(grep -c "^PASS" build/ci/summary)
 failed=$(grep -c "^FAIL" build/ci/summary)
 echo "ci took $(( $(date +%s) - started )) s"
