@@ -166,10 +166,10 @@ module completion
   // takes the event register. Releases are at least two cycles apart and wait
   // while another event is pending, so that no two events meet.
   logic               accounting;
-  logic [INDEX_W-1:0] accounted_index;
   logic [1:0]         accounted_error;
   logic [LEN_W-1:0]   accounted_length;
   logic [21:0]        accounted_region;
+  logic [DESC_SLOT_W-1:0] accounted_slot;
 
   assign release_allowed = release_found & !accounting & !desc_done_pending & !reject_pending;
   assign release_index = {release_lane, release_local[release_lane]};
@@ -205,10 +205,10 @@ module completion
 
   always_ff @(posedge clk) begin
     if (release_sent) begin
-      accounted_index <= release_index;
       accounted_error <= release_error[release_lane];
       accounted_length <= release_length[release_lane];
       accounted_region <= release_region[release_lane];
+      accounted_slot <= table_desc_slot;
     end
   end
 
@@ -224,8 +224,10 @@ module completion
   logic [ROW_W-1:0] slot_pivot;
   logic [21:0]      slot_base;
 
-  assign table_index = accounted_index;
-  assign release_slot = table_desc_slot;
+  // The descriptor slot is looked up while the release is sent, so that the
+  // accounting cycle starts from a register.
+  assign table_index = release_index;
+  assign release_slot = accounted_slot;
 
   always_comb begin
     slot_remaining = '0;

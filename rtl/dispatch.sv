@@ -36,7 +36,7 @@ module dispatch
   output logic [LANES-1:0][ROW_W-1:0]         cmd_row,
   output logic [LANES-1:0][LEN_W-1:0]         cmd_len,
   output logic [LANES-1:0][INDEX_W-1:0]       cmd_index,
-  output logic                                cmd_aligned,
+  output logic [LANES-1:0]                    cmd_aligned,
 
   // scoreboard and staging commands
   output logic                                sb_valid,
@@ -179,15 +179,32 @@ module dispatch
   // work, which balances both the read stream and the merges.
   logic [LANES-1:0][LEN_W+1:0] descriptor_load;
 
+  // Every pair of lanes is compared at once, and a lane is chosen when it
+  // comes first against every other open lane (ties to the lowest lane).
+  logic [LANES-1:0]            lane_open;
+  logic [LANES-1:0][LANES-1:0] lane_first;
+  logic [LANES-1:0]            lane_wins;
+
   always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_open[l] = lane_assigned[l] < 2'(TARGETS_PER_LANE);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      for (int m = 0; m < LANES; m++) begin
+        lane_first[l][m] = (descriptor_load[l] < descriptor_load[m])
+                         | ((descriptor_load[l] == descriptor_load[m])
+                            & ((outstanding[l] < outstanding[m]) | ((outstanding[l] == outstanding[m]) & (l < m))));
+      end
+    end
     best_lane = '0;
-    for (int l = LANES - 1; l >= 0; l--) begin
-      if (lane_assigned[l] < 2'(TARGETS_PER_LANE)) begin
-        if ((lane_assigned[best_lane] >= 2'(TARGETS_PER_LANE)) | (descriptor_load[l] < descriptor_load[best_lane])
-            | ((descriptor_load[l] == descriptor_load[best_lane]) & (outstanding[l] <= outstanding[best_lane]))) begin
-          best_lane = 2'(l);
+    for (int l = 0; l < LANES; l++) begin
+      lane_wins[l] = lane_open[l];
+      for (int m = 0; m < LANES; m++) begin
+        if (m != l) begin
+          lane_wins[l] = lane_wins[l] & (!lane_open[m] | lane_first[l][m]);
         end
       end
+      best_lane = best_lane | (lane_wins[l] ? 2'(l) : 2'd0);
     end
   end
 
@@ -338,6 +355,9 @@ module dispatch
     end
   end
 
+  logic [3:0]       picked_target;
+  logic [LEN_W-1:0] picked_len;                   // length of the picked target, as target_len shows it
+
   assign target_select = (resolve_state == R_TARGET_LOOKUP) ? lookups_issued : picked_target;
 
   // DESCRIPTOR CONTEXT REGISTERS
@@ -426,8 +446,8 @@ module dispatch
 
   logic [MAX_TARGETS-1:0]       target_done;
   logic [MAX_TARGETS-1:0]       target_left;
-  logic [3:0]                   picked_target;
   logic [3:0]                   longest;
+  logic [LEN_W-1:0]             longest_len;
   logic [GROUPS-1:0]            group_any;
   logic [GROUPS-1:0][LEN_W-1:0] group_len;
   logic [GROUPS-1:0][1:0]       group_member;
@@ -468,15 +488,14 @@ module dispatch
   end
 
   always_comb begin
-    logic [LEN_W-1:0] best_len;
-    logic             best_any;
+    logic best_any;
     longest = '0;
-    best_len = '0;
+    longest_len = '0;
     best_any = 1'b0;
     for (int g = 0; g < GROUPS; g++) begin
-      if (group_any[g] & (!best_any | (group_len[g] > best_len))) begin
+      if (group_any[g] & (!best_any | (group_len[g] > longest_len))) begin
         longest = 4'(g * GROUP_SIZE) + 4'(group_member[g]);
-        best_len = group_len[g];
+        longest_len = group_len[g];
         best_any = 1'b1;
       end
     end
@@ -502,6 +521,7 @@ module dispatch
     if (resolve_state == R_CHOOSE) begin
       chosen_lane <= best_lane;
       picked_target <= longest;
+      picked_len <= longest_len;
     end
   end
 
@@ -562,15 +582,39 @@ module dispatch
   logic [LEN_W-1:0]       index_work [INDEX_COUNT];
   logic [21:0]            index_region [INDEX_COUNT];
   logic [DESC_SLOT_W-1:0] index_desc_slot [INDEX_COUNT];
-  logic [21:0]            target_region;
-
-  assign target_region = desc_base + 22'(target_row);
 
   // A target's merge work is at least the longer of the target and the pivot,
   // and the lanes are balanced on that rather than on the target alone.
   logic [LEN_W-1:0] target_work;
 
-  assign target_work = (target_len > desc_pivot_len) ? target_len : desc_pivot_len;
+  assign target_work = (picked_len > desc_pivot_len) ? picked_len : desc_pivot_len;
+
+  // The table fields are written a cycle after the reservation, so that the
+  // region's add ends in one register instead of fanning out to every index.
+  // A read that starts in the cycle of the write takes the region from that
+  // register.
+  logic                   table_write;
+  logic [INDEX_W-1:0]     table_write_index;
+  logic [LEN_W-1:0]       table_work;
+  logic [21:0]            table_region;
+  logic [DESC_SLOT_W-1:0] table_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_write <= 1'b0;
+    end else begin
+      table_write <= reserve_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reserve_done) begin
+      table_write_index <= {chosen_lane, free_local};
+      table_work <= target_work;
+      table_region <= desc_base + 22'(target_row);
+      table_slot <= tag[DESC_SLOT_W-1:0];
+    end
+  end
 
   for (genvar i = 0; i < INDEX_COUNT; i++) begin : g_index
     logic                   load;
@@ -603,15 +647,15 @@ module dispatch
     // index table gate
     clock_gate u_table_gate (
       .clk       (clk),
-      .enable    (load),
+      .enable    (table_write & (table_write_index == INDEX_W'(i))),
       .test_mode (test_mode),
       .gated_clk (table_clk)
     );
 
     always_ff @(posedge table_clk) begin
-      entry_work <= target_work;
-      entry_region <= target_region;
-      entry_desc_slot <= tag[DESC_SLOT_W-1:0];
+      entry_work <= table_work;
+      entry_region <= table_region;
+      entry_desc_slot <= table_slot;
     end
 
     assign index_work[i] = entry_work;
@@ -640,20 +684,43 @@ module dispatch
         packer_region[l] = packer_region[l] | (index_region[(l << LOCAL_W) + i] & {22{packer_local[l] == LOCAL_W'(i)}});
         reader_region[l] = reader_region[l] | (index_region[(l << LOCAL_W) + i] & {22{reader_local[l] == LOCAL_W'(i)}});
       end
+      if (table_write & (table_write_index == {2'(l), reader_local[l]})) begin
+        reader_region[l] = table_region;
+      end
     end
   end
 
   // OUTSTANDING ENTRIES
-  logic [1:0] release_lane;
+  // A release leaves the count a cycle later, from a register, because its
+  // work is read from the index table behind the completion arbiter.
+  logic [1:0]       release_lane;
+  logic             removal;
+  logic [1:0]       removal_lane;
+  logic [LEN_W-1:0] removal_work;
 
   assign release_lane = completion_index[INDEX_W-1 -: 2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      removal <= 1'b0;
+    end else begin
+      removal <= release_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_done) begin
+      removal_lane <= release_lane;
+      removal_work <= release_work;
+    end
+  end
 
   for (genvar l = 0; l < LANES; l++) begin : g_outstanding
     logic [OUTSTANDING_W-1:0] added;
     logic [OUTSTANDING_W-1:0] removed;
 
     assign added = (reserve_done & (chosen_lane == 2'(l))) ? OUTSTANDING_W'(target_work) : '0;
-    assign removed = (release_done & (release_lane == 2'(l))) ? OUTSTANDING_W'(release_work) : '0;
+    assign removed = (removal & (removal_lane == 2'(l))) ? OUTSTANDING_W'(removal_work) : '0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -759,12 +826,25 @@ module dispatch
   end
 
   // ALIGNMENT
+  // A lane is aligned when no lane is on an earlier descriptor. Lanes are at
+  // most one descriptor apart, so every other lane shows its tag or the next.
+  logic [LANES-1:0] lane_aligned;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      lane_aligned[i] = 1'b1;
+      for (int j = 0; j < LANES; j++) begin
+        lane_aligned[i] = lane_aligned[i]
+                        & ((lane_out_tag[j] == lane_out_tag[i]) | (lane_out_tag[j] == lane_out_tag[i] + 1'b1));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cmd_aligned <= 1'b0;
+      cmd_aligned <= '0;
     end else begin
-      cmd_aligned <= (lane_out_tag[0] == lane_out_tag[1]) & (lane_out_tag[0] == lane_out_tag[2])
-                   & (lane_out_tag[0] == lane_out_tag[3]);
+      cmd_aligned <= lane_aligned;
     end
   end
 
@@ -774,6 +854,10 @@ module dispatch
   response_expected: assert property (@(posedge clk) disable iff (!rst_n)
     sb_resp_valid |-> (resolve_state == R_PIVOT_RESPONSE) | (resolve_state == R_TARGET_LOOKUP))
     else $error("dispatch: scoreboard answer without a lookup");
+
+  picked_length: assert property (@(posedge clk) disable iff (!rst_n)
+    reserve_done |-> picked_len == target_len)
+    else $error("dispatch: picked length differs from the target's length");
 
   release_reserved: assert property (@(posedge clk) disable iff (!rst_n)
     release_done |-> reserved[completion_index])

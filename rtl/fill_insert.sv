@@ -141,11 +141,18 @@ module fill_insert
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_error <= '0;
+    end else if (entry_valid[STAGES] || token_valid[STAGES]) begin
+      out_error <= side[STAGES].error;
+    end
+  end
+
   always_ff @(posedge output_clk) begin
     out_entry[ENTRY_W-1:VALUE_W] <= side[STAGES].column;
     out_entry[VALUE_W-1:0] <= side[STAGES].passthrough ? copy_value[STAGES] : result;
     out_len <= side[STAGES].length;
-    out_error <= side[STAGES].error;
     out_row <= side[STAGES].row;
     out_index <= side[STAGES].index;
   end

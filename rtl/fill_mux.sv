@@ -14,8 +14,7 @@ module fill_mux
   input  logic [LANES-1:0]              lane_out_first,
 
   // capture control
-  input  logic                          capture_armed,
-  input  logic [1:0]                    capture_lane,
+  input  logic [LANES-1:0]              capture_select,
   input  logic                          capture_buffer,
   input  logic [TAG_W-1:0]              capture_tag,
   input  logic                          direct_ok,
@@ -51,12 +50,22 @@ module fill_mux
   logic               selected_fwd;
   logic               selected_first;
 
-  assign selected_valid = lane_out_valid[capture_lane];
-  assign selected_entry = lane_out_entry[capture_lane];
-  assign selected_eor = lane_out_eor[capture_lane];
-  assign selected_error = lane_out_error[capture_lane];
-  assign selected_fwd = lane_out_fwd[capture_lane];
-  assign selected_first = lane_out_first[capture_lane];
+  always_comb begin
+    selected_valid = 1'b0;
+    selected_entry = '0;
+    selected_eor = 1'b0;
+    selected_error = '0;
+    selected_fwd = 1'b0;
+    selected_first = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      selected_valid = selected_valid | (lane_out_valid[l] & capture_select[l]);
+      selected_entry = selected_entry | (lane_out_entry[l] & {ENTRY_W{capture_select[l]}});
+      selected_eor = selected_eor | (lane_out_eor[l] & capture_select[l]);
+      selected_error = selected_error | (lane_out_error[l] & {2{capture_select[l]}});
+      selected_fwd = selected_fwd | (lane_out_fwd[l] & capture_select[l]);
+      selected_first = selected_first | (lane_out_first[l] & capture_select[l]);
+    end
+  end
 
   logic forwarded;
   logic entry_present;
@@ -64,7 +73,7 @@ module fill_mux
   logic empty_pivot;
   logic empty_error;
 
-  assign forwarded = capture_armed & selected_fwd;
+  assign forwarded = selected_fwd;
   assign entry_present = forwarded & selected_valid;
   assign empty_row = forwarded & selected_eor & !selected_valid & selected_first;
   assign empty_pivot = empty_row & (selected_error == ERROR_NONE);
@@ -119,12 +128,12 @@ module fill_mux
   // PROTOCOL CHECKS
   for (genvar l = 0; l < LANES; l++) begin : g_check
     forward_owner: assert property (@(posedge clk) disable iff (!rst_n)
-      lane_out_fwd[l] & (lane_out_valid[l] | lane_out_eor[l]) |-> capture_armed & (capture_lane == 2'(l)))
+      lane_out_fwd[l] & (lane_out_valid[l] | lane_out_eor[l]) |-> capture_select[l])
       else $error("fill_mux: forwarded output from lane %0d without a capture", l);
   end
 
   separate_fills: assert property (@(posedge clk) disable iff (!rst_n)
-    memory_valid & capture_armed |-> memory_buffer != capture_buffer)
+    memory_valid & (|capture_select) |-> memory_buffer != capture_buffer)
     else $error("fill_mux: memory fill into the buffer of the capture");
 
 endmodule

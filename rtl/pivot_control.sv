@@ -62,7 +62,7 @@ module pivot_control
   output logic                        pivot_hold,
 
   // fill multiplexer
-  output logic                        capture_armed,
+  output logic [LANES-1:0]            capture_select,  // one-hot lane of an answered or armed capture
   output logic                        capture_buffer,
   output logic [TAG_W-1:0]            capture_tag,
   output logic                        direct_ok,
@@ -428,7 +428,24 @@ module pivot_control
   logic capture_phase;
 
   assign capture_phase = capture_valid & ((c_phase == C_ANSWER) | (c_phase == C_ARMED));
-  assign capture_armed = capture_phase;
+
+  // The fill multiplexer's lane select is a one-hot register formed from the
+  // next capture phase, because it fans out over every lane output bit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_select <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        capture_select[l] <= capture_valid & ((c_phase_next == C_ANSWER) | (c_phase_next == C_ARMED))
+                           & (c_lane == 2'(l));
+      end
+    end
+  end
+
+  capture_select_phase: assert property (@(posedge clk) disable iff (!rst_n)
+    capture_select == (capture_phase ? LANES'(1) << c_lane : '0))
+    else $error("pivot_control: fill select does not follow the capture phase");
+
   assign capture_buffer = c_buffer;
   assign capture_tag = c_tag;
 

@@ -64,6 +64,8 @@ module read_request
   logic [REQUESTERS-1:0][21:0]             current_region;
   logic [REQUESTERS-1:0][BEAT_COUNT_W-1:0] current_beat;
   logic [REQUESTERS-1:0][LEN_W-1:0]        current_left;
+  logic [REQUESTERS-1:0]                   current_two;      // more than one beat left
+  logic [REQUESTERS-1:0]                   current_last;     // the next chunk ends the row
   logic [LANES-1:0][SLOT_W-1:0]            current_slot;
   logic [LANES-1:0][LOCAL_W-1:0]           current_local;
   logic [LANES-1:0][TAG_W-1:0]             current_tag;
@@ -81,7 +83,7 @@ module read_request
   logic [LANES-1:0][PENDING-1:0][SLOT_W-1:0]  queue_slot;
 
   // CHUNK SELECTION
-  logic [2:0]            pointer;
+  logic [REQUESTERS-1:0][REQUESTERS-1:0] precedes; // requester k goes before requester j
   logic [REQUESTERS-1:0] eligible;
   logic [REQUESTERS-1:0] pick_onehot;
   logic [2:0]            pick;
@@ -129,72 +131,124 @@ module read_request
     end
   end
 
+  // Round robin kept as an order matrix, so that the pick is an AND-OR of
+  // the eligible requesters and never waits for a rotated priority search.
   always_comb begin
     pick = '0;
-    pick_valid = 1'b0;
-    for (int step = REQUESTERS - 1; step >= 0; step--) begin
-      logic [3:0] candidate;
-      candidate = 4'(pointer) + 4'(step);
-      if (candidate >= 4'(REQUESTERS)) begin
-        candidate = candidate - 4'(REQUESTERS);
+    for (int r = 0; r < REQUESTERS; r++) begin
+      logic blocked;
+      blocked = 1'b0;
+      for (int k = 0; k < REQUESTERS; k++) begin
+        if (k != r) begin
+          blocked = blocked | (eligible[k] & precedes[k][r]);
+        end
       end
-      if (eligible[candidate[2:0]]) begin
-        pick = candidate[2:0];
-        pick_valid = 1'b1;
-      end
+      pick_onehot[r] = eligible[r] & !blocked;
+      pick = pick | (pick_onehot[r] ? 3'(r) : 3'd0);
     end
+    pick_valid = |eligible;
   end
 
   always_comb begin
     pick_region = '0;
     pick_beat = '0;
     pick_left = '0;
+    pick_two = 1'b0;
+    pick_row_last = 1'b0;
     for (int r = 0; r < REQUESTERS; r++) begin
-      pick_onehot[r] = pick == 3'(r);
       pick_region = pick_region | (current_region[r] & {22{pick_onehot[r]}});
       pick_beat = pick_beat | (current_beat[r] & {BEAT_COUNT_W{pick_onehot[r]}});
+      pick_two = pick_two | (current_two[r] & pick_onehot[r]);
+      pick_row_last = pick_row_last | (current_last[r] & pick_onehot[r]);
       pick_left = pick_left | (current_left[r] & {LEN_W{pick_onehot[r]}});
     end
   end
 
-  assign pick_two = pick_left > LEN_W'(ENTRIES_PER_BEAT);
-  assign pick_row_last = pick_left <= LEN_W'(2 * ENTRIES_PER_BEAT);
 
-  // A new chunk enters the request register when it is empty or sends now.
-  assign load = !row_rreq_valid | row_rreq_ready;
+  // A new chunk is taken while the skid register is empty, so that
+  // row_rreq_ready reaches only the request registers.
+  logic space;
+
+  assign load = space;
   assign take = load & pick_valid & chunk_space;
 
+  // After a pick the order starts again at the requester after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer <= '0;
+      for (int k = 0; k < REQUESTERS; k++) begin
+        for (int j = 0; j < REQUESTERS; j++) begin
+          precedes[k][j] <= k < j;
+        end
+      end
     end else if (take) begin
-      pointer <= (pick == 3'(REQUESTERS - 1)) ? '0 : pick + 1'b1;
+      for (int k = 0; k < REQUESTERS; k++) begin
+        for (int j = 0; j < REQUESTERS; j++) begin
+          logic follows;
+          follows = 1'b0;
+          for (int r = 0; r < REQUESTERS; r++) begin
+            follows = follows | (pick_onehot[r] & ((k + REQUESTERS - r - 1) % REQUESTERS < (j + REQUESTERS - r - 1) % REQUESTERS));
+          end
+          precedes[k][j] <= follows;
+        end
+      end
     end
   end
 
-  // REQUEST REGISTER
-  logic request_clk;
+  // REQUEST AND SKID REGISTERS
+  logic        output_load;
+  logic        skid_load;
+  logic        skid_valid;
+  logic        skid_valid_next;
+  logic [26:0] skid_address;
+  logic [1:0]  skid_beats;
+  logic [26:0] request_address;
+  logic [1:0]  pick_beats;
+
+  assign pick_beats = pick_two ? 2'd2 : 2'd1;
+  assign output_load = !row_rreq_valid | row_rreq_ready;
+  assign skid_load = take & !output_load;
+  assign skid_valid_next = (skid_valid & !output_load) | skid_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_rreq_valid <= 1'b0;
-    end else if (load) begin
-      row_rreq_valid <= take;
+      skid_valid <= 1'b0;
+      space <= 1'b0;
+    end else begin
+      if (output_load) begin
+        row_rreq_valid <= skid_valid | take;
+      end
+      skid_valid <= skid_valid_next;
+      space <= !skid_valid_next;
     end
   end
 
-  // request payload gate
-  clock_gate u_request_gate (
-    .clk       (clk),
-    .enable    (take),
-    .test_mode (test_mode),
-    .gated_clk (request_clk)
-  );
-
-  always_ff @(posedge request_clk) begin
-    row_rreq_addr <= {pick_region, pick_beat, 5'b0};
-    row_rreq_beats <= pick_two ? 2'd2 : 2'd1;
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_address <= {pick_region, pick_beat};
+      skid_beats <= pick_beats;
+    end
   end
+
+  always_ff @(posedge clk) begin
+    if (output_load & skid_valid) begin
+      request_address <= skid_address;
+    end else if (output_load & take) begin
+      request_address <= {pick_region, pick_beat};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_rreq_beats <= '0;
+    end else if (output_load & skid_valid) begin
+      row_rreq_beats <= skid_beats;
+    end else if (output_load & take) begin
+      row_rreq_beats <= pick_beats;
+    end
+  end
+
+  assign row_rreq_addr = {request_address, 5'b0};
 
   assign chunk_push = take;
   assign chunk_dest = pick;
@@ -213,7 +267,7 @@ module read_request
     logic taken;
 
     assign taken = take & pick_onehot[r];
-    assign finish[r] = taken & pick_row_last;
+    assign finish[r] = taken & current_last[r];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -229,15 +283,25 @@ module read_request
       if (start[r]) begin
         current_beat[r] <= '0;
       end else if (taken) begin
-        current_beat[r] <= current_beat[r] + (pick_two ? BEAT_COUNT_W'(2) : BEAT_COUNT_W'(1));
+        current_beat[r] <= current_beat[r] + (current_two[r] ? BEAT_COUNT_W'(2) : BEAT_COUNT_W'(1));
       end
     end
 
+    // The remaining length and its flags are formed from this requester's
+    // own registers, beside the pick.
+    logic [LEN_W-1:0] start_left;
+    logic [LEN_W-1:0] next_left;
+    logic [LEN_W-1:0] new_left;
+
+    assign start_left = (r < LANES) ? queue_len[r % LANES][0] : pivot_len;
+    assign next_left = current_left[r] - (current_two[r] ? LEN_W'(2 * ENTRIES_PER_BEAT) : LEN_W'(ENTRIES_PER_BEAT));
+    assign new_left = start[r] ? start_left : next_left;
+
     always_ff @(posedge clk) begin
-      if (start[r]) begin
-        current_left[r] <= (r < LANES) ? queue_len[r % LANES][0] : pivot_len;
-      end else if (taken) begin
-        current_left[r] <= pick_left - (pick_two ? LEN_W'(2 * ENTRIES_PER_BEAT) : LEN_W'(ENTRIES_PER_BEAT));
+      if (start[r] | taken) begin
+        current_left[r] <= new_left;
+        current_two[r] <= new_left > LEN_W'(ENTRIES_PER_BEAT);
+        current_last[r] <= new_left <= LEN_W'(2 * ENTRIES_PER_BEAT);
       end
     end
   end

@@ -69,7 +69,6 @@ module read_router
   chunk_t                pushed;
   chunk_t                head;
   chunk_t                second;
-  chunk_t                upcoming;
   logic [POINTER_W-1:0]  head_pointer;
   logic [POINTER_W-1:0]  tail_pointer;
   logic [POINTER_W:0]    chunk_count;
@@ -114,12 +113,17 @@ module read_router
   logic accept;
   logic chunk_done;
   logic to_pivot;
-  logic [POINTER_W:0] count_after;
 
   assign accept = row_rdata_valid & row_rdata_ready;
   assign chunk_done = accept & row_rdata_last;
   assign to_pivot = head.dest == DEST_PIVOT;
-  assign count_after = chunk_count - (POINTER_W + 1)'(chunk_done);
+
+  // Counts after a finished chunk and without one, formed before the beat arrives
+  logic [POINTER_W:0] count_done;
+  logic [POINTER_W:0] count_kept;
+
+  assign count_done = chunk_count - 1'b1 + (POINTER_W + 1)'(chunk_push);
+  assign count_kept = chunk_count + (POINTER_W + 1)'(chunk_push);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -128,25 +132,16 @@ module read_router
       chunk_count <= '0;
       second_beat <= 1'b0;
     end else begin
-      head_pointer <= head_pointer + POINTER_W'(chunk_done);
+      if (chunk_done) begin
+        head_pointer <= second_pointer;
+        chunk_count <= count_done;
+      end else begin
+        chunk_count <= count_kept;
+      end
       tail_pointer <= tail_pointer + POINTER_W'(chunk_push);
-      chunk_count <= count_after + (POINTER_W + 1)'(chunk_push);
       if (accept) begin
         second_beat <= !row_rdata_last;
       end
-    end
-  end
-
-  // The entry that owns the next beat, as seen after this cycle.
-  logic upcoming_valid;
-
-  always_comb begin
-    if (count_after == '0) begin
-      upcoming = pushed;
-      upcoming_valid = chunk_push;
-    end else begin
-      upcoming = chunk_done ? second : head;
-      upcoming_valid = 1'b1;
     end
   end
 
@@ -275,22 +270,56 @@ module read_router
   // The ready register looks one beat ahead. The beat after this cycle belongs
   // to the chunk at the head then, and needs a credit or a free pivot beat.
   // Target reads are requested ahead of their lane commands, so a lane beat
-  // also waits until the TARGET command of its row has been sent.
-  logic destination_ready;
+  // also waits until the TARGET command of its row has been sent. The decision
+  // is formed for no beat, a beat and a last beat, and row_rdata_valid and
+  // row_rdata_last only select among the three, because they arrive late. A
+  // chunk pushed in this cycle is left out, because its first beat cannot
+  // arrive before the cycle after next.
+  logic [2:0] ready_case;
 
-  always_comb begin
-    if (upcoming.dest == DEST_PIVOT) begin
-      destination_ready = beat_count_next != 2'd2;
-    end else begin
-      destination_ready = (credit_next[upcoming.dest[1:0]] != '0) & commanded[{upcoming.dest[1:0], upcoming.local_index}];
+  for (genvar c = 0; c < 3; c++) begin : g_ready_case
+    logic               case_accept;
+    logic               case_done;
+    logic [POINTER_W:0] case_count;
+    chunk_t             case_upcoming;
+    logic               case_upcoming_valid;
+    logic [1:0]         case_lane;
+    logic [1:0]         case_credit;
+    logic [1:0]         case_beat_count;
+    logic               case_destination_ready;
+
+    assign case_accept = c != 0;
+    assign case_done = c == 2;
+    assign case_count = chunk_count - (POINTER_W + 1)'(case_done);
+
+    assign case_upcoming = case_done ? second : head;
+    assign case_upcoming_valid = case_count != '0;
+
+    assign case_lane = case_upcoming.dest[1:0];
+    assign case_credit = credit[case_lane] - 2'(case_accept & (head.dest == 3'(case_lane)))
+                       + 2'(load_credit[case_lane]);
+    assign case_beat_count = beat_count + 2'(case_accept & to_pivot) - 2'(beat_free);
+
+    always_comb begin
+      if (case_upcoming.dest == DEST_PIVOT) begin
+        case_destination_ready = case_beat_count != 2'd2;
+      end else begin
+        case_destination_ready = (case_credit != '0) & commanded[{case_lane, case_upcoming.local_index}];
+      end
     end
+
+    assign ready_case[c] = case_upcoming_valid & case_destination_ready;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_rdata_ready <= 1'b0;
+    end else if (!accept) begin
+      row_rdata_ready <= ready_case[0];
+    end else if (!row_rdata_last) begin
+      row_rdata_ready <= ready_case[1];
     end else begin
-      row_rdata_ready <= upcoming_valid & destination_ready;
+      row_rdata_ready <= ready_case[2];
     end
   end
 

@@ -103,7 +103,7 @@ module row_update_engine
   logic [LANES-1:0][ROW_W-1:0]      cmd_row;
   logic [LANES-1:0][LEN_W-1:0]      cmd_len;
   logic [LANES-1:0][INDEX_W-1:0]    cmd_index;
-  logic                             cmd_aligned;
+  logic [LANES-1:0]                 cmd_aligned;
   logic [LANES-1:0]                 cmd_credit;
   logic [LANES-1:0]                 load_valid;
   logic [BEAT_W-1:0]                load_data;
@@ -169,7 +169,7 @@ module row_update_engine
     .cmd_row           (cmd_row[0]),
     .cmd_len           (cmd_len[0]),
     .cmd_index         (cmd_index[0]),
-    .cmd_aligned       (cmd_aligned),
+    .cmd_aligned       (cmd_aligned[0]),
     .cmd_credit        (cmd_credit[0]),
     .load_valid        (load_valid[0]),
     .load_data         (load_data),
@@ -212,7 +212,7 @@ module row_update_engine
     .cmd_row           (cmd_row[1]),
     .cmd_len           (cmd_len[1]),
     .cmd_index         (cmd_index[1]),
-    .cmd_aligned       (cmd_aligned),
+    .cmd_aligned       (cmd_aligned[1]),
     .cmd_credit        (cmd_credit[1]),
     .load_valid        (load_valid[1]),
     .load_data         (load_data),
@@ -255,7 +255,7 @@ module row_update_engine
     .cmd_row           (cmd_row[2]),
     .cmd_len           (cmd_len[2]),
     .cmd_index         (cmd_index[2]),
-    .cmd_aligned       (cmd_aligned),
+    .cmd_aligned       (cmd_aligned[2]),
     .cmd_credit        (cmd_credit[2]),
     .load_valid        (load_valid[2]),
     .load_data         (load_data),
@@ -298,7 +298,7 @@ module row_update_engine
     .cmd_row           (cmd_row[3]),
     .cmd_len           (cmd_len[3]),
     .cmd_index         (cmd_index[3]),
-    .cmd_aligned       (cmd_aligned),
+    .cmd_aligned       (cmd_aligned[3]),
     .cmd_credit        (cmd_credit[3]),
     .load_valid        (load_valid[3]),
     .load_data         (load_data),
@@ -616,7 +616,7 @@ module row_update_engine
   logic               open_valid;
   logic [TAG_W-1:0]   open_tag;
   logic               pivot_hold;
-  logic               capture_armed;
+  logic [LANES-1:0]   capture_select;
   logic               capture_buffer;
   logic [TAG_W-1:0]   capture_tag;
   logic               direct_ok;
@@ -666,7 +666,7 @@ module row_update_engine
     .open_valid              (open_valid),
     .open_tag                (open_tag),
     .pivot_hold              (pivot_hold),
-    .capture_armed           (capture_armed),
+    .capture_select          (capture_select),
     .capture_buffer          (capture_buffer),
     .capture_tag             (capture_tag),
     .direct_ok               (direct_ok),
@@ -780,8 +780,7 @@ module row_update_engine
     .lane_out_error          (lane_out_error),
     .lane_out_fwd            (lane_out_fwd),
     .lane_out_first          (lane_out_first),
-    .capture_armed           (capture_armed),
-    .capture_lane            (capture_lane),
+    .capture_select          (capture_select),
     .capture_buffer          (capture_buffer),
     .capture_tag             (capture_tag),
     .direct_ok               (direct_ok),

@@ -119,9 +119,17 @@ module scoreboard
   end
 
   always_ff @(posedge clk) begin
-    response_hit <= |match;
+    if (!rst_n) begin
+      response_hit <= 1'b0;
+      response_state <= '0;
+    end else begin
+      response_hit <= |match;
+      response_state <= match_state;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     response_index <= match_index;
-    response_state <= match_state;
   end
 
   // PROTOCOL CHECKS

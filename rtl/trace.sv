@@ -24,23 +24,24 @@ module trace (
   logic [POINTER_W-1:0] head;
   logic [POINTER_W-1:0] tail;
   logic [POINTER_W-1:0] stored;
-  logic                 pop;
   logic                 push;
   logic                 accept;
-  logic                 output_load;
   logic                 from_store;
-  logic                 direct;
   logic                 store_write;
   logic [31:0]          store_head;
 
-  assign pop = trace_valid & trace_ready;
+  // The output register is refilled only in a cycle in which it is empty, so
+  // trace_ready reaches trace_valid alone. That sends at most one event every
+  // two cycles, far above the event rate. Space is counted without the entry
+  // that leaves in this cycle.
+  logic load;
+
   assign push = event_valid & trace_enable;
-  assign accept = push & ((4'(stored) + 4'(trace_valid) - 4'(pop)) < 4'(STORE + 1));
+  assign accept = push & ((4'(stored) + 4'(trace_valid)) < 4'(STORE + 1));
   assign event_drop = push & !accept;
-  assign output_load = !trace_valid | pop;
-  assign from_store = output_load & (stored != '0);
-  assign direct = output_load & (stored == '0) & accept;
-  assign store_write = accept & !direct;
+  assign load = !trace_valid & ((stored != '0) | accept);
+  assign from_store = !trace_valid & (stored != '0);
+  assign store_write = accept & !(!trace_valid & (stored == '0));
 
   always_comb begin
     store_head = '0;
@@ -63,9 +64,7 @@ module trace (
         tail <= (tail == POINTER_W'(STORE - 1)) ? '0 : tail + 1'b1;
       end
       stored <= stored + POINTER_W'(store_write) - POINTER_W'(from_store);
-      if (output_load) begin
-        trace_valid <= from_store | direct;
-      end
+      trace_valid <= load | (trace_valid & !trace_ready);
     end
   end
 
@@ -73,10 +72,8 @@ module trace (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       trace_data <= '0;
-    end else if (from_store) begin
-      trace_data <= store_head;
-    end else if (direct) begin
-      trace_data <= event_data;
+    end else if (load) begin
+      trace_data <= (stored != '0) ? store_head : event_data;
     end
   end
 

@@ -86,6 +86,7 @@ module write_packer
   logic [1:0] pick;
   logic       pick_valid;
   logic       load;
+  logic       space;                            // the skid register is empty
 
   always_comb begin
     pick = '0;
@@ -100,7 +101,9 @@ module write_packer
     end
   end
 
-  assign load = !row_wr_valid | row_wr_ready;
+  // A beat is taken while the skid register is empty, so that row_wr_ready
+  // reaches only the output registers.
+  assign load = space;
 
   for (genvar l = 0; l < LANES; l++) begin : g_grant
     assign beat_grant[l] = load & pick_valid & (pick == 2'(l));
@@ -114,29 +117,15 @@ module write_packer
     end
   end
 
-  // WRITE REGISTER
-  logic              write_clk;
-  logic [DATA_W-1:0] write_entries;
-  logic [26:0]       write_beat_address;
-  logic [1:0]        write_lane;
-  logic              write_release;
-
-  // write data gate
-  clock_gate u_write_gate (
-    .clk       (clk),
-    .enable    (load & pick_valid),
-    .test_mode (test_mode),
-    .gated_clk (write_clk)
-  );
-
-  // Lane select as an AND-OR over the one-hot pick. The pick does not wait for
-  // row_wr_ready, only the gate's enable does.
+  // Positions without an entry go out as zero, as bits 255:240 do.
   logic [LANES-1:0]            picked;
   logic [DATA_W-1:0]           selected_data;
   logic [26:0]                 selected_address;
   logic [ENTRIES_PER_BEAT-1:0] selected_mask;
   logic                        selected_release;
+  logic [DATA_W-1:0]           present;
 
+  // Lane select as an AND-OR over the one-hot pick
   always_comb begin
     selected_data = '0;
     selected_address = '0;
@@ -151,26 +140,94 @@ module write_packer
     end
   end
 
-  // Positions without an entry go out as zero, as bits 255:240 do.
-  logic [DATA_W-1:0] present;
-
   for (genvar p = 0; p < ENTRIES_PER_BEAT; p++) begin : g_present
     assign present[ENTRY_W * p +: ENTRY_W] = {ENTRY_W{selected_mask[p]}};
   end
 
-  always_ff @(posedge write_clk) begin
-    write_entries <= selected_data & present;
-    write_beat_address <= selected_address;
-    row_wr_mask <= selected_mask;
-    write_lane <= pick;
-    write_release <= selected_release;
-  end
+  // OUTPUT AND SKID REGISTERS
+  // The output registers drive the port. A beat picked while the port stalls
+  // waits in the skid register, and the pick stops until it has moved on.
+  logic                        push;
+  logic                        output_load;
+  logic                        skid_load;
+  logic                        skid_valid;
+  logic                        skid_valid_next;
+  logic                        skid_clk;
+  logic [DATA_W-1:0]           skid_entries;
+  logic [26:0]                 skid_beat_address;
+  logic [ENTRIES_PER_BEAT-1:0] skid_mask;
+  logic [1:0]                  skid_lane;
+  logic                        skid_release;
+  logic                        write_clk;
+  logic [DATA_W-1:0]           write_entries;
+  logic [26:0]                 write_beat_address;
+  logic [1:0]                  write_lane;
+  logic                        write_release;
+
+  assign push = space & pick_valid;
+  assign output_load = !row_wr_valid | row_wr_ready;
+  assign skid_load = push & !output_load;
+  assign skid_valid_next = (skid_valid & !output_load) | skid_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_wr_valid <= 1'b0;
-    end else if (load) begin
-      row_wr_valid <= pick_valid;
+      skid_valid <= 1'b0;
+      space <= 1'b0;
+    end else begin
+      if (output_load) begin
+        row_wr_valid <= skid_valid | push;
+      end
+      skid_valid <= skid_valid_next;
+      space <= !skid_valid_next;
+    end
+  end
+
+  // skid data gate
+  clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .test_mode (test_mode),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_entries <= selected_data & present;
+    skid_beat_address <= selected_address;
+    skid_mask <= selected_mask;
+    skid_lane <= pick;
+    skid_release <= selected_release;
+  end
+
+  // write data gate
+  clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (output_load & (skid_valid | push)),
+    .test_mode (test_mode),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (skid_valid) begin
+      write_entries <= skid_entries;
+      write_beat_address <= skid_beat_address;
+      write_lane <= skid_lane;
+      write_release <= skid_release;
+    end else begin
+      write_entries <= selected_data & present;
+      write_beat_address <= selected_address;
+      write_lane <= pick;
+      write_release <= selected_release;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_wr_mask <= '0;
+    end else if (output_load & skid_valid) begin
+      row_wr_mask <= skid_mask;
+    end else if (output_load & push) begin
+      row_wr_mask <= selected_mask;
     end
   end
 

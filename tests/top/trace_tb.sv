@@ -43,8 +43,11 @@ module trace_tb;
     if (rst_n && event_drop) drops++;
   end
 
-  // The reference buffer holds eight events, counting the one on the port.
-  int model_count = 0;
+  // The reference buffer holds eight events, counting the one on the port. An
+  // event that arrives while a full buffer sends one is dropped, and the port
+  // register is refilled only in a cycle in which it is empty.
+  bit model_valid = 1'b0;
+  int model_stored = 0;
 
   task automatic step(input logic push, input logic ready);
     event_valid = push;
@@ -52,15 +55,17 @@ module trace_tb;
     trace_ready = ready;
     #0.1;
     begin
-      int after_pop;
-      after_pop = model_count - ((model_count > 0 && ready) ? 1 : 0);
-      if (push && trace_enable) begin
-        if (after_pop < 8) begin
-          expected.push_back(event_data);
-          after_pop++;
-        end
-      end
-      model_count = after_pop;
+      bit accept;
+      bit load;
+      bit from_store;
+      bit store_write;
+      accept = push && trace_enable && (model_stored + int'(model_valid) < 8);
+      if (accept) expected.push_back(event_data);
+      load = !model_valid && (model_stored > 0 || accept);
+      from_store = !model_valid && model_stored > 0;
+      store_write = accept && !(!model_valid && model_stored == 0);
+      model_stored = model_stored + int'(store_write) - int'(from_store);
+      model_valid = load || (model_valid && !ready);
     end
     @(negedge clk);
   endtask
@@ -74,7 +79,7 @@ module trace_tb;
     // ten events into a stalled buffer: eight kept, two dropped
     for (int i = 0; i < 10; i++) step(1'b1, 1'b0);
     check(drops == 2, $sformatf("%0d drops after ten events into a stalled buffer", drops));
-    for (int i = 0; i < 12; i++) step(1'b0, 1'b1);
+    for (int i = 0; i < 20; i++) step(1'b0, 1'b1);
     check(received.size() == 8, $sformatf("%0d events delivered, expected 8", received.size()));
 
     // random traffic, with TRACE_ENABLE toggling
@@ -83,7 +88,7 @@ module trace_tb;
       step($urandom_range(99) < 50, $urandom_range(99) < 45);
     end
     trace_enable = 1'b1;
-    for (int i = 0; i < 20; i++) step(1'b0, 1'b1);
+    for (int i = 0; i < 24; i++) step(1'b0, 1'b1);
     expected_drops = 0;
     check(received.size() == expected.size(), $sformatf("%0d events delivered, expected %0d", received.size(), expected.size()));
     for (int i = 0; i < received.size() && i < expected.size(); i++) begin
