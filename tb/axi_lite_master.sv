@@ -117,6 +117,10 @@ module axi_lite_master (
     end
     drive_edge();
     wvalid_q = 1'b0;
+
+    // W is free to change once taken, so the held write must not follow it.
+    axi_wdata = ~data;
+    axi_wstrb = ~strobe;
   endtask
 
   task automatic take_response(input int delay, output logic [1:0] response, output bit done);

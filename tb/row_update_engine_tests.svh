@@ -28,6 +28,9 @@
     $display("merge window: cycles %0d to %0d, %0d entries", u_memory.rate_low_cycle, u_memory.rate_high_cycle,
              u_memory.rate_high_entries - u_memory.rate_low_entries);
     $display("FIGURE merge_rate %.4f", window_rate());
+    if (window_rate() < 0.95) begin
+      fail($sformatf("merge_rate %.4f; the specification asks for at least 0.95", window_rate()));
+    end
   endtask
 
   // DEPENDENT DESCRIPTORS
@@ -50,6 +53,9 @@
     int unsigned pivot;
     int unsigned row;
     int unsigned targets[$];
+    int unsigned released[$];
+    int unsigned again[$];
+    int pick;
     start(10, 5);
     configure(32'h0100_0000, 1'b1, 1'b1);
 
@@ -101,6 +107,28 @@
 
     stimulus::chain(6, 6, 12, 1'b1);
     checkpoint("long chain", 100000);
+
+    // Rows of a descriptor with a pivot error are released while the scoreboard is
+    // busy with the next descriptor. A few of them are then targets again, and one of
+    // those is the next pivot, looked up while it is in flight.
+    for (int d = 0; d < 5; d++) begin
+      pivot = stimulus::make_pivot(stimulus::random_range(16, 30000), stimulus::random_range(20, 60), 200);
+      stimulus::targets_for(pivot, 12, 1'b0, released);
+      void'(stimulus::set_lead_value(pivot, 32'd0));
+      stimulus::send(pivot, released);
+      pivot = stimulus::make_pivot(stimulus::random_range(16, 30000), stimulus::random_range(20, 60), 200);
+      stimulus::targets_for(pivot, 12, 1'b1, targets);
+      stimulus::send(pivot, targets);
+      idle(100000);
+      pick = stimulus::random_range(0, 9);
+      again = released[pick:pick+2];
+      stimulus::send(stimulus::make_pivot(stimulus::lead_of(released[0]), stimulus::random_range(16, 40), 120), again);
+      pivot = again[stimulus::random_range(0, 2)];
+      stimulus::targets_for(pivot, 8, 1'b1, targets);
+      stimulus::send(pivot, targets);
+      idle(100000);
+    end
+    checkpoint("rows named again after their release", 100000);
   endtask
 
   // ERRORS
@@ -124,6 +152,15 @@
     checkpoint("short rows", 100000);
     stimulus::special_values();
     checkpoint("special values", 100000);
+    stimulus::rounding_ties();
+    checkpoint("rounding ties", 100000);
+
+    // ERR_PIVOT past bit 10
+    read_latency_min = 1;
+    read_latency_max = 2;
+    stimulus::pivot_error_run(1030);
+    checkpoint("1030 pivot errors", 200000);
+    default_peers();
 
     // Full scoreboard, with the trace buffer full too
     wr_hold = 1;

@@ -695,6 +695,80 @@ package stimulus_pkg;
       send(pivot, targets);
     endfunction
 
+    // Differences that are exact ties after a left shift of up to 15 bits, so the rounding
+    // depends on which bits below the guard bit the sticky mask takes. Each pair is a target
+    // value and a pivot value, for a pivot lead of 1.0 and a target lead of 1.0 or 3.0, so
+    // the multiplier is exactly the target lead.
+    static function void rounding_ties();
+      logic [31:0] pairs[$];
+      int unsigned pivot;
+      int unsigned targets[$];
+      entry_t pivot_row[$];
+      entry_t target_row[$];
+      int columns[$];
+      int none[$];
+      int lead;
+      for (int d = 0; d < 2; d++) begin
+        if (d == 0) begin
+          pairs = '{
+            32'hBF80_00CC, 32'hC180_4208, 32'h4340_4010, 32'hC206_0202, 32'hBC80_0805, 32'h3D00_1048,
+            32'hC000_8240, 32'hBD80_0818, 32'h4320_2002, 32'hC200_0042, 32'hC0A0_4041, 32'h40C0_000C,
+            32'h4000_2000, 32'hBF02_4042, 32'h3E80_0820, 32'hBE20_0401, 32'h3F00_0022, 32'hBE80_0001,
+            32'hC342_8000, 32'h4080_0050, 32'h3D80_0A10, 32'hC01A_4000, 32'h3E10_0910, 32'hC0C4_4002,
+            32'hBF80_0000, 32'h3FC2_0041, 32'hC290_6000, 32'hC180_0903, 32'h3C80_6081, 32'hBD20_1000,
+            32'hBD00_0100, 32'h41A0_0040, 32'hBC80_8020, 32'h3C20_0401, 32'hBC80_4C00, 32'hC280_0200,
+            32'hBFC0_0818, 32'hC200_0840, 32'hC258_0020, 32'h3EC0_6040, 32'h4200_0000, 32'h4118_0003,
+            32'h4208_0120, 32'hBEE0_0040, 32'hC1C0_0004, 32'h3FC4_0008, 32'hC100_0000, 32'hC000_0203,
+            32'h4282_0800, 32'h4180_8003, 32'h3E80_000C, 32'h4081_0000, 32'hBE00_0270, 32'h3D00_0092,
+            32'hC181_0000, 32'hBE80_A030, 32'hBF00_4060, 32'hC280_0000, 32'h3E82_02C0, 32'h4280_0002};
+        end else begin
+          pairs = '{
+            32'hBD0A_0006, 32'hBD90_1000, 32'hC080_0020, 32'hBD90_2010, 32'h4180_0000, 32'h3F20_0228,
+            32'hBE60_4100, 32'hC190_C001, 32'hC180_0000, 32'hBF80_8804, 32'h42E0_0005, 32'hC042_0010,
+            32'hBF04_A080, 32'h4280_0020, 32'hC100_0088, 32'h4290_0080, 32'hC200_0000, 32'hBEA2_0020,
+            32'hC180_4005, 32'hBE88_0290, 32'h3E88_0412, 32'hBF00_0280, 32'hBC0A_0800, 32'h4184_8080,
+            32'h4100_0894, 32'hC200_8080, 32'h4200_4004, 32'h3E81_0020, 32'hC084_0000, 32'hBE80_8414,
+            32'h3F80_0400, 32'h3C80_0010, 32'h3E10_0908, 32'hBF80_0080, 32'h4183_0048, 32'h3E42_0420,
+            32'h3C82_0400, 32'hC180_1010, 32'hC2A0_0080, 32'hC100_2802, 32'hC301_0000, 32'hC000_0010,
+            32'hC200_C002, 32'hBE86_0420, 32'h3C80_8100, 32'hC080_5010, 32'h4200_8010, 32'h3F80_1408,
+            32'hBC10_0811, 32'hBC40_0202, 32'hC348_0204, 32'hBF02_0080, 32'hBE02_2014, 32'h3F00_2848,
+            32'hBC00_0200, 32'h4088_02A0, 32'h42A0_0000, 32'h4100_0002, 32'hC180_0000, 32'hBE84_0010};
+        end
+        lead = random_range(16, 30000);
+        choose_columns(lead + 1, lead + 120, pairs.size() / 2, none, columns);
+        pivot_row = {};
+        pivot_row.push_back({16'(lead), 32'h3F80_0000});
+        foreach (columns[i]) begin
+          pivot_row.push_back({16'(columns[i]), pairs[2*i+1]});
+        end
+        pivot = place_entries(pivot_row);
+        targets = {};
+        for (int k = 0; k < 8; k++) begin
+          target_row = {};
+          target_row.push_back({16'(lead), (d == 0) ? 32'h3F80_0000 : 32'h4040_0000});
+          foreach (columns[i]) begin
+            target_row.push_back({16'(columns[i]), pairs[2*i]});
+          end
+          targets.push_back(place_entries(target_row));
+        end
+        send(pivot, targets);
+      end
+    endfunction
+
+    // One-entry pivots of value zero, each with one one-entry target
+    static function void pivot_error_run(input int count);
+      int unsigned pivot;
+      int unsigned targets[$];
+      int none[$];
+      int lead;
+      for (int d = 0; d < count; d++) begin
+        lead = random_range(16, 30000);
+        pivot = create_row(lead, 32'h0000_0000, none);
+        targets = {create_row(lead, normal_value(), none)};
+        send(pivot, targets);
+      end
+    endfunction
+
     // Rows whose stated lengths disagree with memory: the result is undefined, but the
     // engine finishes and writes nowhere else.
     static function void loose_rows();
