@@ -156,6 +156,67 @@ build/$(1)/stamps/views.done: build/$(1)/stamps/views.hash $$(call missing,build
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call VIEWS,$(level))))
 
+# BACK END
+# A level with flow/LEVEL/backend.mk goes on past global placement, with those
+# settings read by these stages alone:
+# cts:   repair, detailed placement, clock tree, timing repair after the tree
+# route: global route, timing repair, detailed route, antennas, fill cells
+# final: final database and GDS, extracted timing at each corner, and one Liberty
+#        view per corner in build/LEVEL/final_views
+BACKEND_LEVELS := $(patsubst flow/%/backend.mk,%,$(wildcard flow/*/backend.mk))
+backend = $(subst flow/$(1)/config.mk,flow/$(1)/backend.mk,$(call orfs,$(1)))
+backend_inputs = flow/common.mk flow/$(1)/config.mk flow/$(1)/backend.mk constraints/$(1)/func.sdc $(sort $(wildcard flow/$(2)/*.tcl))
+
+define BACKEND
+cts-$(1): build/$(1)/stamps/cts.done
+route-$(1): build/$(1)/stamps/route.done
+final-$(1): build/$(1)/stamps/final.done
+
+build/$(1)/stamps/cts.hash: build/$(1)/stamps/place.done FORCE
+	$$(call stamp,build/$(1)/place.odb $(call results,$(1))/2_floorplan.sdc $$(call backend_inputs,$(1),cts),$$(DONT_USE) $$(TOOL_VERSIONS) $(NUM_CORES))
+
+build/$(1)/stamps/cts.done: build/$(1)/stamps/cts.hash $$(call missing,build/$(1)/cts.odb)
+	cp build/$(1)/place.odb $(call results,$(1))/3_3_place_gp.odb
+	$$(call backend,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+	cp $(call results,$(1))/4_cts.odb build/$(1)/cts.odb
+	head -5 $(call reports,$(1))/4_cts_corners.txt
+	cp $$< $$@
+
+build/$(1)/stamps/route.hash: build/$(1)/stamps/cts.done FORCE
+	$$(call stamp,build/$(1)/cts.odb $(call results,$(1))/4_cts.sdc $$(call backend_inputs,$(1),route) flow/cts/report_corners.tcl,$$(DONT_USE) $$(TOOL_VERSIONS) $(NUM_CORES))
+
+build/$(1)/stamps/route.done: build/$(1)/stamps/route.hash $$(call missing,build/$(1)/route.odb)
+	cp build/$(1)/cts.odb $(call results,$(1))/4_cts.odb
+	$$(call backend,$(1)) do-5_1_grt
+	head -5 $(call reports,$(1))/5_1_grt_corners.txt
+	$$(call backend,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(call results,$(1))/5_route.odb build/$(1)/route.odb
+	cp $$< $$@
+
+build/$(1)/stamps/final.hash: build/$(1)/stamps/route.done FORCE
+	$$(call stamp,build/$(1)/route.odb $(call results,$(1))/5_route.sdc $$(call backend_inputs,$(1),final),$$(DONT_USE) $$(TOOL_VERSIONS) $(NUM_CORES))
+
+build/$(1)/stamps/final.done: build/$(1)/stamps/final.hash $$(call missing,build/$(1)/final.gds)
+	cp build/$(1)/route.odb $(call results,$(1))/5_route.odb
+	$$(call backend,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(call results,$(1))/6_final.odb build/$(1)/final.odb
+	cp $(call results,$(1))/6_final.gds build/$(1)/final.gds
+	rm -f build/$(1)/timing_final.txt
+	mkdir -p build/$(1)/final_views
+	for corner in slow typical fast; do \
+		$$(call backend,$(1)) run CORNERS=$$$$corner RUN_SCRIPT=$(CURDIR)/flow/final/report_timing.tcl \
+			RUN_LOG_NAME_STEM=6_timing_$$$$corner FINAL_ODB=$(CURDIR)/build/$(1)/final.odb FINAL_CORNER=$$$$corner > /dev/null; \
+		$$(call backend,$(1)) run CORNERS=$$$$corner RUN_SCRIPT=$(CURDIR)/flow/final/write_views.tcl \
+			RUN_LOG_NAME_STEM=6_views_$$$$corner FINAL_ODB=$(CURDIR)/build/$(1)/final.odb \
+			VIEW_DIR=$(CURDIR)/build/$(1)/final_views FINAL_CORNER=$$$$corner > /dev/null; \
+		sed -n 2,3p $(call reports,$(1))/6_timing_$$$$corner.txt >> build/$(1)/timing_final.txt; \
+	done
+	cat build/$(1)/timing_final.txt
+	cp $$< $$@
+endef
+$(foreach level,$(BACKEND_LEVELS),$(eval $(call BACKEND,$(level))))
+.PHONY: $(foreach level,$(BACKEND_LEVELS),cts-$(level) route-$(level) final-$(level))
+
 top: row_update_engine
 
 # PICTURES

@@ -120,6 +120,21 @@ core for a partition and over the band's rows for the top.
      - 41,640
      - 7,255
      - 52.9%
+   * - r03
+     - 2026-12-25
+     - ``5691598`` (tree after it)
+     - lane
+     - global route (detailed route failed)
+     - 9.1
+     - 0
+     - 112.1
+     - 0
+     - 7.0
+     - 0
+     - not run
+     - 35,003
+     - 4,640
+     - 56.7%
 
 The r02 netlists are the latest synthesis of r01 (lane 28,580 cells, pivot
 partition 12,164, top 37,221), to which the floorplan adds scan flops, taps and
@@ -131,5 +146,7 @@ Records:
   review R12). The top is 3.7 times its plan and over its size bar.
 - ``r02_first_placement.rst``: outlines re-derived from the first synthesis,
   placed timing by level, the top's failing paths by unit and its congestion.
+- ``r03_lane_backend.rst``: the lane's clock tree, timing after it and at global
+  route, and the detailed route that stopped at the east banks' pins.
 
 The pictures in ``pictures/`` are written by ``scripts/layout_picture.py``.

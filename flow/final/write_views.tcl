@@ -1,0 +1,35 @@
+# PARTITION VIEWS
+# One corner a session (CORNERS), because with several the fast view would get
+# the slow corner's clock-to-output. Parasitics are extracted from the routed
+# database and the tree's clock is propagated. The abstract LEF is written with
+# the slow view.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(FINAL_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/view_$::env(FINAL_CORNER).spef
+write_spef $spef
+
+# The views are timed without the input drivers, because write_timing_model
+# would count the clock port's driver into every arc.
+set sdc [open $::env(BACKEND_SDC)]
+set constraints [read $sdc]
+close $sdc
+regsub -all -line {^\s*set_driving_cell .*$} $constraints "" constraints
+set view_sdc $::env(OBJECTS_DIR)/final_view_$::env(FINAL_CORNER).sdc
+set sdc [open $view_sdc w]
+puts $sdc $constraints
+close $sdc
+set ::clock_tree_built 1
+read_sdc $view_sdc
+read_spef $spef
+
+set name $::env(DESIGN_NAME)
+write_timing_model -library_name ${name}_$::env(FINAL_CORNER) -cell_name $name \
+  $::env(VIEW_DIR)/${name}_$::env(FINAL_CORNER).lib
+if {$::env(FINAL_CORNER) eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
+}
