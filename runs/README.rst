@@ -135,6 +135,51 @@ core for a partition and over the band's rows for the top.
      - 35,003
      - 4,640
      - 56.7%
+   * - r04
+     - 2026-12-25
+     - ``c681b6a``
+     - lane
+     - global placement
+     - -8.6
+     - -25.8
+     - 117.4
+     - 0
+     -
+     - 0.96
+     - not run
+     - 28,377
+     - 3,771
+     - 52.3%
+   * - r04
+     - 2026-12-25
+     - ``c681b6a``
+     - pivot
+     - global placement
+     - 102.7
+     - 0
+     - 187.0
+     - 0
+     -
+     - 0.95
+     - not run
+     - 12,481
+     - 1,791
+     - 53.2%
+   * - r04
+     - 2026-12-25
+     - ``c681b6a``
+     - top
+     - global placement
+     - -106.9
+     - -2,868
+     - 137.3
+     - 0
+     -
+     - 1.74
+     - not run
+     - 37,965
+     - 5,962
+     - 51.6%
 
 The r02 netlists are the latest synthesis of r01 (lane 28,580 cells, pivot
 partition 12,164, top 37,221), to which the floorplan adds scan flops, taps and
@@ -148,5 +193,7 @@ Records:
   placed timing by level, the top's failing paths by unit and its congestion.
 - ``r03_lane_backend.rst``: the lane's clock tree, timing after it and at global
   route, and the detailed route that stopped at the east banks' pins.
+- ``r04_placement_after_fixes.rst``: all levels placed again after the
+  throughput and timing changes; the top from -588 ps to -107 ps.
 
 The pictures in ``pictures/`` are written by ``scripts/layout_picture.py``.
