@@ -5,7 +5,11 @@ SHELL := /bin/bash
 .SUFFIXES:
 MAKEFLAGS += --no-builtin-rules
 
-NUM_CORES := 8
+# Threads of each level's flow runs, pinned since results depend on the count.
+# The partitions run side by side, then the top.
+NUM_CORES_lane := 8
+NUM_CORES_pivot := 4
+NUM_CORES_row_update_engine := 8
 LEVELS := lane pivot row_update_engine
 PARTITIONS := lane pivot
 
@@ -25,7 +29,7 @@ TOOL_VERSIONS := $(shell openroad -version 2>/dev/null | head -1) $(shell yosys 
 
 orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
-	FLOW_RTL='$(abspath $(RTL))' NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+	FLOW_RTL='$(abspath $(filter %.sv,$(call level_rtl,$(1))))' NUM_CORES=$(NUM_CORES_$(1)) DONT_USE_CELLS='$(DONT_USE)' \
 	OPENROAD_EXE=$(OPENROAD) OPENSTA_EXE=$(OPENROAD) YOSYS_EXE=$(YOSYS)
 results = build/$(1)/results/asap7/$(1)/base
 reports = build/$(1)/reports/asap7/$(1)/base
@@ -70,6 +74,11 @@ SYNTH_OVERRIDES_row_update_engine := ADDITIONAL_LEFS= ADDITIONAL_LIBS='$(MACRO_L
 FLOORPLAN_DEPENDS_row_update_engine := $(foreach level,$(PARTITIONS),build/$(level)/stamps/views.done)
 FLOORPLAN_VIEWS_row_update_engine = $(wildcard $(foreach level,$(PARTITIONS),build/$(level)/views/*))
 
+# A partition's netlist depends on its own hierarchy alone, so its stamp hashes
+# those files and a change in the top's units leaves it built. The top reads
+# the partitions' ports, so it hashes every file.
+level_rtl = $(if $(filter $(1),$(PARTITIONS)),$(or $(shell python3 flow/synth/level_files.py $(1)),$(error no RTL list for $(1))),$(RTL)) flow/synth/level_files.py
+
 # Other work shares build/LEVEL, so a clean removes only what the flow writes.
 FLOW_OUTPUTS := logs objects reports results stamps views cells.txt synth.v floorplan.odb place.odb timing_place.txt
 
@@ -91,7 +100,7 @@ check-$(1): build/$(1)/stamps/place.done
 		CHECK_LEVEL=$(1) CHECK_ODB=$(CURDIR)/build/$(1)/place.odb
 
 build/$(1)/stamps/synth.hash: FORCE | build
-	$$(call stamp,$$(RTL) flow/common.mk flow/$(1)/config.mk constraints/$(1)/func.sdc $$(call hooks,$(1),synth),$$(DONT_USE) $$(SYNTH_OVERRIDES_$(1)) $$(TOOL_VERSIONS))
+	$$(call stamp,$$(call level_rtl,$(1)) flow/common.mk flow/$(1)/config.mk constraints/$(1)/func.sdc $$(call hooks,$(1),synth),$$(DONT_USE) $$(SYNTH_OVERRIDES_$(1)) $$(TOOL_VERSIONS))
 
 build/$(1)/stamps/synth.done: build/$(1)/stamps/synth.hash $$(call missing,build/$(1)/synth.v)
 	rm -f $(call results,$(1))/clock_period.txt
@@ -103,7 +112,7 @@ build/$(1)/stamps/synth.done: build/$(1)/stamps/synth.hash $$(call missing,build
 
 build/$(1)/stamps/floorplan.hash: build/$(1)/stamps/synth.done $$(FLOORPLAN_DEPENDS_$(1)) FORCE
 	$$(call stamp,build/$(1)/synth.v flow/common.mk flow/$(1)/config.mk constraints/$(1)/func.sdc \
-		$$(call hooks,$(1),floorplan) $$(FLOORPLAN_VIEWS_$(1)),$$(DONT_USE) $$(TOOL_VERSIONS) $(NUM_CORES))
+		$$(call hooks,$(1),floorplan) $$(FLOORPLAN_VIEWS_$(1)),$$(DONT_USE) $$(TOOL_VERSIONS) $(NUM_CORES_$(1)))
 
 build/$(1)/stamps/floorplan.done: build/$(1)/stamps/floorplan.hash $$(call missing,build/$(1)/floorplan.odb)
 	$$(call orfs,$(1)) do-1_synth do-floorplan
@@ -112,7 +121,7 @@ build/$(1)/stamps/floorplan.done: build/$(1)/stamps/floorplan.hash $$(call missi
 
 build/$(1)/stamps/place.hash: build/$(1)/stamps/floorplan.done FORCE
 	$$(call stamp,build/$(1)/floorplan.odb $(call results,$(1))/2_floorplan.sdc flow/common.mk flow/$(1)/config.mk \
-		$$(call hooks,$(1),place),$$(DONT_USE) $$(TOOL_VERSIONS) $(NUM_CORES))
+		$$(call hooks,$(1),place),$$(DONT_USE) $$(TOOL_VERSIONS) $(NUM_CORES_$(1)))
 
 build/$(1)/stamps/place.done: build/$(1)/stamps/place.hash $$(call missing,build/$(1)/place.odb)
 	$$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -121,7 +130,7 @@ build/$(1)/stamps/place.done: build/$(1)/stamps/place.hash $$(call missing,build
 
 build/$(1)/stamps/timing.hash: build/$(1)/stamps/place.done FORCE
 	$$(call stamp,build/$(1)/place.odb constraints/$(1)/func.sdc constraints/$(1)/shift.sdc \
-		flow/place/report_timing.tcl flow/common.mk flow/$(1)/config.mk,$$(TOOL_VERSIONS) $(NUM_CORES))
+		flow/place/report_timing.tcl flow/common.mk flow/$(1)/config.mk,$$(TOOL_VERSIONS) $(NUM_CORES_$(1)))
 
 build/$(1)/stamps/timing.done: build/$(1)/stamps/timing.hash $$(call missing,build/$(1)/timing_place.txt)
 	rm -f build/$(1)/timing_place.txt
@@ -143,7 +152,7 @@ define VIEWS
 views-$(1): build/$(1)/stamps/views.done
 build/$(1)/stamps/views.hash: build/$(1)/stamps/place.done FORCE
 	$$(call stamp,build/$(1)/place.odb constraints/$(1)/func.sdc flow/views/write_views.tcl \
-		flow/common.mk flow/$(1)/config.mk,$$(TOOL_VERSIONS) $(NUM_CORES))
+		flow/common.mk flow/$(1)/config.mk,$$(TOOL_VERSIONS) $(NUM_CORES_$(1)))
 
 build/$(1)/stamps/views.done: build/$(1)/stamps/views.hash $$(call missing,build/$(1)/views/$(1).lef)
 	mkdir -p build/$(1)/views
@@ -165,7 +174,7 @@ $(foreach level,$(PARTITIONS),$(eval $(call VIEWS,$(level))))
 #        view per corner in build/LEVEL/final_views
 BACKEND_LEVELS := $(patsubst flow/%/backend.mk,%,$(wildcard flow/*/backend.mk))
 backend = $(subst flow/$(1)/config.mk,flow/$(1)/backend.mk,$(call orfs,$(1)))
-backend_inputs = flow/common.mk flow/$(1)/config.mk flow/$(1)/backend.mk constraints/$(1)/func.sdc $(sort $(wildcard flow/$(2)/*.tcl))
+backend_inputs = flow/common.mk flow/$(1)/config.mk flow/$(1)/backend.mk constraints/$(1)/func.sdc $(sort $(wildcard flow/$(2)/*.tcl flow/$(1)/*.tcl))
 
 define BACKEND
 cts-$(1): build/$(1)/stamps/cts.done
@@ -173,7 +182,7 @@ route-$(1): build/$(1)/stamps/route.done
 final-$(1): build/$(1)/stamps/final.done
 
 build/$(1)/stamps/cts.hash: build/$(1)/stamps/place.done FORCE
-	$$(call stamp,build/$(1)/place.odb $(call results,$(1))/2_floorplan.sdc $$(call backend_inputs,$(1),cts),$$(DONT_USE) $$(TOOL_VERSIONS) $(NUM_CORES))
+	$$(call stamp,build/$(1)/place.odb $(call results,$(1))/2_floorplan.sdc $$(call backend_inputs,$(1),cts),$$(DONT_USE) $$(TOOL_VERSIONS) $(NUM_CORES_$(1)))
 
 build/$(1)/stamps/cts.done: build/$(1)/stamps/cts.hash $$(call missing,build/$(1)/cts.odb)
 	cp build/$(1)/place.odb $(call results,$(1))/3_3_place_gp.odb
@@ -183,7 +192,7 @@ build/$(1)/stamps/cts.done: build/$(1)/stamps/cts.hash $$(call missing,build/$(1
 	cp $$< $$@
 
 build/$(1)/stamps/route.hash: build/$(1)/stamps/cts.done FORCE
-	$$(call stamp,build/$(1)/cts.odb $(call results,$(1))/4_cts.sdc $$(call backend_inputs,$(1),route) flow/cts/report_corners.tcl,$$(DONT_USE) $$(TOOL_VERSIONS) $(NUM_CORES))
+	$$(call stamp,build/$(1)/cts.odb $(call results,$(1))/4_cts.sdc $$(call backend_inputs,$(1),route) flow/cts/report_corners.tcl,$$(DONT_USE) $$(TOOL_VERSIONS) $(NUM_CORES_$(1)))
 
 build/$(1)/stamps/route.done: build/$(1)/stamps/route.hash $$(call missing,build/$(1)/route.odb)
 	cp build/$(1)/cts.odb $(call results,$(1))/4_cts.odb
@@ -194,7 +203,7 @@ build/$(1)/stamps/route.done: build/$(1)/stamps/route.hash $$(call missing,build
 	cp $$< $$@
 
 build/$(1)/stamps/final.hash: build/$(1)/stamps/route.done FORCE
-	$$(call stamp,build/$(1)/route.odb $(call results,$(1))/5_route.sdc $$(call backend_inputs,$(1),final),$$(DONT_USE) $$(TOOL_VERSIONS) $(NUM_CORES))
+	$$(call stamp,build/$(1)/route.odb $(call results,$(1))/5_route.sdc $$(call backend_inputs,$(1),final),$$(DONT_USE) $$(TOOL_VERSIONS) $(NUM_CORES_$(1)))
 
 build/$(1)/stamps/final.done: build/$(1)/stamps/final.hash $$(call missing,build/$(1)/final.gds)
 	cp build/$(1)/route.odb $(call results,$(1))/5_route.odb
@@ -230,6 +239,10 @@ $(foreach level,$(LEVELS),$(eval $(call PICTURE,$(level))))
 # PROTOCOL MODELS
 # Outside CI: both models take about five minutes on four threads.
 include model/protocol/model.mk
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, then signoff and the own checks.
+include signoff.mk
 
 # CONTINUOUS INTEGRATION
 ci: | build
