@@ -88,7 +88,8 @@
       "+test=errors +seed=4",
       "+test=throttle +seed=5",
       "+test=axi +seed=6",
-      "+test=resets +seed=10"
+      "+test=resets +seed=10",
+      "+test=protocol +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

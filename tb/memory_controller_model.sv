@@ -26,6 +26,7 @@ module memory_controller_model (
   longint unsigned entries_written = 0;
   longint unsigned last_activity_cycle = 0;     // any transfer on the three streams
   int row_reads [int unsigned];                 // requests at the first beat of a row, by region
+  longint unsigned first_beat_written [int unsigned];  // cycle of the latest beat 0 written, by region
 
   // Rate window, set by the test
   bit rate_armed = 0;
@@ -165,6 +166,9 @@ module memory_controller_model (
     region = row_wr_addr >> 10;
     beat_index = (row_wr_addr >> 5) & 31;
     beat_address = row_wr_addr >> 5;
+    if (beat_index == 0) begin
+      first_beat_written[region] = cycle;
+    end
 
     if (row_wr_addr[4:0] != 5'd0) begin
       fail($sformatf("row_wr: address 0x%08h is not 32-byte aligned", row_wr_addr));

@@ -745,6 +745,7 @@ module row_update_engine_tb;
       "throttle": test_throttle();
       "axi": test_axi();
       "resets": test_resets();
+      "protocol": test_protocol();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -617,3 +617,157 @@
     traffic();
     checkpoint("after the resets", 200000);
   endtask
+
+  // PROTOCOL MODEL CASES
+  function automatic int reads_of(input int unsigned id);
+    int unsigned region;
+    region = stimulus::region_of(id);
+    return u_memory.row_reads.exists(region) ? u_memory.row_reads[region] : 0;
+  endfunction
+
+  function automatic bit taken_from_lane(input int unsigned id);
+    return reads_of(id) <= row_reference::target_uses[stimulus::region_of(id)];
+  endfunction
+
+  function automatic longint unsigned first_write_of(input int unsigned id);
+    int unsigned region;
+    region = stimulus::region_of(id);
+    return u_memory.first_beat_written.exists(region) ? u_memory.first_beat_written[region] : 0;
+  endfunction
+
+  task automatic wait_words_taken();
+    while (descriptor_words.size() > 0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // A target with a lead error is released at its token. The next descriptor names it again,
+  // as a target or as its pivot, a little later each time, so that the release falls
+  // between its lookup and the answer.
+  task automatic release_sweep(input bit as_pivot, input int low, input int high);
+    int unsigned pivot;
+    int unsigned row;
+    int unsigned targets[$];
+    for (int delay = low; delay <= high; delay++) begin
+      pivot = stimulus::make_pivot(stimulus::random_range(16, 30000), 30, 120);
+      row = stimulus::lead_error_target(pivot);
+      stimulus::send(pivot, '{row});
+      wait_words_taken();
+      clk_cycles(delay);
+      if (as_pivot) begin
+        stimulus::targets_for(row, 2, 1'b1, targets);
+        stimulus::send(row, targets);
+      end else begin
+        stimulus::send(pivot, '{row});
+      end
+      idle(20000);
+    end
+  endtask
+
+  // The next pivot's descriptor follows a little later each time, from shortly before its
+  // row starts to after it has been written.
+  task automatic capture_sweep(input int low, input int high, output int forwarded, output int read_again);
+    int unsigned pivot;
+    int unsigned row;
+    int unsigned targets[$];
+    forwarded = 0;
+    read_again = 0;
+    for (int delay = low; delay <= high; delay++) begin
+      pivot = stimulus::make_pivot(stimulus::random_range(16, 30000), 30, 120);
+      row = stimulus::fitting_target(pivot, 20);
+      stimulus::send(pivot, '{row});
+      wait_words_taken();
+      clk_cycles(delay);
+      stimulus::targets_for(row, 2, 1'b1, targets);
+      stimulus::send(row, targets);
+      idle(20000);
+      if (taken_from_lane(row)) begin
+        forwarded++;
+      end else begin
+        read_again++;
+      end
+    end
+  endtask
+
+  task automatic test_protocol();
+    int unsigned captured;
+    int unsigned ahead;
+    int unsigned first;
+    int unsigned second;
+    int unsigned targets[$];
+    longint unsigned written;
+    int forwarded;
+    int read_again;
+    start(10, 5);
+    configure(32'h0600_0000, 1'b1, 1'b1);
+    read_latency_min = 20;
+    read_latency_max = 20;
+
+    // F1: a lane moves on to a continuation that gives it no target, while the captured row
+    // waits on the lane behind. The row's descriptor is sent once the lanes write results.
+    written = u_memory.entries_written;
+    stimulus::lane_ahead(captured, ahead);
+    while (u_memory.entries_written == written) begin
+      @(posedge clk);
+    end
+    stimulus::targets_for(captured, 4, 1'b1, targets);
+    stimulus::send(captured, targets);
+    checkpoint("a lane ahead of a captured row", 20000);
+    $display("lane ahead: continuation target written from cycle %0d, captured row from cycle %0d, %0d reads",
+             first_write_of(ahead), first_write_of(captured), reads_of(captured));
+    if (!taken_from_lane(captured)) begin
+      fail("lane ahead: the captured row was read from memory as a pivot");
+    end
+    if (first_write_of(ahead) == 0 || first_write_of(ahead) >= first_write_of(captured)) begin
+      fail("lane ahead: the continuation's target was not written before the captured row");
+    end
+
+    // F2: two targets of one descriptor are the next two pivots
+    stimulus::sibling_pivots(first, second);
+    checkpoint("two captures from one descriptor", 20000);
+    $display("two captures: %0d and %0d reads of the two pivots", reads_of(first), reads_of(second));
+    if (!taken_from_lane(first) || !taken_from_lane(second)) begin
+      fail("two captures: a pivot was read from memory");
+    end
+
+    stimulus::sibling_pivots_together(first, second);
+    checkpoint("two captures of rows that start together", 20000);
+    $display("two captures of rows that start together: %0d and %0d reads of the two pivots", reads_of(first),
+             reads_of(second));
+    if (!taken_from_lane(first)) begin
+      fail("two captures of rows that start together: the first pivot was read from memory");
+    end
+
+    // F2: a memory fill of the other buffer beside a captured row
+    written = cycle;
+    stimulus::memory_beside_capture(first, second);
+    while (first_write_of(first) <= written) begin
+      @(posedge clk);
+    end
+    stimulus::targets_for(first, 4, 1'b1, targets);
+    stimulus::send(first, targets);
+    stimulus::targets_for(second, 4, 1'b1, targets);
+    stimulus::send(second, targets);
+    checkpoint("memory fill beside a capture", 20000);
+    $display("memory fill beside a capture: %0d reads of the pivot read again, %0d of the captured one", reads_of(first),
+             reads_of(second));
+    if (taken_from_lane(first) || !taken_from_lane(second)) begin
+      fail("memory fill beside a capture: expected the first pivot from memory and the second from its lane");
+    end
+
+    // F3. The windows follow from the fixed read latency and row lengths, and the case
+    // monitor of scripts/coverage fails when a sweep no longer reaches them.
+    release_sweep(1'b0, 86, 95);
+    checkpoint("release at a target lookup", 50000);
+    release_sweep(1'b1, 80, 92);
+    checkpoint("release at a pivot lookup", 50000);
+
+    // F4, and pivots that their descriptor names too late to be captured
+    capture_sweep(72, 94, forwarded, read_again);
+    checkpoint("capture timing", 50000);
+    $display("capture timing: %0d pivots taken from a lane, %0d read again", forwarded, read_again);
+    if (forwarded == 0 || read_again == 0) begin
+      fail("capture timing: the sweep did not reach both a capture and a read from memory");
+    end
+    default_peers();
+  endtask

@@ -481,6 +481,107 @@ package stimulus_pkg;
       return 1'b1;
     endfunction
 
+    // PROTOCOL CASES
+    // A fitting target holds only pivot columns, so its pass emits the pivot's tail. A wide
+    // target adds columns that the pivot lacks, so its pass is longer than its length, which
+    // is what dispatch balances the lanes on.
+    static function int unsigned fitting_target(input int unsigned pivot, input int kept);
+      int unsigned one[$];
+      make_targets(pivot, 1, 0, kept, kept, 300, one);
+      return one[0];
+    endfunction
+
+    static function int unsigned wide_target(input int unsigned pivot, input int extra);
+      int unsigned one[$];
+      make_targets(pivot, 1, extra, 0, 0, 300, one);
+      return one[0];
+    endfunction
+
+    // Three fitting targets of 60 entries take lanes 0 to 2, and the wide one of 40 takes
+    // lane 3, which then also gets the short last target behind its long pass.
+    static function void uneven_lanes(input int unsigned pivot, output int unsigned targets[$],
+                                      output int unsigned fitting[$], output int unsigned behind);
+      fitting = {};
+      for (int k = 0; k < 3; k++) begin
+        fitting.push_back(fitting_target(pivot, 59));
+      end
+      targets = fitting;
+      targets.push_back(wide_target(pivot, 39));
+      behind = fitting_target(pivot, 4);
+      targets.insert(random_range(0, 4), behind);
+    endfunction
+
+    // The captured row waits behind the wide pass on lane 3 while lanes 1 and 2, which the
+    // continuation gives no target, move on to it. The caller sends the descriptor of the
+    // captured row once the lanes have started.
+    static function void lane_ahead(output int unsigned captured, output int unsigned ahead);
+      int unsigned pivot;
+      int unsigned targets[$];
+      int unsigned fitting[$];
+      pivot = make_pivot(random_range(16, 30000), 60, 200);
+      uneven_lanes(pivot, targets, fitting, captured);
+      send(pivot, targets);
+      ahead = fitting_target(pivot, 59);
+      send(pivot, '{ahead});
+    endfunction
+
+    // Two targets of one descriptor are the next two pivots. The second is captured only
+    // after the first captured fill has ended, while it waits behind the wide pass.
+    static function void sibling_pivots(output int unsigned first, output int unsigned second);
+      int unsigned pivot;
+      int unsigned targets[$];
+      int unsigned fitting[$];
+      pivot = make_pivot(random_range(16, 30000), 60, 200);
+      uneven_lanes(pivot, targets, fitting, second);
+      first = fitting[0];
+      send(pivot, targets);
+      targets_for(first, 6, 1'b1, targets);
+      send(first, targets);
+      targets_for(second, 6, 1'b1, targets);
+      send(second, targets);
+    endfunction
+
+    // The first pivot is read again from memory after its write-back, because its descriptor
+    // comes once it is written, and it fills beside the capture of the second, which waits
+    // behind the wide pass. The caller sends both descriptors.
+    static function void memory_beside_capture(output int unsigned reread, output int unsigned captured);
+      int unsigned pivot;
+      int unsigned targets[$];
+      int unsigned fitting[$];
+      pivot = make_pivot(random_range(16, 30000), 60, 200);
+      uneven_lanes(pivot, targets, fitting, captured);
+      reread = fitting[0];
+      send(pivot, targets);
+    endfunction
+
+    // Two targets of one descriptor that are the first passes of lanes 0 and 1 are the next
+    // two pivots. Both rows leave their lanes together, so the second capture, which waits
+    // for the first captured fill to end, finds its row started and reads it from memory.
+    static function void sibling_pivots_together(output int unsigned first, output int unsigned second);
+      int unsigned pivot;
+      int unsigned targets[$];
+      int unsigned fitting[$];
+      int unsigned behind;
+      pivot = make_pivot(random_range(16, 30000), 60, 200);
+      uneven_lanes(pivot, targets, fitting, behind);
+      first = fitting[0];
+      second = fitting[1];
+      send(pivot, targets);
+      targets_for(first, 6, 1'b1, targets);
+      send(first, targets);
+      targets_for(second, 6, 1'b1, targets);
+      send(second, targets);
+    endfunction
+
+    // A target whose leading column is not the pivot's, so it ends with a lone token. Its
+    // length is fixed, which fixes when that token comes.
+    static function int unsigned lead_error_target(input int unsigned pivot);
+      int columns[$];
+      int none[$];
+      choose_columns(lead_of(pivot) + 4, lead_of(pivot) + 120, 20, none, columns);
+      return create_row(lead_of(pivot) + 3, normal_value(), columns);
+    endfunction
+
     // ERRORS
     static function void good_descriptor();
       int unsigned pivot;
