@@ -30,6 +30,9 @@ for level in lane pivot row_update_engine; do
   step "design_$level" signoff run "signoff/$level.toml" --only lock,design,bench --out "build/signoff-ci/$level" -j 4
 done
 
+# COVERAGE
+step coverage scripts/coverage/run.sh --out build/coverage
+
 # FLOW
 # The lane runs through global placement beside the pivot partition and the
 # top's synthesis, two runs at a time. The partitions' views let the top's
