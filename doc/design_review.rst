@@ -71,6 +71,16 @@ check an earlier form of a repair than the rule adopted, the row says so.
        assertion that ``out_`` follows the compare register by exactly 5 cycles
        and the top's ``forwarding_latency`` assertion (a direct fill entry on
        ``pivot_`` 2 cycles later), in every run, with captured rows in forward.
+       The case monitor of ``scripts/coverage`` times every pivot that was a
+       target of the descriptor before, from its row's first compare to the
+       lanes' pivot port, in every run. Direct captures take 8 cycles. When the
+       descriptor's last word comes 1 to 13 cycles before that compare, the
+       capture is too late, the pivot is read from memory and takes 71 to 94
+       cycles, against the 10 that the specification sets for every descriptor
+       accepted before its row starts (12 pivots in the protocol run, so the
+       script fails). Captures succeed from 14 cycles on. Pivots of rows with a
+       lead or pivot error, or named after their row started, are counted and
+       not timed, since no limit binds them.
    * - R4
      - Lanes 1 to 3 are still merging descriptor 0, with descriptor 1 in their
        fill pairs, when lane 0 sends descriptor 2's pivot. They have no place for
@@ -223,12 +233,15 @@ check an earlier form of a repair than the rule adopted, the row says so.
        so a lane that is behind merges its captured row at once and no lane
        waits on a lane that is ahead. A row that starts while some lane's fill
        pair holds another descriptor is stored and broadcast later.
-     - Murphi models, which fail with the earlier rule but check an earlier form
-       of the repair (the last unstarted row merges unaligned), not the adopted
-       rule. The forward run does not cover F1: the one continuation in it that
-       follows a descriptor holding the next pivot gives every lane targets, and
-       nothing shows a lane moving ahead while the captured row waits. Testbench
-       case to be added (a continuation that gives a lane no targets).
+     - Murphi models, with the adopted rule. They fail with the earlier rule,
+       and also when a row that starts on a lane that is behind goes direct.
+       In the protocol run the captured row waits behind a long pass on
+       lane 3 while a continuation that gives lanes 1 and 2 no target lets the
+       other lanes move on, and the row starts with them a descriptor ahead. The
+       run checks that the row came from its lane and that the continuation's
+       target was written first. With the earlier rule (every lane on one
+       descriptor) the protocol run hangs and the other eight runs pass. The
+       case monitor counts the start (``f1_start_behind``, 2 in protocol).
    * - F2
      - Descriptors (P; T, U), (T; P), (U; P) with T and U on different lanes.
        Both are captured while unstarted, both lanes are aligned, and both rows
@@ -239,13 +252,17 @@ check an earlier form of a repair than the rule adopted, the row says so.
        captured fill has ended, so the fill port carries one captured row at a
        time. A memory fill of the other staging buffer may go on meanwhile, and
        its entries wait while the captured lane sends.
-     - Murphi models, which fail without a repair but check an earlier form of it
-       (no buffer is claimed while a captured row is open), not the adopted rule.
-       No run captures two targets of one descriptor: testbench case to be
-       added. The workload, forward, throttle, axi and resets runs have a memory
-       fill and a capture in progress together, but in none of the eight runs,
-       nor in workload seeds 1 to 40, does a memory entry wait for a captured
-       lane on the fill port: testbench case to be added.
+     - Murphi models, with the adopted rule and a memory fill beside a capture.
+       They fail when captures are not limited.
+       In the protocol run two targets of one descriptor are the next two
+       pivots, the second behind a long pass, so its capture waits for the first
+       captured fill (``f2_two_pending``) and both pivots come from their lanes.
+       When both rows start together, the second is refused and read from
+       memory. A pivot read again after its write-back fills beside a captured
+       row, and its entries wait while the captured lane sends
+       (``f2_memory_wait``, 58 cycles). Results are checked throughout, and the
+       case monitor asserts that no two lanes send captured rows in one cycle.
+       These cases have not been run against a design without the repair.
    * - F3
      - (P; T) with T ending in a lead error, then (P; T). The second lookup of T
        hits, T's token releases the index before the answer is taken, and the
@@ -255,9 +272,14 @@ check an earlier form of a repair than the rule adopted, the row says so.
      - The top keeps its own table of indexes in use, set at RESERVE and cleared
        when it issues RELEASE. A descriptor waiting on a row waits on that table,
        not on a release event.
-     - Murphi models, with the adopted rule. The dependent and forward runs wait
-       on rows close to their release, but nothing shows a release inside the
-       lookup window: testbench case to be added.
+     - Murphi models, with the adopted rule. In the protocol run a target with a
+       lead error is named again one cycle later in each round, as a target (10
+       rounds) and as a pivot (13 rounds). Releases fall inside the lookup
+       window of a target (``f3_target_release``, 6) and of a pivot (5), before
+       CAPTURE goes out (5) and at a refused capture (``f3_refusal_release``,
+       5). No round hangs and every result is checked. With a wait on a release
+       event instead of the table, the protocol run hangs and the other eight
+       runs pass.
    * - F4
      - A lane marks a captured row and starts it in the same cycle, so the
        capture answer and the row's first forwarded entry reach the top together.
@@ -266,8 +288,12 @@ check an earlier form of a repair than the rule adopted, the row says so.
      - high
      - The top keys the fill multiplexer on ``out_fwd`` of the captured lane, so
        the answer and the first forwarded entry may arrive in the same cycle.
-     - Murphi pipeline model, which fails when the lane answers late but checks
-       only the order in which the lane answers first, not the adopted top rule.
-       The forward run sends every capture through the multiplexer, but the lane
-       as built answers before the row's first output, so the same cycle is not
-       reached: testbench case to be added.
+     - Murphi pipeline model, with the adopted rule, in which the answer and the
+       first forwarded output reach the top in the same cycle. It fails when the
+       top takes the capture from the answer.
+       The lane as built answers a CAPTURE at least 5 cycles before the row's
+       first output, so the same cycle cannot be reached from the ports and is
+       not tested. The protocol run names the next pivot one cycle later in each
+       of 23 rounds across its row's start, and the shortest gap reached is 5
+       cycles (``f4_answer_gap_min``). The top's branch for a row that ends
+       before its answer is excluded from coverage for the same reason.

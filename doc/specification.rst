@@ -957,8 +957,9 @@ Protocol models
 The scoreboard, forwarding and staging-buffer rules are model-checked in Murphi
 before their RTL is written. The models sit in ``model/protocol`` and check
 ownership, data, order and deadlock at three descriptors, two lanes and three
-rows. That is the smallest size at which a continuation descriptor and a late
-lookup of a forwarded row are both reached. ``make model`` runs them outside CI.
+rows (four in one list of the cycle model). That is the smallest size at which
+a continuation descriptor and a late lookup of a forwarded row are both
+reached. ``make model`` runs them outside CI.
 Their results and what they leave out are in *Protocol model findings*.
 
 The models found three faults in the first form of the rules and a missing
@@ -995,9 +996,18 @@ are the corrected ones:
      - The fill multiplexer follows ``out_fwd`` of the captured lane, so both may
        arrive in the same cycle.
 
-The models check the F3 rule as written here. For F1, F2 and F4 they carry an
-earlier form of the repair (see *Protocol model findings*), and they have not yet
-been run with the rules above. Nor do they have the changes made to reach the
-merge rate: target reads queued before their TARGET commands and the order they
-keep, a broadcast that starts during its fill, and a memory fill beside a
-capture.
+The models check these rules as written here, with the capture engine, the
+memory engine and their job slot, and they fail when a rule is switched back
+to its first form. Run with these rules, the models found a fifth fault
+(F5), which is not yet repaired in the RTL. A pivot job waits in the job slot or
+in an engine for the release of the index that its lookup named, while the
+dispatch goes on and reserves the same descriptor's targets. When the pivot's
+row is released meanwhile, a target can take that index, and the job then waits
+for a row that cannot be merged before the job's own pivot is broadcast
+(deadlock). The models repair it by reserving no index that a waiting pivot job
+names. The case and its trace are in *Protocol model findings*.
+
+The models do not have two of the changes made to reach the merge rate: target
+reads queued before their TARGET commands and the order they keep, and a
+broadcast that starts during its fill. Nor do they overlap one descriptor's
+lookups with the previous descriptor's commands, as the dispatch does.

@@ -3,10 +3,13 @@ const
   MAXTARGETS: 2;
   LOADQ: 4;                    -- target reads in flight
 
-  -- Repairs of the first protocol rules. With any of them false the model fails.
-  FIX_ALIGN: true;             -- a marked row that is the last one left is merged unaligned
-  FIX_ONE_CAPTURE: true;       -- no CAPTURE while an earlier captured row has not ended
+  -- Adopted rules, and the repair of the index reuse (JOB_INDEX_HELD). With any of
+  -- the first four false the model fails. Three rows never reach the reuse here.
+  ALIGN_BEHIND: true;          -- cmd_aligned: no lane is on an earlier descriptor
+  DIRECT_ALL_PREVIOUS: true;   -- a direct fill needs every lane on the previous tag
+  ONE_CAPTURE: true;           -- CAPTURE only after the previous captured fill has ended
   RELEASE_LEVEL: true;         -- a release wait reads the index table, not a release event
+  JOB_INDEX_HELD: true;        -- no RESERVE of an index that a waiting pivot job names
 
 type
   Row: scalarset(3);
@@ -24,8 +27,10 @@ type
   SbState: enum {WAITING, RESIDENT, EMITTING, WRITING};
   CmdOp: enum {HEADER, TARGET, CAPTURE};
   OutOp: enum {FIRST, TOKEN, ANSWER};
-  Phase: enum {P_START, P_BUFFER, P_LOOKUP, P_CAPTURE, P_RELEASE,
-               T_ANSWER, T_RELEASE, R_LANE, R_INDEX, C_SEND};
+  Phase: enum {P_START, P_BUFFER, P_LOOKUP, T_ANSWER, T_RELEASE, R_LANE, R_INDEX, C_SEND};
+  -- pivot job: waiting for its engine, in the capture engine, in the memory engine
+  Job: enum {J_NONE, J_CAPTURE_NEXT, J_READ_NEXT, J_WAIT_NEXT,
+             J_REQUEST, J_ARMED, J_FALLBACK, J_RELEASE};
 
   Response: record
     valid: boolean;
@@ -132,8 +137,10 @@ type
     slot: array [Tslot] of Tslot;
     broadcast: boolean;        -- every lane has the pivot and reciprocal
     finished: Count;
+    job: Job;
+    released: boolean;         -- release event seen by a waiting engine
     capture: boolean;          -- a captured row will fill the buffer
-    caplane: Lane;
+    caplane: Lane;             -- scoreboard index of the pivot's row
     caplocal: Local;
     capfilling: boolean;
     capdirect: boolean;
@@ -195,9 +202,34 @@ begin
   return staging[b].count = 0 & !staging[b].filling & !staging[b].broadcasting;
 end;
 
-function CaptureActive(): boolean;
+function CaptureBusy(): boolean;
 begin
-  return exists k: Desc do desc[k].capture endexists;
+  return exists k: Desc do
+    desc[k].job = J_REQUEST | desc[k].job = J_ARMED | desc[k].job = J_FALLBACK endexists;
+end;
+
+function MemoryBusy(): boolean;
+begin
+  return exists k: Desc do desc[k].job = J_RELEASE endexists;
+end;
+
+-- A pivot job that may still wait for the release of its row's index.
+function JobWaits(k: Desc): boolean;
+begin
+  return desc[k].job = J_CAPTURE_NEXT | desc[k].job = J_WAIT_NEXT | desc[k].job = J_REQUEST
+         | desc[k].job = J_FALLBACK | desc[k].job = J_RELEASE;
+end;
+
+function Usable(l: Lane; x: Local): boolean;
+begin
+  return !used[l][x] & !(JOB_INDEX_HELD & exists k: Desc do JobWaits(k)
+    & desc[k].caplane = l & desc[k].caplocal = x endexists);
+end;
+
+function JobNext(): boolean;
+begin
+  return exists k: Desc do desc[k].job = J_CAPTURE_NEXT | desc[k].job = J_READ_NEXT
+    | desc[k].job = J_WAIT_NEXT endexists;
 end;
 
 function PairDone(p: Pair): boolean;
@@ -356,8 +388,17 @@ begin
   undefine sb[l][x];
   sb[l][x].valid := false;
   used[l][x] := false;
-  if (phase = P_RELEASE | phase = T_RELEASE) & waitlane = l & waitlocal = x then
+  if phase = T_RELEASE & waitlane = l & waitlocal = x then
     released := true;
+  endif;
+  if !RELEASE_LEVEL then
+    for k: Desc do
+      if desc[k].job = J_FALLBACK | desc[k].job = J_RELEASE then
+        if desc[k].caplane = l & desc[k].caplocal = x then
+          desc[k].released := true;
+        endif;
+      endif;
+    endfor;
   endif;
 end;
 
@@ -391,6 +432,15 @@ begin
   endif;
 end;
 
+function JobReleaseSeen(k: Desc): boolean;
+begin
+  if RELEASE_LEVEL then
+    return !used[desc[k].caplane][desc[k].caplocal];
+  else
+    return desc[k].released;
+  endif;
+end;
+
 
 -- TOP: LANE OUTPUT, WRITE PACKER AND FILL MULTIPLEXER
 
@@ -417,22 +467,16 @@ begin
 
   switch o.op
   case ANSWER:
-    if phase != P_CAPTURE | waitlane != l then
+    if desc[o.tag].job != J_REQUEST | desc[o.tag].caplane != l then
       error "unexpected capture answer";
     endif;
     if o.ok then
-      desc[current].capture := true;
-      desc[current].caplane := l;
-      desc[current].caplocal := waitlocal;
-      undefine waitlane;
-      undefine waitlocal;
-      iterator := 0;
-      SbLookup(desc[current].target[0]);
-      phase := T_ANSWER;
+      desc[o.tag].capture := true;
+      desc[o.tag].job := J_ARMED;
     else
-      released := false;
+      desc[o.tag].released := false;
+      desc[o.tag].job := J_FALLBACK;
       refused := true;
-      phase := P_RELEASE;
     endif;
 
   case FIRST:
@@ -447,7 +491,7 @@ begin
       staging[b].row := o.row;
       staging[b].version := o.version;
       staging[b].empty := false;
-      if bnext = c & AllAt(c - 1) & !Broadcasting() then
+      if bnext = c & (AllAt(c - 1) | !DIRECT_ALL_PREVIOUS) & !Broadcasting() then
         -- direct fill: the row goes to the lanes as it fills the buffer
         desc[c].capdirect := true;
         staging[b].broadcasting := true;
@@ -474,6 +518,7 @@ begin
         if !desc[c].capfilling then
           error "captured row forwarded without its first entries";
         endif;
+        desc[c].job := J_NONE;
         staging[b].filling := false;
         staging[b].has := true;
         ready[b] := true;
@@ -488,9 +533,11 @@ begin
         staging[b].empty := true;
         undefine staging[b].version;
         ready[b] := true;
+        desc[c].job := J_NONE;
       else
         -- error token: the row is released above, so read the pivot now
         PivotRead(c);
+        desc[c].job := J_NONE;
       endswitch;
       desc[c].capture := false;
       desc[c].capfilling := false;
@@ -554,10 +601,63 @@ begin
     endfor;
     undefine o;
     o.op := ANSWER;
+    o.tag := c.tag;
     o.ok := found;
     TopOutput(l, o);
   endswitch;
   endalias;
+end;
+
+
+-- PIVOT ENGINES
+-- Captures and memory reads have an engine each, and a job waits for its
+-- engine in the job slot. The engines test their conditions in every cycle,
+-- so here they act in the step that makes a condition true.
+
+procedure PivotEngines();
+var c: Cmd;
+begin
+  for pass: 0..NDESC-1 do
+    for k: Desc do
+      alias d: desc[k] do
+      if d.job = J_CAPTURE_NEXT & (!ONE_CAPTURE | !CaptureBusy()) then
+        d.job := J_REQUEST;
+      elsif d.job = J_WAIT_NEXT & !MemoryBusy() then
+        d.released := false;
+        d.job := J_RELEASE;
+      elsif d.job = J_READ_NEXT & !MemoryBusy() then
+        PivotRead(k);
+        d.job := J_NONE;
+      endif;
+
+      -- A row released since its lookup is read without a CAPTURE. The answer
+      -- comes back in the same step.
+      if d.job = J_REQUEST then
+        if !used[d.caplane][d.caplocal] then
+          PivotRead(k);
+          d.job := J_NONE;
+          undefine d.caplane;
+          undefine d.caplocal;
+        else
+          undefine c;
+          c.op := CAPTURE;
+          c.tag := k;
+          c.row := d.pivot;
+          LaneCommand(d.caplane, c);
+        endif;
+      elsif (d.job = J_FALLBACK | d.job = J_RELEASE) & JobReleaseSeen(k) then
+        if d.job = J_FALLBACK then
+          refused := false;
+        endif;
+        PivotRead(k);
+        d.job := J_NONE;
+        d.released := false;
+        undefine d.caplane;
+        undefine d.caplocal;
+      endif;
+      endalias;
+    endfor;
+  endfor;
 end;
 
 
@@ -566,6 +666,7 @@ end;
 function AllDone(): boolean;
 begin
   return current = NDESC & loadn = 0 & bnext = NDESC & !response.valid
+         & (forall k: Desc do desc[k].job = J_NONE endforall)
          & (forall l: Lane do PairDone(lanes[l].pair[lanes[l].read]) endforall)
          & (forall k: Desc do desc[k].finished = desc[k].targets endforall)
          & (forall b: Buf do !staging[b].filling & !staging[b].broadcasting endforall)
@@ -652,6 +753,8 @@ begin
   desc[k].claimed := false;
   desc[k].broadcast := false;
   desc[k].finished := 0;
+  desc[k].job := J_NONE;
+  desc[k].released := false;
   desc[k].capture := false;
   desc[k].capfilling := false;
   desc[k].capdirect := false;
@@ -754,7 +857,7 @@ end;
 
 ruleset b: Buf do
 rule "dispatch: claim buffer and look up pivot"
-  phase = P_BUFFER & BufferFree(b) & (FIX_ONE_CAPTURE -> !CaptureActive())
+  phase = P_BUFFER & BufferFree(b) & !JobNext()
 ==>
 begin
   SbClaim(b);
@@ -766,52 +869,32 @@ begin
 end;
 endruleset;
 
+-- The pivot job goes to the job slot, and the dispatch goes on with the targets.
 rule "dispatch: pivot lookup answer"
   phase = P_LOOKUP
 ==>
-var c: Cmd; hit: boolean; state: SbState; lane: Lane;
+var k: Desc;
 begin
-  hit := response.hit;
-  if hit then
-    state := response.state;
-    lane := response.lane;
-    waitlane := response.lane;
-    waitlocal := response.local;
+  k := current;
+  if response.hit then
+    desc[k].caplane := response.lane;
+    desc[k].caplocal := response.local;
+    if response.state = WAITING | response.state = RESIDENT then
+      desc[k].job := J_CAPTURE_NEXT;
+    else
+      desc[k].job := J_WAIT_NEXT;
+    endif;
+  else
+    desc[k].job := J_READ_NEXT;
   endif;
   undefine response;
   response.valid := false;
-  if hit then
-    released := false;
-    if state = WAITING | state = RESIDENT then
-      undefine c;
-      c.op := CAPTURE;
-      c.row := desc[current].pivot;
-      phase := P_CAPTURE;
-      LaneCommand(lane, c);
-    else
-      phase := P_RELEASE;
-    endif;
-  else
-    PivotRead(current);
-    iterator := 0;
-    SbLookup(desc[current].target[0]);
-    phase := T_ANSWER;
-  endif;
+  iterator := 0;
+  SbLookup(desc[k].target[0]);
+  phase := T_ANSWER;
+  PivotEngines();
 end;
 
-rule "dispatch: pivot released, read it"
-  phase = P_RELEASE & ReleaseSeen()
-==>
-begin
-  refused := false;
-  PivotRead(current);
-  undefine waitlane;
-  undefine waitlocal;
-  released := false;
-  iterator := 0;
-  SbLookup(desc[current].target[0]);
-  phase := T_ANSWER;
-end;
 
 rule "dispatch: target lookup answer"
   phase = T_ANSWER
@@ -859,14 +942,14 @@ begin
 end;
 endruleset;
 
--- The lowest free index is taken, since which one carries no behaviour.
+-- The lowest usable index is taken, since which one carries no other behaviour.
 rule "dispatch: reserve index"
-  phase = R_INDEX & exists x: Local do !used[desc[current].lane[iterator]][x] endexists
+  phase = R_INDEX & exists x: Local do Usable(desc[current].lane[iterator], x) endexists
 ==>
 var l: Lane; x: Local;
 begin
   l := desc[current].lane[iterator];
-  x := used[l][0] ? 1 : 0;
+  x := Usable(l, 0) ? 0 : 1;
   SbReserve(desc[current].target[iterator], l, x);
   used[l][x] := true;
   desc[current].local[iterator] := x;
@@ -984,36 +1067,33 @@ begin
     w.valid := false;
   endalias;
   SbRelease(l, x);
+  PivotEngines();
 end;
 endruleset;
 
 
 -- Slot the merge works on next, MAXTARGETS for none. A pass in progress
--- finishes first; a marked row goes first once the lanes are aligned, or
--- with FIX_ALIGN once it is the last one left.
+-- finishes first, and a marked row goes first once the lane is aligned.
 function MergePick(l: Lane): Count;
-var pick: Count; marked: Count; left: Count; aligned: boolean;
+var pick: Count; marked: Count; aligned: boolean;
 begin
   pick := MAXTARGETS;
   marked := MAXTARGETS;
-  left := 0;
   alias p: lanes[l].pair[lanes[l].read] do
     for s: Tslot do
       if s < p.count then
         if p.slot[s].started & !p.slot[s].done then
           pick := s;
         endif;
-        if !p.slot[s].started then
-          left := left + 1;
-          if p.slot[s].marked then
-            marked := s;
-          endif;
+        if !p.slot[s].started & p.slot[s].marked then
+          marked := s;
         endif;
       endif;
     endfor;
     if pick = MAXTARGETS then
-      aligned := forall m: Lane do OutTag(m) = p.tag endforall;
-      if marked < MAXTARGETS & (aligned | (FIX_ALIGN & left = 1)) then
+      aligned := forall m: Lane do
+        OutTag(m) = p.tag | (ALIGN_BEHIND & OutTag(m) = p.tag + 1) endforall;
+      if marked < MAXTARGETS & aligned then
         pick := marked;
       else
         for s: Tslot do
@@ -1118,6 +1198,7 @@ begin
     endalias;
   endif;
   endalias;
+  PivotEngines();
 end;
 
 endruleset;
@@ -1149,7 +1230,7 @@ cover "R2: pivot lookup finds the row emitting"
 cover "R2: pivot lookup finds the row writing"
   phase = P_LOOKUP & response.hit & response.state = WRITING;
 cover "R2: capture refused because the row started"
-  phase = P_RELEASE & refused;
+  refused;
 cover "R4: captured row forwarded while the lanes are on different descriptors"
   exists k: Desc do desc[k].capfilling endexists
   & exists l: Lane do !AllAt(OutTag(l)) endexists;
@@ -1189,3 +1270,19 @@ cover "second review 4: captured row about to end empty"
       & !lanes[l].pair[lanes[l].read].perror
       & desc[OutTag(l)].outcome[lanes[l].pair[lanes[l].read].slot[s].target] = EMPTY
     endexists endexists;
+
+-- adopted rules of F1 and F2
+cover "F1: captured row starts on a lane that is behind another"
+  exists k: Desc do desc[k].capfilling
+    & exists m: Lane do OutTag(m) = OutTag(desc[k].caplane) + 1 endexists endexists;
+cover "F1: lane that is ahead holds its captured row for a lane behind"
+  exists l: Lane do exists m: Lane do OutTag(m) + 1 = OutTag(l)
+    & exists s: Tslot do s < lanes[l].pair[lanes[l].read].count
+      & lanes[l].pair[lanes[l].read].slot[s].marked
+      & !lanes[l].pair[lanes[l].read].slot[s].started
+    endexists endexists endexists;
+cover "F2: CAPTURE held until the previous captured fill has ended"
+  exists k: Desc do desc[k].job = J_CAPTURE_NEXT endexists;
+cover "F2: pivot read from memory while an earlier capture is open"
+  exists k: Desc do exists j: Desc do k < j & desc[k].capture & desc[j].claimed
+    & !desc[j].continued & ready[desc[j].buf] endexists endexists;

@@ -6,15 +6,18 @@ MODEL_TIMEOUT := 300
 RUMUR_FLAGS := --deadlock-detection stuttering --threads $(MODEL_THREADS) \
 	--set-capacity 2000000000 --pack-state off
 
-# model, repair switch set to false, error the verifier must report
+# model, rule switch set to false, error the verifier must report
 MODEL_FAULTS := \
-	messages:FIX_ALIGN:deadlock \
-	messages:FIX_ONE_CAPTURE:fill_port_carries_two_captured_rows \
+	messages:ALIGN_BEHIND:deadlock \
+	messages:DIRECT_ALL_PREVIOUS:pivot_broadcast_into_a_pair_in_use \
+	messages:ONE_CAPTURE:fill_port_carries_two_captured_rows \
 	messages:RELEASE_LEVEL:deadlock \
-	pipeline:FIX_ALIGN:deadlock \
-	pipeline:FIX_ONE_CAPTURE:fill_port_carries_two_captured_rows \
+	pipeline:ALIGN_BEHIND:deadlock \
+	pipeline:DIRECT_ALL_PREVIOUS:pivot_broadcast_into_a_pair_in_use \
+	pipeline:ONE_CAPTURE:fill_port_carries_two_captured_rows \
 	pipeline:RELEASE_LEVEL:deadlock \
-	pipeline:ANSWER_FIRST:forwarded_output_of_a_row_that_no_descriptor_captured
+	pipeline:JOB_INDEX_HELD:deadlock \
+	pipeline:SELECT_ON_SEND:forwarded_output_of_a_row_that_no_descriptor_captured
 
 .PHONY: model model-faults $(MODEL_NAMES:%=model-%)
 .PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%
@@ -38,8 +41,8 @@ $(MODEL_NAMES:%=model-%): model-%: $(MODEL_BUILD)/%
 	echo "model $*: exit $$status after $$((end - start)) s"; \
 	test $$status -eq 0
 
-# Each first protocol rule that the models repair is switched back once, and the
-# verifier must then fail with the expected error.
+# Each rule switch is turned off once, and the verifier must then fail with the
+# expected error.
 model-faults:
 	@mkdir -p $(MODEL_BUILD)
 	@failed=0; \

@@ -1,22 +1,24 @@
 const
   NDESC: 3;
   MAXTARGETS: 2;
-  NSCENARIO: 8;
+  NSCENARIO: 9;
   SBQ: 8;                      -- sb_ commands waiting in the top
   SBQ_OPEN: 2;                 -- lanes and memory move only while the queue holds at most this
   CMDQ: 4;                     -- cmd_ commands waiting per lane
   RDQ: 6;                      -- read stream requests
   WRQ: 4;                      -- write-back rows
 
-  -- Repairs of the first protocol rules and the lane answer order. With any of them
-  -- false the model fails.
-  FIX_ALIGN: true;             -- a marked row that is the last one left is merged unaligned
-  FIX_ONE_CAPTURE: true;       -- no CAPTURE while an earlier captured row has not ended
+  -- Adopted rules, and the repair of the index reuse (JOB_INDEX_HELD). With any of
+  -- them false the model fails.
+  ALIGN_BEHIND: true;          -- cmd_aligned: no lane is on an earlier descriptor
+  DIRECT_ALL_PREVIOUS: true;   -- a direct fill needs every lane on the previous tag
+  ONE_CAPTURE: true;           -- CAPTURE only after the previous captured fill has ended
   RELEASE_LEVEL: true;         -- a release wait reads the index table, not a release event
-  ANSWER_FIRST: true;          -- a capture answer leaves the lane before the row's first output
+  JOB_INDEX_HELD: true;        -- no RESERVE of an index that a waiting pivot job names
+  SELECT_ON_SEND: true;        -- the fill multiplexer selects the lane sent the CAPTURE
 
 type
-  Row: 0..2;
+  Row: 0..3;
   Lane: 0..1;
   Buf: 0..1;
   Local: 0..1;
@@ -31,8 +33,11 @@ type
   SbState: enum {WAITING, RESIDENT, EMITTING, WRITING};
   SbOp: enum {LOOKUP, RESERVE, STATE, RELEASE, CLAIM, BROADCAST};
   CmdOp: enum {HEADER, TARGET, CAPTURE};
-  Phase: enum {P_START, P_BUFFER, P_LOOKUP, P_ANSWER, P_CAPTURE, P_RELEASE,
+  Phase: enum {P_START, P_BUFFER, P_LOOKUP, P_ANSWER,
                T_LOOKUP, T_ANSWER, T_RELEASE, R_LANE, R_INDEX, C_SEND};
+  -- pivot job: waiting for its engine, in the capture engine, in the memory engine
+  Job: enum {J_NONE, J_CAPTURE_NEXT, J_READ_NEXT, J_WAIT_NEXT,
+             J_REQUEST, J_ANSWER, J_ARMED, J_FALLBACK, J_FILL, J_RELEASE, J_READ};
 
   SbCmd: record
     valid: boolean;
@@ -190,8 +195,10 @@ type
     slot: array [Tslot] of Tslot;
     broadcast: boolean;
     finished: Count;
-    capture: boolean;
-    caplane: Lane;
+    job: Job;
+    released: boolean;         -- release event seen by a waiting engine
+    capture: boolean;          -- the fill multiplexer selects caplane
+    caplane: Lane;             -- scoreboard index of the pivot's row
     caplocal: Local;
     capfilling: boolean;
     capdirect: boolean;
@@ -221,7 +228,7 @@ var
   cmdq: array [Lane] of array [0..CMDQ-1] of Cmd;
   cmdn: array [Lane] of 0..CMDQ;
   cmdout: array [Lane] of Cmd; -- cmd_ output registers
-  alignedout: boolean;         -- cmd_aligned output register
+  alignedout: array [Lane] of boolean;  -- cmd_aligned output registers
   rdq: array [0..RDQ-1] of Read;
   rdn: 0..RDQ;
   wrq: array [0..WRQ-1] of Write;
@@ -309,8 +316,17 @@ procedure Release(l: Lane; x: Local);
 begin
   SbPush(RELEASE, 0, l, x, WAITING, 0, 0);
   used[l][x] := false;
-  if (phase = P_RELEASE | phase = T_RELEASE) & waitlane = l & waitlocal = x then
+  if phase = T_RELEASE & waitlane = l & waitlocal = x then
     released := true;
+  endif;
+  if !RELEASE_LEVEL then
+    for k: Desc do
+      if desc[k].job = J_FALLBACK | desc[k].job = J_RELEASE then
+        if desc[k].caplane = l & desc[k].caplocal = x then
+          desc[k].released := true;
+        endif;
+      endif;
+    endfor;
   endif;
 end;
 
@@ -327,9 +343,39 @@ begin
   return forall l: Lane do OutTag(l) = t endforall;
 end;
 
-function CaptureActive(): boolean;
+function InCapture(k: Desc): boolean;
 begin
-  return exists k: Desc do desc[k].capture endexists;
+  return desc[k].job = J_REQUEST | desc[k].job = J_ANSWER | desc[k].job = J_ARMED
+         | desc[k].job = J_FALLBACK | desc[k].job = J_FILL;
+end;
+
+function CaptureBusy(): boolean;
+begin
+  return exists k: Desc do InCapture(k) endexists;
+end;
+
+function MemoryBusy(): boolean;
+begin
+  return exists k: Desc do desc[k].job = J_RELEASE | desc[k].job = J_READ endexists;
+end;
+
+-- A pivot job that may still wait for the release of its row's index.
+function JobWaits(k: Desc): boolean;
+begin
+  return desc[k].job = J_CAPTURE_NEXT | desc[k].job = J_WAIT_NEXT | desc[k].job = J_REQUEST
+         | desc[k].job = J_ANSWER | desc[k].job = J_FALLBACK | desc[k].job = J_RELEASE;
+end;
+
+function Usable(l: Lane; x: Local): boolean;
+begin
+  return !used[l][x] & !(JOB_INDEX_HELD & exists k: Desc do JobWaits(k)
+    & desc[k].caplane = l & desc[k].caplocal = x endexists);
+end;
+
+function JobNext(): boolean;
+begin
+  return exists k: Desc do desc[k].job = J_CAPTURE_NEXT | desc[k].job = J_READ_NEXT
+    | desc[k].job = J_WAIT_NEXT endexists;
 end;
 
 function PairDone(p: Pair): boolean;
@@ -352,28 +398,33 @@ begin
   endif;
 end;
 
+function JobReleaseSeen(k: Desc): boolean;
+begin
+  if RELEASE_LEVEL then
+    return !used[desc[k].caplane][desc[k].caplocal];
+  else
+    return desc[k].released;
+  endif;
+end;
+
 function MergePick(l: Lane): Count;
-var pick: Count; marked: Count; left: Count;
+var pick: Count; marked: Count;
 begin
   pick := MAXTARGETS;
   marked := MAXTARGETS;
-  left := 0;
   alias p: lanes[l].pair[lanes[l].read] do
     for s: Tslot do
       if s < p.count then
         if p.slot[s].started & !p.slot[s].done then
           pick := s;
         endif;
-        if !p.slot[s].started then
-          left := left + 1;
-          if p.slot[s].marked then
-            marked := s;
-          endif;
+        if !p.slot[s].started & p.slot[s].marked then
+          marked := s;
         endif;
       endif;
     endfor;
     if pick = MAXTARGETS then
-      if marked < MAXTARGETS & (lanes[l].aligned | (FIX_ALIGN & left = 1)) then
+      if marked < MAXTARGETS & lanes[l].aligned then
         pick := marked;
       else
         for s: Tslot do
@@ -797,7 +848,7 @@ begin
           fill.first := true;
           fill.version := o.version;
           -- direct when c broadcasts next and every lane shows tag(c - 1)
-          if bnext = c & AllAt(c - 1) & !busy then
+          if bnext = c & (AllAt(c - 1) | !DIRECT_ALL_PREVIOUS) & !busy then
             fill.direct := true;
             desc[c].capdirect := true;
             bnext := bnext + 1;
@@ -828,12 +879,15 @@ begin
             endif;
             fill.last := true;
             ready[desc[c].buf] := true;
+            desc[c].job := J_NONE;
           case K_EMPTY:
             fill.empty := true;
             ready[desc[c].buf] := true;
+            desc[c].job := J_NONE;
           else
             fill.discard := true;
             PivotRead(c);
+            desc[c].job := J_FILL;
           endswitch;
           desc[c].capture := false;
           desc[c].capfilling := false;
@@ -843,6 +897,71 @@ begin
         endif;
       endif;
     endif;
+    endalias;
+  endfor;
+end;
+
+-- Captures and memory reads have an engine each. A job waits for its engine
+-- in the job slot, and the dispatch claims no buffer while it does.
+procedure PivotControl();
+var c: Cmd;
+begin
+  for k: Desc do
+    alias d: desc[k] do
+    switch d.job
+    case J_CAPTURE_NEXT:
+      if !ONE_CAPTURE | !CaptureBusy() then
+        d.job := J_REQUEST;
+      endif;
+    case J_READ_NEXT:
+      if !MemoryBusy() then
+        PivotRead(k);
+        d.job := J_READ;
+      endif;
+    case J_WAIT_NEXT:
+      if !MemoryBusy() then
+        d.released := false;
+        d.job := J_RELEASE;
+      endif;
+
+    -- A row released since its lookup is read without a CAPTURE. Otherwise it
+    -- may have started meanwhile, and the lane then refuses.
+    case J_REQUEST:
+      if !used[d.caplane][d.caplocal] then
+        PivotRead(k);
+        d.job := J_FILL;
+      else
+        undefine c;
+        c.valid := true;
+        c.op := CAPTURE;
+        c.row := d.pivot;
+        CmdPush(d.caplane, c);
+        d.capture := SELECT_ON_SEND;
+        d.job := J_ANSWER;
+      endif;
+    case J_ANSWER:
+      if lanes[d.caplane].answer.valid then
+        if lanes[d.caplane].answer.ok then
+          d.capture := true;
+          d.job := J_ARMED;
+        else
+          d.capture := false;
+          d.released := false;
+          d.job := J_FALLBACK;
+        endif;
+      endif;
+    case J_FALLBACK:
+      if JobReleaseSeen(k) then
+        PivotRead(k);
+        d.job := J_FILL;
+      endif;
+    case J_RELEASE:
+      if JobReleaseSeen(k) then
+        PivotRead(k);
+        d.job := J_READ;
+      endif;
+    else
+    endswitch;
     endalias;
   endfor;
 end;
@@ -867,7 +986,7 @@ begin
 
   case P_BUFFER:
     -- lowest buffer whose sb_buffer_free shows free
-    if !(FIX_ONE_CAPTURE & CaptureActive()) & exists b: Buf do free[b] endexists then
+    if !JobNext() & exists b: Buf do free[b] endexists then
       k := current;
       desc[k].buf := free[0] ? 0 : 1;
       desc[k].claimed := true;
@@ -880,51 +999,21 @@ begin
     SbPush(LOOKUP, desc[current].pivot, 0, 0, WAITING, 0, 0);
     phase := P_ANSWER;
 
+  -- the pivot job goes to the job slot, and the dispatch goes on with the targets
   case P_ANSWER:
     if response.valid then
+      k := current;
       if response.hit then
-        waitlane := response.lane;
-        waitlocal := response.local;
-        released := false;
+        desc[k].caplane := response.lane;
+        desc[k].caplocal := response.local;
         if response.state = WAITING | response.state = RESIDENT then
-          undefine c;
-          c.valid := true;
-          c.op := CAPTURE;
-          c.row := desc[current].pivot;
-          CmdPush(response.lane, c);
-          phase := P_CAPTURE;
+          desc[k].job := J_CAPTURE_NEXT;
         else
-          phase := P_RELEASE;
+          desc[k].job := J_WAIT_NEXT;
         endif;
       else
-        PivotRead(current);
-        iterator := 0;
-        phase := T_LOOKUP;
+        desc[k].job := J_READ_NEXT;
       endif;
-    endif;
-
-  case P_CAPTURE:
-    if lanes[waitlane].answer.valid then
-      if lanes[waitlane].answer.ok then
-        desc[current].capture := true;
-        desc[current].caplane := waitlane;
-        desc[current].caplocal := waitlocal;
-        undefine waitlane;
-        undefine waitlocal;
-        iterator := 0;
-        phase := T_LOOKUP;
-      else
-        released := false;
-        phase := P_RELEASE;
-      endif;
-    endif;
-
-  case P_RELEASE:
-    if ReleaseSeen() then
-      PivotRead(current);
-      undefine waitlane;
-      undefine waitlocal;
-      released := false;
       iterator := 0;
       phase := T_LOOKUP;
     endif;
@@ -963,8 +1052,8 @@ begin
 
   case R_INDEX:
     alias l: desc[current].lane[iterator] do
-    if !used[l][0] | !used[l][1] then
-      desc[current].local[iterator] := used[l][0] ? 1 : 0;
+    if Usable(l, 0) | Usable(l, 1) then
+      desc[current].local[iterator] := Usable(l, 0) ? 0 : 1;
       used[l][desc[current].local[iterator]] := true;
       SbPush(RESERVE, desc[current].target[iterator], l, desc[current].local[iterator],
              WAITING, 0, 0);
@@ -1038,11 +1127,13 @@ end;
 procedure Memory(rd: boolean; wa: boolean; var fill: Fill; fillbusy: boolean);
 var f: 0..1;
 begin
-  -- read stream head; a pivot waits while a captured row holds the fill port
+  -- Read stream head. A pivot waits while a captured row holds the fill port,
+  -- and while the capture of an earlier descriptor is pending or armed.
   if rd & rdn > 0 then
     alias r: rdq[0] do
     if r.tobuf then
-      if !fillbusy then
+      if !fillbusy & !exists k: Desc do k < r.tag
+           & (desc[k].job = J_ANSWER | desc[k].job = J_ARMED) endexists then
         fill.valid := true;
         fill.first := true;
         fill.last := true;
@@ -1054,6 +1145,9 @@ begin
         fill.row := desc[r.tag].pivot;
         fill.version := memory[desc[r.tag].pivot];
         ready[r.buf] := true;
+        desc[r.tag].job := J_NONE;
+        undefine desc[r.tag].caplane;
+        undefine desc[r.tag].caplocal;
         for i: 0..RDQ-2 do
           if i + 1 < rdn then
             rdq[i] := rdq[i + 1];
@@ -1130,6 +1224,8 @@ begin
   desc[k].capture := false;
   desc[k].capfilling := false;
   desc[k].capdirect := false;
+  desc[k].job := J_NONE;
+  desc[k].released := false;
   desc[k].pversion := reference[p];
   desc[k].punknown := unknown[p];
   for i: Tslot do
@@ -1154,8 +1250,8 @@ begin
   endfor;
 end;
 
--- Rows A, B, C are 0, 1, 2. Each list is a case of the design reviews; the
--- message model covers every other list.
+-- Rows A, B, C, D are 0 to 3. Each list is a case of the design reviews; the
+-- message model covers every other list of three rows.
 ruleset z: 0..NSCENARIO-1 do
 startstate "scenario"
 begin
@@ -1219,6 +1315,12 @@ begin
     Accept(0, 0, 2, 1, 2, WRITES);
     Accept(1, 1, 1, 2, 2, WRITES);
     Accept(2, 2, 1, 1, 1, WRITES);
+  case 8:
+    -- a capture job waits for the engine while its row is released and its
+    -- index taken by a new target (row D, the only list with a fourth row)
+    Accept(0, 0, 2, 1, 2, WRITES);
+    Accept(1, 1, 1, 3, 3, WRITES);
+    Accept(2, 2, 1, 0, 0, WRITES);
   endswitch;
 
   current := 0;
@@ -1231,7 +1333,6 @@ begin
   wrn := 0;
   sbout.valid := false;
   sbin.valid := false;
-  alignedout := false;
   response.valid := false;
   fillout.valid := false;
   bcast.valid := false;
@@ -1268,6 +1369,7 @@ begin
     lanes[l].cmdin.valid := false;
     lanes[l].pivotin.valid := false;
     lanes[l].aligned := false;
+    alignedout[l] := false;
     lanes[l].out.first := false;
     lanes[l].out.token := false;
     lanes[l].answer.valid := false;
@@ -1281,6 +1383,7 @@ endruleset;
 function AllDone(): boolean;
 begin
   return current = NDESC & bnext = NDESC & sbn = 0 & rdn = 0 & wrn = 0
+         & (forall k: Desc do desc[k].job = J_NONE endforall)
          & !sbout.valid & !sbin.valid & !fillout.valid & !bcast.valid & !recipnext
          & (forall l: Lane do cmdn[l] = 0 & !cmdout[l].valid & !lanes[l].cmdin.valid
               & !lanes[l].pivotin.valid & !lanes[l].out.first & !lanes[l].out.token
@@ -1299,15 +1402,16 @@ ruleset go0: boolean; go1: boolean; rd: boolean; wa: boolean; pick: Lane do
 rule "clock"
   !AllDone() & (sbn > SBQ_OPEN -> !go0 & !go1 & !rd & !wa)
 ==>
-var fill: Fill; fillbusy: boolean; aligned: boolean;
+var fill: Fill; fillbusy: boolean; aligned: array [Lane] of boolean;
 begin
   -- partition outputs as registered at the end of the last cycle
   undefine fill;
   fill.valid := false;
   fillbusy := false;
 
-  -- top: lane outputs, fill multiplexer, dispatch, broadcast order
+  -- top: lane outputs, fill multiplexer, pivot engines, dispatch, broadcast order
   TopOutputs(fill, fillbusy);
+  PivotControl();
   Dispatch(pick);
   if bnext < current then
     if desc[bnext].claimed & ready[desc[bnext].buf] & AllAt(bnext - 1) & !busy then
@@ -1315,27 +1419,24 @@ begin
       bnext := bnext + 1;
     endif;
   endif;
-  aligned := forall l: Lane do OutTag(l) = OutTag(0) endforall;
+  for l: Lane do
+    aligned[l] := forall m: Lane do
+      OutTag(m) = OutTag(l) | (ALIGN_BEHIND & OutTag(m) = OutTag(l) + 1) endforall;
+  endfor;
   Memory(rd, wa, fill, fillbusy);
 
   -- pivot partition: fill port, command input, broadcast register
   PivotCycle();
 
-  -- lanes: pivot port, command input, merge and swap. With ANSWER_FIRST the
-  -- mark of a CAPTURE reaches the merge a cycle after the answer is registered.
+  -- Lanes: pivot port, command input, merge and swap. A CAPTURE marks the row
+  -- before the merge decides, so the answer and the row's first output can
+  -- leave in the same cycle.
   for l: Lane do
     LanePivotPort(l);
-    if !ANSWER_FIRST then
-      LaneCommand(l);
-    endif;
+    LaneCommand(l);
   endfor;
   LaneMerge(0, go0);
   LaneMerge(1, go1);
-  if ANSWER_FIRST then
-    for l: Lane do
-      LaneCommand(l);
-    endfor;
-  endif;
 
   -- boundary registers
   fillout := fill;
@@ -1355,7 +1456,7 @@ begin
   endif;
   for l: Lane do
     lanes[l].pivotin := bcast;
-    lanes[l].aligned := alignedout;
+    lanes[l].aligned := alignedout[l];
     lanes[l].cmdin := cmdout[l];
     if cmdn[l] > 0 then
       cmdout[l] := cmdq[l][0];
@@ -1399,7 +1500,8 @@ cover "pivot lookup finds the row emitting"
 cover "pivot lookup finds the row writing"
   phase = P_ANSWER & response.valid & response.hit & response.state = WRITING;
 cover "capture refused"
-  phase = P_CAPTURE & lanes[waitlane].answer.valid & !lanes[waitlane].answer.ok;
+  exists k: Desc do desc[k].job = J_ANSWER & lanes[desc[k].caplane].answer.valid
+    & !lanes[desc[k].caplane].answer.ok endexists;
 cover "direct fill"
   fillout.valid & fillout.direct;
 cover "stored capture"
@@ -1415,3 +1517,32 @@ cover "captured row ends with an error"
   fillout.valid & fillout.discard;
 cover "captured row ends empty"
   fillout.valid & fillout.empty;
+
+-- adopted rules of F1, F2 and F4
+cover "F1: captured row starts on a lane that is behind another"
+  exists l: Lane do lanes[l].out.first & lanes[l].out.forward
+    & exists m: Lane do OutTag(m) = lanes[l].out.tag + 1 endexists endexists;
+cover "F1: lane that is ahead holds its captured row for a lane behind"
+  exists l: Lane do exists m: Lane do OutTag(m) + 1 = OutTag(l)
+    & exists s: Tslot do s < lanes[l].pair[lanes[l].read].count
+      & lanes[l].pair[lanes[l].read].slot[s].marked
+      & !lanes[l].pair[lanes[l].read].slot[s].started
+    endexists endexists endexists;
+cover "F2: CAPTURE held until the previous captured fill has ended"
+  exists k: Desc do desc[k].job = J_CAPTURE_NEXT endexists & CaptureBusy();
+cover "F2: buffer claimed while an earlier capture is open"
+  exists k: Desc do exists j: Desc do k < j & InCapture(k) & desc[j].claimed
+    & !desc[j].continued endexists endexists;
+cover "F2: capture falls back to memory while another descriptor's read is pending"
+  exists k: Desc do exists j: Desc do desc[k].job = J_FALLBACK
+    & (desc[j].job = J_READ | desc[j].job = J_RELEASE) endexists endexists;
+cover "F2: memory pivot entry waits while a captured lane sends"
+  rdn > 0 & rdq[0].tobuf
+  & exists l: Lane do (lanes[l].out.first | lanes[l].out.token) & lanes[l].out.forward endexists;
+cover "F5: RESERVE passes over an index that a waiting pivot job names"
+  phase = R_INDEX & exists k: Desc do JobWaits(k)
+    & desc[k].caplane = desc[current].lane[iterator]
+    & !used[desc[k].caplane][desc[k].caplocal] endexists;
+cover "F4: capture answer and first forwarded output in the same cycle"
+  exists l: Lane do lanes[l].answer.valid & lanes[l].answer.ok
+    & lanes[l].out.first & lanes[l].out.forward endexists;
