@@ -115,8 +115,10 @@ control registers, the trace unit and the reset synchronizers. The pivot control
 has two fill engines, one for captured rows and one for pivots read from memory.
 Each write packer holds a result FIFO of ``OUT_CREDITS`` entries and two beat
 registers, so that the next beat is assembled while a finished one waits for
-``row_wr``. The control registers run on ``axi_clk`` and everything else on
-``clk``.
+``row_wr``. The top tracks at most four descriptors from dispatch until their
+last target is released, in descriptor slots chosen by the tag modulo 4. A
+descriptor whose slot is still busy waits at intake. The control registers run
+on ``axi_clk`` and everything else on ``clk``.
 
 Every partition input is registered at the partition boundary and every partition
 output is driven by a register, so each path through the top's wiring runs from
@@ -240,7 +242,9 @@ there at RESERVE and cleared when the top issues RELEASE. A descriptor that wait
 on a row in flight, as its pivot or as a target, waits until that row's index is
 clear in this table. It does not wait for a release event, because the release
 can come before the lookup answer that names the index. Only the top reserves
-indexes, so an index cannot be reused while a descriptor waits on it.
+indexes, and dispatch reserves no index that a waiting pivot job names (in the
+job slot, or in a fill engine that has not yet requested its read), so an index
+cannot be reused while a descriptor waits on it.
 
 Two properties of the lane keep the merge at full rate. Both compared columns come
 from registered prefetch queues, so the compare-and-advance loop (a 16-bit
@@ -391,7 +395,10 @@ These rules keep the fast path correct:
   descriptor waits for its answer or is armed (section "Operation"). The two
   fills go to different staging buffers and may interleave entry by entry on the
   fill port. The captured lane has priority, because its output cannot stall,
-  and a memory entry waits in the read router's fill register meanwhile.
+  and a memory entry waits in the read router's fill register meanwhile. The
+  entry unpacked behind it waits in a spare register, and unpacking stops only
+  while the spare register is full, so the captured lane's claim on the port
+  never reaches the read stream's ready.
 - The top selects the captured lane onto the fill port by that lane's
   ``out_fwd``, not by its capture answer, so the answer and the row's first
   forwarded entry may arrive in the same cycle.
@@ -500,18 +507,88 @@ of sign-off is 1.5 times each level's locked cell limit, counted in logic cells
      - 30,000
 
 The lane is 30% over its plan and the pivot partition at 64% of it, both well
-within their bars. The top is 3.7 times its plan and over its size bar, so the
-size check of sign-off fails at the top until the top shrinks. Most of its excess
-is in the write packers' result FIFOs and beat buffers and in the dispatch's
-address table per scoreboard index. We keep ``IN_FLIGHT`` at 8, because it sizes
-the scoreboard and the address table but not the result FIFOs, and we have not
-synthesized the top at a smaller value.
+within their bars. The top is over its size bar, so the size check of sign-off
+fails at the top. We keep ``IN_FLIGHT`` at 8, because it sizes the scoreboard and
+the index table but not the result FIFOs.
 
-These counts predate the changes made to reach the merge rate. The changes
-shrink each result FIFO from 16 to 12 entries, but add a second beat register to
-each write packer, deeper read and chunk queues, a second pivot fill engine and the
-ordering logic of the reads, so the top's count for the RTL as it stands has not
-been measured.
+The top's own logic of the RTL as it stands is 34,164 logic cells in the flat
+synthesis of the flow (36,555 cells with buffers and ties), against 35,424 in
+run record *r04: placement after the throughput and timing fixes*. A
+hierarchical synthesis of the same RTL, with the partitions as black boxes,
+gives these counts (Yosys cells mapped to RVT, flip-flops before scan, 180 clock
+gates not shown):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Main contents
+   * - ``packer_lane`` (4)
+     - 10,448
+     - 5,068
+     - result FIFO of 12 entries, beat assembly and beat register, per lane
+   * - ``dispatch``
+     - 7,626
+     - 2,041
+     - index table of 32 regions, works and slots, target lists, lane commands
+   * - ``read_request``
+     - 3,450
+     - 650
+     - five requesters, two descriptors of reads per lane
+   * - ``read_router``
+     - 2,929
+     - 1,319
+     - 32 chunk entries, two pivot beat buffers, lane load register
+   * - ``write_packer``
+     - 2,007
+     - 555
+     - lane select, skid and output registers of ``row_wr``
+   * - ``completion``
+     - 1,674
+     - 394
+     - state updates per index, four descriptor slots, events
+   * - ``intake``
+     - 1,537
+     - 451
+     - descriptor buffer of 12 targets and the duplicate checks
+   * - ``event_counters``
+     - 1,171
+     - 224
+     - seven 32-bit counters
+   * - ``pivot_control``
+     - 1,151
+     - 205
+     - both fill engines and the broadcast queue
+   * - ``control_regs``
+     - 758
+     - 108
+     - AXI4-Lite port and registers
+   * - ``trace``
+     - 691
+     - 267
+     - eight-entry event buffer
+   * - ``fill_mux``
+     - 235
+     - 9
+     -
+   * - total
+     - 33,689
+     - 11,296
+     -
+
+Storage sets the count. The flip-flops are a third of the cells, and most of
+the rest select and load them. The result FIFOs must hold ``OUT_CREDITS``
+entries each, because a lane may send that many outputs while ``row_wr`` is
+stalled, and each write packer needs its beat register beside the assembly
+register, since the lanes send without a gap and a packer that stopped for
+each grant would run out of credits. The chunk queue covers a read latency of
+60 cycles at one beat per cycle, and the index table holds the region of every
+row in flight. Without the write packer's skid register the top is about 500
+cells smaller with the same cycle counts, but ``row_wr_ready`` then reaches the
+result FIFOs and misses setup by 90 ps at placement, so the skid register stays.
 
 
 Clocks

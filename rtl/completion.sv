@@ -3,8 +3,8 @@ module completion
   import engine_pkg::*;
 #(
   localparam int INDEX_COUNT = 1 << INDEX_W,
-  localparam int DESC_SLOTS = 8,
-  localparam int DESC_SLOT_W = 3
+  localparam int DESC_SLOTS = 4,
+  localparam int DESC_SLOT_W = 2
 )
 (
   input  logic                          clk,
@@ -31,19 +31,20 @@ module completion
   input  logic [LANES-1:0][LOCAL_W-1:0] release_local,
   input  logic [LANES-1:0][1:0]         release_error,
   input  logic [LANES-1:0][LEN_W-1:0]   release_length,
-  input  logic [LANES-1:0][21:0]        release_region,
   output logic [LANES-1:0]              release_pop,
 
   // scoreboard commands
   output logic                          completion_request,
   output logic [2:0]                    completion_op,
   output logic [INDEX_W-1:0]            completion_index,
+  output logic [INDEX_W-1:0]            completion_release_index,
   output logic [1:0]                    completion_state,
-  input  logic                          completion_grant,
+  input  logic                          completion_free,
 
   // index table
   output logic [INDEX_W-1:0]            table_index,
   input  logic [DESC_SLOT_W-1:0]        table_desc_slot,
+  input  logic [21:0]                   table_release_region,
 
   // descriptors in flight
   input  logic                          desc_start,
@@ -94,13 +95,11 @@ module completion
   always_comb begin
     reserve_select = '0;
     release_select = '0;
-    state_select = '0;
     writing = '0;
     emitting = '0;
     resident = '0;
     reserve_select[reserve_index] = reserve_event;
     release_select[release_index] = release_sent;
-    state_select[state_index] = state_sent;
     resident[{resident_lane, resident_local}] = resident_valid;
     for (int l = 0; l < LANES; l++) begin
       writing[{2'(l), lane_out_index[l][LOCAL_W-1:0]}] = lane_out_eor[l];
@@ -130,15 +129,22 @@ module completion
     end
   end
 
+  // The lowest dirty index is found as a one-hot vector, which clears its
+  // dirty bit and selects its state directly, and is encoded only for the
+  // command port.
+  logic [INDEX_COUNT-1:0] state_first;
+
   always_comb begin
+    logic lower;
+    lower = 1'b0;
     state_index = '0;
-    state_found = 1'b0;
-    for (int i = INDEX_COUNT - 1; i >= 0; i--) begin
-      if (dirty[i]) begin
-        state_index = INDEX_W'(i);
-        state_found = 1'b1;
-      end
+    for (int i = 0; i < INDEX_COUNT; i++) begin
+      state_first[i] = dirty[i] & !lower;
+      lower = lower | dirty[i];
+      state_index = state_index | (INDEX_W'(i) & {INDEX_W{state_first[i]}});
     end
+    state_found = lower;
+    state_select = state_first & {INDEX_COUNT{state_sent}};
   end
 
   // RELEASE CHOICE
@@ -171,24 +177,41 @@ module completion
   logic [21:0]        accounted_region;
   logic [DESC_SLOT_W-1:0] accounted_slot;
 
-  assign release_allowed = release_found & !accounting & !desc_done_pending & !reject_pending;
+  // The three conditions that hold a release back are kept as one register,
+  // formed from their next values, because the release decision fans out
+  // to the index tables of completion and dispatch.
+  logic release_blocked;
+
+  assign release_allowed = release_found & !release_blocked;
   assign release_index = {release_lane, release_local[release_lane]};
 
   assign completion_request = release_allowed | state_found;
   assign completion_op = release_allowed ? SB_RELEASE : SB_STATE;
   assign completion_index = release_allowed ? release_index : state_index;
+  assign completion_release_index = release_index;
   always_comb begin
     completion_state = '0;
     for (int i = 0; i < INDEX_COUNT; i++) begin
-      completion_state = completion_state | (pending_state[i] & {2{state_index == INDEX_W'(i)}});
+      completion_state = completion_state | (pending_state[i] & {2{state_first[i]}});
     end
   end
 
-  assign release_sent = completion_grant & release_allowed;
-  assign state_sent = completion_grant & !release_allowed;
+  // The grant is formed here from the port's free flag, so that the command
+  // leaves for dispatch without its grant coming back the same way.
+  assign release_sent = completion_free & release_allowed;
+  assign state_sent = completion_free & !release_allowed & state_found;
 
-  for (genvar l = 0; l < LANES; l++) begin : g_pop
-    assign release_pop[l] = release_sent & (release_lane == 2'(l));
+  // The pop leaves for the write packer from a register, a cycle after the
+  // release is sent. The accounting cycle keeps the next release back until
+  // then, so the stale head of that queue is never chosen again.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_pop <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        release_pop[l] <= release_sent & (release_lane == 2'(l));
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -207,7 +230,7 @@ module completion
     if (release_sent) begin
       accounted_error <= release_error[release_lane];
       accounted_length <= release_length[release_lane];
-      accounted_region <= release_region[release_lane];
+      accounted_region <= table_release_region;
       accounted_slot <= table_desc_slot;
     end
   end
@@ -292,19 +315,25 @@ module completion
   assign release_row = row_offset[ROW_W-1:0];
   assign error = accounted_error;
 
+  logic reject_pending_next;
+
+  assign reject_pending_next = reject_valid | (reject_pending & (accounting | desc_done_pending));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_done_pending <= 1'b0;
       reject_pending <= 1'b0;
+      release_blocked <= 1'b0;
     end else begin
       desc_done_pending <= desc_finished;
-      if (reject_valid) begin
-        reject_pending <= 1'b1;
-      end else if (!accounting & !desc_done_pending) begin
-        reject_pending <= 1'b0;
-      end
+      reject_pending <= reject_pending_next;
+      release_blocked <= release_sent | desc_finished | reject_pending_next;
     end
   end
+
+  blocked_register: assert property (@(posedge clk) disable iff (!rst_n)
+    release_blocked == (accounting | desc_done_pending | reject_pending))
+    else $error("completion: release hold register differs from its conditions");
 
   always_ff @(posedge clk) begin
     if (desc_finished) begin

@@ -4,8 +4,8 @@ module dispatch
 #(
   localparam int INDEX_COUNT = 1 << INDEX_W,
   localparam int OUTSTANDING_W = $clog2(IN_FLIGHT * MAX_LEN + 1),
-  localparam int DESC_SLOTS = 8,
-  localparam int DESC_SLOT_W = 3
+  localparam int DESC_SLOTS = 4,
+  localparam int DESC_SLOT_W = 2
 )
 (
   input  logic                                clk,
@@ -67,6 +67,7 @@ module dispatch
   output logic                                broadcast_queue_buffer,
   output logic                                broadcast_queue_fill,
   input  logic [1:0]                          fill_pending,
+  input  logic [INDEX_COUNT-1:0]              index_named,
   input  logic                                capture_request,
   input  logic [1:0]                          capture_lane,
   input  logic [ROW_W-1:0]                    capture_row,
@@ -80,8 +81,9 @@ module dispatch
   input  logic                                completion_request,
   input  logic [2:0]                          completion_op,
   input  logic [INDEX_W-1:0]                  completion_index,
+  input  logic [INDEX_W-1:0]                  completion_release_index,
   input  logic [1:0]                          completion_state,
-  output logic                                completion_grant,
+  output logic                                completion_free,
   output logic                                reserve_event,
   output logic [INDEX_W-1:0]                  reserve_index,
   output logic                                desc_start,
@@ -92,6 +94,7 @@ module dispatch
   input  logic [DESC_SLOTS-1:0]               desc_slot_busy,
   input  logic [INDEX_W-1:0]                  table_index,
   output logic [DESC_SLOT_W-1:0]              table_desc_slot,
+  output logic [21:0]                         table_release_region,
 
   // target reads
   output logic                                read_push,
@@ -189,11 +192,14 @@ module dispatch
     for (int l = 0; l < LANES; l++) begin
       lane_open[l] = lane_assigned[l] < 2'(TARGETS_PER_LANE);
     end
+    // The order is total, so each pair is compared once and the other
+    // direction is its complement.
+    lane_first = '0;
     for (int l = 0; l < LANES; l++) begin
-      for (int m = 0; m < LANES; m++) begin
+      for (int m = l + 1; m < LANES; m++) begin
         lane_first[l][m] = (descriptor_load[l] < descriptor_load[m])
-                         | ((descriptor_load[l] == descriptor_load[m])
-                            & ((outstanding[l] < outstanding[m]) | ((outstanding[l] == outstanding[m]) & (l < m))));
+                         | ((descriptor_load[l] == descriptor_load[m]) & (outstanding[l] <= outstanding[m]));
+        lane_first[m][l] = !lane_first[l][m];
       end
     end
     best_lane = '0;
@@ -208,16 +214,56 @@ module dispatch
     end
   end
 
+  // An index that a waiting pivot job names is not free. The names are taken
+  // a cycle late from a register, which is safe because a job names a new
+  // index only at its push, and the descriptor's reservations come later.
+  logic [INDEX_COUNT-1:0] named;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      named <= '0;
+    end else begin
+      named <= index_named;
+    end
+  end
+
   always_comb begin
     free_local = '0;
     free_found = 1'b0;
     for (int i = IN_FLIGHT - 1; i >= 0; i--) begin
-      if (!reserved[{chosen_lane, LOCAL_W'(i)}]) begin
+      if (!reserved[{chosen_lane, LOCAL_W'(i)}] & !named[{chosen_lane, LOCAL_W'(i)}]) begin
         free_local = LOCAL_W'(i);
         free_found = 1'b1;
       end
     end
   end
+
+  // Whether the chosen lane has a free index is also kept as a register,
+  // formed from the next lane choice and the next index table, because the
+  // RESERVE request decides the completion unit's grant. Every index is free
+  // after reset.
+  logic [INDEX_COUNT-1:0] reserved_next;
+  logic [1:0]             chosen_lane_next;
+  logic                   reserve_room;
+
+  assign chosen_lane_next = (resolve_state == R_CHOOSE) ? best_lane : chosen_lane;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserve_room <= 1'b1;
+    end else begin
+      logic room;
+      room = 1'b0;
+      for (int i = 0; i < IN_FLIGHT; i++) begin
+        room = room | !(reserved_next[{chosen_lane_next, LOCAL_W'(i)}] | index_named[{chosen_lane_next, LOCAL_W'(i)}]);
+      end
+      reserve_room <= room;
+    end
+  end
+
+  reserve_room_register: assert property (@(posedge clk) disable iff (!rst_n)
+    reserve_room == free_found)
+    else $error("dispatch: free index register differs from the index table");
 
   // SCOREBOARD PORT ARBITRATION
   logic             resolve_request;
@@ -242,8 +288,9 @@ module dispatch
         resolve_request = lookups_issued != desc_target_count;
       end
       R_RESERVE: begin
-        resolve_request = free_found;
+        resolve_request = reserve_room;
         resolve_op = SB_RESERVE;
+        resolve_row = picked_row;
       end
       default: begin
       end
@@ -252,7 +299,7 @@ module dispatch
 
   assign broadcast_grant = broadcast_request;
   assign resolve_grant = resolve_request & !broadcast_request;
-  assign completion_grant = completion_request & !broadcast_request & !resolve_request;
+  assign completion_free = !broadcast_request & !resolve_request;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -286,7 +333,7 @@ module dispatch
   logic [INDEX_COUNT-1:0] target_sent;
 
   assign reserve_done = resolve_grant & (resolve_state == R_RESERVE);
-  assign release_done = completion_grant & (completion_op == SB_RELEASE);
+  assign release_done = completion_free & (completion_op == SB_RELEASE);
 
   always_comb begin
     resolve_next = resolve_state;
@@ -347,18 +394,34 @@ module dispatch
     endcase
   end
 
+  // read_push_open is a register of its own, formed from the next state,
+  // because it reaches the start logic of every lane in the read request unit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       resolve_state <= R_IDLE;
+      read_push_open <= 1'b0;
     end else begin
       resolve_state <= resolve_next;
+      read_push_open <= (resolve_next == R_CHOOSE) | (resolve_next == R_RESERVE);
     end
   end
 
   logic [3:0]       picked_target;
   logic [LEN_W-1:0] picked_len;                   // length of the picked target, as target_len shows it
+  logic [ROW_W-1:0] picked_row;
 
-  assign target_select = (resolve_state == R_TARGET_LOOKUP) ? lookups_issued : picked_target;
+  // The intake buffer is read for the longest target while it is chosen, so
+  // that the reservation and its tables load the row and length from
+  // registers of their own.
+  always_comb begin
+    if (resolve_state == R_TARGET_LOOKUP) begin
+      target_select = lookups_issued;
+    end else if (resolve_state == R_CHOOSE) begin
+      target_select = longest;
+    end else begin
+      target_select = picked_target;
+    end
+  end
 
   // DESCRIPTOR CONTEXT REGISTERS
   always_ff @(posedge clk) begin
@@ -515,13 +578,14 @@ module dispatch
     end else if (reserve_done) begin
       assign_count <= assign_count + 1'b1;
       lane_assigned[chosen_lane] <= lane_assigned[chosen_lane] + 1'b1;
-      descriptor_load[chosen_lane] <= descriptor_load[chosen_lane] + (LEN_W + 2)'(target_len);
+      descriptor_load[chosen_lane] <= descriptor_load[chosen_lane] + (LEN_W + 2)'(picked_len);
       target_done[picked_target] <= 1'b1;
     end
     if (resolve_state == R_CHOOSE) begin
       chosen_lane <= best_lane;
       picked_target <= longest;
       picked_len <= longest_len;
+      picked_row <= target_row;
     end
   end
 
@@ -541,8 +605,8 @@ module dispatch
       );
 
       always_ff @(posedge list_clk) begin
-        entry_row <= target_row;
-        entry_len <= target_len;
+        entry_row <= picked_row;
+        entry_len <= picked_len;
         entry_local <= free_local;
       end
 
@@ -561,11 +625,10 @@ module dispatch
   // swaps. The read router holds them until the command has been sent. The
   // reads of a descriptor start once all of its targets are reserved, so that
   // the lanes' chunks interleave from the first.
-  assign read_push_open = (resolve_state == R_CHOOSE) | (resolve_state == R_RESERVE);
   assign read_push = reserve_done;
   assign read_push_lane = chosen_lane;
   assign read_push_local = free_local;
-  assign read_push_len = target_len;
+  assign read_push_len = picked_len;
   assign read_push_slot = SLOT_W'(lane_assigned[chosen_lane]);
   assign read_push_tag = tag;
 
@@ -591,8 +654,6 @@ module dispatch
 
   // The table fields are written a cycle after the reservation, so that the
   // region's add ends in one register instead of fanning out to every index.
-  // A read that starts in the cycle of the write takes the region from that
-  // register.
   logic                   table_write;
   logic [INDEX_W-1:0]     table_write_index;
   logic [LEN_W-1:0]       table_work;
@@ -611,7 +672,7 @@ module dispatch
     if (reserve_done) begin
       table_write_index <= {chosen_lane, free_local};
       table_work <= target_work;
-      table_region <= desc_base + 22'(target_row);
+      table_region <= desc_base + 22'(picked_row);
       table_slot <= tag[DESC_SLOT_W-1:0];
     end
   end
@@ -624,18 +685,15 @@ module dispatch
     logic [DESC_SLOT_W-1:0] entry_desc_slot;
 
     assign load = reserve_done & ({chosen_lane, free_local} == INDEX_W'(i));
-    assign release_select[i] = release_done & (completion_index == INDEX_W'(i));
+    assign release_select[i] = release_done & (completion_release_index == INDEX_W'(i));
+    assign reserved_next[i] = load | (reserved[i] & !release_select[i]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         reserved[i] <= 1'b0;
         commanded[i] <= 1'b0;
       end else begin
-        if (load) begin
-          reserved[i] <= 1'b1;
-        end else if (release_select[i]) begin
-          reserved[i] <= 1'b0;
-        end
+        reserved[i] <= reserved_next[i];
         if (target_sent[i]) begin
           commanded[i] <= 1'b1;
         end else if (release_select[i]) begin
@@ -663,14 +721,12 @@ module dispatch
     assign index_desc_slot[i] = entry_desc_slot;
   end
 
-  logic [LEN_W-1:0] release_work;
-
   always_comb begin
     table_desc_slot = '0;
-    release_work = '0;
+    table_release_region = '0;
     for (int i = 0; i < INDEX_COUNT; i++) begin
       table_desc_slot = table_desc_slot | (index_desc_slot[i] & {DESC_SLOT_W{table_index == INDEX_W'(i)}});
-      release_work = release_work | (index_work[i] & {LEN_W{completion_index == INDEX_W'(i)}});
+      table_release_region = table_release_region | (index_region[i] & {22{table_index == INDEX_W'(i)}});
     end
   end
 
@@ -684,21 +740,16 @@ module dispatch
         packer_region[l] = packer_region[l] | (index_region[(l << LOCAL_W) + i] & {22{packer_local[l] == LOCAL_W'(i)}});
         reader_region[l] = reader_region[l] | (index_region[(l << LOCAL_W) + i] & {22{reader_local[l] == LOCAL_W'(i)}});
       end
-      if (table_write & (table_write_index == {2'(l), reader_local[l]})) begin
-        reader_region[l] = table_region;
-      end
     end
   end
 
   // OUTSTANDING ENTRIES
-  // A release leaves the count a cycle later, from a register, because its
-  // work is read from the index table behind the completion arbiter.
-  logic [1:0]       release_lane;
+  // A release leaves the count a cycle later. Its work is read then from the
+  // index table through the sb_index register, which holds the released index
+  // in that cycle, so the table read does not follow the completion arbiter.
   logic             removal;
   logic [1:0]       removal_lane;
   logic [LEN_W-1:0] removal_work;
-
-  assign release_lane = completion_index[INDEX_W-1 -: 2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -708,10 +759,12 @@ module dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (release_done) begin
-      removal_lane <= release_lane;
-      removal_work <= release_work;
+  assign removal_lane = sb_index[INDEX_W-1 -: 2];
+
+  always_comb begin
+    removal_work = '0;
+    for (int i = 0; i < INDEX_COUNT; i++) begin
+      removal_work = removal_work | (index_work[i] & {LEN_W{sb_index == INDEX_W'(i)}});
     end
   end
 
@@ -735,6 +788,7 @@ module dispatch
   // The commands of one descriptor go to each lane once its fill pair is free,
   // that is once its out_tag shows the previous tag.
   logic [TAG_W-1:0]      issue_tag;
+  logic [TAG_W-1:0]      issue_previous_tag;   // issue_tag - 1, kept for the lane tag compares
   logic [LANES-1:0][1:0] issue_count;
   logic [LANES-1:0]      header_sent;
   logic [LANES-1:0][1:0] sent_count;
@@ -749,7 +803,7 @@ module dispatch
     assign lane_done[l] = header_sent[l] & (sent_count[l] == issue_count[l]);
     assign capture_here[l] = capture_request & (capture_lane == 2'(l));
     assign send_header[l] = issue_active & !header_sent[l] & !capture_here[l]
-                          & (lane_out_tag[l] == issue_tag - 1'b1);
+                          & (lane_out_tag[l] == issue_previous_tag);
     assign send_target[l] = issue_active & header_sent[l] & !lane_done[l] & !capture_here[l];
     assign local_index = list_local[l][sent_count[l]];
 
@@ -821,6 +875,7 @@ module dispatch
   always_ff @(posedge clk) begin
     if (resolve_state == R_FINISH) begin
       issue_tag <= tag;
+      issue_previous_tag <= tag - 1'b1;
       issue_count <= lane_assigned;
     end
   end
@@ -856,7 +911,7 @@ module dispatch
     else $error("dispatch: scoreboard answer without a lookup");
 
   picked_length: assert property (@(posedge clk) disable iff (!rst_n)
-    reserve_done |-> picked_len == target_len)
+    reserve_done |-> (picked_len == target_len) & (picked_row == target_row))
     else $error("dispatch: picked length differs from the target's length");
 
   release_reserved: assert property (@(posedge clk) disable iff (!rst_n)

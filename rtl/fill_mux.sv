@@ -42,24 +42,30 @@ module fill_mux
   // CAPTURED LANE
   // This path runs from the lane output register to the pivot fill-port
   // register with no register between them, because the forwarding loop
-  // allows none. The select is a register and the lane bits are only gated.
+  // allows none. The select is a register, and each lane's entry is gated by
+  // its own select, out_fwd and out_valid, so the data path sees no wide
+  // select formed from the other lanes.
+  logic [LANES-1:0]   lane_take;
+  logic [LANES-1:0]   lane_entry_gate;
+  logic [ENTRY_W-1:0] captured_entry;
   logic               selected_valid;
-  logic [ENTRY_W-1:0] selected_entry;
   logic               selected_eor;
   logic [1:0]         selected_error;
   logic               selected_fwd;
   logic               selected_first;
 
   always_comb begin
+    captured_entry = '0;
     selected_valid = 1'b0;
-    selected_entry = '0;
     selected_eor = 1'b0;
     selected_error = '0;
     selected_fwd = 1'b0;
     selected_first = 1'b0;
     for (int l = 0; l < LANES; l++) begin
+      lane_entry_gate[l] = capture_select[l] & lane_out_fwd[l] & lane_out_valid[l];
+      lane_take[l] = capture_select[l] & lane_out_fwd[l] & (lane_out_valid[l] | (lane_out_eor[l] & lane_out_first[l]));
+      captured_entry = captured_entry | (lane_out_entry[l] & {ENTRY_W{lane_entry_gate[l]}});
       selected_valid = selected_valid | (lane_out_valid[l] & capture_select[l]);
-      selected_entry = selected_entry | (lane_out_entry[l] & {ENTRY_W{capture_select[l]}});
       selected_eor = selected_eor | (lane_out_eor[l] & capture_select[l]);
       selected_error = selected_error | (lane_out_error[l] & {2{capture_select[l]}});
       selected_fwd = selected_fwd | (lane_out_fwd[l] & capture_select[l]);
@@ -109,11 +115,11 @@ module fill_mux
   // in the read router's fill register.
   logic capture_take;
 
-  assign capture_take = entry_present | empty_row;
+  assign capture_take = |lane_take;
   assign memory_hold = memory_valid & capture_take;
 
   assign fill_valid = entry_present | empty_pivot | (memory_valid & !capture_take);
-  assign fill_entry = capture_take ? (selected_entry & {ENTRY_W{selected_valid}}) : memory_entry;
+  assign fill_entry = captured_entry | (memory_entry & {ENTRY_W{!capture_take}});
   assign fill_last = capture_take ? (selected_eor | entry_final) : memory_last;
   assign fill_empty = empty_error;
   assign fill_buffer = capture_take ? capture_buffer : memory_buffer;

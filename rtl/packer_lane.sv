@@ -40,7 +40,6 @@ module packer_lane
   output logic [LOCAL_W-1:0]       release_local,
   output logic [1:0]               release_error,
   output logic [LEN_W-1:0]         release_length,
-  output logic [21:0]              release_region,
   input  logic                     release_pop
 );
 
@@ -117,21 +116,20 @@ module packer_lane
   logic [RELEASES-1:0][LOCAL_W-1:0] queue_local;
   logic [RELEASES-1:0][1:0]         queue_error;
   logic [RELEASES-1:0][LEN_W-1:0]   queue_length;
-  logic [RELEASES-1:0][21:0]        queue_region;
   logic                             release_push;
   logic                             release_room;
   logic [LOCAL_W-1:0]               push_local;
   logic [1:0]                       push_error;
   logic [LEN_W-1:0]                 push_length;
-  logic [21:0]                      push_region;
   logic                             push_wait;
 
-  assign release_room = !release_used[1] | release_pop;
+  // The room comes from the queue's own registers, without the pop of this
+  // cycle, because the pop comes late from the completion arbiter.
+  assign release_room = !release_used[1];
   assign release_valid = release_used[0] & !release_wait[0];
   assign release_local = queue_local[0];
   assign release_error = queue_error[0];
   assign release_length = queue_length[0];
-  assign release_region = queue_region[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -176,19 +174,16 @@ module packer_lane
       queue_local[0] <= queue_local[1];
       queue_error[0] <= queue_error[1];
       queue_length[0] <= queue_length[1];
-      queue_region[0] <= queue_region[1];
     end
     if (release_push) begin
       if (second_after_pop) begin
         queue_local[1] <= push_local;
         queue_error[1] <= push_error;
         queue_length[1] <= push_length;
-        queue_region[1] <= push_region;
       end else begin
         queue_local[0] <= push_local;
         queue_error[0] <= push_error;
         queue_length[0] <= push_length;
-        queue_region[0] <= push_region;
       end
     end
   end
@@ -238,7 +233,6 @@ module packer_lane
   assign push_local = starting ? head.local_index : row_local;
   assign push_error = head.error;
   assign push_length = new_count;
-  assign push_region = starting ? region : row_region;
   assign push_wait = new_mask != '0;
 
   always_ff @(posedge clk) begin

@@ -60,6 +60,7 @@ module pivot_control
   output logic                        open_valid,
   output logic [TAG_W-1:0]            open_tag,
   output logic                        pivot_hold,
+  output logic [INDEX_COUNT-1:0]      index_named,     // indexes whose release a pivot job waits for
 
   // fill multiplexer
   output logic [LANES-1:0]            capture_select,  // one-hot lane of an answered or armed capture
@@ -76,6 +77,7 @@ module pivot_control
   input  logic                        fill_buffer
 );
 
+  localparam logic [1:0] JOB_MEMORY = 2'd0;
   localparam logic [1:0] JOB_CAPTURE = 2'd1;
   localparam logic [1:0] JOB_WAIT = 2'd2;
   localparam int QUEUE_DEPTH = 4;
@@ -146,6 +148,18 @@ module pivot_control
     end
   end
 
+  // INDEX FLAGS
+  // Each engine reads the flags of its own row from registers loaded with the
+  // index it holds in the next cycle, because the index table is far away in
+  // dispatch. A flag that changes reaches an engine a cycle late. That delays
+  // a capture or a read by the cycle, or sends a CAPTURE for a row released
+  // in that cycle, which its lane refuses, so the pivot is read from memory.
+  logic               c_reserved;
+  logic               c_commanded;
+  logic               m_reserved;
+  logic [INDEX_W-1:0] c_index_next;
+  logic [INDEX_W-1:0] m_index_next;
+
   // CAPTURE ENGINE
   typedef enum logic [2:0] {
     C_REQUEST,
@@ -175,7 +189,7 @@ module pivot_control
     c_done = 1'b0;
     case (c_phase)
       C_REQUEST: begin
-        if (!reserved[c_index]) begin
+        if (!c_reserved) begin
           c_phase_next = C_READ_REQUEST;
         end else if (capture_grant) begin
           c_phase_next = C_ANSWER;
@@ -196,7 +210,7 @@ module pivot_control
         end
       end
       C_WAIT_RELEASE: begin
-        if (!reserved[c_index]) begin
+        if (!c_reserved) begin
           c_phase_next = C_READ_REQUEST;
         end
       end
@@ -258,7 +272,7 @@ module pivot_control
     m_done = 1'b0;
     case (m_phase)
       M_WAIT_RELEASE: begin
-        if (!reserved[m_index]) begin
+        if (!m_reserved) begin
           m_phase_next = M_READ_REQUEST;
         end
       end
@@ -296,8 +310,37 @@ module pivot_control
     end
   end
 
+  // INDEX FLAG REGISTERS
+  assign c_index_next = capture_start ? next_index : c_index;
+  assign m_index_next = memory_start ? next_index : m_index;
+
+  always_ff @(posedge clk) begin
+    c_reserved <= reserved[c_index_next];
+    c_commanded <= commanded[c_index_next];
+    m_reserved <= reserved[m_index_next];
+  end
+
+  // NAMED INDEXES
+  // A pivot job that names a row in flight waits for that row's release.
+  // Dispatch reserves none of these indexes, because a target that took one
+  // after the release would hold the job back behind a row that cannot be
+  // merged before the job's own pivot is broadcast.
+  always_comb begin
+    index_named = '0;
+    if (next_valid & (next_kind != JOB_MEMORY)) begin
+      index_named[next_index] = 1'b1;
+    end
+    if (capture_valid & ((c_phase == C_REQUEST) | (c_phase == C_ANSWER) | (c_phase == C_ARMED)
+                         | (c_phase == C_WAIT_RELEASE))) begin
+      index_named[c_index] = 1'b1;
+    end
+    if (memory_valid & (m_phase == M_WAIT_RELEASE)) begin
+      index_named[m_index] = 1'b1;
+    end
+  end
+
   // CAPTURE REQUEST
-  assign capture_request = capture_valid & (c_phase == C_REQUEST) & reserved[c_index] & commanded[c_index];
+  assign capture_request = capture_valid & (c_phase == C_REQUEST) & c_reserved & c_commanded;
   assign capture_lane = c_lane;
   assign capture_row = c_row;
 
@@ -338,11 +381,31 @@ module pivot_control
   // pivot beats that arrive then wait in the read router and stop the read
   // stream. A later pivot's read therefore waits for the capture to end. An
   // earlier pivot's read never waits, because the capture needs it.
+  // The hold is a register formed from the next capture phase and the next
+  // reader tag, because it reaches the chunk pick of the read request unit.
   logic [TAG_W-1:0] reader_gap;
+  logic             chunks_for_capture_next;
+  logic [TAG_W-1:0] m_tag_next;
+  logic [TAG_W-1:0] reader_gap_next;
 
   assign reader_gap = (chunks_for_capture ? c_tag : m_tag) - c_tag;
-  assign pivot_hold = capture_valid & ((c_phase == C_ANSWER) | (c_phase == C_ARMED))
-                    & (reader_gap != '0) & !reader_gap[TAG_W-1];
+  assign chunks_for_capture_next = pivot_read_accept ? capture_reading : chunks_for_capture;
+  assign m_tag_next = memory_start ? next_tag : m_tag;
+  assign reader_gap_next = (chunks_for_capture_next ? c_tag : m_tag_next) - c_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pivot_hold <= 1'b0;
+    end else begin
+      pivot_hold <= capture_valid & ((c_phase_next == C_ANSWER) | (c_phase_next == C_ARMED))
+                  & (reader_gap_next != '0) & !reader_gap_next[TAG_W-1];
+    end
+  end
+
+  pivot_hold_phase: assert property (@(posedge clk) disable iff (!rst_n)
+    pivot_hold == (capture_valid & ((c_phase == C_ANSWER) | (c_phase == C_ARMED))
+                   & (reader_gap != '0) & !reader_gap[TAG_W-1]))
+    else $error("pivot_control: pivot read hold does not follow the capture phase");
 
   // FILL PENDING
   // Set by the CLAIM of a new pivot and cleared when its fill ends, so that

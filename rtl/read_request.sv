@@ -312,7 +312,6 @@ module read_request
     logic                 push_here;
     logic                 allowed;
     logic                 start_clk;
-    logic [21:0]          target_region;
     logic [SLOT_W-1:0]    target_slot;
     logic [LOCAL_W-1:0]   target_local;
     logic [TAG_W-1:0]     target_tag;
@@ -344,7 +343,6 @@ module read_request
     assign push_here = push & (push_lane == 2'(l));
     assign start[l] = (queue_count[l] != '0) & allowed & (!current_valid[l] | finish[l]);
     assign count_after_pop = queue_count[l] - PENDING_W'(start[l]);
-    assign reader_local[l] = queue_local[l][0];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -386,13 +384,16 @@ module read_request
     );
 
     always_ff @(posedge start_clk) begin
-      target_region <= reader_region[l];
       target_slot <= queue_slot[l][0];
       target_local <= queue_local[l][0];
       target_tag <= queue_tag[l][0];
     end
 
-    assign current_region[l] = target_region;
+    // The region of the target being read is read from the index table of
+    // dispatch in every cycle. Its first chunk goes out at least two cycles
+    // after its reservation, when the table already holds it.
+    assign reader_local[l] = target_local;
+    assign current_region[l] = reader_region[l];
     assign current_slot[l] = target_slot;
     assign current_local[l] = target_local;
     assign current_tag[l] = target_tag;

@@ -65,6 +65,9 @@ module read_router
     logic               buffer;
   } chunk_t;
 
+  logic                  accept;
+  logic                  chunk_done;
+  logic                  to_pivot;
   chunk_t                chunks [CHUNKS];
   chunk_t                pushed;
   chunk_t                head;
@@ -76,18 +79,44 @@ module read_router
 
   assign pushed = '{dest: chunk_dest, two: chunk_two, slot: chunk_slot, local_index: chunk_local,
                     row_last: chunk_row_last, last_entries: chunk_last_entries, buffer: chunk_buffer};
+
+  // HEAD AND SECOND REGISTERS
+  // The first two chunks of the queue are kept in registers, so that the
+  // ready decision starts from flip-flops instead of a read of the whole
+  // queue. Only the third chunk is read from the queue, for a chunk that
+  // ends in this cycle, and a chunk pushed into either place is taken
+  // straight from the push.
   logic [POINTER_W-1:0] second_pointer;
+  logic [POINTER_W-1:0] third_pointer;
+  chunk_t               third;
+  chunk_t               head_next;
+  chunk_t               second_next;
 
   assign second_pointer = head_pointer + 1'b1;
+  assign third_pointer = head_pointer + 2'd2;
 
   always_comb begin
-    head = '0;
-    second = '0;
+    third = '0;
     for (int i = 0; i < CHUNKS; i++) begin
-      head = head | (chunks[i] & {CHUNK_W{head_pointer == POINTER_W'(i)}});
-      second = second | (chunks[i] & {CHUNK_W{second_pointer == POINTER_W'(i)}});
+      third = third | (chunks[i] & {CHUNK_W{third_pointer == POINTER_W'(i)}});
     end
   end
+
+  always_comb begin
+    if (chunk_done) begin
+      head_next = (chunk_push & (tail_pointer == second_pointer)) ? pushed : second;
+      second_next = (chunk_push & (tail_pointer == third_pointer)) ? pushed : third;
+    end else begin
+      head_next = (chunk_push & (tail_pointer == head_pointer)) ? pushed : head;
+      second_next = (chunk_push & (tail_pointer == second_pointer)) ? pushed : second;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head <= head_next;
+    second <= second_next;
+  end
+
   assign chunk_space = chunk_count != (POINTER_W + 1)'(CHUNKS);
 
   for (genvar i = 0; i < CHUNKS; i++) begin : g_chunk
@@ -110,10 +139,6 @@ module read_router
   end
 
   // BEAT ACCEPTANCE
-  logic accept;
-  logic chunk_done;
-  logic to_pivot;
-
   assign accept = row_rdata_valid & row_rdata_ready;
   assign chunk_done = accept & row_rdata_last;
   assign to_pivot = head.dest == DEST_PIVOT;
@@ -179,9 +204,10 @@ module read_router
   logic [1:0]        beat_buffer;
   logic              unpack;
   logic              entry_final;
+  logic              spare_valid;
 
   assign beat_write = accept & to_pivot;
-  assign unpack = (beat_count != '0) & !memory_hold;
+  assign unpack = (beat_count != '0) & !spare_valid;
   assign entry_final = position == beat_entries[read_slot] - 1'b1;
   assign beat_free = unpack & entry_final;
   assign beat_count_next = beat_count + 2'(beat_write) - 2'(beat_free);
@@ -246,21 +272,47 @@ module read_router
     end
   end
 
-  // FILL REGISTER
-  // An entry that the fill port did not take stays here for the next cycle.
+  // FILL AND SPARE REGISTERS
+  // An entry that the fill port did not take stays in the fill register, and
+  // an entry unpacked in that cycle waits in the spare register. Unpacking
+  // then stops on the spare register alone, so that the captured lane's
+  // claim on the fill port never reaches the beat count or the ready.
+  logic               next_last;
+  logic               spare_last;
+  logic               spare_buffer;
+  logic [ENTRY_W-1:0] spare_entry;
+
+  assign next_last = beat_last[read_slot] & entry_final;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       memory_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end else if (!memory_hold) begin
-      memory_valid <= unpack;
+      memory_valid <= spare_valid | unpack;
+      spare_valid <= 1'b0;
+    end else if (unpack) begin
+      spare_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (unpack) begin
+    if (!memory_hold & spare_valid) begin
+      memory_entry <= spare_entry;
+      memory_last <= spare_last;
+      memory_buffer <= spare_buffer;
+    end else if (!memory_hold & unpack) begin
       memory_entry <= selected_entry;
-      memory_last <= beat_last[read_slot] & entry_final;
+      memory_last <= next_last;
       memory_buffer <= beat_buffer[read_slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (memory_hold & unpack) begin
+      spare_entry <= selected_entry;
+      spare_last <= next_last;
+      spare_buffer <= beat_buffer[read_slot];
     end
   end
 

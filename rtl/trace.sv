@@ -38,7 +38,6 @@ module trace (
 
   assign push = event_valid & trace_enable;
   assign accept = push & ((4'(stored) + 4'(trace_valid)) < 4'(STORE + 1));
-  assign event_drop = push & !accept;
   assign load = !trace_valid & ((stored != '0) | accept);
   assign from_store = !trace_valid & (stored != '0);
   assign store_write = accept & !(!trace_valid & (stored == '0));
@@ -65,6 +64,16 @@ module trace (
       end
       stored <= stored + POINTER_W'(store_write) - POINTER_W'(from_store);
       trace_valid <= load | (trace_valid & !trace_ready);
+    end
+  end
+
+  // A drop is counted a cycle late from a register, because trace_enable
+  // comes from the far end of the band.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_drop <= 1'b0;
+    end else begin
+      event_drop <= push & !accept;
     end
   end
 

@@ -33,7 +33,6 @@ module write_packer
   output logic [LANES-1:0][LOCAL_W-1:0] release_local,
   output logic [LANES-1:0][1:0]         release_error,
   output logic [LANES-1:0][LEN_W-1:0]   release_length,
-  output logic [LANES-1:0][21:0]        release_region,
   input  logic [LANES-1:0]              release_pop
 );
 
@@ -72,7 +71,6 @@ module write_packer
       .release_local         (release_local[l]),
       .release_error         (release_error[l]),
       .release_length        (release_length[l]),
-      .release_region        (release_region[l]),
       .release_pop           (release_pop[l])
     );
 
@@ -117,13 +115,12 @@ module write_packer
     end
   end
 
-  // Positions without an entry go out as zero, as bits 255:240 do.
+  // Positions without an entry carry whatever the lane's beat register holds.
   logic [LANES-1:0]            picked;
   logic [DATA_W-1:0]           selected_data;
   logic [26:0]                 selected_address;
   logic [ENTRIES_PER_BEAT-1:0] selected_mask;
   logic                        selected_release;
-  logic [DATA_W-1:0]           present;
 
   // Lane select as an AND-OR over the one-hot pick
   always_comb begin
@@ -138,10 +135,6 @@ module write_packer
       selected_mask = selected_mask | (beat_mask[l] & {ENTRIES_PER_BEAT{picked[l]}});
       selected_release = selected_release | (beat_release[l] & picked[l]);
     end
-  end
-
-  for (genvar p = 0; p < ENTRIES_PER_BEAT; p++) begin : g_present
-    assign present[ENTRY_W * p +: ENTRY_W] = {ENTRY_W{selected_mask[p]}};
   end
 
   // OUTPUT AND SKID REGISTERS
@@ -192,7 +185,7 @@ module write_packer
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_entries <= selected_data & present;
+    skid_entries <= selected_data;
     skid_beat_address <= selected_address;
     skid_mask <= selected_mask;
     skid_lane <= pick;
@@ -214,7 +207,7 @@ module write_packer
       write_lane <= skid_lane;
       write_release <= skid_release;
     end else begin
-      write_entries <= selected_data & present;
+      write_entries <= selected_data;
       write_beat_address <= selected_address;
       write_lane <= pick;
       write_release <= selected_release;

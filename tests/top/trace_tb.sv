@@ -78,6 +78,7 @@ module trace_tb;
 
     // ten events into a stalled buffer: eight kept, two dropped
     for (int i = 0; i < 10; i++) step(1'b1, 1'b0);
+    step(1'b0, 1'b0);  // a drop is reported in the cycle after its event
     check(drops == 2, $sformatf("%0d drops after ten events into a stalled buffer", drops));
     for (int i = 0; i < 20; i++) step(1'b0, 1'b1);
     check(received.size() == 8, $sformatf("%0d events delivered, expected 8", received.size()));

@@ -22,7 +22,6 @@ module write_packer_tb;
   logic [LANES-1:0][LOCAL_W-1:0] release_local;
   logic [LANES-1:0][1:0]         release_error;
   logic [LANES-1:0][LEN_W-1:0]   release_length;
-  logic [LANES-1:0][21:0]        release_region;
   logic [LANES-1:0]              release_pop = '0;
 
   write_packer dut (
@@ -46,7 +45,6 @@ module write_packer_tb;
     .release_local  (release_local),
     .release_error  (release_error),
     .release_length (release_length),
-    .release_region (release_region),
     .release_pop    (release_pop)
   );
 
@@ -175,6 +173,7 @@ module write_packer_tb;
       int          beat;
       logic [4:0]  mask;
       logic [255:0] data;
+      logic [255:0] compared;
       key = int'(row_wr_addr[31:10]);
       beat = int'(row_wr_addr[9:5]);
       check(row_wr_addr[4:0] == '0, "beat address aligned");
@@ -188,16 +187,19 @@ module write_packer_tb;
         check(beat < 26, "at most 26 beats");
         mask = '0;
         data = '0;
+        compared = {16'hffff, 240'b0};
         for (int p = 0; p < 5; p++) begin
           int i;
           i = 5 * beat + p;
           if (i < written_entries(rows[index])) begin
             mask[p] = 1'b1;
             data[48 * p +: 48] = rows[index].entries[i];
+            compared[48 * p +: 48] = '1;
           end
         end
         check(row_wr_mask == mask, $sformatf("region %0x beat %0d: mask %b, expected %b", key, beat, row_wr_mask, mask));
-        check(row_wr_data == data, $sformatf("region %0x beat %0d: data\n got %060x\n exp %060x", key, beat, row_wr_data[239:0], data[239:0]));
+        // Positions whose mask bit is 0 carry unspecified data.
+        check((row_wr_data & compared) == data, $sformatf("region %0x beat %0d: data\n got %060x\n exp %060x", key, beat, row_wr_data[239:0], data[239:0]));
         rows[index].beats_seen++;
       end
     end
@@ -216,7 +218,6 @@ module write_packer_tb;
         index = lane_rows[l][next];
         row = rows[index];
         check(release_local[l] == LOCAL_W'(row.local_index), $sformatf("lane %0d release local", l));
-        check(release_region[l] == row.region, $sformatf("lane %0d release region", l));
         check(release_error[l] == row.error, $sformatf("lane %0d release error", l));
         check(int'(release_length[l]) == written_entries(row) || (row.error != ERROR_NONE && row.error != ERROR_OVERFLOW),
               $sformatf("lane %0d release length %0d, expected %0d", l, release_length[l], written_entries(row)));
