@@ -89,7 +89,9 @@
       "+test=throttle +seed=5",
       "+test=axi +seed=6",
       "+test=resets +seed=10",
-      "+test=protocol +seed=11"
+      "+test=protocol +seed=11",
+      "+test=index_reuse +seed=12",
+      "+test=index_reuse_memory +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,7 +8,7 @@ partition boundaries and corners, the clock and power plans, and the design's ow
 hazards. Each row is a fault shown by a failing case, and the plan was fixed
 before the RTL was written. A second review, made once the protocol between the
 top and the partitions had been fixed, added the cases S1 to S4. The Murphi
-models of that protocol then found F1 to F4 (*Protocol model findings*), and the
+models of that protocol then found F1 to F5 (*Protocol model findings*), and the
 rules were changed as those rows state. Later changes to the architecture are
 reviewed in the same way and add rows here. The changes made to reach the merge
 rate (reads queued a descriptor ahead, early load credits, a broadcast that
@@ -240,7 +240,7 @@ check an earlier form of a repair than the rule adopted, the row says so.
        other lanes move on, and the row starts with them a descriptor ahead. The
        run checks that the row came from its lane and that the continuation's
        target was written first. With the earlier rule (every lane on one
-       descriptor) the protocol run hangs and the other eight runs pass. The
+       descriptor) the protocol run hangs and the other runs pass. The
        case monitor counts the start (``f1_start_behind``, 2 in protocol).
    * - F2
      - Descriptors (P; T, U), (T; P), (U; P) with T and U on different lanes.
@@ -297,3 +297,20 @@ check an earlier form of a repair than the rule adopted, the row says so.
        of 23 rounds across its row's start, and the shortest gap reached is 5
        cycles (``f4_answer_gap_min``). The top's branch for a row that ends
        before its answer is excluded from coverage for the same reason.
+
+   * - F5
+     - (A; B, C), (B; D), (C; A) with B long on lane 0 and C short on lane 1.
+       The third descriptor's capture of C waits in the job slot behind the
+       capture of B, which cannot start before lane 0 has loaded B. Meanwhile C
+       is written and released, and A takes C's freed index. The CAPTURE of C is
+       refused, and the capture engine waits for A's index, which is not
+       released before the third descriptor's pivot is broadcast (deadlock). A
+       wait job in the slot behind the memory engine fails the same way.
+     - high
+     - The dispatch reserves no index that a waiting pivot job names.
+     - Murphi pipeline model, list 8, which deadlocks without the rule. The
+       ``index_reuse`` run (6 rounds) and the ``index_reuse_memory`` run (15
+       rounds). The case monitor of ``scripts/coverage`` counts the reach
+       (``f5_job_index_window``, 17) and requires that no target takes the index
+       (``f5_job_index_taken``, 0). Without the repair both runs hang and the
+       other runs pass.

@@ -1076,12 +1076,12 @@ are the corrected ones:
 The models check these rules as written here, with the capture engine, the
 memory engine and their job slot, and they fail when a rule is switched back
 to its first form. Run with these rules, the models found a fifth fault
-(F5), which is not yet repaired in the RTL. A pivot job waits in the job slot or
+(F5), which the RTL now repairs as the models do. A pivot job waits in the job slot or
 in an engine for the release of the index that its lookup named, while the
 dispatch goes on and reserves the same descriptor's targets. When the pivot's
 row is released meanwhile, a target can take that index, and the job then waits
 for a row that cannot be merged before the job's own pivot is broadcast
-(deadlock). The models repair it by reserving no index that a waiting pivot job
+(deadlock). The dispatch therefore reserves no index that a waiting pivot job
 names. The case and its trace are in *Protocol model findings*.
 
 The models do not have two of the changes made to reach the merge rate: target

@@ -97,6 +97,9 @@ module case_monitor
   int capture_margin_min;                           // fewest cycles from a captured pivot's descriptor to its row's start
   int memory_margin_max;                            // most such cycles for a pivot read from memory
   int violations;
+  int job_index_releases;                           // F5: a waiting pivot job's index is released
+  int job_index_windows;                            // F5: a target is reserved where it could take that index
+  int job_index_taken;                              // F5: the target takes it
 
   // PER INDEX
   logic [TAG_W-1:0] index_tag [INDEX_COUNT];
@@ -161,6 +164,9 @@ module case_monitor
     capture_margin_min = -1;
     memory_margin_max = 0;
     violations = 0;
+    job_index_releases = 0;
+    job_index_windows = 0;
+    job_index_taken = 0;
     foreach (answer_gap[i]) answer_gap[i] = 0;
     for (int t = 0; t < TAGS; t++) begin
       record_open[t] = 1'b0;
@@ -176,6 +182,31 @@ module case_monitor
   logic [1:0] capture_lane;
   logic       two_pending;
   logic       two_pending_before;
+
+  // Pivot jobs that name an index and read the top's table for it only in a later cycle:
+  // in the job slot, and in the capture engine while its CAPTURE awaits the answer. The
+  // engines' wait phases read the table in every cycle and leave in the cycle in which the
+  // index is clear, so a RESERVE in that cycle comes too late to mislead them.
+  localparam int JOBS = 2;
+
+  logic [JOBS-1:0]              job_waits;
+  logic [JOBS-1:0][INDEX_W-1:0] job_waits_on;
+  logic [INDEX_COUNT-1:0]       reserved_before;
+
+  assign job_waits[0] = next_valid & (next_kind != JOB_MEMORY);
+  assign job_waits_on[0] = next_index;
+  assign job_waits[1] = capture_valid & (capture_phase == C_ANSWER);
+  assign job_waits_on[1] = capture_index;
+
+  // Lowest index of a lane that is clear in the top's table, the one that a RESERVE there takes
+  function automatic logic [INDEX_W-1:0] lowest_clear(input logic [1:0] lane);
+    for (int i = 0; i < IN_FLIGHT; i++) begin
+      if (!reserved[{lane, LOCAL_W'(i)}]) begin
+        return {lane, LOCAL_W'(i)};
+      end
+    end
+    return '1;
+  endfunction
 
   assign capture_lane = capture_index[INDEX_W-1 -: 2];
   assign two_pending = capture_valid & next_valid & (next_kind == JOB_CAPTURE)
@@ -230,6 +261,7 @@ module case_monitor
 
   always_ff @(posedge clk) begin
     now <= now + 1;
+    reserved_before <= reserved;
     if (!rst_n) begin
       in_packet <= 1'b0;
       answer_open <= 1'b0;
@@ -362,6 +394,34 @@ module case_monitor
         answer_open <= 1'b0;
       end
 
+      // F5
+      for (int j = 0; j < JOBS; j++) begin
+        if (job_waits[j] & reserved_before[job_waits_on[j]] & !reserved[job_waits_on[j]]) begin
+          job_index_releases++;
+        end
+      end
+      if (reserve_event) begin
+        automatic bit window = 1'b0;
+        automatic bit taken = 1'b0;
+        for (int j = 0; j < JOBS; j++) begin
+          if (job_waits[j] & !reserved[job_waits_on[j]]
+              & (job_waits_on[j] == lowest_clear(reserve_index[INDEX_W-1 -: 2]))) begin
+            window = 1'b1;
+          end
+          if (job_waits[j] & (reserve_index == job_waits_on[j])) begin
+            taken = 1'b1;
+          end
+        end
+        if (window) begin
+          job_index_windows++;
+        end
+        if (taken) begin
+          job_index_taken++;
+          $display("ERROR: case_monitor: a target of tag %0d is reserved on index %0d, which a waiting pivot job names",
+                   resolve_tag, reserve_index);
+        end
+      end
+
       // PIVOTS OF THE NEXT DESCRIPTOR
       if (job_push) begin
         while (accepted_pivot.size() > 0 && accepted_pivot[0] != job_row) begin
@@ -425,6 +485,9 @@ module case_monitor
     $display("CASE f4_gap_8_or_more %0d", answer_gap[8]);
     $display("CASE f4_answer_gap_min %0d", answer_gap_min);
     $display("CASE f4_output_before_answer %0d", early_outputs);
+    $display("CASE f5_job_index_release %0d", job_index_releases);
+    $display("CASE f5_job_index_window %0d", job_index_windows);
+    $display("CASE f5_job_index_taken %0d", job_index_taken);
     $display("CASE limit_bound %0d", bound_pivots);
     $display("CASE limit_bound_direct %0d", bound_direct);
     $display("CASE limit_bound_stored %0d", bound_stored);

@@ -746,6 +746,8 @@ module row_update_engine_tb;
       "axi": test_axi();
       "resets": test_resets();
       "protocol": test_protocol();
+      "index_reuse": test_index_reuse();
+      "index_reuse_memory": test_index_reuse_memory();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -771,3 +771,66 @@
     end
     default_peers();
   endtask
+
+  // F5. D2's lookup finds C resident 12 cycles before C's first output, and the rounds put
+  // A's RESERVE about 10 to 30 cycles after C's release. The case monitor of scripts/coverage
+  // counts each RESERVE that could take the index of the waiting capture.
+  task automatic test_index_reuse();
+    int unsigned long_row;
+    int unsigned short_row;
+    int pivot_lengths[$];
+    int long_extras[$];
+    start(10, 5);
+    configure(32'h0700_0000, 1'b1, 1'b1);
+    read_latency_min = 20;
+    read_latency_max = 20;
+    pivot_lengths = '{4, 12};
+    long_extras = '{80, 96, 112};
+    foreach (pivot_lengths[p]) begin
+      foreach (long_extras[e]) begin
+        $display("index reuse: pivot of %0d entries, long row of %0d", pivot_lengths[p], long_extras[e] + 1);
+        stimulus::index_reuse(pivot_lengths[p], long_extras[e], 2, long_row, short_row);
+        checkpoint("pivot job on a reused index", 20000);
+        $display("index reuse: %0d reads of the long row, %0d of the short row", reads_of(long_row), reads_of(short_row));
+        if (!taken_from_lane(long_row)) begin
+          fail("index reuse: the long row was read from memory as a pivot");
+        end
+        if (reads_of(short_row) != 2) begin
+          fail($sformatf("index reuse: the short row was read %0d times; expected once as a target and once as a pivot",
+                         reads_of(short_row)));
+        end
+      end
+    end
+    default_peers();
+  endtask
+
+  // F5 on the memory engine. Writes are held, so that B is emitting when D1 looks it up and C
+  // is still being written when D2 looks it up. D1's read of B keeps the memory engine
+  // waiting for B's release, and D2's job for C waits in the slot behind it. Writes resume a
+  // cycle later in each round, which moves C's release across D2's lookup and A's RESERVE.
+  task automatic test_index_reuse_memory();
+    int unsigned pivot;
+    int unsigned long_row;
+    int unsigned short_row;
+    start(10, 5);
+    configure(32'h0780_0000, 1'b1, 1'b1);
+    read_latency_min = 20;
+    read_latency_max = 20;
+    for (int offset = 0; offset <= 14; offset++) begin
+      $display("index reuse on the memory engine: writes resume %0d cycles after the last descriptor", offset);
+      wr_hold = 1;
+      stimulus::index_reuse_first(4, 100, 2, pivot, long_row, short_row);
+      wait_words_taken();
+      clk_cycles(250);
+      stimulus::index_reuse_rest(pivot, long_row, short_row);
+      wait_words_taken();
+      clk_cycles(offset);
+      wr_hold = 0;
+      checkpoint("memory pivot job on a reused index", 20000);
+      if (reads_of(long_row) != 2 || reads_of(short_row) != 2) begin
+        fail($sformatf("index reuse on the memory engine: %0d reads of the long row and %0d of the short row; expected 2 each",
+                       reads_of(long_row), reads_of(short_row)));
+      end
+    end
+    default_peers();
+  endtask

@@ -573,6 +573,35 @@ package stimulus_pkg;
       send(second, targets);
     endfunction
 
+    // D0 = (A; B, C), D1 = (B; D), D2 = (C; A). The long row B goes to lane 0 and the short
+    // row C to lane 1, where it takes index 0. D1 captures B, which cannot start before lane 0
+    // has loaded it, so D2's capture of C waits in the job slot while C is merged, written and
+    // released. Lane 1 is then empty, and A, reserved once lane 0 has loaded B, goes there.
+    // A leads with the column that D0 removes from C, so it ends with a lead error.
+    static function void index_reuse(input int pivot_length, input int long_extra, input int short_kept,
+                                     output int unsigned long_row, output int unsigned short_row);
+      int unsigned pivot;
+      index_reuse_first(pivot_length, long_extra, short_kept, pivot, long_row, short_row);
+      index_reuse_rest(pivot, long_row, short_row);
+    endfunction
+
+    static function void index_reuse_first(input int pivot_length, input int long_extra, input int short_kept,
+                                           output int unsigned pivot, output int unsigned long_row,
+                                           output int unsigned short_row);
+      pivot = make_pivot(random_range(16, 30000), pivot_length, 200);
+      long_row = wide_target(pivot, long_extra);
+      short_row = fitting_target(pivot, short_kept);
+      send(pivot, '{long_row, short_row});
+    endfunction
+
+    static function void index_reuse_rest(input int unsigned pivot, input int unsigned long_row,
+                                          input int unsigned short_row);
+      int unsigned targets[$];
+      targets_for(long_row, 1, 1'b0, targets);
+      send(long_row, targets);
+      send(short_row, '{pivot});
+    endfunction
+
     // A target whose leading column is not the pivot's, so it ends with a lone token. Its
     // length is fixed, which fixes when that token comes.
     static function int unsigned lead_error_target(input int unsigned pivot);

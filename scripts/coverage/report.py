@@ -16,6 +16,8 @@ CASES = {
     "f3_target_release": (1, None, "F3: a target lookup hits an index that is clear when the answer comes"),
     "f3_refusal_release": (1, None, "F3: a refused capture whose index is already clear at the answer"),
     "f4_output_before_answer": (0, 0, "F4: a captured row starts before its capture answer"),
+    "f5_job_index_window": (1, None, "F5: a target is reserved in a lane whose lowest clear index a waiting pivot job names"),
+    "f5_job_index_taken": (0, 0, "F5: a target is reserved on an index that a waiting pivot job names"),
     "limit_violations": (0, 0, "pivots that the 10-cycle limit binds and that reach the lanes later"),
 }
 
