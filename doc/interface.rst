@@ -1052,7 +1052,10 @@ The top drives these ports as follows:
 - The top keeps a table of the scoreboard indexes in use. An index is set at
   RESERVE and cleared when the top issues RELEASE. Every wait on a hit entry
   below lasts until its index is clear in this table, so a release issued before
-  the LOOKUP answer arrives is not missed.
+  the LOOKUP answer arrives is not missed. The top reserves no index that a
+  pivot job names from the job's push until the pivot is requested from memory
+  or its captured fill has ended, so a target cannot take that index while the
+  job still waits on it.
 - A continuation (as defined in "Where requests meet") claims the buffer of the
   previous descriptor and reads nothing. Any other descriptor waits for a free
   buffer, claims it and looks up its pivot. A hit in state waiting or resident

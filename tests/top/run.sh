@@ -33,7 +33,7 @@ run_unit() {
   fi
 }
 
-units="${*:-intake control_regs trace write_packer read_path engine_smoke}"
+units="${*:-intake control_regs trace write_packer read_path job_hold engine_smoke}"
 for unit in $units; do
   case $unit in
     intake) run_unit intake rtl/intake.sv ;;
@@ -41,6 +41,7 @@ for unit in $units; do
     trace) run_unit trace rtl/trace.sv ;;
     write_packer) run_unit write_packer rtl/packer_lane.sv rtl/write_packer.sv ;;
     read_path) run_unit read_path rtl/read_request.sv rtl/read_router.sv ;;
+    job_hold) run_unit job_hold rtl/dispatch.sv rtl/pivot_control.sv ;;
     engine_smoke) tests/top/engine_smoke.sh || failed=1 ;;
     *) echo "FAIL $unit: unknown unit"; failed=1 ;;
   esac
