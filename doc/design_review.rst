@@ -10,11 +10,17 @@ before the RTL was written. A second review, made once the protocol between the
 top and the partitions had been fixed, added the cases S1 to S4. The Murphi
 models of that protocol then found F1 to F5 (*Protocol model findings*), and the
 rules were changed as those rows state. Later changes to the architecture are
-reviewed in the same way and add rows here. The changes made to reach the merge
-rate (reads queued a descriptor ahead, early load credits, a broadcast that
-starts during its fill, a memory fill beside a capture, the lane choice by work
-and the double-buffered write packers, all in *Row-update engine
-specification*) have not had this review yet.
+reviewed in the same way and add rows here.
+
+The changes made to reach the merge rate (reads queued a descriptor ahead, early
+load credits, a broadcast that starts during its fill, a memory fill beside a
+capture, the lane choice by work and the double-buffered write packers, all in
+*Row-update engine specification*) and the later timing and size changes of the
+top were reviewed the same way. We worked the cases listed under *Merge-rate and
+timing changes* through the top's RTL and the specification, cycle by cycle where
+the order mattered, and ran each one that the testbench can reach. That review
+added M1. Every other case listed there works, and the list names what protects
+it.
 
 The runs named below are runs of the top-level testbench. The Murphi models are
 those in ``model/protocol``, run by ``make model``. Their ``model-faults`` target
@@ -314,3 +320,126 @@ check an earlier form of a repair than the rule adopted, the row says so.
        (``f5_job_index_window``, 17) and requires that no target takes the index
        (``f5_job_index_taken``, 0). Without the repair both runs hang and the
        other runs pass.
+
+   * - M1
+     - The top does not elaborate in Yosys ``read_slang`` without
+       ``--compat=vcs``. ``dispatch`` reads ``picked_row`` (the row of the
+       RESERVE request) and ``longest`` (the intake select in R_CHOOSE) above
+       their declarations, which SystemVerilog does not allow. The four-state
+       run stops with ``rtl/dispatch.sv:293:23: error: identifier 'picked_row'
+       used before its declaration`` and fails. ``scripts/loop`` reads the top
+       with the same options, so two own checks of ``make signoff`` fail at the
+       top.
+       The flow synthesizes the top only because its front end runs with
+       ``--compat=vcs``, and Verilator accepts the order, so CI does not see it.
+     - medium
+     - Declare ``picked_target``, ``picked_len``, ``picked_row``, ``longest``
+       and ``longest_len`` ahead of the scoreboard port arbitration. With that
+       change alone the top elaborates without errors and the four-state run
+       passes (417 ``clk`` and 208 ``axi_clk`` samples, one descriptor done).
+     - ``scripts/fourstate`` and ``scripts/loop`` on the top. Both run only in
+       ``make signoff``, so the four-state run, which takes a few minutes,
+       should also run in CI.
+
+
+Merge-rate and timing changes
+-----------------------------
+
+We worked these cases through the RTL of the top. Each line gives the case and
+what protects it. The runs were the sign-off testbench runs, every test of the
+testbench at seeds 1 to 25, the RTL before the timing changes in the sign-off
+runs and the workload at seeds 1 to 12, and four added cases run at seeds 1 to 12 (chains of short descriptors with
+pivots of one to ten entries, small descriptors under writes at 5% to 50%
+ready, the next pivot named at every offset from 0 to 160 cycles, and twelve
+targets a descriptor with writes held in bursts). The added cases are not part
+of the testbench. Apart from the ``merge_rate`` of the workload, which falls
+short of 0.95 at 15 of the 25 seeds as the specification states, every run
+passed.
+
+Reads queued ahead and their order:
+
+- The beats of descriptor d for lane L wait at the head of the read stream for
+  L's TARGET command, which needs L on d - 1 with the pivot and targets of d - 1,
+  all requested before them (``read_request.sv``, ``earlier_pending`` and
+  ``open_gap``; ``read_router.sv``, ``commanded`` in the ready decision).
+- Dispatch in R_RESERVE waits for an index of a full lane while the reads of the
+  same descriptor wait. The reads of d - 1 are not held, and every lane is then on
+  d - 2, so the lane frees an index (``read_request.sv``, ``allowed``).
+- A lane's read queue holds at most two descriptors, because d + 2 is reserved
+  only after every lane has shown tag d (``dispatch.sv``, ``issue_active`` in
+  R_TARGET_WAIT; assertion ``queue_overflow``).
+- The later reads of a target read its region from the index table in every
+  cycle. An index is written again only after its release, and a row is
+  released only once all its beats have loaded, lead and pivot errors included
+  (``lane_context.sv``, ``row_loaded`` in ``fill_target_ready``).
+- The first chunk of a target reads the table two cycles after its RESERVE, one
+  cycle after the table write. The margin is zero. Forward, protocol, errors and
+  throttle reach the two-cycle gap, the workload only 18 cycles. With the table
+  written one cycle later, forward and protocol write rows with the wrong data
+  and hang. No assertion holds the order, so we propose one in
+  ``read_request`` that no lane takes a chunk while the table write of its index
+  is pending.
+
+Pivot fills, captures and broadcasts:
+
+- Pivot beats of a later descriptor that arrive while a captured lane holds the
+  fill port fill the router's beat buffers and stop the read stream. The lane
+  never waits for that stream, so the stream resumes when the row ends
+  (``pivot_control.sv``, ``pivot_hold``; 58 cycles in protocol).
+- The spare register keeps the memory entries in order (fill register, then
+  spare), and unpacking stops on ``spare_valid``, a register, so the captured
+  lane's claim does not reach ``row_rdata_ready`` (``read_router.sv``).
+- The head and second chunk registers take a push into the first, second or
+  third place, with and without a chunk ending in the same cycle, and a full
+  queue takes no push (``read_router.sv``, ``head_next``, ``second_next``,
+  ``chunk_space``).
+- A broadcast starts only after its fill has written an entry. A stored capture
+  that ends empty with an error writes none and falls back to a read, and an
+  overflowed captured row sends no entry after its 128th (``pivot_control.sv``,
+  ``fill_started``; ``merge.sv``, ``drain``).
+- The index flags of the fill engines are a cycle late only after a change,
+  because each engine loads its new index's flags at its start. A CAPTURE sent
+  for a row released in that cycle is refused, because the lane matches only an
+  unplanned slot, and the pivot is then read after the release
+  (``lane_context.sv``, ``pair_hit``). In protocol the same four pivots as
+  before miss the capture (descriptors taken 10 to 13 cycles before the
+  compare), and two of their reads from memory take one cycle longer (71 to 72
+  cycles).
+- F5: a pivot job names its index from the cycle after its push, and the same
+  descriptor's first RESERVE comes after its target lookups, R_TARGET_WAIT and
+  R_CHOOSE, so the name taken a cycle late is in time. The name stays set from the slot into either
+  engine. Names drop once an engine sees the release, and a job in the slot
+  waits only for engines whose jobs do not depend on the dispatch, so the rule
+  adds no deadlock (``dispatch.sv``, ``named``; ``pivot_control.sv``,
+  ``index_named``).
+
+Write packers, completion and counters:
+
+- A row's token leaves the result FIFO only once its last beat is in the
+  output register, and its release waits for that beat's acceptance, so a
+  later read of the row follows the write (``packer_lane.sv``,
+  ``release_wait``; assertion ``lone_token``).
+- The pop of a release now comes a cycle after the release, and the accounting
+  cycle holds the next release until the queue head has moved
+  (``completion.sv``, ``release_blocked``, checked against its conditions by
+  ``blocked_register``). A token that meets two queued releases waits one cycle
+  more.
+- The release region is read from the index table while the release is sent.
+  The earliest RESERVE of that index comes a cycle later and writes the table a
+  cycle after that (``dispatch.sv``, ``reserve_room`` and ``table_write``).
+  The released work is read a cycle later through ``sb_index``, which holds the
+  released index then.
+- Four descriptor slots: descriptor d + 4 waits at intake for d, which depends
+  only on earlier work, and a continuation's ``desc_slot_busy`` of the slot
+  before can only belong to the descriptor before. The workload gives the same
+  ``merge_rate`` as with eight slots at seeds 1 to 12 (0.9507 at seed 1).
+- A trace drop is counted two cycles after it, within the 2 cycles that
+  *Row-update engine interface* allows. Two AXI reads are at least four
+  ``clk`` cycles apart, so a read after ``BUSY`` reads 0 sees the count.
+- Beat positions without a mask bit now carry stale data, which the interface
+  leaves unspecified. Bits 255:240 are still written as 0.
+
+We did not review the lane's load unit beyond the top's credit counter
+(``credit_overrun``), the broadcast unit inside the pivot partition beyond its
+start condition, or any netlist. ``scripts/loop`` was not run again, so the
+count of 8 registers in R3 predates these changes.
