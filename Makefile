@@ -146,24 +146,43 @@ $(foreach level,$(LEVELS),$(eval $(call LEVEL,$(level))))
 
 # PARTITION VIEWS
 # The top reads each partition through an abstract LEF and one Liberty view per
-# corner, written from the partition's placed database. Each view is written in
-# a session with that corner alone.
-define VIEWS
-views-$(1): build/$(1)/stamps/views.done
-build/$(1)/stamps/views.hash: build/$(1)/stamps/place.done FORCE
+# corner in build/LEVEL/views. A partition with a back end takes them from its
+# final database, so that the top is built against the routed layout; one
+# without takes them from its placed database. views-placed-LEVEL writes the
+# placed database's views into build/LEVEL/views_placed for runs that cannot
+# wait for the back end. Each view is written in a session with that corner
+# alone.
+define PLACED_VIEWS
+build/$(1)/stamps/$(2).hash: build/$(1)/stamps/place.done FORCE
 	$$(call stamp,build/$(1)/place.odb constraints/$(1)/func.sdc flow/views/write_views.tcl \
-		flow/common.mk flow/$(1)/config.mk,$$(TOOL_VERSIONS) $(NUM_CORES_$(1)))
+		flow/common.mk flow/$(1)/config.mk,$(2) $$(TOOL_VERSIONS) $(NUM_CORES_$(1)))
 
-build/$(1)/stamps/views.done: build/$(1)/stamps/views.hash $$(call missing,build/$(1)/views/$(1).lef)
-	mkdir -p build/$(1)/views
+build/$(1)/stamps/$(2).done: build/$(1)/stamps/$(2).hash $$(call missing,build/$(1)/$(2)/$(1).lef)
+	mkdir -p build/$(1)/$(2)
 	for corner in slow typical fast; do \
 		$$(call orfs,$(1)) run CORNERS=$$$$corner RUN_SCRIPT=$(CURDIR)/flow/views/write_views.tcl \
-			RUN_LOG_NAME_STEM=views_$$$$corner VIEW_ODB=$(CURDIR)/build/$(1)/place.odb \
-			VIEW_DIR=$(CURDIR)/build/$(1)/views VIEW_CORNER=$$$$corner; \
+			RUN_LOG_NAME_STEM=$(2)_$$$$corner VIEW_ODB=$(CURDIR)/build/$(1)/place.odb \
+			VIEW_DIR=$(CURDIR)/build/$(1)/$(2) VIEW_CORNER=$$$$corner; \
 	done
 	cp $$< $$@
 endef
-$(foreach level,$(PARTITIONS),$(eval $(call VIEWS,$(level))))
+
+define FINAL_VIEWS
+build/$(1)/stamps/views.hash: build/$(1)/stamps/final.done FORCE
+	$$(call stamp,$$(sort $$(wildcard build/$(1)/final_views/*)),final)
+
+build/$(1)/stamps/views.done: build/$(1)/stamps/views.hash $$(call missing,build/$(1)/views/$(1).lef)
+	rm -rf build/$(1)/views
+	mkdir -p build/$(1)/views
+	cp build/$(1)/final_views/$(1).lef build/$(1)/final_views/$(1)_*.lib build/$(1)/views/
+	cp $$< $$@
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call PLACED_VIEWS,$(level),views_placed)))
+$(foreach level,$(PARTITIONS),$(eval $(if $(wildcard flow/$(level)/backend.mk),$(call FINAL_VIEWS,$(level)),$(call PLACED_VIEWS,$(level),views))))
+$(foreach level,$(PARTITIONS),$(eval views-$(level): build/$(level)/stamps/views.done))
+$(foreach level,$(PARTITIONS),$(eval views-placed-$(level): build/$(level)/stamps/views_placed.done))
+.PHONY: $(foreach level,$(PARTITIONS),views-placed-$(level))
 
 # BACK END
 # A level with flow/LEVEL/backend.mk goes on past global placement, with those
@@ -237,7 +256,7 @@ $(foreach level,$(LEVELS),$(eval $(call PICTURE,$(level))))
 .PHONY: $(foreach level,$(LEVELS),picture-$(level))
 
 # PROTOCOL MODELS
-# Outside CI: both models take about five minutes on four threads.
+# Outside CI: both models take about six minutes on four threads, compiling included.
 include model/protocol/model.mk
 
 # SIGN-OFF

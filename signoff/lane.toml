@@ -49,3 +49,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after synthesis and the chains are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["load_data[240]", "load_data[241]", "load_data[242]", "load_data[243]", "load_data[244]", "load_data[245]", "load_data[246]", "load_data[247]", "load_data[248]", "load_data[249]", "load_data[250]", "load_data[251]", "load_data[252]", "load_data[253]", "load_data[254]", "load_data[255]"]
+reason = "a load beat carries five 48-bit entries in bits 239 to 0, and bits 255 to 240 are always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_len[7]"]
+reason = "the row store holds a target's entries after the leading one, so the context keeps the length less one in seven bits, and 1 to 128 entries never need the top bit"

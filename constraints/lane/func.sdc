@@ -35,7 +35,49 @@ set_load 4 [all_outputs]
 # the remaining 400 ps less uncertainty.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
-set_input_delay {*}$core -max 700 [all_inputs -no_clocks]
-set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$core -max 700 [all_outputs]
-set_output_delay {*}$core -min 0 [all_outputs]
+# In the flow the test ports take the shift budget below instead.
+set shift_ports {}
+if {[info exists ::env(FLOW_TEST_PINS_FREE)]} {
+  set shift_ports [get_ports {scan_en test_mode scan_in* scan_out*}]
+}
+set functional_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {$port ni $shift_ports} {
+    lappend functional_inputs $port
+  }
+}
+set functional_outputs {}
+foreach port [all_outputs] {
+  if {$port ni $shift_ports} {
+    lappend functional_outputs $port
+  }
+}
+set_input_delay {*}$core -max 700 $functional_inputs
+set_input_delay {*}$core -min 0 $functional_inputs
+set_output_delay {*}$core -max 700 $functional_outputs
+set_output_delay {*}$core -min 0 $functional_outputs
+
+# SHIFT BUDGET OF THE TEST PORTS
+# With the test pins free, the flow would time scan_en, test_mode and the scan
+# ports against the functional 700 ps. It would then repair thousands of false
+# setup misses at scan and clock-gate SE pins, and strip the scan_out port
+# buffers to speed up the chains' last hop. These ports only carry anything in
+# shift mode, so the flow gives them the shift mode's budget instead: 2,000 ps
+# outside of the 10 ns shift period. Hold stays on the same edge, so the shift
+# paths and these ports keep their hold repair.
+if {[info exists ::env(FLOW_TEST_PINS_FREE)]} {
+  set shift_inputs [get_ports {scan_en test_mode scan_in*}]
+  set shift_outputs [get_ports scan_out*]
+  set_input_delay {*}$core -max 2000 $shift_inputs
+  set_input_delay {*}$core -min 0 $shift_inputs
+  set_output_delay {*}$core -max 2000 $shift_outputs
+  set_output_delay {*}$core -min 0 $shift_outputs
+  # shift-rate test inputs: setup over the 10 ns shift period
+  set_multicycle_path -setup 10 -from $shift_inputs
+  # shift-rate test inputs: hold on the launch edge
+  set_multicycle_path -hold 9 -from $shift_inputs
+  # shift-rate scan outputs: setup over the 10 ns shift period
+  set_multicycle_path -setup 10 -to $shift_outputs
+  # shift-rate scan outputs: hold on the launch edge
+  set_multicycle_path -hold 9 -to $shift_outputs
+}

@@ -1,6 +1,9 @@
-# BANK CLOCKS
-# Each bank's clock pin joins the nearest leaf net of the tree that reaches the
-# clock port through buffers alone, so that no bank hangs behind a clock gate.
+# MACRO CLOCKS
+# Each macro gets a clock buffer of its own, driven by the net that feeds the
+# nearest leaf buffer of the tree that reaches the clock port through buffers
+# alone, so that no macro hangs behind a clock gate. The macro then sits at a
+# leaf's depth. Hung on the leaf net itself, a macro's 25 fF clock pins
+# slowed that leaf's other sinks past the clock slew limit.
 set block [ord::get_db_block]
 
 proc driver_of {net} {
@@ -42,10 +45,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-foreach entry $::bank_clock_pins {
-  lassign $entry name root
-  set pin [[$block findInst $name] findITerm clk]
-  lassign [$pin getAvgXY] found x y
+set macros {}
+foreach entry $::macro_clock_pins {
+  lassign $entry name terminal root
+  dict lappend macros $name [list $terminal $root]
+}
+
+set index 0
+dict for {name terminals} $macros {
+  set inst [$block findInst $name]
+  set pins [lmap terminal $terminals {$inst findITerm [lindex $terminal 0]}]
+  set root [lindex $terminals 0 1]
+  lassign [[lindex $pins 0] getAvgXY] found x y
   set best ""
   set best_distance 0
   dict for {leaf_name leaf} $leaves {
@@ -60,9 +71,22 @@ foreach entry $::bank_clock_pins {
   if {$best eq ""} {
     error "after_tree: no ungated leaf of $root for $name"
   }
-  $pin connect $best
-  puts [format "after_tree: %s clk on %s, %.1f um from its driver" $name [$best getName] \
-    [ord::dbu_to_microns $best_distance]]
+
+  set leaf_buffer [[driver_of $best] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "after_tree: %s clocked by %s from %s, beside the leaf %s %.1f um away" $name \
+    [$buffer getName] [$feed getName] [$leaf_buffer getName] [ord::dbu_to_microns $best_distance]]
+  incr index
 }
 
 # CONSTRAINTS AFTER THE TREE

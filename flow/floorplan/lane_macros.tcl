@@ -20,15 +20,94 @@ if {[llength $banks] != 4} {
   error "lane_macros: expected 4 fakeram_256x64, found [llength $banks]"
 }
 
+# PIN TRACKS
+# A bank's pins are 24 nm squares on M4, in one column at its edge. Two
+# offsets of a few nanometres decide whether the router can reach them. Where
+# no M4 track runs through the pins' centres (DRT-0419), a wire along the
+# track would stick out of the pin into the bank's obstruction, so the
+# router finds no planar access and leaves some pins with a violation on every
+# pass. Where an M5 track runs through the column, pin access takes a via up
+# onto that one track at every pin, and detailed routing then finds no way out
+# for some of them (DRT-0255). Each bank is therefore moved down until the
+# pins' centres lie on M4 tracks, and sideways until an M3 track runs through
+# the pins and every M5 track clears them. Both moves stay inside the core.
+proc track_in {layer low high} {
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    lassign [$grid getGridPatternY 0] origin count step
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+  }
+  set first [expr {$origin + max(0, ($low - $origin + $step - 1) / $step) * $step}]
+  return [expr {$first <= $high}]
+}
+
+proc align_pins {inst} {
+  set tech [[ord::get_db] getTech]
+  set core [[ord::get_db_block] getCoreArea]
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set pin [$iterm getBBox]
+      set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+      break
+    }
+  }
+  lassign [$inst getLocation] x y
+  set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set down 0
+  while {![track_in $layer [expr {$centre - $down}] [expr {$centre - $down}]]} {
+    incr down
+    if {$down > [$layer getPitch]} {
+      error "no [$layer getName] track through the pin centres of [$inst getName]"
+    }
+  }
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x [expr {$y - $down}]
+  set pin [$iterm getBBox]
+
+  set below [$tech findRoutingLayer [expr {[$layer getRoutingLevel] - 1}]]
+  set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+  set margin 6
+  set range [expr {[$below getPitch] * [$above getPitch]}]
+  for {set step 0} {$step < $range} {incr step} {
+    foreach shift [list $step [expr {-$step}]] {
+      set x0 [expr {[$pin xMin] + $shift}]
+      set x1 [expr {[$pin xMax] + $shift}]
+      if {[$box xMin] + $shift < [$core xMin] || [$box xMax] + $shift > [$core xMax]} {
+        continue
+      }
+      if {[track_in $below [expr {$x0 + $margin}] [expr {$x1 - $margin}]]
+          && ![track_in $above [expr {$x0 - $margin}] [expr {$x1 + $margin}]]} {
+        $inst setLocation [expr {$x + $shift}] [expr {$y - $down}]
+        return [list $shift $down]
+      }
+    }
+  }
+  error "no position puts the pins of [$inst getName] on [$below getName] tracks clear of [$above getName]"
+}
+
 set width [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getWidth]]
 set height [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getHeight]]
 set columns [list [list $core_left MY] [list [expr {$core_right - $width}] R0]]
+
+# The lower bank of a column stands 0.192 um (four M4 tracks) below the upper
+# one. Abutted, its obstruction on M4 came within 48 nm of the upper bank's
+# lowest pin, against the 72 nm that wide metal needs.
+set stack_gap 0.192
 foreach inst $banks index {0 1 2 3} {
   lassign [lindex $columns [expr {$index / 2}]] x orientation
-  set y [expr {$core_top - ($index % 2 + 1) * $height}]
+  set y [expr {$core_top - $height - ($index % 2) * ($height + $stack_gap)}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+}
+
+# Each moves down by the same few nanometres, so stacked banks stay clear.
+foreach inst $banks {
+  lassign [align_pins $inst] shift down
   $inst setPlacementStatus FIRM
-  puts "lane_macros: [$inst getName] at $x $y $orientation"
+  lassign [$inst getLocation] placed_x placed_y
+  puts [format "lane_macros: %s at %.3f %.3f %s, moved %d nm across and %d nm down onto the tracks" \
+    [$inst getName] [ord::dbu_to_microns $placed_x] [ord::dbu_to_microns $placed_y] [$inst getOrient] $shift $down]
 }
 
 # KEEP-OUTS

@@ -20,3 +20,25 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The macros' supply pins are M4 bars, reached by vias from the M5 straps above.
 define_pdn_grid -name macros -voltage_domains CORE -macro -halo {1.0 1.0 1.0 1.0} -default
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# NARROW MACROS
+# A macro narrower than two pitches of the core grid has as little as one M5
+# strap pair over it, and the east staging buffer (8.36 um) then dropped 1.03%
+# of VDD and 1.08% of VSS against the partition's 1.0%. Such a macro gets a
+# grid of its own with M5 straps at half the pitch, tied to its M4 rails and
+# to the M6 straps above.
+set strap_pitch 5.4
+set narrow {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [ord::dbu_to_microns [$master getWidth]] < 2 * $strap_pitch
+      && [$master getName] ni $narrow} {
+    lappend narrow [$master getName]
+  }
+}
+if {[llength $narrow] > 0} {
+  define_pdn_grid -name narrow_macros -voltage_domains CORE -macro -cells $narrow -halo {1.0 1.0 1.0 1.0}
+  add_pdn_stripe -grid narrow_macros -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$strap_pitch / 2}] -offset 1.0
+  add_pdn_connect -grid narrow_macros -layers {M4 M5}
+  add_pdn_connect -grid narrow_macros -layers {M5 M6}
+}

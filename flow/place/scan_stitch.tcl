@@ -45,6 +45,34 @@ proc micron {value} {
   return [ord::dbu_to_microns $value]
 }
 
+# PORT BUFFERS
+# Sign-off wants a buffer at every port that switches. A scan port that the
+# RTL ties off or leaves unread has none, so stitching puts one between the
+# port and the chain, of the master that buffers the other ports.
+proc port_buffer_master {block} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] && [regexp {^BUF} [$master getName]]} {
+        return $master
+      }
+    }
+  }
+  error "scan_stitch: no buffered output port to copy a port buffer from"
+}
+
+proc port_buffer {block port name} {
+  set buffer [odb::dbInst_create $block [port_buffer_master $block] $name]
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # FLOPS BY CLOCK
 # Each entry holds the flop's position along the scan pins' edge, then its
 # distance from that edge.
@@ -149,7 +177,20 @@ dict for {clock indices} $chains {
       [serpentine [lrange $share $half end] 0]]
 
     # STITCH
-    set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set port [$block findBTerm "scan_in\[$index\]"]
+    set port_net [$port getNet]
+    set loads [$port_net getITerms]
+    if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set buffer [[lindex $loads 0] getInst]
+    } else {
+      set buffer [port_buffer $block $port scan_in_buffer_$index]
+      [$buffer findITerm A] connect $port_net
+    }
+    set previous [[$buffer findITerm Y] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block scan_in_buffered_$index]
+      [$buffer findITerm Y] connect $previous
+    }
     set length 0
     foreach entry $order {
       set inst [lindex $entry 2]
@@ -183,7 +224,11 @@ dict for {clock indices} $chains {
     } else {
       set tie_net $port_net
       $port disconnect
-      $port connect $previous
+      set buffer [port_buffer $block $port scan_out_buffer_$index]
+      [$buffer findITerm A] connect $previous
+      set output [odb::dbNet_create $block scan_out_buffered_$index]
+      [$buffer findITerm Y] connect $output
+      $port connect $output
     }
     if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
       set loads 0

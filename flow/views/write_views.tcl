@@ -8,11 +8,14 @@ read_db $::env(VIEW_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The views are timed without the input drivers, because write_timing_model
-# would count the clock port's driver into every arc.
+# would count the clock port's driver into every arc. The flow's multicycle
+# paths on the free test pins are left out too, so that their arcs keep the
+# functional edge. The top holds both pins by case analysis in its sign-off modes.
 set sdc [open $::env(SDC_FILE)]
 set constraints [read $sdc]
 close $sdc
 regsub -all -line {^\s*set_driving_cell .*$} $constraints "" constraints
+regsub -all -line {^\s*set_multicycle_path .*$} $constraints "" constraints
 set view_sdc $::env(OBJECTS_DIR)/view_$::env(VIEW_CORNER).sdc
 set sdc [open $view_sdc w]
 puts $sdc $constraints
