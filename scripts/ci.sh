@@ -21,7 +21,7 @@ step() {
 # An early run's best verdict is SIGNOFF PARTIAL (exit 0); a failed item gives
 # SIGNOFF FAIL (exit 1).
 early() {
-  signoff run "signoff/$1.toml" --early "$2" -j 4
+  signoff run "signoff/$1.toml" --early "$2" -j 4 "${@:3}"
 }
 
 # SOURCES
@@ -37,9 +37,9 @@ step coverage scripts/coverage/run.sh --out build/coverage
 # The lane runs through global placement beside the pivot partition and the
 # top's synthesis, two runs at a time. The partitions' views let the top's
 # early run time the paths into and out of them.
-step flow_lane make --no-print-directory place-lane views-lane &
+step flow_lane make --no-print-directory place-lane views-placed-lane &
 lane_flow=$!
-step flow_pivot make --no-print-directory place-pivot views-pivot
+step flow_pivot make --no-print-directory place-pivot views-placed-pivot
 step synth_row_update_engine make --no-print-directory synth-row_update_engine
 wait $lane_flow
 
@@ -48,7 +48,7 @@ step early_lane early lane build/lane/place.odb &
 early_lane=$!
 step early_pivot early pivot build/pivot/synth.v
 wait $early_lane
-step early_row_update_engine early row_update_engine build/row_update_engine/synth.v
+step early_row_update_engine early row_update_engine build/row_update_engine/synth.v -D views=views_placed
 
 # PLACED LANE
 step macros_lane signoff run signoff/lane.toml --only macros -D stage=place --out build/signoff-ci/lane-placed -j 4
