@@ -2,7 +2,9 @@
 
 Run inside OpenROAD (openroad -python) with the level's flow settings in the
 environment, and CHECK_LEVEL and CHECK_ODB naming the level and its database.
-Prints one line per item and exits 1 if any fails.
+CHECK_STAGE is place (the default) or final: utilization is judged on the
+placed database and the SLVT share on the final one, and the other stage only
+reports its figure. Prints one line per item and exits 1 if any fails.
 """
 import os
 import re
@@ -16,7 +18,9 @@ TARGETS = {
     "row_update_engine": {"top_layer": "M7", "supply_layer": "M7", "chains": 3},
 }
 UTILIZATION_TOLERANCE = 2.0  # percentage points
+SLVT_LIMIT = 35.0  # percent of the standard cells
 MAX_CHANNEL = 12.0
+FLUSH_TOLERANCE = 0.1  # um; a macro is shifted that far at most to put its pins on the routing tracks
 CEDED_FRACTION = 0.04
 PIN_LAYERS = {"south": "M5", "west": "M4", "east": "M4"}
 TOP_EDGES = [("clk", "south"), ("axi_clk", "south"), ("rst_n", "south"), ("axi_rst_n", "south"),
@@ -24,6 +28,13 @@ TOP_EDGES = [("clk", "south"), ("axi_clk", "south"), ("rst_n", "south"), ("axi_r
              ("test_mode", "west"), ("trace_*", "east")]
 
 level, path = os.environ["CHECK_LEVEL"], os.environ["CHECK_ODB"]
+if not os.path.isfile(path):
+    print(f"FAIL  database                     {path} not found")
+    sys.exit(1)
+stage = os.environ.get("CHECK_STAGE", "place")
+if stage not in ("place", "final"):
+    print(f"FAIL  stage                        CHECK_STAGE is {stage}, not place or final")
+    sys.exit(1)
 target = TARGETS[level]
 database = odb.dbDatabase.create()
 odb.read_db(database, path)
@@ -37,6 +48,10 @@ results = []
 def report(item, passed, detail):
     results.append(passed)
     print(f"{'PASS' if passed else 'FAIL'}  {item:<28} {detail}")
+
+
+def note(item, detail):
+    print(f"INFO  {item:<28} {detail}")
 
 
 def um(value):
@@ -70,16 +85,31 @@ macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
 
 # UTILIZATION
+# The targets hold at the start of placement. Fill cells, which the final
+# database holds, are left out of the figure.
+judged = report if stage == "place" else lambda item, passed, detail: note(item, detail)
+filling = re.compile(r"^(FILLER|DECAP)\w*_ASAP7_75t_")
+placed_cells = [inst for inst in block.getInsts() if not filling.match(inst.getMaster().getName())]
 core_area = um(core.dx()) * um(core.dy())
-used = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in block.getInsts())
+used = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in placed_cells)
 utilization = 100.0 * used / core_area
 if "utilization" in target:
-    report("utilization", abs(utilization - target["utilization"]) <= UTILIZATION_TOLERANCE,
+    judged("utilization", abs(utilization - target["utilization"]) <= UTILIZATION_TOLERANCE,
            f"{utilization:.1f}% of the core, target {target['utilization']:.0f}% +- {UTILIZATION_TOLERANCE:.0f}")
 else:
     row_area = sum(um(row.getBBox().dx()) * um(row.getBBox().dy()) for row in block.getRows())
-    band = 100.0 * sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in cells) / row_area
-    report("utilization", band < 70.0, f"{band:.1f}% of the band's rows, at most 70")
+    band = 100.0 * sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight())
+                       for inst in placed_cells if not inst.getMaster().isBlock()) / row_area
+    judged("utilization", band < 70.0, f"{band:.1f}% of the band's rows, at most 70")
+
+# THRESHOLD VOLTAGE
+# The share counts standard cells by instance, taps, fill and decap aside.
+judged = report if stage == "final" else lambda item, passed, detail: note(item, detail)
+standard = [inst for inst in cells if not re.match(r"^(TAPCELL|FILLER|DECAP)", inst.getMaster().getName())]
+slvt = [inst for inst in standard if inst.getMaster().getName().endswith("_ASAP7_75t_SL")]
+share = 100.0 * len(slvt) / len(standard) if standard else 100.0
+judged("slvt_share", bool(standard) and share <= SLVT_LIMIT,
+       f"{len(slvt)} of {len(standard)} cells SLVT ({share:.1f}%), at most {SLVT_LIMIT:.0f}%")
 
 # ROUTING LAYERS
 for setting, wanted in (("MAX_ROUTING_LAYER", target["top_layer"]), ("MIN_ROUTING_LAYER", None)):
@@ -139,14 +169,16 @@ if level in ("lane", "pivot"):
         wanted = "MY" if west else "R0"
         if inst.getOrient() != wanted:
             wrong.append(f"{inst.getName()} {inst.getOrient()}, wanted {wanted}")
-        if west and box.xMin() != core.xMin() or not west and box.xMax() != core.xMax():
-            wrong.append(f"{inst.getName()} not flush with the core side")
+        gap = um(box.xMin() - core.xMin()) if west else um(core.xMax() - box.xMax())
+        if not 0 <= gap <= FLUSH_TOLERANCE:
+            wrong.append(f"{inst.getName()} {gap:.3f} um from the core side")
         if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
             wrong.append(f"{inst.getName()} is {inst.getPlacementStatus()}")
     tops = sorted({inst.getBBox().yMax() for inst in placed})
-    if not tops or tops[-1] != core.yMax():
-        wrong.append("no macro against the core's north edge")
-    report("macros/orientation", not wrong, "pins face the logic, flush with the core" if not wrong else "; ".join(wrong[:4]))
+    if not tops or not 0 <= um(core.yMax() - tops[-1]) <= FLUSH_TOLERANCE:
+        wrong.append(f"no macro within {FLUSH_TOLERANCE} um of the core's north edge")
+    report("macros/orientation", not wrong,
+           f"pins face the logic, within {FLUSH_TOLERANCE} um of the core side" if not wrong else "; ".join(wrong[:4]))
 else:
     row = sorted(macros, key=lambda inst: inst.getBBox().xMin())
     names = [inst.getMaster().getName() for inst in row]

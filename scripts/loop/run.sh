@@ -3,7 +3,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 rtl=${LOOP_RTL:-rtl}    # another RTL folder, to try the check on a copy
-build=build/loop
+build=${LOOP_OUT:-build/own/loop}
 rm -rf "$build"
 mkdir -p "$build"
 

@@ -94,7 +94,7 @@ class Design:
                     found.append(("instance", (cell_name, pin, index), inversions))
         return found
 
-    # Clock port behind a clock pin
+    # Port behind a clock or data pin, through buffers, inverters and clock gates
     def clock_root(self, stack, bit):
         stack = list(stack)
         inversions = 0
@@ -131,6 +131,8 @@ class Design:
         inversions = 0
         clocks = set()
         first = last = None
+        entered = []
+        last_data = None
         limit = self.scan_flops(self.top) + 1
         while True:
             module = self.modules[stack[-1][0]]
@@ -149,11 +151,14 @@ class Design:
                 first = first or path
                 last = path
                 clocks.add(self.clock_root(stack, module.pin(target, "CLK")))
+                last_data = (list(stack), module.pin(target, "D"))
                 bit = module.pin(target, "QN")
                 if length > limit:
                     return None, f"chain {index} loops after {where}"
             elif kind == "instance":
                 cell_name, pin, position = target
+                if len(stack) == 1:
+                    entered.append((cell_name, position))
                 stack.append((module.cells[cell_name]["type"], cell_name))
                 bit = self.modules[stack[-1][0]].ports[pin]["bits"][position]
             else:
@@ -161,8 +166,10 @@ class Design:
                 if len(stack) == 1:
                     if port != "scan_out" or position != index:
                         return None, f"chain {index} ends on {port}[{position}] after {where}"
+                    source = self.clock_root(*last_data) if last_data else None
                     return {"index": index, "length": length, "parity": inversions % 2,
-                            "clocks": sorted(clocks), "first": first, "last": last}, None
+                            "clocks": sorted(clocks), "first": first, "last": last,
+                            "entered": entered, "last_source": source}, None
                 parent_name, instance = stack[-2][0], stack[-1][1]
                 bit = self.modules[parent_name].pin(instance, port, position)
                 stack.pop()
@@ -171,12 +178,25 @@ class Design:
 def read_report(path):
     chains = {}
     for line in Path(path).read_text().splitlines():
-        match = re.match(r"^\s*chain\s+(\d+)\s+clock\s+(\S+)\s+flops\s+(\d+)", line)
-        if match:
-            chains[int(match.group(1))] = (match.group(2), int(match.group(3)))
+        if not line.strip():
+            continue
+        match = re.match(r"^\s*chain\s+(\d+)\s+clock\s+(\S+)\s+flops\s+(\d+)\s*$", line)
+        if not match:
+            raise SystemExit(f"SCAN FAIL: line not understood in {path}: {line}")
+        chains[int(match.group(1))] = (match.group(2), int(match.group(3)))
     if not chains:
         raise SystemExit(f"SCAN FAIL: no chain in {path}")
     return chains
+
+
+def read_partitions(entries):
+    """Chains that run through a partition: {top chain: (instance, partition chain, clock, length)}."""
+    through = {}
+    for entry in entries:
+        instance, first, path = entry.split(":", 2)
+        for chain, (clock, length) in read_report(path).items():
+            through[int(first) + chain] = (instance, chain, clock, length)
+    return through
 
 
 CELL_MODELS = {
@@ -295,6 +315,11 @@ def trace(arguments):
     design = Design(arguments.json, arguments.level)
     top = design.modules[design.top]
     report = read_report(arguments.report) if arguments.report else {}
+    through = read_partitions(arguments.partition)
+    for index, (instance, chain, clock, length) in through.items():
+        if index in report:
+            raise SystemExit(f"SCAN FAIL: chain {index} is in the report and runs through {instance}")
+        report[index] = (clock, length)
     errors = []
 
     # CHAINS
@@ -312,6 +337,16 @@ def trace(arguments):
             stitched += chain["length"]
             if len(chain["clocks"]) != 1:
                 errors.append(f"chain {index} has flops of {len(chain['clocks'])} clocks: {', '.join(chain['clocks'])}")
+        if chain and index in through:
+            instance, position = through[index][:2]
+            if chain["entered"] != [(instance, position)]:
+                passed = ", ".join(f"{name}.scan_in[{bit}]" for name, bit in chain["entered"]) or "no partition"
+                errors.append(f"chain {index} runs through {passed}, planned {instance}.scan_in[{position}]")
+        elif chain and chain["entered"] and through:
+            errors.append(f"chain {index} runs through {chain['entered'][0][0]}, planned in {design.top} alone")
+        if chain and chain["last_source"] and chain["last_source"].split()[0] in arguments.async_ports:
+            errors.append(f"chain {index} ends on {chain['last']}, the first stage of a synchronizer on "
+                          f"{chain['last_source']}")
         if index in report:
             clock, length = report[index]
             entry["expected"] = length
@@ -366,6 +401,9 @@ def main():
     second.add_argument("--json", required=True)
     second.add_argument("--level", required=True)
     second.add_argument("--report")
+    second.add_argument("--partition", action="append", default=[],
+                        help="INSTANCE:FIRST:REPORT, a partition's chains from top chain FIRST on")
+    second.add_argument("--async-ports", nargs="*", default=[])
     second.add_argument("--out", required=True)
     second.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()

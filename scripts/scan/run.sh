@@ -10,7 +10,7 @@ fi
 level=$1
 netlist=$2
 report=${3:-}
-out=build/scan/$level
+out=${SCAN_OUT:-build/own/scan}/$level
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -107,8 +107,27 @@ if ! timeout 600 yosys -q -l "$out/shift.log" "$out/shift.ys" > /dev/null 2>&1; 
 fi
 
 # CHAINS
+# At the top, chains 0 to 9 run through the partitions, two a copy in instance
+# order, and take their lengths from the partitions' reports. A chain must not
+# end on the first stage of a synchronizer of SCAN_ASYNC_PORTS.
+partitions=""
+if [ $level = row_update_engine ] && [ -n "$report" ]; then
+  if [ -z "${SCAN_LANE_REPORT:-}" ] || [ -z "${SCAN_PIVOT_REPORT:-}" ]; then
+    echo "SCAN FAIL $level: SCAN_LANE_REPORT and SCAN_PIVOT_REPORT must name the partitions' chain reports"
+    exit 1
+  fi
+  for file in "$SCAN_LANE_REPORT" "$SCAN_PIVOT_REPORT"; do
+    if [ ! -f "$file" ]; then
+      echo "SCAN FAIL $level: $file not found"
+      exit 1
+    fi
+  done
+  partitions="--partition u_lane0:0:$SCAN_LANE_REPORT --partition u_lane1:2:$SCAN_LANE_REPORT
+    --partition u_lane2:4:$SCAN_LANE_REPORT --partition u_lane3:6:$SCAN_LANE_REPORT --partition u_pivot:8:$SCAN_PIVOT_REPORT"
+fi
+async_ports=$(sed -n 's/^export SCAN_ASYNC_PORTS *= *//p' flow/$level/config.mk)
 timeout 300 python3 scripts/scan/chains.py trace --json "$out/netlist.json" --level $level --out "$out" \
-  ${report:+--report "$report"} || failed=1
+  ${report:+--report "$report"} $partitions --async-ports $async_ports || failed=1
 if [ ! -f "$out/cycles.txt" ]; then
   echo "SCAN FAIL $level: no chain table"
   exit 1
