@@ -15,6 +15,16 @@ if {![info exists ::env(FLOW_TEST_PINS_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
   # functional mode: clock gates follow their enables
   set_case_analysis 0 [get_ports test_mode]
+} else {
+  # In the flow the free test pins are timed at the shift period, because they
+  # change only while the chains shift at 100 MHz. At the functional period
+  # the SE and clock-gate test pins gave thousands of false setup misses that
+  # took repair's time. Hold stays at the launch edge.
+  set test_pins [get_ports {scan_en test_mode}]
+  set_multicycle_path -setup -end 10 -from $test_pins -to [get_clocks clk]
+  set_multicycle_path -hold -end 9 -from $test_pins -to [get_clocks clk]
+  set_multicycle_path -setup -end 5 -from $test_pins -to [get_clocks axi_clk]
+  set_multicycle_path -hold -end 4 -from $test_pins -to [get_clocks axi_clk]
 }
 
 # OCV

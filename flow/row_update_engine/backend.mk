@@ -1,0 +1,61 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# REPORTS
+# test_mode gates the clock ahead of the port budgets' reference pins, where
+# the stock metrics' report_checks -from can run without end.
+export SKIP_REPORT_METRICS = 1
+
+# CONSTRAINTS
+# The flow unsets SDC_FILE after placement, and the tree needs the SDC again.
+export BACKEND_SDC = $(FLOW_ROOT)/constraints/$(DESIGN_NAME)/func.sdc
+export CORNER_REPORT_TCL = $(FLOW_ROOT)/flow/row_update_engine/report_corners.tcl
+export CLOCK_BALANCE_TCL = $(FLOW_ROOT)/flow/row_update_engine/clock_balance.tcl
+
+# CLOCK TREE
+# The tree builder clocks the top's own registers. The partitions' clock pins
+# leave the clock net before it runs and get a spine of their own after it,
+# from the southwest corner east along the band, with the top's roots and the
+# spine's taps padded to one insertion target (after_tree.tcl).
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export CLOCK_WIRE_LAYER = M5
+export CLOCK_SPINE_BUFFER = BUFx16f_ASAP7_75t_SL
+export CLOCK_SPINE_SEGMENT = 100
+export CLOCK_SPINE_Y = 25.9
+export CLOCK_PAD_BUFFER = BUFx4f_ASAP7_75t_SL
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/row_update_engine/before_tree.tcl
+export POST_CTS_TCL = $(FLOW_ROOT)/flow/row_update_engine/after_tree.tcl
+# The database before after_tree.tcl is kept, so that the spine can be rebuilt
+# on it alone.
+export CTS_SNAPSHOTS = 1
+# Every scan hop is a short path that needs hold repair. With the partitions'
+# margin of 15 ps the 11,000 hops of the top took more buffers than repair may
+# add (RSZ-0060), so the top repairs to 4 ps here and to the ECO margin after
+# detailed routing.
+export HOLD_SLACK_MARGIN = 4
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/row_update_engine/before_global_route.tcl
+# Global routing goes on to detailed routing with overflow left after ten
+# iterations, which gained little after the first five, and the detailed
+# router's own iterations work it off.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/route/after_global_route.tcl
+# Repair at global route is skipped: on the crowded band its incremental
+# global route after repair_design had not ended after 15 minutes. Repair
+# after the tree stands, and hold is mended again after detailed routing.
+export SKIP_INCREMENTAL_REPAIR = 1
+# The technology LEF has no antenna rules, so antenna repair at global route
+# finds nothing, and on the congested band its call left no global routes for
+# the parasitics estimate that follows (EST-0005).
+export SKIP_ANTENNA_REPAIR = 1
+# Hold repair on the detailed routes with extracted parasitics
+# (after_detail_route.tcl), ECO_ROUNDS rounds of it, each with its own detailed
+# route. Its margin covers the difference between the flow's timing and
+# sign-off's.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/row_update_engine/after_detail_route.tcl
+export ECO_ROUNDS ?= 0
+export ECO_HOLD_MARGIN = 5
+
+# FINAL
+# The partitions' routed layouts are merged into the top's GDS.
+export ADDITIONAL_GDS = $(FLOW_ROOT)/build/lane/final.gds $(FLOW_ROOT)/build/pivot/final.gds

@@ -1,0 +1,61 @@
+# PARTITIONS ON TRACK
+# A partition's pins lie on its own M5 tracks, and the router finds no access
+# point on a 24 nm pin that misses the top's M5 tracks (DRT-0073 on the lanes'
+# clock pins). Each partition moves by less than half a pitch in x so that its
+# clock pin, and with it every pin, is centred on a top M5 track. The rows stop
+# below the partitions, so no cell is disturbed.
+set block [ord::get_db_block]
+set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$grid getGridPatternX 0] track_origin track_count track_step
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+  set shift [expr {round(double($pin_x - $track_origin) / $track_step) * $track_step + $track_origin - $pin_x}]
+  if {$shift != 0} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $shift}] $y
+    $inst setPlacementStatus FIRM
+    puts "before_global_route: [$inst getName] moved [expr {$shift}] nm onto the M5 tracks"
+  }
+}
+
+# ROUTING RESOURCES
+# The band carries the top's cells and every bus between the partitions east
+# and west, and with the platform's 25% reserve on every layer global routing
+# kept about 10,600 gcells one or two tracks over. The top keeps 10%.
+set_global_routing_layer_adjustment M2-M7 0.10
+
+# CONGESTION LEFT
+# About 30 gcells stay one to five tracks over, most of them in the gcell row
+# that the partitions' south edges cut, where the pins are, and the detailed
+# router works them off. The stock script passes -allow_congestion to its first
+# global route alone. Its later incremental route around power recovery, which
+# changes nothing here, stops on the same overflow (GRT-0116) or, allowed,
+# drops the routes that the parasitics are estimated from (EST-0005), so with
+# no repair at this stage the incremental calls are skipped.
+rename global_route global_route_stock
+proc global_route {args} {
+  set incremental [expr {"-start_incremental" in $args || "-end_incremental" in $args}]
+  if {$incremental && $::env(SKIP_INCREMENTAL_REPAIR) && !$::env(RECOVER_POWER)} {
+    puts "before_global_route: global_route $args skipped"
+    return
+  }
+  global_route_stock {*}$args -allow_congestion
+}
+
+# CLOCK NET RULES
+# The tree's double-spacing rule left global routing unable to clear the band
+# and made it drop the rule one net at a time, 30 iterations each (GRT-0273).
+# Every net takes the default rule, which also leaves the lanes' clock pins
+# reachable between their neighbours.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "before_global_route: $cleared nets take the default rule"
