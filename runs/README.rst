@@ -180,6 +180,81 @@ core for a partition and over the band's rows for the top.
      - 37,965
      - 5,962
      - 51.6%
+   * - r05
+     - 2026-12-25
+     - ``d3a9179``
+     - lane
+     - final (signoff)
+     - 8.8
+     - 0
+     - 113.7
+     - 0
+     - 11.9 (FF)
+     - 0
+     - 0
+     - 33,084
+     - 4,516
+     - 56.1%
+   * - r05
+     - 2026-12-25
+     - ``d3a9179``
+     - pivot
+     - final (signoff)
+     - 61.1
+     - 0
+     - 168.6
+     - 0
+     - 6.7 (FF)
+     - 0
+     - 0
+     - 14,068
+     - 2,118
+     - 56.2%
+   * - r06
+     - 2026-12-25
+     - ``a344a69``
+     - top
+     - placement, after repair
+     - -303.5
+     - -41,912
+     - 91.0
+     - 0
+     -
+     -
+     - not run
+     - 36,555 (synthesis)
+     -
+     - 52.0% of the band
+   * - r06
+     - 2026-12-25
+     - ``a344a69``
+     - top
+     - clock tree (flow)
+     - -162.5
+     - -328.7
+     - 127.2
+     - 0
+     - 1.9 (FF)
+     -
+     - not run
+     -
+     -
+     -
+   * - r06
+     - 2026-12-25
+     - ``a344a69``
+     - top
+     - global route
+     -
+     -
+     -
+     -
+     -
+     - 13,442
+     - not run
+     -
+     -
+     -
 
 The r02 netlists are the latest synthesis of r01 (lane 28,580 cells, pivot
 partition 12,164, top 37,221), to which the floorplan adds scan flops, taps and
@@ -195,5 +270,10 @@ Records:
   route, and the detailed route that stopped at the east banks' pins.
 - ``r04_placement_after_fixes.rst``: all levels placed again after the
   throughput and timing changes; the top from -588 ps to -107 ps.
+- ``r05_partitions_to_gds.rst``: the lane and the pivot partition routed to
+  GDS, the cause of DRT-0255, and their first full sign-off runs (SIGNOFF
+  OPEN).
+- ``r06_top_backend.rst``: the top through its clock tree and global route,
+  the flat clock and timing figures, and the overflow on M6 over the band.
 
 The pictures in ``pictures/`` are written by ``scripts/layout_picture.py``.

@@ -48,6 +48,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # finds nothing, and on the congested band its call left no global routes for
 # the parasitics estimate that follows (EST-0005).
 export SKIP_ANTENNA_REPAIR = 1
+# The band leaves global routing with overflow, so the detailed router's
+# violations fall slowly. Four iterations give a routed database for the first
+# full pass, whose violations the sign-off run counts.
+export DETAILED_ROUTE_END_ITERATION = 4
 # Hold repair on the detailed routes with extracted parasitics
 # (after_detail_route.tcl), ECO_ROUNDS rounds of it, each with its own detailed
 # route. Its margin covers the difference between the flow's timing and
