@@ -333,13 +333,13 @@ check an earlier form of a repair than the rule adopted, the row says so.
        The flow synthesizes the top only because its front end runs with
        ``--compat=vcs``, and Verilator accepts the order, so CI does not see it.
      - medium
-     - Declare ``picked_target``, ``picked_len``, ``picked_row``, ``longest``
-       and ``longest_len`` ahead of the scoreboard port arbitration. With that
-       change alone the top elaborates without errors and the four-state run
-       passes (417 ``clk`` and 208 ``axi_clk`` samples, one descriptor done).
-     - ``scripts/fourstate`` and ``scripts/loop`` on the top. Both run only in
-       ``make signoff``, so the four-state run, which takes a few minutes,
-       should also run in CI.
+     - ``picked_target``, ``picked_len``, ``picked_row``, ``longest`` and
+       ``longest_len`` are now declared ahead of the scoreboard port
+       arbitration. The top elaborates without errors, the four-state run
+       passes (417 ``clk`` and 208 ``axi_clk`` samples, one descriptor done)
+       and the loop count is 8 registers again.
+     - ``scripts/fourstate``, now a CI step (about 10 s), and ``scripts/loop``
+       in ``make signoff``.
 
 
 Merge-rate and timing changes

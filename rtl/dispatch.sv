@@ -265,6 +265,12 @@ module dispatch
     reserve_room == free_found)
     else $error("dispatch: free index register differs from the index table");
 
+  logic [3:0]       picked_target;
+  logic [LEN_W-1:0] picked_len;                   // length of the picked target, as target_len shows it
+  logic [ROW_W-1:0] picked_row;
+  logic [3:0]       longest;
+  logic [LEN_W-1:0] longest_len;
+
   // SCOREBOARD PORT ARBITRATION
   logic             resolve_request;
   logic [2:0]       resolve_op;
@@ -406,9 +412,6 @@ module dispatch
     end
   end
 
-  logic [3:0]       picked_target;
-  logic [LEN_W-1:0] picked_len;                   // length of the picked target, as target_len shows it
-  logic [ROW_W-1:0] picked_row;
 
   // The intake buffer is read for the longest target while it is chosen, so
   // that the reservation and its tables load the row and length from
@@ -509,8 +512,6 @@ module dispatch
 
   logic [MAX_TARGETS-1:0]       target_done;
   logic [MAX_TARGETS-1:0]       target_left;
-  logic [3:0]                   longest;
-  logic [LEN_W-1:0]             longest_len;
   logic [GROUPS-1:0]            group_any;
   logic [GROUPS-1:0][LEN_W-1:0] group_len;
   logic [GROUPS-1:0][1:0]       group_member;

@@ -30,8 +30,9 @@ for level in lane pivot row_update_engine; do
   step "design_$level" signoff run "signoff/$level.toml" --only lock,design,bench --out "build/signoff-ci/$level" -j 4
 done
 
-# COVERAGE
+# COVERAGE AND RESET
 step coverage scripts/coverage/run.sh --out build/coverage
+step fourstate scripts/fourstate/run.sh
 
 # FLOW
 # The lane runs through global placement beside the pivot partition and the

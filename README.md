@@ -17,9 +17,9 @@ full sign-off runs end in SIGNOFF OPEN (run r05). The top has been through its
 clock tree and global routing (run r06), which left 13,442 overflows on M6 over
 the band, so it has no GDS and no full sign-off run yet.
 
-RTL freeze is not declared: the top has not reached GDS, and three RTL changes
-are due (the declaration order in `dispatch.sv`, the assertions' start after
-reset, and the lane's unread `pivot_tag`). The die outline that the
+RTL freeze is not declared: the top has not reached GDS, and two RTL changes
+are due (the assertions' start after reset, and the lane's unread
+`pivot_tag`). The die outline that the
 specification's utilization and channels yield is 530 x 162 um (85,860 um2),
 with the partitions in one row over a 28 um band and the east strip from
 x = 508.8 um kept free for the neighbour.
@@ -38,9 +38,6 @@ Open items are listed in `signoff/pending`, each with its figure:
   `protocol` run).
 - The merge rate meets its goal on the sign-off seed with 0.0007 to spare; over
   25 workload seeds it is under 0.95 at 15 of them.
-- `dispatch.sv` declares two signals after their first use, which Yosys's
-  `read_slang` accepts only in compatibility mode, so `scripts/fourstate` fails
-  (design review M1).
 
 ## Targets and results
 
@@ -73,7 +70,7 @@ make ci
 
 This is what `.ci/run` calls. It checks the RTL list, runs the sign-off
 command's design and testbench checks at each level, measures line and branch
-coverage over every testbench run, takes the lane and the pivot partition
+coverage over every testbench run, runs the four-state reset simulation, takes the lane and the pivot partition
 through global placement and the top through synthesis, runs the early
 sign-off on each level, checks the placed lane's macros, floorplan and scan
 chains, and runs the mutants of the top.
