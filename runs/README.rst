@@ -255,6 +255,21 @@ core for a partition and over the band's rows for the top.
      -
      -
      -
+   * - r06
+     - 2026-12-25
+     - ``f85d261``
+     - top
+     - final (flow, 5 router iterations)
+     - -504.0
+     - -266,912
+     -
+     -
+     - -51.3 (SS)
+     -
+     - 11,284 (router)
+     -
+     -
+     -
 
 The r02 netlists are the latest synthesis of r01 (lane 28,580 cells, pivot
 partition 12,164, top 37,221), to which the floorplan adds scan flops, taps and

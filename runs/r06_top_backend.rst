@@ -6,9 +6,10 @@ The top was taken from the RTL of commit ``22c4585`` (the timing and size
 changes and the F5 rule) through placement, its clock tree and global routing,
 with the flow of commit ``a344a69`` at 8 threads, against the routed
 partitions of r05. Global routing ended with 13,442 overflows, nearly all of
-them on M6 over the band, and detailed routing was still running when this
-record was written (23,597 violations at 30% of its first iteration). There is
-therefore no GDS of the top yet and no full sign-off run of it. The views that
+them on M6 over the band. A first detailed route was stopped at 30% of its
+first iteration (23,597 violations). A second one, limited to five
+iterations, ended with 11,284 violations and wrote a GDS (see the last
+section), on which no sign-off run was made. The views that
 this run read are the partitions' first final views (lane 07:37, pivot 07:46),
 written before the r05 layouts were rebuilt.
 
@@ -204,11 +205,35 @@ pitch on M6 there, and the write packers (about 10,000 cells, the east half of
 the band in the picture) placed under the lanes that they serve.
 
 
+Detailed routing limited to four iterations
+-------------------------------------------
+
+A second run from the same tree's database, with the detailed router stopped
+after its iterations 0 to 4 (``DETAILED_ROUTE_END_ITERATION = 4``, commit
+``f85d261``), took 9:19 for global routing and 1:43:18 for detailed routing on 8
+threads, and wrote the final database and a GDS with the partitions merged
+(``build/row_update_engine/final.gds``, 170 MB). Violations fell from 75,062
+after the first iteration to 28,229, 26,267, 13,780 and 11,284 at the end:
+
+.. code-block:: text
+
+   4735 Lef58EolKeepOut      1178 Metal Spacing          683 Lef58CutSpacingTable
+   3280 Short                1071 Lef58SpacingEndOfLine  152 Cut Short
+
+.. image:: pictures/row_update_engine_final.png
+   :width: 90%
+
+The flow's extracted timing at the slow corner is -504.0 ps of setup (TNS
+-266,912 ps, 1,673 endpoints) and -51.3 ps of hold (506 endpoints). The layout
+is not usable as it stands, and no ``signoff`` run was made on it: it shows how
+far the band's routing is from closing, and the next run starts from the
+floorplan and clock changes listed below.
+
 What is open
 ------------
 
-- Detailed routing, the final database, GDS, the top's full ``signoff`` run,
-  and the flat timing and clock checks on final layouts.
+- A clean detailed route (11,284 violations after five iterations), the top's
+  full ``signoff`` run, and the flat timing and clock checks on final layouts.
 - Global route overflow (13,442, on M6 over the band).
 - Clock insertion (660 ps at SS against 600 ps) and skew over all levels
   (123 ps against 100 ps), and the ``axi_clk`` to ``clk`` hold misses at FF.

@@ -15,7 +15,9 @@ partitions. It is built in ASAP7 for a 1.0 GHz core clock at the SS corner, with
 Not signed off. The lane and the pivot partition are routed to GDS and their
 full sign-off runs end in SIGNOFF OPEN (run r05). The top has been through its
 clock tree and global routing (run r06), which left 13,442 overflows on M6 over
-the band, so it has no GDS and no full sign-off run yet.
+the band. A detailed route stopped after five iterations left 11,284
+violations and -504 ps of setup at SS in a GDS that was not signed off, so the
+top has no full sign-off run yet.
 
 RTL freeze is not declared: the top has not reached GDS, and two RTL changes
 are due (the assertions' start after reset, and the lane's unread
