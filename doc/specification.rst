@@ -842,44 +842,44 @@ nominal to within one site or row.
      - Contents
    * - die
      - 0 to 530
-     - 0 to 162
-     - 530 x 162
-     - about 3.3 to 1
+     - 0 to 176
+     - 530 x 176
+     - about 3.0 to 1
    * - top band
      - 0 to 530
-     - 0 to 28
-     - 530 x 28
+     - 0 to 42
+     - 530 x 42
      - row-stream pins on the south edge, top logic, the clock trunk and all
        wiring between partitions
    * - ``u_lane0``
      - 8 to 113
-     - 28 to 158
+     - 42 to 172
      - 105 x 130
      - 53% utilization
    * - ``u_lane1``
      - 121 to 226
-     - 28 to 158
+     - 42 to 172
      - 105 x 130
      -
    * - ``u_pivot``
      - 234 to 274
-     - 28 to 158
+     - 42 to 172
      - 40 x 130
      - 52% utilization, central so that the forwarding loop is short both ways
    * - ``u_lane2``
      - 282 to 387
-     - 28 to 158
+     - 42 to 172
      - 105 x 130
      - mirrored (MY)
    * - ``u_lane3``
      - 395 to 500
-     - 28 to 158
+     - 42 to 172
      - 105 x 130
      - mirrored (MY)
    * - ceded strip
      - 508.8 to 530
-     - 0 to 162
-     - 21.2 x 162
+     - 0 to 176
+     - 21.2 x 176
      - 4% of the width, free of partitions, top cells and wires only in the
        base revision
 
@@ -937,16 +937,14 @@ Across the die the widths add up to 530 um: a west margin of 8, four lanes of
 is the 21.2 um strip that will be ceded plus 8.8 um, so every partition stays
 8.8 um west of the future edge. The west margin carries the wires from the
 west-edge pins down to the band. The channels are 8 um against a limit of 12 um.
-The height is 162 um: the band's 28, the partitions' 130 and a north margin of 4.
+The height is 176 um: the band's 42, the partitions' 130 and a north margin of 4.
 
-The band is sized by its wires, not its cells. The top's cells, about 6,900 um2
-with scan in the netlist placed in r02, fill 50% of the band's rows at the start
-of placement and 53% after global placement, against a limit of 70% in our
-floorplan check. Over a partition the top can use only M7, which runs
-north to south, so every east-west connection runs in the band on M2, M4 and M6.
-With intake, dispatch and the control registers at the west end near their pins,
-and the read router and write packers below ``u_pivot`` beside the row-stream
-pins, the busiest cut beside ``u_pivot`` carries about 800 signals (estimate):
+The band is sized by its wires, not its cells. Over a partition the top can use
+only M7, which runs north to south, so every east-west connection runs in the
+band on M2, M4 and M6. With intake, dispatch and the control registers at the
+west end near their pins, and the read router and write packers beside the
+row-stream pins, the busiest cut beside ``u_pivot`` carries about 800 signals
+(estimate):
 
 .. list-table::
    :header-rows: 1
@@ -971,13 +969,22 @@ pins, the busiest cut beside ``u_pivot`` carries about 800 signals (estimate):
    * - total
      - 800
 
-M4 and M6 give 1/0.048 + 1/0.064 = 36.5 tracks per um of height. At 80% use for
-the long wires, 800 signals need 800 / 29.2 = 27.4 um, so the band is 28 um high.
-M2 and the vertical layers are left to the top's cells and to pin access. The
-first global placement (r02) did not reach the placer's routability target. Its
-least congested state had a weighted congestion of 1.15, with 2.7% of the tiles
-overflowed, which is the first measured sign that 28 um may be tight. No global
-route has been run yet to settle it.
+The first sizing gave the long wires all of M4 and M6 at 80% use, 36.5 tracks
+per um of height, and a band of 28 um. Global routing on it (run record r06)
+left 13,442 overflows, nearly all on M6 over the band, because the top's own
+cells (about 36,000 with scan, at 52% of the band's rows) take M2 and much of
+M4 for their local wiring. We therefore size the band on M6 and half of M4:
+
+- M6 has 1/0.064 = 15.6 tracks per um. With the band's M6 straps at a 10.8 um
+  pitch in place of 5.4 um, they take about 7% of them, which leaves 14.5.
+- Half of M4 gives 1/0.048 / 2 = 10.4 tracks per um.
+- At 80% use, 800 signals need 800 / (0.8 x 24.9) = 40.2 um, so the band is
+  42 um high.
+
+The top's cells then fill 34% of the band's rows after global placement, against
+the limit of 70% in our floorplan check. On this floorplan the top's placed
+setup slack at SS was -34.3 ps with ideal clocks, against -303.5 ps on the
+28 um band (run record r07).
 
 Inside each lane, pair 0 is a column of two banks on the west side and pair 1 a
 column on the east side, both against the north edge. The west column is mirrored
@@ -996,7 +1003,9 @@ Power
 -----
 
 Each partition has M1 and M2 rails and M5 and M6 straps, with its supply pins on
-M6. The top adds M7 straps over the whole die and has its supply pins on M7.
+M6. In the band the top has the same rails, M5 straps at a 5.4 um pitch and M6
+straps at a 10.8 um pitch, which leaves M6 to the band's east-west wiring. The top
+adds M7 straps over the whole die and has its supply pins on M7.
 
 Static IR drop is limited to 3% per rail in all. Because the drops of the levels
 add, we split the limit as 1.0% inside a partition (6.3 mV at 0.63 V) and 2.0% in
@@ -1011,14 +1020,14 @@ Change after closure
 
 After the base revision closes, the device-model evaluator to the east takes a
 strip of 4% of the block's width along the east edge, 21.2 um at 530 um. The
-chip floorplan is fixed, so the outline shrinks to 508.8 x 162 um (about 3.1 to
+chip floorplan is fixed, so the outline shrinks to 508.8 x 176 um (about 3.1 to
 1).
 
 - The RTL and both partitions' layouts stay frozen, and the partitions' GDS is
   identical between the revisions.
-- Only the top is re-placed and re-routed. Its band becomes 508.8 x 28 um. Its
-  rows are about 4% shorter, so the same cells fill about 52% of them at the
-  start of placement instead of 50% (estimate).
+- Only the top is re-placed and re-routed. Its band becomes 508.8 x 42 um. Its
+  rows are about 4% shorter, so the same cells fill about 35% of them after
+  global placement instead of 34% (estimate).
 - The south and west pins keep their coordinates and layers. The trace pins move
   onto the new east edge at x = 508.8.
 - ``u_lane3`` ends at x = 500, 8.8 um west of the new edge, so no partition moves.

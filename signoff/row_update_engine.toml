@@ -1,5 +1,8 @@
 include = "signoff/row_update_engine.limits.toml"
 design = "design.json"
+# The top holds about 150,000 cells with its partitions, so every tool gets four
+# times its default time.
+patience = 4
 
 [vars]
 stage = "final"                    # -D stage=place judges the placed database

@@ -23,50 +23,75 @@ foreach entry [partition_instances] {
 estimate_parasitics -placement
 
 # SPINE
-# One buffer at the clock port, then a chain east along the band under the
-# partitions' pins, at most CLOCK_SPINE_SEGMENT apart, with a chain buffer and
-# a tap buffer under each pin. The pads of each partition go in front of its
-# tap, so that the pin is always driven by a spine buffer.
+# One buffer at the clock port and a trunk east along the band to the pivot
+# partition's pin, then a branch each way to the middle of each pair of lanes,
+# which feeds a tap buffer under each lane's pin. Every lane sees the same
+# buffers and lengths of wire whatever layers the router gives them. Buffers
+# stand at most CLOCK_SPINE_SEGMENT apart. The pads of each partition go in
+# front of its tap, so that the pin is always driven by a spine buffer.
 set spine_y $::env(CLOCK_SPINE_Y)
 set tap_y [expr {$::env(BAND_HEIGHT) - 0.7}]
-set segment $::env(CLOCK_SPINE_SEGMENT)
+set ::spine_count 0
 
 proc spine_buffer {net_name loads x y} {
+  incr ::spine_count
   set buffer [insert_buffer -buffer_cell $::env(CLOCK_SPINE_BUFFER) -net $net_name -load_pins [get_pins $loads] \
     -location [list $x $y] -buffer_name clock_spine_ -net_name clock_spine_net_]
-  return [get_full_name $buffer]
+  return [[[[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm Y] getNet] getName]
 }
 
-proc output_net {buffer} {
-  return [[[[ord::get_db_block] findInst $buffer] findITerm Y] getNet] getName]
-}
-
-set remaining {}
-foreach entry [partition_instances] {
-  lassign $entry name cell
-  lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
-  lappend remaining [list $name [ord::dbu_to_microns $x]]
-}
-set port_x [ord::dbu_to_microns [[[lindex [$port getBPins] 0] getBBox] xMax]]
-set x [expr {$port_x + 2.0}]
-set net [output_net [spine_buffer [$root_net getName] [lmap entry $remaining {string cat [lindex $entry 0] /clk}] $x 2.0]]
-set spine_count 1
-set taps {}
-while {[llength $remaining]} {
-  lassign [lindex $remaining 0] name pin_x
-  set loads [lmap entry $remaining {string cat [lindex $entry 0] /clk}]
-  set count [expr {max(1, int(ceil(($pin_x - $x) / $segment)))}]
+# Buffers from from_x to to_x, the last one at to_x; returns the last net.
+proc spine_run {net_name loads from_x to_x y} {
+  set count [expr {max(1, int(ceil(abs($to_x - $from_x) / $::env(CLOCK_SPINE_SEGMENT))))}]
   for {set i 1} {$i <= $count} {incr i} {
-    set net [output_net [spine_buffer $net $loads [expr {$x + ($pin_x - $x) * $i / $count}] $spine_y]]
-    incr spine_count
+    set net_name [spine_buffer $net_name $loads [expr {$from_x + ($to_x - $from_x) * $i / $count}] $y]
   }
-  dict set taps $name [spine_buffer $net $name/clk $pin_x $tap_y]
-  incr spine_count
-  set remaining [lrange $remaining 1 end]
-  set x $pin_x
+  return $net_name
+}
+
+set pin_x {}
+foreach entry [partition_instances] {
+  set name [lindex $entry 0]
+  lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
+  dict set pin_x $name [ord::dbu_to_microns $x]
+}
+set lanes {}
+set pivots {}
+foreach entry [partition_instances] {
+  if {[lindex $entry 1] eq "pivot"} {
+    lappend pivots [lindex $entry 0]
+  } else {
+    lappend lanes [lindex $entry 0]
+  }
+}
+if {[llength $lanes] != 4 || [llength $pivots] != 1} {
+  error "after_tree: the spine needs 4 lanes and 1 pivot partition"
+}
+set pivot [lindex $pivots 0]
+set center_x [dict get $pin_x $pivot]
+set all_pins [lmap name [dict keys $pin_x] {string cat $name /clk}]
+
+set port_x [ord::dbu_to_microns [[[lindex [$port getBPins] 0] getBBox] xMax]]
+set start_x [expr {$port_x + 2.0}]
+set net [spine_buffer [$root_net getName] $all_pins $start_x 2.0]
+set center_net [spine_run $net $all_pins $start_x $center_x $spine_y]
+
+set taps {}
+dict set taps $pivot [spine_buffer $center_net $pivot/clk $center_x $tap_y]
+foreach pair [list [lrange $lanes 0 1] [lrange $lanes 2 3]] {
+  lassign $pair first second
+  set middle_x [expr {([dict get $pin_x $first] + [dict get $pin_x $second]) / 2.0}]
+  set pair_pins [list $first/clk $second/clk]
+  set branch_net [spine_run $center_net $pair_pins $center_x $middle_x $spine_y]
+  foreach name $pair {
+    dict set taps $name [spine_buffer $branch_net $name/clk [dict get $pin_x $name] $tap_y]
+  }
+}
+dict for {name net_name} $taps {
+  dict set taps $name [[[[$block findNet $net_name] getFirstOutput] getInst] getName]
 }
 estimate_parasitics -placement
-puts "after_tree: clock spine of $spine_count buffers to [dict size $taps] partition clock pins"
+puts "after_tree: clock spine of $::spine_count buffers to [dict size $taps] partition clock pins"
 
 # LEAF TRIM
 set added [trim_leaves clk $scene $pad_cell]

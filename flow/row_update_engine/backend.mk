@@ -20,7 +20,7 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export CLOCK_WIRE_LAYER = M5
 export CLOCK_SPINE_BUFFER = BUFx16f_ASAP7_75t_SL
 export CLOCK_SPINE_SEGMENT = 100
-export CLOCK_SPINE_Y = 25.9
+export CLOCK_SPINE_Y = 39.9
 export CLOCK_PAD_BUFFER = BUFx4f_ASAP7_75t_SL
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/row_update_engine/before_tree.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/row_update_engine/after_tree.tcl
@@ -48,16 +48,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # finds nothing, and on the congested band its call left no global routes for
 # the parasitics estimate that follows (EST-0005).
 export SKIP_ANTENNA_REPAIR = 1
-# The band leaves global routing with overflow, so the detailed router's
-# violations fall slowly. Four iterations give a routed database for the first
-# full pass, whose violations the sign-off run counts.
-export DETAILED_ROUTE_END_ITERATION = 4
 # Hold repair on the detailed routes with extracted parasitics
 # (after_detail_route.tcl), ECO_ROUNDS rounds of it, each with its own detailed
 # route. Its margin covers the difference between the flow's timing and
 # sign-off's.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/row_update_engine/after_detail_route.tcl
-export ECO_ROUNDS ?= 0
+export ECO_ROUNDS ?= 1
 export ECO_HOLD_MARGIN = 5
 
 # FINAL

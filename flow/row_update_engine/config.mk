@@ -21,9 +21,9 @@ export ADDITIONAL_TYPICAL_LIBS = $(FLOW_ROOT)/build/lane/views/lane_typical.lib 
 # which the neighbour takes later, starts 8.8 um east of the last lane. The
 # top's cells (about 6,900 um2 with scan) fill 53% of the band's rows after
 # global placement.
-export DIE_AREA = 0 0 530 162
-export CORE_AREA = 1.08 1.08 528.92 160.92
-export BAND_HEIGHT = 28
+export DIE_AREA = 0 0 530 176
+export CORE_AREA = 1.08 1.08 528.92 174.92
+export BAND_HEIGHT = 42
 export PARTITION_CHANNEL = 8
 export CEDED_FRACTION = 0.04
 export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/floorplan/top_pins.tcl
