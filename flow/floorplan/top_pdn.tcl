@@ -6,7 +6,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # BAND GRID
 # Rails on M1 and M2 and straps on M5 and M6 in the band, as in the partitions,
-# and M7 straps over the whole die, which are the top's supply pins.
+# and M7 straps over the whole die, which are the top's supply pins. The M6
+# straps stand twice as far apart as the partitions' to leave M6 to the band's
+# east-west wires.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -1,9 +1,8 @@
 # ECO ROUNDS
 # Each round reads timing with parasitics extracted from the detailed routes at
-# every loaded corner, repairs the hold misses that are left, and routes the
-# nets of every cell that repair or legalisation changed again. Setup is left
-# as the router leaves it, since what remains there is longer than repair can
-# mend at this stage. ECO_ROUNDS = 0 leaves the routes as the router wrote them.
+# every loaded corner, repairs slew, setup and then hold, and routes the nets of
+# every cell that repair or legalisation changed again. ECO_ROUNDS = 0 leaves
+# the routes as the router wrote them.
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
@@ -27,12 +26,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set hold [sta::worst_slack_cmd min]
   puts [format "eco round %d: worst setup %.1f ps, worst hold %.1f ps, extracted" $round \
     [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
-  if {$hold >= 0} {
+  if {$hold >= 0 && $setup >= 0} {
     break
   }
 
   set before [cell_states $block]
   global_route -start_incremental
+  repair_design -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   detailed_placement
   check_placement -verbose

@@ -35,25 +35,28 @@ export HOLD_SLACK_MARGIN = 4
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/row_update_engine/before_global_route.tcl
-# Global routing goes on to detailed routing with overflow left after ten
-# iterations, which gained little after the first five, and the detailed
-# router's own iterations work it off.
+# A global route that still overflows after ten iterations goes on to detailed
+# routing, whose violations then show where the band is short.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/route/after_global_route.tcl
-# Repair at global route is skipped: on the crowded band its incremental
-# global route after repair_design had not ended after 15 minutes. Repair
-# after the tree stands, and hold is mended again after detailed routing.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair at global route took SS setup from -74.1 to -27.7 ps on the 42 um band
+# (r07), with its incremental routes done in under a minute.
+export SKIP_INCREMENTAL_REPAIR = 0
+# Extracted setup after detailed routing read 48 ps worse than the global
+# route's estimate (r07), so the repairs after the tree and at global route aim
+# 50 ps above zero.
+export SETUP_SLACK_MARGIN = 50
 # The technology LEF has no antenna rules, so antenna repair at global route
 # finds nothing, and on the congested band its call left no global routes for
 # the parasitics estimate that follows (EST-0005).
 export SKIP_ANTENNA_REPAIR = 1
-# Hold repair on the detailed routes with extracted parasitics
+# Slew, setup and hold repair on the detailed routes with extracted parasitics
 # (after_detail_route.tcl), ECO_ROUNDS rounds of it, each with its own detailed
-# route. Its margin covers the difference between the flow's timing and
+# route. The margins cover the difference between the flow's timing and
 # sign-off's.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/row_update_engine/after_detail_route.tcl
 export ECO_ROUNDS ?= 1
+export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
 
 # FINAL

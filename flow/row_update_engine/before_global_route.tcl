@@ -24,18 +24,17 @@ foreach inst [$block getInsts] {
 
 # ROUTING RESOURCES
 # The band carries the top's cells and every bus between the partitions east
-# and west, and with the platform's 25% reserve on every layer global routing
-# kept about 10,600 gcells one or two tracks over. The top keeps 10%.
+# and west. On the first band of 28 um, with the platform's 25% reserve on every
+# layer, global routing kept about 10,600 gcells one or two tracks over. The top
+# keeps 10%.
 set_global_routing_layer_adjustment M2-M7 0.10
 
 # CONGESTION LEFT
-# About 30 gcells stay one to five tracks over, most of them in the gcell row
-# that the partitions' south edges cut, where the pins are, and the detailed
-# router works them off. The stock script passes -allow_congestion to its first
-# global route alone. Its later incremental route around power recovery, which
-# changes nothing here, stops on the same overflow (GRT-0116) or, allowed,
-# drops the routes that the parasitics are estimated from (EST-0005), so with
-# no repair at this stage the incremental calls are skipped.
+# The stock script passes -allow_congestion to its first global route alone,
+# and its incremental routes around repair then stop on any overflow that is
+# left (GRT-0116). Every call is allowed to leave overflow, and with
+# SKIP_INCREMENTAL_REPAIR the incremental calls, which then change nothing, are
+# skipped.
 rename global_route global_route_stock
 proc global_route {args} {
   set incremental [expr {"-start_incremental" in $args || "-end_incremental" in $args}]

@@ -14,13 +14,13 @@ export ADDITIONAL_FAST_LIBS = $(FLOW_ROOT)/build/lane/views/lane_fast.lib $(FLOW
 export ADDITIONAL_TYPICAL_LIBS = $(FLOW_ROOT)/build/lane/views/lane_typical.lib $(FLOW_ROOT)/build/pivot/views/pivot_typical.lib
 
 # FLOORPLAN
-# One row of partitions over a band of 28 um that holds the top's logic, its
+# One row of partitions over a band of 42 um that holds the top's logic, its
 # row-stream pins and all inter-partition wiring. With lanes of 105 um and the
 # pivot partition of 40 um, four 8 um channels and 8 um at the west edge, the
 # row ends at 500 um. The die is 530 um wide, so that the east 4% (21.2 um),
 # which the neighbour takes later, starts 8.8 um east of the last lane. The
-# top's cells (about 6,900 um2 with scan) fill 53% of the band's rows after
-# global placement.
+# band's height is set by its east-west wires on M6 and M4: at 28 um global
+# routing overflowed on M6 by 13,442 tracks.
 export DIE_AREA = 0 0 530 176
 export CORE_AREA = 1.08 1.08 528.92 174.92
 export BAND_HEIGHT = 42
