@@ -270,6 +270,96 @@ core for a partition and over the band's rows for the top.
      -
      -
      -
+   * - r07
+     - 2026-12-25
+     - ``9372c8b``
+     - top
+     - placement, after repair
+     - -34.3
+     - -62.1
+     - 96.7
+     - 0
+     -
+     -
+     - not run
+     - 36,555 (synthesis)
+     -
+     - 33.8% of the band
+   * - r07
+     - 2026-12-25
+     - ``9372c8b``
+     - top
+     - clock tree (flow)
+     - -12.2
+     - -16.8
+     - 133.3
+     - 0
+     - 0.3 (FF)
+     -
+     - not run
+     -
+     -
+     -
+   * - r07
+     - 2026-12-25
+     - ``9372c8b``
+     - top
+     - global route (flow)
+     - -74.1
+     - -7,513
+     - 110.9
+     - 0
+     - -9.8 (FF)
+     - 0
+     - not run
+     -
+     -
+     -
+   * - r07
+     - 2026-12-25
+     - ``9372c8b``
+     - top
+     - final (signoff)
+     - -121.6
+     - -20,900
+     - 63.7
+     - 0
+     - 1.8 (FF)
+     - 0
+     - 0
+     - 48,661 placed
+     - 7,879
+     -
+   * - r08
+     - 2026-12-25
+     - ``e62c96b``
+     - top
+     - global route (flow)
+     - -27.5
+     - -170.1
+     - 97.1
+     - 0
+     - 3.3 (FF)
+     - 0
+     - not run
+     -
+     -
+     -
+   * - r08
+     - 2026-12-25
+     - ``e62c96b``
+     - top
+     - final (signoff)
+     - -133.3
+     - -2,360
+     - 78.2
+     - 0
+     - 1.0 (FF)
+     - 0
+     - 0
+     - 48,960 placed
+     - 7,898
+     -
 
 The r02 netlists are the latest synthesis of r01 (lane 28,580 cells, pivot
 partition 12,164, top 37,221), to which the floorplan adds scan flops, taps and
@@ -290,5 +380,9 @@ Records:
   OPEN).
 - ``r06_top_backend.rst``: the top through its clock tree and global route,
   the flat clock and timing figures, and the overflow on M6 over the band.
+- ``r07_top_band.rst``: the top on a 42 um band with a symmetric clock spine,
+  routed without violation, and its first full sign-off run.
+- ``r08_top_signoff.rst``: the top rebuilt with repair at global route and an
+  ECO round, its full sign-off run, and the clocks over all levels.
 
 The pictures in ``pictures/`` are written by ``scripts/layout_picture.py``.

@@ -5,6 +5,9 @@
 # the routes as the router wrote them.
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+# The detailed-route step sets no dont-use list, so repair here could pick the
+# barred cells (in r08 an HB1xp67 used as a wire buffer took 360 ps).
+set_dont_use $::env(DONT_USE_CELLS)
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 
 proc cell_states {block} {

@@ -8,55 +8,65 @@ flight, and the top moves rows between the LPDDR5X memory controller and the
 partitions. It is built in ASAP7 for a 1.0 GHz core clock at the SS corner, with
 18 SRAM macros.
 
-![Routed lane partition](runs/pictures/lane_final.png)
+![Routed top with its partitions](runs/pictures/row_update_engine_r08_final.png)
 
 ## Status
 
-Not signed off. The lane and the pivot partition are routed to GDS and their
-full sign-off runs end in SIGNOFF OPEN (run r05). The top has been through its
-clock tree and global routing (run r06), which left 13,442 overflows on M6 over
-the band. A detailed route stopped after five iterations left 11,284
-violations and -504 ps of setup at SS in a GDS that was not signed off, so the
-top has no full sign-off run yet.
+Not signed off. Every level is routed to GDS and has a full sign-off run. The
+lane and the pivot partition end in SIGNOFF OPEN (run r05, run again on the
+commit of r08 with the same result). The top, on a 42 um band in a die of
+530 x 176 um, routes without violation and passes DRC, LVS, routing, clocks,
+power, structure, crossings, equivalence and its bench (run r08), and its
+remaining misses are listed in `signoff/pending`:
 
-RTL freeze is not declared: the top has not reached GDS, and two RTL changes
-are due (the assertions' start after reset, and the lane's unread
-`pivot_tag`). The die outline that the
-specification's utilization and channels yield is 530 x 162 um (85,860 um2),
-with the partitions in one row over a 28 um band and the east strip from
-x = 508.8 um kept free for the neighbour.
-
-Open items are listed in `signoff/pending`, each with its figure:
-
+- Setup at SS is -133.3 ps on 123 of 24,345 endpoints (r08). The worst path is
+  a wire buffer of a barred weak cell that the ECO round's repair inserted on a
+  `load_data` line to `u_lane3`, and the next group are lane outputs into the
+  fill multiplexer, the dispatch and the write packers. Hold is met at SS and
+  FF.
+- Slew on 31 pins at SS and capacitance on 2, from the same barred cells. The
+  ECO round now sets the dont-use list before it repairs; no run has used it yet.
+- `clk` insertion over all levels is 611.9 ps at SS against 600 ps, with the
+  lanes' registers last (r08, `scripts/clocks`).
+- The scan outputs of `u_lane3`'s chains miss the functional output budget at
+  the west edge by 54.9 ps.
+- The top's IR check puts each partition's whole power on one node at its
+  centre, which gives 34.5% of drop on VDD (listed as a `tool:` row). The top's
+  own cells drop 1.72% (VDD) and 1.66% (VSS) when the partitions' power is left
+  out (r07).
 - `gatesim` at every level: the RTL assertions judge state from the first clock
-  edge, before the registered reset reaches them. With the assertions taken
-  out of a scratch copy, both partitions' gate-level runs pass 16 of 16.
-- The lane's `pivot_tag` input is never read (`structure`).
+  edge, before the registered reset reaches them.
 - The top's own logic is 34,164 cells against a size bar of 30,000.
-- The top's placed setup slack misses the -50 ps goal (-303.5 ps after repair
-  with ideal clocks at the top against the routed partitions' views, r06).
+- The lane's `pivot_tag` input is never read (`structure`).
 - Pivots whose descriptor arrives 1 to 13 cycles before their row's first
   compare fall back to memory and miss the 10-cycle forwarding limit (12 in the
   `protocol` run).
 - The merge rate meets its goal on the sign-off seed with 0.0007 to spare; over
   25 workload seeds it is under 0.95 at 15 of them.
 
+RTL freeze is not declared. `make signoff` has not yet been run end to end
+from a clean checkout, and two RTL changes are due: the assertions' start after
+reset (`gatesim`) and the lane's unread `pivot_tag`. The RTL is unchanged since
+commit `96e28a7`. The die outline that the specification's utilization and
+channels yield is 530 x 176 um (93,280 um2), with the partitions in one row over
+a 42 um band and the east strip from x = 508.8 um kept free for the neighbour.
+
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | lane +8.8 ps, pivot +61.1 ps (signoff, final); top -162.5 ps after its clock tree (flow), -268.3 ps flat | r05, r06 |
-| Hold at FF | 8 ps uncertainty | lane +11.9 ps, pivot +6.7 ps (signoff, final) | r05 |
+| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | lane +8.8 ps, pivot +61.1 ps, top -133.3 ps (signoff, final); top placed -34.3 ps (ideal clocks) | r05, r08 |
+| Hold at FF | 8 ps uncertainty | lane +11.9 ps, pivot +6.7 ps, top +1.0 ps (signoff, final) | r05, r08 |
 | Sustained merge rate | at least 0.95 entries per lane per cycle | 0.9507 (`+test=workload +seed=1`) | testbench |
 | Dependent descriptors | measured, no target | 0.4586 (`+test=dependent +seed=2`) | testbench |
-| Cells at synthesis (logic) | plan: lane 22,000, pivot 19,000, top 10,000 | lane 28,377 (25,842), pivot 12,481 (11,838), top 36,555 (34,164) | r05, `22c4585` |
+| Cells at synthesis (logic) | plan: lane 22,000, pivot 19,000, top 10,000 | lane 28,377 (25,842), pivot 12,481 (11,838), top 36,555 (34,164) | r05, r08 |
 | SLVT share | at most 35% | lane 23.0%, pivot 0.5% (final) | r05, `scripts/check_floorplan.py` |
-| Utilization at placement | lanes 53%, pivot 52% | lane 52.2%, pivot 53.0%, top band 52.0% | r05, `scripts/check_floorplan.py` |
+| Utilization at placement | lanes 53%, pivot 52% | lane 52.2%, pivot 53.0%, top band 33.8% | r05, r08, `scripts/check_floorplan.py` |
 | Channels between partitions | at most 12 um | 8 um | `scripts/check_floorplan.py` |
 | Forwarding loop | at most 10 cycles | 8 registers; 12 late-lookup pivots fall back to memory | `scripts/loop`, coverage case monitor |
-| Clock insertion and skew | at most 600 ps (700 ps on `axi_clk`), 100 ps over all levels | lane alone 293 ps, 37 ps; pivot alone 225 ps, 26 ps (SS); all levels after the top's tree 660 ps, 123 ps (SS) | r05, r06, `scripts/clocks` |
-| Static IR drop | at most 3% (1% in a partition) | lane 0.50%, pivot 0.47% | r05 |
-| DRC, LVS | clean | lane and pivot clean | r05 |
+| Clock insertion and skew | at most 600 ps (700 ps on `axi_clk`), 100 ps over all levels | all levels on the final layouts: `clk` 611.9 ps at SS (over), `axi_clk` 553.1 ps; skew 70.8 ps (SS), 80.3 ps (FF) | r08, `scripts/clocks` |
+| Static IR drop | at most 3% (1% in a partition, 2% at the top) | lane 0.50%, pivot 0.47%; top's own cells 1.72% (partitions' power left out) | r05, r07 |
+| DRC, LVS | clean | lane, pivot and top clean | r05, r08 |
 | Line and branch coverage | at least 90% | 99.8% of lines, 99.7% of branches over 11 runs | `scripts/coverage` |
 
 The run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds
