@@ -360,6 +360,21 @@ core for a partition and over the band's rows for the top.
      - 48,960 placed
      - 7,898
      -
+   * - r09
+     - 2026-12-25
+     - ``ea6443a``
+     - top
+     - final (signoff)
+     - -61.9
+     - -1,311
+     - 78.3
+     - 0
+     - 2.7 (FF)
+     - 0
+     - 0
+     - 48,991 placed
+     - 7,874
+     -
 
 The r02 netlists are the latest synthesis of r01 (lane 28,580 cells, pivot
 partition 12,164, top 37,221), to which the floorplan adds scan flops, taps and
@@ -384,5 +399,7 @@ Records:
   routed without violation, and its first full sign-off run.
 - ``r08_top_signoff.rst``: the top rebuilt with repair at global route and an
   ECO round, its full sign-off run, and the clocks over all levels.
+- ``r09_top_eco_dont_use.rst``: the ECO round run again with the dont-use list
+  set, and the top's sign-off run in SIGNOFF OPEN.
 
 The pictures in ``pictures/`` are written by ``scripts/layout_picture.py``.

@@ -32,16 +32,16 @@ pivot,wire_length_um,65960.5
 row_update_engine,bench_cycles,14332
 row_update_engine,bench_dependent_rate,0.4586
 row_update_engine,bench_merge_rate,0.9507
-row_update_engine,cell_area_um2,7898.13
+row_update_engine,cell_area_um2,7873.59
 row_update_engine,core_area_um2,91630.7
 row_update_engine,die_area_um2,93280
 row_update_engine,excepted_endpoints,8
 row_update_engine,exceptions,8
-row_update_engine,hold_slack_ns,0.001022
+row_update_engine,hold_slack_ns,0.00272
 row_update_engine,max_delays_ns,0.5
 row_update_engine,period_ns,1
-row_update_engine,power_mw,170.558
-row_update_engine,setup_slack_ns,-0.133299
+row_update_engine,power_mw,170.57
+row_update_engine,setup_slack_ns,-0.061943
 row_update_engine,synth_cells,36555
 row_update_engine,timed_endpoints,49468
-row_update_engine,wire_length_um,556031
+row_update_engine,wire_length_um,555796

@@ -12,24 +12,22 @@ partitions. It is built in ASAP7 for a 1.0 GHz core clock at the SS corner, with
 
 ## Status
 
-Not signed off. Every level is routed to GDS and has a full sign-off run. The
-lane and the pivot partition end in SIGNOFF OPEN (run r05, run again on the
-commit of r08 with the same result). The top, on a 42 um band in a die of
-530 x 176 um, routes without violation and passes DRC, LVS, routing, clocks,
-power, structure, crossings, equivalence and its bench (run r08), and its
-remaining misses are listed in `signoff/pending`:
+Not signed off. Every level is routed to GDS and has a full sign-off run that
+ends in SIGNOFF OPEN. The lane and the pivot partition were routed in run r05
+and signed off again on the commit of r08 with the same result. The top, on a
+42 um band in a die of 530 x 176 um, routes without violation and passes DRC,
+LVS, routing, clocks, power, structure, crossings, equivalence and its bench
+(run r09). Its remaining misses are listed in `signoff/pending`:
 
-- Setup at SS is -133.3 ps on 123 of 24,345 endpoints (r08). The worst path is
-  a wire buffer of a barred weak cell that the ECO round's repair inserted on a
-  `load_data` line to `u_lane3`, and the next group are lane outputs into the
-  fill multiplexer, the dispatch and the write packers. Hold is met at SS and
-  FF.
-- Slew on 31 pins at SS and capacitance on 2, from the same barred cells. The
-  ECO round now sets the dont-use list before it repairs; no run has used it yet.
+- Setup at SS is -61.9 ps on 96 of 24,345 endpoints (r09). The worst paths run
+  from the lanes' outputs through the dispatch's outstanding-count update (18
+  levels), into the fill multiplexer and into the write packers' clock-gate
+  enables. Hold is met at SS (+5.2 ps) and FF (+2.7 ps).
+- Slew over 320 ps on 37 pins at SS, worst 368 ps (r09).
 - `clk` insertion over all levels is 611.9 ps at SS against 600 ps, with the
   lanes' registers last (r08, `scripts/clocks`).
 - The scan outputs of `u_lane3`'s chains miss the functional output budget at
-  the west edge by 54.9 ps.
+  the west edge by 57.6 ps (r09).
 - The top's IR check puts each partition's whole power on one node at its
   centre, which gives 34.5% of drop on VDD (listed as a `tool:` row). The top's
   own cells drop 1.72% (VDD) and 1.66% (VSS) when the partitions' power is left
@@ -55,8 +53,8 @@ a 42 um band and the east strip from x = 508.8 um kept free for the neighbour.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | lane +8.8 ps, pivot +61.1 ps, top -133.3 ps (signoff, final); top placed -34.3 ps (ideal clocks) | r05, r08 |
-| Hold at FF | 8 ps uncertainty | lane +11.9 ps, pivot +6.7 ps, top +1.0 ps (signoff, final) | r05, r08 |
+| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | lane +8.8 ps, pivot +61.1 ps, top -61.9 ps (signoff, final); top placed -34.3 ps (ideal clocks) | r05, r08, r09 |
+| Hold at FF | 8 ps uncertainty | lane +11.9 ps, pivot +6.7 ps, top +2.7 ps (signoff, final) | r05, r09 |
 | Sustained merge rate | at least 0.95 entries per lane per cycle | 0.9507 (`+test=workload +seed=1`) | testbench |
 | Dependent descriptors | measured, no target | 0.4586 (`+test=dependent +seed=2`) | testbench |
 | Cells at synthesis (logic) | plan: lane 22,000, pivot 19,000, top 10,000 | lane 28,377 (25,842), pivot 12,481 (11,838), top 36,555 (34,164) | r05, r08 |
@@ -66,7 +64,7 @@ a 42 um band and the east strip from x = 508.8 um kept free for the neighbour.
 | Forwarding loop | at most 10 cycles | 8 registers; 12 late-lookup pivots fall back to memory | `scripts/loop`, coverage case monitor |
 | Clock insertion and skew | at most 600 ps (700 ps on `axi_clk`), 100 ps over all levels | all levels on the final layouts: `clk` 611.9 ps at SS (over), `axi_clk` 553.1 ps; skew 70.8 ps (SS), 80.3 ps (FF) | r08, `scripts/clocks` |
 | Static IR drop | at most 3% (1% in a partition, 2% at the top) | lane 0.50%, pivot 0.47%; top's own cells 1.72% (partitions' power left out) | r05, r07 |
-| DRC, LVS | clean | lane, pivot and top clean | r05, r08 |
+| DRC, LVS | clean | lane, pivot and top clean | r05, r09 |
 | Line and branch coverage | at least 90% | 99.8% of lines, 99.7% of branches over 11 runs | `scripts/coverage` |
 
 The run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds
