@@ -829,9 +829,6 @@ Lane inputs, from the top:
    * - ``pivot_last``
      - 1
      - last entry of the pivot row
-   * - ``pivot_tag``
-     - ``TAG_W``
-     - descriptor tag
    * - ``pivot_recip_valid``
      - 1
      - pulse: reciprocal of the broadcast pivot

@@ -45,6 +45,19 @@ module broadcast
   output logic                      pivot_error_event
 );
 
+  // Assertions are judged once this module's reset has acted. From a random
+  // start the reset that reaches the module is itself random for the cycles
+  // that it takes through the synchronizer and its registers, and the state
+  // that the assertions read is not yet defined. No logic reads reset_seen,
+  // so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // STORED READS
   // A broadcast may start while its buffer still fills. While it does, the
   // last index is the next entry to be written, and reads wait there.
@@ -175,11 +188,11 @@ module broadcast
   end
 
   // PROTOCOL CHECKS
-  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     start_command |-> !active & !direct_valid)
     else $error("broadcast: BROADCAST while a broadcast is busy");
 
-  direct_when_free: assert property (@(posedge clk) disable iff (!rst_n)
+  direct_when_free: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     direct_valid & active |-> !entries_done & !reading & !data_pending & (direct_buffer == active_buffer))
     else $error("broadcast: direct entry during another broadcast");
 

@@ -68,6 +68,19 @@ module completion
   output logic                          count_overflow
 );
 
+  // Assertions are judged once this module's reset has acted. From a random
+  // start the reset that reaches the module is itself random for the cycles
+  // that it takes through the synchronizer and its registers, and the state
+  // that the assertions read is not yet defined. No logic reads reset_seen,
+  // so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam logic [3:0] EVENT_ROW_DONE = 4'd1;
   localparam logic [3:0] EVENT_ROW_ERROR = 4'd2;
   localparam logic [3:0] EVENT_REJECTED = 4'd3;
@@ -331,7 +344,7 @@ module completion
     end
   end
 
-  blocked_register: assert property (@(posedge clk) disable iff (!rst_n)
+  blocked_register: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     release_blocked == (accounting | desc_done_pending | reject_pending))
     else $error("completion: release hold register differs from its conditions");
 
@@ -384,7 +397,7 @@ module completion
   end
 
   // PROTOCOL CHECKS
-  release_in_flight: assert property (@(posedge clk) disable iff (!rst_n)
+  release_in_flight: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     accounting |-> desc_slot_busy[release_slot] & (slot_remaining != '0))
     else $error("completion: release for a descriptor that is not in flight");
 

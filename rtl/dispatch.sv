@@ -118,6 +118,19 @@ module dispatch
   output logic                                busy
 );
 
+  // Assertions are judged once this module's reset has acted. From a random
+  // start the reset that reaches the module is itself random for the cycles
+  // that it takes through the synchronizer and its registers, and the state
+  // that the assertions read is not yet defined. No logic reads reset_seen,
+  // so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam logic [1:0] JOB_MEMORY = 2'd0;
   localparam logic [1:0] JOB_CAPTURE = 2'd1;
   localparam logic [1:0] JOB_WAIT = 2'd2;
@@ -261,7 +274,7 @@ module dispatch
     end
   end
 
-  reserve_room_register: assert property (@(posedge clk) disable iff (!rst_n)
+  reserve_room_register: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     reserve_room == free_found)
     else $error("dispatch: free index register differs from the index table");
 
@@ -598,9 +611,14 @@ module dispatch
       logic [LOCAL_W-1:0] entry_local;
 
       // list entry gate
+      // The entry that the reservation will fill is written in every cycle
+      // of R_RESERVE, so that the gate's enable does not wait for the grant,
+      // which comes late in the cycle from the lanes' out_tag. The state
+      // leaves R_RESERVE only on the grant, so the last write is the granted
+      // one, and the issue stage reads only entries below lane_assigned.
       clock_gate u_list_gate (
         .clk       (clk),
-        .enable    (reserve_done & (chosen_lane == 2'(l)) & (lane_assigned[l] == 2'(t))),
+        .enable    ((resolve_state == R_RESERVE) & (chosen_lane == 2'(l)) & (lane_assigned[l] == 2'(t))),
         .test_mode (test_mode),
         .gated_clk (list_clk)
       );
@@ -769,18 +787,25 @@ module dispatch
     end
   end
 
+  // Both sums are formed ahead of the reservation's grant, which comes late
+  // in the cycle from the lanes' out_tag through the broadcast request, so
+  // that the grant only selects between them.
   for (genvar l = 0; l < LANES; l++) begin : g_outstanding
-    logic [OUTSTANDING_W-1:0] added;
     logic [OUTSTANDING_W-1:0] removed;
+    logic [OUTSTANDING_W-1:0] kept;
+    logic [OUTSTANDING_W-1:0] kept_and_added;
 
-    assign added = (reserve_done & (chosen_lane == 2'(l))) ? OUTSTANDING_W'(target_work) : '0;
     assign removed = (removal & (removal_lane == 2'(l))) ? OUTSTANDING_W'(removal_work) : '0;
+    assign kept = outstanding[l] - removed;
+    assign kept_and_added = kept + OUTSTANDING_W'(target_work);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         outstanding[l] <= '0;
+      end else if (reserve_done & (chosen_lane == 2'(l))) begin
+        outstanding[l] <= kept_and_added;
       end else begin
-        outstanding[l] <= outstanding[l] + added - removed;
+        outstanding[l] <= kept;
       end
     end
   end
@@ -907,15 +932,15 @@ module dispatch
   assign busy = (resolve_state != R_IDLE) | issue_active;
 
   // PROTOCOL CHECKS
-  response_expected: assert property (@(posedge clk) disable iff (!rst_n)
+  response_expected: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     sb_resp_valid |-> (resolve_state == R_PIVOT_RESPONSE) | (resolve_state == R_TARGET_LOOKUP))
     else $error("dispatch: scoreboard answer without a lookup");
 
-  picked_length: assert property (@(posedge clk) disable iff (!rst_n)
+  picked_length: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     reserve_done |-> (picked_len == target_len) & (picked_row == target_row))
     else $error("dispatch: picked length differs from the target's length");
 
-  release_reserved: assert property (@(posedge clk) disable iff (!rst_n)
+  release_reserved: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     release_done |-> reserved[completion_index])
     else $error("dispatch: RELEASE of an index that is not reserved");
 

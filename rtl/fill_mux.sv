@@ -39,6 +39,19 @@ module fill_mux
   output logic [TAG_W-1:0]              fill_tag
 );
 
+  // Assertions are judged once this module's reset has acted. From a random
+  // start the reset that reaches the module is itself random for the cycles
+  // that it takes through the synchronizer and its registers, and the state
+  // that the assertions read is not yet defined. No logic reads reset_seen,
+  // so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // CAPTURED LANE
   // This path runs from the lane output register to the pivot fill-port
   // register with no register between them, because the forwarding loop
@@ -133,12 +146,12 @@ module fill_mux
 
   // PROTOCOL CHECKS
   for (genvar l = 0; l < LANES; l++) begin : g_check
-    forward_owner: assert property (@(posedge clk) disable iff (!rst_n)
+    forward_owner: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
       lane_out_fwd[l] & (lane_out_valid[l] | lane_out_eor[l]) |-> capture_select[l])
       else $error("fill_mux: forwarded output from lane %0d without a capture", l);
   end
 
-  separate_fills: assert property (@(posedge clk) disable iff (!rst_n)
+  separate_fills: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     memory_valid & (|capture_select) |-> memory_buffer != capture_buffer)
     else $error("fill_mux: memory fill into the buffer of the capture");
 

@@ -34,6 +34,19 @@ module intake
   output logic               busy
 );
 
+  // Assertions are judged once this module's reset has acted. From a random
+  // start the reset that reaches the module is itself random for the cycles
+  // that it takes through the synchronizer and its registers, and the state
+  // that the assertions read is not yet defined. No logic reads reset_seen,
+  // so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int COUNT_LIMIT = MAX_TARGETS + 1;
 
   // STARTUP
@@ -236,7 +249,7 @@ module intake
   assign busy = packet_open | word_valid | held;
 
   // PROTOCOL CHECKS
-  take_when_held: assert property (@(posedge clk) disable iff (!rst_n)
+  take_when_held: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     take |-> held)
     else $error("intake: descriptor taken from an empty buffer");
 

@@ -32,7 +32,6 @@ module lane
   input  logic pivot_valid,
   input  logic [ENTRY_W-1:0] pivot_entry,
   input  logic pivot_last,
-  input  logic [TAG_W-1:0] pivot_tag,
   input  logic pivot_recip_valid,
   input  logic [VALUE_W-1:0] pivot_recip,
   input  logic pivot_error,
@@ -51,6 +50,19 @@ module lane
   output logic out_capture_valid,
   output logic out_capture_ok
 );
+
+  // Assertions are judged once this module's reset has acted. From a random
+  // start the reset that reaches the module is itself random for the cycles
+  // that it takes through the synchronizer and its registers, and the state
+  // that the assertions read is not yet defined. No logic reads reset_seen,
+  // so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   localparam int OUTPUT_LATENCY = 5;              // compare register to out_
   localparam int ARITHMETIC_LATENCY = 4;
@@ -302,21 +314,21 @@ module lane
   // LATENCY CHECKS
   // Every decision of the compare register reaches out_ exactly OUTPUT_LATENCY
   // cycles later, which the forwarding loop of captured rows depends on.
-  entry_latency: assert property (@(posedge clk) disable iff (!rst_n)
+  entry_latency: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     out_valid == $past(step_entry, OUTPUT_LATENCY))
     else $error("lane: result entry not OUTPUT_LATENCY cycles after its decision");
 
-  token_latency: assert property (@(posedge clk) disable iff (!rst_n)
+  token_latency: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     out_eor == $past(step_token, OUTPUT_LATENCY))
     else $error("lane: end-of-row token not OUTPUT_LATENCY cycles after its decision");
 
-  forward_latency: assert property (@(posedge clk) disable iff (!rst_n)
+  forward_latency: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     $past(step_forward && (step_entry || step_token), OUTPUT_LATENCY)
     |-> out_fwd && out_row == $past(step_row, OUTPUT_LATENCY)
         && (!out_valid || out_entry[ENTRY_W-1:VALUE_W] == $past(step_column, OUTPUT_LATENCY)))
     else $error("lane: captured row output not OUTPUT_LATENCY cycles after its decision");
 
-  arithmetic_latency: assert property (@(posedge clk) disable iff (!rst_n)
+  arithmetic_latency: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     arithmetic_valid == $past(step_entry && !step_passthrough, ARITHMETIC_LATENCY))
     else $error("lane: multiply-subtract result not ARITHMETIC_LATENCY cycles after its operands");
 

@@ -66,6 +66,19 @@ module lane_context
   input  logic capture_plan_hit
 );
 
+  // Assertions are judged once this module's reset has acted. From a random
+  // start the reset that reaches the module is itself random for the cycles
+  // that it takes through the synchronizer and its registers, and the state
+  // that the assertions read is not yet defined. No logic reads reset_seen,
+  // so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int SLOTS = TARGETS_PER_LANE;
   localparam int MULTIPLY_LATENCY = 3;
 
@@ -278,7 +291,7 @@ module lane_context
     product_slot <= {product_slot[MULTIPLY_LATENCY-2:0], multiply_slot};
   end
 
-  multiplier_latency: assert property (@(posedge clk) disable iff (!rst_n)
+  multiplier_latency: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     product_valid == product_pending[MULTIPLY_LATENCY-1])
     else $error("lane_context: multiplier result not MULTIPLY_LATENCY cycles after its operands");
 

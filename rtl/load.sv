@@ -39,6 +39,19 @@ module load
   output logic [1:0][ENTRY_W-1:0] write_entry
 );
 
+  // Assertions are judged once this module's reset has acted. From a random
+  // start the reset that reaches the module is itself random for the cycles
+  // that it takes through the synchronizer and its registers, and the state
+  // that the assertions read is not yet defined. No logic reads reset_seen,
+  // so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int BEAT_ENTRIES_W = ENTRIES_PER_BEAT * ENTRY_W;
   localparam int POSITION_W = 3;
 
@@ -345,7 +358,7 @@ module load
   // PROTOCOL CHECKS
   // A credit goes back only when its slot will be free before the earliest beat
   // that it can bring, so an arriving beat always finds room.
-  beat_room: assert property (@(posedge clk) disable iff (!rst_n)
+  beat_room: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     port_valid |-> !(buffer_valid[0] && buffer_valid[1]))
     else $error("load: beat arrives with both beat buffers full");
 

@@ -61,6 +61,19 @@ module merge
   output logic step_first
 );
 
+  // Assertions are judged once this module's reset has acted. From a random
+  // start the reset that reaches the module is itself random for the cycles
+  // that it takes through the synchronizer and its registers, and the state
+  // that the assertions read is not yet defined. No logic reads reset_seen,
+  // so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int SLOTS = TARGETS_PER_LANE;
   localparam int QUEUE_DEPTH = 6;                 // landed and in-flight entries per queue
   localparam int TOTAL_W = 3;
@@ -476,11 +489,11 @@ module merge
       end
     end
 
-    queue_room: assert property (@(posedge clk) disable iff (!rst_n)
+    queue_room: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
       !(queue_valid[x][QUEUE_DEPTH-1] && land_any[x] && !pop[x]))
       else $error("merge: entry lands in a full prefetch queue");
 
-    queue_total: assert property (@(posedge clk) disable iff (!rst_n)
+    queue_total: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
       total[x] <= TOTAL_W'(QUEUE_DEPTH))
       else $error("merge: more entries requested than the prefetch queue holds");
   end
@@ -682,21 +695,21 @@ module merge
 
   // PROTOCOL CHECKS
   for (genvar x = 0; x < 2; x++) begin : g_check
-    fetched_before_done: assert property (@(posedge clk) disable iff (!rst_n)
+    fetched_before_done: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
       !(pass_done && fetch_record[x] == head && !fetch_done[x]))
       else $error("merge: pass retires before its entries are fetched");
 
-    fetch_flag: assert property (@(posedge clk) disable iff (!rst_n)
+    fetch_flag: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
       record_valid[fetch_record[x]]
       |-> fetch_done[x] == (fetch_index[x] == record_count(record[fetch_record[x]], x)))
       else $error("merge: fetch flag disagrees with the fetch position");
   end
 
-  credit_limit: assert property (@(posedge clk) disable iff (!rst_n)
+  credit_limit: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     credits <= 5'(OUT_CREDITS))
     else $error("merge: more output credits than OUT_CREDITS");
 
-  compare_flags: assert property (@(posedge clk) disable iff (!rst_n)
+  compare_flags: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     queue_valid[TARGET][0] && queue_valid[PIVOT][0]
     |-> less == (target_column < pivot_column) && equal == (target_column == pivot_column))
     else $error("merge: registered compare flags disagree with the queue heads");

@@ -43,6 +43,19 @@ module packer_lane
   input  logic                     release_pop
 );
 
+  // Assertions are judged once this module's reset has acted. From a random
+  // start the reset that reaches the module is itself random for the cycles
+  // that it takes through the synchronizer and its registers, and the state
+  // that the assertions read is not yet defined. No logic reads reset_seen,
+  // so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // RESULT FIFO
   // One entry per lane output cycle, and each entry taken out returns one credit.
   typedef struct packed {
@@ -315,15 +328,15 @@ module packer_lane
   end
 
   // PROTOCOL CHECKS
-  fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     push & !pop |-> fill != (POINTER_W + 1)'(DEPTH))
     else $error("packer_lane: result FIFO overflow");
 
-  lone_token: assert property (@(posedge clk) disable iff (!rst_n)
+  lone_token: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     pop & closing & !head.has_entry & !starting |-> (base_count == LEN_W'(MAX_LEN)) | (base_mask != '0))
     else $error("packer_lane: token after a complete beat, so the row's last beat was already sent");
 
-  grant_when_full: assert property (@(posedge clk) disable iff (!rst_n)
+  grant_when_full: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     beat_grant |-> beat_ready)
     else $error("packer_lane: grant without a beat");
 

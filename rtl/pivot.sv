@@ -38,14 +38,30 @@ module pivot
   output logic               pivot_valid,
   output logic [ENTRY_W-1:0] pivot_entry,
   output logic               pivot_last,
-  output logic [TAG_W-1:0]   pivot_tag,
   output logic               pivot_recip_valid,
   output logic [VALUE_W-1:0] pivot_recip,
   output logic               pivot_error,
   output logic               pivot_error_event
 );
 
+  // Assertions are judged once this module's reset has acted. From a random
+  // start the reset that reaches the module is itself random for the cycles
+  // that it takes through the synchronizer and its registers, and the state
+  // that the assertions read is not yet defined. No logic reads reset_seen,
+  // so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int ADDRESS_W = $clog2(MAX_LEN);
+
+  // The broadcast's descriptor tag, which the lanes do not need, since they
+  // take broadcasts in command order. Only the assertion below reads it.
+  logic [TAG_W-1:0] pivot_tag;
 
   // RESET PORT REGISTER
   logic partition_rst_n;
@@ -244,7 +260,7 @@ module pivot
   assign scan_out = '0;
 
   // FORWARDING LATENCY CHECK
-  direct_latency: assert property (@(posedge clk) disable iff (!rst_n)
+  direct_latency: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     direct_valid |=> pivot_valid & (pivot_entry == $past(entry)) & (pivot_tag == $past(direct_tag)))
     else $error("pivot: direct entry not in the broadcast register one cycle after the fill port register");
 

@@ -77,6 +77,19 @@ module pivot_control
   input  logic                        fill_buffer
 );
 
+  // Assertions are judged once this module's reset has acted. From a random
+  // start the reset that reaches the module is itself random for the cycles
+  // that it takes through the synchronizer and its registers, and the state
+  // that the assertions read is not yet defined. No logic reads reset_seen,
+  // so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam logic [1:0] JOB_MEMORY = 2'd0;
   localparam logic [1:0] JOB_CAPTURE = 2'd1;
   localparam logic [1:0] JOB_WAIT = 2'd2;
@@ -402,7 +415,7 @@ module pivot_control
     end
   end
 
-  pivot_hold_phase: assert property (@(posedge clk) disable iff (!rst_n)
+  pivot_hold_phase: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     pivot_hold == (capture_valid & ((c_phase == C_ANSWER) | (c_phase == C_ARMED))
                    & (reader_gap != '0) & !reader_gap[TAG_W-1]))
     else $error("pivot_control: pivot read hold does not follow the capture phase");
@@ -505,7 +518,7 @@ module pivot_control
     end
   end
 
-  capture_select_phase: assert property (@(posedge clk) disable iff (!rst_n)
+  capture_select_phase: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     capture_select == (capture_phase ? LANES'(1) << c_lane : '0))
     else $error("pivot_control: fill select does not follow the capture phase");
 
@@ -522,15 +535,15 @@ module pivot_control
   end
 
   // PROTOCOL CHECKS
-  push_when_ready: assert property (@(posedge clk) disable iff (!rst_n)
+  push_when_ready: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     job_push |-> !next_valid)
     else $error("pivot_control: job pushed into a full slot");
 
-  direct_is_head: assert property (@(posedge clk) disable iff (!rst_n)
+  direct_is_head: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     capture_direct_start |-> (queue_count != '0) & (broadcast_tag == c_tag) & !broadcast_grant)
     else $error("pivot_control: direct fill for a descriptor that is not next to broadcast");
 
-  separate_buffers: assert property (@(posedge clk) disable iff (!rst_n)
+  separate_buffers: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     capture_valid & memory_valid |-> c_buffer != m_buffer)
     else $error("pivot_control: capture and memory read fill one staging buffer");
 

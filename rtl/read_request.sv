@@ -57,6 +57,19 @@ module read_request
   output logic                          chunk_buffer
 );
 
+  // Assertions are judged once this module's reset has acted. From a random
+  // start the reset that reaches the module is itself random for the cycles
+  // that it takes through the synchronizer and its registers, and the state
+  // that the assertions read is not yet defined. No logic reads reset_seen,
+  // so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // REQUESTER STATE
   // Each requester keeps its row's region, the next beat and the entries not
   // yet requested. Counting entries down avoids dividing lengths by five.
@@ -353,11 +366,20 @@ module read_request
     end
 
     // A push lands behind the entries that remain after this cycle's shift.
+    // That place is written in every cycle of an open reservation on this
+    // lane, so that the write does not wait for the push, which comes late in
+    // the cycle from the lanes' out_tag through dispatch's grant. The place
+    // lies behind the queue's entries and is read only once the push counts
+    // it, and the push's own cycle writes it last.
+    logic push_open_here;
+
+    assign push_open_here = push_open & (push_lane == 2'(l));
+
     for (genvar q = 0; q < PENDING; q++) begin : g_queue
       logic write_here;
       logic shift_here;
 
-      assign write_here = push_here & (count_after_pop == PENDING_W'(q));
+      assign write_here = push_open_here & (count_after_pop == PENDING_W'(q));
       assign shift_here = start[l] & (q < PENDING - 1);
 
       always_ff @(posedge clk) begin
@@ -398,7 +420,7 @@ module read_request
     assign current_local[l] = target_local;
     assign current_tag[l] = target_tag;
 
-    queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    queue_overflow: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
       push_here |-> count_after_pop != PENDING_W'(PENDING))
       else $error("read_request: lane read queue overflow");
   end

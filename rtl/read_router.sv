@@ -51,6 +51,19 @@ module read_router
   output logic                   pivot_beat_done
 );
 
+  // Assertions are judged once this module's reset has acted. From a random
+  // start the reset that reaches the module is itself random for the cycles
+  // that it takes through the synchronizer and its registers, and the state
+  // that the assertions read is not yet defined. No logic reads reset_seen,
+  // so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam logic [2:0] DEST_PIVOT = 3'(LANES);
   localparam int CHUNK_W = 3 + 1 + SLOT_W + LOCAL_W + 1 + 3 + 1;
 
@@ -185,7 +198,7 @@ module read_router
       end
     end
 
-    credit_overrun: assert property (@(posedge clk) disable iff (!rst_n)
+    credit_overrun: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
       credit[l] <= 2'(LOAD_CREDITS))
       else $error("read_router: lane %0d returned more load credits than it had", l);
   end
@@ -419,11 +432,11 @@ module read_router
   end
 
   // PROTOCOL CHECKS
-  beat_expected: assert property (@(posedge clk) disable iff (!rst_n)
+  beat_expected: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     accept |-> chunk_count != '0)
     else $error("read_router: read beat with no request outstanding");
 
-  chunk_length: assert property (@(posedge clk) disable iff (!rst_n)
+  chunk_length: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     accept |-> row_rdata_last == (second_beat | !head.two))
     else $error("read_router: row_rdata_last does not match the requested beat count");
 

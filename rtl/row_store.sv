@@ -21,6 +21,19 @@ module row_store
   output logic [BANKS-1:0][ENTRY_W-1:0] read_entry   // data of the reads issued two cycles earlier
 );
 
+  // Assertions are judged once this module's reset has acted. From a random
+  // start the reset that reaches the module is itself random for the cycles
+  // that it takes through the synchronizer and its registers, and the state
+  // that the assertions read is not yet defined. No logic reads reset_seen,
+  // so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // BANK INPUT REGISTERS
   // Reads reach a fill pair only once it is complete, so they never meet a write.
   logic [BANKS-1:0] bank_enable;
@@ -52,7 +65,7 @@ module row_store
     end
   end
 
-  read_write_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  read_write_apart: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     !(|(read_valid & write_here)))
     else $error("row_store: read and write of one bank in the same cycle");
 

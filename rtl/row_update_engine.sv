@@ -66,6 +66,19 @@ module row_update_engine
   output logic [12:0]  scan_out
 );
 
+  // Assertions are judged once this module's reset has acted. From a random
+  // start the reset that reaches the module is itself random for the cycles
+  // that it takes through the synchronizer and its registers, and the state
+  // that the assertions read is not yet defined. No logic reads reset_seen,
+  // so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // RESETS
   // Each partition gets the synchronized reset through one register of its own.
   logic             core_rst_n;
@@ -147,7 +160,6 @@ module row_update_engine
   logic               pivot_valid;
   logic [ENTRY_W-1:0] pivot_entry;
   logic               pivot_last;
-  logic [TAG_W-1:0]   pivot_tag;
   logic               pivot_recip_valid;
   logic [VALUE_W-1:0] pivot_recip;
   logic               pivot_error;
@@ -178,7 +190,6 @@ module row_update_engine
     .pivot_valid       (pivot_valid),
     .pivot_entry       (pivot_entry),
     .pivot_last        (pivot_last),
-    .pivot_tag         (pivot_tag),
     .pivot_recip_valid (pivot_recip_valid),
     .pivot_recip       (pivot_recip),
     .pivot_error       (pivot_error),
@@ -221,7 +232,6 @@ module row_update_engine
     .pivot_valid       (pivot_valid),
     .pivot_entry       (pivot_entry),
     .pivot_last        (pivot_last),
-    .pivot_tag         (pivot_tag),
     .pivot_recip_valid (pivot_recip_valid),
     .pivot_recip       (pivot_recip),
     .pivot_error       (pivot_error),
@@ -264,7 +274,6 @@ module row_update_engine
     .pivot_valid       (pivot_valid),
     .pivot_entry       (pivot_entry),
     .pivot_last        (pivot_last),
-    .pivot_tag         (pivot_tag),
     .pivot_recip_valid (pivot_recip_valid),
     .pivot_recip       (pivot_recip),
     .pivot_error       (pivot_error),
@@ -307,7 +316,6 @@ module row_update_engine
     .pivot_valid       (pivot_valid),
     .pivot_entry       (pivot_entry),
     .pivot_last        (pivot_last),
-    .pivot_tag         (pivot_tag),
     .pivot_recip_valid (pivot_recip_valid),
     .pivot_recip       (pivot_recip),
     .pivot_error       (pivot_error),
@@ -357,7 +365,6 @@ module row_update_engine
     .pivot_valid       (pivot_valid),
     .pivot_entry       (pivot_entry),
     .pivot_last        (pivot_last),
-    .pivot_tag         (pivot_tag),
     .pivot_recip_valid (pivot_recip_valid),
     .pivot_recip       (pivot_recip),
     .pivot_error       (pivot_error),
@@ -937,7 +944,7 @@ module row_update_engine
   // FORWARDING LOOP CHECK
   // A directly forwarded entry passes the pivot fill-port register (7) and the
   // broadcast register (8), so it is on the pivot_ wires two cycles later.
-  forwarding_latency: assert property (@(posedge clk) disable iff (!rst_n)
+  forwarding_latency: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     $past(fill_valid & fill_direct, 2) |-> pivot_valid & (pivot_entry == $past(fill_entry, 2)))
     else $error("row_update_engine: forwarded entry not on the pivot broadcast two cycles after the lane output");
 

@@ -22,6 +22,19 @@ module scoreboard
   output logic [1:0]         response_state
 );
 
+  // Assertions are judged once this module's reset has acted. From a random
+  // start the reset that reaches the module is itself random for the cycles
+  // that it takes through the synchronizer and its registers, and the state
+  // that the assertions read is not yet defined. No logic reads reset_seen,
+  // so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // ENTRIES
   // Entry lane * IN_FLIGHT + local answers to index {lane, local}, which
   // leaves gaps in the index space when IN_FLIGHT is not a power of two.
@@ -133,11 +146,11 @@ module scoreboard
   end
 
   // PROTOCOL CHECKS
-  single_match: assert property (@(posedge clk) disable iff (!rst_n)
+  single_match: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     search_valid |-> $onehot0(match))
     else $error("scoreboard: a row is held by two entries");
 
-  reserve_free_entry: assert property (@(posedge clk) disable iff (!rst_n)
+  reserve_free_entry: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     reserve_command |-> !(|(entry_valid & entry_selected)))
     else $error("scoreboard: RESERVE of an entry in use");
 

@@ -46,6 +46,19 @@ module staging
   output logic [1:0]                 buffer_free
 );
 
+  // Assertions are judged once this module's reset has acted. From a random
+  // start the reset that reaches the module is itself random for the cycles
+  // that it takes through the synchronizer and its registers, and the state
+  // that the assertions read is not yet defined. No logic reads reset_seen,
+  // so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // FILL POINTERS
   // A pointer holds the next entry index while its buffer fills and the index
   // of the last entry afterwards, which is the length the broadcast reads.
@@ -218,17 +231,17 @@ module staging
       end
     end
 
-    claim_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    claim_overflow: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
       claim_here & !done_here |-> !(&claim_count[b]))
       else $error("staging: claim count overflow");
 
-    broadcast_unclaimed: assert property (@(posedge clk) disable iff (!rst_n)
+    broadcast_unclaimed: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
       done_here & !claim_here |-> claim_count[b] != '0)
       else $error("staging: broadcast of a buffer with no claim");
   end
 
   // PROTOCOL CHECKS
-  empty_after_entries: assert property (@(posedge clk) disable iff (!rst_n)
+  empty_after_entries: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     fill_empty |-> !filling[fill_buffer])
     else $error("staging: fill_empty after entries of the same fill");
 

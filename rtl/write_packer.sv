@@ -36,6 +36,19 @@ module write_packer
   input  logic [LANES-1:0]              release_pop
 );
 
+  // Assertions are judged once this module's reset has acted. From a random
+  // start the reset that reaches the module is itself random for the cycles
+  // that it takes through the synchronizer and its registers, and the state
+  // that the assertions read is not yet defined. No logic reads reset_seen,
+  // so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // LANES
   logic [LANES-1:0]                             beat_ready;
   logic [LANES-1:0][DATA_W-1:0]                 beat_data;
@@ -74,7 +87,7 @@ module write_packer
       .release_pop           (release_pop[l])
     );
 
-    lane_index: assert property (@(posedge clk) disable iff (!rst_n)
+    lane_index: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
       lane_out_valid[l] | lane_out_eor[l] |-> lane_out_index[l][INDEX_W-1 -: 2] == 2'(l))
       else $error("write_packer: lane %0d output carries another lane's index", l);
   end
@@ -233,7 +246,7 @@ module write_packer
   end
 
   // PROTOCOL CHECKS
-  beat_limit: assert property (@(posedge clk) disable iff (!rst_n)
+  beat_limit: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
     row_wr_valid |-> write_beat_address[4:0] < 5'd26)
     else $error("write_packer: more than 26 beats in one row");
 

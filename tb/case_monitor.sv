@@ -544,5 +544,5 @@ bind row_update_engine case_monitor u_case_monitor (
   .capture_end_empty_error (capture_end_empty_error),
   .memory_hold             (memory_hold),
   .pivot_valid             (pivot_valid),
-  .pivot_tag               (pivot_tag)
+  .pivot_tag               (u_pivot.pivot_tag)
 );

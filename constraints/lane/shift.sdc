@@ -20,7 +20,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
-set_load 4 [all_outputs]
+# An output drives the top's wire up to its first repeater in the band,
+# which reached 25 to 35 fF on the far lanes' ports, so the port buffers
+# are sized for 20 fF.
+set_load 20 [all_outputs]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

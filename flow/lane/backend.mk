@@ -7,9 +7,11 @@ export CORNER_REPORT_TCL = $(FLOW_ROOT)/flow/cts/report_corners.tcl
 
 # CLOCK TREE
 # A BUFx12 tree with its wires estimated on M5, where the platform's default
-# estimate is 51 ohm/um and M5 has 19. The macros' clock pins join the
-# register tree after it is built (PRE_CTS_TCL, POST_CTS_TCL).
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# estimate is 51 ohm/um and M5 has 19. The buffers are SLVT, as in the top,
+# since the partition's insertion adds to the top's spine in the all-level
+# insertion limit. The macros' clock pins join the register tree after it
+# is built (PRE_CTS_TCL, POST_CTS_TCL).
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export CLOCK_WIRE_LAYER = M5
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/cts/before_tree.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/cts/after_tree.tcl

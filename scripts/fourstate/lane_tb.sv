@@ -28,7 +28,6 @@ module lane_tb;
   logic         pivot_valid = 1'b0;
   logic [47:0]  pivot_entry = '0;
   logic         pivot_last = 1'b0;
-  logic [3:0]   pivot_tag = '0;
   logic         pivot_recip_valid = 1'b0;
   logic [31:0]  pivot_recip = '0;
   logic         pivot_error = 1'b0;
@@ -71,7 +70,6 @@ module lane_tb;
     .pivot_valid       (pivot_valid),
     .pivot_entry       (pivot_entry),
     .pivot_last        (pivot_last),
-    .pivot_tag         (pivot_tag),
     .pivot_recip_valid (pivot_recip_valid),
     .pivot_recip       (pivot_recip),
     .pivot_error       (pivot_error),
@@ -193,7 +191,6 @@ module lane_tb;
     pivot_valid <= 1'b1;
     pivot_entry <= entry;
     pivot_last <= last;
-    pivot_tag <= 4'd0;
     @(posedge clk);
     pivot_valid <= 1'b0;
     pivot_last <= 1'b0;

@@ -40,7 +40,6 @@ module pivot_tb;
   logic        pivot_valid;
   logic [47:0] pivot_entry;
   logic        pivot_last;
-  logic [3:0]  pivot_tag;
   logic        pivot_recip_valid;
   logic [31:0] pivot_recip;
   logic        pivot_error;
@@ -77,7 +76,6 @@ module pivot_tb;
     .pivot_valid       (pivot_valid),
     .pivot_entry       (pivot_entry),
     .pivot_last        (pivot_last),
-    .pivot_tag         (pivot_tag),
     .pivot_recip_valid (pivot_recip_valid),
     .pivot_recip       (pivot_recip),
     .pivot_error       (pivot_error),
@@ -127,7 +125,6 @@ module pivot_tb;
       known("sb_bcast_busy", sb_bcast_busy, clk_edge + 1);
       known("pivot_valid", pivot_valid, clk_edge + 1);
       known("pivot_last", pivot_last, clk_edge + 1);
-      known("pivot_tag", pivot_tag, clk_edge + 1);
       known("pivot_recip_valid", pivot_recip_valid, clk_edge + 1);
       known("pivot_error", pivot_error, clk_edge + 1);
       known("pivot_error_event", pivot_error_event, clk_edge + 1);

@@ -44,7 +44,6 @@ module lane_tb;
   logic pivot_valid = 1'b0;
   logic [ENTRY_W-1:0] pivot_entry = '0;
   logic pivot_last = 1'b0;
-  logic [TAG_W-1:0] pivot_tag = '0;
   logic pivot_recip_valid = 1'b0;
   logic [VALUE_W-1:0] pivot_recip = '0;
   logic pivot_error = 1'b0;
@@ -87,7 +86,6 @@ module lane_tb;
     .pivot_valid       (pivot_valid),
     .pivot_entry       (pivot_entry),
     .pivot_last        (pivot_last),
-    .pivot_tag         (pivot_tag),
     .pivot_recip_valid (pivot_recip_valid),
     .pivot_recip       (pivot_recip),
     .pivot_error       (pivot_error),
@@ -478,7 +476,6 @@ module lane_tb;
       pivot_valid <= 1'b1;
       pivot_entry <= stimulus[base + i][ENTRY_W-1:0];
       pivot_last <= i == length - 1;
-      pivot_tag <= TAG_W'(tag);
       pivot_recip_valid <= 1'b0;
       if (i == recip_after + 1) begin
         pivot_recip_valid <= 1'b1;

@@ -44,13 +44,17 @@ module pivot_tb;
   logic               pivot_valid;
   logic [ENTRY_W-1:0] pivot_entry;
   logic               pivot_last;
-  logic [TAG_W-1:0]   pivot_tag;
   logic               pivot_recip_valid;
   logic [VALUE_W-1:0] pivot_recip;
   logic               pivot_error;
   logic               pivot_error_event;
 
   pivot dut (.*);
+
+  // The broadcast's tag is no port of the pivot partition, since the lanes
+  // take broadcasts in command order; this bench checks it inside.
+  logic [TAG_W-1:0] pivot_tag;
+  assign pivot_tag = dut.pivot_tag;
 
   // FAILURES
   int failures = 0;
