@@ -32,11 +32,14 @@ export CTS_SNAPSHOTS = 1
 # add (RSZ-0060), so the top repairs to 4 ps here and to the ECO margin after
 # detailed routing.
 export HOLD_SLACK_MARGIN = 4
-# Slew repair before routing aims 20% under the 320 ps limit: the extracted
-# routes of the band's long placement buffers read up to 15% above the
-# estimate, and in r09 left 37 pins over the limit that the ECO round's
-# repair_design, which sees no wire load there (EST-0027), did not mend.
-export SLEW_MARGIN = 20
+# Slew repair at global route aims 10% under the 320 ps limit
+# (before_global_route.tcl), where the estimate follows the global routes: in
+# r09 the extracted routes of the band's long placement buffers read up to 15%
+# over the estimate and left 37 pins over the limit, which the ECO round's
+# repair_design, seeing no wire load there (EST-0027), did not mend. The same
+# margin at placement had repair buffer 930 nets, some of them far from their
+# ports, and left setup at -174 ps after the tree (r10, not kept).
+export GRT_SLEW_MARGIN = 10
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/row_update_engine/before_global_route.tcl

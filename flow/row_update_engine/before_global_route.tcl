@@ -58,3 +58,9 @@ foreach net [$block getNets] {
   }
 }
 puts "before_global_route: $cleared nets take the default rule"
+
+# SLEW MARGIN
+# The flow's repair after global route reads SLEW_MARGIN; placement's repair
+# runs without one (backend.mk).
+set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
+puts "before_global_route: slew repair with a $::env(SLEW_MARGIN)% margin"
