@@ -375,6 +375,81 @@ core for a partition and over the band's rows for the top.
      - 48,991 placed
      - 7,874
      -
+   * - r10
+     - 2026-12-25
+     - ``eec96c4``
+     - lane
+     - final (signoff)
+     - +5.3
+     - 0
+     - +108.5
+     - 0
+     - 3.6 (FF)
+     - 0
+     - 0
+     - 32,375 placed
+     - 4,451
+     -
+   * - r10
+     - 2026-12-25
+     - ``eec96c4``
+     - pivot
+     - final (signoff)
+     - +67.6
+     - 0
+     - +172.5
+     - 0
+     - 2.9 (FF)
+     - 0
+     - 0
+     - 13,736 placed
+     - 2,085
+     -
+   * - r10
+     - 2026-12-25
+     - ``eec96c4``
+     - top
+     - clock tree (flow), diverged placement
+     - -174.0
+     - -940
+     - -39.7
+     - -40
+     - 0.6 (FF)
+     -
+     - not run
+     - 36,917 (synthesis)
+     -
+     -
+   * - r10
+     - 2026-12-25
+     - ``b0644ea``
+     - top
+     - global route (flow), diverged placement
+     - -116.3
+     - -1,750
+     - -35.6
+     - -36
+     - -20.8 (FF)
+     - 0
+     - not run
+     -
+     -
+     -
+   * - r10
+     - 2026-12-25
+     - ``8949d3f``
+     - top
+     - clock tree (flow), virtual timing-driven repair
+     - -186.8
+     - -65,438
+     - -79.1
+     - -185
+     - -1.8 (FF)
+     -
+     - not run
+     -
+     -
+     -
 
 The r02 netlists are the latest synthesis of r01 (lane 28,580 cells, pivot
 partition 12,164, top 37,221), to which the floorplan adds scan flops, taps and
@@ -401,5 +476,8 @@ Records:
   ECO round, its full sign-off run, and the clocks over all levels.
 - ``r09_top_eco_dont_use.rst``: the ECO round run again with the dont-use list
   set, and the top's sign-off run in SIGNOFF OPEN.
+- ``r10_clean_build.rst``: both partitions built from a clean checkout after the
+  RTL changes (lane SIGNOFF PASS), and three top builds stopped on their
+  placement.
 
 The pictures in ``pictures/`` are written by ``scripts/layout_picture.py``.

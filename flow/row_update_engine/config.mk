@@ -35,11 +35,6 @@ export MAX_ROUTING_LAYER = M7
 export SCAN_CHAINS = 10:clk 11:clk 12:axi_clk
 export SCAN_ASYNC_PORTS = rst_n axi_rst_n
 export PLACE_DENSITY = 0.55
-# Timing-driven placement repairs virtually, and repair after placement
-# buffers the final positions. In the first run on commit b0644ea, global
-# placement kept its second timing-driven repair (3,774 cells added, 3,838
-# removed at overflow 0.19) and then diverged: HPWL rose from 427,000 to
-# 888,000 um in its last 70 iterations, global route needed twice r09's
-# wirelength, and buffer chains zigzagged along the band (a trace port's last
-# buffer 320 um west of its port).
-export GPL_KEEP_OVERFLOW = 0
+# Global placement takes steps of at most 1.03 times the last (the flow's
+# default is 1.05).
+export MAX_PLACE_STEP_COEF = 1.03

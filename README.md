@@ -12,42 +12,53 @@ partitions. It is built in ASAP7 for a 1.0 GHz core clock at the SS corner, with
 
 ## Status
 
-Not signed off. Every level is routed to GDS and has a full sign-off run that
-ends in SIGNOFF OPEN. The lane and the pivot partition were routed in run r05
-and signed off again on the commit of r08 with the same result. The top, on a
-42 um band in a die of 530 x 176 um, routes without violation and passes DRC,
-LVS, routing, clocks, power, structure, crossings, equivalence and its bench
-(run r09). Its remaining misses are listed in `signoff/pending`:
+Not signed off. The lane partition passes sign-off (SIGNOFF PASS, run r10,
+built from a clean checkout). The pivot partition passes every check but
+`structure`, which finds two inputs that it no longer reads (listed in
+`signoff/pending`, run r10). The top has no routed layout of the current RTL:
+its last routed layout and sign-off run (r09) are of the RTL before commit
+`eec96c4`, and the three top builds of r10 were stopped before detailed routing
+ended (see `runs/r10_clean_build.rst`).
 
-- Setup at SS is -61.9 ps on 96 of 24,345 endpoints (r09). The worst paths run
-  from the lanes' outputs through the dispatch's outstanding-count update (18
-  levels), into the fill multiplexer and into the write packers' clock-gate
-  enables. Hold is met at SS (+5.2 ps) and FF (+2.7 ps).
-- Slew over 320 ps on 37 pins at SS, worst 368 ps (r09).
-- `clk` insertion over all levels is 611.9 ps at SS against 600 ps, with the
-  lanes' registers last (r08, `scripts/clocks`).
-- The scan outputs of `u_lane3`'s chains miss the functional output budget at
-  the west edge by 57.6 ps (r09).
-- The top's IR check puts each partition's whole power on one node at its
-  centre, which gives 34.5% of drop on VDD (listed as a `tool:` row). The top's
-  own cells drop 1.72% (VDD) and 1.66% (VSS) when the partitions' power is left
-  out (r07).
-- `gatesim` at every level: the RTL assertions judge state from the first clock
-  edge, before the registered reset reaches them.
-- The top's own logic is 34,164 cells against a size bar of 30,000.
-- The lane's `pivot_tag` input is never read (`structure`).
+The RTL changes of commit `eec96c4` (each bench log unchanged):
+
+- The dispatch's outstanding counts and lane lists and the read request's
+  queues no longer wait for the reservation's grant, which comes late from the
+  lanes' `out_tag`; these paths missed setup by up to 61.9 ps in r09.
+- Every assertion waits until its module's reset has acted, so the gate-level
+  runs from random and all-ones starts pass (lane and pivot, r10).
+- `pivot_tag` left the lane's inputs and the pivot partition's outputs.
+
+Open, with the run that measured each:
+
+- The top's placement (r10): with this RTL, global placement diverged at its
+  end (HPWL from 427,000 to 888,000 um) right after the timing-driven repair
+  that it keeps; with that repair made virtual it converged, but the repair
+  after placement then chained the core reset's loads and setup after the tree
+  read -186.8 ps at SS. With the placer's step bound at 1.03 instead (commit
+  `MAX_PLACE_STEP_COEF`), it converged to an HPWL of 417,000 um and setup after
+  the tree read -3.3 ps at SS on two scan inputs of `u_lane3` (r11, under way).
+- The scan ports of `u_lane3`'s chains cross the band from and to the west edge
+  within the functional budget of 500 ps, and missed it in every top build
+  (-57.6 ps in r09, about -180 ps after the tree in r10).
+- The top's misses of r09 in `signoff/pending` (setup -61.9 ps, slew on 37
+  pins, IR as a `tool:` row, size 34,164 cells against 30,000, `clk` insertion
+  611.9 ps over all levels) describe the old RTL's layout.
 - Pivots whose descriptor arrives 1 to 13 cycles before their row's first
   compare fall back to memory and miss the 10-cycle forwarding limit (12 in the
   `protocol` run).
 - The merge rate meets its goal on the sign-off seed with 0.0007 to spare; over
   25 workload seeds it is under 0.95 at 15 of them.
 
-RTL freeze is not declared. `make signoff` has not yet been run end to end
-from a clean checkout, and two RTL changes are due: the assertions' start after
-reset (`gatesim`) and the lane's unread `pivot_tag`. The RTL is unchanged since
-commit `96e28a7`. The die outline that the specification's utilization and
-channels yield is 530 x 176 um (93,280 um2), with the partitions in one row over
-a 42 um band and the east strip from x = 508.8 um kept free for the neighbour.
+RTL freeze is not declared: the pivot partition's unread `fill_tag` and
+`sb_tag` inputs are to go, and the top is not yet routed with this RTL.
+`make signoff` was started from a clean checkout (r10): it built both
+partitions to GDS and their views, and its top build was stopped at the
+placement above, so its sign-off and own-check steps did not run. The
+partitions' sign-off runs of r10 were started by hand on that build. The die outline that the
+specification's utilization and channels yield is 530 x 176 um (93,280 um2),
+with the partitions in one row over a 42 um band and the east strip from
+x = 508.8 um kept free for the neighbour.
 
 ## Targets and results
 
