@@ -450,6 +450,36 @@ core for a partition and over the band's rows for the top.
      -
      -
      -
+   * - r11
+     - 2026-12-26
+     - ``4c37ae6``
+     - top
+     - clock tree (flow)
+     - -3.3
+     - -5.8
+     - +125.4
+     - 0
+     - 2.2 (FF)
+     -
+     - not run
+     - 36,917 (synthesis)
+     -
+     -
+   * - r11
+     - 2026-12-26
+     - ``4c37ae6``
+     - top
+     - global route (flow)
+     - -2.2
+     - -2.2
+     - +103.5
+     - 0
+     - -7.3 (FF)
+     - 0
+     - not run
+     -
+     -
+     -
 
 The r02 netlists are the latest synthesis of r01 (lane 28,580 cells, pivot
 partition 12,164, top 37,221), to which the floorplan adds scan flops, taps and
@@ -479,5 +509,7 @@ Records:
 - ``r10_clean_build.rst``: both partitions built from a clean checkout after the
   RTL changes (lane SIGNOFF PASS), and three top builds stopped on their
   placement.
+- ``r11_top_step_bound.rst``: the top with global placement's step bound at
+  1.03, which converges on the new netlist.
 
 The pictures in ``pictures/`` are written by ``scripts/layout_picture.py``.

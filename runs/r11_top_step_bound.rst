@@ -1,0 +1,53 @@
+=======================================================
+r11: the top with global placement's step bound at 1.03
+=======================================================
+
+The top was built from synthesis with the flow of commit ``4c37ae6`` (8
+threads), whose only change to the top against ``b0644ea`` is
+``MAX_PLACE_STEP_COEF = 1.03`` in place of the flow's 1.05, with the timing-
+driven repair that global placement keeps as before. It read the partitions of
+r10. This is a trial build in its own build folder, not a ``make signoff``
+run.
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r09 (old RTL)
+     - r10, attempts 1 and 2 (same placement)
+     - r11
+   * - HPWL at the end of global placement
+     - 424,700 um
+     - 888,200 um (diverged)
+     - 417,300 um
+   * - slew violations found by the repair after placement
+     - 1
+     - 1,018
+     - 5
+   * - HPWL after detailed placement
+     - 435,500 um
+     - 879,300 um
+     - 428,900 um
+   * - setup at SS after the tree (flow)
+     - -9.3 ps (r08)
+     - -174.0 ps (attempt 1), -176.9 ps (2)
+     - -3.3 ps, 2 endpoints
+   * - global route wirelength
+     - 642,388 um
+     - 1,265,958 um
+     - 639,820 um
+   * - setup at SS after repair at global route (flow)
+     - -27.5 ps (r08)
+     - -116.3 ps
+     - -2.2 ps, 1 endpoint (``scan_out[6]``)
+   * - hold at FF after repair at global route (flow)
+     - -9.8 ps (r07)
+     - -20.8 ps
+     - -7.3 ps, 3 endpoints
+
+The smaller step lets the placer absorb the buffers of its second
+timing-driven repair (at overflow 0.19) without the growth in HPWL that ended
+the first attempt of r10.

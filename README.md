@@ -35,8 +35,8 @@ Open, with the run that measured each:
   end (HPWL from 427,000 to 888,000 um) right after the timing-driven repair
   that it keeps; with that repair made virtual it converged, but the repair
   after placement then chained the core reset's loads and setup after the tree
-  read -186.8 ps at SS. With the placer's step bound at 1.03 instead (commit
-  `MAX_PLACE_STEP_COEF`), it converged to an HPWL of 417,000 um and setup after
+  read -186.8 ps at SS. With the placer's step bound at 1.03 instead
+  (`MAX_PLACE_STEP_COEF`), it converged to an HPWL of 417,000 um and setup after
   the tree read -3.3 ps at SS on two scan inputs of `u_lane3` (r11, under way).
 - The scan ports of `u_lane3`'s chains cross the band from and to the west edge
   within the functional budget of 500 ps, and missed it in every top build
@@ -64,18 +64,18 @@ x = 508.8 um kept free for the neighbour.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | lane +8.8 ps, pivot +61.1 ps, top -61.9 ps (signoff, final); top placed -34.3 ps (ideal clocks) | r05, r08, r09 |
-| Hold at FF | 8 ps uncertainty | lane +11.9 ps, pivot +6.7 ps, top +2.7 ps (signoff, final) | r05, r09 |
+| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | lane +5.3 ps, pivot +67.6 ps (signoff, final); top -61.9 ps on the old RTL (signoff, final), -2.2 ps after repair at global route on this RTL (flow) | r10, r09, r11 |
+| Hold at FF | 8 ps uncertainty | lane +3.6 ps, pivot +2.9 ps (signoff, final); top +2.7 ps on the old RTL | r10, r09 |
 | Sustained merge rate | at least 0.95 entries per lane per cycle | 0.9507 (`+test=workload +seed=1`) | testbench |
 | Dependent descriptors | measured, no target | 0.4586 (`+test=dependent +seed=2`) | testbench |
-| Cells at synthesis (logic) | plan: lane 22,000, pivot 19,000, top 10,000 | lane 28,377 (25,842), pivot 12,481 (11,838), top 36,555 (34,164) | r05, r08 |
-| SLVT share | at most 35% | lane 23.0%, pivot 0.5% (final) | r05, `scripts/check_floorplan.py` |
-| Utilization at placement | lanes 53%, pivot 52% | lane 52.2%, pivot 53.0%, top band 33.8% | r05, r08, `scripts/check_floorplan.py` |
+| Cells at synthesis (logic) | plan: lane 22,000, pivot 19,000, top 10,000 | lane 28,193 (25,681), pivot 12,305 (11,664), top 36,917 (34,527) | r10, r11 |
+| SLVT share | at most 35% | lane 25.4%, pivot 2.6% (final) | r10, `scripts/check_floorplan.py` |
+| Utilization at placement | lanes 53%, pivot 52% | lane 52.1%, pivot 52.6%; top band 33.8% on the old RTL | r10, r08, `scripts/check_floorplan.py` |
 | Channels between partitions | at most 12 um | 8 um | `scripts/check_floorplan.py` |
 | Forwarding loop | at most 10 cycles | 8 registers; 12 late-lookup pivots fall back to memory | `scripts/loop`, coverage case monitor |
 | Clock insertion and skew | at most 600 ps (700 ps on `axi_clk`), 100 ps over all levels | all levels on the final layouts: `clk` 611.9 ps at SS (over), `axi_clk` 553.1 ps; skew 70.8 ps (SS), 80.3 ps (FF) | r08, `scripts/clocks` |
-| Static IR drop | at most 3% (1% in a partition, 2% at the top) | lane 0.50%, pivot 0.47%; top's own cells 1.72% (partitions' power left out) | r05, r07 |
-| DRC, LVS | clean | lane, pivot and top clean | r05, r09 |
+| Static IR drop | at most 3% (1% in a partition, 2% at the top) | lane 0.58%, pivot 0.47%; top's own cells 1.72% on the old RTL (partitions' power left out) | r10, r07 |
+| DRC, LVS | clean | lane and pivot clean; top clean on the old RTL | r10, r09 |
 | Line and branch coverage | at least 90% | 99.8% of lines, 99.7% of branches over 11 runs | `scripts/coverage` |
 
 The run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds
