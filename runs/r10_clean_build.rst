@@ -131,3 +131,30 @@ among the worst paths after the tree in attempts 1 and 2.
 Left unchecked in this run: the top's detailed routing, GDS and sign-off, the
 flat timing and the clocks over all levels (they need a routed top), and the
 scan-chain shift on the final netlists.
+
+The own floorplan and target check (``scripts/check_floorplan.py``) on the r10
+partitions: lane utilization 52.1% at the start of placement, SLVT share 25.4%
+of the final cells; pivot partition 52.6% and 2.6%. On the pivot partition's
+placed database it fails one item, two cells inside a macro keep-out
+(``keep_outs/macros``, e.g. ``_1361_``) before legalization; its final database
+passes.
+
+
+Checks on r09's layouts, run again
+----------------------------------
+
+- The top's ``ir`` check with signoff 1.6d (``--only ir``) on r09's layout gave
+  the same result as before, VDD 34.5% and VSS 6.1%, with each partition's
+  power on one node at its centre; the ``tool:`` row stays.
+- Flat timing across the levels (``scripts/flat``, 2 jobs) on r09's top and
+  r05's partitions, with the parasitics of their sign-off runs: setup at SS in
+  func -114.5 ps on 135 endpoints, hold at FF -4.2 ps on 3 endpoints (func and
+  shift), shift setup +418.2 ps. The worst setup path runs from ``scan_in[7]``
+  at the west edge into ``u_lane3``'s first scan flop (about 370 ps of top wire
+  and 120 ps of the lane's own hold buffers); the worst hold path runs from
+  ``u_dispatch.cmd_aligned[2]`` into ``u_lane2``'s merge (the lane's clock 93
+  ps after the dispatch's at FF). The check fails on both. The hold misses lie
+  within the few picoseconds by which hold inside a partition reads worse in
+  flat timing than alone, a margin that the partitions' hold repair does not
+  leave yet.
+

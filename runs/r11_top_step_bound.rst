@@ -51,3 +51,21 @@ Placement
 The smaller step lets the placer absorb the buffers of its second
 timing-driven repair (at overflow 0.19) without the growth in HPWL that ended
 the first attempt of r10.
+
+Detailed routing and the ECO round
+----------------------------------
+
+Detailed routing began with 23,775 violations (r09: 23,443) and ended with
+none. The ECO round then read -81.3 ps of setup and -20.0 ps of hold with
+parasitics extracted from the routes, found 86 setup and 1,321 hold endpoints,
+inserted 21 buffers for slew and 1,348 hold buffers, resized 36 cells, left
+some setup endpoints unrepaired (RSZ-0062), and routed 4,271 nets again. That
+second detailed route was still running when this record was written, so the
+top's GDS, its final timing, its ``signoff`` run, the flat timing, the clocks
+over all levels and the scan shift on its final netlist are not part of this
+record.
+
+In r09 the same round read -77.0 ps of setup and -9.0 ps of hold and inserted
+954 hold buffers. Why the extracted hold here is 11 ps worse was not looked
+into.
+

@@ -15,10 +15,11 @@ partitions. It is built in ASAP7 for a 1.0 GHz core clock at the SS corner, with
 Not signed off. The lane partition passes sign-off (SIGNOFF PASS, run r10,
 built from a clean checkout). The pivot partition passes every check but
 `structure`, which finds two inputs that it no longer reads (listed in
-`signoff/pending`, run r10). The top has no routed layout of the current RTL:
-its last routed layout and sign-off run (r09) are of the RTL before commit
-`eec96c4`, and the three top builds of r10 were stopped before detailed routing
-ended (see `runs/r10_clean_build.rst`).
+`signoff/pending`, run r10). The top has no finished layout of the current
+RTL: its last GDS and sign-off run (r09) are of the RTL before commit
+`eec96c4`, the three top builds of r10 were stopped on their placement
+(`runs/r10_clean_build.rst`), and r11 was in its ECO round at this commit
+(`runs/r11_top_step_bound.rst`).
 
 The RTL changes of commit `eec96c4` (each bench log unchanged):
 
@@ -36,8 +37,11 @@ Open, with the run that measured each:
   that it keeps; with that repair made virtual it converged, but the repair
   after placement then chained the core reset's loads and setup after the tree
   read -186.8 ps at SS. With the placer's step bound at 1.03 instead
-  (`MAX_PLACE_STEP_COEF`), it converged to an HPWL of 417,000 um and setup after
-  the tree read -3.3 ps at SS on two scan inputs of `u_lane3` (r11, under way).
+  (`MAX_PLACE_STEP_COEF`), it converged to an HPWL of 417,000 um, setup read
+  -3.3 ps at SS after the tree and -2.2 ps after repair at global route, with
+  no overflow, and detailed routing ended without violation (r11). Its ECO
+  round (-81.3 ps setup, -20.0 ps hold, extracted) and second detailed route
+  were still running at this commit, so r11 has no GDS or sign-off run yet.
 - The scan ports of `u_lane3`'s chains cross the band from and to the west edge
   within the functional budget of 500 ps, and missed it in every top build
   (-57.6 ps in r09, about -180 ps after the tree in r10).
@@ -51,14 +55,14 @@ Open, with the run that measured each:
   25 workload seeds it is under 0.95 at 15 of them.
 
 RTL freeze is not declared: the pivot partition's unread `fill_tag` and
-`sb_tag` inputs are to go, and the top is not yet routed with this RTL.
+`sb_tag` inputs are to go, and the top has no signed-off layout of this RTL.
 `make signoff` was started from a clean checkout (r10): it built both
 partitions to GDS and their views, and its top build was stopped at the
 placement above, so its sign-off and own-check steps did not run. The
-partitions' sign-off runs of r10 were started by hand on that build. The die outline that the
-specification's utilization and channels yield is 530 x 176 um (93,280 um2),
-with the partitions in one row over a 42 um band and the east strip from
-x = 508.8 um kept free for the neighbour.
+partitions' sign-off runs of r10 were started by hand on that build. The die
+outline that the specification's utilization and channels yield is 530 x 176
+um (93,280 um2), with the partitions in one row over a 42 um band and the east
+strip from x = 508.8 um kept free for the neighbour.
 
 ## Targets and results
 
