@@ -480,6 +480,21 @@ core for a partition and over the band's rows for the top.
      -
      -
      -
+   * - r11
+     - 2026-12-26
+     - ``4c37ae6``
+     - top
+     - final (flow)
+     - -104.1
+     - -1,357
+     - +27.9
+     - 0
+     - -15.7 (FF)
+     - 0
+     - 0 (router)
+     -
+     -
+     -
 
 The r02 netlists are the latest synthesis of r01 (lane 28,580 cells, pivot
 partition 12,164, top 37,221), to which the floorplan adds scan flops, taps and

@@ -59,13 +59,45 @@ Detailed routing began with 23,775 violations (r09: 23,443) and ended with
 none. The ECO round then read -81.3 ps of setup and -20.0 ps of hold with
 parasitics extracted from the routes, found 86 setup and 1,321 hold endpoints,
 inserted 21 buffers for slew and 1,348 hold buffers, resized 36 cells, left
-some setup endpoints unrepaired (RSZ-0062), and routed 4,271 nets again. That
-second detailed route was still running when this record was written, so the
-top's GDS, its final timing, its ``signoff`` run, the flat timing, the clocks
-over all levels and the scan shift on its final netlist are not part of this
-record.
+some setup endpoints unrepaired (RSZ-0062), and routed 4,271 nets again to no
+violation. In r09 the same round read -77.0 ps of setup and -9.0 ps of hold and
+inserted 954 hold buffers. Why the extracted hold here is 11 ps worse was not
+looked into.
 
-In r09 the same round read -77.0 ps of setup and -9.0 ps of hold and inserted
-954 hold buffers. Why the extracted hold here is 11 ps worse was not looked
-into.
+.. image:: pictures/row_update_engine_r11_final.png
+   :width: 90%
 
+The final stage wrote the GDS and timed the routed top one corner a session
+with extracted parasitics (the flow's own report, not sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - setup WNS
+     - setup TNS
+     - failing
+     - hold WNS
+   * - slow
+     - -104.1 ps
+     - -1,357.3 ps
+     - 110
+     - +0.6 ps
+   * - typical
+     - -13.8 ps
+     - -17.4 ps
+     - 2
+     - -7.4 ps (1 endpoint)
+   * - fast
+     - +27.9 ps
+     - 0
+     - 0
+     - -15.7 ps (3 endpoints)
+
+The two worst setup endpoints at SS are ``scan_out[6]`` (-104.1 ps) and
+``scan_out[7]`` (-84.7 ps), the scan outputs of ``u_lane3`` at the west edge;
+the worst inside the top is ``u_dispatch.reserve_room`` (-37.9 ps). Hold at
+the fast corner misses by up to 15.7 ps after the ECO round's repair. The
+``signoff`` run of this layout, the flat timing, the clocks over all levels and
+the scan shift on its netlists were started after the final stage and had not
+finished at the last commit; they are not part of this record.

@@ -16,10 +16,10 @@ Not signed off. The lane partition passes sign-off (SIGNOFF PASS, run r10,
 built from a clean checkout). The pivot partition passes every check but
 `structure`, which finds two inputs that it no longer reads (listed in
 `signoff/pending`, run r10). The top has no finished layout of the current
-RTL: its last GDS and sign-off run (r09) are of the RTL before commit
-`eec96c4`, the three top builds of r10 were stopped on their placement
-(`runs/r10_clean_build.rst`), and r11 was in its ECO round at this commit
-(`runs/r11_top_step_bound.rst`).
+RTL: its last sign-off run (r09) is of the RTL before commit `eec96c4`, the
+three top builds of r10 were stopped on their placement
+(`runs/r10_clean_build.rst`), and r11 reached a routed GDS whose sign-off run
+had not finished at this commit (`runs/r11_top_step_bound.rst`).
 
 The RTL changes of commit `eec96c4` (each bench log unchanged):
 
@@ -39,9 +39,11 @@ Open, with the run that measured each:
   read -186.8 ps at SS. With the placer's step bound at 1.03 instead
   (`MAX_PLACE_STEP_COEF`), it converged to an HPWL of 417,000 um, setup read
   -3.3 ps at SS after the tree and -2.2 ps after repair at global route, with
-  no overflow, and detailed routing ended without violation (r11). Its ECO
-  round (-81.3 ps setup, -20.0 ps hold, extracted) and second detailed route
-  were still running at this commit, so r11 has no GDS or sign-off run yet.
+  no overflow, and detailed routing ended without violation (r11). After its
+  ECO round the routed top reads -104.1 ps of setup at SS (110 endpoints, the
+  worst `u_lane3`'s scan outputs; inside the top -37.9 ps) and -15.7 ps of hold
+  at FF in the flow's own final timing; its `signoff` run had not finished at
+  this commit.
 - The scan ports of `u_lane3`'s chains cross the band from and to the west edge
   within the functional budget of 500 ps, and missed it in every top build
   (-57.6 ps in r09, about -180 ps after the tree in r10).
