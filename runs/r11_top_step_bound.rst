@@ -101,3 +101,14 @@ the fast corner misses by up to 15.7 ps after the ECO round's repair. The
 ``signoff`` run of this layout, the flat timing, the clocks over all levels and
 the scan shift on its netlists were started after the final stage and had not
 finished at the last commit; they are not part of this record.
+
+Of that ``signoff`` run, one finding had come in by the last commit: its
+``gatesim`` check fails all 22 items. In every run of the synthesized netlist
+from random starts 2 and 3, and in the final netlist's workload run from starts
+1 and 2, the lanes' RTL assertion ``multiplier_latency`` (``lane_context.sv``,
+in ``u_lane0``) fires: a multiplier result is seen at a cycle other than
+``MULTIPLY_LATENCY`` after its operands. The partitions' own gatesim runs pass,
+since there the lanes are netlists without assertions. The likely cause is
+state of the multiplier's pipeline that reset does not clear and that the
+assertion reads after reset has acted; this was not examined further.
+

@@ -44,6 +44,9 @@ Open, with the run that measured each:
   worst `u_lane3`'s scan outputs; inside the top -37.9 ps) and -15.7 ps of hold
   at FF in the flow's own final timing; its `signoff` run had not finished at
   this commit.
+- The top's `gatesim` (r11, partial run): the lanes' RTL assertion
+  `multiplier_latency` fires after reset from some random starts, in every run
+  of the synthesized netlist from starts 2 and 3.
 - The scan ports of `u_lane3`'s chains cross the band from and to the west edge
   within the functional budget of 500 ps, and missed it in every top build
   (-57.6 ps in r09, about -180 ps after the tree in r10).
