@@ -26,6 +26,11 @@ package engine_pkg;
   localparam int OUT_CREDITS = 12;
   localparam int LOAD_CREDITS = 2;
 
+  // ASSERTIONS
+  // Every reset stays low for at least 4 edges of its clock, and a random start
+  // passes at most 3 through the pivot's four reset registers.
+  localparam int RESET_SEEN_EDGES = 4;
+
   // COMMAND CODES
   localparam logic [1:0] CMD_HEADER = 2'd0;
   localparam logic [1:0] CMD_TARGET = 2'd1;

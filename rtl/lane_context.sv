@@ -66,17 +66,17 @@ module lane_context
   input  logic capture_plan_hit
 );
 
-  // Assertions are judged once this module's reset has acted. From a random
-  // start the reset that reaches the module is itself random for the cycles
-  // that it takes through the synchronizer and its registers, and the state
-  // that the assertions read is not yet defined. No logic reads reset_seen,
-  // so synthesis removes it.
-  logic reset_seen = 1'b0;
+  // Assertions are judged once this module's reset has been low for
+  // RESET_SEEN_EDGES edges in a row. From a random start the synchronizer and
+  // partition registers can pass a reset pulse of up to three edges before the
+  // port's own reset arrives, too short to clear the pipelines. No logic reads
+  // reset_seen, so synthesis removes it.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
+    reset_edges <= rst_n ? 3'd0 : reset_edges + 3'(reset_edges < 3'(RESET_SEEN_EDGES));
+    reset_seen <= reset_seen | (!rst_n & (reset_edges == 3'(RESET_SEEN_EDGES - 1)));
   end
 
   localparam int SLOTS = TARGETS_PER_LANE;
