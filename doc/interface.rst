@@ -958,9 +958,6 @@ Pivot inputs, from the top:
    * - ``fill_direct``
      - 1
      - also pass each entry to the broadcast register in the next cycle
-   * - ``fill_tag``
-     - ``TAG_W``
-     - tag for a direct broadcast
    * - ``sb_valid``
      - 1
      - one scoreboard or staging command
@@ -979,9 +976,6 @@ Pivot inputs, from the top:
    * - ``sb_buffer``
      - 1
      - CLAIM and BROADCAST: staging buffer
-   * - ``sb_tag``
-     - ``TAG_W``
-     - BROADCAST: descriptor tag
 
 Pivot outputs, to the top and the lanes:
 
@@ -1028,9 +1022,8 @@ Pivot rules:
   fill of each buffer can be in progress at once, and their entries may
   interleave on ``fill_``. Each buffer keeps its own fill pointer.
   BROADCAST sends the stored row and its reciprocal to the lanes and subtracts one
-  from the count. A direct fill counts as that buffer's BROADCAST for
-  ``fill_tag``, and its count drops by one at the fill's end without a BROADCAST
-  command.
+  from the count. A direct fill counts as that buffer's BROADCAST, and its count
+  drops by one at the fill's end without a BROADCAST command.
 - ``fill_empty`` is a one-cycle marker that stands for a whole fill with no
   entries, and it never follows entries of the same fill. It carries no entry and
   takes precedence over ``fill_valid`` in the same cycle.

@@ -12,14 +12,12 @@ module broadcast
   // stored broadcast command
   input  logic                      start_command,
   input  logic                      start_buffer,
-  input  logic [TAG_W-1:0]          start_tag,
 
   // direct entries from the fill port register
   input  logic                      direct_valid,
   input  logic [ENTRY_W-1:0]        direct_entry,
   input  logic                      direct_last,
   input  logic                      direct_buffer,
-  input  logic [TAG_W-1:0]          direct_tag,
 
   // staging
   output logic                      read_enable,
@@ -38,7 +36,6 @@ module broadcast
   output logic                      pivot_valid,
   output logic [ENTRY_W-1:0]        pivot_entry,
   output logic                      pivot_last,
-  output logic [TAG_W-1:0]          pivot_tag,
   output logic                      pivot_recip_valid,
   output logic [VALUE_W-1:0]        pivot_recip,
   output logic                      pivot_error,
@@ -120,16 +117,6 @@ module broadcast
       active_buffer <= start_buffer;
     end else if (direct_valid) begin
       active_buffer <= direct_buffer;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pivot_tag <= '0;
-    end else if (start_command) begin
-      pivot_tag <= start_tag;
-    end else if (direct_valid) begin
-      pivot_tag <= direct_tag;
     end
   end
 

@@ -45,7 +45,6 @@ module dispatch
   output logic [INDEX_W-1:0]                  sb_index,
   output logic [1:0]                          sb_state,
   output logic                                sb_buffer,
-  output logic [TAG_W-1:0]                    sb_tag,
   input  logic                                sb_resp_valid,
   input  logic                                sb_resp_hit,
   input  logic [INDEX_W-1:0]                  sb_resp_index,
@@ -74,7 +73,6 @@ module dispatch
   output logic                                capture_grant,
   input  logic                                broadcast_request,
   input  logic                                broadcast_buffer,
-  input  logic [TAG_W-1:0]                    broadcast_tag,
   output logic                                broadcast_grant,
 
   // completion
@@ -332,7 +330,6 @@ module dispatch
     if (broadcast_request) begin
       sb_op <= SB_BROADCAST;
       sb_buffer <= broadcast_buffer;
-      sb_tag <= broadcast_tag;
     end else if (resolve_request) begin
       sb_op <= resolve_op;
       sb_row <= resolve_row;

@@ -16,7 +16,6 @@ module fill_mux
   // capture control
   input  logic [LANES-1:0]              capture_select,
   input  logic                          capture_buffer,
-  input  logic [TAG_W-1:0]              capture_tag,
   input  logic                          direct_ok,
   output logic                          capture_direct_start,
   output logic                          capture_end,
@@ -35,8 +34,7 @@ module fill_mux
   output logic                          fill_last,
   output logic                          fill_empty,
   output logic                          fill_buffer,
-  output logic                          fill_direct,
-  output logic [TAG_W-1:0]              fill_tag
+  output logic                          fill_direct
 );
 
   // Assertions are judged once this module's reset has been low for
@@ -137,7 +135,6 @@ module fill_mux
   assign fill_empty = empty_error;
   assign fill_buffer = capture_take ? capture_buffer : memory_buffer;
   assign fill_direct = (entry_present | empty_pivot) & direct_now;
-  assign fill_tag = capture_tag;
 
   // CAPTURE EVENTS
   assign capture_direct_start = forwarded & selected_first & direct_ok & !empty_error;

@@ -12,7 +12,6 @@ module forward
   input  logic               fill_empty,
   input  logic               fill_buffer,
   input  logic               fill_direct,
-  input  logic [TAG_W-1:0]   fill_tag,
 
   // registered fill
   output logic               entry_valid,
@@ -22,8 +21,7 @@ module forward
   output logic               buffer,
 
   // direct path
-  output logic               direct_valid,
-  output logic [TAG_W-1:0]   direct_tag
+  output logic               direct_valid
 );
 
   // FILL PORT REGISTER
@@ -48,7 +46,6 @@ module forward
     entry_last <= fill_last;
     buffer <= fill_buffer;
     direct_port <= fill_direct;
-    direct_tag <= fill_tag;
   end
 
   // ENTRY QUALIFIERS

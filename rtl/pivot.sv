@@ -16,7 +16,6 @@ module pivot
   input  logic               fill_empty,
   input  logic               fill_buffer,
   input  logic               fill_direct,
-  input  logic [TAG_W-1:0]   fill_tag,
 
   // scoreboard and staging commands
   input  logic               sb_valid,
@@ -25,7 +24,6 @@ module pivot
   input  logic [INDEX_W-1:0] sb_index,
   input  logic [1:0]         sb_state,
   input  logic               sb_buffer,
-  input  logic [TAG_W-1:0]   sb_tag,
 
   output logic               sb_resp_valid,
   output logic               sb_resp_hit,
@@ -59,10 +57,6 @@ module pivot
 
   localparam int ADDRESS_W = $clog2(MAX_LEN);
 
-  // The broadcast's descriptor tag, which the lanes do not need, since they
-  // take broadcasts in command order. Only the assertion below reads it.
-  logic [TAG_W-1:0] pivot_tag;
-
   // RESET PORT REGISTER
   logic partition_rst_n;
 
@@ -77,7 +71,6 @@ module pivot
   logic [INDEX_W-1:0] command_index;
   logic [1:0]         command_state;
   logic               command_buffer;
-  logic [TAG_W-1:0]   command_tag;
 
   always_ff @(posedge clk) begin
     if (!partition_rst_n) begin
@@ -93,7 +86,6 @@ module pivot
     command_index <= sb_index;
     command_state <= sb_state;
     command_buffer <= sb_buffer;
-    command_tag <= sb_tag;
   end
 
   // COMMAND DECODE
@@ -136,7 +128,6 @@ module pivot
   logic               entry_empty;
   logic               entry_buffer;
   logic               direct_valid;
-  logic [TAG_W-1:0]   direct_tag;
 
   forward u_forward (
     .clk          (clk),
@@ -147,14 +138,12 @@ module pivot
     .fill_empty   (fill_empty),
     .fill_buffer  (fill_buffer),
     .fill_direct  (fill_direct),
-    .fill_tag     (fill_tag),
     .entry_valid  (entry_valid),
     .entry        (entry),
     .entry_last   (entry_last),
     .empty        (entry_empty),
     .buffer       (entry_buffer),
-    .direct_valid (direct_valid),
-    .direct_tag   (direct_tag)
+    .direct_valid (direct_valid)
   );
 
   // STAGING BUFFERS
@@ -226,12 +215,10 @@ module pivot
     .test_mode         (test_mode),
     .start_command     (broadcast_command),
     .start_buffer      (command_buffer),
-    .start_tag         (command_tag),
     .direct_valid      (direct_valid),
     .direct_entry      (entry),
     .direct_last       (fill_final),
     .direct_buffer     (entry_buffer),
-    .direct_tag        (direct_tag),
     .read_enable       (read_enable),
     .read_address      (read_address),
     .read_data         (read_data),
@@ -246,7 +233,6 @@ module pivot
     .pivot_valid       (pivot_valid),
     .pivot_entry       (pivot_entry),
     .pivot_last        (pivot_last),
-    .pivot_tag         (pivot_tag),
     .pivot_recip_valid (pivot_recip_valid),
     .pivot_recip       (pivot_recip),
     .pivot_error       (pivot_error),
@@ -261,7 +247,7 @@ module pivot
 
   // FORWARDING LATENCY CHECK
   direct_latency: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
-    direct_valid |=> pivot_valid & (pivot_entry == $past(entry)) & (pivot_tag == $past(direct_tag)))
+    direct_valid |=> pivot_valid & (pivot_entry == $past(entry)))
     else $error("pivot: direct entry not in the broadcast register one cycle after the fill port register");
 
 endmodule

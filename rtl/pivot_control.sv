@@ -41,7 +41,6 @@ module pivot_control
   // BROADCAST command
   output logic                        broadcast_request,
   output logic                        broadcast_buffer,
-  output logic [TAG_W-1:0]            broadcast_tag,
   input  logic                        broadcast_grant,
   input  logic [LANES-1:0][TAG_W-1:0] lane_out_tag,
   input  logic                        sb_bcast_busy,
@@ -65,7 +64,6 @@ module pivot_control
   // fill multiplexer
   output logic [LANES-1:0]            capture_select,  // one-hot lane of an answered or armed capture
   output logic                        capture_buffer,
-  output logic [TAG_W-1:0]            capture_tag,
   output logic                        direct_ok,
   input  logic                        capture_direct_start,
   input  logic                        capture_end,
@@ -461,6 +459,7 @@ module pivot_control
   logic                   queue_pop;
   logic                   head_buffer;
   logic                   lanes_ready;
+  logic [TAG_W-1:0]       broadcast_tag;   // descriptor that broadcasts next
   logic [TAG_W-1:0]       previous_tag;
 
   assign head_buffer = queue_buffer[queue_head];
@@ -523,7 +522,6 @@ module pivot_control
     else $error("pivot_control: fill select does not follow the capture phase");
 
   assign capture_buffer = c_buffer;
-  assign capture_tag = c_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

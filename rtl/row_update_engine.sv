@@ -143,14 +143,12 @@ module row_update_engine
   logic               fill_empty;
   logic               fill_buffer;
   logic               fill_direct;
-  logic [TAG_W-1:0]   fill_tag;
   logic               sb_valid;
   logic [2:0]         sb_op;
   logic [ROW_W-1:0]   sb_row;
   logic [INDEX_W-1:0] sb_index;
   logic [1:0]         sb_state;
   logic               sb_buffer;
-  logic [TAG_W-1:0]   sb_tag;
   logic               sb_resp_valid;
   logic               sb_resp_hit;
   logic [INDEX_W-1:0] sb_resp_index;
@@ -348,14 +346,12 @@ module row_update_engine
     .fill_empty        (fill_empty),
     .fill_buffer       (fill_buffer),
     .fill_direct       (fill_direct),
-    .fill_tag          (fill_tag),
     .sb_valid          (sb_valid),
     .sb_op             (sb_op),
     .sb_row            (sb_row),
     .sb_index          (sb_index),
     .sb_state          (sb_state),
     .sb_buffer         (sb_buffer),
-    .sb_tag            (sb_tag),
     .sb_resp_valid     (sb_resp_valid),
     .sb_resp_hit       (sb_resp_hit),
     .sb_resp_index     (sb_resp_index),
@@ -489,7 +485,6 @@ module row_update_engine
   logic                                capture_grant;
   logic                                broadcast_request;
   logic                                broadcast_buffer;
-  logic [TAG_W-1:0]                    broadcast_tag;
   logic                                broadcast_grant;
   logic                                completion_request;
   logic [2:0]                          completion_op;
@@ -553,7 +548,6 @@ module row_update_engine
     .sb_index                 (sb_index),
     .sb_state                 (sb_state),
     .sb_buffer                (sb_buffer),
-    .sb_tag                   (sb_tag),
     .sb_resp_valid            (sb_resp_valid),
     .sb_resp_hit              (sb_resp_hit),
     .sb_resp_index            (sb_resp_index),
@@ -580,7 +574,6 @@ module row_update_engine
     .capture_grant            (capture_grant),
     .broadcast_request        (broadcast_request),
     .broadcast_buffer         (broadcast_buffer),
-    .broadcast_tag            (broadcast_tag),
     .broadcast_grant          (broadcast_grant),
     .completion_request       (completion_request),
     .completion_op            (completion_op),
@@ -631,7 +624,6 @@ module row_update_engine
   logic               pivot_hold;
   logic [LANES-1:0]   capture_select;
   logic               capture_buffer;
-  logic [TAG_W-1:0]   capture_tag;
   logic               direct_ok;
   logic               capture_direct_start;
   logic               capture_end;
@@ -665,7 +657,6 @@ module row_update_engine
     .lane_capture_ok         (lane_capture_ok),
     .broadcast_request       (broadcast_request),
     .broadcast_buffer        (broadcast_buffer),
-    .broadcast_tag           (broadcast_tag),
     .broadcast_grant         (broadcast_grant),
     .lane_out_tag            (lane_out_tag),
     .sb_bcast_busy           (sb_bcast_busy),
@@ -682,7 +673,6 @@ module row_update_engine
     .pivot_hold              (pivot_hold),
     .capture_select          (capture_select),
     .capture_buffer          (capture_buffer),
-    .capture_tag             (capture_tag),
     .direct_ok               (direct_ok),
     .capture_direct_start    (capture_direct_start),
     .capture_end             (capture_end),
@@ -796,7 +786,6 @@ module row_update_engine
     .lane_out_first          (lane_out_first),
     .capture_select          (capture_select),
     .capture_buffer          (capture_buffer),
-    .capture_tag             (capture_tag),
     .direct_ok               (direct_ok),
     .capture_direct_start    (capture_direct_start),
     .capture_end             (capture_end),
@@ -811,8 +800,7 @@ module row_update_engine
     .fill_last               (fill_last),
     .fill_empty              (fill_empty),
     .fill_buffer             (fill_buffer),
-    .fill_direct             (fill_direct),
-    .fill_tag                (fill_tag)
+    .fill_direct             (fill_direct)
   );
 
   // ROW WRITES

@@ -52,8 +52,10 @@ module case_monitor
   input logic                          memory_hold,
 
   // broadcast
-  input logic                          pivot_valid,
-  input logic [TAG_W-1:0]              pivot_tag
+  input logic [TAG_W-1:0]              broadcast_tag,
+  input logic                          broadcast_start,
+  input logic                          direct_start,
+  input logic                          pivot_valid
 );
 
   // State codes of dispatch and the capture engine, as their enums number them
@@ -126,6 +128,27 @@ module case_monitor
   logic [ROW_W-1:0] packet_pivot;
   logic [ROW_W-1:0] accepted_pivot [$];
   longint accepted_cycle [$];
+
+  // BROADCAST TAG
+  // The pivot carries no descriptor tag, so the tag of each broadcast is
+  // rebuilt here. A BROADCAST command starts in the pivot two cycles after its
+  // grant and a direct entry one cycle after the fill port, so each tag is
+  // delayed by as much and taken when the pivot starts or loads a broadcast.
+  logic [1:0][TAG_W-1:0] command_tag_delay;
+  logic [TAG_W-1:0]      direct_tag_delay;
+  logic [TAG_W-1:0]      pivot_tag;
+
+  always_ff @(posedge clk) begin
+    command_tag_delay <= {command_tag_delay[0], broadcast_tag};
+    direct_tag_delay <= capture_tag;
+    if (!rst_n) begin
+      pivot_tag <= '0;
+    end else if (broadcast_start) begin
+      pivot_tag <= command_tag_delay[1];
+    end else if (direct_start) begin
+      pivot_tag <= direct_tag_delay;
+    end
+  end
 
   // ANSWER TIMING
   logic             last_capture_valid;
@@ -543,6 +566,8 @@ bind row_update_engine case_monitor u_case_monitor (
   .capture_direct_start    (capture_direct_start),
   .capture_end_empty_error (capture_end_empty_error),
   .memory_hold             (memory_hold),
-  .pivot_valid             (pivot_valid),
-  .pivot_tag               (u_pivot.pivot_tag)
+  .broadcast_tag           (u_pivot_control.broadcast_tag),
+  .broadcast_start         (u_pivot.broadcast_command),
+  .direct_start            (u_pivot.direct_valid),
+  .pivot_valid             (pivot_valid)
 );

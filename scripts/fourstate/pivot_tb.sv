@@ -23,14 +23,12 @@ module pivot_tb;
   logic        fill_empty = 1'b0;
   logic        fill_buffer = 1'b0;
   logic        fill_direct = 1'b0;
-  logic [3:0]  fill_tag = '0;
   logic        sb_valid = 1'b0;
   logic [2:0]  sb_op = '0;
   logic [19:0] sb_row = '0;
   logic [4:0]  sb_index = '0;
   logic [1:0]  sb_state = '0;
   logic        sb_buffer = 1'b0;
-  logic [3:0]  sb_tag = '0;
   logic        sb_resp_valid;
   logic        sb_resp_hit;
   logic [4:0]  sb_resp_index;
@@ -59,14 +57,12 @@ module pivot_tb;
     .fill_empty        (fill_empty),
     .fill_buffer       (fill_buffer),
     .fill_direct       (fill_direct),
-    .fill_tag          (fill_tag),
     .sb_valid          (sb_valid),
     .sb_op             (sb_op),
     .sb_row            (sb_row),
     .sb_index          (sb_index),
     .sb_state          (sb_state),
     .sb_buffer         (sb_buffer),
-    .sb_tag            (sb_tag),
     .sb_resp_valid     (sb_resp_valid),
     .sb_resp_hit       (sb_resp_hit),
     .sb_resp_index     (sb_resp_index),
@@ -172,7 +168,6 @@ module pivot_tb;
     sb_index <= index;
     sb_state <= 2'd0;
     sb_buffer <= 1'b0;
-    sb_tag <= 4'd0;
     @(posedge clk);
     sb_valid <= 1'b0;
     repeat (4) @(posedge clk);

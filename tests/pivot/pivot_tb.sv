@@ -27,14 +27,12 @@ module pivot_tb;
   logic               fill_empty = 1'b0;
   logic               fill_buffer = 1'b0;
   logic               fill_direct = 1'b0;
-  logic [TAG_W-1:0]   fill_tag = '0;
   logic               sb_valid = 1'b0;
   logic [2:0]         sb_op = '0;
   logic [ROW_W-1:0]   sb_row = '0;
   logic [INDEX_W-1:0] sb_index = '0;
   logic [1:0]         sb_state = '0;
   logic               sb_buffer = 1'b0;
-  logic [TAG_W-1:0]   sb_tag = '0;
   logic               sb_resp_valid;
   logic               sb_resp_hit;
   logic [INDEX_W-1:0] sb_resp_index;
@@ -50,11 +48,6 @@ module pivot_tb;
   logic               pivot_error_event;
 
   pivot dut (.*);
-
-  // The broadcast's tag is no port of the pivot partition, since the lanes
-  // take broadcasts in command order; this bench checks it inside.
-  logic [TAG_W-1:0] pivot_tag;
-  assign pivot_tag = dut.pivot_tag;
 
   // FAILURES
   int failures = 0;
@@ -249,7 +242,6 @@ module pivot_tb;
       sb_index = command.index;
       sb_state = command.state;
       sb_buffer = command.buffer;
-      sb_tag = command.tag;
       apply_command(command);
     end else begin
       sb_valid = 1'b0;
@@ -258,7 +250,6 @@ module pivot_tb;
       sb_index = INDEX_W'($urandom);
       sb_state = 2'($urandom);
       sb_buffer = 1'($urandom);
-      sb_tag = TAG_W'($urandom);
     end
   end
 
@@ -270,7 +261,6 @@ module pivot_tb;
     bit                 last;
     bit                 buffer;
     bit                 direct;
-    logic [TAG_W-1:0]   tag;
     bit                 first;
     Broadcast           item;
   } beat_t;
@@ -287,7 +277,6 @@ module pivot_tb;
       fill_last = beat.last;
       fill_buffer = beat.buffer;
       fill_direct = beat.direct;
-      fill_tag = beat.tag;
       if (beat.valid && !beat.empty) begin
         if (beat.first) begin
           model_entries[beat.buffer].delete();
@@ -313,7 +302,6 @@ module pivot_tb;
       fill_last = 1'($urandom);
       fill_buffer = 1'($urandom);
       fill_direct = 1'($urandom);
-      fill_tag = TAG_W'($urandom);
     end
   end
 
@@ -325,7 +313,6 @@ module pivot_tb;
     beat.last = 1'($urandom);
     beat.buffer = 1'($urandom);
     beat.direct = 1'($urandom);
-    beat.tag = TAG_W'($urandom);
     beat.first = 1'b0;
     beat.item = null;
     return beat;
@@ -369,7 +356,6 @@ module pivot_tb;
       beat.last = mark_last && (i == entries.size() - 1);
       beat.buffer = buffer;
       beat.direct = direct;
-      beat.tag = tag;
       beat.first = (i == 0);
       beat.item = item;
       fill_queue.push_back(beat);
@@ -430,15 +416,18 @@ module pivot_tb;
           if (!sb_bcast_busy) begin
             fail("pivot entry while sb_bcast_busy is low");
           end
-          if (pivot_tag !== current.tag) begin
-            fail($sformatf("pivot_tag %0d, expected %0d", pivot_tag, current.tag));
+          // The entries tell broadcasts apart except for an empty pivot, so
+          // the buffer being read is checked against the command as well.
+          if (dut.broadcast_buffer !== current.buffer) begin
+            fail($sformatf("broadcast %0d reads buffer %0d, expected %0d", current.tag,
+                           dut.broadcast_buffer, current.buffer));
           end
           if (current_count >= current.entries.size()) begin
             fail("more pivot entries than the row has");
           end else begin
             if (!current.placeholder && pivot_entry !== current.entries[current_count]) begin
-              fail($sformatf("pivot entry %0d is %h, expected %h", current_count, pivot_entry,
-                             current.entries[current_count]));
+              fail($sformatf("pivot entry %0d of broadcast %0d is %h, expected %h", current_count,
+                             current.tag, pivot_entry, current.entries[current_count]));
             end
             if (pivot_last !== (current_count == current.entries.size() - 1)) begin
               fail($sformatf("pivot_last %0d on entry %0d of %0d", pivot_last, current_count,
@@ -776,7 +765,6 @@ module pivot_tb;
       beat.entry = row0[i];
       beat.last = (i == 20);
       beat.direct = 1'b1;
-      beat.tag = 4'd15;
       beat.first = (i == 0);
       beat.item = direct_item;
       fill_queue.push_back(beat);

@@ -45,7 +45,6 @@ module job_hold_tb;
   logic [INDEX_W-1:0] sb_index;
   logic [1:0]         sb_state;
   logic               sb_buffer;
-  logic [TAG_W-1:0]   sb_tag;
   logic               sb_resp_valid;
   logic               sb_resp_hit;
   logic [INDEX_W-1:0] sb_resp_index;
@@ -74,7 +73,6 @@ module job_hold_tb;
   logic               capture_grant;
   logic               broadcast_request;
   logic               broadcast_buffer;
-  logic [TAG_W-1:0]   broadcast_tag;
   logic               broadcast_grant;
 
   // COMPLETION
@@ -129,7 +127,6 @@ module job_hold_tb;
   logic             pivot_hold;
   logic [LANES-1:0] capture_select;
   logic             capture_buffer;
-  logic [TAG_W-1:0] capture_tag;
   logic             direct_ok;
   logic             capture_direct_start;
   logic             capture_end;

@@ -59,8 +59,9 @@ Open, with the run that measured each:
 - The merge rate meets its goal on the sign-off seed with 0.0007 to spare; over
   25 workload seeds it is under 0.95 at 15 of them.
 
-RTL freeze is not declared: the pivot partition's unread `fill_tag` and
-`sb_tag` inputs are to go, and the top has no signed-off layout of this RTL.
+RTL freeze is not declared, because the top has no signed-off layout of this
+RTL. The pivot partition's unread `fill_tag` and `sb_tag` inputs were removed
+after r11, so the partition's layouts of r10 and r11 still carry them.
 `make signoff` was started from a clean checkout (r10): it built both
 partitions to GDS and their views, and its top build was stopped at the
 placement above, so its sign-off and own-check steps did not run. The
