@@ -10,6 +10,74 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 
+# SLEW ON THE EXTRACTED ROUTES
+# repair_design sees no wire load here (EST-0027). In r11 the extracted band
+# nets left 82 pins over the 320 ps limit at SS, each behind a BUFx2 or BUFx3
+# placement buffer or a small inverter sized for the global routes' estimate,
+# so the drivers of the pins over the limit move two sizes up, a buffer to
+# x6f at least. On r11's final database with its SS parasitics that cleared all
+# 82 and left setup as it was.
+proc slew_violator_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} {
+      continue
+    }
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    foreach driver $pin {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  return [dict keys $drivers]
+}
+
+proc larger_master {name} {
+  set families {
+    BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+    INV {1 2 3 4 5 6 8 11 13}
+  }
+  if {![regexp {^(BUF|INV)x([0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $name -> family size suffix]} {
+    return ""
+  }
+  set sizes [dict get $families $family]
+  set index [lsearch -exact $sizes $size]
+  if {$index < 0} {
+    return ""
+  }
+  set next [expr {min($index + 2, [llength $sizes] - 1)}]
+  if {$family eq "BUF"} {
+    set next [expr {max($next, [lsearch -exact $sizes 6f])}]
+  }
+  if {$next <= $index} {
+    return ""
+  }
+  return ${family}x[lindex $sizes $next]_$suffix
+}
+
+proc upsize_slew_drivers {block} {
+  set count 0
+  foreach name [slew_violator_drivers] {
+    set inst [$block findInst $name]
+    set master [larger_master [[$inst getMaster] getName]]
+    if {$master eq ""} {
+      puts "slew: $name ([[$inst getMaster] getName]) is not a buffer or inverter, left to repair_design"
+      continue
+    }
+    replace_cell $name $master
+    incr count
+  }
+  return $count
+}
+
 proc cell_states {block} {
   set states {}
   foreach inst [$block getInsts] {
@@ -27,14 +95,16 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
-  puts [format "eco round %d: worst setup %.1f ps, worst hold %.1f ps, extracted" $round \
-    [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
-  if {$hold >= 0 && $setup >= 0} {
+  set slews [sta::max_slew_violation_count]
+  puts [format "eco round %d: worst setup %.1f ps, worst hold %.1f ps, %d slew violations, extracted" $round \
+    [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews]
+  if {$hold >= 0 && $setup >= 0 && $slews == 0} {
     break
   }
 
   set before [cell_states $block]
   global_route -start_incremental
+  puts "eco round $round: [upsize_slew_drivers $block] slew drivers upsized"
   repair_design -verbose
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

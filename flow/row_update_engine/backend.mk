@@ -35,10 +35,9 @@ export HOLD_SLACK_MARGIN = 4
 # Slew repair at global route aims 10% under the 320 ps limit
 # (before_global_route.tcl), where the estimate follows the global routes: in
 # r09 the extracted routes of the band's long placement buffers read up to 15%
-# over the estimate and left 37 pins over the limit, which the ECO round's
-# repair_design, seeing no wire load there (EST-0027), did not mend. The same
-# margin at placement had repair buffer 930 nets, some of them far from their
-# ports, and left setup at -174 ps after the tree (r10, not kept).
+# over the estimate and left 37 pins over the limit. The ECO round's
+# repair_design sees no wire load there (EST-0027), so the round upsizes those
+# drivers itself (after_detail_route.tcl).
 export GRT_SLEW_MARGIN = 10
 
 # ROUTING
@@ -63,7 +62,9 @@ export SKIP_ANTENNA_REPAIR = 1
 # route. The margins cover the difference between the flow's timing and
 # sign-off's.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/row_update_engine/after_detail_route.tcl
-export ECO_ROUNDS ?= 1
+# In r11 the one round's hold buffers and the 4,271 nets that it routed again
+# left FF hold at -15.7 ps on 3 endpoints, so a second round reads them.
+export ECO_ROUNDS ?= 2
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
 
