@@ -224,7 +224,8 @@ Top ports
      - out
      - 13
      - west
-     - scan chain outputs, tied to 0 in the RTL and connected by scan insertion
+     - scan chain outputs, connected by scan insertion; bits 9 to 0 are 0
+       while ``scan_en`` is low
 
 The AXI port has no ``prot`` signals. The scan chains and their bit order are
 given in *Row-update engine specification*, section "Modes and scan".

@@ -820,6 +820,13 @@ Of each partition's two bits, the lower one connects to the partition's
 ``scan_out[1]``. In the RTL every ``scan_out`` is tied to 0, and the flow
 stitches the chains.
 
+The top passes ``scan_in[9:0]`` to the partitions and their chains to
+``scan_out[9:0]`` through AND gates with ``scan_en``, so those outputs are 0
+whenever ``scan_en`` is low. Without the gates, the chains of the far lanes
+were functional paths of about 400 um to the west edge, and missed the
+functional port budget by up to 89 ps at SS (r11). A tester reads the chains
+only in shift, where ``scan_en`` is high.
+
 
 Floorplan
 ---------

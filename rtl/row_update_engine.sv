@@ -105,6 +105,14 @@ module row_update_engine
 
   // SCAN
   // The top's own chains use bits 10 to 12 and are stitched after synthesis.
+  // The partitions' chains meet the west edge's test ports only while scan_en
+  // is high, so that no functional path runs from a far lane's chain across
+  // the band to those ports.
+  logic [9:0] partition_scan_in;
+  logic [9:0] partition_scan_out;
+
+  assign partition_scan_in = scan_in[9:0] & {10{scan_en}};
+  assign scan_out[9:0] = partition_scan_out & {10{scan_en}};
   assign scan_out[12:10] = '0;
 
   // LANE SIGNALS
@@ -169,8 +177,8 @@ module row_update_engine
     .rst_n             (lane_rst_n[0]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           (scan_in[1:0]),
-    .scan_out          (scan_out[1:0]),
+    .scan_in           (partition_scan_in[1:0]),
+    .scan_out          (partition_scan_out[1:0]),
     .cmd_valid         (cmd_valid[0]),
     .cmd_op            (cmd_op[0]),
     .cmd_tag           (cmd_tag[0]),
@@ -211,8 +219,8 @@ module row_update_engine
     .rst_n             (lane_rst_n[1]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           (scan_in[3:2]),
-    .scan_out          (scan_out[3:2]),
+    .scan_in           (partition_scan_in[3:2]),
+    .scan_out          (partition_scan_out[3:2]),
     .cmd_valid         (cmd_valid[1]),
     .cmd_op            (cmd_op[1]),
     .cmd_tag           (cmd_tag[1]),
@@ -253,8 +261,8 @@ module row_update_engine
     .rst_n             (lane_rst_n[2]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           (scan_in[5:4]),
-    .scan_out          (scan_out[5:4]),
+    .scan_in           (partition_scan_in[5:4]),
+    .scan_out          (partition_scan_out[5:4]),
     .cmd_valid         (cmd_valid[2]),
     .cmd_op            (cmd_op[2]),
     .cmd_tag           (cmd_tag[2]),
@@ -295,8 +303,8 @@ module row_update_engine
     .rst_n             (lane_rst_n[3]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           (scan_in[7:6]),
-    .scan_out          (scan_out[7:6]),
+    .scan_in           (partition_scan_in[7:6]),
+    .scan_out          (partition_scan_out[7:6]),
     .cmd_valid         (cmd_valid[3]),
     .cmd_op            (cmd_op[3]),
     .cmd_tag           (cmd_tag[3]),
@@ -338,8 +346,8 @@ module row_update_engine
     .rst_n             (pivot_rst_n),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           (scan_in[9:8]),
-    .scan_out          (scan_out[9:8]),
+    .scan_in           (partition_scan_in[9:8]),
+    .scan_out          (partition_scan_out[9:8]),
     .fill_valid        (fill_valid),
     .fill_entry        (fill_entry),
     .fill_last         (fill_last),

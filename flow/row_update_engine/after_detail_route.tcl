@@ -86,6 +86,17 @@ proc cell_states {block} {
   return $states
 }
 
+# HOLD INTO THE PARTITIONS
+# Flat timing read hold into the lanes worse than their views did (r11:
+# u_lane1/load_data[118] at -11.1 ps flat and -8.4 ps through the view, at FF).
+# The partitions' clock pins take PARTITION_HOLD_UNCERTAINTY here, so that hold
+# repair leaves that margin at their inputs.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set_clock_uncertainty -hold $::env(PARTITION_HOLD_UNCERTAINTY) [get_pins [$inst getName]/clk]
+  }
+}
+
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)

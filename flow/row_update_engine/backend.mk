@@ -67,6 +67,9 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/row_update_engine/after_detail_
 export ECO_ROUNDS ?= 2
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
+# The SDC's 8 ps, and 6 ps more at the partitions' clock pins, since hold
+# inside a block read 4 to 6 ps worse in flat timing than alone.
+export PARTITION_HOLD_UNCERTAINTY = 14
 
 # FINAL
 # The partitions' routed layouts are merged into the top's GDS.

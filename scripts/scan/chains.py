@@ -9,6 +9,7 @@ SCAN_FLOP = re.compile(r"^SDFHx\d+_ASAP7_75t_(R|L|SL)$")
 CLOCK_GATE = re.compile(r"^ICGx\d+\w*_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUFx|HB\d+x)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)\w*_ASAP7_75t_(R|L|SL)$")
+AND2 = re.compile(r"^AND2x\d+_ASAP7_75t_(R|L|SL)$")
 SEQUENTIAL = re.compile(r"^(DFF|DHL|DLL|SDF|ASYNC|ICG)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(R|L|SL)$")
 TIE = re.compile(r"^TIE(HI|LO)x\w*_ASAP7_75t_(R|L|SL)$")
@@ -69,7 +70,22 @@ class Design:
                 count += self.scan_flops(cell["type"])
         return count
 
-    # Chain sinks behind buffers and inverters
+    # Port that drives a bit through buffers and inverters, if any
+    def driving_port(self, module, bit):
+        for _ in range(1000):
+            driver = module.drivers.get(bit)
+            if driver is None:
+                return None
+            if driver[0] == "port":
+                return driver[1]
+            kind = module.cells[driver[0]]["type"]
+            if not (BUFFER.match(kind) or INVERTER.match(kind)):
+                return None
+            bit = module.pin(driver[0], "A")
+        return None
+
+    # Chain sinks behind buffers, inverters and the scan_en gates at the
+    # partitions' scan ports
     def follow(self, module, bit):
         found = []
         stack = [(bit, 0)]
@@ -88,6 +104,9 @@ class Design:
                     stack.append((module.pin(cell_name, "Y"), inversions))
                 elif INVERTER.match(kind) and pin == "A":
                     stack.append((module.pin(cell_name, "Y"), inversions + 1))
+                elif AND2.match(kind) and pin in ("A", "B") and \
+                        self.driving_port(module, module.pin(cell_name, "B" if pin == "A" else "A")) == "scan_en":
+                    stack.append((module.pin(cell_name, "Y"), inversions))
                 elif SCAN_FLOP.match(kind) and pin == "SI":
                     found.append(("flop", cell_name, inversions))
                 elif kind in self.modules and pin.startswith("scan_in"):
