@@ -13,6 +13,7 @@ module read_path_tb;
   logic [LEN_W-1:0]              push_len = '0;
   logic [SLOT_W-1:0]             push_slot = '0;
   logic [TAG_W-1:0]              push_tag = '0;
+  logic                          push_open = 1'b0;
   logic [(1 << INDEX_W)-1:0]     commanded = '0;
   logic                          memory_hold = 1'b0;
   logic                          pivot_busy;
@@ -65,6 +66,7 @@ module read_path_tb;
     .push_len           (push_len),
     .push_slot          (push_slot),
     .push_tag           (push_tag),
+    .push_open          (push_open),
     .open_valid         (1'b0),
     .open_tag           ('0),
     .reader_local       (reader_local),
@@ -334,12 +336,40 @@ module read_path_tb;
     end
   end
 
+  // RESERVATION CHECK
+  // A round starts only once every earlier target is loaded, so any lane
+  // chunk taken during an open reservation belongs to the descriptor still
+  // being reserved.
+  always @(posedge clk) begin
+    if (rst_n && chunk_push && chunk_dest != 3'(LANES)) begin
+      check(!push_open, $sformatf("lane %0d read taken before its descriptor's targets are all reserved", chunk_dest));
+    end
+  end
+
   // STIMULUS
   // Each round gives every lane up to three targets and reads one pivot, as
   // dispatch does once the lanes' fill pairs are free.
   int targets_pushed [LANES];
 
+  // The reservation holds push_open over a choice cycle and a few cycles
+  // waiting for the grant before each push. Only the push's own cycle
+  // carries a valid lane and entry, so the other cycles drive random ones.
+  task automatic reservation_cycles();
+    repeat (1 + $urandom_range(2)) begin
+      push_lane = 2'($urandom);
+      push_local = LOCAL_W'($urandom);
+      push_len = LEN_W'($urandom);
+      push_slot = SLOT_W'($urandom);
+      @(negedge clk);
+    end
+  endtask
+
   initial begin
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     @(negedge clk);
@@ -356,12 +386,14 @@ module read_path_tb;
             target.region = 22'($urandom);
             region_table[l][target.local_index] = target.region;
             lane_targets[l].push_back(target);
+            push_open = 1'b1;
+            push_tag = TAG_W'(round);
+            reservation_cycles();
             push = 1'b1;
             push_lane = 2'(l);
             push_local = LOCAL_W'(target.local_index);
             push_len = LEN_W'(target.len);
             push_slot = SLOT_W'(s);
-            push_tag = TAG_W'(round);
             // The TARGET command follows the read request after a while.
             fork
               automatic int index = (l << LOCAL_W) + target.local_index;
@@ -375,6 +407,7 @@ module read_path_tb;
           end
         end
       end
+      push_open = 1'b0;
       for (int l = 0; l < LANES; l++) targets_pushed[l] += counts[l];
       if ($urandom_range(99) < 80) begin
         pivot_valid = 1'b1;
