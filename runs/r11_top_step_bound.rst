@@ -97,18 +97,69 @@ with extracted parasitics (the flow's own report, not sign-off):
 The two worst setup endpoints at SS are ``scan_out[6]`` (-104.1 ps) and
 ``scan_out[7]`` (-84.7 ps), the scan outputs of ``u_lane3`` at the west edge;
 the worst inside the top is ``u_dispatch.reserve_room`` (-37.9 ps). Hold at
-the fast corner misses by up to 15.7 ps after the ECO round's repair. The
-``signoff`` run of this layout, the flat timing, the clocks over all levels and
-the scan shift on its netlists were started after the final stage and had not
-finished at the last commit; they are not part of this record.
+the fast corner misses by up to 15.7 ps after the ECO round's repair.
 
-Of that ``signoff`` run, one finding had come in by the last commit: its
-``gatesim`` check fails all 22 items. In every run of the synthesized netlist
-from random starts 2 and 3, and in the final netlist's workload run from starts
-1 and 2, the lanes' RTL assertion ``multiplier_latency`` (``lane_context.sv``,
-in ``u_lane0``) fires: a multiplier result is seen at a cycle other than
-``MULTIPLY_LATENCY`` after its operands. The partitions' own gatesim runs pass,
-since there the lanes are netlists without assertions. The likely cause is
-state of the multiplier's pipeline that reset does not clear and that the
-assertion reads after reset has acted; this was not examined further.
+Sign-off run and own checks
+---------------------------
 
+``signoff run signoff/row_update_engine.toml`` on this build (with the r10
+partitions' sign-off runs beside it) ended in SIGNOFF FAIL with 23 checks
+passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - gatesim
+     - fail, 0 of 22: the lanes' RTL assertion ``multiplier_latency``
+       (``lane_context.sv``, ``u_lane0``) fires at the second edge in every run
+       of the synthesized netlist from random starts 2 and 3, and of the final
+       netlist from starts 1 and 2
+   * - slack
+     - fail: setup at SS -37.9 ps inside (``u_lane3/out_tag[3]`` to
+       ``u_dispatch.reserve_room``, 107 of 24,337 endpoints), -89.2 ps at
+       ``scan_out[6]`` (output budget, 2 endpoints), -16.9 ps there at TT;
+       hold -15.7 ps at FF and -7.4 ps at TT (``u_dispatch.issue_tag[0]`` into
+       a ``g_list`` entry's scan input, and ``u_lane1/load_data[118]`` and
+       ``[114]``, 3 endpoints)
+   * - levels
+     - fail: the pivot partition's r10 run says FAIL (its unread tag inputs)
+   * - electrical
+     - open: 82 pins over 320 ps at SS, worst 403 ps at ``place8188/A``, 3 at TT
+   * - size
+     - open: 34,527 logic cells against the bar of 30,000
+   * - ir
+     - open (``tool:`` row): VDD 35.3%, at the pivot partition's centre node
+   * - power
+     - 174.8 mW
+
+The own checks on this layout, run with the r10 partitions:
+
+- Scan shift: all 13 chains of the top and both chains of each partition
+  pass.
+- Clocks over all levels: ``clk`` insertion 590.2 ps at SS (limit 600),
+  479.6 ps at TT and 421.7 ps at FF; skew 87.5, 93.4 and 101.1 ps (limit 100).
+  The check fails on the skew at FF in both modes, between a write packer's
+  register (320.6 ps) and a lane's (421.7 ps).
+- Flat timing: functional setup at SS -66.5 ps on 163 endpoints; hold at FF
+  -15.7 ps on 27 endpoints, of which the lanes' inputs from the top read up to
+  -11.1 ps (``u_lane1/load_data[118]``, -8.4 ps through the lane's view).
+
+Cause and next steps
+--------------------
+
+- The gatesim failure is the assertions' reset guard. From a random start the
+  reset synchronizer and the partition registers can pass a reset pulse of one
+  to three edges before the port's reset arrives, too short to clear the
+  multiplier's pipeline, whose valid stages have no reset. The RTL bench fails
+  the same way with ``+verilator+rand+reset+2`` (starts 4, 7, 9, 10 and 11 of
+  12). The guard now waits for four edges of reset in a row.
+- ``u_lane3``'s scan ports cross the band as functional paths to the west
+  edge. The top now passes the partitions' scan ports through AND gates with
+  ``scan_en``.
+- The slew misses are BUFx2 and BUFx3 placement buffers and small inverters
+  on the band's long nets. The ECO round upsizes their drivers from the
+  extracted parasitics; on this database that cleared all 82 pins.
+- The hold misses left by the ECO round call for a second round, and the
+  lanes' inputs for 6 ps more margin than the views show.
