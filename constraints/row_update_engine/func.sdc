@@ -25,6 +25,17 @@ if {![info exists ::env(FLOW_TEST_PINS_FREE)]} {
   set_multicycle_path -hold -end 9 -from $test_pins -to [get_clocks clk]
   set_multicycle_path -setup -end 5 -from $test_pins -to [get_clocks axi_clk]
   set_multicycle_path -hold -end 4 -from $test_pins -to [get_clocks axi_clk]
+  # The partitions' scan ports pass AND gates with scan_en, so they carry data
+  # only while the chains shift, and functional timing sees them as constants.
+  # The flow times them at the shift period as well, since at the functional
+  # period the far lanes' scan paths took repair's effort (-161.9 ps at scan_in[7]
+  # after the tree, r12).
+  set partition_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+  set partition_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+  set_multicycle_path -setup -end 10 -from $partition_scan_inputs
+  set_multicycle_path -hold -end 9 -from $partition_scan_inputs
+  set_multicycle_path -setup -end 10 -to $partition_scan_outputs
+  set_multicycle_path -hold -end 9 -to $partition_scan_outputs
 }
 
 # OCV
