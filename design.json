@@ -91,7 +91,8 @@
       "+test=resets +seed=10",
       "+test=protocol +seed=11",
       "+test=index_reuse +seed=12",
-      "+test=index_reuse_memory +seed=13"
+      "+test=index_reuse_memory +seed=13",
+      "+test=corners +seed=14"
     ]
   },
   "spec": "doc/specification.rst",

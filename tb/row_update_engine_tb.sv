@@ -748,6 +748,7 @@ module row_update_engine_tb;
       "protocol": test_protocol();
       "index_reuse": test_index_reuse();
       "index_reuse_memory": test_index_reuse_memory();
+      "corners": test_corners();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -834,3 +834,138 @@
     end
     default_peers();
   endtask
+
+  // OPERAND AND SLOT CORNERS
+  // Rows at lead column 100 with one value for each odd column after it
+  function automatic int unsigned corner_row(input logic [31:0] lead_value, input logic [31:0] values[$],
+                                             input bit extra);
+    entry_t row[$];
+    row.push_back({16'd100, lead_value});
+    foreach (values[i]) begin
+      row.push_back({16'(101 + 2 * i), values[i]});
+    end
+    if (extra) begin
+      row.push_back({16'(102 + 2 * values.size()), stimulus::normal_value()});
+    end
+    return stimulus::place_entries(row);
+  endfunction
+
+  function automatic void normal_values(input int count, output logic [31:0] values[$]);
+    values = {};
+    for (int i = 0; i < count; i++) begin
+      values.push_back(stimulus::normal_value());
+    end
+  endfunction
+
+  task automatic test_corners();
+    logic [31:0] pivot_values[$];
+    logic [31:0] target_values[$];
+    logic [31:0] leads[$];
+    logic [22:0] fractions[$];
+    int unsigned pivot;
+    int unsigned targets[$];
+    int unsigned filled[$];
+    start(10, 5);
+    configure(32'h0900_0000, 1'b1, 1'b1);
+
+    // Special target leads give special multipliers on a normal pivot.
+    leads = '{32'h7FC0_0000, 32'hFFA0_0001, 32'h7F80_0001, 32'hFF80_0000, 32'h7F80_0000, 32'h0000_0001,
+              32'h8040_0000, 32'h0000_0000, 32'h7F7F_FFFF};
+    normal_values(6, pivot_values);
+    pivot = corner_row(stimulus::normal_value(), pivot_values, 1'b0);
+    targets = {};
+    foreach (leads[k]) begin
+      normal_values(6, target_values);
+      targets.push_back(corner_row(leads[k], target_values, 1'b1));
+    end
+    stimulus::send(pivot, targets);
+    checkpoint("special target leads", 20000);
+
+    // With p0 = 1 the multiplier is t0 = 1 + i * 2^-23. Each target value is the product
+    // of t0 with the pivot value 1 + j * 2^-23 less its last term, so the result is
+    // -i * j * 2^-46 and the leading one of the sum sits in the lowest bits of the frame.
+    pivot_values = {};
+    for (int j = 1; j <= 12; j++) begin
+      pivot_values.push_back(32'h3F80_0000 + 32'(j));
+    end
+    pivot = corner_row(32'h3F80_0000, pivot_values, 1'b0);
+    targets = {};
+    for (int i = 1; i <= 5; i++) begin
+      target_values = {};
+      for (int j = 1; j <= 12; j++) begin
+        target_values.push_back(32'h3F80_0000 + 32'(i + j));
+      end
+      targets.push_back(corner_row(32'h3F80_0000 + 32'(i), target_values, 1'b1));
+    end
+    stimulus::send(pivot, targets);
+    checkpoint("cancellation to the last product bits", 20000);
+
+    // Leading values whose reciprocal needs every bit of the divisor in the late
+    // quotient digits to round correctly
+    fractions = '{23'h1_9292, 23'h1_E4B6, 23'h4_647A, 23'h6_59C4, 23'h7_CC45, 23'h8_960D, 23'h9_1988, 23'hA_7357,
+                  23'h0_1467, 23'h0_1755, 23'h0_5434, 23'h0_B0EE, 23'h0_F2D2, 23'h0_F686, 23'h0_F818, 23'h2_9F86};
+    foreach (fractions[k]) begin
+      normal_values(8, pivot_values);
+      pivot = corner_row({k % 2 == 1, 8'(120 + k), fractions[k]}, pivot_values, 1'b0);
+      targets = {};
+      for (int t = 0; t < 3; t++) begin
+        normal_values(8, target_values);
+        targets.push_back(corner_row((t == 0) ? 32'h3F80_0000 : stimulus::normal_value(), target_values, 1'b1));
+      end
+      stimulus::send(pivot, targets);
+    end
+    checkpoint("reciprocal digits", 20000);
+
+    // Every lane gets three targets of three entries, then three of a long descriptor,
+    // then three of five entries, so the one-beat rows of the third descriptor take the
+    // slots that the short rows of the first one left, at several read latencies.
+    for (int round = 0; round < 4; round++) begin
+      read_latency_min = 1 + 20 * round;
+      read_latency_max = 1 + 20 * round;
+      pivot = stimulus::make_pivot(stimulus::random_range(16, 30000), 20, 60);
+      stimulus::make_targets(pivot, 12, 0, 2, 2, 60, targets);
+      stimulus::send(pivot, targets);
+      pivot = stimulus::make_pivot(stimulus::random_range(16, 30000), 60, 120);
+      stimulus::make_targets(pivot, 12, 0, 59, 59, 120, targets);
+      stimulus::send(pivot, targets);
+      pivot = stimulus::make_pivot(stimulus::random_range(16, 30000), 12, 40);
+      stimulus::make_targets(pivot, 12, 0, 4, 4, 40, targets);
+      stimulus::send(pivot, targets);
+      checkpoint("slot reuse with waiting beats", 50000);
+    end
+    default_peers();
+
+    // rst_n at each cycle from before a pivot's reciprocal starts until after it ends
+    read_latency_min = 20;
+    read_latency_max = 20;
+    for (int delay = 20; delay <= 90; delay++) begin
+      pivot = stimulus::make_pivot(stimulus::random_range(16, 30000), 8, 40);
+      stimulus::targets_for(pivot, 4, 1'b1, targets);
+      stimulus::send(pivot, targets);
+      wait_words_taken();
+      clk_cycles(delay);
+      reset_engine(-1, 8, 1'b1);
+      first_descriptor_after_reset();
+      checkpoint("rst_n during a reciprocal", 20000);
+    end
+    default_peers();
+
+    // Writes are held while three descriptors of equal rows take all 32 scoreboard
+    // entries, the third taking the last two of each lane. The next descriptor names one
+    // of the third's rows as its pivot, a different one in each round.
+    for (int round = 0; round < 8; round++) begin
+      wr_hold = 1;
+      for (int d = 0; d < 3; d++) begin
+        pivot = stimulus::make_pivot(stimulus::random_range(16, 30000), 16, 60);
+        stimulus::make_targets(pivot, (d == 2) ? 8 : 12, 0, 15, 15, 60, filled);
+        stimulus::send(pivot, filled);
+      end
+      wait_words_taken();
+      clk_cycles(400);
+      stimulus::targets_for(filled[round], 4, 1'b0, targets);
+      stimulus::send(filled[round], targets);
+      clk_cycles(400);
+      wr_hold = 0;
+      checkpoint("pivot at a full scoreboard", 50000);
+    end
+  endtask
