@@ -997,6 +997,52 @@ module pivot_tb;
     drain();
     broadcast_now(1'b0, 4'd3);
     check_idle("empty pivot after reset");
+
+    // A reset at each stage of a reciprocal, and a fill as soon as the reset ends. A
+    // stage that kept its valid through the reset would answer the new fill.
+    for (int delay = 0; delay <= 14; delay++) begin
+      push_command(SB_CLAIM, '0, '0, '0, 1'b0);
+      drain();
+      make_row(row, 1);
+      queue_fill(1'b0, row, 1'b0, '0);
+      while (fill_queue.size() > 0) begin
+        @(negedge clk);
+      end
+      idle(delay);
+      reset_partition();
+      idle(1);
+      push_command(SB_CLAIM, '0, '0, '0, 1'b1);
+      while (command_queue.size() > 0) begin
+        @(negedge clk);
+      end
+      make_row(row, 4);
+      queue_fill(1'b1, row, 1'b0, '0);
+      drain();
+      broadcast_now(1'b1, 4'(delay));
+      check_idle("fill right after a reset in the reciprocal");
+    end
+  endtask
+
+  task automatic reset_partition();
+    drivers_enabled = 1'b0;
+    monitors_enabled = 1'b0;
+    rst_n = 1'b0;
+    idle(8);
+    rst_n = 1'b1;
+    command_queue.delete();
+    fill_queue.delete();
+    expected_broadcasts.delete();
+    expected_responses.delete();
+    current = null;
+    model_claims[0] = 0;
+    model_claims[1] = 0;
+    foreach (model_valid[i]) begin
+      model_valid[i] = 1'b0;
+    end
+    recip_requests = 0;
+    expected_requests = 0;
+    drivers_enabled = 1'b1;
+    monitors_enabled = 1'b1;
   endtask
 
   // TEST: BROADCAST DURING ITS OWN FILL
