@@ -76,7 +76,8 @@
       "+test=errors +seed=4",
       "+test=throttle +seed=5",
       "+test=axi +seed=6",
-      "+test=resets +seed=10"
+      "+test=resets +seed=10",
+      "+test=corners +seed=14"
     ],
     "instance": "dut.u_lane0"
   },
