@@ -1,0 +1,135 @@
+============
+Verification
+============
+
+The top-level testbench (``tb/row_update_engine_tb.sv``, with its tests in
+``tb/row_update_engine_tests.svh``) is the sign-off bench of the engine and of
+both partitions, which are tested through the top. Its test list and seeds are in
+``design.json``. The lane and pivot partitions also have unit benches
+(``tests/lane/run.sh`` and ``tests/pivot/run.sh``) that drive their ports
+directly, including sequences that the top never produces.
+
+
+Mutants
+-------
+
+We draw and run the mutants of each level with
+
+.. code-block:: none
+
+   signoff run signoff/LEVEL.toml --only mutants --out DIR -j 4
+
+for ``lane``, ``pivot`` and ``row_update_engine``. Each draw takes 30 mutants over
+all modules and 20 more in control logic and runs the top's bench against each. A
+partition's mutants are placed in ``u_lane0`` or ``u_pivot`` and run with the tests
+listed in ``designs/lane.json`` or ``designs/pivot.json``, the top's with those of
+``design.json``. The draw follows the text of the RTL, so a change to the benches
+draws the same mutants again. The unit benches do not count in the draw. For a
+mutant that the top cannot reach, we apply it by hand to a copy of the RTL and run
+the unit bench of its partition there.
+
+With the ``corners`` test in all three lists, the draws catch:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - All modules
+     - Control logic
+     - Survivors
+   * - lane
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - 6, 33, 102
+   * - pivot
+     - 29 of 30 (96.7%)
+     - 17 of 20 (85%)
+     - 15, 91, 101, 109
+   * - top
+     - 29 of 30 (96.7%)
+     - 20 of 20 (100%)
+     - 26
+
+The lane draw also sets aside two mutants that invert one bank address bit at
+every access, and proves two others equivalent. The top's control draw proves one
+equivalent.
+
+The ``corners`` test of the top's bench was written for the survivors that a legal
+stimulus at the top's ports can show. It catches these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Mutant
+     - Change
+     - Caught by
+   * - lane 1
+     - a NaN in the first operand of ``fp_multiply`` is not seen
+     - special target leads: a NaN ``t0`` gives an infinite multiplier instead of
+       NaN
+   * - lane 16
+     - bit 57 of the leading zero count reads as a one
+     - a cancellation that leaves the leading one in bits 0 to 4 of the frame
+       (results of -i * j * 2^-46)
+   * - pivot 2
+     - divisor bit 3 inverted in the digit 1 multiple of quotient digit 9
+     - pivots whose reciprocal changes in its last bit, found by a bit-exact model
+       of the digit recurrence
+   * - pivot 16
+     - divisor bit 12 cleared for quotient digit 12
+     - as pivot 2, with a second list of leading values
+   * - pivot 25
+     - scoreboard entry 31 never matches a lookup
+     - writes held while three descriptors of equal rows fill all 32 entries, then
+       a pivot at index 31, which is read from memory before its write
+
+The mutants that survive have these reasons:
+
+- **lane 6** (``out_row`` bit 13 cleared in stage 2 of ``fill_insert``). The top
+  does not read the lanes' ``out_row`` (``lane_out_row`` at
+  ``row_update_engine.sv:139`` is connected and never used). The lane unit bench
+  checks ``out_row`` and catches it in most of its runs.
+- **lane 33** (the stored-count bypass of slot 2 inverted). A lane beat reaches the
+  load port register at least two cycles after its TARGET command takes effect,
+  because the read router waits for the command's ``commanded`` flag
+  (``read_router.sv:372``) and three registers follow. We measured two cycles at
+  the least. Outside the command cycle the inverted mux gives the last command's
+  length, and while slot 2 loads that is slot 2's own, because dispatch changes
+  ``cmd_len`` only with a TARGET command. The lane unit bench, whose capture
+  commands carry other lengths, catches it in ``capture_aligned`` and
+  ``capture_gaps``.
+- **lane 102** (pair 0 takes its tag on every cycle but the header's). The tag then
+  loads one cycle after the header with the same value, because dispatch sends the
+  header's tag with every TARGET command and a capture keeps it. It is read only at
+  the pair swap (``lane_context.sv:360``), which comes at least two cycles after the
+  header because ``fill_ready`` is registered. The lane unit bench catches it in
+  three capture runs.
+- **pivot 15** (the reciprocal's NaN flag stuck at 0). A NaN ``p0`` then gives a
+  zero reciprocal instead of the canonical NaN, but every NaN is a pivot error, the
+  lanes leave the targets unchanged, and *Row-update engine interface* does not
+  define ``pivot_recip`` for an error. No bench can tell the two apart.
+- **pivot 91** (the direct path not qualified by the entry valid). ``fill_mux``
+  raises ``fill_direct`` only with ``fill_valid`` and never with ``fill_empty``
+  (``fill_mux.sv:132`` to ``137``). The pivot unit bench drives ``fill_direct`` at
+  random between fills and catches it at once.
+- **pivot 101** (scoreboard entry 8 keeps the state WAITING). A pivot looked up
+  while its row at index 8 is emitting or writing then becomes a capture job
+  instead of a wait job (``dispatch.sv:504``). The lane refuses the capture of a
+  started row, and the capture engine then waits for the release and reads the row
+  from memory, as the memory engine would have done. The data are the same and
+  only the engine that carries the job changes. A case where that engine being
+  busy delays a later capture would show it through the read counts, but we have
+  not built one. The pivot unit bench checks the state of every lookup and
+  catches it.
+- **pivot 109** (``valid_stage[7]`` of the reciprocal holds through a reset). The
+  held valid leaves the unit about six cycles after the partition's reset ends,
+  and the staging unit drops a result that no request waits for
+  (``staging.sv:137``). At the top, no pivot entry can reach the staging unit that
+  soon after a reset. The ``corners`` test resets the engine at each cycle of a
+  reciprocal and shows no difference. The pivot unit bench now fills a buffer in
+  the first cycles after such a reset and catches it in its ``reset`` test.
+- **top 26** (``empty_port`` ignored in the fill qualifier). ``fill_mux`` never
+  raises ``fill_valid`` together with ``fill_empty``. The pivot unit bench drives
+  both in its ``fill_empty`` test and catches it.
