@@ -239,7 +239,7 @@ def driver(net):
 
 
 def source(net):
-    """The net behind buffers, inverters and clock gates."""
+    """The net behind buffers, inverters, clock gates and scan_en gates."""
     while net is not None:
         out = driver(net)
         if out is None:
@@ -249,9 +249,23 @@ def source(net):
             net = out.getInst().findITerm("A").getNet()
         elif master.startswith("ICG"):
             net = out.getInst().findITerm("CLK").getNet()
+        elif scan_enable_gate(out.getInst()) is not None:
+            net = scan_enable_gate(out.getInst()).getNet()
         else:
             return net
     return net
+
+
+def scan_enable_gate(inst):
+    """The data input of an AND2 gate whose other input is scan_en, or None."""
+    if not re.match(r"AND2x\d+_ASAP7", inst.getMaster().getName()):
+        return None
+    first, second = inst.findITerm("A"), inst.findITerm("B")
+    if port(source(first.getNet())) == "scan_en":
+        return second
+    if port(source(second.getNet())) == "scan_en":
+        return first
+    return None
 
 
 def port(net):
@@ -260,13 +274,15 @@ def port(net):
 
 
 def loads(net):
-    """Input pins on the net, seen through single-input buffers."""
+    """Input pins on the net, seen through single-input buffers and scan_en gates."""
     found = []
     for iterm in net.getITerms():
         if not iterm.isInputSignal():
             continue
         master = iterm.getInst().getMaster().getName()
-        if master.startswith("BUF"):
+        gate_input = scan_enable_gate(iterm.getInst())
+        if master.startswith("BUF") or (gate_input is not None and gate_input.getMTerm().getName() ==
+                                         iterm.getMTerm().getName()):
             found += loads(iterm.getInst().findITerm("Y").getNet())
         else:
             found.append(iterm)

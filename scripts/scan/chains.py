@@ -264,6 +264,8 @@ def write_models(kinds, path):
             text.append(CELL_MODELS["gate"].format(name=kind))
         elif SEQUENTIAL.match(kind):
             errors.append(f"no shift model for {kind}")
+        elif AND2.match(kind):
+            text.append(f"module {kind} (input A, input B, output Y);\n  assign Y = A & B;\nendmodule\n")
         elif TIE.match(kind):
             pin, value = ("H", "1") if kind.startswith("TIEHI") else ("L", "0")
             text.append(f"module {kind} (output {pin});\n  assign {pin} = 1'b{value};\nendmodule\n")

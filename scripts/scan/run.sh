@@ -81,8 +81,9 @@ if [ ! -f "$out/shift_wrapper.v" ]; then
 fi
 
 # SHIFT NETLIST
-# Only buffers and inverters take their function from Liberty, so a shift path
-# through any other logic cell fails. With scan_en and test_mode tied to 1,
+# Only buffers and inverters take their function from Liberty, and AND2 cells
+# a model of their own for the scan_en gates at the partitions' scan ports, so
+# a shift path through any other logic cell fails. With scan_en and test_mode tied to 1,
 # Yosys keeps just the chains, their buffers and the clock tree.
 {
   echo "read_verilog -noblackbox $out/shift_cells.v"
