@@ -495,6 +495,111 @@ core for a partition and over the band's rows for the top.
      -
      -
      -
+   * - r12
+     - 2026-12-26
+     - ``7dceaf4``
+     - lane
+     - final (signoff)
+     - +12.6
+     - 0
+     - +112.9
+     - 0
+     - 10.5 (FF)
+     - 0
+     - 0
+     - 32,526 placed
+     - 4,468
+     -
+   * - r12
+     - 2026-12-26
+     - ``ba8c582``
+     - pivot
+     - final (signoff)
+     - +78.5
+     - 0
+     - +171.6
+     - 0
+     - 5.8 (FF)
+     - 0
+     - 0
+     - 13,661 placed
+     - 2,072
+     -
+   * - r12
+     - 2026-12-26
+     - ``00c55a9``
+     - top
+     - clock tree (flow), stopped
+     - -161.9
+     - -559.2
+     - -10.0
+     - -10
+     - -0.1 (FF)
+     -
+     - not run
+     - 36,802 (synthesis)
+     -
+     -
+   * - r13
+     - 2026-12-26
+     - ``2a7fce9``
+     - top
+     - clock tree (flow)
+     - +49.8
+     - 0
+     - +202.5
+     - 0
+     - 2.3 (FF)
+     -
+     - not run
+     - 36,802 (synthesis)
+     -
+     -
+   * - r13
+     - 2026-12-26
+     - ``2a7fce9``
+     - top
+     - global route (flow)
+     - +49.6
+     - 0
+     - +202.0
+     - 0
+     - 3.6 (FF)
+     - 0
+     - not run
+     -
+     -
+     -
+   * - r13
+     - 2026-12-26
+     - ``2a7fce9``
+     - top
+     - final (flow)
+     - -15.9
+     - -81.7
+     - +226.1
+     - 0
+     - -6.5 (FF)
+     - 0
+     - 0 (router)
+     -
+     -
+     -
+   * - r13
+     - 2026-12-26
+     - ``2a7fce9``
+     - top
+     - final (signoff)
+     - -15.9
+     - -81.7
+     - +231.6
+     - 0
+     - -0.8 (FF)
+     - 0
+     - 0
+     - 49,364 placed
+     - 7,896
+     -
 
 The r02 netlists are the latest synthesis of r01 (lane 28,580 cells, pivot
 partition 12,164, top 37,221), to which the floorplan adds scan flops, taps and
@@ -525,6 +630,11 @@ Records:
   RTL changes (lane SIGNOFF PASS), and three top builds stopped on their
   placement.
 - ``r11_top_step_bound.rst``: the top with global placement's step bound at
-  1.03, which converges on the new netlist.
+  1.03, which converges on the new netlist, and its sign-off run.
+- ``r12_reset_guard_scan_gates.rst``: both partitions built from a clean clone
+  after the reset guard and the tag removal (SIGNOFF PASS), and a top build
+  stopped on its gated scan ports and placement.
+- ``r13_top_signoff.rst``: the top with the gated scan ports, slew upsizing
+  and two ECO rounds, its sign-off run and ``make signoff``.
 
 The pictures in ``pictures/`` are written by ``scripts/layout_picture.py``.

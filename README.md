@@ -8,85 +8,98 @@ flight, and the top moves rows between the LPDDR5X memory controller and the
 partitions. It is built in ASAP7 for a 1.0 GHz core clock at the SS corner, with
 18 SRAM macros.
 
-![Routed top with its partitions](runs/pictures/row_update_engine_r08_final.png)
+![Routed top with its partitions](runs/pictures/row_update_engine_r13_final.png)
 
 ## Status
 
-Not signed off. The lane partition passes sign-off (SIGNOFF PASS, run r10,
-built from a clean checkout). The pivot partition passes every check but
-`structure`, which finds two inputs that it no longer reads (listed in
-`signoff/pending`, run r10). The top has no finished layout of the current
-RTL: its last sign-off run (r09) is of the RTL before commit `eec96c4`, the
-three top builds of r10 were stopped on their placement
-(`runs/r10_clean_build.rst`), and r11 reached a routed GDS whose sign-off run
-had not finished at this commit (`runs/r11_top_step_bound.rst`).
+Not signed off. Both partitions pass sign-off (SIGNOFF PASS, r12). The top's
+routed layout (r13) passes 26 sign-off checks and is SIGNOFF OPEN on slack,
+slew, IR and size, each listed with its figure in `signoff/pending`. All three were
+built from an empty build folder on a fresh clone (`runs/r12_reset_guard_scan_gates.rst`,
+`runs/r13_top_signoff.rst`).
 
-The RTL changes of commit `eec96c4` (each bench log unchanged):
+RTL freeze is declared at this commit. From here an RTL change needs a reason
+from a report, a review or a failing test. The die outline is 530 x 176 um
+(93,280 um2), with the partitions in one row over a 42 um band and the east
+strip from x = 508.8 um kept free for the neighbour.
 
-- The dispatch's outstanding counts and lane lists and the read request's
-  queues no longer wait for the reservation's grant, which comes late from the
-  lanes' `out_tag`; these paths missed setup by up to 61.9 ps in r09.
-- Every assertion waits until its module's reset has acted, so the gate-level
-  runs from random and all-ones starts pass (lane and pivot, r10).
-- `pivot_tag` left the lane's inputs and the pivot partition's outputs.
+The RTL changes since r11, each with its reason:
+
+- The assertions wait for four edges of reset in a row. From a random start
+  the reset synchronizer and partition registers can pass a pulse of up to
+  three edges, and the lanes' `multiplier_latency` assertion then failed every
+  gate-level run from random starts 2 and 3 (r11).
+- The pivot partition's `fill_tag` and `sb_tag` inputs, unread since
+  `pivot_tag` left its outputs, are gone with the tag path behind them
+  (sign-off `structure`, r10).
+- The partitions' scan ports pass AND gates with `scan_en` at the top. The far
+  lane's chains were functional paths of about 400 um to the west edge's test
+  ports and missed the functional port budget by up to 89 ps (r11).
 
 Open, with the run that measured each:
 
-- The top's placement (r10): with this RTL, global placement diverged at its
-  end (HPWL from 427,000 to 888,000 um) right after the timing-driven repair
-  that it keeps; with that repair made virtual it converged, but the repair
-  after placement then chained the core reset's loads and setup after the tree
-  read -186.8 ps at SS. With the placer's step bound at 1.03 instead
-  (`MAX_PLACE_STEP_COEF`), it converged to an HPWL of 417,000 um, setup read
-  -3.3 ps at SS after the tree and -2.2 ps after repair at global route, with
-  no overflow, and detailed routing ended without violation (r11). After its
-  ECO round the routed top reads -104.1 ps of setup at SS (110 endpoints, the
-  worst `u_lane3`'s scan outputs; inside the top -37.9 ps) and -15.7 ps of hold
-  at FF in the flow's own final timing; its `signoff` run had not finished at
-  this commit.
-- The top's `gatesim` (r11, partial run): the lanes' RTL assertion
-  `multiplier_latency` fires after reset from some random starts, in every run
-  of the synthesized netlist from starts 2 and 3.
-- The scan ports of `u_lane3`'s chains cross the band from and to the west edge
-  within the functional budget of 500 ps, and missed it in every top build
-  (-57.6 ps in r09, about -180 ps after the tree in r10).
-- The top's misses of r09 in `signoff/pending` (setup -61.9 ps, slew on 37
-  pins, IR as a `tool:` row, size 34,164 cells against 30,000, `clk` insertion
-  611.9 ps over all levels) describe the old RTL's layout.
+- Setup at SS: -15.9 ps on 11 endpoints, `u_lane0`'s `out_valid` through the
+  fill multiplexer into the pivot partition, behind placement buffers on the
+  band's long nets that the second ECO round's routes left (r13).
+- Hold at FF: -0.8 ps on 5 `row_rdata_data` inputs into the read router
+  (r13). The ECO rounds time both corners with one extraction.
+- Slew: 19 pins over 320 ps at SS, worst 331 ps at FF, 12 of them on one
+  write packer FIFO net of 13 loads behind a BUFx10 (r13; 82 pins up to 403 ps
+  in r11).
+- Clocks over all levels (`scripts/clocks`): `clk` insertion 609.7 ps at SS
+  against 600 ps, at the lanes' registers, and skew 104.4 ps at TT and
+  113.5 ps at FF against 100 ps, between the top's control registers and the
+  lanes' (r13).
+- Flat timing (`scripts/flat`): functional setup at SS -60.7 ps on 48
+  endpoints, from the lanes through the fill multiplexer into the pivot
+  partition's forward register, where sign-off through the views reads
+  -15.9 ps. Flat hold passes at both corners (r13).
+- IR drop at the top: a `tool:` row, since the check puts each partition's
+  whole power on one node of its abstract (35.2%, r13). The top's own cells
+  dropped 1.72% with the partitions' power left out (r07).
+- Size: 34,447 logic cells in the top against the size bar of 30,000 (r13).
+- The floorplan check finds one cell in a macro keep-out of the pivot
+  partition's placed database, before detailed placement; its final database
+  is clean (r12).
 - Pivots whose descriptor arrives 1 to 13 cycles before their row's first
   compare fall back to memory and miss the 10-cycle forwarding limit (12 in the
   `protocol` run).
 - The merge rate meets its goal on the sign-off seed with 0.0007 to spare; over
   25 workload seeds it is under 0.95 at 15 of them.
+- Mutants that survive the sign-off draws are listed with their reasons in
+  `doc/verification.rst`: lane 6, 33 and 102, pivot 15, 91, 101 and 109, and
+  top 26. A partition's unit bench catches each of them except pivot 15, which
+  changes only a value that the interface leaves undefined.
 
-RTL freeze is not declared, because the top has no signed-off layout of this
-RTL. The pivot partition's unread `fill_tag` and `sb_tag` inputs were removed
-after r11, so the partition's layouts of r10 and r11 still carry them.
-`make signoff` was started from a clean checkout (r10): it built both
-partitions to GDS and their views, and its top build was stopped at the
-placement above, so its sign-off and own-check steps did not run. The
-partitions' sign-off runs of r10 were started by hand on that build. The die
-outline that the specification's utilization and channels yield is 530 x 176
-um (93,280 um2), with the partitions in one row over a 42 um band and the east
-strip from x = 508.8 um kept free for the neighbour.
+`make signoff` ran on that build (r13): its build steps found every stage
+current by content and rebuilt nothing, `signoff` returned SIGNOFF PASS for
+both partitions and SIGNOFF OPEN for the top (26 checks passed, the rest on
+the pending list), and the own checks ran after them. Three of those failed on
+the new `scan_en` gates, which the scan shift and the floorplan check did not
+yet follow (fixed in commit `d1c5028`); `make signoff-checks` was then run
+again on the same build: with the sign-off runs above, 16 items passed, the
+top's sign-off is open, and three own checks fail on misses listed in
+`signoff/pending` (clocks over all levels, flat timing, and the pivot
+partition's placed keep-out). The figures, with the run of each, are in the
+table below and in `runs/r13_top_signoff.rst`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | lane +5.3 ps, pivot +67.6 ps (signoff, final); top -61.9 ps on the old RTL (signoff, final), -2.2 ps after repair at global route on this RTL (flow) | r10, r09, r11 |
-| Hold at FF | 8 ps uncertainty | lane +3.6 ps, pivot +2.9 ps (signoff, final); top +2.7 ps on the old RTL | r10, r09 |
+| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | lane +12.6 ps, pivot +78.5 ps, top -15.9 ps on 11 endpoints (signoff, final); flat over all levels -60.7 ps | r12, r13, `scripts/flat` |
+| Hold at FF | 8 ps uncertainty | lane +10.5 ps, pivot +5.8 ps, top -0.8 ps on 5 inputs (signoff, final); flat over all levels +3.4 ps | r12, r13, `scripts/flat` |
 | Sustained merge rate | at least 0.95 entries per lane per cycle | 0.9507 (`+test=workload +seed=1`) | testbench |
 | Dependent descriptors | measured, no target | 0.4586 (`+test=dependent +seed=2`) | testbench |
-| Cells at synthesis (logic) | plan: lane 22,000, pivot 19,000, top 10,000 | lane 28,193 (25,681), pivot 12,305 (11,664), top 36,917 (34,527) | r10, r11 |
-| SLVT share | at most 35% | lane 25.4%, pivot 2.6% (final) | r10, `scripts/check_floorplan.py` |
-| Utilization at placement | lanes 53%, pivot 52% | lane 52.1%, pivot 52.6%; top band 33.8% on the old RTL | r10, r08, `scripts/check_floorplan.py` |
+| Cells at synthesis (logic) | plan: lane 22,000, pivot 19,000, top 10,000 | lane 28,230 (25,699), pivot 12,265 (11,634), top 36,802 (34,447) | r12, r13 |
+| SLVT share | at most 35% | lane 25.7%, pivot 2.5%, top 12.2% (final) | r12, r13, `scripts/check_floorplan.py` |
+| Utilization at placement | lanes 53%, pivot 52% | lane 52.1%, pivot 52.3%; top band 33.9% | r12, r13, `scripts/check_floorplan.py` |
 | Channels between partitions | at most 12 um | 8 um | `scripts/check_floorplan.py` |
 | Forwarding loop | at most 10 cycles | 8 registers; 12 late-lookup pivots fall back to memory | `scripts/loop`, coverage case monitor |
-| Clock insertion and skew | at most 600 ps (700 ps on `axi_clk`), 100 ps over all levels | all levels on the final layouts: `clk` 611.9 ps at SS (over), `axi_clk` 553.1 ps; skew 70.8 ps (SS), 80.3 ps (FF) | r08, `scripts/clocks` |
-| Static IR drop | at most 3% (1% in a partition, 2% at the top) | lane 0.58%, pivot 0.47%; top's own cells 1.72% on the old RTL (partitions' power left out) | r10, r07 |
-| DRC, LVS | clean | lane and pivot clean; top clean on the old RTL | r10, r09 |
-| Line and branch coverage | at least 90% | 99.8% of lines, 99.7% of branches over 11 runs | `scripts/coverage` |
+| Clock insertion and skew | at most 600 ps (700 ps on `axi_clk`), 100 ps over all levels | all levels on the final layouts: `clk` 609.7 ps at SS (over), `axi_clk` 518.4 ps; skew 96.6 ps (SS), 104.4 ps (TT), 113.5 ps (FF) | r13, `scripts/clocks` |
+| Static IR drop | at most 3% (1% in a partition, 2% at the top) | lane 0.58%, pivot 0.47%; top 35.2% as the check models the partitions (a `tool:` row), top's own cells 1.72% with the partitions' power left out | r12, r13, r07 |
+| DRC, LVS | clean | lane, pivot and top clean | r12, r13 |
+| Line and branch coverage | at least 90% | 99.9% of lines, 99.8% of branches over 12 runs | `scripts/coverage` |
 
 The run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds
 the figures of the last recorded sign-off run of each level. The testbench
