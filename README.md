@@ -58,6 +58,9 @@ Open, with the run that measured each:
   whole power on one node of its abstract (35.2%, r13). The top's own cells
   dropped 1.72% with the partitions' power left out (r07).
 - Size: 34,447 logic cells in the top against the size bar of 30,000 (r13).
+- The lane's own tree is 222.4 ps (mean) with 35.2 ps of skew against the
+  plan's internal budget of 200 ps and 30 ps; the pivot partition's is
+  174.4 ps and 25.7 ps (signoff, r12).
 - The floorplan check finds one cell in a macro keep-out of the pivot
   partition's placed database, before detailed placement; its final database
   is clean (r12).
