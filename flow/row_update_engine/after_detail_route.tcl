@@ -1,8 +1,10 @@
 # ECO ROUNDS
 # Each round reads timing with parasitics extracted from the detailed routes at
 # every loaded corner, repairs slew, setup and then hold, and routes the nets of
-# every cell that repair or legalisation changed again. ECO_ROUNDS = 0 leaves
-# the routes as the router wrote them.
+# every cell that repair or legalisation changed again. One more extraction
+# follows the last round, so that the routes that the stage writes have been
+# timed. The rounds stop early when nothing is left to repair. ECO_ROUNDS = 0
+# leaves the routes as the router wrote them.
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 # The detailed-route step sets no dont-use list, so repair here could pick the
@@ -78,6 +80,66 @@ proc upsize_slew_drivers {block} {
   return $count
 }
 
+# SLEW ON WIRE-LIMITED NETS
+# Where a pin stays over the limit behind a buffer or inverter that is already
+# one of the largest, the wire's resistance sets the slew (r13: 12 D pins of a
+# write packer FIFO on one net of 13 loads behind a BUFx10), and a larger
+# driver no longer helps. The farther half of such a net's loads, by distance
+# from the driver, moves behind a new buffer at their centre.
+proc split_wire_limited_nets {block} {
+  set nets {}
+  foreach name [slew_violator_drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)x([0-9]+)f?_(ASAP7_75t_[A-Z]+)$} $master -> family size suffix]} {
+      continue
+    }
+    if {($family eq "BUF" && $size < 10) || ($family eq "INV" && $size < 11)} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set nets [[$iterm getNet] getName] [list $iterm $suffix]
+      }
+    }
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  dict for {net_name driver} $nets {
+    lassign $driver driver_iterm suffix
+    lassign [$driver_iterm getAvgXY] found driver_x driver_y
+    set loads {}
+    foreach iterm [[$driver_iterm getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y \
+        "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    if {[llength $loads] < 4} {
+      puts "slew: $net_name has [llength $loads] loads, left as it is"
+      continue
+    }
+    set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach load $far {
+      lassign $load distance x y pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins $pin
+    }
+    set location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]]
+    incr count
+    insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER)_$suffix -load_pins [get_pins $pins] -location $location \
+      -buffer_name eco_split_$count -net_name eco_split_net_$count
+    puts "slew: $net_name split, [llength $pins] of [llength $loads] loads behind eco_split_$count at $location"
+  }
+  return $count
+}
+
 proc cell_states {block} {
   set states {}
   foreach inst [$block getInsts] {
@@ -97,7 +159,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+for {set round 1} {$::env(ECO_ROUNDS) > 0} {incr round} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
@@ -109,13 +171,21 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set slews [sta::max_slew_violation_count]
   puts [format "eco round %d: worst setup %.1f ps, worst hold %.1f ps, %d slew violations, extracted" $round \
     [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews]
+  report_checks -path_delay max -group_path_count 3 -format end
+  report_checks -path_delay min -group_path_count 3 -format end
   if {$hold >= 0 && $setup >= 0 && $slews == 0} {
+    puts "eco round $round: nothing left to repair"
+    break
+  }
+  if {$round > $::env(ECO_ROUNDS)} {
+    puts "eco round $round: violations left after $::env(ECO_ROUNDS) rounds"
     break
   }
 
   set before [cell_states $block]
   global_route -start_incremental
   puts "eco round $round: [upsize_slew_drivers $block] slew drivers upsized"
+  puts "eco round $round: [split_wire_limited_nets $block] wire-limited nets split"
   repair_design -verbose
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

@@ -62,11 +62,16 @@ export SKIP_ANTENNA_REPAIR = 1
 # route. The margins cover the difference between the flow's timing and
 # sign-off's.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/row_update_engine/after_detail_route.tcl
-# In r11 the one round's hold buffers and the 4,271 nets that it routed again
-# left FF hold at -15.7 ps on 3 endpoints, so a second round reads them.
-export ECO_ROUNDS ?= 2
-export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN = 5
+# In r13 the second round's repairs were routed but not timed again, and left
+# -15.9 ps of setup at SS and -6.5 ps of hold at FF. Up to three rounds now
+# run, each after an extraction, and a last extraction times what the third
+# routed. Routing a round's repairs moved setup by up to 29 ps and hold by
+# about 12 ps (r13), hence the margins.
+export ECO_ROUNDS ?= 3
+export ECO_SETUP_MARGIN = 20
+export ECO_HOLD_MARGIN = 10
+# The buffer that takes the farther half of a wire-limited net's loads.
+export ECO_SPLIT_BUFFER = BUFx6f
 # The SDC's 8 ps, and 6 ps more at the partitions' clock pins, since hold
 # inside a block read 4 to 6 ps worse in flat timing than alone.
 export PARTITION_HOLD_UNCERTAINTY = 14
