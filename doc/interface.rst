@@ -43,7 +43,7 @@ Top ports
    * - ``axi_rst_n``
      - in
      - 1
-     - west
+     - south
      - reset of the ``axi_clk`` domain, active low, asynchronous at the port
    * - ``row_rreq_valid``
      - out

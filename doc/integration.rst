@@ -1,0 +1,341 @@
+==================================
+Row-update engine chip integration
+==================================
+
+The row-update engine is handed to chip integration as one hard block,
+``row_update_engine``. It holds four ``lane`` partitions and one ``pivot``
+partition, each routed on its own and placed in the top as a fixed macro. The
+partitions stand in one row above a band along the south edge, which carries the
+top's own logic and all wiring between them. The logical ports, their budgets
+and the partition ports are in *Row-update engine interface*. These notes cover
+the physical side.
+
+The block is not signed off. The misses that chip integration sees are listed
+in section "Open items".
+
+
+Outline
+-------
+
+The die is 530 x 176 um (93,280 um2) at RTL freeze, with its origin at the
+southwest corner (run record r13). The core is inset 1.08 um from each edge.
+Every partition ends at x = 500 um, and their places are given in *Row-update
+engine specification*, section "Floorplan". They are nominal to within half an
+M5 track, because each partition is shifted so that its clock pin lies on one of
+the top's M5 tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 38
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Contents
+   * - die
+     - 0 to 530
+     - 0 to 176
+     - the whole block
+   * - band
+     - 0 to 530
+     - 0 to 42
+     - the top's cells, the row-stream pins and the wiring between partitions
+   * - partitions
+     - 8 to 500
+     - 42 to 172
+     - ``u_lane0``, ``u_lane1``, ``u_pivot``, ``u_lane2``, ``u_lane3``, west to
+       east
+   * - east strip
+     - 508.8 to 530
+     - 0 to 176
+     - no cell and no partition, kept for the neighbour to the east
+
+The east strip is 4% of the width (21.2 um). The top's rows end at its west
+edge, so it holds no cell. In this revision the top's power grid and its wires
+to the trace pins still cross it.
+
+
+Pins
+----
+
+Every signal pin touches the die boundary. The pins of a group are spread at an
+even pitch over their span, in the order of their names and bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 10 38
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span (um)
+   * - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``
+     - south
+     - M5
+     - x = 1.0 to 5.0
+   * - ``row_rreq_*``, ``row_rdata_*``, ``row_wr_*``
+     - south
+     - M5
+     - x = 8.0 to 504.8
+   * - ``desc_*``, the other ``axi_*`` ports, ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``
+     - west
+     - M4
+     - y = 1.5 to 40.5
+   * - ``trace_*``
+     - east, at x = 530
+     - M4
+     - y = 1.5 to 40.5
+
+- South pins are 0.024 um wide and 0.4 um deep. West and east pins are 0.4 um
+  deep and 0.024 um high.
+- The row-stream pins end 4 um west of the east strip, so they keep their
+  coordinates when the strip is ceded.
+- West and east pins stay within the band, where the logic behind them is.
+- The partitions' own pins are all on their south edges on M5. They face the
+  band and are not reachable from outside the block.
+
+
+Power
+-----
+
+The block has one voltage domain with the supply nets ``VDD`` and ``VSS``. Its
+supply pins are the top's M7 straps, which run north to south over the whole
+die in ``VDD`` and ``VSS`` pairs, 0.544 um wide and 0.096 um apart, at a pitch
+of 10.8 um. The chip's grid connects to them from M8.
+
+Below the M7 straps:
+
+- The band has M1 and M2 rails on every row, M5 straps at a pitch of 5.4 um and
+  M6 straps at 10.8 um.
+- Each partition has the same rails and M5 straps, and M6 straps at 5.4 um that
+  are its supply pins. The top's M7 straps reach them through V6 arrays.
+- The SRAM macros' M4 supply bars are reached from the partitions' M5 straps.
+
+The block's static IR limit is 3% per rail, split as 1.0% inside a partition and
+2.0% in the top, so the drop in the chip's grid above the M7 straps is not part
+of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Static IR drop
+     - Run
+   * - ``lane``
+     - 0.58%
+     - r12
+   * - ``pivot``
+     - 0.47%
+     - r12
+   * - top, its own cells only
+     - 1.72% (``VDD``), 1.66% (``VSS``)
+     - r07
+
+Sign-off reports 174.9 mW for the block on the testbench's workload (r13), and
+34.7 mW for a lane and 19.5 mW for the pivot partition in their own runs (r12).
+These are estimates, because each SRAM macro is counted at a fixed power.
+
+
+Clocks
+------
+
+``clk`` and ``axi_clk`` enter at the west end of the south edge. The chip must
+deliver ``axi_clk`` as ``clk`` divided by two with rising edges aligned, because
+the block times the paths between the two clocks as synchronous. In shift mode
+both run at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 20 42
+
+   * - Clock
+     - Period
+     - Insertion limit
+     - Insertion over all levels at SS (r13)
+   * - ``clk``
+     - 1.0 ns
+     - 600 ps
+     - 609.7 ps, over the limit
+   * - ``axi_clk``
+     - 2.0 ns
+     - 700 ps
+     - 518.4 ps
+
+The limits match the memory controller's own tree, so the row streams need no
+crossing. Skew over all registers of both clocks, partitions included, is
+96.6 ps at SS, 104.4 ps at TT and 113.5 ps at FF against 100 ps (r13).
+
+Every port budget counts from the mean clock arrival at the block's registers.
+The SDCs name the register whose arrival is nearest that mean as the reference
+pin of each input and output delay. In the Liberty views the arcs of each port
+already contain the block's insertion delay.
+
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk`` domain.
+Both are active low, enter at the west end of the south edge next to the clocks
+and may be asserted asynchronously. Each passes a two-stage synchronizer in the
+top. The top's SDCs bound the wire from each reset port to its first
+synchronizer stage at 500 ps and time no hold on it. The minimum lengths, and
+what a reset of one domain alone does, are in *Row-update engine
+specification*, section "Resets".
+
+
+Scan
+----
+
+The block has 13 scan chains on ``scan_in[12:0]`` and ``scan_out[12:0]``. Chain
+12 holds the ``axi_clk`` flip-flops and the others hold ``clk`` flip-flops. Bits
+0 to 9 are the partitions' chains and bits 10 to 12 the top's, as listed in
+*Row-update engine specification*, section "Modes and scan".
+
+- In shift mode ``scan_en`` and ``test_mode`` are 1. In functional mode both
+  must be held at 0.
+- ``test_mode`` makes every clock gate pass every edge.
+- ``scan_out[9:0]`` pass AND gates with ``scan_en`` in the top and read 0
+  whenever ``scan_en`` is low.
+
+A shift through all 13 chains of the final netlists passed in run r13.
+
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Level
+     - Signal nets
+     - Clock nets
+     - Supply pins
+   * - ``lane``, ``pivot``
+     - M2 to M6
+     - M4 to M6
+     - M6 straps
+   * - top
+     - M2 to M7
+     - M4 to M7
+     - M7 straps
+
+M1 carries only cell pins and rails. Over a partition the top uses only M7, so
+every east-west wire of the top runs in the band. Each abstract LEF blocks every
+metal layer up to its level's top layer over nearly the whole outline, so the
+chip routes over the block on M8 and above.
+
+
+Hand-off views
+--------------
+
+Each level has a folder of views, written from its final database. The top's
+views describe the whole block. The partitions' folders are needed where a run
+reads the block through its netlists, such as chip-level LVS or flat timing,
+because the top's netlist instantiates ``lane`` and ``pivot`` as cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - layout. The top's GDS contains the partitions' layouts.
+   * - ``LEVEL.lef``
+     - abstract with pins, supply pins and obstructions
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model at each corner
+   * - ``LEVEL.v``
+     - final netlist
+   * - ``LEVEL.spef``
+     - parasitics of the level's own routed nets
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode
+   * - ``manifest.txt``
+     - the commit that the views were built from and the SHA-256 of each file
+
+``make handoff`` writes the views of every level into ``build/handoff/LEVEL``,
+and ``make handoff-lane``, ``make handoff-pivot`` and ``make handoff-top`` write
+those of one level. Each waits for the level's final stage, so from a fresh
+checkout it runs the whole flow first. GDS, netlist, LEF and Liberty are copies
+of the final stage's own files. The SPEF and the SDCs are written by OpenROAD
+sessions on the final database. A file is rebuilt only when the content of its
+inputs changes. The manifest names the checkout's commit, with a note where the
+checkout had uncommitted changes.
+
+
+Timing views
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - View
+     - Corner
+     - Supply, temperature
+     - Libraries
+   * - ``slow``
+     - SS
+     - 0.63 V, 100 C
+     - ASAP7 SS
+   * - ``typical``
+     - TT
+     - 0.7 V, 25 C
+     - ASAP7 TT
+   * - ``fast``
+     - FF
+     - 0.77 V, 0 C
+     - ASAP7 FF
+
+- The SRAM macros have only a typical model, which every corner uses. The
+  partitions' SDCs give the macros twice the 5% OCV derate for that reason, and
+  timing through a macro at SS and FF is an estimate.
+- Each Liberty view is written in an OpenROAD session with its corner alone,
+  since with several corners loaded the fast view would get the slow corner's
+  delays. Parasitics are extracted from the routed database with the
+  platform's RCX rules, and the clocks are propagated through the built tree.
+- The Liberty views come from the functional constraints without input drivers.
+  ``scan_en`` and ``test_mode`` are left free and the flow's multicycle paths on
+  them are dropped, so the test arcs keep the functional edge. A chip-level run
+  holds both pins by case analysis in each mode, as the block's own sign-off
+  does.
+- The SDCs hold ``scan_en`` and ``test_mode`` by case analysis (0 in ``func``,
+  1 in ``shift``) and set the clocks as propagated. They are written by the tool
+  and need no procedure or setting of the block's flow. Times are in ps and
+  capacitances in fF, the units of the ASAP7 libraries, since the files set no
+  units.
+- The platform's RCX rules hold one process corner, so one SPEF serves all
+  three views.
+
+
+Open items
+----------
+
+The block is not signed off at this commit. The misses that reach chip
+integration, each from run r13:
+
+- ``clk`` insertion 609.7 ps at SS against 600 ps, and skew over all levels
+  104.4 ps at TT and 113.5 ps at FF against 100 ps.
+- Hold at FF is -0.8 ps on 5 ``row_rdata_data`` inputs into the read router,
+  with the interface's minimum input delay of 0 ps.
+- Setup at SS is -15.9 ps on 11 endpoints inside the block, from ``u_lane0``
+  through the fill multiplexer into the pivot partition. Flat timing over all
+  levels reads -60.7 ps on 48 endpoints there, so the partitions' Liberty views
+  are optimistic at the pivot partition's fill inputs.
+- The top's IR check counts each partition's power at one node of its abstract
+  and reads 35.2%. This is a fault of the check, and the top's own cells drop
+  1.72% (r07).
+
+
+After the east strip is ceded
+-----------------------------
+
+When the neighbour takes the east strip, the outline becomes 508.8 x 176 um. The
+partitions' layouts and GDS stay as they are, and only the top is placed and
+routed again. The south and west pins keep their coordinates and layers, and the
+trace pins move onto the new east edge at x = 508.8 um. The top's views must
+then be written again, and the partitions' views do not change.

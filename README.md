@@ -144,6 +144,7 @@ chains, and runs the mutants of the top.
 | `views-lane`, `views-pivot` | a partition's abstract LEF and Liberty views from its final layout, which the top reads |
 | `views-placed-lane`, `views-placed-pivot` | the same from the placed database, for CI |
 | `check-LEVEL` | the placed level against the floorplan and scan targets |
+| `make handoff`, `handoff-LEVEL` (`handoff-top`) | the hand-off views of every level, or of one, in `build/handoff/LEVEL` |
 | `make signoff` | every level to GDS, `signoff` on each level, then the own checks |
 | `make ci` | the CI steps above |
 | `make model` | the protocol models (outside CI, about six minutes) |
