@@ -263,6 +263,10 @@ include model/protocol/model.mk
 # Every level from a clean checkout to GDS, then signoff and the own checks.
 include signoff.mk
 
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty, netlist, SPEF and SDC of every level in build/handoff.
+include handoff.mk
+
 # CONTINUOUS INTEGRATION
 ci: | build
 	scripts/ci.sh
