@@ -130,12 +130,13 @@ of it.
      - 0.47%
      - r12
    * - top, its own cells only
-     - 1.72% (``VDD``), 1.66% (``VSS``)
-     - r07
+     - 1.89% (``VDD``), 1.78% (``VSS``)
+     - r14
 
-Sign-off reports 174.9 mW for the block on the testbench's workload (r13), and
-34.7 mW for a lane and 19.5 mW for the pivot partition in their own runs (r12).
-These are estimates, because each SRAM macro is counted at a fixed power.
+Sign-off reports 16.8 mW for the top's own cells on the testbench's workload
+(r14), and 34.7 mW for a lane and 19.5 mW for the pivot partition in their own
+runs (r12), about 175 mW for the block. These are estimates, because each SRAM
+macro is counted at a fixed power.
 
 
 Clocks
@@ -153,19 +154,19 @@ both run at 100 MHz.
    * - Clock
      - Period
      - Insertion limit
-     - Insertion over all levels at SS (r13)
+     - Insertion over all levels at SS (r14)
    * - ``clk``
      - 1.0 ns
      - 600 ps
-     - 609.7 ps, over the limit
+     - 611.9 ps, over the limit
    * - ``axi_clk``
      - 2.0 ns
      - 700 ps
-     - 518.4 ps
+     - 518.5 ps
 
 The limits match the memory controller's own tree, so the row streams need no
 crossing. Skew over all registers of both clocks, partitions included, is
-96.6 ps at SS, 104.4 ps at TT and 113.5 ps at FF against 100 ps (r13).
+98.9 ps at SS, 106.5 ps at TT and 115.6 ps at FF against 100 ps (r14).
 
 Every port budget counts from the mean clock arrival at the block's registers.
 The SDCs name the register whose arrival is nearest that mean as the reference
@@ -199,7 +200,7 @@ The block has 13 scan chains on ``scan_in[12:0]`` and ``scan_out[12:0]``. Chain
 - ``scan_out[9:0]`` pass AND gates with ``scan_en`` in the top and read 0
   whenever ``scan_en`` is low.
 
-A shift through all 13 chains of the final netlists passed in run r13.
+A shift through all 13 chains of the final netlists passed in runs r13 and r14.
 
 
 Routing layers
@@ -316,19 +317,19 @@ Open items
 ----------
 
 The block is not signed off at this commit. The misses that reach chip
-integration, each from run r13:
+integration:
 
-- ``clk`` insertion 609.7 ps at SS against 600 ps, and skew over all levels
-  104.4 ps at TT and 113.5 ps at FF against 100 ps.
-- Hold at FF is -0.8 ps on 5 ``row_rdata_data`` inputs into the read router,
-  with the interface's minimum input delay of 0 ps.
-- Setup at SS is -15.9 ps on 11 endpoints inside the block, from ``u_lane0``
-  through the fill multiplexer into the pivot partition. Flat timing over all
-  levels reads -60.7 ps on 48 endpoints there, so the partitions' Liberty views
-  are optimistic at the pivot partition's fill inputs.
-- The top's IR check counts each partition's power at one node of its abstract
-  and reads 35.2%. This is a fault of the check, and the top's own cells drop
-  1.72% (r07).
+- ``clk`` insertion 611.9 ps at SS against 600 ps, and skew over all levels
+  106.5 ps at TT and 115.6 ps at FF against 100 ps (r14).
+- Setup at SS is -18.3 ps on 11 endpoints inside the block, from the lanes'
+  ``out_tag`` into the read-request and dispatch logic (r14). Flat timing over
+  all levels reads -39.8 ps on 53 endpoints from the lanes through the fill
+  multiplexer into the pivot partition, which the partitions' Liberty views
+  read as met, because they characterise every input at an ideal edge (r14).
+- The r14 layout of the top fails routing, LVS and DRC where the router's
+  patches were dropped. The last clean layout of the top is r13's.
+- The top's IR figure of 1.89% leaves the partitions' current out, since
+  their views carry no power (r14).
 
 
 After the east strip is ceded

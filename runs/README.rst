@@ -600,6 +600,51 @@ core for a partition and over the band's rows for the top.
      - 49,364 placed
      - 7,896
      -
+   * - r14
+     - 2026-12-26
+     - ``05c5ba3``
+     - top
+     - final (flow), release build
+     - -15.9
+     - -81.7
+     - +226.1
+     - 0
+     - -6.5 (FF)
+     - 0
+     - 0 (router)
+     -
+     -
+     -
+   * - r14
+     - 2026-12-26
+     - ``ac28f58``
+     - top
+     - final (flow)
+     - -18.3
+     - -86.1
+     - +225.8
+     - 0
+     - -2.8 (FF)
+     - 0
+     - 0 (router)
+     -
+     -
+     -
+   * - r14
+     - 2026-12-26
+     - ``ac28f58``
+     - top
+     - final (signoff)
+     - -18.3
+     - -86.1
+     - +233.0
+     - 0
+     - +3.1
+     - 0
+     - 25,934 (patches dropped)
+     -
+     - 8,154
+     -
 
 The r02 netlists are the latest synthesis of r01 (lane 28,580 cells, pivot
 partition 12,164, top 37,221), to which the floorplan adds scan flops, taps and
@@ -636,5 +681,9 @@ Records:
   stopped on its gated scan ports and placement.
 - ``r13_top_signoff.rst``: the top with the gated scan ports, slew upsizing
   and two ECO rounds, its sign-off run and ``make signoff``.
+- ``r14_top_eco_rounds.rst``: a release build on a new machine that repeated
+  r12 and r13, the top with ECO rounds timed to the end (hold and IR pass, its
+  routes lost the router's patches), and the causes of the clock skew and of
+  the flat timing miss.
 
 The pictures in ``pictures/`` are written by ``scripts/layout_picture.py``.

@@ -32,16 +32,16 @@ pivot,wire_length_um,64141.1
 row_update_engine,bench_cycles,14332
 row_update_engine,bench_dependent_rate,0.4586
 row_update_engine,bench_merge_rate,0.9507
-row_update_engine,cell_area_um2,7895.86
+row_update_engine,cell_area_um2,8153.89
 row_update_engine,core_area_um2,91630.7
 row_update_engine,die_area_um2,93280
 row_update_engine,excepted_endpoints,8
 row_update_engine,exceptions,8
-row_update_engine,hold_slack_ns,-0.00076
+row_update_engine,hold_slack_ns,0.003134
 row_update_engine,max_delays_ns,0.5
 row_update_engine,period_ns,1
-row_update_engine,power_mw,174.901
-row_update_engine,setup_slack_ns,-0.01593
+row_update_engine,power_mw,16.8377
+row_update_engine,setup_slack_ns,-0.018325
 row_update_engine,synth_cells,36802
 row_update_engine,timed_endpoints,49416
-row_update_engine,wire_length_um,558271
+row_update_engine,wire_length_um,561777
