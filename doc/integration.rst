@@ -136,7 +136,10 @@ of it.
 Sign-off reports 16.8 mW for the top's own cells on the testbench's workload
 (r14), and 34.7 mW for a lane and 19.5 mW for the pivot partition in their own
 runs (r12), about 175 mW for the block. These are estimates, because each SRAM
-macro is counted at a fixed power.
+macro is counted at a fixed power. The top's figure leaves out the partitions'
+current through its straps. With that current, the sign-off check places each
+partition's whole power on one node of its abstract and reads 35.2%, which
+describes the check and not the grid.
 
 
 Clocks
@@ -328,8 +331,9 @@ integration:
   read as met, because they characterise every input at an ideal edge (r14).
 - The r14 layout of the top fails routing, LVS and DRC where the router's
   patches were dropped. The last clean layout of the top is r13's.
-- The top's IR figure of 1.89% leaves the partitions' current out, since
-  their views carry no power (r14).
+- The top's IR figure of 1.89% leaves the partitions' current out. The
+  sign-off check with that current reads 35.2%, because it places each
+  partition's power on one node (r14).
 
 
 After the east strip is ceded

@@ -133,10 +133,10 @@ checks passed:
      - 3 pins at SS and TT, 1 at FF, worst 330.7 ps at SS
    * - ir
      - VDD 35.2% (``tool:`` row)
-     - pass, VDD 1.89%, VSS 1.78%
+     - pass, VDD 1.89%, VSS 1.78% (partitions' runs absent, see below)
    * - power
      - 174.9 mW
-     - 16.8 mW
+     - 16.8 mW (the same), 175.0 mW with the partitions' runs present
    * - routing
      - pass
      - fail: 25,934 markers, 15,560 of them minimum area on M2
@@ -174,11 +174,23 @@ counted the patch shapes in the DEF:
 
 The top was not rebuilt with that change.
 
-The IR check of signoff 1.6d now passes, with a note that the partitions'
-power is only what their Liberty views and ``power.macro_mw`` state. The views
-carry none and the configuration names none, so 1.89% is the drop of the
-top's own cells, as r07's 1.72% was, and the power figure is the top's own
-16.8 mW. The partitions' current through the top's straps is not in it.
+This run's IR check passed, with a note that the partitions' power is only
+what their Liberty views and ``power.macro_mw`` state: the stopped ``make
+signoff`` had emptied the partitions' sign-off folders, so the check found no
+run of theirs and read the top's own cells (1.89%, as r07's 1.72%) and the top's
+own power (16.8 mW). The IR pending row was taken out on that reading.
+
+The partitions' runs were then repeated (SIGNOFF PASS, 28 checks each) and the
+top's run started again beside them, with the pending rows for routing, LVS
+and DRC added. It ended in SIGNOFF FAIL on levels alone, because it read the
+partitions' folders while their runs were emptying them; ``--only levels``
+afterwards passed. A third full run, with the partitions' runs in place, read
+the IR drop with their power at VDD 35.2% and VSS 6.2%, the same node at the
+pivot partition's centre as in r08 to r13. It ended in SIGNOFF FAIL with 22
+checks passed, failing on ir alone, whose row had been taken out, and open on
+size, routing, DRC, LVS, slack and electrical. The ``tool:`` row is back in ``signoff/pending``, and a run of
+ir, power and levels alone (``--out build/signoff_ir``) then read ir as open on
+that row, the block's power at 175.0 mW and levels as passed (SIGNOFF PARTIAL).
 
 The size check reads 34,447 logic cells against 30,000, unchanged from r13.
 

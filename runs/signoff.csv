@@ -40,7 +40,7 @@ row_update_engine,exceptions,8
 row_update_engine,hold_slack_ns,0.003134
 row_update_engine,max_delays_ns,0.5
 row_update_engine,period_ns,1
-row_update_engine,power_mw,16.8377
+row_update_engine,power_mw,175.01
 row_update_engine,setup_slack_ns,-0.018325
 row_update_engine,synth_cells,36802
 row_update_engine,timed_endpoints,49416

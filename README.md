@@ -17,8 +17,8 @@ on a new build machine in r14). The top's latest routed layout (r14) fails
 sign-off on routing, LVS and DRC, because the last extraction of its ECO rounds
 dropped the router's patches from the database; the route script now writes
 them back, and that change has not been rebuilt. Every other check ran in
-full on r14's database, and its misses are listed in `signoff/pending` with
-their figures. The last top layout that is clean on routing, LVS
+full on r14's database (22 passed), and its misses are listed in
+`signoff/pending` with their figures. The last top layout that is clean on routing, LVS
 and DRC is r13's (SIGNOFF OPEN on slack, slew, IR and size). All levels were built
 from an empty build folder on a fresh clone (`runs/r12_reset_guard_scan_gates.rst`,
 `runs/r13_top_signoff.rst`, `runs/r14_top_eco_rounds.rst`).
@@ -49,6 +49,10 @@ Open, with the run that measured each:
   partition's forward register, which sign-off through the views reads as met
   (r14). The views characterise every input at an ideal edge, and a 150 ps edge
   moves the pivot partition's fill setup arc by 24 to 30 ps. Flat hold passes.
+- IR drop at the top: a `tool:` row, since the check puts each partition's
+  whole power on one node of its abstract (VDD 35.2%, r14). When the
+  partitions' own runs are absent, the same check reads the top's own cells at
+  1.89% (r14).
 - Size: 34,447 logic cells in the top against the size bar of 30,000 (r13,
   r14).
 - The lane's own tree is 222.4 ps (mean) with 35.2 ps of skew against the
@@ -67,10 +71,7 @@ Open, with the run that measured each:
   top 26. A partition's unit bench catches each of them except pivot 15, which
   changes only a value that the interface leaves undefined.
 
-Hold now passes at the top in both modes (+3.1 ps, r14), and the IR check of
-the installed `signoff` passes (VDD 1.89%, r14) with the partitions' power left
-out, since their views carry none; the partitions' current through the top's
-straps is not in that figure.
+Hold now passes at the top in both modes (+3.1 ps, r14).
 
 `make signoff` ran its build step on the r14 build (partitions current by
 content, the top rebuilt from its clock tree) and was stopped when it began
@@ -94,7 +95,7 @@ and the pivot partition's placed keep-out failed, each on a row of
 | Channels between partitions | at most 12 um | 8 um | `scripts/check_floorplan.py` |
 | Forwarding loop | at most 10 cycles | 8 registers; 12 late-lookup pivots fall back to memory | `scripts/loop`, coverage case monitor |
 | Clock insertion and skew | at most 600 ps (700 ps on `axi_clk`), 100 ps over all levels | all levels on the final layouts: `clk` 611.9 ps at SS (over), `axi_clk` 518.5 ps; skew 98.9 ps (SS), 106.5 ps (TT), 115.6 ps (FF) | r14, `scripts/clocks` |
-| Static IR drop | at most 3% (1% in a partition, 2% at the top) | lane 0.58%, pivot 0.47%; top 1.89% (VDD) and 1.78% (VSS) with the partitions' power left out | r12, r14 |
+| Static IR drop | at most 3% (1% in a partition, 2% at the top) | lane 0.58%, pivot 0.47%; top 35.2% as the check models the partitions (a `tool:` row), top's own cells 1.89% with the partitions' power left out | r12, r14 |
 | DRC, LVS | clean | lane and pivot clean; top clean in r13, not in r14 (dropped router patches) | r12, r13, r14 |
 | Line and branch coverage | at least 90% | 99.9% of lines, 99.8% of branches over 12 runs | `scripts/coverage` |
 
