@@ -154,7 +154,7 @@ $(foreach level,$(LEVELS),$(eval $(call LEVEL,$(level))))
 # alone.
 define PLACED_VIEWS
 build/$(1)/stamps/$(2).hash: build/$(1)/stamps/place.done FORCE
-	$$(call stamp,build/$(1)/place.odb constraints/$(1)/func.sdc flow/views/write_views.tcl \
+	$$(call stamp,build/$(1)/place.odb constraints/$(1)/func.sdc flow/views/write_views.tcl flow/views/bound_views.py \
 		flow/common.mk flow/$(1)/config.mk,$(2) $$(TOOL_VERSIONS) $(NUM_CORES_$(1)))
 
 build/$(1)/stamps/$(2).done: build/$(1)/stamps/$(2).hash $$(call missing,build/$(1)/$(2)/$(1).lef)
@@ -193,7 +193,7 @@ $(foreach level,$(PARTITIONS),$(eval views-placed-$(level): build/$(level)/stamp
 #        view per corner in build/LEVEL/final_views
 BACKEND_LEVELS := $(patsubst flow/%/backend.mk,%,$(wildcard flow/*/backend.mk))
 backend = $(subst flow/$(1)/config.mk,flow/$(1)/backend.mk,$(call orfs,$(1)))
-backend_inputs = flow/common.mk flow/$(1)/config.mk flow/$(1)/backend.mk constraints/$(1)/func.sdc $(sort $(wildcard flow/$(2)/*.tcl flow/$(1)/*.tcl))
+backend_inputs = flow/common.mk flow/$(1)/config.mk flow/$(1)/backend.mk constraints/$(1)/func.sdc $(sort $(wildcard flow/$(2)/*.tcl flow/$(1)/*.tcl))$(if $(filter final,$(2)), flow/views/bound_views.py)
 
 define BACKEND
 cts-$(1): build/$(1)/stamps/cts.done

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 20000                      # twice the planned 10,000 of the top's own logic
+cells = 74000                      # twice the top's corrected plan of 37,000 cells (first synthesis 44,537, latest 36,802)
 
 [limits]
 ir_drop_pct = 2.0                  # 2.0 of the 3.0 shared with the partitions
@@ -88,3 +88,7 @@ top_supply_layer = "M7"
 [[goal]]
 figure = "bench_merge_rate"
 min = 0.95
+
+[[goal]]
+figure = "die_area_um2"
+max = 93280                        # outline at RTL freeze: 530 x 176 um

@@ -12,6 +12,12 @@ export CORNER_REPORT_TCL = $(FLOW_ROOT)/flow/cts/report_corners.tcl
 # insertion limit. The macros' clock pins join the register tree after it
 # is built (PRE_CTS_TCL, POST_CTS_TCL).
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+# Leaves of up to 30 sinks within 60 um. The automatic choice of 10 sinks gave
+# the register tree a level more, and delay buffers in front of it to match
+# the gated branches: 222.4 ps mean insertion at SS (r12) against the
+# partition's budget of 200 ps.
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 60
 export CLOCK_WIRE_LAYER = M5
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/cts/before_tree.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/cts/after_tree.tcl

@@ -23,9 +23,22 @@ close $sdc
 read_sdc $view_sdc
 estimate_parasitics -placement
 
+# INPUT EDGES
+# Each view is written twice, at an ideal input edge and at the edge that the
+# top guarantees, and every setup and hold arc takes the larger value. The
+# merged view carries that edge as the inputs' max_transition, which the top's
+# repair and sign-off then hold.
+if {![regexp {set_input_transition\s+(\S+)\s+\[all_inputs -no_clocks\]} $constraints -> input_slew]} {
+  error "write_views: no input transition for the data inputs in $::env(SDC_FILE)"
+}
 set name $::env(DESIGN_NAME)
-write_timing_model -library_name ${name}_$::env(VIEW_CORNER) -cell_name $name \
-  $::env(VIEW_DIR)/${name}_$::env(VIEW_CORNER).lib
+set library ${name}_$::env(VIEW_CORNER)
+set_input_transition 0 [all_inputs -no_clocks]
+write_timing_model -library_name $library -cell_name $name $::env(OBJECTS_DIR)/${library}_edge.lib
+set_input_transition $input_slew [all_inputs -no_clocks]
+write_timing_model -library_name $library -cell_name $name $::env(OBJECTS_DIR)/${library}_slew.lib
+puts [exec python3 $::env(FLOW_ROOT)/flow/views/bound_views.py --slew $input_slew \
+  $::env(OBJECTS_DIR)/${library}_edge.lib $::env(OBJECTS_DIR)/${library}_slew.lib $::env(VIEW_DIR)/${library}.lib]
 if {$::env(VIEW_CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
 }
