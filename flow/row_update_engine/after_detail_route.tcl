@@ -3,8 +3,8 @@
 # every loaded corner, repairs slew, setup and then hold, and routes the nets of
 # every cell that repair or legalisation changed again. One more extraction
 # follows the last round, so that the routes that the stage writes have been
-# timed. The rounds stop early when nothing is left to repair. ECO_ROUNDS = 0
-# leaves the routes as the router wrote them.
+# timed. The rounds after the first stop early when nothing is left to repair.
+# ECO_ROUNDS = 0 leaves the routes as the router wrote them.
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 # The detailed-route step sets no dont-use list, so repair here could pick the
@@ -175,7 +175,7 @@ for {set round 1} {$::env(ECO_ROUNDS) > 0} {incr round} {
     [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews]
   report_checks -path_delay max -group_path_count 3 -format end
   report_checks -path_delay min -group_path_count 3 -format end
-  if {$hold >= 0 && $setup >= 0 && $slews == 0} {
+  if {$round > 1 && $hold >= 0 && $setup >= 0 && $slews == 0} {
     puts "eco round $round: nothing left to repair"
     break
   }
@@ -186,6 +186,17 @@ for {set round 1} {$::env(ECO_ROUNDS) > 0} {incr round} {
 
   set before [cell_states $block]
   global_route -start_incremental
+
+  # CLOCK BALANCE ON THE EXTRACTED ROUTES
+  # The tree was balanced on the placement estimate (after_tree.tcl). The
+  # first round pads each early sink group up to the latest group's extracted
+  # arrival at SS, in front of the same pad points.
+  if {$round == 1} {
+    source $::env(CLOCK_BALANCE_TCL)
+    source $::env(RESULTS_DIR)/4_clock_groups.tcl
+    set pads [pad_groups $::clock_groups slow $::env(CLOCK_PAD_BUFFER) "eco round 1 clock" extracted]
+    puts "eco round 1: $pads clock pads on the extracted routes"
+  }
   puts "eco round $round: [upsize_slew_drivers $block] slew drivers upsized"
   puts "eco round $round: [split_wire_limited_nets $block] wire-limited nets split"
   repair_design -verbose

@@ -93,6 +93,19 @@ dict for {name net_name} $taps {
 estimate_parasitics -placement
 puts "after_tree: clock spine of $::spine_count buffers to [dict size $taps] partition clock pins"
 
+# The spine's nets take double width and spacing. In r14, at minimum width in
+# the band, a 100 um run had 1.2 to 1.5 times the estimate's capacitance and
+# twice its delay, and the lanes' pins came 64 ps later than the balance read.
+create_ndr -name clock_spine -width {M4:M7 *2} -spacing {M4:M7 *2}
+set spine_nets 0
+foreach net [$block getNets] {
+  if {[string match clock_spine_net_* [$net getName]]} {
+    assign_ndr -ndr clock_spine -net [$net getName]
+    incr spine_nets
+  }
+}
+puts "after_tree: $spine_nets spine nets at double width and spacing"
+
 # LEAF TRIM
 set added [trim_leaves clk $scene $pad_cell]
 puts "after_tree: $added pads on the leaves of clk"
@@ -101,16 +114,8 @@ puts "after_tree: $added pads on the leaves of clk"
 # Every sink group aims at the latest group's mean arrival at the slow scene:
 # the top's registers of each clock, padded at their tree's root, and each
 # partition's registers (pin arrival plus the view's latency), padded in front
-# of its tap.
-proc group_arrival {group scene} {
-  if {$group in {clk axi_clk}} {
-    return [lindex [dict get [register_arrival $group] $scene] 0]
-  }
-  set cell [[[[ord::get_db_block] findInst $group] getMaster] getName]
-  lassign [view_latency $cell $scene] early late
-  return [expr {[dict get [pin_arrival $group/clk clk] $scene] + ($early + $late) / 2}]
-}
-
+# of its tap. The groups' pad points are kept for the balance on the extracted
+# routes after detailed routing (after_detail_route.tcl).
 set axi_loads {}
 foreach iterm [[[$block findBTerm axi_clk] getNet] getITerms] {
   if {[$iterm isInputSignal]} {
@@ -121,40 +126,11 @@ set pads [dict create clk $root_loads axi_clk $axi_loads]
 dict for {name tap} $taps {
   dict set pads $name [list $tap/A]
 }
-
-set target 0.0
-dict for {group loads} $pads {
-  set arrival [group_arrival $group $scene]
-  puts [format "after_tree: %-8s %.1f ps at %s before padding" $group [expr {$arrival * 1e12}] $scene]
-  set target [expr {max($target, $arrival)}]
-}
-puts [format "after_tree: insertion target %.1f ps at %s" [expr {$target * 1e12}] $scene]
-
-dict for {group loads} $pads {
-  set arrival [group_arrival $group $scene]
-  set step 14e-12
-  set added 0
-  for {set round 0} {$round < 3} {incr round} {
-    set count [expr {min(60, int(round(($target - $arrival) / $step)))}]
-    if {$count < 1} {
-      break
-    }
-    for {set i 0} {$i < $count} {incr i} {
-      set iterm [sta::sta_to_db_pin [lindex [get_pins [lindex $loads 0]] 0]]
-      set location [lmap value [[$iterm getInst] getLocation] {ord::dbu_to_microns $value}]
-      insert_buffer -buffer_cell $pad_cell -net [[$iterm getNet] getName] -load_pins [get_pins $loads] \
-        -location $location -buffer_name clock_pad_ -net_name clock_pad_net_
-    }
-    incr added $count
-    estimate_parasitics -placement
-    set now [group_arrival $group $scene]
-    if {$now > $arrival} {
-      set step [expr {($now - $arrival) / $count}]
-    }
-    set arrival $now
-  }
-  puts [format "after_tree: %-8s %2d pads, %.1f ps at %s" $group $added [expr {$arrival * 1e12}] $scene]
-}
+pad_groups $pads $scene $pad_cell "after_tree"
+set groups [open $::env(RESULTS_DIR)/4_clock_groups.tcl w]
+puts $groups "# Written by flow/row_update_engine/after_tree.tcl: each clock sink group's pad points."
+puts $groups [list set ::clock_groups $pads]
+close $groups
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the registers' mean clock arrival.

@@ -217,3 +217,62 @@ proc trim_leaves {clock scene cell} {
   }
   return $added
 }
+
+# ONE INSERTION TARGET
+# Pads every group of pads (group to load pins) up to the latest group's mean
+# arrival at the scene, in front of the group's load pins, with parasitics
+# from estimate (placement) or from the loaded SPEF (extracted). Returns the
+# pad count.
+proc group_arrival {group scene} {
+  if {$group in {clk axi_clk}} {
+    return [lindex [dict get [register_arrival $group] $scene] 0]
+  }
+  set cell [[[[ord::get_db_block] findInst $group] getMaster] getName]
+  lassign [view_latency $cell $scene] early late
+  return [expr {[dict get [pin_arrival $group/clk clk] $scene] + ($early + $late) / 2}]
+}
+
+proc update_clock_parasitics {source} {
+  if {$source eq "placement"} {
+    estimate_parasitics -placement
+  }
+}
+
+proc pad_groups {pads scene pad_cell tag {source placement}} {
+  set target 0.0
+  dict for {group loads} $pads {
+    set arrival [group_arrival $group $scene]
+    puts [format "%s: %-8s %.1f ps at %s before padding" $tag $group [expr {$arrival * 1e12}] $scene]
+    set target [expr {max($target, $arrival)}]
+  }
+  puts [format "%s: insertion target %.1f ps at %s" $tag [expr {$target * 1e12}] $scene]
+
+  set total 0
+  dict for {group loads} $pads {
+    set arrival [group_arrival $group $scene]
+    set step 14e-12
+    set added 0
+    for {set round 0} {$round < 3} {incr round} {
+      set count [expr {min(60, int(round(($target - $arrival) / $step)))}]
+      if {$count < 1} {
+        break
+      }
+      for {set i 0} {$i < $count} {incr i} {
+        set iterm [sta::sta_to_db_pin [lindex [get_pins [lindex $loads 0]] 0]]
+        set location [lmap value [[$iterm getInst] getLocation] {ord::dbu_to_microns $value}]
+        insert_buffer -buffer_cell $pad_cell -net [[$iterm getNet] getName] -load_pins [get_pins $loads] \
+          -location $location -buffer_name clock_pad_ -net_name clock_pad_net_
+      }
+      incr added $count
+      update_clock_parasitics $source
+      set now [group_arrival $group $scene]
+      if {$now > $arrival} {
+        set step [expr {($now - $arrival) / $count}]
+      }
+      set arrival $now
+    }
+    incr total $added
+    puts [format "%s: %-8s %2d pads, %.1f ps at %s" $tag $group $added [expr {$arrival * 1e12}] $scene]
+  }
+  return $total
+}
