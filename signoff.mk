@@ -60,7 +60,8 @@ signoff-levels:
 # OWN CHECKS
 # Utilization is judged at the start of placement and the SLVT share on the
 # final database. The flat timing and the clock trees read the netlists and
-# parasitics that the sign-off runs extracted.
+# parasitics that the sign-off runs extracted. The IR drop over the levels reads
+# the power and drop figures of the sign-off runs, so it runs after them.
 signoff-checks:
 	mkdir -p $(OWN)
 	@$(call own_item,rtl_list,python3 scripts/check_rtl_list.py)
@@ -74,3 +75,4 @@ signoff-checks:
 		$(call FINAL_NETLIST,row_update_engine) $(call SCAN_REPORT,row_update_engine))
 	@$(call own_item,flat_timing,python3 scripts/flat/run.py --jobs 4)
 	@$(call own_item,clock_tree,python3 scripts/clocks/run.py --jobs 4)
+	@$(call own_item,ir_drop,scripts/ir/run.sh)
