@@ -112,34 +112,62 @@ Below the M7 straps:
   are its supply pins. The top's M7 straps reach them through V6 arrays.
 - The SRAM macros' M4 supply bars are reached from the partitions' M5 straps.
 
+IR budget
+~~~~~~~~~
+
 The block's static IR limit is 3% per rail, split as 1.0% inside a partition and
 2.0% in the top, so the drop in the chip's grid above the M7 straps is not part
-of it.
+of it. Each partition is judged by its own sign-off run, with every one of its
+M6 pins held at the supply. The two levels are then judged together by
+``scripts/ir``, which stands in for the sign-off command's check at the top: it
+solves the top's grid with each partition's power spread over that partition's
+own M6 pins and adds the partition's own drop there. The chip's bumps feed the
+M7 straps at the points of ``[power] sources`` in
+``signoff/row_update_engine.toml``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 30 25 25 20
 
    * - Level
-     - Static IR drop
+     - ``VDD``
+     - ``VSS``
      - Run
-   * - ``lane``
+   * - ``lane``, its own grid
      - 0.58%
-     - r12
-   * - ``pivot``
+     - 0.56%
+     - r12, r14
+   * - ``pivot``, its own grid
+     - 0.45%
      - 0.47%
-     - r12
-   * - top, its own cells only
-     - 1.89% (``VDD``), 1.78% (``VSS``)
+     - r12, r14
+   * - top's grid at the lanes' pins
+     - 3.31 to 6.85%
+     - 3.50 to 5.44%
+     - r14, ``scripts/ir``
+   * - top's grid at the pivot partition's pins
+     - over 100% (no fed strap)
+     - 3.85%
+     - r14, ``scripts/ir``
+   * - top's own cells alone, partitions left out
+     - 1.94% (1.89% in sign-off)
+     - 1.83% (1.78% in sign-off)
      - r14
 
 Sign-off reports 16.8 mW for the top's own cells on the testbench's workload
 (r14), and 34.7 mW for a lane and 19.5 mW for the pivot partition in their own
 runs (r12), about 175 mW for the block. These are estimates, because each SRAM
-macro is counted at a fixed power. The top's figure leaves out the partitions'
-current through its straps. With that current, the sign-off check places each
-partition's whole power on one node of its abstract and reads 35.2%, which
-describes the check and not the grid.
+macro is counted at a fixed power.
+
+The top's grid does not meet its share with the partitions' current. A lane
+is fed on 3 of its 9 or 10 straps per rail, and the M7 straps with the lane's
+M6 pins make a mesh of about 7 to 8 ohm a square per rail. The pivot
+partition's ``VDD`` pins (x = 235.08 to 272.88 um) are reached only by the
+straps at 241.32, 252.12 and 262.92 um, none of which has a feed point, so its
+current runs down them to the band. The sign-off check places each
+partition's whole power on one node and reads 35.2%. Its band cells under the
+pivot partition read 13.6% there, against 11.8% in ``scripts/ir``
+(``runs/r14_ir_over_levels.rst``).
 
 
 Clocks
@@ -331,9 +359,9 @@ integration:
   read as met, because they characterise every input at an ideal edge (r14).
 - The r14 layout of the top fails routing, LVS and DRC where the router's
   patches were dropped. The last clean layout of the top is r13's.
-- The top's IR figure of 1.89% leaves the partitions' current out. The
-  sign-off check with that current reads 35.2%, because it places each
-  partition's power on one node (r14).
+- Static IR drop over the levels is over the limit (``scripts/ir``, r14): the
+  lanes reach 3.9 to 7.4% on ``VDD`` and 4.1 to 6.0% on ``VSS`` with their own
+  drop, and the pivot partition's ``VDD`` pins are reached by no fed strap.
 
 
 After the east strip is ceded

@@ -685,5 +685,9 @@ Records:
   r12 and r13, the top with ECO rounds timed to the end (hold and IR pass, its
   routes lost the router's patches), and the causes of the clock skew and of
   the flat timing miss.
+- ``r14_ir_over_levels.rst``: the own IR check over the levels on r14, each
+  partition's power on its own pins, which fails on the top's grid (the pivot
+  partition's ``VDD`` pins reach no fed strap), and the sign-off IR check run
+  again.
 
 The pictures in ``pictures/`` are written by ``scripts/layout_picture.py``.

@@ -49,10 +49,14 @@ Open, with the run that measured each:
   partition's forward register, which sign-off through the views reads as met
   (r14). The views characterise every input at an ideal edge, and a 150 ps edge
   moves the pivot partition's fill setup arc by 24 to 30 ps. Flat hold passes.
-- IR drop at the top: a `tool:` row, since the check puts each partition's
-  whole power on one node of its abstract (VDD 35.2%, r14). When the
-  partitions' own runs are absent, the same check reads the top's own cells at
-  1.89% (r14).
+- IR drop over the levels (`scripts/ir`): with each partition's power on its
+  own supply pins, the top's grid drops 3.3 to 6.9% (VDD) and 3.5 to 5.4%
+  (VSS) at the lanes' pins, before their own 0.58%, and the pivot partition's
+  VDD pins are reached by no M7 strap with a feed point, so its current runs
+  down three straps to the band (r14). The sign-off check's own figure is a
+  `tool:` row: it puts each partition's whole power on one node of its
+  abstract (VDD 35.2%), and without the partitions' runs reads the top's own
+  cells at 1.89%.
 - Size: 34,447 logic cells in the top against the size bar of 30,000 (r13,
   r14).
 - The lane's own tree is 222.4 ps (mean) with 35.2 ps of skew against the
@@ -95,7 +99,7 @@ and the pivot partition's placed keep-out failed, each on a row of
 | Channels between partitions | at most 12 um | 8 um | `scripts/check_floorplan.py` |
 | Forwarding loop | at most 10 cycles | 8 registers; 12 late-lookup pivots fall back to memory | `scripts/loop`, coverage case monitor |
 | Clock insertion and skew | at most 600 ps (700 ps on `axi_clk`), 100 ps over all levels | all levels on the final layouts: `clk` 611.9 ps at SS (over), `axi_clk` 518.5 ps; skew 98.9 ps (SS), 106.5 ps (TT), 115.6 ps (FF) | r14, `scripts/clocks` |
-| Static IR drop | at most 3% (1% in a partition, 2% at the top) | lane 0.58%, pivot 0.47%; top 35.2% as the check models the partitions (a `tool:` row), top's own cells 1.89% with the partitions' power left out | r12, r14 |
+| Static IR drop | at most 3% (1% in a partition, 2% at the top) | lane 0.58%, pivot 0.47%; over the levels (`scripts/ir`) the lanes 3.9 to 7.4% (VDD) and 4.1 to 6.0% (VSS) with their own drop, the pivot partition's VDD pins unfed (over 100%); top's own cells alone 1.94% (1.89% in the sign-off check) | r12, r14, `scripts/ir` |
 | DRC, LVS | clean | lane and pivot clean; top clean in r13, not in r14 (dropped router patches) | r12, r13, r14 |
 | Line and branch coverage | at least 90% | 99.9% of lines, 99.8% of branches over 12 runs | `scripts/coverage` |
 
@@ -152,5 +156,16 @@ the four-state reset simulation (`scripts/fourstate`), the forwarding loop's
 register count (`scripts/loop`), floorplan, utilization, channel, pin and SLVT
 targets (`scripts/check_floorplan.py`), a shift through every scan chain of the
 final netlists (`scripts/scan`), flat timing across the levels
-(`scripts/flat`) and clock insertion, skew and slew over all levels
-(`scripts/clocks`).
+(`scripts/flat`), clock insertion, skew and slew over all levels
+(`scripts/clocks`) and the static IR drop over the levels (`scripts/ir`).
+
+`scripts/ir` stands in for the sign-off command's IR check at the top, which
+puts each partition's whole power on one node of its abstract. It solves the
+top's grid from the final database with each partition's power, from the
+partition's own sign-off run, spread over that partition's M6 supply pins by
+area, and the top's cells at their rails with the power of the top's own run.
+The feed points are those of `[power] sources` and the resistances those of
+the kit's extraction rules. The partition's own drop is then added at its
+pins. The sum must stay within 3% and the top's grid within its 2%. With the
+partitions' current left out it reads the sign-off check's case within 0.06
+points (`runs/r14_ir_over_levels.rst`).
