@@ -420,14 +420,38 @@ Performance and the known limitation
 ------------------------------------
 
 The sustained rate is one merged entry per lane per cycle whenever a pivot has at
-least eight independent targets resident in the row stores, two per lane. We
-measure it as ``merge_rate`` in the workload run, over the steady part between
-the points at which 10% and 90% of the run's result entries have been written.
-The figure is the number of entries written on ``row_wr`` (set mask bits) in that
-window, divided by four times its length in ``clk`` cycles. The workload uses
-rows of 16 to 128 entries, descriptors of eight or more independent targets, the
-sequencer rule above, a read latency of 20 to 60 cycles, and a memory controller
-that never throttles the streams. The figure must be at least 0.95.
+least eight independent targets resident in the row stores, two per lane. We make
+the condition precise as follows:
+
+- A target is resident in a lane from the cycle in which its row has been written
+  into the lane's row store until the cycle in which its pass decides its
+  end-of-row token.
+- A target is independent when no earlier descriptor still has its row in flight.
+- The condition holds in a cycle when one descriptor has at least two resident
+  independent targets in each of the four lanes.
+
+The workload run uses rows of 16 to 128 entries, descriptors of eight or more
+independent targets (every target is a fresh row), the sequencer rule above, a
+read latency of 20 to 60 cycles, and a memory controller that never throttles
+the streams. Its window is the steady part between the points at which 10% and
+90% of the run's result entries have been written. We measure two figures over
+that window:
+
+- ``merge_rate`` is the number of entries written on ``row_wr`` (set mask bits)
+  in the window, divided by four times its length in ``clk`` cycles. It counts
+  every cycle of the window, including those in which the condition does not
+  hold, and over seeds 1 to 20 it reads 0.005 to 0.034 below the rate in the
+  condition. It is the figure of the sign-off testbench, which sees only the
+  ports, and it must be at least 0.95.
+- The rate in the condition is the share of lane cycles with a merged entry
+  (a decision of the compare step) among the lane cycles of the window in which
+  the condition holds. It is the specified rate. It needs the lanes' row-store
+  contexts, so the merge monitor of the testbench measures it
+  (``scripts/merge_rate``), outside sign-off.
+
+The condition fails mainly at the end of a descriptor whose merges are shorter
+than the reads of the next one. The next targets are read only after the lanes
+have swapped pairs, and the row-read stream then runs at one beat per cycle.
 
 A row that two descriptors in flight both target goes through memory between
 them, because the later descriptor waits at intake until the earlier write-back
@@ -436,8 +460,9 @@ nearly symmetric circuit matrices, therefore run at about 30 / (38 + read latenc
 of the sustained rate. We accept this limitation for now. The testbench reports
 the rate of such descriptors as a figure of its own.
 
-Measured on the RTL with Verilator. The first and last rows are testbench runs
-of sign-off, and the second repeats the workload run with other seeds.
+Measured on the RTL with Verilator. The first and last rows are runs of the
+sign-off testbench. The others come from ``scripts/merge_rate`` over workload
+seeds 1 to 20.
 
 .. list-table::
    :header-rows: 1
@@ -452,17 +477,25 @@ of sign-off, and the second repeats the workload run with other seeds.
      - 0.9507
      - at least 0.95
    * - ``merge_rate``
-     - ``+test=workload``, seeds 1 to 40
-     - mean 0.945, 0.904 to 0.979
-     - 15 of the 40 seeds reach 0.95
+     - ``+test=workload``, seeds 1 to 20
+     - mean 0.9436, worst 0.9027 (seed 4)
+     - 13 of the 20 seeds under 0.95
+   * - rate in the condition
+     - ``+test=workload +merge_monitor``, seeds 1 to 20
+     - mean 0.9639, worst 0.9327 (seed 4)
+     - seed 4 (0.9327) and seed 17 (0.9486) under 0.95; seed 1 0.9700
    * - ``dependent_rate``
      - ``+test=dependent +seed=2``
      - 0.4586
      - 30 / (38 + 26) = 0.47 at that run's mean read latency of 26 cycles
 
-The sign-off run meets the rate, but the margin is thin. The seed sets the mix
-of row lengths, and the rate depends on that mix, so most of the other mixes fall
-short of 0.95.
+The condition holds in 83% to 95% of the window's lane cycles. Outside it, the
+lanes wait mostly for the next descriptor's target rows on the saturated read
+stream. Inside it, the two seeds under 0.95 lose 5.6% (seed 4) and 4.0% (seed
+17) of their lane cycles in the same way: a lane has two targets of the next
+descriptor resident but swaps pairs only once its third has been loaded as well.
+The classes of every lost cycle are listed in *Verification*, section "Merge
+rate".
 
 
 Sizing

@@ -133,3 +133,186 @@ The mutants that survive have these reasons:
 - **top 26** (``empty_port`` ignored in the fill qualifier). ``fill_mux`` never
   raises ``fill_valid`` together with ``fill_empty``. The pivot unit bench drives
   both in its ``fill_empty`` test and catches it.
+
+
+Merge rate
+----------
+
+The workload run measures ``merge_rate`` at the ports. To see where the lanes
+lose cycles, and to measure the rate in the condition of *Row-update engine
+specification*, section "Performance and the known limitation", we bind a merge
+monitor (``tb/merge_monitor.sv``) into the top. Like the case monitor, it reaches
+inside the design, so it is compiled only by its own script and never into the
+sign-off bench:
+
+.. code-block:: none
+
+   scripts/merge_rate/run.sh [--out DIR] [--seeds N] [--first SEED]
+
+The script builds the bench with the monitor, runs ``+test=workload +seed=S
++merge_monitor`` for seeds 1 to 20 by default, four at a time, and prints each
+seed's ``merge_rate`` and rate in the condition, then the mean and worst seed of
+every class. The monitor is silent without ``+merge_monitor``.
+
+In every cycle after reset the monitor gives each lane exactly one class, the
+first in this order that applies. The window is that of ``merge_rate``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Class
+     - The lane's compare step in that cycle
+   * - merged entry
+     - decides an entry
+   * - overflow drain, write back-pressure, end-of-row token
+     - has a pass that drains an overflow, has no output credit, or decides a
+       token alone
+   * - pass start, bank read gap
+     - waits for a prefetch queue head, before or after the pass's first step
+   * - pass setup, captured row waits for ``cmd_aligned`` (or for it to settle)
+     - has no pass, and the planner takes one in this cycle or holds a captured
+       row
+   * - next descriptor (four in flight, no staging buffer, none at intake,
+       lookups and reservations, TARGET command not sent)
+     - has planned every pass of its read pair, and its fill pair lacks the next
+       header or a TARGET command
+   * - pivot (write-back, capture, read, slower lane, previous broadcast,
+       starting, in progress, waits for its fill, last entry on its way)
+     - as above, and the fill pair lacks its pivot, by the state of the pivot's
+       fill and broadcast
+   * - load (not yet requested, read latency, stream held for a TARGET command,
+       a load credit or a pivot beat buffer, stream busy with other lanes' rows,
+       own beats arriving)
+     - as above, and a target row of the fill pair is not loaded, by the state of
+       the read stream
+   * - reciprocal, multiplier, row swap
+     - as above, and the fill pair lacks its reciprocal or a multiplier, or is
+       complete and the swap is under way
+   * - unclassified
+     - none of the above
+
+An unclassified cycle fails the run through the bench's error count, and the
+script fails when a run has one, when a run's classes do not add up to four
+times its window, or when a run crashes, times out or fails for any reason but
+its rate. A new class, such as a hold of a lane's first compare while a pivot
+is looked up, takes one code, one name and one test in ``classify``, placed
+before the classes that it must take precedence over. That hold keeps a planned
+pass from its first step, so its test goes among those of a pass at the compare
+step, ahead of "pass start".
+
+The monitor counts a target as resident from its ``row_loaded`` flag until its
+pass's token, and takes every workload target as independent, because each is a
+fresh row. We saw the checks fail on bad input. With "row swap" returned as
+unclassified, seeds 1 and 2 reported 82 and 56 unclassified lane cycles, both
+runs ended with ``BENCH FAIL`` and the script with ``MERGE TABLE FAIL``. A log
+cut short by five lines, and one ending with ``exit 124``, each failed the table.
+
+Seeds 1 to 20 (``scripts/merge_rate/run.sh``, RTL of this commit), shares of the
+lane cycles of the window, and of those in which the condition held:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 12 14
+
+   * - Class
+     - Window, mean
+     - Largest (seed)
+     - Condition, mean
+     - Seed 4
+   * - merged entry
+     - 0.9436
+     - 0.9790 (9)
+     - 0.9639
+     - 0.9031
+   * - load: stream busy with other lanes' rows
+     - 0.0315
+     - 0.0596 (4)
+     - 0.0205
+     - 0.0596
+   * - load: own beats arriving
+     - 0.0101
+     - 0.0192 (4)
+     - 0.0067
+     - 0.0192
+   * - pivot broadcast in progress
+     - 0.0062
+     - 0.0194 (3)
+     - 0.0010
+     - 0.0053
+   * - pass start, first entries from the banks
+     - 0.0026
+     - 0.0040 (4)
+     - 0.0030
+     - 0.0040
+   * - row swap
+     - 0.0015
+     - 0.0024 (4)
+     - 0.0017
+     - 0.0024
+   * - load: held for a TARGET command, a load credit, not yet requested
+     - 0.0016
+     - 0.0027 (17)
+     - 0.0016
+     - 0.0027
+   * - pass setup after planning
+     - 0.0008
+     - 0.0013 (4)
+     - 0.0009
+     - 0.0013
+   * - pivot: fill wait, slower lane, capture, last entry, starting
+     - 0.0014
+     - 0.0053 (3)
+     - 0.0001
+     - 0.0012
+   * - write back-pressure, multiplier, cmd_aligned, reciprocal, read latency,
+       pivot beat buffer
+     - 0.0006
+     - 0.0015 (7)
+     - 0.0006
+     - 0.0011
+   * - unclassified
+     - 0
+     - 0
+     - 0
+     - 0
+
+No window had an end-of-row token alone, an overflow drain, a bank read gap, a
+descriptor that waited at intake or in dispatch, a missing TARGET command, or a
+pivot that waited for a write-back or a memory read. The passes follow one
+another without a bubble, and the token leaves with the last entry.
+
+Over the 20 seeds ``merge_rate`` has a mean of 0.9436 and is 0.9027 at seed 4,
+with 13 seeds under 0.95. The rate in the condition has a mean of 0.9639 and is
+0.9327 at seed 4 and 0.9486 at seed 17, the only seeds under 0.95. Seed 1, the
+sign-off run, gives 0.9507 and 0.9700.
+
+The loads account for about three quarters of the lost cycles. In nearly all of them the
+read stream delivers a beat in every cycle, to this lane or another, so the
+stream is saturated. A lane reads the next descriptor's targets only after it
+has swapped pairs, and the stream carries every target and each pivot read from
+memory at one beat per cycle. When a descriptor with short merges is followed by
+one with long target rows, or by a pass where every column matches (no fill-in,
+so the reads are as long as the results), the reads take longer than the merges.
+Most of these cycles fall outside the condition. Inside it, a lane already holds
+two targets of the next descriptor but does not swap until its third is loaded.
+
+We changed no RTL. The causes that the top could remove are small: the stream
+held at its head for another lane's TARGET command or load credit, and reads
+not yet requested, together 0.0016 of the window. Both larger causes lie in the
+lanes or in the read stream's width:
+
+- A lane that swaps pairs once two targets of the next descriptor are loaded,
+  and merges the third when it arrives, would recover most of the load cycles
+  inside the condition: up to 0.029 of the condition's lane cycles on average
+  and 0.056 at seed 4 (estimate from these classes). It changes the lane's
+  context and merge, and a pair that is read while it is still written needs
+  the banks to take reads and writes in one cycle, which the single-port banks
+  do not.
+- The cycles at the start of a pass and at a swap (pass start, row swap and
+  pass setup, 0.0050 of the window together, 0.0077 at seed 4) come from the
+  lane's planner and context, and a change there is also lane RTL.
+
+Not run: the monitor on the gate-level netlists, and the monitor in CI. The
+classification of a cycle follows our reading of the lane's context and merge
+registers, and a change to them needs the monitor's tests changed with it.
