@@ -610,7 +610,7 @@ module dispatch
       // list entry gate
       // The entry that the reservation will fill is written in every cycle
       // of R_RESERVE, so that the gate's enable does not wait for the grant,
-      // which comes late in the cycle from the lanes' out_tag. The state
+      // which comes late in the cycle through the broadcast request. The state
       // leaves R_RESERVE only on the grant, so the last write is the granted
       // one, and the issue stage reads only entries below lane_assigned.
       clock_gate u_list_gate (
@@ -785,8 +785,8 @@ module dispatch
   end
 
   // Both sums are formed ahead of the reservation's grant, which comes late
-  // in the cycle from the lanes' out_tag through the broadcast request, so
-  // that the grant only selects between them.
+  // in the cycle through the broadcast request, so that the grant only
+  // selects between them.
   for (genvar l = 0; l < LANES; l++) begin : g_outstanding
     logic [OUTSTANDING_W-1:0] removed;
     logic [OUTSTANDING_W-1:0] kept;
@@ -809,7 +809,8 @@ module dispatch
 
   // ISSUE STAGE
   // The commands of one descriptor go to each lane once its fill pair is free,
-  // that is once its out_tag shows the previous tag.
+  // that is once its out_tag shows the previous tag. The lanes' own out_tag
+  // is read here, because it ends in the command registers after one compare.
   logic [TAG_W-1:0]      issue_tag;
   logic [TAG_W-1:0]      issue_previous_tag;   // issue_tag - 1, kept for the lane tag compares
   logic [LANES-1:0][1:0] issue_count;
@@ -906,6 +907,8 @@ module dispatch
   // ALIGNMENT
   // A lane is aligned when no lane is on an earlier descriptor. Lanes are at
   // most one descriptor apart, so every other lane shows its tag or the next.
+  // This reads the lanes' own out_tag, because the lane's planner waits out
+  // exactly the two cycles that a swap takes to return on cmd_aligned.
   logic [LANES-1:0] lane_aligned;
 
   always_comb begin

@@ -5,7 +5,7 @@ module fill_mux
   input  logic                          clk,
   input  logic                          rst_n,
 
-  // lane outputs
+  // lane outputs, registered in the band
   input  logic [LANES-1:0]              lane_out_valid,
   input  logic [LANES-1:0][ENTRY_W-1:0] lane_out_entry,
   input  logic [LANES-1:0]              lane_out_eor,
@@ -51,11 +51,11 @@ module fill_mux
   end
 
   // CAPTURED LANE
-  // This path runs from the lane output register to the pivot fill-port
-  // register with no register between them, because the forwarding loop
-  // allows none. The select is a register, and each lane's entry is gated by
-  // its own select, out_fwd and out_valid, so the data path sees no wide
-  // select formed from the other lanes.
+  // The lane outputs come from the top's register in the band, one cycle
+  // after the lane, and this path ends at the pivot fill-port register. The
+  // select is a register, and each lane's entry is gated by its own select,
+  // out_fwd and out_valid, so the data path sees no wide select formed from
+  // the other lanes.
   logic [LANES-1:0]   lane_take;
   logic [LANES-1:0]   lane_entry_gate;
   logic [ENTRY_W-1:0] captured_entry;

@@ -35,14 +35,14 @@ module pivot_control
   output logic [1:0]                  capture_lane,
   output logic [ROW_W-1:0]            capture_row,
   input  logic                        capture_grant,
-  input  logic [LANES-1:0]            lane_capture_valid,
+  input  logic [LANES-1:0]            lane_capture_valid,   // registered in the band with the fill path
   input  logic [LANES-1:0]            lane_capture_ok,
 
   // BROADCAST command
   output logic                        broadcast_request,
   output logic                        broadcast_buffer,
   input  logic                        broadcast_grant,
-  input  logic [LANES-1:0][TAG_W-1:0] lane_out_tag,
+  input  logic [LANES-1:0][TAG_W-1:0] lane_tag,        // the lanes' out_tag, registered in the band
   input  logic                        sb_bcast_busy,
 
   // memory pivot reads
@@ -462,10 +462,13 @@ module pivot_control
   logic [TAG_W-1:0]       broadcast_tag;   // descriptor that broadcasts next
   logic [TAG_W-1:0]       previous_tag;
 
+  // The lane tags come a cycle late from the band's register. That is safe,
+  // because a lane that shows the previous tag keeps it until this pivot has
+  // been broadcast, so lanes_ready never reads 1 for a lane that has moved on.
   assign head_buffer = queue_buffer[queue_head];
   assign previous_tag = broadcast_tag - 1'b1;
-  assign lanes_ready = (lane_out_tag[0] == previous_tag) & (lane_out_tag[1] == previous_tag)
-                     & (lane_out_tag[2] == previous_tag) & (lane_out_tag[3] == previous_tag);
+  assign lanes_ready = (lane_tag[0] == previous_tag) & (lane_tag[1] == previous_tag)
+                     & (lane_tag[2] == previous_tag) & (lane_tag[3] == previous_tag);
   assign broadcast_queue_ready = queue_count != 3'(QUEUE_DEPTH);
   assign queue_pop = broadcast_grant | capture_direct_start;
 

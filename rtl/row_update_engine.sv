@@ -144,6 +144,17 @@ module row_update_engine
   logic [LANES-1:0]                 lane_capture_valid;
   logic [LANES-1:0]                 lane_capture_ok;
 
+  // lane outputs registered in the band
+  logic [LANES-1:0]                 fill_lane_valid;
+  logic [LANES-1:0][ENTRY_W-1:0]    fill_lane_entry;
+  logic [LANES-1:0]                 fill_lane_eor;
+  logic [LANES-1:0][1:0]            fill_lane_error;
+  logic [LANES-1:0]                 fill_lane_fwd;
+  logic [LANES-1:0]                 fill_lane_first;
+  logic [LANES-1:0]                 answer_valid;
+  logic [LANES-1:0]                 answer_ok;
+  logic [LANES-1:0][TAG_W-1:0]      lane_tag;
+
   // PIVOT SIGNALS
   logic               fill_valid;
   logic [ENTRY_W-1:0] fill_entry;
@@ -339,6 +350,58 @@ module row_update_engine
     .out_capture_ok    (lane_capture_ok[3]),
     .load_credit       (load_credit[3])
   );
+
+  // LANE OUTPUT REGISTERS
+  // Lane outputs that reach the fill port, the capture engine or the
+  // broadcast decision are registered as they enter the band, so that no
+  // lane output crosses the band and then deep logic in one cycle. The fill
+  // path gains a register on the forwarding loop (cycle 6 of 9), and the
+  // capture answers take the same register, so that they keep their cycle
+  // against the captured row's outputs. HEADER and cmd_aligned still read the
+  // lanes' own out_tag through one compare into a register. The lane's planner
+  // counts the cycles that cmd_aligned takes, and a HEADER one cycle later
+  // costs merge rate.
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_register
+    logic               entry_clk;
+    logic [ENTRY_W-1:0] entry;
+    logic [1:0]         error;
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        fill_lane_valid[l] <= 1'b0;
+        fill_lane_eor[l] <= 1'b0;
+        fill_lane_fwd[l] <= 1'b0;
+        fill_lane_first[l] <= 1'b0;
+        answer_valid[l] <= 1'b0;
+        answer_ok[l] <= 1'b0;
+        lane_tag[l] <= '1;
+      end else begin
+        fill_lane_valid[l] <= lane_out_valid[l];
+        fill_lane_eor[l] <= lane_out_eor[l];
+        fill_lane_fwd[l] <= lane_out_fwd[l];
+        fill_lane_first[l] <= lane_out_first[l];
+        answer_valid[l] <= lane_capture_valid[l];
+        answer_ok[l] <= lane_capture_ok[l];
+        lane_tag[l] <= lane_out_tag[l];
+      end
+    end
+
+    // forwarded entry gate
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (lane_out_fwd[l]),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= lane_out_entry[l];
+      error <= lane_out_error[l];
+    end
+
+    assign fill_lane_entry[l] = entry;
+    assign fill_lane_error[l] = error;
+  end
 
   // PIVOT PARTITION
   pivot u_pivot (
@@ -661,12 +724,12 @@ module row_update_engine
     .capture_lane            (capture_lane),
     .capture_row             (capture_row),
     .capture_grant           (capture_grant),
-    .lane_capture_valid      (lane_capture_valid),
-    .lane_capture_ok         (lane_capture_ok),
+    .lane_capture_valid      (answer_valid),
+    .lane_capture_ok         (answer_ok),
     .broadcast_request       (broadcast_request),
     .broadcast_buffer        (broadcast_buffer),
     .broadcast_grant         (broadcast_grant),
-    .lane_out_tag            (lane_out_tag),
+    .lane_tag                (lane_tag),
     .sb_bcast_busy           (sb_bcast_busy),
     .pivot_read_valid        (pivot_read_valid),
     .pivot_read_region       (pivot_read_region),
@@ -786,12 +849,12 @@ module row_update_engine
   fill_mux u_fill_mux (
     .clk                     (clk),
     .rst_n                   (core_rst_n),
-    .lane_out_valid          (lane_out_valid),
-    .lane_out_entry          (lane_out_entry),
-    .lane_out_eor            (lane_out_eor),
-    .lane_out_error          (lane_out_error),
-    .lane_out_fwd            (lane_out_fwd),
-    .lane_out_first          (lane_out_first),
+    .lane_out_valid          (fill_lane_valid),
+    .lane_out_entry          (fill_lane_entry),
+    .lane_out_eor            (fill_lane_eor),
+    .lane_out_error          (fill_lane_error),
+    .lane_out_fwd            (fill_lane_fwd),
+    .lane_out_first          (fill_lane_first),
     .capture_select          (capture_select),
     .capture_buffer          (capture_buffer),
     .direct_ok               (direct_ok),
@@ -938,10 +1001,30 @@ module row_update_engine
   );
 
   // FORWARDING LOOP CHECK
-  // A directly forwarded entry passes the pivot fill-port register (7) and the
-  // broadcast register (8), so it is on the pivot_ wires two cycles later.
-  forwarding_latency: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
-    $past(fill_valid & fill_direct, 2) |-> pivot_valid & (pivot_entry == $past(fill_entry, 2)))
-    else $error("row_update_engine: forwarded entry not on the pivot broadcast two cycles after the lane output");
+  // A directly forwarded entry passes the top's fill register (6), the pivot
+  // fill-port register (7) and the broadcast register (8), so it is on the
+  // pivot_ wires three cycles after it left the lane.
+  for (genvar l = 0; l < LANES; l++) begin : g_forwarding_check
+    forwarding_latency: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
+      $past(lane_out_valid[l] & lane_out_fwd[l], 3) & $past(fill_valid & fill_direct, 2)
+      |-> pivot_valid & (pivot_entry == $past(lane_out_entry[l], 3)))
+      else $error("row_update_engine: entry forwarded by lane %0d not on the pivot broadcast three cycles after the lane output", l);
+
+    fill_register: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
+      $past(lane_out_valid[l] & lane_out_fwd[l]) |-> fill_valid & (fill_entry == $past(lane_out_entry[l])))
+      else $error("row_update_engine: entry forwarded by lane %0d not on the fill port in the next cycle", l);
+  end
+
+  // LANE TAG CHECK
+  // BROADCAST is decided from the registered lane tags, so the lanes were all
+  // on one tag two cycles before the sb_ command register.
+  logic lanes_level;
+
+  assign lanes_level = (lane_out_tag[0] == lane_out_tag[1]) & (lane_out_tag[1] == lane_out_tag[2])
+                     & (lane_out_tag[2] == lane_out_tag[3]);
+
+  broadcast_tags: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen)
+    sb_valid & (sb_op == SB_BROADCAST) |-> $past(lanes_level, 2))
+    else $error("row_update_engine: BROADCAST without every lane on one tag two cycles before");
 
 endmodule
