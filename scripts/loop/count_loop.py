@@ -22,6 +22,7 @@ LABELS = {
     "u_merge.step_multiplier": "compare",
     "u_merge.step_multiplicand": "compare",
     "u_fill_insert.out_entry": "lane output",
+    "fill_lane_entry": "top fill register",
     "u_forward.entry": "pivot fill port",
     "u_broadcast.pivot_entry": "broadcast",
     "u_load.pivot_port_entry": "lane pivot port",
