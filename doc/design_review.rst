@@ -47,9 +47,9 @@ check an earlier form of a repair than the rule adopted, the row says so.
        into a two-beat load buffer in each lane.
      - workload (``merge_rate`` at least 0.95 with rows of 16 to 128 entries),
        throttle (``row_wr_ready`` and ``row_rdata_valid`` throttled). Measured
-       0.9507 at ``+test=workload +seed=1``. Over workload seeds 1 to 40 the
-       mean is 0.945 (0.904 to 0.979), so the margin is thin and depends on the
-       mix of row lengths.
+       0.9503 at ``+test=workload +seed=1`` (0.9507 before T1 and T2). Over
+       workload seeds 1 to 40 the mean is 0.945 (0.903 to 0.979), so the margin
+       is thin and depends on the mix of row lengths.
    * - R2
      - Descriptor 2's pivot T1 is looked up after lane 0 has sent 5 of T1's 19
        entries. Staging receives entries 6 to 19 and the reciprocal of entry 6,
@@ -70,8 +70,8 @@ check an earlier form of a repair than the rule adopted, the row says so.
        of 9 registers (up to five multiply-subtract and fill stages). The RTL has
        four multiply-subtract stages with fill insertion beside them, then the
        lane output, pivot fill port, broadcast and lane pivot port registers, 8
-       in all. The top adds no register on the loop, and the reciprocal follows
-       separately.
+       in all. The top added no register on the loop at first, and one since T1
+       (9 in all). The reciprocal follows separately.
      - ``scripts/loop`` (8 registers counted on the synthesized netlists of the
        lane, the pivot partition and the top, fails above 9). The lane's
        assertion that ``out_`` follows the compare register by exactly 5 cycles
@@ -341,6 +341,54 @@ check an earlier form of a repair than the rule adopted, the row says so.
      - ``scripts/fourstate``, now a CI step (about 10 s), and ``scripts/loop``
        in ``make signoff``.
 
+   * - T1
+     - Flat timing over all levels, functional setup at SS: -39.8 ps on 53
+       endpoints (r14, ``scripts/flat``). The path runs from a lane's
+       ``fill_insert`` output register (``out_valid``, ``out_entry``) through
+       the top's fill multiplexer into ``u_pivot/u_forward``. Sign-off through
+       the partitions' views reads it as met, because the views take every
+       input at an ideal edge, while the wire from ``u_lane0`` or ``u_lane3``
+       and its 150 ps edge are real.
+     - high
+     - The top registers each lane's fill outputs (``out_valid``,
+       ``out_entry``, ``out_eor``, ``out_error``, ``out_fwd``, ``out_first``)
+       and its capture answers in the band, and the multiplexer works from
+       those registers. The forwarding loop counts 9 registers against the
+       limit of 10. The capture answers take the same register, so an answer
+       and the row's first output keep their order at the capture engine, and
+       the capture ends on the registered token, so the select covers the
+       row's last output.
+     - ``scripts/loop`` on a fresh synthesis: 9 registers (8 before), and a
+       copy with one more register reads 10 and fails. Top assertions
+       ``forwarding_latency`` (a direct entry on ``pivot_`` 3 cycles after the
+       lane) and ``fill_register`` (on ``fill_`` 1 cycle after it): with only
+       these checks added, the previous RTL fails 9 of the 12 sign-off runs,
+       and the new RTL passes all 12. The case monitor reads 9 cycles for
+       direct captures (``limit_bound_worst``). Flat timing not run again.
+   * - T2
+     - Top setup at SS: -18.3 ps on 11 endpoints (r14), from
+       ``u_lane3/out_tag`` through the broadcast request and the scoreboard
+       port's grants to ``u_read_request.queue_count``,
+       ``u_dispatch.reserve_room`` and ``u_completion.dirty``. The lane output
+       crossed the band and then about 21 gates, and every ECO round's routes
+       took back what its repair gained.
+     - high
+     - The broadcast start and the direct condition read the lanes' tags from a
+       register in the band, a cycle late. A lane that shows tag k-1 keeps it
+       until the pivot of k has been broadcast, so the late tag never allows a
+       broadcast too early. HEADER and ``cmd_aligned`` still read ``out_tag``
+       through one compare into a register (9 gates), because a late HEADER
+       costs merge rate and the lane's planner counts the two cycles of the
+       ``cmd_aligned`` return. ``load_credit`` stays unregistered (13 gates to
+       ``row_rdata_ready``, +38 ps in r14), because a late credit stops the
+       read stream more often.
+     - Top assertion ``broadcast_tags`` (every lane on one tag two cycles
+       before a BROADCAST): with only this check added, the previous RTL fails
+       10 of the 12 sign-off runs, at the first broadcast after the last lane
+       of back-to-back descriptors swaps, and the new RTL passes all 12. The
+       gate counts come from ``scripts/loop/lane_outputs.py``. Workload seed 1
+       gives ``merge_rate`` 0.9503 (0.9507 before). Top setup not run again.
+
 
 Merge-rate and timing changes
 -----------------------------
@@ -441,5 +489,5 @@ Write packers, completion and counters:
 
 We did not review the lane's load unit beyond the top's credit counter
 (``credit_overrun``), the broadcast unit inside the pivot partition beyond its
-start condition, or any netlist. ``scripts/loop`` was not run again, so the
-count of 8 registers in R3 predates these changes.
+start condition, or any netlist. ``scripts/loop`` was not run again for
+these changes. It counts 9 registers since T1.

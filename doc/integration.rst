@@ -329,6 +329,8 @@ integration:
   all levels reads -39.8 ps on 53 endpoints from the lanes through the fill
   multiplexer into the pivot partition, which the partitions' Liberty views
   read as met, because they characterise every input at an ideal edge (r14).
+  The top now registers both paths in the band. No layout has been built
+  with that change yet.
 - The r14 layout of the top fails routing, LVS and DRC where the router's
   patches were dropped. The last clean layout of the top is r13's.
 - The top's IR figure of 1.89% leaves the partitions' current out. The

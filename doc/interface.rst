@@ -745,12 +745,15 @@ These ports join the top to the partitions. They do not appear at the block's
 boundary, but each hardened partition is built and signed off against them.
 Every partition input is registered at the partition boundary and every output is
 driven by a register inside it. The top's wiring between partitions has no logic
-except the ``fill_`` multiplexer. It puts the ``out_`` entries and token of the
-lane that the top sent a CAPTURE to onto ``fill_`` without a register, in every
-cycle in which that lane's ``out_fwd`` is 1, and otherwise carries pivot entries
+except the ``fill_`` multiplexer. The top registers each lane's ``out_valid``,
+``out_entry``, ``out_eor``, ``out_error``, ``out_fwd``, ``out_first``,
+``out_capture_valid`` and ``out_capture_ok`` once in the band. The multiplexer
+puts the registered entries and token of the lane that the top sent a CAPTURE
+to onto ``fill_`` one cycle after they left the lane, in every cycle in which
+that lane's registered ``out_fwd`` is 1, and otherwise carries pivot entries
 read from memory. It follows ``out_fwd`` and not the capture answer, so the
-answer and the row's first forwarded output may reach the top in the same cycle.
-An entry read from memory waits while the captured lane sends.
+answer and the row's first forwarded output may reach the capture engine in the
+same cycle. An entry read from memory waits while the captured lane sends.
 
 Every partition has ``clk``, ``rst_n`` (synchronous, active low, already
 synchronized and registered by the top), ``scan_en``, ``test_mode``,
@@ -917,7 +920,7 @@ Lane rules:
   cycle (an entry, a token, or both together) and regains one per ``cmd_credit``
   pulse. It stalls only at the compare-and-advance step, so nothing after the
   merge stalls. An entry decided at cycle t appears on ``out_`` at t + D, with D
-  at most 6.
+  at most 5, which is all that the forwarding loop leaves to the lane.
 - Every target ends with exactly one token. The token comes with the last entry,
   or alone for an empty result, a lead error or a pivot error (then with no
   entries at all). An overflowed row gets its token after 128 entries, with
@@ -1057,8 +1060,9 @@ The top drives these ports as follows:
   Captures and memory reads have an engine each, so a memory fill of one buffer
   can run beside a captured fill of the other. The captured lane's entries go
   first, and a memory entry waits in the top meanwhile.
-- A captured fill is direct if, at the row's first output, the descriptor is the
-  next to broadcast, all lanes show the previous tag and no broadcast is busy.
+- A captured fill is direct if, when the row's first output reaches the fill
+  multiplexer one cycle after leaving its lane, the descriptor is the next to
+  broadcast, all lanes show the previous tag and no broadcast is busy.
   Otherwise it is stored and broadcast later. A row that starts while some lane's
   fill pair still holds another descriptor is therefore always stored.
 - Each target is then looked up, and the descriptor waits while any of them hits
@@ -1075,5 +1079,8 @@ The top drives these ports as follows:
   at its first output and writing at its token. It is released when its last beat
   has been accepted on ``row_wr``, or at its token if it writes nothing.
 - A buffer is broadcast for descriptor k once all lanes show the tag of k-1, its
-  fill has sent its first entry and no broadcast is busy. A continuation
+  fill has sent its first entry and no broadcast is busy. The top reads the
+  lanes' tags for this, and for the direct condition above, from a register in
+  the band, one cycle after ``out_tag``. HEADER and ``cmd_aligned`` read
+  ``out_tag`` itself. A continuation
   rebroadcasts the fill of the descriptor before it.

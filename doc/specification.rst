@@ -123,7 +123,8 @@ on ``axi_clk`` and everything else on ``clk``.
 Every partition input is registered at the partition boundary and every partition
 output is driven by a register, so each path through the top's wiring runs from
 register to register. The only logic in that wiring is the multiplexer that puts a
-captured lane's output on the pivot partition's fill port. The partition ports are
+captured lane's output on the pivot partition's fill port, and it works from a
+register of the lanes' outputs in the band (section "Lane outputs in the band"). The partition ports are
 listed in *Row-update engine interface*, section "Integration notes: partition
 ports".
 
@@ -329,7 +330,7 @@ register on the loop its cycle:
 
    * - Cycle
      - Register
-     - Partition
+     - Level
    * - 0
      - compare-and-advance register that decides the entry
      - lane
@@ -340,28 +341,61 @@ register on the loop its cycle:
      - lane output register (``out_`` ports)
      - lane
    * - 6
+     - fill register of the captured lane's outputs
+     - top
+   * - 7
      - fill-port register
      - pivot
-   * - 7
+   * - 8
      - broadcast register (``pivot_`` ports)
      - pivot
-   * - 8
+   * - 9
      - pivot-port register
      - each lane
 
-The entry is thus in every lane's pivot-port register 8 cycles after the
-decision. We budgeted 9 registers, with up to five multiply-subtract and
-fill-insertion stages, and the RTL needs four of them. Our own script
-(``scripts/loop``) counts the registers on this loop in the synthesized netlists
-of the lane, the pivot partition and the top, and fails above 9. The lane's own
-part is a constant 5 cycles with no stall after the compare (the partition ports
-allow up to 6), and an assertion in the lane checks it. An assertion in the top
-checks that a directly forwarded entry is on the ``pivot_`` ports two cycles
-after it left the lane. The top adds no register on the loop. Its fill
-multiplexer is combinational, and the longest hop, about 200 um from ``u_pivot``
-to ``u_lane0`` or ``u_lane3``, takes well under half a cycle with repeaters in the
-band. The reciprocal of the new pivot follows its entries and is needed only when
-a lane forms its first multiplier.
+The entry is thus in every lane's pivot-port register 9 cycles after the
+decision. We budgeted 9 registers. Our own script (``scripts/loop``) counts the
+registers on this loop in the synthesized netlists of the lane, the pivot
+partition and the top, and fails above 9. The lane's own part is a constant 5
+cycles with no stall after the compare, and an assertion in the lane checks it.
+
+The top adds one register on the loop (cycle 6). Each lane's ``out_valid``,
+``out_entry``, ``out_eor``, ``out_error``, ``out_fwd`` and ``out_first`` are
+registered in the band as they leave the lane, and the fill multiplexer works
+from those registers. Without it the path from a far lane's output register
+through the multiplexer into the pivot partition's fill-port register missed
+setup at SS by 39.8 ps on 53 endpoints in flat timing over all levels (r14),
+once its wire and input slew were counted. Now the lane to the register and the
+register through the multiplexer to ``u_pivot`` are each one short hop. The
+forwarding loop counts 9 registers against the limit of 10, so one register is
+left, and the lanes may no longer add a multiply-subtract stage on it.
+
+An assertion in the top checks that a directly forwarded entry is on the fill
+port one cycle after it left the lane and on the ``pivot_`` ports three cycles
+after it. The longest hop from ``u_pivot`` back to ``u_lane0`` or ``u_lane3``,
+about 200 um, takes well under half a cycle with repeaters in the band. The
+reciprocal of the new pivot follows its entries and is needed only when a lane
+forms its first multiplier.
+
+Every signal that goes with a captured row takes the same register, so the
+rules below hold as before, one cycle later than at the lane's ports:
+
+- The capture answers (``out_capture_valid``, ``out_capture_ok``) are
+  registered beside the fill outputs, so an answer and the row's first output
+  still reach the capture engine in their own order, in the same cycle at the
+  earliest.
+- The fill select (``capture_select``) stays set from the CAPTURE command until
+  the row's token has passed the register, because the capture engine ends the
+  capture on the registered token.
+- ``fill_valid``, ``fill_last``, ``fill_empty``, ``fill_buffer`` and
+  ``fill_direct`` are formed from the registered outputs in one cycle, as the
+  entry is.
+- The direct decision reads ``direct_ok`` when the row's first output reaches
+  the multiplexer. ``direct_ok`` is formed from the lane tags registered in the
+  band, so it still describes the lanes in the cycle in which that output left
+  its lane.
+- A memory fill entry waits in the read router's fill register while the
+  registered captured output takes the port, as before.
 
 These rules keep the fast path correct:
 
@@ -380,9 +414,10 @@ These rules keep the fast path correct:
   four lanes were on the same descriptor. A continuation that gave some lane no
   targets let that lane move on while the captured row's lane was still behind,
   and the two could never line up again.
-- The captured row goes straight to the lanes (a direct broadcast) only if, at
-  its first output, its descriptor is the next to broadcast, every lane shows the
-  previous descriptor's tag and no broadcast is in progress. A row that starts
+- The captured row goes straight to the lanes (a direct broadcast) only if, when
+  its first output reaches the fill multiplexer, its descriptor is the next to
+  broadcast, every lane shows the previous descriptor's tag and no broadcast is
+  in progress. A row that starts
   while some lane's fill pair still holds another descriptor, as when its own
   lane is behind, is stored in the staging buffer and broadcast later. It then
   cannot overwrite a pivot copy that a continuation still needs.
@@ -400,8 +435,8 @@ These rules keep the fast path correct:
   while the spare register is full, so the captured lane's claim on the port
   never reaches the read stream's ready.
 - The top selects the captured lane onto the fill port by that lane's
-  ``out_fwd``, not by its capture answer, so the answer and the row's first
-  forwarded entry may arrive in the same cycle.
+  registered ``out_fwd``, not by its capture answer, so the answer and the
+  row's first forwarded entry may arrive in the same cycle.
 
 A staging buffer counts the descriptors that still need its pivot and is free
 only when the count is zero and no fill or broadcast is active. A captured row
@@ -414,6 +449,100 @@ The sequencer keeps the fast path common by putting the next pivot's row in the
 last descriptor of the current pivot, after any continuations. Without it the
 pivot still comes from memory after its write-back, or is captured and stored,
 at a lower rate but with the same result.
+
+
+Lane outputs in the band
+------------------------
+
+A lane output crosses the band before it reaches the top's logic, up to about
+400 um from ``u_lane3`` to the west end. No lane output may then pass deep logic
+in the same cycle. The table lists every lane output, where it goes in the top
+and the most gates that it passes before a register, counted in the generic
+netlist of ``scripts/loop`` by ``scripts/loop/lane_outputs.py``. The slack is
+that of the worst path through the port in the routed top of r14, timed at SS
+through the partitions' views with the flow's parasitics and without OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 12 12 20
+
+   * - Port
+     - Goes to
+     - Gates (r14 RTL)
+     - Gates now
+     - Slack in r14
+   * - ``out_tag``
+     - broadcast start and direct condition (registered now), HEADER,
+       ``cmd_aligned``
+     - 21
+     - 9
+     - -9.2 ps
+   * - ``out_valid``, ``out_eor``, ``out_first``, ``out_fwd``
+     - fill multiplexer and capture engine (registered now), write packer,
+       completion
+     - 13
+     - 10
+     - -1.7 ps
+   * - ``out_entry``, ``out_error``
+     - fill multiplexer (registered now), write packer's FIFO
+     - 12
+     - 0
+     - +99.7 ps
+   * - ``out_capture_valid``, ``out_capture_ok``
+     - capture engine (registered now)
+     - 11
+     - 0
+     - +43.4 ps
+   * - ``out_index``
+     - completion, write packer's FIFO
+     - 7
+     - 7
+     - +278.8 ps
+   * - ``load_credit``
+     - the read router's credit count and ``row_rdata_ready``
+     - 12
+     - 13
+     - +38.4 ps
+   * - ``out_len``, ``out_row``
+     - nothing
+     - 0
+     - 0
+     - unconstrained
+
+The top registers the lanes' fill outputs and capture answers (section
+"Forwarding") and keeps a copy of each lane's ``out_tag`` one cycle late
+(``lane_tag``). The broadcast start and the direct condition read that copy.
+Before, ``out_tag`` reached ``u_read_request.queue_count``,
+``u_dispatch.reserve_room`` and ``u_completion.dirty`` through the broadcast
+request and the scoreboard port's grants, and missed setup at SS by 18.3 ps on
+11 endpoints (r14). Each ECO round's repair met its margin there, and its routes
+took the margin back.
+
+The added cycle is allowed by the broadcast rule. A pivot of descriptor k is
+broadcast only after all four lanes show the tag of k-1, and a lane that shows
+k-1 cannot leave it before it holds the whole pivot of k, since a swap needs the
+pivot and its reciprocal in the fill pair. So a tag that is one cycle old never
+shows k-1 for a lane that has moved on, and the broadcast, stored or direct,
+starts at most one cycle later than before and never earlier. No credit and no
+order between requests depends on it. The direct condition is formed one cycle
+later from the same late tags, and it is read one cycle later, when the captured
+row's first output has passed the fill register. It therefore still describes
+the lanes in the cycle in which that output left its lane.
+
+Three lane outputs still reach logic of the top before a register:
+
+- HEADER and ``cmd_aligned`` read ``out_tag`` through one compare of 4 bits
+  into the command registers and the ``cmd_aligned`` register. The lane's
+  planner waits exactly the two cycles in which ``cmd_aligned`` still
+  describes the descriptor before a swap, so a third cycle would let a lane
+  plan its captured row before the lanes are aligned. A HEADER one cycle later
+  lowered ``merge_rate`` to 0.9489.
+- ``load_credit`` sets the read router's credit count, which decides
+  ``row_rdata_ready``. A credit one cycle later stops the read stream more
+  often and lowered ``merge_rate`` to 0.9462. It had 38 ps of slack in r14.
+- ``out_valid``, ``out_eor``, ``out_first`` and ``out_index`` feed the write
+  packers' FIFOs and the completion unit's state updates through at most 10
+  gates. Their worst path in r14 is the fill path, which is registered now.
 
 
 Performance and the known limitation
@@ -449,18 +578,20 @@ of sign-off, and the second repeats the workload run with other seeds.
      - Against
    * - ``merge_rate``
      - ``+test=workload +seed=1``
-     - 0.9507
+     - 0.9503
      - at least 0.95
    * - ``merge_rate``
      - ``+test=workload``, seeds 1 to 40
-     - mean 0.945, 0.904 to 0.979
+     - mean 0.945, 0.903 to 0.979
      - 15 of the 40 seeds reach 0.95
    * - ``dependent_rate``
      - ``+test=dependent +seed=2``
      - 0.4586
      - 30 / (38 + 26) = 0.47 at that run's mean read latency of 26 cycles
 
-The sign-off run meets the rate, but the margin is thin. The seed sets the mix
+The sign-off run meets the rate, but the margin is thin. Before the fill and
+tag registers of section "Lane outputs in the band" the same runs gave 0.9507,
+a mean of 0.945 (0.903 to 0.979) and 0.4586. The seed sets the mix
 of row lengths, and the rate depends on that mix, so most of the other mixes fall
 short of 0.95.
 

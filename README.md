@@ -36,7 +36,8 @@ Open, with the run that measured each:
 - Setup at SS: -18.3 ps on 11 endpoints, from the lanes' `out_tag` into the
   read-request queue, the dispatch reservation and the completion logic in the
   band (r14; -15.9 ps in r13). Each ECO round's repair reached its 20 ps margin
-  and each round's routes took it back.
+  and each round's routes took it back. The broadcast start now reads the lanes'
+  tags from a register in the band; no layout has been built with it.
 - Slew: 3 pins over 320 ps at SS, worst 330.7 ps (r14; 19 pins in r13).
 - Clocks over all levels (`scripts/clocks`): `clk` insertion 611.9 ps at SS
   against 600 ps, at the lanes' registers, and skew 106.5 ps at TT and
@@ -49,6 +50,8 @@ Open, with the run that measured each:
   partition's forward register, which sign-off through the views reads as met
   (r14). The views characterise every input at an ideal edge, and a 150 ps edge
   moves the pivot partition's fill setup arc by 24 to 30 ps. Flat hold passes.
+  The top now registers the lanes' fill outputs ahead of the multiplexer (the
+  loop counts 9 registers); no layout has been built with it.
 - IR drop at the top: a `tool:` row, since the check puts each partition's
   whole power on one node of its abstract (VDD 35.2%, r14). When the
   partitions' own runs are absent, the same check reads the top's own cells at
@@ -87,13 +90,13 @@ and the pivot partition's placed keep-out failed, each on a row of
 |---|---|---|---|
 | Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | lane +12.6 ps, pivot +78.5 ps, top -18.3 ps on 11 endpoints (signoff, final); flat over all levels -39.8 ps | r12, r14, `scripts/flat` |
 | Hold at FF | 8 ps uncertainty | lane +10.5 ps, pivot +5.8 ps, top +3.1 ps (signoff, final); flat over all levels +6.5 ps | r12, r14, `scripts/flat` |
-| Sustained merge rate | at least 0.95 entries per lane per cycle | 0.9507 (`+test=workload +seed=1`) | testbench |
+| Sustained merge rate | at least 0.95 entries per lane per cycle | 0.9503 (`+test=workload +seed=1`) | testbench |
 | Dependent descriptors | measured, no target | 0.4586 (`+test=dependent +seed=2`) | testbench |
 | Cells at synthesis (logic) | plan: lane 22,000, pivot 19,000, top 10,000 | lane 28,230 (25,699), pivot 12,265 (11,634), top 36,802 (34,447) | r12, r13 |
 | SLVT share | at most 35% | lane 25.7%, pivot 2.5%, top 11.4% (final) | r12, r14, `scripts/check_floorplan.py` |
 | Utilization at placement | lanes 53%, pivot 52% | lane 52.1%, pivot 52.3%; top band 33.9% | r12, r14, `scripts/check_floorplan.py` |
 | Channels between partitions | at most 12 um | 8 um | `scripts/check_floorplan.py` |
-| Forwarding loop | at most 10 cycles | 8 registers; 12 late-lookup pivots fall back to memory | `scripts/loop`, coverage case monitor |
+| Forwarding loop | at most 10 cycles | 9 registers; 12 late-lookup pivots fall back to memory | `scripts/loop`, coverage case monitor |
 | Clock insertion and skew | at most 600 ps (700 ps on `axi_clk`), 100 ps over all levels | all levels on the final layouts: `clk` 611.9 ps at SS (over), `axi_clk` 518.5 ps; skew 98.9 ps (SS), 106.5 ps (TT), 115.6 ps (FF) | r14, `scripts/clocks` |
 | Static IR drop | at most 3% (1% in a partition, 2% at the top) | lane 0.58%, pivot 0.47%; top 35.2% as the check models the partitions (a `tool:` row), top's own cells 1.89% with the partitions' power left out | r12, r14 |
 | DRC, LVS | clean | lane and pivot clean; top clean in r13, not in r14 (dropped router patches) | r12, r13, r14 |
