@@ -381,9 +381,9 @@ Every signal that goes with a captured row takes the same register, so the
 rules below hold as before, one cycle later than at the lane's ports:
 
 - The capture answers (``out_capture_valid``, ``out_capture_ok``) are
-  registered beside the fill outputs, so an answer and the row's first output
-  still reach the capture engine in their own order, in the same cycle at the
-  earliest.
+  registered beside the fill outputs, so an answer still reaches the capture
+  engine no later than the row's first output, and may reach it in the same
+  cycle.
 - The fill select (``capture_select``) stays set from the CAPTURE command until
   the row's token has passed the register, because the capture engine ends the
   capture on the registered token.
@@ -392,8 +392,8 @@ rules below hold as before, one cycle later than at the lane's ports:
   entry is.
 - The direct decision reads ``direct_ok`` when the row's first output reaches
   the multiplexer. ``direct_ok`` is formed from the lane tags registered in the
-  band, so it still describes the lanes in the cycle in which that output left
-  its lane.
+  band, so it still describes the lanes' tags of the cycle before that output
+  left its lane, as before the register.
 - A memory fill entry waits in the read router's fill register while the
   registered captured output takes the port, as before.
 
