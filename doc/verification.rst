@@ -47,9 +47,9 @@ With the ``corners`` test in all three lists, the draws catch:
      - 17 of 20 (85%)
      - 15, 91, 101, 109
    * - top
-     - 29 of 30 (96.7%)
+     - 28 of 30 (93.3%)
      - 20 of 20 (100%)
-     - 26
+     - 21, 26
 
 The lane draw also sets aside two mutants that invert one bank address bit at
 every access, and proves two others equivalent. The top's control draw proves one
@@ -133,3 +133,11 @@ The mutants that survive have these reasons:
 - **top 26** (``empty_port`` ignored in the fill qualifier). ``fill_mux`` never
   raises ``fill_valid`` together with ``fill_empty``. The pivot unit bench drives
   both in its ``fill_empty`` test and catches it.
+- **top 21** (``fill_started`` cleared whenever the dispatch's buffer is that
+  buffer). A broadcast then waits for the end of its fill more often instead of
+  starting during it. The results are the same and only the rate moves, which
+  only the workload's bar on ``merge_rate`` sees. Before the fill and tag
+  registers of the top (design review rows T1 and T2) it lowered
+  ``merge_rate`` at seed 1 from 0.9507 to 0.9499 and failed the bar. Since
+  then it moves the rate from 0.9503 to 0.9505, so it survives. No bench
+  checks when a broadcast starts against its fill.

@@ -67,12 +67,13 @@ Open, with the run that measured each:
 - Pivots whose descriptor arrives 1 to 13 cycles before their row's first
   compare fall back to memory and miss the 10-cycle forwarding limit (12 in the
   `protocol` run).
-- The merge rate meets its goal on the sign-off seed with 0.0007 to spare; over
-  25 workload seeds it is under 0.95 at 15 of them.
+- The merge rate meets its goal on the sign-off seed with 0.0003 to spare; over
+  40 workload seeds it is under 0.95 at 25 of them.
 - Mutants that survive the sign-off draws are listed with their reasons in
   `doc/verification.rst`: lane 6, 33 and 102, pivot 15, 91, 101 and 109, and
-  top 26. A partition's unit bench catches each of them except pivot 15, which
-  changes only a value that the interface leaves undefined.
+  top 21 and 26. A partition's unit bench catches each of them except pivot 15,
+  which changes only a value that the interface leaves undefined, and top 21,
+  which changes only when a broadcast starts.
 
 Hold now passes at the top in both modes (+3.1 ps, r14).
 
