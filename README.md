@@ -36,7 +36,8 @@ Open, with the run that measured each:
 - Setup at SS: -18.3 ps on 11 endpoints, from the lanes' `out_tag` into the
   read-request queue, the dispatch reservation and the completion logic in the
   band (r14; -15.9 ps in r13). Each ECO round's repair reached its 20 ps margin
-  and each round's routes took it back.
+  and each round's routes took it back. The broadcast start now reads the lanes'
+  tags from a register in the band; no layout has been built with it.
 - Slew: 3 pins over 320 ps at SS, worst 330.7 ps (r14; 19 pins in r13).
 - Clocks over all levels (`scripts/clocks`): `clk` insertion 611.9 ps at SS
   against 600 ps, at the lanes' registers, and skew 106.5 ps at TT and
@@ -49,6 +50,8 @@ Open, with the run that measured each:
   partition's forward register, which sign-off through the views reads as met
   (r14). The views characterise every input at an ideal edge, and a 150 ps edge
   moves the pivot partition's fill setup arc by 24 to 30 ps. Flat hold passes.
+  The top now registers the lanes' fill outputs ahead of the multiplexer (the
+  loop counts 9 registers); no layout has been built with it.
 - IR drop over the levels (`scripts/ir`): with each partition's power on its
   own supply pins, the top's grid drops 3.3 to 6.9% (VDD) and 3.5 to 5.4%
   (VSS) at the lanes' pins, before their own 0.58%, and the pivot partition's
@@ -76,8 +79,9 @@ Open, with the run that measured each:
   it swaps pairs. Removing that wait needs a change to the lane.
 - Mutants that survive the sign-off draws are listed with their reasons in
   `doc/verification.rst`: lane 6, 33 and 102, pivot 15, 91, 101 and 109, and
-  top 26. A partition's unit bench catches each of them except pivot 15, which
-  changes only a value that the interface leaves undefined.
+  top 21 and 26. A partition's unit bench catches each of them except pivot 15,
+  which changes only a value that the interface leaves undefined, and top 21,
+  which changes only when a broadcast starts.
 
 Hold now passes at the top in both modes (+3.1 ps, r14).
 
@@ -101,7 +105,7 @@ and the pivot partition's placed keep-out failed, each on a row of
 | SLVT share | at most 35% | lane 25.7%, pivot 2.5%, top 11.4% (final) | r12, r14, `scripts/check_floorplan.py` |
 | Utilization at placement | lanes 53%, pivot 52% | lane 52.1%, pivot 52.3%; top band 33.9% | r12, r14, `scripts/check_floorplan.py` |
 | Channels between partitions | at most 12 um | 8 um | `scripts/check_floorplan.py` |
-| Forwarding loop | at most 10 cycles | 8 registers; 12 late-lookup pivots fall back to memory | `scripts/loop`, coverage case monitor |
+| Forwarding loop | at most 10 cycles | 9 registers; 12 late-lookup pivots fall back to memory | `scripts/loop`, coverage case monitor |
 | Clock insertion and skew | at most 600 ps (700 ps on `axi_clk`), 100 ps over all levels | all levels on the final layouts: `clk` 611.9 ps at SS (over), `axi_clk` 518.5 ps; skew 98.9 ps (SS), 106.5 ps (TT), 115.6 ps (FF) | r14, `scripts/clocks` |
 | Static IR drop | at most 3% (1% in a partition, 2% at the top) | lane 0.58%, pivot 0.47%; over the levels (`scripts/ir`) the lanes 3.9 to 7.4% (VDD) and 4.1 to 6.0% (VSS) with their own drop, the pivot partition's VDD pins unfed (over 100%); top's own cells alone 1.94% (1.89% in the sign-off check) | r12, r14, `scripts/ir` |
 | DRC, LVS | clean | lane and pivot clean; top clean in r13, not in r14 (dropped router patches) | r12, r13, r14 |
