@@ -102,7 +102,7 @@ Power
 The block has one voltage domain with the supply nets ``VDD`` and ``VSS``. Its
 supply pins are the top's M7 straps, which run north to south over the whole
 die in ``VDD`` and ``VSS`` pairs, 0.544 um wide and 0.096 um apart, at a pitch
-of 10.8 um. The chip's grid connects to them from M8.
+of 4.32 um, and take 25% of M7. The chip's grid connects to them from M8.
 
 Below the M7 straps:
 
@@ -168,6 +168,15 @@ current runs down them to the band. The sign-off check places each
 partition's whole power on one node and reads 35.2%. Its band cells under the
 pivot partition read 13.6% there, against 11.8% in ``scripts/ir``
 (``runs/r14_ir_over_levels.rst``).
+
+The M7 straps now stand at 4.32 um instead of 10.8 um, which puts 3 or 4 fed
+straps under each bump's pad and two fed ``VDD`` straps over the pivot
+partition's pins. On a regridded copy of r14's database the top's grid then
+reads 4.94% (``VDD``) and 3.84% (``VSS``) at its worst node, at partition pin
+ends about 30 um east or west of the nearest pad of their rail. Over a
+partition the only east-west path is that partition's own M6 pins, so no M7
+grid closes this. Only a feed nearer to those pin ends can
+(``runs/r15_top_grid.rst``).
 
 
 Clocks

@@ -689,5 +689,9 @@ Records:
   partition's power on its own pins, which fails on the top's grid (the pivot
   partition's ``VDD`` pins reach no fed strap), and the sign-off IR check run
   again.
+- ``r15_top_grid.rst``: the top's M7 straps at 4.32 um, chosen among pitch,
+  offset and band M6 variants built with ``pdngen`` on a copy of r14's
+  database. The worst node drops from 102% to 4.94%, which still misses the
+  top's 2%.
 
 The pictures in ``pictures/`` are written by ``scripts/layout_picture.py``.

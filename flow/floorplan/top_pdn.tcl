@@ -9,12 +9,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # and M7 straps over the whole die, which are the top's supply pins. The M6
 # straps stand twice as far apart as the partitions' to leave M6 to the band's
 # east-west wires.
+# The M7 straps stand 4.32 um apart and take 25% of M7. Only the straps under a
+# bump's pad are fed, and over a partition its own M6 pins are the only path
+# across, so the fed straps must be many. At 10.8 um a lane had 3 per rail.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 4.32 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

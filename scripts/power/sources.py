@@ -9,7 +9,7 @@ import argparse
 
 PITCH = 50.0
 PAD = 16.0
-STRAP_PITCH = 10.8
+STRAP_PITCH = 4.32
 FIRST_STRAP = {"VDD": 3.72, "VSS": 3.08}   # M7 strap centres as the grid places them
 FIRST_BUMP = {"VDD": (25.0, 25.0), "VSS": (50.0, 0.0)}
 POINTS = (-6.0, 0.0, 6.0)
