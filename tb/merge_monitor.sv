@@ -37,6 +37,7 @@ module merge_monitor
   input logic [LANES-1:0][1:0][SLOTS-1:0][INDEX_W-1:0] target_index,
   input logic [LANES-1:0][1:0][TAG_W-1:0]    pair_tag,
   input logic [LANES-1:0][TAG_W-1:0]         out_tag,
+  input logic [LANES-1:0][TAG_W-1:0]         lane_tag,          // out_tag registered in the band
 
   // descriptor intake and dispatch
   input logic                                desc_held,
@@ -56,6 +57,7 @@ module merge_monitor
   input logic                                memory_valid,
   input logic [1:0]                          memory_phase,
   input logic                                memory_buffer,
+  input logic                                broadcast_queued,
   input logic                                broadcast_request,
   input logic                                broadcast_busy,
   input logic                                pivot_valid,
@@ -97,6 +99,7 @@ module merge_monitor
     PIVOT_CAPTURE_WAIT,
     PIVOT_READ,
     PIVOT_SLOWER_LANE,
+    PIVOT_TAG_REGISTER,
     PIVOT_BROADCAST_BUSY,
     PIVOT_START,
     PIVOT_ENTRIES,
@@ -136,6 +139,7 @@ module merge_monitor
       PIVOT_CAPTURE_WAIT: return "pivot capture waits for its row";
       PIVOT_READ: return "pivot read from memory";
       PIVOT_SLOWER_LANE: return "pivot broadcast waits for a slower lane";
+      PIVOT_TAG_REGISTER: return "pivot broadcast waits for a registered lane tag";
       PIVOT_BROADCAST_BUSY: return "pivot broadcast waits for the previous one";
       PIVOT_START: return "pivot broadcast starting";
       PIVOT_ENTRIES: return "pivot broadcast in progress";
@@ -224,6 +228,17 @@ module merge_monitor
     for (int m = 0; m < LANES; m++) begin
       if (out_tag[m] != previous) begin
         return PIVOT_SLOWER_LANE;
+      end
+    end
+
+    // The broadcast start reads the lane tags one cycle late from the band's
+    // register. It sees the last lane to take the previous pivot a cycle
+    // after that lane's own out_tag.
+    if (broadcast_queued) begin
+      for (int m = 0; m < LANES; m++) begin
+        if (lane_tag[m] != previous) begin
+          return PIVOT_TAG_REGISTER;
+        end
       end
     end
     return UNCLASSIFIED;
@@ -500,6 +515,7 @@ bind row_update_engine merge_monitor u_merge_monitor (
   .step_index            (`MERGE_LANES(step_index)),
   .pair_tag              (`MERGE_LANES(u_context.pair_tag)),
   .out_tag               (lane_out_tag),
+  .lane_tag              (lane_tag),
   .desc_held             (desc_held),
   .resolve_state         (u_dispatch.resolve_state),
   .resolve_tag           (u_dispatch.tag),
@@ -515,6 +531,7 @@ bind row_update_engine merge_monitor u_merge_monitor (
   .memory_valid          (u_pivot_control.memory_valid),
   .memory_phase          (u_pivot_control.m_phase),
   .memory_buffer         (u_pivot_control.m_buffer),
+  .broadcast_queued      (u_pivot_control.queue_count != '0),
   .broadcast_request     (u_pivot_control.broadcast_request),
   .broadcast_busy        (sb_bcast_busy),
   .pivot_valid           (pivot_valid),
