@@ -569,7 +569,7 @@ that window:
 - ``merge_rate`` is the number of entries written on ``row_wr`` (set mask bits)
   in the window, divided by four times its length in ``clk`` cycles. It counts
   every cycle of the window, including those in which the condition does not
-  hold, and over seeds 1 to 20 it reads 0.005 to 0.034 below the rate in the
+  hold, and over seeds 1 to 20 it reads 0.006 to 0.034 below the rate in the
   condition. It is the figure of the sign-off testbench, which sees only the
   ports, and it must be at least 0.95.
 - The rate in the condition is the share of lane cycles with a merged entry
@@ -589,9 +589,10 @@ nearly symmetric circuit matrices, therefore run at about 30 / (38 + read latenc
 of the sustained rate. We accept this limitation for now. The testbench reports
 the rate of such descriptors as a figure of its own.
 
-Measured on the RTL with Verilator. The first and last rows are runs of the
-sign-off testbench. The others come from ``scripts/merge_rate`` over workload
-seeds 1 to 20.
+Measured with Verilator on the RTL with the top's fill and lane tag registers
+in the band (section "Lane outputs in the band"). The first and last rows are
+runs of the sign-off testbench (``signoff run --only bench``). The others come
+from ``scripts/merge_rate`` over workload seeds 1 to 20.
 
 .. list-table::
    :header-rows: 1
@@ -607,12 +608,12 @@ seeds 1 to 20.
      - at least 0.95
    * - ``merge_rate``
      - ``+test=workload``, seeds 1 to 20
-     - mean 0.9436, worst 0.9027 (seed 4)
+     - mean 0.9433, worst 0.9031 (seed 4)
      - 13 of the 20 seeds under 0.95
    * - rate in the condition
      - ``+test=workload +merge_monitor``, seeds 1 to 20
-     - mean 0.9639, worst 0.9327 (seed 4)
-     - seed 4 (0.9327) and seed 17 (0.9486) under 0.95; seed 1 0.9700
+     - mean 0.9639, worst 0.9331 (seed 4)
+     - seed 4 (0.9331) and seed 17 (0.9497) under 0.95; seed 1 0.9701
    * - ``dependent_rate``
      - ``+test=dependent +seed=2``
      - 0.4586
@@ -620,7 +621,7 @@ seeds 1 to 20.
 
 The condition holds in 83% to 95% of the window's lane cycles. Outside it, the
 lanes wait mostly for the next descriptor's target rows on the saturated read
-stream. Inside it, the two seeds under 0.95 lose 5.6% (seed 4) and 4.0% (seed
+stream. Inside it, the two seeds under 0.95 lose 5.6% (seed 4) and 4.1% (seed
 17) of their lane cycles in the same way: a lane has two targets of the next
 descriptor resident but swaps pairs only once its third has been loaded as well.
 The classes of every lost cycle are listed in *Verification*, section "Merge

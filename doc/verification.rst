@@ -185,8 +185,9 @@ first in this order that applies. The window is that of ``merge_rate``.
        lookups and reservations, TARGET command not sent)
      - has planned every pass of its read pair, and its fill pair lacks the next
        header or a TARGET command
-   * - pivot (write-back, capture, read, slower lane, previous broadcast,
-       starting, in progress, waits for its fill, last entry on its way)
+   * - pivot (write-back, capture, read, slower lane, registered lane tag,
+       previous broadcast, starting, in progress, waits for its fill, last
+       entry on its way)
      - as above, and the fill pair lacks its pivot, by the state of the pivot's
        fill and broadcast
    * - load (not yet requested, read latency, stream held for a TARGET command,
@@ -199,6 +200,15 @@ first in this order that applies. The window is that of ``merge_rate``.
        complete and the swap is under way
    * - unclassified
      - none of the above
+
+The broadcast start reads the lane tags from the top's register in the band
+(``lane_tag``), one cycle after the lanes' own ``out_tag``. A queued pivot
+whose fill has started, or needs none, and that finds no broadcast busy
+therefore waits one more cycle after the last lane's ``out_tag`` has reached
+the previous tag. That cycle is "pivot broadcast waits for a registered lane
+tag". It is tested after "slower lane", which reads ``out_tag``, and only while
+the broadcast queue holds the pivot. A cycle in which the queue is empty, or in
+which every registered tag already shows the previous tag, still fits no class.
 
 An unclassified cycle fails the run through the bench's error count, and the
 script fails when a run has one, when a run's classes do not add up to four
@@ -215,9 +225,14 @@ fresh row. We saw the checks fail on bad input. With "row swap" returned as
 unclassified, seeds 1 and 2 reported 82 and 56 unclassified lane cycles, both
 runs ended with ``BENCH FAIL`` and the script with ``MERGE TABLE FAIL``. A log
 cut short by five lines, and one ending with ``exit 124``, each failed the table.
+The monitor without the registered lane tag class, on the RTL with the fill and
+tag registers, also failed the table: 2, 6 and 3 unclassified lane cycles at
+seeds 2, 3 and 20, the first at cycle 4404 of seed 2. In each of them one
+lane's registered tag still showed the descriptor before the previous one.
 
-Seeds 1 to 20 (``scripts/merge_rate/run.sh``, RTL of this commit), shares of the
-lane cycles of the window, and of those in which the condition held:
+Seeds 1 to 20 (``scripts/merge_rate/run.sh`` on the RTL with the top's fill and
+lane tag registers, design review rows T1 and T2), shares of the lane cycles of
+the window, and of those in which the condition held:
 
 .. list-table::
    :header-rows: 1
@@ -229,14 +244,14 @@ lane cycles of the window, and of those in which the condition held:
      - Condition, mean
      - Seed 4
    * - merged entry
-     - 0.9436
-     - 0.9790 (9)
+     - 0.9433
+     - 0.9792 (9)
      - 0.9639
-     - 0.9031
+     - 0.9036
    * - load: stream busy with other lanes' rows
-     - 0.0315
+     - 0.0316
      - 0.0596 (4)
-     - 0.0205
+     - 0.0206
      - 0.0596
    * - load: own beats arriving
      - 0.0101
@@ -244,41 +259,46 @@ lane cycles of the window, and of those in which the condition held:
      - 0.0067
      - 0.0192
    * - pivot broadcast in progress
-     - 0.0062
-     - 0.0194 (3)
-     - 0.0010
-     - 0.0053
+     - 0.0064
+     - 0.0195 (3)
+     - 0.0009
+     - 0.0049
    * - pass start, first entries from the banks
-     - 0.0026
+     - 0.0027
      - 0.0040 (4)
      - 0.0030
      - 0.0040
-   * - row swap
-     - 0.0015
-     - 0.0024 (4)
-     - 0.0017
-     - 0.0024
    * - load: held for a TARGET command, a load credit, not yet requested
      - 0.0016
-     - 0.0027 (17)
+     - 0.0028 (4)
      - 0.0016
-     - 0.0027
+     - 0.0028
+   * - row swap
+     - 0.0015
+     - 0.0023 (4)
+     - 0.0017
+     - 0.0023
+   * - pivot: fill wait, slower lane, capture, last entry, starting
+     - 0.0014
+     - 0.0051 (3)
+     - 0.0001
+     - 0.0012
    * - pass setup after planning
      - 0.0008
      - 0.0013 (4)
      - 0.0009
      - 0.0013
-   * - pivot: fill wait, slower lane, capture, last entry, starting
-     - 0.0014
-     - 0.0053 (3)
-     - 0.0001
-     - 0.0012
-   * - write back-pressure, multiplier, cmd_aligned, reciprocal, read latency,
-       pivot beat buffer
+   * - write back-pressure, multiplier, cmd_aligned, reciprocal, pivot beat
+       buffer
      - 0.0006
-     - 0.0015 (7)
+     - 0.0013 (7)
      - 0.0006
      - 0.0011
+   * - pivot broadcast waits for a registered lane tag
+     - 0.0000
+     - 0.0001 (3)
+     - 0
+     - 0
    * - unclassified
      - 0
      - 0
@@ -286,14 +306,21 @@ lane cycles of the window, and of those in which the condition held:
      - 0
 
 No window had an end-of-row token alone, an overflow drain, a bank read gap, a
-descriptor that waited at intake or in dispatch, a missing TARGET command, or a
-pivot that waited for a write-back or a memory read. The passes follow one
+descriptor that waited at intake or in dispatch, a missing TARGET command, a
+load that waited on read latency alone, or a pivot that waited for a
+write-back, a memory read or the previous broadcast. The passes follow one
 another without a bubble, and the token leaves with the last entry.
 
-Over the 20 seeds ``merge_rate`` has a mean of 0.9436 and is 0.9027 at seed 4,
+The registered lane tags cost little. Their class took 8 lane cycles in the
+windows of all 20 seeds (6 at seed 3 and 2 at seed 2), none of them in the
+condition, and 3 more outside the window of seed 20.
+
+Over the 20 seeds ``merge_rate`` has a mean of 0.9433 and is 0.9031 at seed 4,
 with 13 seeds under 0.95. The rate in the condition has a mean of 0.9639 and is
-0.9327 at seed 4 and 0.9486 at seed 17, the only seeds under 0.95. Seed 1, the
-sign-off run, gives 0.9507 and 0.9700.
+0.9331 at seed 4 and 0.9497 at seed 17, the only seeds under 0.95. Seed 1, the
+sign-off run, gives 0.9503 and 0.9701. The ``merge_rate`` of every seed is the
+same as with the monitor before the registered lane tag class, because the
+monitor changes no cycle of the design.
 
 The loads account for about three quarters of the lost cycles. In nearly all of them the
 read stream delivers a beat in every cycle, to this lane or another, so the
@@ -318,7 +345,7 @@ lanes or in the read stream's width:
   the banks to take reads and writes in one cycle, which the single-port banks
   do not.
 - The cycles at the start of a pass and at a swap (pass start, row swap and
-  pass setup, 0.0050 of the window together, 0.0077 at seed 4) come from the
+  pass setup, 0.0050 of the window together, 0.0076 at seed 4) come from the
   lane's planner and context, and a change there is also lane RTL.
 
 Not run: the monitor on the gate-level netlists, and the monitor in CI. The

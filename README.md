@@ -71,10 +71,11 @@ Open, with the run that measured each:
 - Pivots whose descriptor arrives 1 to 13 cycles before their row's first
   compare fall back to memory and miss the 10-cycle forwarding limit (12 in the
   `protocol` run).
-- The merge rate meets its goal on the sign-off seed with 0.0007 to spare, and
-  over seeds 1 to 20 it is under 0.95 at 13 of them. Measured only where the
+- On the RTL with the top's fill and lane tag registers, the merge rate meets
+  its goal on the sign-off seed with 0.0003 to spare (0.9503), and over seeds
+  1 to 20 it is under 0.95 at 13 of them. Measured only where the
   specification's condition holds (`scripts/merge_rate`), it is under 0.95 at
-  seeds 4 (0.9327) and 17 (0.9486): a lane with two targets of the next
+  seeds 4 (0.9331) and 17 (0.9497): a lane with two targets of the next
   descriptor resident waits for its third on the saturated read stream before
   it swaps pairs. Removing that wait needs a change to the lane.
 - Mutants that survive the sign-off draws are listed with their reasons in
@@ -99,7 +100,7 @@ and the pivot partition's placed keep-out failed, each on a row of
 |---|---|---|---|
 | Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | lane +12.6 ps, pivot +78.5 ps, top -18.3 ps on 11 endpoints (signoff, final); flat over all levels -39.8 ps | r12, r14, `scripts/flat` |
 | Hold at FF | 8 ps uncertainty | lane +10.5 ps, pivot +5.8 ps, top +3.1 ps (signoff, final); flat over all levels +6.5 ps | r12, r14, `scripts/flat` |
-| Sustained merge rate | at least 0.95 entries per lane per cycle | `merge_rate` 0.9507 (`+test=workload +seed=1`); seeds 1 to 20: mean 0.9436, worst 0.9027 (seed 4), 13 under 0.95. In the specification's condition: mean 0.9639, worst 0.9327 (seed 4), under 0.95 also at seed 17 (0.9486) | testbench, `scripts/merge_rate` |
+| Sustained merge rate | at least 0.95 entries per lane per cycle | RTL with the fill and lane tag registers: `merge_rate` 0.9503 (`+test=workload +seed=1`); seeds 1 to 20: mean 0.9433, worst 0.9031 (seed 4), 13 under 0.95. In the specification's condition: mean 0.9639, worst 0.9331 (seed 4), under 0.95 also at seed 17 (0.9497) | testbench, `scripts/merge_rate` |
 | Dependent descriptors | measured, no target | 0.4586 (`+test=dependent +seed=2`) | testbench |
 | Cells at synthesis (logic) | plan: lane 22,000, pivot 19,000, top 10,000 | lane 28,230 (25,699), pivot 12,265 (11,634), top 36,802 (34,447) | r12, r13 |
 | SLVT share | at most 35% | lane 25.7%, pivot 2.5%, top 11.4% (final) | r12, r14, `scripts/check_floorplan.py` |
