@@ -14,6 +14,8 @@ module dispatch
 
   // intake buffer
   input  logic                                desc_held,
+  input  logic                                header_valid,
+  input  logic [ROW_W-1:0]                    header_row,
   input  logic [ROW_W-1:0]                    desc_pivot_row,
   input  logic [LEN_W-1:0]                    desc_pivot_len,
   input  logic [3:0]                          desc_target_count,
@@ -819,15 +821,36 @@ module dispatch
   logic [LANES-1:0]      send_header;
   logic [LANES-1:0]      send_target;
   logic [LANES-1:0]      capture_here;
+  logic [LANES-1:0]      hold_here;
+
+  // PIVOT HOLDS
+  // Each header's pivot row goes to every lane as a HOLD, loaded from the
+  // descriptor port as the header is taken, long before its lookup can send a
+  // CAPTURE. A lane that holds
+  // the row unstarted keeps it back until that CAPTURE, so a pivot named just
+  // before its row starts is still captured. A CAPTURE to the same lane goes
+  // first and the HOLD follows a cycle later.
+  logic [LANES-1:0] hold_wait;
+  logic [ROW_W-1:0] hold_row;
+  logic [ROW_W-1:0] hold_source;
+
+  assign hold_source = header_valid ? header_row : hold_row;
+
+  always_ff @(posedge clk) begin
+    if (header_valid) begin
+      hold_row <= header_row;
+    end
+  end
 
   for (genvar l = 0; l < LANES; l++) begin : g_issue
     logic [LOCAL_W-1:0] local_index;
 
     assign lane_done[l] = header_sent[l] & (sent_count[l] == issue_count[l]);
     assign capture_here[l] = capture_request & (capture_lane == 2'(l));
-    assign send_header[l] = issue_active & !header_sent[l] & !capture_here[l]
+    assign hold_here[l] = (header_valid | hold_wait[l]) & !capture_here[l];
+    assign send_header[l] = issue_active & !header_sent[l] & !capture_here[l] & !hold_here[l]
                           & (lane_out_tag[l] == issue_previous_tag);
-    assign send_target[l] = issue_active & header_sent[l] & !lane_done[l] & !capture_here[l];
+    assign send_target[l] = issue_active & header_sent[l] & !lane_done[l] & !capture_here[l] & !hold_here[l];
     assign local_index = list_local[l][sent_count[l]];
 
     always_ff @(posedge clk) begin
@@ -850,8 +873,10 @@ module dispatch
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         cmd_valid[l] <= 1'b0;
+        hold_wait[l] <= 1'b0;
       end else begin
-        cmd_valid[l] <= send_header[l] | send_target[l] | capture_here[l];
+        cmd_valid[l] <= send_header[l] | send_target[l] | capture_here[l] | hold_here[l];
+        hold_wait[l] <= (header_valid | hold_wait[l]) & capture_here[l];
       end
     end
 
@@ -859,6 +884,9 @@ module dispatch
       if (capture_here[l]) begin
         cmd_op[l] <= CMD_CAPTURE;
         cmd_row[l] <= capture_row;
+      end else if (hold_here[l]) begin
+        cmd_op[l] <= CMD_HOLD;
+        cmd_row[l] <= hold_source;
       end else if (send_header[l]) begin
         cmd_op[l] <= CMD_HEADER;
         cmd_tag[l] <= issue_tag;

@@ -26,6 +26,11 @@ package engine_pkg;
   localparam int OUT_CREDITS = 12;
   localparam int LOAD_CREDITS = 2;
 
+  // A HOLD keeps its row from starting for this many cycles unless a CAPTURE
+  // of the row ends it first. It covers a pivot lookup from the descriptor's
+  // header to its CAPTURE at the lane.
+  localparam int HOLD_CYCLES = 48;
+
   // ASSERTIONS
   // Every reset stays low for at least 4 edges of its clock, and a random start
   // passes at most 3 through the pivot's four reset registers.
@@ -35,6 +40,7 @@ package engine_pkg;
   localparam logic [1:0] CMD_HEADER = 2'd0;
   localparam logic [1:0] CMD_TARGET = 2'd1;
   localparam logic [1:0] CMD_CAPTURE = 2'd2;
+  localparam logic [1:0] CMD_HOLD = 2'd3;
 
   localparam logic [2:0] SB_LOOKUP = 3'd0;
   localparam logic [2:0] SB_RESERVE = 3'd1;

@@ -15,6 +15,10 @@ module intake
   input  logic               enable,
   input  logic [21:0]        row_base,
 
+  // header word at the port, for the lanes' holds
+  output logic               header_valid,
+  output logic [ROW_W-1:0]   header_row,
+
   // descriptor buffer
   output logic               held,
   output logic [ROW_W-1:0]   pivot_row,
@@ -67,6 +71,11 @@ module intake
 
   assign accept = desc_valid & desc_ready;
   assign header_accept = accept & !packet_open;
+
+  // The header's pivot row leaves from the port, ahead of the word register,
+  // so that a lane's hold can act two cycles after the header is taken.
+  assign header_valid = header_accept;
+  assign header_row = desc_data[ROW_W-1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -132,6 +141,7 @@ module intake
   end
 
   assign duplicate = (word_row == pivot_row) | (|row_match);
+
 
   always_comb begin
     if (word_header) begin

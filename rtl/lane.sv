@@ -88,6 +88,7 @@ module lane
   logic [1:0] source_count;
   logic [TARGETS_PER_LANE-1:0] source_planned;
   logic [TARGETS_PER_LANE-1:0] source_captured;
+  logic [TARGETS_PER_LANE-1:0] source_held;
   logic [TARGETS_PER_LANE-1:0][ROW_W-1:0] source_row;
   logic [TARGETS_PER_LANE-1:0][INDEX_W-1:0] source_index;
   logic [TARGETS_PER_LANE-1:0][VALUE_W-1:0] source_multiplier;
@@ -105,6 +106,10 @@ module lane
   logic [ROW_W-1:0] capture_row;
   logic [TARGETS_PER_LANE-1:0] capture_slot_hit;
   logic capture_plan_hit;
+  logic hold_valid;
+  logic [TARGETS_PER_LANE-1:0] hold_slot_hit;
+  logic hold_plan_hit;
+  logic hold_end;
 
   lane_context u_context (
     .clk                  (clk),
@@ -139,6 +144,7 @@ module lane
     .source_count         (source_count),
     .source_planned       (source_planned),
     .source_captured      (source_captured),
+    .source_held          (source_held),
     .source_row           (source_row),
     .source_index         (source_index),
     .source_multiplier    (source_multiplier),
@@ -155,7 +161,11 @@ module lane
     .capture_valid        (capture_valid),
     .capture_row          (capture_row),
     .capture_slot_hit     (capture_slot_hit),
-    .capture_plan_hit     (capture_plan_hit)
+    .capture_plan_hit     (capture_plan_hit),
+    .hold_valid           (hold_valid),
+    .hold_slot_hit        (hold_slot_hit),
+    .hold_plan_hit        (hold_plan_hit),
+    .hold_end             (hold_end)
   );
 
   // LOAD
@@ -234,6 +244,7 @@ module lane
     .source_count         (source_count),
     .source_planned       (source_planned),
     .source_captured      (source_captured),
+    .source_held          (source_held),
     .source_row           (source_row),
     .source_index         (source_index),
     .source_multiplier    (source_multiplier),
@@ -251,6 +262,10 @@ module lane
     .capture_row          (capture_row),
     .capture_slot_hit     (capture_slot_hit),
     .capture_plan_hit     (capture_plan_hit),
+    .hold_valid           (hold_valid),
+    .hold_slot_hit        (hold_slot_hit),
+    .hold_plan_hit        (hold_plan_hit),
+    .hold_end             (hold_end),
     .read_valid           (read_valid),
     .read_address         (read_address),
     .read_entry           (read_entry),

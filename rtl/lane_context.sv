@@ -45,6 +45,7 @@ module lane_context
   output logic [1:0] source_count,
   output logic [TARGETS_PER_LANE-1:0] source_planned,
   output logic [TARGETS_PER_LANE-1:0] source_captured,
+  output logic [TARGETS_PER_LANE-1:0] source_held,
   output logic [TARGETS_PER_LANE-1:0][ROW_W-1:0] source_row,
   output logic [TARGETS_PER_LANE-1:0][INDEX_W-1:0] source_index,
   output logic [TARGETS_PER_LANE-1:0][VALUE_W-1:0] source_multiplier,
@@ -63,7 +64,13 @@ module lane_context
   output logic capture_valid,
   output logic [ROW_W-1:0] capture_row,
   output logic [TARGETS_PER_LANE-1:0] capture_slot_hit,
-  input  logic capture_plan_hit
+  input  logic capture_plan_hit,
+
+  // HOLD
+  output logic hold_valid,
+  output logic [TARGETS_PER_LANE-1:0] hold_slot_hit,
+  input  logic hold_plan_hit,
+  output logic hold_end
 );
 
   // Assertions are judged once this module's reset has been low for
@@ -122,11 +129,13 @@ module lane_context
   logic header_command;
   logic target_command;
   logic capture_command;
+  logic hold_command;
   logic [STORED_W-1:0] command_stored;
 
   assign header_command = command_valid && command_op == CMD_HEADER;
   assign target_command = command_valid && command_op == CMD_TARGET;
   assign capture_command = command_valid && command_op == CMD_CAPTURE;
+  assign hold_command = command_valid && command_op == CMD_HOLD;
   assign command_stored = STORED_W'(command_length - 1'b1);
 
   // RECIPROCAL PORT REGISTER
@@ -180,6 +189,7 @@ module lane_context
   logic [1:0][SLOTS-1:0][ENTRY_W-1:0] lead_entry;
   logic [1:0][SLOTS-1:0] row_loaded;
   logic [1:0][SLOTS-1:0] captured;
+  logic [1:0][SLOTS-1:0] held;
   logic [1:0][SLOTS-1:0] planned;
   logic [1:0][SLOTS-1:0] multiplier_issued;
   logic [1:0][SLOTS-1:0] multiplier_done;
@@ -197,13 +207,17 @@ module lane_context
   logic [SLOTS-1:0] read_hit;
   logic capture_hit;
 
+  logic [1:0][SLOTS-1:0] pair_match;
   logic [1:0][SLOTS-1:0] pair_hit;
+  logic [1:0][SLOTS-1:0] pair_hold;
 
+  // CAPTURE and HOLD share the row compare.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int s = 0; s < SLOTS; s++) begin
-        pair_hit[p][s] = capture_command && target_valid[p][s] && !planned[p][s]
-                         && target_row[p][s] == command_row;
+        pair_match[p][s] = target_valid[p][s] && !planned[p][s] && target_row[p][s] == command_row;
+        pair_hit[p][s] = capture_command && pair_match[p][s];
+        pair_hold[p][s] = hold_command && pair_match[p][s] && !captured[p][s];
       end
     end
   end
@@ -222,6 +236,33 @@ module lane_context
     end else begin
       out_capture_valid <= capture_command;
       out_capture_ok <= capture_command && capture_hit;
+    end
+  end
+
+  // HOLD TIMER
+  // A HOLD that finds its row unstarted, here or in a planned pass, keeps every
+  // held row from starting until the timer runs out. The bound keeps a HOLD
+  // whose CAPTURE never comes from stopping the lane.
+  localparam int HOLD_W = $clog2(HOLD_CYCLES + 1);
+
+  logic [HOLD_W-1:0] hold_timer;
+  logic hold_found;
+
+  assign hold_found = (|pair_hold) || hold_plan_hit;
+  assign hold_valid = hold_command;
+  assign hold_slot_hit = source_pair == fill_pair ? pair_hold[fill_pair] : pair_hold[read_pair];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_timer <= '0;
+      hold_end <= 1'b0;
+    end else begin
+      if (hold_found) begin
+        hold_timer <= HOLD_W'(HOLD_CYCLES);
+      end else if (hold_timer != '0) begin
+        hold_timer <= hold_timer - 1'b1;
+      end
+      hold_end <= !hold_found && hold_timer == HOLD_W'(1);
     end
   end
 
@@ -373,6 +414,7 @@ module lane_context
       lead_loaded <= '0;
       row_loaded <= '0;
       captured <= '0;
+      held <= '0;
       planned <= '0;
       multiplier_issued <= '0;
       multiplier_done <= '0;
@@ -414,6 +456,17 @@ module lane_context
         end
       end
 
+      // holds in either pair, ended by a capture of the row or by the timer
+      for (int p = 0; p < 2; p++) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          if (pair_hold[p][s]) begin
+            held[p][s] <= 1'b1;
+          end else if (pair_hit[p][s] || hold_end) begin
+            held[p][s] <= 1'b0;
+          end
+        end
+      end
+
       // planning
       if (plan_take) begin
         planned[source_pair][plan_slot] <= 1'b1;
@@ -429,6 +482,7 @@ module lane_context
         lead_loaded[read_pair] <= '0;
         row_loaded[read_pair] <= '0;
         captured[read_pair] <= '0;
+        held[read_pair] <= '0;
         planned[read_pair] <= '0;
         multiplier_issued[read_pair] <= '0;
         multiplier_done[read_pair] <= '0;
@@ -571,6 +625,7 @@ module lane_context
   assign source_count = pair_count[source_pair];
   assign source_planned = planned[source_pair];
   assign source_captured = captured[source_pair];
+  assign source_held = held[source_pair];
   assign source_row = target_row[source_pair];
   assign source_index = target_index[source_pair];
   assign source_multiplier = multiplier[source_pair];

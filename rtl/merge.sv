@@ -20,6 +20,7 @@ module merge
   input  logic [1:0] source_count,
   input  logic [TARGETS_PER_LANE-1:0] source_planned,
   input  logic [TARGETS_PER_LANE-1:0] source_captured,
+  input  logic [TARGETS_PER_LANE-1:0] source_held,
   input  logic [TARGETS_PER_LANE-1:0][ROW_W-1:0] source_row,
   input  logic [TARGETS_PER_LANE-1:0][INDEX_W-1:0] source_index,
   input  logic [TARGETS_PER_LANE-1:0][VALUE_W-1:0] source_multiplier,
@@ -39,6 +40,12 @@ module merge
   input  logic [ROW_W-1:0] capture_row,
   input  logic [TARGETS_PER_LANE-1:0] capture_slot_hit,
   output logic capture_plan_hit,
+
+  // HOLD
+  input  logic hold_valid,
+  input  logic [TARGETS_PER_LANE-1:0] hold_slot_hit,
+  output logic hold_plan_hit,
+  input  logic hold_end,
 
   // ROW STORE
   output logic [BANKS-1:0] read_valid,
@@ -95,6 +102,7 @@ module merge
     logic [ROW_W-1:0] row;
     logic [INDEX_W-1:0] index;
     logic forward;
+    logic held;
   } pass_record_t;
 
   // PORT REGISTERS
@@ -122,6 +130,7 @@ module merge
   logic head;
   logic tail;
   logic [1:0] record_hit;
+  logic [1:0] record_hold;
   logic pass_done;                                // the compare step retires the head
   logic started;                                  // the head has made its first step
   logic [1:0] stream_free;                        // a stream nears the end of the head
@@ -134,11 +143,16 @@ module merge
   assign following_valid = record_valid[!head];
   assign tail = current_valid ? !head : head;
   assign capture_plan_hit = |record_hit;
+  assign hold_plan_hit = |record_hold;
 
+  // A HOLD carries its row on the capture row, and only an unstarted pass
+  // that is not yet captured takes it.
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      record_hit[k] = capture_valid && record_valid[k] && record[k].row == capture_row
-                      && !(1'(k) == head && started);
+      logic unstarted;
+      unstarted = record_valid[k] && record[k].row == capture_row && !(1'(k) == head && started);
+      record_hit[k] = capture_valid && unstarted;
+      record_hold[k] = hold_valid && unstarted && !record[k].forward;
     end
   end
 
@@ -176,7 +190,7 @@ module merge
     end
     for (int s = 0; s < SLOTS; s++) begin
       unplanned[s] = 2'(s) < source_count && !source_planned[s] && (settled || !captured_pending)
-                     && (aligned || !source_captured[s]);
+                     && (aligned || !source_captured[s]) && !source_held[s];
       captured_first[s] = unplanned[s] && source_captured[s];
     end
     plan_slot = '0;
@@ -191,6 +205,12 @@ module merge
       end
     end
   end
+
+  // Cycles in which a hold keeps this merge from its next step, for the
+  // testbench's count of stalls. No logic reads it.
+  logic hold_stall;
+
+  assign hold_stall = current_valid ? current.held || (hold_valid && !started) : |(source_held & ~source_planned);
 
   assign plan_need = !current_valid || (!following_valid && |stream_free);
   assign plan_take = plan_need && |unplanned;
@@ -210,6 +230,7 @@ module merge
     new_record.row = source_row[plan_slot];
     new_record.index = source_index[plan_slot];
     new_record.forward = source_captured[plan_slot] || capture_slot_hit[plan_slot];
+    new_record.held = hold_slot_hit[plan_slot];
   end
 
   always_ff @(posedge clk) begin
@@ -236,8 +257,15 @@ module merge
     always_ff @(posedge clk) begin
       if (plan_take && tail == 1'(k)) begin
         slot_record <= new_record;
-      end else if (record_hit[k]) begin
-        slot_record.forward <= 1'b1;
+      end else begin
+        if (record_hit[k]) begin
+          slot_record.forward <= 1'b1;
+        end
+        if (record_hold[k]) begin
+          slot_record.held <= 1'b1;
+        end else if (record_hit[k] || hold_end) begin
+          slot_record.held <= 1'b0;
+        end
       end
     end
 
@@ -561,7 +589,11 @@ module merge
   assign token_only = !normal || empty || overflow;
   assign heads_ready = (!has_target || queue_valid[TARGET][0]) && (!has_pivot || queue_valid[PIVOT][0]);
 
-  assign step = current_valid && !drain && credit_ok && (token_only || heads_ready);
+  // A pass does not start in the cycle in which a HOLD is at the port
+  // register, because its row is compared only then. The held flag takes over
+  // from the next cycle.
+  assign step = current_valid && !current.held && !(hold_valid && !started) && !drain && credit_ok
+                && (token_only || heads_ready);
   assign entry_step = step && !token_only;
   assign pop[TARGET] = (entry_step && take_target) || (drain && has_target && queue_valid[TARGET][0]);
   assign pop[PIVOT] = (entry_step && take_pivot) || (drain && has_pivot && queue_valid[PIVOT][0]);

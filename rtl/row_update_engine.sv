@@ -433,6 +433,8 @@ module row_update_engine
 
   // INTAKE
   logic               desc_held;
+  logic               header_valid;
+  logic [ROW_W-1:0]   header_row;
   logic [ROW_W-1:0]   desc_pivot_row;
   logic [LEN_W-1:0]   desc_pivot_len;
   logic [3:0]         desc_target_count;
@@ -456,6 +458,8 @@ module row_update_engine
     .desc_last     (desc_last),
     .enable        (enable),
     .row_base      (row_base),
+    .header_valid  (header_valid),
+    .header_row    (header_row),
     .held          (desc_held),
     .pivot_row     (desc_pivot_row),
     .pivot_len     (desc_pivot_len),
@@ -531,6 +535,8 @@ module row_update_engine
     .rst_n                    (core_rst_n),
     .test_mode                (test_mode),
     .desc_held                (desc_held),
+    .header_valid             (header_valid),
+    .header_row               (header_row),
     .desc_pivot_row           (desc_pivot_row),
     .desc_pivot_len           (desc_pivot_len),
     .desc_target_count        (desc_target_count),

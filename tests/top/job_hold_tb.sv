@@ -14,6 +14,8 @@ module job_hold_tb;
 
   // INTAKE
   logic                              desc_held;
+  logic                              header_valid = 1'b0;
+  logic [ROW_W-1:0]                  header_row = '0;
   logic [ROW_W-1:0]                  desc_pivot_row;
   logic [LEN_W-1:0]                  desc_pivot_len;
   logic [3:0]                        desc_target_count;
