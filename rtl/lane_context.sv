@@ -211,13 +211,15 @@ module lane_context
   logic [1:0][SLOTS-1:0] pair_hit;
   logic [1:0][SLOTS-1:0] pair_hold;
 
-  // CAPTURE and HOLD share the row compare.
+  // CAPTURE and HOLD share the row compare. A row with a lead or pivot error
+  // is not held, because it ends with no entries and its pivot is read from
+  // memory anyway.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int s = 0; s < SLOTS; s++) begin
         pair_match[p][s] = target_valid[p][s] && !planned[p][s] && target_row[p][s] == command_row;
         pair_hit[p][s] = capture_command && pair_match[p][s];
-        pair_hold[p][s] = hold_command && pair_match[p][s] && !captured[p][s];
+        pair_hold[p][s] = hold_command && pair_match[p][s] && !captured[p][s] && pass_error[p][s] == ERROR_NONE;
       end
     end
   end

@@ -146,13 +146,13 @@ module merge
   assign hold_plan_hit = |record_hold;
 
   // A HOLD carries its row on the capture row, and only an unstarted pass
-  // that is not yet captured takes it.
+  // that is not yet captured and has no error takes it.
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       logic unstarted;
       unstarted = record_valid[k] && record[k].row == capture_row && !(1'(k) == head && started);
       record_hit[k] = capture_valid && unstarted;
-      record_hold[k] = hold_valid && unstarted && !record[k].forward;
+      record_hold[k] = hold_valid && unstarted && !record[k].forward && record[k].error == ERROR_NONE;
     end
   end
 

@@ -23,10 +23,13 @@ module case_monitor
   input logic [LANES-1:0][TAG_W-1:0]   lane_out_tag,
   input logic [LANES-1:0]              lane_capture_valid,
   input logic [LANES-1:0]              lane_capture_ok,
+  input logic [LANES-1:0]              lane_hold_stall,
 
   // dispatch
   input logic [3:0]                    resolve_state,
   input logic [TAG_W-1:0]              resolve_tag,
+  input logic                          claim_event,
+  input logic                          claim_continuation,
   input logic [INDEX_COUNT-1:0]        reserved,
   input logic                          reserve_event,
   input logic [INDEX_W-1:0]            reserve_index,
@@ -92,10 +95,15 @@ module case_monitor
   int bound_stored;
   int bound_memory;
   int bound_worst;
+  int bound_held;                                   // bound pivots whose row was held for the lookup
   int free_error;                                   // pivots of the next descriptor that no limit binds, by cause
   int free_late;
   int free_older;
   int free_memory_latency_max;
+  int free_timed;                                   // free pivots timed from their row's first compare
+  int free_latency_max;
+  int hold_cycles;                                  // lane cycles held for a pending pivot lookup
+  int hold_events;
   int capture_margin_min;                           // fewest cycles from a captured pivot's descriptor to its row's start
   int memory_margin_max;                            // most such cycles for a pivot read from memory
   int violations;
@@ -110,6 +118,7 @@ module case_monitor
   logic             index_entries [INDEX_COUNT];
   logic [1:0]       index_error [INDEX_COUNT];
   logic             index_ended [INDEX_COUNT];
+  logic             index_held [INDEX_COUNT];
 
   // PER DESCRIPTOR TAG
   logic             record_open [TAGS];
@@ -122,6 +131,17 @@ module case_monitor
   logic             record_ended [TAGS];
   logic             record_entries [TAGS];
   logic [1:0]       record_error [TAGS];
+  logic             record_bound [TAGS];
+  logic             record_held [TAGS];
+
+  // PER DESCRIPTOR TAG, FROM ITS CLAIM
+  logic             tag_continues [TAGS];
+
+  // HOLD HISTORY
+  // A lane's first compare is seen at out_first, 6 cycles later. Bits 6 and 7
+  // of the history hold the cycles just before that compare.
+  logic [LANES-1:0][7:0] hold_history;
+  logic [LANES-1:0]      hold_before;
 
   // ACCEPTED DESCRIPTORS
   logic   in_packet;
@@ -184,6 +204,14 @@ module case_monitor
     free_late = 0;
     free_older = 0;
     free_memory_latency_max = 0;
+    free_timed = 0;
+    free_latency_max = 0;
+    bound_held = 0;
+    hold_cycles = 0;
+    hold_events = 0;
+    hold_history = '0;
+    hold_before = '0;
+    foreach (tag_continues[t]) tag_continues[t] = 1'b0;
     capture_margin_min = -1;
     memory_margin_max = 0;
     violations = 0;
@@ -199,6 +227,7 @@ module case_monitor
       index_entries[i] = 1'b0;
       index_error[i] = ERROR_NONE;
       index_ended[i] = 1'b0;
+      index_held[i] = 1'b0;
     end
   end
 
@@ -235,10 +264,37 @@ module case_monitor
   assign two_pending = capture_valid & next_valid & (next_kind == JOB_CAPTURE)
                      & (index_tag[next_index] == index_tag[capture_index]);
 
+  // Whether a row reserved for tag source is a target of the pivot merged just before the
+  // descriptor of tag pivot_tag, whose continuations count with it.
+  function automatic bit from_pivot_before(input logic [TAG_W-1:0] source, input logic [TAG_W-1:0] pivot_tag);
+    logic [TAG_W-1:0] previous;
+    previous = pivot_tag - 1'b1;
+    for (int i = 0; i < TAGS - 1; i++) begin
+      if (source == previous) begin
+        return 1'b1;
+      end
+      if (!tag_continues[previous]) begin
+        return 1'b0;
+      end
+      previous = previous - 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  logic [LANES-1:0][7:0] hold_history_next;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      hold_history_next[l] = {hold_history[l][6:0], lane_hold_stall[l]};
+      hold_before[l] = hold_history[l][6] | hold_history[l][7];
+    end
+  end
+
   // Judges a pivot against the limit at its first broadcast entry. The limit binds when the
-  // descriptor was taken before the row's first compare and the row has an updated result.
-  // A violation is counted and printed rather than stopping the run, so that the run still
-  // writes its coverage.
+  // pivot was a target of the pivot before it (its continuations included), the descriptor was
+  // taken before the row's first compare and the row has an updated result. Every other pivot
+  // whose row has started is timed as a figure, without the limit. A violation is counted and
+  // printed rather than stopping the run, so that the run still writes its coverage.
   function automatic void judge(input int t);
     int latency;
     int margin;
@@ -246,7 +302,15 @@ module case_monitor
     latency = int'(now + 1 - record_start[t]);
     margin = int'(record_start[t] - record_accept[t]);
     updated = record_entries[t] && (record_error[t] == ERROR_NONE || record_error[t] == ERROR_OVERFLOW);
-    if (!updated) begin
+    if (record_started[t] && !(record_bound[t] && updated && margin > 0)) begin
+      free_timed++;
+      if (latency > free_latency_max) begin
+        free_latency_max = latency;
+      end
+    end
+    if (!record_bound[t]) begin
+      free_older++;
+    end else if (!updated) begin
       free_error++;
     end else if (!record_started[t] || margin <= 0) begin
       free_late++;
@@ -255,6 +319,9 @@ module case_monitor
       end
     end else begin
       bound_pivots++;
+      if (record_held[t]) begin
+        bound_held++;
+      end
       if (record_direct[t]) begin
         bound_direct++;
       end else if (record_memory[t]) begin
@@ -309,6 +376,22 @@ module case_monitor
         in_packet <= !desc_last;
       end
 
+      // continuations, recorded at each descriptor's claim
+      if (claim_event) begin
+        tag_continues[resolve_tag] <= claim_continuation;
+      end
+
+      // lane cycles held for a pivot lookup
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_hold_stall[l]) begin
+          hold_cycles++;
+          if (!hold_history[l][0]) begin
+            hold_events++;
+          end
+        end
+      end
+      hold_history <= hold_history_next;
+
       // index bookkeeping
       if (reserve_event) begin
         index_tag[reserve_index] <= resolve_tag;
@@ -321,6 +404,7 @@ module case_monitor
         if ((lane_out_valid[l] | lane_out_eor[l]) & lane_out_first[l]) begin
           index_start[lane_out_index[l]] <= now - OUTPUT_LATENCY;
           index_started[lane_out_index[l]] <= 1'b1;
+          index_held[lane_out_index[l]] <= hold_before[l];
           for (int t = 0; t < TAGS; t++) begin
             if (record_open[t] && !record_started[t] && record_index[t] == lane_out_index[l]) begin
               record_start[t] <= now - OUTPUT_LATENCY;
@@ -452,8 +536,10 @@ module case_monitor
           void'(accepted_cycle.pop_front());
         end
         if (job_kind != JOB_MEMORY || sb_resp_hit) begin
-          if (index_tag[job_index] == job_tag - 1'b1 && accepted_cycle.size() > 0) begin
+          if (accepted_cycle.size() > 0) begin
             record_open[job_tag] <= 1'b1;
+            record_bound[job_tag] <= from_pivot_before(index_tag[job_index], job_tag);
+            record_held[job_tag] <= index_held[job_index];
             record_index[job_tag] <= job_index;
             record_accept[job_tag] <= accepted_cycle[0];
             record_start[job_tag] <= index_start[job_index];
@@ -463,8 +549,6 @@ module case_monitor
             record_ended[job_tag] <= index_started[job_index] && index_ended[job_index];
             record_entries[job_tag] <= index_entries[job_index];
             record_error[job_tag] <= index_error[job_index];
-          end else begin
-            free_older++;
           end
         end
         if (accepted_pivot.size() > 0) begin
@@ -523,6 +607,11 @@ module case_monitor
     $display("CASE limit_free_late_lookup %0d", free_late);
     $display("CASE limit_free_memory_worst %0d", free_memory_latency_max);
     $display("CASE limit_free_older_target %0d", free_older);
+    $display("CASE limit_free_timed %0d", free_timed);
+    $display("CASE limit_free_latency_worst %0d", free_latency_max);
+    $display("CASE limit_bound_held %0d", bound_held);
+    $display("CASE hold_events %0d", hold_events);
+    $display("CASE hold_cycles %0d", hold_cycles);
   end
 
 endmodule
@@ -543,8 +632,12 @@ bind row_update_engine case_monitor u_case_monitor (
   .lane_out_tag            (lane_out_tag),
   .lane_capture_valid      (lane_capture_valid),
   .lane_capture_ok         (lane_capture_ok),
+  .lane_hold_stall         ({u_lane3.u_merge.hold_stall, u_lane2.u_merge.hold_stall,
+                             u_lane1.u_merge.hold_stall, u_lane0.u_merge.hold_stall}),
   .resolve_state           (u_dispatch.resolve_state),
   .resolve_tag             (u_dispatch.tag),
+  .claim_event             (u_dispatch.broadcast_queue_push),
+  .claim_continuation      (u_dispatch.continuation),
   .reserved                (reserved),
   .reserve_event           (reserve_event),
   .reserve_index           (reserve_index),

@@ -665,8 +665,15 @@
   endtask
 
   // The next pivot's descriptor follows a little later each time, from shortly before its
-  // row starts to after it has been written.
+  // row starts to after it has been written. With the sweep's fixed read latency, open write
+  // stream and short rows, a row's first beat is written 13 cycles after its first compare,
+  // so a descriptor taken 14 or more cycles before that beat was taken before the compare,
+  // and its pivot must come from the lane.
+  localparam int SWEEP_COMPARE_TO_WRITE = 13;
+
   task automatic capture_sweep(input int low, input int high, output int forwarded, output int read_again);
+    longint unsigned taken;
+    longint gap;
     int unsigned pivot;
     int unsigned row;
     int unsigned targets[$];
@@ -680,7 +687,14 @@
       clk_cycles(delay);
       stimulus::targets_for(row, 2, 1'b1, targets);
       stimulus::send(row, targets);
+      wait_words_taken();
+      taken = u_sequencer.last_word_cycle;
       idle(20000);
+      gap = longint'(first_write_of(row)) - longint'(taken);
+      if (gap > SWEEP_COMPARE_TO_WRITE && !taken_from_lane(row)) begin
+        fail($sformatf("capture timing: the pivot named %0d cycles before its row's first write was read from memory",
+                       gap));
+      end
       if (taken_from_lane(row)) begin
         forwarded++;
       end else begin
@@ -698,6 +712,8 @@
     longint unsigned written;
     int forwarded;
     int read_again;
+    int unsigned late_pivot;
+    int unsigned late_row;
     start(10, 5);
     configure(32'h0600_0000, 1'b1, 1'b1);
     read_latency_min = 20;
@@ -768,6 +784,23 @@
     $display("capture timing: %0d pivots taken from a lane, %0d read again", forwarded, read_again);
     if (forwarded == 0 || read_again == 0) begin
       fail("capture timing: the sweep did not reach both a capture and a read from memory");
+    end
+
+    // A pivot named once its row has left the merge cannot be captured. It is read from
+    // memory after the row's write-back.
+    late_pivot = stimulus::make_pivot(stimulus::random_range(16, 30000), 30, 120);
+    late_row = stimulus::fitting_target(late_pivot, 20);
+    written = cycle;
+    stimulus::send(late_pivot, '{late_row});
+    while (first_write_of(late_row) <= written) begin
+      @(posedge clk);
+    end
+    stimulus::targets_for(late_row, 2, 1'b1, targets);
+    stimulus::send(late_row, targets);
+    checkpoint("pivot named after its row left the merge", 20000);
+    $display("pivot named after its row left the merge: %0d reads of it", reads_of(late_row));
+    if (taken_from_lane(late_row)) begin
+      fail("pivot named after its row left the merge: the pivot was taken from its lane");
     end
     default_peers();
   endtask

@@ -19,6 +19,9 @@ CASES = {
     "f5_job_index_window": (1, None, "F5: a target is reserved in a lane whose lowest clear index a waiting pivot job names"),
     "f5_job_index_taken": (0, 0, "F5: a target is reserved on an index that a waiting pivot job names"),
     "limit_violations": (0, 0, "pivots that the 10-cycle limit binds and that reach the lanes later"),
+    "limit_bound_held": (1, None, "pivots that the limit binds whose row was held for the lookup"),
+    "limit_free_late_lookup": (1, None, "pivots named after their row left the merge, read from memory"),
+    "hold_events": (1, None, "a lane holds a row for a pending pivot lookup"),
 }
 
 

@@ -20,6 +20,7 @@ CAPTURE_DONE = 3                 # after the row's end-of-row token
 CAPTURE_READ = 4                 # when the descriptor reaches the read pair
 CAPTURE_STARTED = 5              # at the row's first output
 CAPTURE_RACE = 6                 # a few cycles after the swap, either answer
+CAPTURE_HOLD = 7                 # a HOLD late in the pass before, then a CAPTURE or none
 
 
 # ROWS
@@ -258,6 +259,21 @@ def case_capture_race(case, count=36):
         case.add(pivot, targets, capture=[CAPTURE_RACE, CAPTURE_NONE, CAPTURE_NONE])
 
 
+def case_capture_hold(case, count=16):
+    """A HOLD on the second or third target while the pass before it ends."""
+    rng = case.rng
+    for number in range(count):
+        pivot = pivot_row(case, rng.randint(16, 40))
+        targets = []
+        for _ in range(3):
+            columns = target_columns(rng, pivot[0][0], [c for c, _ in pivot[1:]],
+                                     rng.randint(16, 40), 0.5)
+            targets.append(row_entries(rng, pivot[0][0], columns))
+        capture = [CAPTURE_NONE] * 3
+        capture[1 + number % 2] = CAPTURE_HOLD
+        case.add(pivot, targets, capture=capture)
+
+
 CASES = {
     "random": lambda c: case_random(c),
     "short": lambda c: case_random(c, count=60, min_length=1, max_length=8),
@@ -268,6 +284,7 @@ CASES = {
     "errors": case_errors,
     "capture": case_capture,
     "capture_race": case_capture_race,
+    "capture_hold": case_capture_hold,
 }
 
 

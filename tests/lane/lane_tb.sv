@@ -12,6 +12,7 @@ module lane_tb;
   localparam int CAPTURE_READ = 4;
   localparam int CAPTURE_STARTED = 5;
   localparam int CAPTURE_RACE = 6;
+  localparam int CAPTURE_HOLD = 7;
   localparam int EITHER = 2;
 
   // CLOCK AND RESET
@@ -157,6 +158,7 @@ module lane_tb;
   bit row_done [int];
   bit row_forwarded [int];
   bit row_started [int];
+  longint held_until [int];                       // rows held with no CAPTURE to follow
   int rows_expected = 0;
   int rows_done = 0;
 
@@ -187,6 +189,18 @@ module lane_tb;
     command_queue.push_back(command);
     capture_answer.push_back(ok);
     capture_row_queue.push_back(row);
+  endtask
+
+  task automatic push_hold(int row);
+    command_t command;
+    command.op = CMD_HOLD;
+    command.tag = 4'(random_next());
+    command.count = 2'(random_next());
+    command.slot = 2'(random_next());
+    command.row = ROW_W'(row);
+    command.length = 8'(random_next());
+    command.index = 5'(random_next());
+    command_queue.push_back(command);
   endtask
 
   always @(negedge clk) begin
@@ -362,6 +376,10 @@ module lane_tb;
         current_count = 0;
         row_start = cycle;
         row_started[current_row] = 1'b1;
+        if (held_until.exists(current_row) && cycle < held_until[current_row]) begin
+          fail($sformatf("held row %05x leaves %0d cycles before its hold ends", current_row,
+                         held_until[current_row] - cycle));
+        end
       end else begin
         if (out_first) begin
           fail("out_first inside a row");
@@ -656,6 +674,29 @@ module lane_tb;
               end else begin
                 repeat (d % 12) @(negedge clk);
                 push_capture(target_row[s], EITHER);
+              end
+            end
+
+            // A HOLD about 20 cycles before the pass ahead of the row ends. In every other
+            // pair of descriptors its CAPTURE follows 6 cycles after that pass's token, by
+            // which time the row would have started without the hold. Otherwise the row
+            // must wait for the lane's timer.
+            if (target_capture[s] == CAPTURE_HOLD) begin
+              int previous;
+              previous = target_row[s - 1];
+              while (!row_started[previous]) begin
+                @(posedge clk);
+              end
+              repeat (expect_entries[previous] > 20 ? expect_entries[previous] - 20 : 0) @(negedge clk);
+              push_hold(target_row[s]);
+              if (d % 4 < 2) begin
+                while (!row_done[previous]) begin
+                  @(posedge clk);
+                end
+                repeat (6) @(negedge clk);
+                push_capture(target_row[s], 1);
+              end else begin
+                held_until[target_row[s]] = cycle + longint'(HOLD_CYCLES);
               end
             end
           end

@@ -37,6 +37,7 @@ RUNS=(
   "short_withheld short 21 +credit=2 +load_gap=60 +recip_late=1"
   "random_early random 22 +aligned=2 +check_order=0 +command_delay=40 +beats_early=1"
   "capture_gaps capture 23 +credit=1 +pivot_delay=30 +pivot_gap=50"
+  "capture_hold capture_hold 24 +aligned=1 +check_order=0"
 )
 
 failed=0
