@@ -77,16 +77,9 @@ check an earlier form of a repair than the rule adopted, the row says so.
        assertion that ``out_`` follows the compare register by exactly 5 cycles
        and the top's ``forwarding_latency`` assertion (a direct fill entry on
        ``pivot_`` 2 cycles later), in every run, with captured rows in forward.
-       The case monitor of ``scripts/coverage`` times every pivot that was a
-       target of the descriptor before, from its row's first compare to the
-       lanes' pivot port, in every run. Direct captures take 8 cycles. When the
-       descriptor's last word comes 1 to 13 cycles before that compare, the
-       capture is too late, the pivot is read from memory and takes 71 to 94
-       cycles, against the 10 that the specification sets for every descriptor
-       accepted before its row starts (12 pivots in the protocol run, so the
-       script fails). Captures succeed from 14 cycles on. Pivots of rows with a
-       lead or pivot error, or named after their row started, are counted and
-       not timed, since no limit binds them.
+       The case monitor of ``scripts/coverage`` times, in every run, each pivot
+       that the limit binds, from its row's first compare to the lanes' pivot
+       port. Direct captures take 8 cycles. Late lookups are covered by H1.
    * - R4
      - Lanes 1 to 3 are still merging descriptor 0, with descriptor 1 in their
        fill pairs, when lane 0 sends descriptor 2's pivot. They have no place for
@@ -341,6 +334,44 @@ check an earlier form of a repair than the rule adopted, the row says so.
      - ``scripts/fourstate``, now a CI step (about 10 s), and ``scripts/loop``
        in ``make signoff``.
 
+   * - H1
+     - The next pivot's descriptor is taken 1 to 13 cycles before its row's
+       first compare. Its lookup reaches the lane about 14 cycles after the last
+       word, so the CAPTURE finds the row started and is refused. The pivot is
+       read from memory after the write-back and reaches the lanes 71 to 94
+       cycles after the compare, against the limit of 10 (12 pivots in the
+       protocol run). Holding every row's first compare while any lookup is
+       pending was estimated in review to cost 0.17% of the merge rate at
+       128-entry rows and about 1.8% at 40-entry rows, against a margin of
+       0.07%, so the hold must be limited to the row that is named.
+     - high
+     - The top sends each header's pivot row to every lane as a HOLD, loaded
+       from the descriptor port as the header is taken. A lane holds that row
+       only if it is unstarted, and merges its other targets meanwhile, until
+       the CAPTURE arrives or a timer of 48 cycles ends. No row starts in the
+       cycle in which a HOLD is compared. This changes the lane's RTL but none of
+       its ports. Only a one-target descriptor whose last word comes exactly one
+       cycle before the compare stays out of reach, because the lane cannot act
+       on a header before the second edge after it.
+     - protocol: the capture sweep requires every pivot named 14 or more cycles
+       before its row's first write to come from the lane (12 errors without
+       the hold, none with it). Case monitor: 169 bound pivots over the 12 runs,
+       166 direct, worst 8 cycles apart from the three of the listed miss in
+       ``scripts/coverage``, which a continuation ahead of them forces into the
+       staging buffer. Lane unit bench ``capture_hold``: a CAPTURE after the
+       pass ahead has ended is refused without the hold, and a row held with no
+       CAPTURE waits for the timer.
+   * - H2
+     - The next pivot's descriptor is taken after its row's first compare. No
+       design can capture the row, since its first entries have already left.
+     - medium
+     - No fix. The pivot is read from memory after the write-back, as for any
+       row that has started to emit. The specification states the case, and the
+       testbench counts these pivots as late lookups and times them without the
+       limit.
+     - protocol: the last rounds of the capture sweep and a directed pivot named
+       after its row's first write, which must be read from memory (23 late
+       lookups over the 12 runs, required by ``scripts/coverage``).
 
 Merge-rate and timing changes
 -----------------------------

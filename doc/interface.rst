@@ -784,7 +784,7 @@ Lane inputs, from the top:
      - one command in this cycle
    * - ``cmd_op``
      - 2
-     - 0 HEADER, 1 TARGET, 2 CAPTURE
+     - 0 HEADER, 1 TARGET, 2 CAPTURE, 3 HOLD
    * - ``cmd_tag``
      - ``TAG_W``
      - descriptor tag (HEADER, TARGET)
@@ -796,7 +796,7 @@ Lane inputs, from the top:
      - TARGET: slot 0 to 2 in the fill pair
    * - ``cmd_row``
      - ``ROW_W``
-     - TARGET and CAPTURE: row id
+     - TARGET, CAPTURE and HOLD: row id
    * - ``cmd_len``
      - ``LEN_W``
      - TARGET: length, 1 to 128
@@ -929,6 +929,13 @@ Lane rules:
   targets. Until then other targets may be merged. Every output cycle of a marked
   row carries ``out_fwd`` = 1. The answer must leave the lane no later than the
   row's first output, and may leave in the same cycle.
+- HOLD: if the row is in one of the lane's slots, in either pair, has not
+  started to emit, is not marked by a CAPTURE and has no lead or pivot error,
+  the lane holds it. A held row is not merged until a CAPTURE marks it or
+  ``HOLD_CYCLES`` (48) cycles have passed since the last HOLD that found a row.
+  Other targets may be merged meanwhile. No row makes its first compare at the
+  edge after the lane's port register takes a HOLD. The lane sends no answer to
+  a HOLD.
 - The ``pivot_`` inputs are registered once, in the lane's pivot-port register,
   and written to the fill pair's pivot slot.
 
@@ -1047,6 +1054,9 @@ The top drives these ports as follows:
   pivot job names from the job's push until the pivot is requested from memory
   or its captured fill has ended, so a target cannot take that index while the
   job still waits on it.
+- As it takes a descriptor's header, the top sends a HOLD with the pivot row to
+  every lane. A CAPTURE to the same lane goes first, and the HOLD follows in the
+  next cycle.
 - A continuation (as defined in "Where requests meet") claims the buffer of the
   previous descriptor and reads nothing. Any other descriptor waits for a free
   buffer, claims it and looks up its pivot. A hit in state waiting or resident

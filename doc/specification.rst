@@ -317,11 +317,14 @@ error and no other.
 Forwarding
 ----------
 
-When the pivot of descriptor k+1 is a target of descriptor k, and descriptor k+1
-is accepted before any lane starts to merge that row, the updated row must reach
-all four lanes as pivot data within 10 cycles of leaving a lane's merge. We
-count from the compare-and-advance register that decides an entry and give each
-register on the loop its cycle:
+The updated row must reach all four lanes as pivot data within 10 cycles of
+leaving a lane's merge in exactly one case: the next descriptor's pivot is a
+target of the pivot now being merged, and that descriptor is accepted (its last
+word taken) before the row's first compare. The continuations of one pivot count
+as one descriptor, so the row may be a target of any of them, and the next
+descriptor is the first one that names another pivot. We count from the
+compare-and-advance register that decides an entry and give each register on
+the loop its cycle:
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +416,59 @@ pivot, which is a pivot error for descriptor k+1.
 The sequencer keeps the fast path common by putting the next pivot's row in the
 last descriptor of the current pivot, after any continuations. Without it the
 pivot still comes from memory after its write-back, or is captured and stored,
-at a lower rate but with the same result.
+at a lower rate but with the same result. A row that is a target of an earlier
+descriptor of the pivot is merged while every lane's fill pair holds the
+continuation's copy of the pivot, so it is stored and broadcast only after the
+continuation. Such a pivot misses the 10-cycle limit, and only the sequencer
+rule avoids it.
+
+Holds
+~~~~~
+
+The lookup of a pivot takes about 14 cycles from the descriptor's last word to
+the CAPTURE at the lane: the intake checks, the claim of a staging buffer, the
+scoreboard lookup through two partition boundaries and back, the capture engine
+and the lane's command register. A row that would make its first compare in that
+time is therefore held until its CAPTURE arrives.
+
+- As a header is taken, the top loads its pivot row from the descriptor port into
+  the command register of every lane as a HOLD (``cmd_op`` 3). A CAPTURE to the
+  same lane in that cycle goes first, and the HOLD follows one cycle later.
+- A lane that has the row unstarted, not captured and without a lead or pivot
+  error, in a slot of either pair or in a planned pass, marks it held. The planner
+  takes another target of the pair first, and a held pass that is already planned
+  does not make its first step. Lanes without the row and rows that are not next
+  are not delayed.
+- The CAPTURE of the row ends its hold, and the row then follows the capture
+  rules above. The lane ends every hold ``HOLD_CYCLES`` (48) cycles after the last
+  HOLD that found a row, so a HOLD whose CAPTURE never comes (a rejected
+  descriptor, a pivot that its lookup sends to memory or a busy capture engine) costs the lane at most
+  48 cycles, and only when no other target is left to merge. The HOLD compares
+  row ids only, so a row of the same id under another ``ROW_BASE`` can be held
+  for nothing.
+- In the cycle in which a HOLD is in the lane's command register, no pass makes
+  its first step, because the row compare is known only at the end of that cycle.
+  A lane loses that cycle only when a pass would have started in it.
+
+The header reaches the lane's command register at the first edge after it is
+taken, and the earliest first compare that a HOLD can stop is at the second. A
+row whose first compare comes at the first edge cannot be held. That is the case
+only for a descriptor with one target whose last word is taken one cycle before
+the row's first compare. With more targets the header comes earlier, and every
+descriptor taken before its row's first compare is captured.
+
+Hold cycles are visible as ``hold_stall`` in each lane's merge unit, which is 1
+in every cycle in which a hold keeps the merge from its next step. The workload
+run (``+test=workload +seed=1``) has no hold cycle, and the protocol run has
+most of them.
+
+A descriptor accepted after its pivot's row has made its first compare cannot be
+forwarded by any design, because the staging buffer would miss the entries
+already sent. Its pivot is read from memory once the row's write-back has been
+accepted, as for any row that has started to emit, and the result is the same.
+The engine does not report such pivots apart from other pivot reads. The
+testbench counts them as late lookups and times them from the row's first
+compare, without the limit.
 
 
 Performance and the known limitation

@@ -10,6 +10,67 @@ both partitions, which are tested through the top. Its test list and seeds are i
 directly, including sequences that the top never produces.
 
 
+Forwarding limit
+----------------
+
+The case monitor (``tb/case_monitor.sv``), which ``scripts/coverage`` binds into
+the top, judges each pivot at its first broadcast entry against the rule of
+*Row-update engine specification*, section "Forwarding". A pivot is bound by the
+10-cycle limit when its row is a target of the pivot before it (continuations
+counted with it), its descriptor's last word was taken before the row's first
+compare, and the row has an updated result. Every other pivot whose row has
+started is timed as a figure only. Over the 12 runs of ``design.json``, with the
+RTL and testbench before the hold (the case monitor as it is now, its hold input
+tied to 0) and with both as they are now, which add one directed late lookup:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Count
+     - Before the hold
+     - With the hold
+   * - bound pivots (``limit_bound``)
+     - 168
+     - 169
+   * - direct captures among them
+     - 153
+     - 166
+   * - read from memory among them
+     - 12
+     - 0
+   * - over the limit (``limit_violations``)
+     - 15
+     - 3
+   * - late lookups (``limit_free_late_lookup``)
+     - 23
+     - 23
+   * - lane hold events and cycles (``hold_events``, ``hold_cycles``)
+     - 0
+     - 28 and 177
+
+The three pivots that remain over the limit are targets of a descriptor ahead of
+a continuation of the same pivot (forward seeds 3 and 8, and the F1 case of the
+protocol run). They are stored and broadcast after the continuation, 129, 243
+and 60 cycles after the compare, and stand as the listed miss of
+``limit_violations`` in ``scripts/coverage/misses.txt``. The workload run
+(``+test=workload +seed=1``) holds no row and keeps its ``merge_rate`` of 0.9507.
+
+A bench outside the sign-off list can classify merge cycles by the lanes'
+``hold_stall`` (cycles held for a pending pivot lookup), as the case monitor does
+for ``hold_cycles``. ``limit_bound_held`` counts bound pivots whose row started
+in the cycle after a held one (4), so it leaves out rows whose hold ended
+while their lane merged another target.
+
+The hold has two tests of its own that fail on the RTL without it. The
+protocol run's capture sweep requires every pivot named 14 or more cycles before
+its row's first write to come from its lane (12 errors without the hold). The
+lane unit bench's ``capture_hold`` run sends a HOLD late in the pass ahead of a
+row, then a CAPTURE 6 cycles after that pass's token or no CAPTURE at all.
+Without the hold the CAPTURE is refused, and a row with no CAPTURE leaves 29
+cycles before the timer would have let it.
+
+
 Mutants
 -------
 

@@ -61,9 +61,12 @@ Open, with the run that measured each:
 - The floorplan check finds one cell in a macro keep-out of the pivot
   partition's placed database, before detailed placement; its final database
   is clean (r12, r14).
-- Pivots whose descriptor arrives 1 to 13 cycles before their row's first
-  compare fall back to memory and miss the 10-cycle forwarding limit (12 in the
-  `protocol` run).
+- Three pivots over the 10-cycle forwarding limit in the testbench runs (coverage
+  case monitor): each is a target of a descriptor ahead of a continuation of
+  the same pivot, so it is stored and broadcast after the continuation. The
+  sequencer rule of the specification avoids the case. Pivots named 1 to 13
+  cycles before their row's first compare are now held in their lane and
+  captured. The lane change that does this has not been through the flow.
 - The merge rate meets its goal on the sign-off seed with 0.0007 to spare; over
   25 workload seeds it is under 0.95 at 15 of them.
 - Mutants that survive the sign-off draws are listed with their reasons in
@@ -93,7 +96,7 @@ and the pivot partition's placed keep-out failed, each on a row of
 | SLVT share | at most 35% | lane 25.7%, pivot 2.5%, top 11.4% (final) | r12, r14, `scripts/check_floorplan.py` |
 | Utilization at placement | lanes 53%, pivot 52% | lane 52.1%, pivot 52.3%; top band 33.9% | r12, r14, `scripts/check_floorplan.py` |
 | Channels between partitions | at most 12 um | 8 um | `scripts/check_floorplan.py` |
-| Forwarding loop | at most 10 cycles | 8 registers; 12 late-lookup pivots fall back to memory | `scripts/loop`, coverage case monitor |
+| Forwarding loop | at most 10 cycles | 8 registers; 166 of 169 bound pivots direct at 8 cycles, 3 stored behind a continuation | `scripts/loop`, coverage case monitor |
 | Clock insertion and skew | at most 600 ps (700 ps on `axi_clk`), 100 ps over all levels | all levels on the final layouts: `clk` 611.9 ps at SS (over), `axi_clk` 518.5 ps; skew 98.9 ps (SS), 106.5 ps (TT), 115.6 ps (FF) | r14, `scripts/clocks` |
 | Static IR drop | at most 3% (1% in a partition, 2% at the top) | lane 0.58%, pivot 0.47%; top 35.2% as the check models the partitions (a `tool:` row), top's own cells 1.89% with the partitions' power left out | r12, r14 |
 | DRC, LVS | clean | lane and pivot clean; top clean in r13, not in r14 (dropped router patches) | r12, r13, r14 |
