@@ -91,6 +91,7 @@ module lane_context
 
   // COMMAND PORT REGISTER
   logic command_valid;
+  logic command_hold;                             // HOLD decoded at the port, for the merge step
   logic [1:0] command_op;
   logic [TAG_W-1:0] command_tag;
   logic [1:0] command_count;
@@ -102,8 +103,10 @@ module lane_context
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_valid <= 1'b0;
+      command_hold <= 1'b0;
     end else begin
       command_valid <= cmd_valid;
+      command_hold <= cmd_valid && cmd_op == CMD_HOLD;
     end
   end
 
@@ -135,7 +138,7 @@ module lane_context
   assign header_command = command_valid && command_op == CMD_HEADER;
   assign target_command = command_valid && command_op == CMD_TARGET;
   assign capture_command = command_valid && command_op == CMD_CAPTURE;
-  assign hold_command = command_valid && command_op == CMD_HOLD;
+  assign hold_command = command_hold;
   assign command_stored = STORED_W'(command_length - 1'b1);
 
   // RECIPROCAL PORT REGISTER
