@@ -930,8 +930,8 @@ Lane rules:
   row carries ``out_fwd`` = 1. The answer must leave the lane no later than the
   row's first output, and may leave in the same cycle.
 - HOLD: if the row is in one of the lane's slots, in either pair, has not
-  started to emit, is not marked by a CAPTURE and has no lead or pivot error,
-  the lane holds it. A held row is not merged until a CAPTURE marks it or
+  started to emit, is not marked by a CAPTURE and is not known to have a lead or
+  pivot error (its lead and the pair's reciprocal are in), the lane holds it. A held row is not merged until a CAPTURE marks it or
   ``HOLD_CYCLES`` (48) cycles have passed since the last HOLD that found a row.
   Other targets may be merged meanwhile. No row makes its first compare at the
   edge after the lane's port register takes a HOLD. The lane sends no answer to

@@ -434,8 +434,8 @@ time is therefore held until its CAPTURE arrives.
 - As a header is taken, the top loads its pivot row from the descriptor port into
   the command register of every lane as a HOLD (``cmd_op`` 3). A CAPTURE to the
   same lane in that cycle goes first, and the HOLD follows one cycle later.
-- A lane that has the row unstarted, not captured and without a lead or pivot
-  error, in a slot of either pair or in a planned pass, marks it held. The planner
+- A lane that has the row unstarted, not captured and not known to have a lead
+  or pivot error, in a slot of either pair or in a planned pass, marks it held. The planner
   takes another target of the pair first, and a held pass that is already planned
   does not make its first step. Lanes without the row and rows that are not next
   are not delayed.
@@ -459,8 +459,10 @@ descriptor taken before its row's first compare is captured.
 
 Hold cycles are visible as ``hold_stall`` in each lane's merge unit, which is 1
 in every cycle in which a hold keeps the merge from its next step. The workload
-run (``+test=workload +seed=1``) has no hold cycle, and the protocol run has
-most of them.
+run (``+test=workload +seed=1``) has no hold cycle. Most are in the protocol run
+(171 lane cycles) and in the ``index_reuse`` run (195 lane cycles in 6 holds),
+where the CAPTURE of a held row waits behind an earlier capture until the timer
+ends the hold.
 
 A descriptor accepted after its pivot's row has made its first compare cannot be
 forwarded by any design, because the staging buffer would miss the entries

@@ -214,15 +214,18 @@ module lane_context
   logic [1:0][SLOTS-1:0] pair_hit;
   logic [1:0][SLOTS-1:0] pair_hold;
 
-  // CAPTURE and HOLD share the row compare. A row with a lead or pivot error
-  // is not held, because it ends with no entries and its pivot is read from
-  // memory anyway.
+  // CAPTURE and HOLD share the row compare. A row known to have a lead or
+  // pivot error is not held, because it ends with no entries and its pivot is
+  // read from memory anyway. The error is known once the row's lead and the
+  // pair's reciprocal are in.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int s = 0; s < SLOTS; s++) begin
+        logic known_error;
+        known_error = lead_loaded[p][s] && recip_valid[p] && pass_error[p][s] != ERROR_NONE;
         pair_match[p][s] = target_valid[p][s] && !planned[p][s] && target_row[p][s] == command_row;
         pair_hit[p][s] = capture_command && pair_match[p][s];
-        pair_hold[p][s] = hold_command && pair_match[p][s] && !captured[p][s] && pass_error[p][s] == ERROR_NONE;
+        pair_hold[p][s] = hold_command && pair_match[p][s] && !captured[p][s] && !known_error;
       end
     end
   end
