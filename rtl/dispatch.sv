@@ -826,10 +826,11 @@ module dispatch
   // PIVOT HOLDS
   // Each header's pivot row goes to every lane as a HOLD, loaded from the
   // descriptor port as the header is taken, long before its lookup can send a
-  // CAPTURE. A lane that holds
-  // the row unstarted keeps it back until that CAPTURE, so a pivot named just
-  // before its row starts is still captured. A CAPTURE to the same lane goes
-  // first and the HOLD follows a cycle later.
+  // CAPTURE. A lane that holds the row unstarted keeps it back until that
+  // CAPTURE, so a pivot named just before its row starts is still captured.
+  // Any other command to the lane in that cycle goes first, because the port
+  // must not reach the issue state, and the HOLD then waits one cycle in
+  // hold_wait ahead of HEADER and TARGET commands.
   logic [LANES-1:0] hold_wait;
   logic [ROW_W-1:0] hold_row;
   logic [ROW_W-1:0] hold_source;
@@ -847,10 +848,10 @@ module dispatch
 
     assign lane_done[l] = header_sent[l] & (sent_count[l] == issue_count[l]);
     assign capture_here[l] = capture_request & (capture_lane == 2'(l));
-    assign hold_here[l] = (header_valid | hold_wait[l]) & !capture_here[l];
-    assign send_header[l] = issue_active & !header_sent[l] & !capture_here[l] & !hold_here[l]
+    assign send_header[l] = issue_active & !header_sent[l] & !capture_here[l] & !hold_wait[l]
                           & (lane_out_tag[l] == issue_previous_tag);
-    assign send_target[l] = issue_active & header_sent[l] & !lane_done[l] & !capture_here[l] & !hold_here[l];
+    assign send_target[l] = issue_active & header_sent[l] & !lane_done[l] & !capture_here[l] & !hold_wait[l];
+    assign hold_here[l] = (hold_wait[l] | header_valid) & !capture_here[l] & !send_header[l] & !send_target[l];
     assign local_index = list_local[l][sent_count[l]];
 
     always_ff @(posedge clk) begin
@@ -876,7 +877,7 @@ module dispatch
         hold_wait[l] <= 1'b0;
       end else begin
         cmd_valid[l] <= send_header[l] | send_target[l] | capture_here[l] | hold_here[l];
-        hold_wait[l] <= (header_valid | hold_wait[l]) & capture_here[l];
+        hold_wait[l] <= (header_valid | hold_wait[l]) & !hold_here[l];
       end
     end
 

@@ -142,7 +142,6 @@ module intake
 
   assign duplicate = (word_row == pivot_row) | (|row_match);
 
-
   always_comb begin
     if (word_header) begin
       count_next = '0;
