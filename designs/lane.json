@@ -77,6 +77,7 @@
       "+test=throttle +seed=5",
       "+test=axi +seed=6",
       "+test=resets +seed=10",
+      "+test=protocol +seed=11",
       "+test=corners +seed=14"
     ],
     "instance": "dut.u_lane0"

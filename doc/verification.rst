@@ -102,7 +102,7 @@ With the ``corners`` test in all three lists, the draws catch:
    * - lane
      - 28 of 30 (93.3%)
      - 19 of 20 (95%)
-     - 6, 33, 102
+     - 3, 6, 102
    * - pivot
      - 29 of 30 (96.7%)
      - 17 of 20 (85%)
@@ -111,6 +111,11 @@ With the ``corners`` test in all three lists, the draws catch:
      - 29 of 30 (96.7%)
      - 20 of 20 (100%)
      - 26
+
+The lane's list also has the ``protocol`` run (seed 11), since only that run
+names pivots just before their row starts. Without it the lane draw keeps a HOLD
+that never holds (lane 28) as a survivor. The lane and pivot draws were last run
+with the hold in place, the pivot draw before it.
 
 The lane draw also sets aside two mutants that invert one bank address bit at
 every access, and proves two others equivalent. The top's control draw proves one
@@ -152,19 +157,17 @@ The mutants that survive have these reasons:
   does not read the lanes' ``out_row`` (``lane_out_row`` at
   ``row_update_engine.sv:139`` is connected and never used). The lane unit bench
   checks ``out_row`` and catches it in most of its runs.
-- **lane 33** (the stored-count bypass of slot 2 inverted). A lane beat reaches the
-  load port register at least two cycles after its TARGET command takes effect,
-  because the read router waits for the command's ``commanded`` flag
-  (``read_router.sv:372``) and three registers follow. We measured two cycles at
-  the least. Outside the command cycle the inverted mux gives the last command's
-  length, and while slot 2 loads that is slot 2's own, because dispatch changes
-  ``cmd_len`` only with a TARGET command. The lane unit bench, whose capture
-  commands carry other lengths, catches it in ``capture_aligned`` and
-  ``capture_gaps``.
+- **lane 3** (a pivot error read as no error where the lane decides whether a
+  HOLD holds a row in a slot). Such a row is held until its CAPTURE or the
+  timer, and ends with an error token and no entries either way, so only its
+  timing changes, and the top's bench has no check on the timing of error rows.
+  The lane unit bench's ``capture_hold`` run holds rows with a lead or a pivot
+  error and requires them to leave at once, and catches it, as it catches the
+  same change to the lead error bit.
 - **lane 102** (pair 0 takes its tag on every cycle but the header's). The tag then
   loads one cycle after the header with the same value, because dispatch sends the
   header's tag with every TARGET command and a capture keeps it. It is read only at
-  the pair swap (``lane_context.sv:360``), which comes at least two cycles after the
+  the pair swap (``lane_context.sv:409``), which comes at least two cycles after the
   header because ``fill_ready`` is registered. The lane unit bench catches it in
   three capture runs.
 - **pivot 15** (the reciprocal's NaN flag stuck at 0). A NaN ``p0`` then gives a
@@ -177,7 +180,7 @@ The mutants that survive have these reasons:
   random between fills and catches it at once.
 - **pivot 101** (scoreboard entry 8 keeps the state WAITING). A pivot looked up
   while its row at index 8 is emitting or writing then becomes a capture job
-  instead of a wait job (``dispatch.sv:504``). The lane refuses the capture of a
+  instead of a wait job (``dispatch.sv:506``). The lane refuses the capture of a
   started row, and the capture engine then waits for the release and reads the row
   from memory, as the memory engine would have done. The data are the same and
   only the engine that carries the job changes. A case where that engine being

@@ -259,8 +259,10 @@ def case_capture_race(case, count=36):
         case.add(pivot, targets, capture=[CAPTURE_RACE, CAPTURE_NONE, CAPTURE_NONE])
 
 
-def case_capture_hold(case, count=16):
-    """A HOLD on the second or third target while the pass before it ends."""
+def case_capture_hold(case, count=16, errors=8):
+    """A HOLD on the second or third target while the pass before it ends, then
+    HOLDs on the first target of a descriptor with a lead or pivot error, sent
+    while the long passes of the descriptor before it end."""
     rng = case.rng
     for number in range(count):
         pivot = pivot_row(case, rng.randint(16, 40))
@@ -272,6 +274,24 @@ def case_capture_hold(case, count=16):
         capture = [CAPTURE_NONE] * 3
         capture[1 + number % 2] = CAPTURE_HOLD
         case.add(pivot, targets, capture=capture)
+    for number in range(errors):
+        pivot = pivot_row(case, rng.randint(60, 100))
+        columns = [c for c, _ in pivot[1:]]
+        case.add(pivot, [row_entries(rng, pivot[0][0], target_columns(rng, pivot[0][0], columns,
+                                                                      rng.randint(60, 100), 0.5))
+                         for _ in range(3)])
+        # The second target is long, so a held first target would leave late even
+        # though the planner takes the second one first.
+        pivot = pivot_row(case, rng.randint(40, 60))
+        columns = [c for c, _ in pivot[1:]]
+        lead = pivot[0][0]
+        if number % 2 == 0:
+            pivot[0] = (lead, 0x00000000)
+            first = row_entries(rng, lead, columns[:8])
+        else:
+            first = row_entries(rng, lead + 1, columns[:8])
+        case.add(pivot, [first, row_entries(rng, lead, columns)],
+                 capture=[CAPTURE_HOLD, CAPTURE_NONE])
 
 
 CASES = {

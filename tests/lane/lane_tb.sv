@@ -159,6 +159,7 @@ module lane_tb;
   bit row_forwarded [int];
   bit row_started [int];
   longint held_until [int];                       // rows held with no CAPTURE to follow
+  longint unheld_by [int];                        // rows with an error, which a HOLD must not keep
   int rows_expected = 0;
   int rows_done = 0;
 
@@ -380,6 +381,10 @@ module lane_tb;
           fail($sformatf("held row %05x leaves %0d cycles before its hold ends", current_row,
                          held_until[current_row] - cycle));
         end
+        if (unheld_by.exists(current_row) && cycle > unheld_by[current_row]) begin
+          fail($sformatf("row %05x with error %0d was held by its HOLD", current_row,
+                         expect_error[current_row]));
+        end
       end else begin
         if (out_first) begin
           fail("out_first inside a row");
@@ -520,7 +525,9 @@ module lane_tb;
 
   task automatic run_descriptors();
     int position;
+    int previous_last_row;
     position = 1;
+    previous_last_row = 0;
     for (int d = 0; d < descriptor_count; d++) begin
       logic [63:0] word;
       int tag;
@@ -683,13 +690,15 @@ module lane_tb;
             // must wait for the lane's timer.
             if (target_capture[s] == CAPTURE_HOLD) begin
               int previous;
-              previous = target_row[s - 1];
+              previous = s > 0 ? target_row[s - 1] : previous_last_row;
               while (!row_started[previous]) begin
                 @(posedge clk);
               end
               repeat (expect_entries[previous] > 20 ? expect_entries[previous] - 20 : 0) @(negedge clk);
               push_hold(target_row[s]);
-              if (d % 4 < 2) begin
+              if (expect_error[target_row[s]] != ERROR_NONE) begin
+                unheld_by[target_row[s]] = cycle + 40;
+              end else if (d % 4 < 2) begin
                 while (!row_done[previous]) begin
                   @(posedge clk);
                 end
@@ -702,6 +711,7 @@ module lane_tb;
           end
         end
       join
+      previous_last_row = target_row[count - 1];
     end
   endtask
 

@@ -70,7 +70,7 @@ Open, with the run that measured each:
 - The merge rate meets its goal on the sign-off seed with 0.0007 to spare; over
   25 workload seeds it is under 0.95 at 15 of them.
 - Mutants that survive the sign-off draws are listed with their reasons in
-  `doc/verification.rst`: lane 6, 33 and 102, pivot 15, 91, 101 and 109, and
+  `doc/verification.rst`: lane 3, 6 and 102, pivot 15, 91, 101 and 109, and
   top 26. A partition's unit bench catches each of them except pivot 15, which
   changes only a value that the interface leaves undefined.
 
