@@ -1055,8 +1055,8 @@ The top drives these ports as follows:
   or its captured fill has ended, so a target cannot take that index while the
   job still waits on it.
 - As it takes a descriptor's header, the top sends a HOLD with the pivot row to
-  every lane. A CAPTURE to the same lane goes first, and the HOLD follows in the
-  next cycle.
+  every lane. A CAPTURE, HEADER or TARGET command to the same lane in that cycle
+  goes first, and the HOLD follows in the next cycle.
 - A continuation (as defined in "Where requests meet") claims the buffer of the
   previous descriptor and reads nothing. Any other descriptor waits for a free
   buffer, claims it and looks up its pivot. A hit in state waiting or resident

@@ -432,8 +432,10 @@ and the lane's command register. A row that would make its first compare in that
 time is therefore held until its CAPTURE arrives.
 
 - As a header is taken, the top loads its pivot row from the descriptor port into
-  the command register of every lane as a HOLD (``cmd_op`` 3). A CAPTURE to the
-  same lane in that cycle goes first, and the HOLD follows one cycle later.
+  the command register of every lane as a HOLD (``cmd_op`` 3). Any other command
+  to the same lane in that cycle goes first, so that the port does not reach the
+  issue logic, and the HOLD follows one cycle later, ahead of HEADER and TARGET
+  commands.
 - A lane that has the row unstarted, not captured and not known to have a lead
   or pivot error, in a slot of either pair or in a planned pass, marks it held. The planner
   takes another target of the pair first, and a held pass that is already planned

@@ -47,7 +47,7 @@ tied to 0) and with both as they are now, which add one directed late lookup:
      - 23
    * - lane hold events and cycles (``hold_events``, ``hold_cycles``)
      - 0
-     - 35 and 373
+     - 32 and 370
 
 The three pivots that remain over the limit are targets of a descriptor ahead of
 a continuation of the same pivot (forward seeds 3 and 8, and the F1 case of the
@@ -55,6 +55,11 @@ protocol run). They are stored and broadcast after the continuation, 129, 243
 and 60 cycles after the compare, and stand as the listed miss of
 ``limit_violations`` in ``scripts/coverage/misses.txt``. The workload run
 (``+test=workload +seed=1``) holds no row and keeps its ``merge_rate`` of 0.9507.
+
+The workload at seeds 1 to 12 gives the same ``merge_rate`` to four places
+with and without the hold (0.9027 to 0.9790, 0.9507 at seed 1), with at most 3
+hold cycles in a run. These runs used a Verilator build of the bench with the
+case monitor bound, as ``scripts/coverage`` has it, without coverage.
 
 A bench outside the sign-off list can classify merge cycles by the lanes'
 ``hold_stall`` (cycles held for a pending pivot lookup), as the case monitor does
