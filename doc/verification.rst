@@ -10,6 +10,72 @@ both partitions, which are tested through the top. Its test list and seeds are i
 directly, including sequences that the top never produces.
 
 
+Forwarding limit
+----------------
+
+The case monitor (``tb/case_monitor.sv``), which ``scripts/coverage`` binds into
+the top, judges each pivot at its first broadcast entry against the rule of
+*Row-update engine specification*, section "Forwarding". A pivot is bound by the
+10-cycle limit when its row is a target of the pivot before it (continuations
+counted with it), its descriptor's last word was taken before the row's first
+compare, and the row has an updated result. Every other pivot whose row has
+started is timed as a figure only. Over the 12 runs of ``design.json``, with the
+RTL and testbench before the hold (the case monitor as it is now, its hold input
+tied to 0) and with both as they are now, which add one directed late lookup:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Count
+     - Before the hold
+     - With the hold
+   * - bound pivots (``limit_bound``)
+     - 168
+     - 169
+   * - direct captures among them
+     - 153
+     - 166
+   * - read from memory among them
+     - 12
+     - 0
+   * - over the limit (``limit_violations``)
+     - 15
+     - 3
+   * - late lookups (``limit_free_late_lookup``)
+     - 23
+     - 23
+   * - lane hold events and cycles (``hold_events``, ``hold_cycles``)
+     - 0
+     - 32 and 370
+
+The three pivots that remain over the limit are targets of a descriptor ahead of
+a continuation of the same pivot (forward seeds 3 and 8, and the F1 case of the
+protocol run). They are stored and broadcast after the continuation, 129, 243
+and 60 cycles after the compare, and stand as the listed miss of
+``limit_violations`` in ``scripts/coverage/misses.txt``. The workload run
+(``+test=workload +seed=1``) holds no row and keeps its ``merge_rate`` of 0.9507.
+
+The workload at seeds 1 to 12 gives the same ``merge_rate`` to four places
+with and without the hold (0.9027 to 0.9790, 0.9507 at seed 1), with at most 3
+hold cycles in a run. These runs used a Verilator build of the bench with the
+case monitor bound, as ``scripts/coverage`` has it, without coverage.
+
+A bench outside the sign-off list can classify merge cycles by the lanes'
+``hold_stall`` (cycles held for a pending pivot lookup), as the case monitor does
+for ``hold_cycles``. ``limit_bound_held`` counts bound pivots whose row started
+in the cycle after a held one (4), so it leaves out rows whose hold ended
+while their lane merged another target.
+
+The hold has two tests of its own that fail on the RTL without it. The
+protocol run's capture sweep requires every pivot named 14 or more cycles before
+its row's first write to come from its lane (12 errors without the hold). The
+lane unit bench's ``capture_hold`` run sends a HOLD late in the pass ahead of a
+row, then a CAPTURE 6 cycles after that pass's token or no CAPTURE at all.
+Without the hold the CAPTURE is refused, and a row with no CAPTURE leaves 29
+cycles before the timer would have let it.
+
+
 Mutants
 -------
 
@@ -41,7 +107,7 @@ With the ``corners`` test in all three lists, the draws catch:
    * - lane
      - 28 of 30 (93.3%)
      - 19 of 20 (95%)
-     - 6, 33, 102
+     - 3, 6, 102
    * - pivot
      - 29 of 30 (96.7%)
      - 17 of 20 (85%)
@@ -50,6 +116,11 @@ With the ``corners`` test in all three lists, the draws catch:
      - 28 of 30 (93.3%)
      - 20 of 20 (100%)
      - 21, 26
+
+The lane's list also has the ``protocol`` run (seed 11), since only that run
+names pivots just before their row starts. Without it the lane draw keeps a HOLD
+that never holds (lane 28) as a survivor. The lane and pivot draws were last run
+with the hold in place, the pivot draw before it.
 
 The lane draw also sets aside two mutants that invert one bank address bit at
 every access, and proves two others equivalent. The top's control draw proves one
@@ -91,19 +162,17 @@ The mutants that survive have these reasons:
   does not read the lanes' ``out_row`` (``lane_out_row`` at
   ``row_update_engine.sv:139`` is connected and never used). The lane unit bench
   checks ``out_row`` and catches it in most of its runs.
-- **lane 33** (the stored-count bypass of slot 2 inverted). A lane beat reaches the
-  load port register at least two cycles after its TARGET command takes effect,
-  because the read router waits for the command's ``commanded`` flag
-  (``read_router.sv:372``) and three registers follow. We measured two cycles at
-  the least. Outside the command cycle the inverted mux gives the last command's
-  length, and while slot 2 loads that is slot 2's own, because dispatch changes
-  ``cmd_len`` only with a TARGET command. The lane unit bench, whose capture
-  commands carry other lengths, catches it in ``capture_aligned`` and
-  ``capture_gaps``.
+- **lane 3** (a pivot error read as no error where the lane decides whether a
+  HOLD holds a row in a slot). Such a row is held until its CAPTURE or the
+  timer, and ends with an error token and no entries either way, so only its
+  timing changes, and the top's bench has no check on the timing of error rows.
+  The lane unit bench's ``capture_hold`` run holds rows with a lead or a pivot
+  error and requires them to leave at once, and catches it, as it catches the
+  same change to the lead error bit.
 - **lane 102** (pair 0 takes its tag on every cycle but the header's). The tag then
   loads one cycle after the header with the same value, because dispatch sends the
   header's tag with every TARGET command and a capture keeps it. It is read only at
-  the pair swap (``lane_context.sv:360``), which comes at least two cycles after the
+  the pair swap (``lane_context.sv:409``), which comes at least two cycles after the
   header because ``fill_ready`` is registered. The lane unit bench catches it in
   three capture runs.
 - **pivot 15** (the reciprocal's NaN flag stuck at 0). A NaN ``p0`` then gives a
@@ -116,7 +185,7 @@ The mutants that survive have these reasons:
   random between fills and catches it at once.
 - **pivot 101** (scoreboard entry 8 keeps the state WAITING). A pivot looked up
   while its row at index 8 is emitting or writing then becomes a capture job
-  instead of a wait job (``dispatch.sv:504``). The lane refuses the capture of a
+  instead of a wait job (``dispatch.sv:506``). The lane refuses the capture of a
   started row, and the capture engine then waits for the release and reads the row
   from memory, as the memory engine would have done. The data are the same and
   only the engine that carries the job changes. A case where that engine being

@@ -20,6 +20,7 @@ CAPTURE_DONE = 3                 # after the row's end-of-row token
 CAPTURE_READ = 4                 # when the descriptor reaches the read pair
 CAPTURE_STARTED = 5              # at the row's first output
 CAPTURE_RACE = 6                 # a few cycles after the swap, either answer
+CAPTURE_HOLD = 7                 # a HOLD late in the pass before, then a CAPTURE or none
 
 
 # ROWS
@@ -258,6 +259,41 @@ def case_capture_race(case, count=36):
         case.add(pivot, targets, capture=[CAPTURE_RACE, CAPTURE_NONE, CAPTURE_NONE])
 
 
+def case_capture_hold(case, count=16, errors=8):
+    """A HOLD on the second or third target while the pass before it ends, then
+    HOLDs on the first target of a descriptor with a lead or pivot error, sent
+    while the long passes of the descriptor before it end."""
+    rng = case.rng
+    for number in range(count):
+        pivot = pivot_row(case, rng.randint(16, 40))
+        targets = []
+        for _ in range(3):
+            columns = target_columns(rng, pivot[0][0], [c for c, _ in pivot[1:]],
+                                     rng.randint(16, 40), 0.5)
+            targets.append(row_entries(rng, pivot[0][0], columns))
+        capture = [CAPTURE_NONE] * 3
+        capture[1 + number % 2] = CAPTURE_HOLD
+        case.add(pivot, targets, capture=capture)
+    for number in range(errors):
+        pivot = pivot_row(case, rng.randint(60, 100))
+        columns = [c for c, _ in pivot[1:]]
+        case.add(pivot, [row_entries(rng, pivot[0][0], target_columns(rng, pivot[0][0], columns,
+                                                                      rng.randint(60, 100), 0.5))
+                         for _ in range(3)])
+        # The second target is long, so a held first target would leave late even
+        # though the planner takes the second one first.
+        pivot = pivot_row(case, rng.randint(40, 60))
+        columns = [c for c, _ in pivot[1:]]
+        lead = pivot[0][0]
+        if number % 2 == 0:
+            pivot[0] = (lead, 0x00000000)
+            first = row_entries(rng, lead, columns[:8])
+        else:
+            first = row_entries(rng, lead + 1, columns[:8])
+        case.add(pivot, [first, row_entries(rng, lead, columns)],
+                 capture=[CAPTURE_HOLD, CAPTURE_NONE])
+
+
 CASES = {
     "random": lambda c: case_random(c),
     "short": lambda c: case_random(c, count=60, min_length=1, max_length=8),
@@ -268,6 +304,7 @@ CASES = {
     "errors": case_errors,
     "capture": case_capture,
     "capture_race": case_capture_race,
+    "capture_hold": case_capture_hold,
 }
 
 

@@ -68,9 +68,6 @@ Open, with the run that measured each:
 - The floorplan check finds one cell in a macro keep-out of the pivot
   partition's placed database, before detailed placement; its final database
   is clean (r12, r14).
-- Pivots whose descriptor arrives 1 to 13 cycles before their row's first
-  compare fall back to memory and miss the 10-cycle forwarding limit (12 in the
-  `protocol` run).
 - On the RTL with the top's fill and lane tag registers, the merge rate meets
   its goal on the sign-off seed with 0.0003 to spare (0.9503), and over seeds
   1 to 20 it is under 0.95 at 13 of them. Measured only where the
@@ -78,8 +75,14 @@ Open, with the run that measured each:
   seeds 4 (0.9331) and 17 (0.9497): a lane with two targets of the next
   descriptor resident waits for its third on the saturated read stream before
   it swaps pairs. Removing that wait needs a change to the lane.
+- Three pivots over the 10-cycle forwarding limit in the testbench runs (coverage
+  case monitor): each is a target of a descriptor ahead of a continuation of
+  the same pivot, so it is stored and broadcast after the continuation. The
+  sequencer rule of the specification avoids the case. Pivots named 1 to 13
+  cycles before their row's first compare are now held in their lane and
+  captured. The lane change that does this has not been through the flow.
 - Mutants that survive the sign-off draws are listed with their reasons in
-  `doc/verification.rst`: lane 6, 33 and 102, pivot 15, 91, 101 and 109, and
+  `doc/verification.rst`: lane 3, 6 and 102, pivot 15, 91, 101 and 109, and
   top 21 and 26. A partition's unit bench catches each of them except pivot 15,
   which changes only a value that the interface leaves undefined, and top 21,
   which changes only when a broadcast starts.
@@ -106,7 +109,7 @@ and the pivot partition's placed keep-out failed, each on a row of
 | SLVT share | at most 35% | lane 25.7%, pivot 2.5%, top 11.4% (final) | r12, r14, `scripts/check_floorplan.py` |
 | Utilization at placement | lanes 53%, pivot 52% | lane 52.1%, pivot 52.3%; top band 33.9% | r12, r14, `scripts/check_floorplan.py` |
 | Channels between partitions | at most 12 um | 8 um | `scripts/check_floorplan.py` |
-| Forwarding loop | at most 10 cycles | 9 registers; 12 late-lookup pivots fall back to memory | `scripts/loop`, coverage case monitor |
+| Forwarding loop | at most 10 cycles | 9 registers; 166 of 169 bound pivots direct at 8 cycles, 3 stored behind a continuation | `scripts/loop`, coverage case monitor |
 | Clock insertion and skew | at most 600 ps (700 ps on `axi_clk`), 100 ps over all levels | all levels on the final layouts: `clk` 611.9 ps at SS (over), `axi_clk` 518.5 ps; skew 98.9 ps (SS), 106.5 ps (TT), 115.6 ps (FF) | r14, `scripts/clocks` |
 | Static IR drop | at most 3% (1% in a partition, 2% at the top) | lane 0.58%, pivot 0.47%; over the levels (`scripts/ir`) the lanes 3.9 to 7.4% (VDD) and 4.1 to 6.0% (VSS) with their own drop, the pivot partition's VDD pins unfed (over 100%); top's own cells alone 1.94% (1.89% in the sign-off check) | r12, r14, `scripts/ir` |
 | DRC, LVS | clean | lane and pivot clean; top clean in r13, not in r14 (dropped router patches) | r12, r13, r14 |
