@@ -12,6 +12,9 @@ export GDS_ALLOW_EMPTY = fake.*
 # CONSTRAINTS
 # The flow reads the functional SDC with scan_en and test_mode left free.
 export FLOW_TEST_PINS_FREE = 1
+# A partition's timing views are written at this input edge (ps), and carry
+# it as their inputs' max_transition, which the top must then hold.
+export PARTITION_INPUT_SLEW = 150
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang

@@ -23,11 +23,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # DRIVERS AND LOADS
-# The clock pin is driven by the top's spine tap, a BUFx16f under the pin. The
-# top holds every data input to a 150 ps edge (a max_transition on the view's
-# pins), and the views are characterised at that edge.
-set_driving_cell -lib_cell BUFx16f_ASAP7_75t_SL [get_ports clk]
-set_input_transition 150 [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
 # An output drives the top's wire up to its first repeater in the band,
 # which reached 25 to 35 fF on the far lanes' ports, so the port buffers
 # are sized for 20 fF.

@@ -32,12 +32,10 @@ read_spef $spef
 
 # INPUT EDGES
 # Each view is written twice, at an ideal input edge and at the edge that the
-# top guarantees, and every setup and hold arc takes the larger value. The
-# merged view carries that edge as the inputs' max_transition, which the top's
-# repair and sign-off then hold.
-if {![regexp {set_input_transition\s+(\S+)\s+\[all_inputs -no_clocks\]} $constraints -> input_slew]} {
-  error "write_views: no input transition for the data inputs in $::env(BACKEND_SDC)"
-}
+# top guarantees (PARTITION_INPUT_SLEW), and every setup and hold arc takes the
+# larger value. The merged view carries that edge as the inputs'
+# max_transition, which the top's repair and sign-off then hold.
+set input_slew $::env(PARTITION_INPUT_SLEW)
 set name $::env(DESIGN_NAME)
 set library ${name}_$::env(FINAL_CORNER)
 set_input_transition 0 [all_inputs -no_clocks]
