@@ -522,3 +522,86 @@ We did not review the lane's load unit beyond the top's credit counter
 (``credit_overrun``), the broadcast unit inside the pivot partition beyond its
 start condition, or any netlist. ``scripts/loop`` was not run again for
 these changes. It counts 9 registers since T1.
+
+
+Closure and ceded-outline plan
+------------------------------
+
+The plan for closing every level and for the ceded-strip revision was worked
+through the same way before its changes were made. It found C1 to C5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - ID
+     - Failing case
+     - Sev.
+     - Fix, or reason for none
+     - Test or run
+   * - C1
+     - A latency check that binds every pivot that was ever a target cannot
+       pass. With D0 (pivot 0, targets 1 and 2), D1 (pivot 1, target 3) and D2
+       (pivot 2, target 3), row 1 takes the free staging buffer and the other
+       holds pivot 0, so row 2 is read from memory for D2, 71 to 94 cycles
+       after its merge. Most pivots of a sparse factorization are of that
+       kind.
+     - high
+     - The limit binds exactly the requirement's case: the pivot of the next
+       descriptor that is a target of the pivot being merged, continuations
+       of one pivot counted as one, from the row's exit from the merge, and
+       including a descriptor taken 1 to 13 cycles before the row's first
+       compare (H1). Other pivots are timed without the limit. A descriptor
+       taken after the row has left the merge is specified and generated
+       (H2).
+     - Case monitor of ``scripts/coverage``: 3 bound pivots over the limit,
+       each stored behind a continuation, listed as a miss. Rows H1 and H2.
+   * - C2
+     - The ceded revision read "bumps inside the new outline" as a new set of
+       feed points. A point that lands on no strap stops the check, and one
+       point a bump reads about 2.7% against 1.3% for points along the straps,
+       so the two outlines would be fed and judged differently.
+     - medium
+     - The base's feed points already leave out the bumps over the strip. The
+       revision's sign-off configuration uses them unchanged, both generated
+       by ``scripts/power/sources.py``.
+     - The revision's sign-off configuration includes the base's ``[power]``
+       sources; ``scripts/ir`` reads the same sources for both.
+   * - C3
+     - The clock fix first aimed at the layer choice of the spine. M4's
+       resistance per micrometre is about 16% over M5's and M6's is lower, so
+       no layer choice adds 64 ps on a path of about 390 ps, and the east-west
+       trunk cannot use M7.
+     - high
+     - The departure was measured stage by stage on r14's extracted spine: at
+       minimum width in the band each 100 um run had 1.2 to 1.5 times the
+       estimate's capacitance and twice its wire delay. The spine now has a
+       double-width, double-spacing rule, and the first ECO round pads each
+       early sink group on the extracted routes. The lane's own tree is built
+       with larger leaf clusters, and both partitions are frozen before the
+       revision's first run.
+     - ``scripts/clocks`` at SS, TT and FF on the extracted layout, and the
+       partitions' own sign-off runs.
+   * - C4
+     - Holding every row's first compare while any pivot lookup is pending
+       stalls lanes whose next row is not the pivot: about 0.17% of the merge
+       rate at 128-entry rows and 1.8% at 40-entry rows, against a margin of
+       0.07%.
+     - high
+     - The lane compares the header's pivot row with its own unstarted rows
+       and holds only a match (H1). Hold cycles are a class of their own in the
+       merge-rate classification.
+     - Workload seeds 1 to 12 give the same ``merge_rate`` with the hold (at
+       most 3 hold cycles a run). ``scripts/merge_rate`` classifies every idle
+       lane cycle.
+   * - C5
+     - A partition identity check that reads ``build/lane/final.gds`` for
+       both revisions compares a file with itself, so a ceded top merged with
+       a rebuilt pivot partition would still pass.
+     - medium
+     - The check takes the partition and SRAM cells from each revision's own
+       final GDS and compares them shape by shape (an XOR per cell), and
+       compares the five partition instances' origins and orientations in both
+       databases.
+     - The ceded revision's own check of the partitions, seen to fail on a
+       GDS with one shape moved.
