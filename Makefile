@@ -262,6 +262,7 @@ include model/protocol/model.mk
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then signoff and the own checks.
 include signoff.mk
+include eco.mk
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty, netlist, SPEF and SDC of every level in build/handoff.

@@ -1,0 +1,2 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../flow/row_update_engine/backend.mk
+include $(FLOW_ROOT)/eco/outline.mk
