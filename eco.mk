@@ -132,3 +132,23 @@ build/$(CEDED)/stamps/final.done: build/$(CEDED)/stamps/final.hash $(call missin
 	done
 	cat build/$(CEDED)/timing_final.txt
 	cp $< $@
+
+# OWN CHECKS
+# The revision against the base, on both final databases and GDS: every pin
+# (a table in checks/pins.txt), the empty strip, and the partitions' layouts
+# and places.
+CEDED_CHECKS := build/$(CEDED)/checks
+ceded_quiet = 2>&1 | grep -v 'swig/python detected a memory leak'
+ceded_database = openroad -python -no_splash -exit scripts/ceded/database.py
+check_pins_ceded = ( $(ceded_database) pins build/row_update_engine/final.odb build/$(CEDED)/final.odb \
+	$(CEDED_CHECKS)/pins.txt $(ceded_quiet) )
+check_strip_ceded = ( $(ceded_database) strip build/$(CEDED)/final.odb $(ceded_quiet) \
+	&& python3 scripts/ceded/layout.py strip build/$(CEDED)/final.gds )
+check_partitions_ceded = ( $(ceded_database) partitions build/row_update_engine/final.odb build/$(CEDED)/final.odb $(ceded_quiet) \
+	&& python3 scripts/ceded/layout.py partitions build/row_update_engine/final.gds build/$(CEDED)/final.gds )
+
+eco-checks: build/$(CEDED)/stamps/final.done
+	mkdir -p $(CEDED_CHECKS)
+	$(check_pins_ceded)
+	$(check_strip_ceded)
+	$(check_partitions_ceded)

@@ -21,6 +21,11 @@ signoff_item = begin=$$(date +%s); \
 targets = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_$(2) \
 	CHECK_LEVEL=$(1) CHECK_ODB=$(CURDIR)/build/$(1)/$(2).odb CHECK_STAGE=$(2)
 
+# The ceded revision's netlist and parasitics from its own sign-off run, with
+# the partitions' from theirs.
+ceded_signoff_views = --netlist row_update_engine=build/signoff/row_update_engine_ceded/layout/final.v \
+	--spef 'row_update_engine=build/signoff/row_update_engine_ceded/parasitics/{CORNER}.spef'
+
 scan_top = SCAN_LANE_NETLIST=$(call FINAL_NETLIST,lane) SCAN_PIVOT_NETLIST=$(call FINAL_NETLIST,pivot) \
 	SCAN_LANE_REPORT=$(call SCAN_REPORT,lane) SCAN_PIVOT_REPORT=$(call SCAN_REPORT,pivot)
 
@@ -49,6 +54,7 @@ signoff-build: | build
 	@$(call own_item,build_partitions,$(MAKE) --no-print-directory -j2 final-lane final-pivot)
 	@$(call own_item,build_views,$(MAKE) --no-print-directory -j2 views-lane views-pivot)
 	@$(call own_item,build_top,$(MAKE) --no-print-directory final-row_update_engine)
+	@$(call own_item,build_ceded,$(MAKE) --no-print-directory eco-final)
 
 # SIGN-OFF BY LEVEL
 # The top's levels check reads the partitions' runs under build/signoff.
@@ -56,6 +62,7 @@ signoff-levels:
 	mkdir -p $(OWN)
 	@( $(call signoff_item,lane) ) & ( $(call signoff_item,pivot) ) & wait
 	@$(call signoff_item,row_update_engine)
+	@$(call signoff_item,row_update_engine_ceded)
 
 # OWN CHECKS
 # Utilization is judged at the start of placement and the SLVT share on the
@@ -76,3 +83,11 @@ signoff-checks:
 	@$(call own_item,flat_timing,python3 scripts/flat/run.py --jobs 4)
 	@$(call own_item,clock_tree,python3 scripts/clocks/run.py --jobs 4)
 	@$(call own_item,ir_drop,scripts/ir/run.sh)
+	@$(call own_item,scan_row_update_engine_ceded,$(scan_top) SCAN_OUT=build/own/scan_ceded scripts/scan/run.sh \
+		row_update_engine $(CEDED_RESULTS)/6_final.v $(CEDED_REPORTS)/scan_chains.txt)
+	@$(call own_item,flat_timing_ceded,python3 scripts/flat/run.py --jobs 4 $(ceded_signoff_views) --out build/own/flat_ceded)
+	@$(call own_item,clock_tree_ceded,python3 scripts/clocks/run.py --jobs 4 $(ceded_signoff_views) --out build/own/clocks_ceded)
+	mkdir -p $(CEDED_CHECKS)
+	@$(call own_item,ceded_pins,$(check_pins_ceded))
+	@$(call own_item,ceded_strip,$(check_strip_ceded))
+	@$(call own_item,ceded_partitions,$(check_partitions_ceded))
