@@ -19,7 +19,7 @@ eco_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f Makefile \
 	DESIGN_CONFIG=$(CURDIR)/eco/$(1).mk WORK_HOME=$(CURDIR)/build/$(CEDED) FLOW_VARIANT=ceded \
 	FLOW_RTL='$(abspath $(filter %.sv,$(RTL)))' NUM_CORES=$(NUM_CORES_$(CEDED)) DONT_USE_CELLS='$(DONT_USE)' \
 	OPENROAD_EXE=$(OPENROAD) OPENSTA_EXE=$(OPENROAD) YOSYS_EXE=$(YOSYS)
-eco_inputs = eco/outline.mk eco/$(1).mk $(if $(filter backend,$(1)),$(call backend_inputs,row_update_engine,$(2)),\
+eco_inputs = eco/ceded.mk eco/$(1).mk $(if $(filter backend,$(1)),$(call backend_inputs,row_update_engine,$(2)),\
 	flow/common.mk flow/row_update_engine/config.mk $(call hooks,row_update_engine,$(2)))
 eco_settings = $(DONT_USE) $(TOOL_VERSIONS) $(NUM_CORES_$(CEDED))
 
@@ -45,8 +45,7 @@ build/$(CEDED)/stamps/floorplan.hash: $(ECO_BASE_STAGE) FORCE | build
 build/$(CEDED)/stamps/floorplan.done: build/$(CEDED)/stamps/floorplan.hash $(call missing,build/$(CEDED)/floorplan.odb)
 	rm -f $(CEDED_RESULTS)/2_floorplan.odb
 	$(call eco_orfs,config) run RUN_SCRIPT=$(CURDIR)/eco/floorplan.tcl RUN_LOG_NAME_STEM=2_eco_floorplan \
-		ECO_BASE_ODB=$(CURDIR)/build/row_update_engine/floorplan.odb ECO_FROZEN_ODB=$(CURDIR)/build/row_update_engine/final.odb \
-		ECO_BASE_SDC=$(CURDIR)/$(BASE_RESULTS)/2_floorplan.sdc | grep -E '^(eco_floorplan|\[ERROR|Error)'
+		| grep -E '^(eco_floorplan|\[ERROR|Error)'
 	cp $(CEDED_RESULTS)/2_floorplan.odb build/$(CEDED)/floorplan.odb
 	cp $< $@
 
@@ -146,6 +145,11 @@ check_strip_ceded = ( $(ceded_database) strip build/$(CEDED)/final.odb $(ceded_q
 	&& python3 scripts/ceded/layout.py strip build/$(CEDED)/final.gds )
 check_partitions_ceded = ( $(ceded_database) partitions build/row_update_engine/final.odb build/$(CEDED)/final.odb $(ceded_quiet) \
 	&& python3 scripts/ceded/layout.py partitions build/row_update_engine/final.gds build/$(CEDED)/final.gds )
+
+# Floorplan, utilization, pin and SLVT targets, as for the base, where
+# CEDED_FRACTION = 0 leaves no strip to keep free.
+check_targets_ceded = $(call eco_orfs,config) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py \
+	RUN_LOG_NAME_STEM=check_$(1) CHECK_LEVEL=row_update_engine CHECK_ODB=$(CURDIR)/build/$(CEDED)/$(1).odb CHECK_STAGE=$(1)
 
 eco-checks: build/$(CEDED)/stamps/final.done
 	mkdir -p $(CEDED_CHECKS)

@@ -87,6 +87,7 @@ signoff-checks:
 		row_update_engine $(CEDED_RESULTS)/6_final.v $(CEDED_REPORTS)/scan_chains.txt)
 	@$(call own_item,flat_timing_ceded,python3 scripts/flat/run.py --jobs 4 $(ceded_signoff_views) --out build/own/flat_ceded)
 	@$(call own_item,clock_tree_ceded,python3 scripts/clocks/run.py --jobs 4 $(ceded_signoff_views) --out build/own/clocks_ceded)
+	@$(foreach stage,place final,$(call own_item,targets_$(stage)_ceded,$(call check_targets_ceded,$(stage))); )
 	mkdir -p $(CEDED_CHECKS)
 	@$(call own_item,ceded_pins,$(check_pins_ceded))
 	@$(call own_item,ceded_strip,$(check_strip_ceded))

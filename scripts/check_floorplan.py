@@ -21,7 +21,7 @@ UTILIZATION_TOLERANCE = 2.0  # percentage points
 SLVT_LIMIT = 35.0  # percent of the standard cells
 MAX_CHANNEL = 12.0
 FLUSH_TOLERANCE = 0.1  # um; a macro is shifted that far at most to put its pins on the routing tracks
-CEDED_FRACTION = 0.04
+CEDED_FRACTION = float(os.environ.get("CEDED_FRACTION", "0.04"))  # share of the width kept free for the east neighbour
 PIN_LAYERS = {"south": "M5", "west": "M4", "east": "M4"}
 TOP_EDGES = [("clk", "south"), ("axi_clk", "south"), ("rst_n", "south"), ("axi_rst_n", "south"),
              ("row_*", "south"), ("desc_*", "west"), ("axi_*", "west"), ("scan_*", "west"),

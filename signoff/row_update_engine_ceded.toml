@@ -13,17 +13,20 @@ synth = "build/row_update_engine/synth.v"          # the base's netlist, which t
 odb = "build/row_update_engine_ceded/$stage.odb"
 gds = "build/row_update_engine_ceded/final.gds"
 
-# The revision keeps the base's ports and logic, and its pins keep their edges
-# and order. Left out, since they change by design:
+# The revision keeps the base's ports, and its pins keep their edges and
+# order. Left out, since they change by design:
 # - pins and outline: the die ends at x = 508.8 um and the trace pins move onto
 #   that edge (scripts/ceded checks every pin and the empty strip);
+# - logic: the top's chains are stitched again by location on the new
+#   placement, so the scan inputs of most of the top's registers change; the
+#   functional logic is proved by equiv against the base's netlist (files.synth);
 # - netlist and clock_tree: the top's repair buffers and clock tree are built
 #   again for the new placement;
 # - placement and base_layers: the top's cells are placed and routed again.
 # The partitions' layouts are compared with the base's by scripts/ceded.
 [frozen]
 start = "build/row_update_engine/final.odb"
-keep = ["ports", "logic", "pin_order"]
+keep = ["ports", "pin_order"]
 reason = "the ceded-strip revision places, clocks and routes the top again in the narrower outline"
 
 [[mode]]
