@@ -1,9 +1,6 @@
 # CEDED-STRIP REVISION
-# The top in the outline left once the east neighbour takes x = 508.8 um and
-# east, as an ECO on the base's databases in build/row_update_engine_ceded.
-# eco/floorplan.tcl takes the base's floorplan to the new outline, and the
-# base's own settings and hooks then place, clock, route and finish the top.
-# Nothing that the base's stages read or hash is changed.
+# Built in build/row_update_engine_ceded from the base's databases. No file
+# under eco/ is an input of a base stage, so the base's stamps do not move.
 CEDED := row_update_engine_ceded
 NUM_CORES_row_update_engine_ceded := 8
 CEDED_RESULTS := build/$(CEDED)/results/asap7/row_update_engine/ceded

@@ -375,11 +375,125 @@ integration:
   drop, and the pivot partition's ``VDD`` pins are reached by no fed strap.
 
 
-After the east strip is ceded
------------------------------
+Ceded outline
+-------------
 
-When the neighbour takes the east strip, the outline becomes 508.8 x 176 um. The
-partitions' layouts and GDS stay as they are, and only the top is placed and
-routed again. The south and west pins keep their coordinates and layers, and the
-trace pins move onto the new east edge at x = 508.8 um. The top's views must
-then be written again, and the partitions' views do not change.
+Once the neighbour to the east takes the strip from x = 508.8 um, chip
+integration uses the ceded revision of the block, 508.8 x 176 um (89,548.8
+um2). It is built as an ECO on the base's databases into
+``build/row_update_engine_ceded`` by ``make eco`` and checked against its own
+sign-off configuration, ``signoff/row_update_engine_ceded.toml``, with the
+same limits as the base. Its views carry the name ``row_update_engine``, as
+the base's do.
+
+What changes and what does not:
+
+- The RTL, the ``lane`` and ``pivot`` layouts and the five partition
+  instances (places and orientations) are those of the base.
+- The die and core end 21.2 um further west. The rows, taps and power grid are
+  built again on the new core, so the M7 supply straps end at the new edge.
+  Every strap west of it keeps its base position, and the chip's bumps feed the
+  same straps as in the base.
+- The top's own cells are placed, clocked and routed again with the base's
+  settings. The top's scan chains 10 to 12 are stitched again by location, so
+  their order differs from the base's, and scan patterns must be generated for
+  the revision.
+- Every south and west pin keeps its name, layer and shape. The 34 trace pins
+  move onto the new east edge with their layer, size and y, in the same order.
+
+Pins of the two outlines, from ``scripts/ceded/database.py pins`` on the
+base's r14 final database and the revision's placed database (run record
+r15). ``make signoff`` writes the same table for the final databases to
+``build/row_update_engine_ceded/checks/pins.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 14 8 24 24 12
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Base (um)
+     - Ceded (um)
+     - Result
+   * - south
+     - M5
+     - ``clk``, ``rst_n``, ``axi_clk``, ``axi_rst_n``
+     - 4
+     - x = 1.488 to 4.536
+     - the same
+     - unchanged
+   * - south
+     - M5
+     - ``row_rreq_*``
+     - 36
+     - x = 8.400 to 37.896
+     - the same
+     - unchanged
+   * - south
+     - M5
+     - ``row_rdata_*``
+     - 259
+     - x = 38.736 to 256.008
+     - the same
+     - unchanged
+   * - south
+     - M5
+     - ``row_wr_*``
+     - 295
+     - x = 256.800 to 504.408
+     - the same
+     - unchanged
+   * - west
+     - M4
+     - ``desc_*``
+     - 67
+     - y = 1.584 to 14.424
+     - the same
+     - unchanged
+   * - west
+     - M4
+     - other ``axi_*``
+     - 106
+     - y = 14.592 to 34.968
+     - the same
+     - unchanged
+   * - west
+     - M4
+     - ``scan_*``, ``test_mode``
+     - 28
+     - y = 35.136 to 40.392
+     - the same
+     - unchanged
+   * - east
+     - M4
+     - ``trace_*``
+     - 34
+     - x = 530.0, y = 2.064 to 39.960
+     - x = 508.8, y = 2.064 to 39.960
+     - moved, order kept
+
+The supply pins are the M7 straps, which end at the new edge.
+
+Three checks of the project compare the revisions in ``make signoff``, on the
+two final databases and GDS files:
+
+- ``ceded_pins``: the table above, with every south and west pin equal in
+  name, direction, layer and shape, every trace pin on the new east edge, and
+  no pin added or lost.
+- ``ceded_strip``: no cell, wire, via, pin, fill or GDS shape of the revision
+  east of x = 508.8 um.
+- ``ceded_partitions``: the ``lane`` and ``pivot`` cells and every cell under
+  them, SRAM and standard cells included, equal shape for shape (an XOR per
+  cell and layer) in the two merged GDS files, and the five instances at the
+  same origins and orientations in both GDS files and both databases.
+
+Open for the ceded revision (run record r15):
+
+- It has been built through global routing only (no overflow, setup at SS
+  +49.2 ps, r15). Its detailed routing, its sign-off run and its own checks on
+  final layouts have not been run, and none of the base's open items has been
+  measured on it.
+- The top's hand-off views have not been written for it, and the hand-off
+  rules do not cover it yet. The partitions' views do not change.

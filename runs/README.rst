@@ -645,6 +645,51 @@ core for a partition and over the band's rows for the top.
      -
      - 8,154
      -
+   * - r15
+     - 2026-12-26
+     - ``cdec582``
+     - top (ceded)
+     - global placement
+     - +29.3
+     - 0
+     - +204.4
+     - 0
+     -
+     - 1.6050
+     - not run
+     - 38,038 placed
+     -
+     - 33.9%
+   * - r15
+     - 2026-12-26
+     - ``cdec582``
+     - top (ceded)
+     - clock tree (flow)
+     - +49.7
+     - 0
+     - +195.5
+     - 0
+     - -1.0 (FF)
+     -
+     - not run
+     -
+     -
+     -
+   * - r15
+     - 2026-12-26
+     - ``cdec582``
+     - top (ceded)
+     - global route (flow)
+     - +49.2
+     - 0
+     - +203.9
+     - 0
+     - 1.9 (FF)
+     - 0
+     - not run
+     -
+     -
+     -
 
 The r02 netlists are the latest synthesis of r01 (lane 28,580 cells, pivot
 partition 12,164, top 37,221), to which the floorplan adds scan flops, taps and
@@ -693,5 +738,8 @@ Records:
   offset and band M6 variants built with ``pdngen`` on a copy of r14's
   database. The worst node drops from 102% to 4.94%, which still misses the
   top's 2%.
+- ``r15_ceded_strip_eco.rst``: the ceded-strip revision as an ECO on copies of
+  r14's databases, through global routing on 4 threads, the scan order and
+  frozen table, and its own checks on placed stand-ins and bad inputs.
 
 The pictures in ``pictures/`` are written by ``scripts/layout_picture.py``.

@@ -23,6 +23,14 @@ and DRC is r13's (SIGNOFF OPEN on slack, slew, IR and size). All levels were bui
 from an empty build folder on a fresh clone (`runs/r12_reset_guard_scan_gates.rst`,
 `runs/r13_top_signoff.rst`, `runs/r14_top_eco_rounds.rst`).
 
+The ceded-strip revision (508.8 x 176 um, `make eco`) is an ECO on the base's
+databases in `build/row_update_engine_ceded`, with its own sign-off
+configuration `signoff/row_update_engine_ceded.toml`. It has been taken through
+global routing on a copy of the r14 base (no overflow, setup at SS +49.2 ps),
+and its own pin, strip and partition checks have been tried on its placed
+database (`runs/r15_ceded_strip_eco.rst`). Its
+pin comparison is in `doc/integration.rst`, section "Ceded outline".
+
 RTL freeze was declared with r13 and holds. From here an RTL change needs a
 reason from a report, a review or a failing test. The die outline is 530 x
 176 um (93,280 um2), with the partitions in one row over a 42 um band and the
@@ -156,20 +164,26 @@ chains, and runs the mutants of the top.
 | `views-placed-lane`, `views-placed-pivot` | the same from the placed database, for CI |
 | `check-LEVEL` | the placed level against the floorplan and scan targets |
 | `make handoff`, `handoff-LEVEL` (`handoff-top`) | the hand-off views of every level, or of one, in `build/handoff/LEVEL` |
+| `make eco` | the ceded-strip revision to GDS, in `build/row_update_engine_ceded` |
+| `eco-floorplan`, `eco-place`, `eco-cts`, `eco-global-route`, `eco-route`, `eco-final` | one stage of the ceded revision |
+| `eco-checks` | the ceded revision's pins, strip and partitions against the base |
 | `make signoff` | every level to GDS, `signoff` on each level, then the own checks |
 | `make ci` | the CI steps above |
 | `make model` | the protocol models (outside CI, about six minutes) |
 | `clean`, `clean-LEVEL` | removes what the flow wrote |
 
 Every stage reruns only when the content of its inputs changes. The threads of
-each level's runs are pinned (lane 8, pivot 4, top 8), since results depend on
-the count. `make signoff` runs these own checks after `signoff`: the RTL list,
+each level's runs are pinned (lane 8, pivot 4, top 8, ceded revision 8), since
+results depend on the count. `make signoff` runs these own checks after `signoff`: the RTL list,
 the four-state reset simulation (`scripts/fourstate`), the forwarding loop's
 register count (`scripts/loop`), floorplan, utilization, channel, pin and SLVT
 targets (`scripts/check_floorplan.py`), a shift through every scan chain of the
 final netlists (`scripts/scan`), flat timing across the levels
 (`scripts/flat`), clock insertion, skew and slew over all levels
-(`scripts/clocks`) and the static IR drop over the levels (`scripts/ir`).
+(`scripts/clocks`) and the static IR drop over the levels (`scripts/ir`). For
+the ceded revision it runs the floorplan, scan, flat timing and clock checks
+again, and compares its pins, its empty strip and its partitions with the base
+(`scripts/ceded`).
 
 `scripts/ir` stands in for the sign-off command's IR check at the top, which
 puts each partition's whole power on one node of its abstract. It solves the
