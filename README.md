@@ -121,6 +121,7 @@ and the pivot partition's placed keep-out failed, each on a row of
 | Clock insertion and skew | at most 600 ps (700 ps on `axi_clk`), 100 ps over all levels | all levels on the final layouts: `clk` 611.9 ps at SS (over), `axi_clk` 518.5 ps; skew 98.9 ps (SS), 106.5 ps (TT), 115.6 ps (FF) | r14, `scripts/clocks` |
 | Static IR drop | at most 3% (1% in a partition, 2% at the top) | lane 0.58%, pivot 0.47%; over the levels (`scripts/ir`) the lanes 3.9 to 7.4% (VDD) and 4.1 to 6.0% (VSS) with their own drop, the pivot partition's VDD pins unfed (over 100%); top's own cells alone 1.94% (1.89% in the sign-off check) | r12, r14, `scripts/ir` |
 | DRC, LVS | clean | lane and pivot clean; top clean in r13, not in r14 (dropped router patches) | r12, r13, r14 |
+| Ceded revision | 508.8 x 176 um (89,548.8 um2), south and west pins unchanged, trace pins on the new east edge, empty strip, partitions unchanged | die 508.8 x 176 um; all 829 signal pins as required, strip empty and partitions equal on the placed database and a GDS merged from it (final layout not built); global route without overflow, setup at SS +49.2 ps | r15, `scripts/ceded` |
 | Line and branch coverage | at least 90% | 99.9% of lines, 99.8% of branches over 12 runs | `scripts/coverage` |
 
 The run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds
