@@ -185,6 +185,16 @@ came to 69,589 um against 22,554 um by location (the base's own hops are
 them. We kept stitching by location and left logic out of the frozen table.
 The functional logic is still proved by ``equiv`` against the base's netlist.
 
+With the frozen table as committed, ``signoff run
+signoff/row_update_engine_ceded.toml --only frozen,placement,goals -D
+stage=global_route -j 4`` on the global-route database passed frozen (ports
+and pin order, no change) and placement (legal, every cell within 12.42 um of
+a tap), and the outline goals read ``die_area_um2: 89549 (at most 89549)`` and
+``die_width_um: 508.8 (at most 508.8)``. The width goal first named
+``width_um``, which the command does not measure, and now names
+``die_width_um``. The goal on ``bench_merge_rate`` had no figure in such a
+partial run.
+
 Own checks
 ----------
 

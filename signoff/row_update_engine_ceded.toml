@@ -205,5 +205,5 @@ figure = "die_area_um2"
 max = 89548.8                      # 508.8 x 176 um
 
 [[goal]]
-figure = "width_um"
+figure = "die_width_um"
 max = 508.8
