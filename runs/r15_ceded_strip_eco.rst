@@ -53,8 +53,9 @@ Floorplan
      - 243
      - 0
 
-Every M7 strap west of the new edge keeps its base position (the first and the
-last common straps compared at their edges), so the base's IR sources stay on
+The straps keep the base's offset and pitch from the same core origin, and the
+first strap of each rail lies at the same x in both, so every strap west of
+the new edge is where the base has it and the base's IR sources stay on
 straps. ``scripts/power/sources.py --width 508.8`` prints the base's list
 unchanged (154 VDD points, compared with ``cmp``).
 
@@ -159,11 +160,11 @@ overflow::
 
 By the router's count the revision has 11% less routing resource than the
 base (5,500,250 against 6,185,704), although the strip is 4% of the area. The
-partitions block M2 to M6 over most of the die, and the strip was free over
-its full height: 3,731 um2 of the 33,480 um2 outside the partitions, or 11%. Usage rises by about 3
-points on M4 and M6, and no track was short. The small hold miss at FF after the tree
-is repaired at global route. Timing at global route is within 2 ps of the
-base's at every corner.
+partitions block M2 to M6 over most of the die, and the strip was free over its
+full height: 3,731 um2 of the 33,480 um2 outside the partitions, or 11%. Usage
+rises by about 3 points on M4 and M6, and no layer overflows. The small hold
+miss at FF after the tree is repaired at global route. Timing at global route
+is within 2 ps of the base's at every corner.
 
 Scan order and the frozen table
 -------------------------------
