@@ -401,9 +401,10 @@ What changes and what does not:
 - Every south and west pin keeps its name, layer and shape. The 34 trace pins
   move onto the new east edge with their layer, size and y, in the same order.
 
-Pins of the two outlines, from ``scripts/ceded/database.py pins`` on the
-base's r14 final database and the revision's placed database (run record
-r15). ``make signoff`` writes the same table for the final databases to
+The table below compares the pins of the two outlines. It was written by
+``scripts/ceded/database.py pins`` from the base's r14 final database and the
+revision's placed database (run record r15). ``make signoff`` writes the same
+table for the two final databases to
 ``build/row_update_engine_ceded/checks/pins.txt``.
 
 .. list-table::
