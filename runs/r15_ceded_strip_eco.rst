@@ -206,8 +206,10 @@ GDS), which holds cells and pins but no routing or fill. That placement ran
 on ``8897198`` with the ECO's files of ``90ea709``, before the blockage step
 of ``7786fcd`` (which moved no cell in the run above), and gave the same placer
 figures. The database checks passed again on this run's placed and
-global-route databases. Each bad input was written from the stand-in by
-``tests/cases/ceded/bad_database.py`` or ``bad_layout.py``.
+global-route databases. Each bad input was written from the stand-in by::
+
+    openroad -python -no_splash -exit tests/cases/ceded/bad_database.py PLACED.odb build/ceded_scratch/bad
+    python3 tests/cases/ceded/bad_layout.py MERGED.gds build/ceded_scratch/bad
 
 .. list-table::
    :header-rows: 1
