@@ -59,6 +59,14 @@ the new edge is where the base has it and the base's IR sources stay on
 straps. ``scripts/power/sources.py --width 508.8`` prints the base's list
 unchanged (154 VDD points, compared with ``cmp``).
 
+After this run the base's M7 straps moved to a pitch of 4.32 um (the record
+of the top's grid, ``runs/r15_top_grid.rst``), and the revision's sign-off
+configuration took the base's new sources. ``eco-floorplan`` ran again with
+that grid at ``bb6be77``: 117 M7 straps per rail, 64,074 supply shapes, none
+east of x = 508.8 um, and all 396 VDD and 396 VSS sources of the
+configuration on an M7 strap of their rail. Placement and the later stages
+were not run again on it.
+
 Placement
 ---------
 
