@@ -11,12 +11,16 @@ routing and the final stage then run the base's own settings and hooks in
 ``build/row_update_engine_ceded``, with the variant ``ceded``.
 
 This run is a trial of the scripts, not the revision's closure. It ran at
-commit ``cdec582`` on copies of the r14 reference builds of ``lane``, ``pivot``
-and the top (r14's final databases and GDS, and r14's floorplan database of
-the top, built at ``05c5ba3``), with ``ECO_BASE_STAGE=`` so that the base was
-taken as it stood, and on 4 threads in place of the pinned 8
-(``NUM_CORES_row_update_engine_ceded=4``). Results depend on the thread count,
-so the integrator's run on the closed base will differ in detail.
+commit ``cdec582``, on ``7786fcd``, before the branch was moved onto a newer
+main. The ECO's scripts differ since only in comments, but the move brought
+the base's new M7 grid and clock-tree scripts, so the figures below are of the
+earlier base flow. The run used copies of the r14 reference builds of
+``lane``, ``pivot`` and the top (r14's final databases and GDS, and r14's
+floorplan database of the top, built at ``05c5ba3``), with ``ECO_BASE_STAGE=``
+so that the base was taken as it stood, and on 4 threads in place of the
+pinned 8 (``NUM_CORES_row_update_engine_ceded=4``). Results depend on the
+thread count, so the integrator's run on the closed base will differ in
+detail.
 
 Floorplan
 ---------
