@@ -277,8 +277,8 @@ The base's stamps
 The Makefile's only change is ``include eco.mk``, and no file under ``eco/``
 is an input of a base stage. On the same build folder, every stamp hash of
 ``lane``, ``pivot`` and the top came out the same at ``7786fcd`` and with the
-ECO's files, except the three hand-off manifests, whose hash holds the commit
-by design.
+ECO's files, and again at ``a35e36d`` and on this branch after the move,
+except the three hand-off manifests, whose hash holds the commit by design.
 
 Not run
 -------
