@@ -403,7 +403,7 @@ What changes and what does not:
 
 The table below compares the pins of the two outlines. It was written by
 ``scripts/ceded/database.py pins`` from the base's r14 final database and the
-revision's placed database (run record r15). ``make signoff`` writes the same
+revision's placed database (run record r16). ``make signoff`` writes the same
 table for the two final databases to
 ``build/row_update_engine_ceded/checks/pins.txt``.
 
@@ -490,10 +490,10 @@ two final databases and GDS files:
   cell and layer) in the two merged GDS files, and the five instances at the
   same origins and orientations in both GDS files and both databases.
 
-Open for the ceded revision (run record r15):
+Open for the ceded revision (run record r16):
 
 - It has been built through global routing only (no overflow, setup at SS
-  +49.2 ps, r15). Its detailed routing, its sign-off run and its own checks on
+  +49.2 ps, r16). Its detailed routing, its sign-off run and its own checks on
   final layouts have not been run, and none of the base's open items has been
   measured on it.
 - The top's hand-off views have not been written for it, and the hand-off

@@ -645,9 +645,9 @@ core for a partition and over the band's rows for the top.
      -
      - 8,154
      -
-   * - r15
+   * - r16
      - 2026-12-26
-     - ``cdec582``
+     - before ``a9bba12``
      - top (ceded)
      - global placement
      - +29.3
@@ -660,9 +660,9 @@ core for a partition and over the band's rows for the top.
      - 38,038 placed
      -
      - 33.9%
-   * - r15
+   * - r16
      - 2026-12-26
-     - ``cdec582``
+     - before ``a9bba12``
      - top (ceded)
      - clock tree (flow)
      - +49.7
@@ -675,9 +675,9 @@ core for a partition and over the band's rows for the top.
      -
      -
      -
-   * - r15
+   * - r16
      - 2026-12-26
-     - ``cdec582``
+     - before ``a9bba12``
      - top (ceded)
      - global route (flow)
      - +49.2
@@ -738,7 +738,7 @@ Records:
   offset and band M6 variants built with ``pdngen`` on a copy of r14's
   database. The worst node drops from 102% to 4.94%, which still misses the
   top's 2%.
-- ``r15_ceded_strip_eco.rst``: the ceded-strip revision as an ECO on copies of
+- ``r16_ceded_strip_eco.rst``: the ceded-strip revision as an ECO on copies of
   r14's databases, through global routing on 4 threads, the scan order and
   frozen table, and its own checks on placed stand-ins and bad inputs.
 

@@ -1,5 +1,5 @@
 ================================================================
-r15: the ceded-strip revision as an ECO, through global routing
+r16: the ceded-strip revision as an ECO, through global routing
 ================================================================
 
 The ceded revision is built by ``make eco`` from the base's databases. Its
@@ -10,17 +10,15 @@ core and moves the trace pins onto the new east edge. Placement, clock tree,
 routing and the final stage then run the base's own settings and hooks in
 ``build/row_update_engine_ceded``, with the variant ``ceded``.
 
-This run is a trial of the scripts, not the revision's closure. It ran at
-commit ``cdec582``, on ``7786fcd``, before the branch was moved onto a newer
-main. The ECO's scripts differ since only in comments, but the move brought
-the base's new M7 grid and clock-tree scripts, so the figures below are of the
-earlier base flow. The run used copies of the r14 reference builds of
-``lane``, ``pivot`` and the top (r14's final databases and GDS, and r14's
-floorplan database of the top, built at ``05c5ba3``), with ``ECO_BASE_STAGE=``
-so that the base was taken as it stood, and on 4 threads in place of the
-pinned 8 (``NUM_CORES_row_update_engine_ceded=4``). Results depend on the
-thread count, so the integrator's run on the closed base will differ in
-detail.
+This run is a trial of the scripts, not the revision's closure. It ran the
+ECO scripts of ``a9bba12`` (later commits change only their comments) on the
+base flow of ``7786fcd``, so the figures below are of the base flow before its
+new M7 grid and clock-tree scripts. The run used copies of the r14 reference
+builds of ``lane``, ``pivot`` and the top (r14's final databases and GDS, and
+r14's floorplan database of the top, built at ``05c5ba3``), with
+``ECO_BASE_STAGE=`` so that the base was taken as it stood, and on 4 threads in
+place of the pinned 8 (``NUM_CORES_row_update_engine_ceded=4``). Results depend
+on the thread count, so a run on the closed base will differ in detail.
 
 Floorplan
 ---------

@@ -28,7 +28,7 @@ databases in `build/row_update_engine_ceded`, with its own sign-off
 configuration `signoff/row_update_engine_ceded.toml`. It has been taken through
 global routing on a copy of the r14 base (no overflow, setup at SS +49.2 ps),
 and its own pin, strip and partition checks have been tried on its placed
-database (`runs/r15_ceded_strip_eco.rst`). Its
+database (`runs/r16_ceded_strip_eco.rst`). Its
 pin comparison is in `doc/integration.rst`, section "Ceded outline".
 
 RTL freeze was declared with r13 and holds. From here an RTL change needs a
