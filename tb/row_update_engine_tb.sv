@@ -749,6 +749,7 @@ module row_update_engine_tb;
       "index_reuse": test_index_reuse();
       "index_reuse_memory": test_index_reuse_memory();
       "corners": test_corners();
+      "holds": test_holds();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

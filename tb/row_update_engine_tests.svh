@@ -1002,3 +1002,95 @@
       checkpoint("pivot at a full scoreboard", 50000);
     end
   endtask
+
+  // HOLDS
+  // The next pivot's descriptor has a single target, and it follows a little later each
+  // time. Its header is taken one cycle before its last word, which is the least time that
+  // a HOLD has before the row's first compare.
+  task automatic single_target_sweep(input int low, input int high, output int forwarded, output int read_again);
+    longint unsigned taken;
+    longint gap;
+    int unsigned pivot;
+    int unsigned row;
+    int unsigned targets[$];
+    forwarded = 0;
+    read_again = 0;
+    for (int delay = low; delay <= high; delay++) begin
+      pivot = stimulus::make_pivot(stimulus::random_range(16, 30000), 30, 120);
+      row = stimulus::fitting_target(pivot, 20);
+      stimulus::send(pivot, '{row});
+      wait_words_taken();
+      clk_cycles(delay);
+      stimulus::targets_for(row, 1, 1'b1, targets);
+      stimulus::send(row, targets);
+      wait_words_taken();
+      taken = u_sequencer.last_word_cycle;
+      idle(20000);
+      gap = longint'(first_write_of(row)) - longint'(taken);
+      $display("single target sweep: delay %0d, last word %0d cycles before the row's first write, %s", delay, gap,
+               taken_from_lane(row) ? "taken from the lane" : "read from memory");
+      if (gap > SWEEP_COMPARE_TO_WRITE && !taken_from_lane(row)) begin
+        fail($sformatf("single target: the pivot named %0d cycles before its row's first write was read from memory",
+                       gap));
+      end
+      if (taken_from_lane(row)) begin
+        forwarded++;
+      end else begin
+        read_again++;
+      end
+    end
+  endtask
+
+  // A row waits behind a long pass of its lane while descriptors that name it as their
+  // pivot and also as a target are rejected, one every 40 cycles. Each HOLD finds the row,
+  // and no CAPTURE follows.
+  task automatic rejected_holds(input int count, output longint unsigned delay);
+    int unsigned pivot;
+    int unsigned row;
+    int unsigned targets[$];
+    logic [63:0] words[$];
+    longint unsigned sent;
+    pivot = stimulus::make_pivot(stimulus::random_range(16, 30000), 100, 300);
+    stimulus::targets_for(pivot, 4, 1'b0, targets);
+    row = stimulus::fitting_target(pivot, 4);
+    targets.push_back(row);
+    stimulus::send(pivot, targets);
+    wait_words_taken();
+    clk_cycles(60);
+    sent = cycle;
+    for (int k = 0; k < count; k++) begin
+      words = '{stimulus::word_of(row, stimulus::length_of(row)), stimulus::word_of(row, stimulus::length_of(row))};
+      stimulus::expect_rejected(words);
+      wait_words_taken();
+      clk_cycles(40);
+    end
+    idle(20000);
+    delay = first_write_of(row) - sent;
+  endtask
+
+  task automatic test_holds();
+    int forwarded;
+    int read_again;
+    longint unsigned alone;
+    longint unsigned repeated;
+    start(10, 5);
+    configure(32'h0600_0000, 1'b1, 1'b1);
+    read_latency_min = 20;
+    read_latency_max = 20;
+
+    single_target_sweep(60, 100, forwarded, read_again);
+    checkpoint("single target timing", 50000);
+    $display("single target timing: %0d pivots taken from a lane, %0d read again", forwarded, read_again);
+
+    rejected_holds(1, alone);
+    checkpoint("one rejected HOLD", 20000);
+    rejected_holds(12, repeated);
+    checkpoint("rejected HOLDs", 20000);
+    $display("rejected HOLDs: the row's first write %0d cycles after the first HOLD with one rejected descriptor, %0d with twelve",
+             alone, repeated);
+    if (repeated > alone + 48) begin
+      fail($sformatf("rejected HOLDs: the row waited %0d cycles longer than with one HOLD, against at most 48",
+                     repeated - alone));
+    end
+    default_peers();
+  endtask
