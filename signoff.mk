@@ -83,6 +83,7 @@ signoff-checks:
 	@$(call own_item,flat_timing,python3 scripts/flat/run.py --jobs 4)
 	@$(call own_item,clock_tree,python3 scripts/clocks/run.py --jobs 4)
 	@$(call own_item,ir_drop,scripts/ir/run.sh)
+	@$(call own_item,holds,scripts/merge_rate/run.sh --test holds --first 21 --seeds 2 --no-table --out build/own/holds)
 	@$(call own_item,scan_row_update_engine_ceded,$(scan_top) SCAN_OUT=build/own/scan_ceded scripts/scan/run.sh \
 		row_update_engine $(CEDED_RESULTS)/6_final.v $(CEDED_REPORTS)/scan_chains.txt)
 	@$(call own_item,flat_timing_ceded,python3 scripts/flat/run.py --jobs 4 $(ceded_signoff_views) --out build/own/flat_ceded)

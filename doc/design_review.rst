@@ -420,6 +420,32 @@ check an earlier form of a repair than the rule adopted, the row says so.
      - protocol: the last rounds of the capture sweep and a directed pivot named
        after its row's first write, which must be read from memory (23 late
        lookups over the 12 runs, required by ``scripts/coverage``).
+   * - V1
+     - A next pivot with a single target, whose descriptor's last word is
+       taken exactly one cycle before its row's first compare, is read from
+       memory: the HOLD reaches the lane a cycle too late to stop the compare
+       (76 and 79 cycles at seeds 21 and 22 of the ``holds`` test). Found by
+       the review of T1 and H1 with only the requirements, the specification
+       and the change.
+     - medium
+     - Intake drops ``desc_ready`` for the cycle after each header, so a
+       packet's last word comes at least two cycles after its header. Workload
+       seed 1 keeps ``merge_rate`` 0.9503, and ``dependent_rate`` at seed 2
+       moves from 0.4586 to 0.4597.
+     - ``holds`` test, the single-target sweep: fails before the change,
+       passes after it at seeds 21 and 22.
+   * - V2
+     - A HOLD whose CAPTURE never comes can stop a lane far longer than 48
+       cycles. The lane has one hold timer, and every HOLD that finds a row
+       restarts it, so repeated HOLDs for rejected descriptors (pivot named as
+       its own target) extend an older hold: the row waits 287 and 302 cycles
+       longer than with one HOLD (seeds 21 and 22). Found by the same review.
+     - medium
+     - Not fixed in this build. The fix gives each slot and plan record a hold
+       age of its own, so a hold ends 48 cycles after its own HOLD, and
+       changes the lane.
+     - ``holds`` test, the rejected-HOLD case: fails, run by ``make signoff``
+       as the own check ``holds`` and listed in ``signoff/pending``.
 
 Merge-rate and timing changes
 -----------------------------

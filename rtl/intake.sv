@@ -242,7 +242,10 @@ module intake
   // READY
   // desc_ready drops with the last word and stays low while that word is
   // checked and while the buffer waits for dispatch. A header needs ENABLE,
-  // and the rest of a packet is taken without it.
+  // and the rest of a packet is taken without it. It also drops for the cycle
+  // after each header, so that a packet's last word comes at least two cycles
+  // after its header and the lanes' holds can act before a one-target
+  // descriptor's row starts.
   logic packet_open_next;
 
   assign packet_open_next = accept ? !desc_last : packet_open;
@@ -251,7 +254,8 @@ module intake
     if (!rst_n) begin
       desc_ready <= 1'b0;
     end else begin
-      desc_ready <= started & !held_next & !(accept & desc_last) & !finish & (packet_open_next | enable);
+      desc_ready <= started & !held_next & !(accept & desc_last) & !header_accept & !finish
+                    & (packet_open_next | enable);
     end
   end
 

@@ -22,6 +22,7 @@ module merge_monitor
   input logic [LANES-1:0]                    settled,
   input logic [LANES-1:0]                    aligned,
   input logic [LANES-1:0]                    step_token,
+  input logic [LANES-1:0]                    hold_stall,
   input logic [LANES-1:0][INDEX_W-1:0]       step_index,
 
   // pair contexts of each lane
@@ -85,6 +86,7 @@ module merge_monitor
     TOKEN,
     OVERFLOW_DRAIN,
     WRITE_BACKPRESSURE,
+    PIVOT_HOLD,
     PASS_START_READ,
     BANK_READ_GAP,
     PASS_SETUP,
@@ -125,6 +127,7 @@ module merge_monitor
       TOKEN: return "end-of-row token";
       OVERFLOW_DRAIN: return "overflow drain";
       WRITE_BACKPRESSURE: return "write back-pressure (no output credit)";
+      PIVOT_HOLD: return "row held for a named pivot's capture";
       PASS_START_READ: return "pass start, first entries from the banks";
       BANK_READ_GAP: return "bank read gap inside a pass";
       PASS_SETUP: return "pass setup after planning";
@@ -289,6 +292,9 @@ module merge_monitor
       if (step[l] && token_only[l]) begin
         return TOKEN;
       end
+      if (hold_stall[l]) begin
+        return PIVOT_HOLD;
+      end
       if (!heads_ready[l]) begin
         return started[l] ? BANK_READ_GAP : PASS_START_READ;
       end
@@ -304,6 +310,9 @@ module merge_monitor
     end
     if (captured_pending[l] && !aligned[l]) begin
       return ALIGNED_WAIT;
+    end
+    if (hold_stall[l]) begin
+      return PIVOT_HOLD;
     end
     if (!read_planned_all[l]) begin
       return UNCLASSIFIED;
@@ -491,6 +500,7 @@ bind row_update_engine merge_monitor u_merge_monitor (
   .rst_n                 (&lane_rst_n),
   .entry_step            (`MERGE_LANES(u_merge.entry_step)),
   .step                  (`MERGE_LANES(u_merge.step)),
+  .hold_stall            (`MERGE_LANES(u_merge.hold_stall)),
   .token_only            (`MERGE_LANES(u_merge.token_only)),
   .current_valid         (`MERGE_LANES(u_merge.current_valid)),
   .drain                 (`MERGE_LANES(u_merge.drain)),

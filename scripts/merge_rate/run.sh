@@ -6,13 +6,15 @@ out=build/merge_rate
 seeds=20
 first=1
 test=workload
+table=1
 while [ $# -gt 0 ]; do
   case $1 in
     --out) out=$2; shift 2 ;;
     --seeds) seeds=$2; shift 2 ;;
     --first) first=$2; shift 2 ;;
     --test) test=$2; shift 2 ;;
-    *) echo "usage: $0 [--out DIR] [--seeds N] [--first SEED] [--test NAME]" >&2; exit 2 ;;
+    --no-table) table=0; shift ;;
+    *) echo "usage: $0 [--out DIR] [--seeds N] [--first SEED] [--test NAME] [--no-table]" >&2; exit 2 ;;
   esac
 done
 
@@ -48,4 +50,16 @@ export OUT=$out TEST=$test
 seq "$first" "$((first + seeds - 1))" | xargs -P 4 -I{} bash -c 'run_one {}'
 
 # TABLE
+# A directed test has no rate to tabulate. Its runs must end in BENCH PASS.
+if [ "$table" -eq 0 ]; then
+  failed=0
+  for seed in $(seq "$first" "$((first + seeds - 1))"); do
+    if ! grep -q '^BENCH PASS' "$out/runs/$seed.log"; then
+      echo "FAIL: $test seed $seed: $(grep -m1 -E 'ERROR|exit' "$out/runs/$seed.log" || echo 'no BENCH PASS')"
+      failed=1
+    fi
+  done
+  [ "$failed" -eq 0 ] && echo "RUNS PASS" || { echo "RUNS FAIL"; exit 1; }
+  exit 0
+fi
 python3 scripts/merge_rate/table.py --out "$out" --first "$first" --seeds "$seeds"
