@@ -68,7 +68,8 @@ signoff-levels:
 # Utilization is judged at the start of placement and the SLVT share on the
 # final database. The flat timing and the clock trees read the netlists and
 # parasitics that the sign-off runs extracted. The IR drop over the levels reads
-# the power and drop figures of the sign-off runs, so it runs after them.
+# the power and drop figures of the sign-off runs, so it runs after them. The
+# ceded revision's is fed at the base's points, with the same partitions' runs.
 signoff-checks:
 	mkdir -p $(OWN)
 	@$(call own_item,rtl_list,python3 scripts/check_rtl_list.py)
@@ -87,6 +88,7 @@ signoff-checks:
 		row_update_engine $(CEDED_RESULTS)/6_final.v $(CEDED_REPORTS)/scan_chains.txt)
 	@$(call own_item,flat_timing_ceded,python3 scripts/flat/run.py --jobs 4 $(ceded_signoff_views) --out build/own/flat_ceded)
 	@$(call own_item,clock_tree_ceded,python3 scripts/clocks/run.py --jobs 4 $(ceded_signoff_views) --out build/own/clocks_ceded)
+	@$(call own_item,ir_drop_ceded,scripts/ir/run.sh --config signoff/$(CEDED).toml --out build/own/ir_ceded)
 	@$(foreach stage,place final,$(call own_item,targets_$(stage)_ceded,$(call check_targets_ceded,$(stage))); )
 	mkdir -p $(CEDED_CHECKS)
 	@$(call own_item,ceded_pins,$(check_pins_ceded))

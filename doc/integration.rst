@@ -10,14 +10,42 @@ top's own logic and all wiring between them. The logical ports, their budgets
 and the partition ports are in *Row-update engine interface*. These notes cover
 the physical side.
 
-The block is not signed off. The misses that chip integration sees are listed
-in section "Open items".
+The block comes in two outlines with the same cell name, ports, partitions and
+port budgets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 30 32
+
+   * - Outline
+     - Die (um)
+     - Built by
+     - Sign-off configuration
+   * - base
+     - 530 x 176
+     - ``make`` (every level), ``make signoff``
+     - ``signoff/row_update_engine.toml``
+   * - ceded
+     - 508.8 x 176
+     - ``make eco``, an ECO on the base's databases
+     - ``signoff/row_update_engine_ceded.toml``
+
+The chip's floorplan gives the strip east of x = 508.8 um to the
+device-model evaluator, so the chip uses the ceded outline. The base outline is
+delivered as well. It is the closed design that the ceded revision is derived
+from and compared with, and it fits only a floorplan that leaves the strip to
+the block. A chip uses exactly one of the two, since both views name the cell
+``row_update_engine``.
+
+Neither outline is signed off. The misses that chip integration sees are
+listed in section "Open items". Where a figure below has no run behind it, it
+is marked as not measured.
 
 
 Outline
 -------
 
-The die is 530 x 176 um (93,280 um2) at RTL freeze, with its origin at the
+The base die is 530 x 176 um (93,280 um2) at RTL freeze, with its origin at the
 southwest corner (run record r13). The core is inset 1.08 um from each edge.
 Every partition ends at x = 500 um, and their places are given in *Row-update
 engine specification*, section "Floorplan". They are nominal to within half an
@@ -50,15 +78,19 @@ the top's M5 tracks.
      - 0 to 176
      - no cell and no partition, kept for the neighbour to the east
 
-The east strip is 4% of the width (21.2 um). The top's rows end at its west
-edge, so it holds no cell. In this revision the top's power grid and its wires
-to the trace pins still cross it.
+The east strip is 4% of the width (21.2 um). In the base the top's rows end at
+its west edge, so it holds no cell, but the top's power grid and its wires to
+the trace pins cross it. The ceded outline ends at x = 508.8 um. Its core is
+inset 1.08 um as in the base, and the partitions, the band and every row, track
+and strap west of the new edge keep their base positions.
 
 
 Pins
 ----
 
-Every signal pin touches the die boundary. The pins of a group are spread at an
+The table gives the base outline. The ceded outline differs only in its
+trace pins (section "Pin comparison"). Every signal pin touches the die
+boundary. The pins of a group are spread at an
 even pitch over their span, in the order of their names and bits.
 
 .. list-table::
@@ -96,297 +128,13 @@ even pitch over their span, in the order of their names and bits.
   band and are not reachable from outside the block.
 
 
-Power
------
+The ceded revision
+------------------
 
-The block has one voltage domain with the supply nets ``VDD`` and ``VSS``. Its
-supply pins are the top's M7 straps, which run north to south over the whole
-die in ``VDD`` and ``VSS`` pairs, 0.544 um wide and 0.096 um apart, at a pitch
-of 4.32 um, and take 25% of M7. The chip's grid connects to them from M8.
-
-Below the M7 straps:
-
-- The band has M1 and M2 rails on every row, M5 straps at a pitch of 5.4 um and
-  M6 straps at 10.8 um.
-- Each partition has the same rails and M5 straps, and M6 straps at 5.4 um that
-  are its supply pins. The top's M7 straps reach them through V6 arrays.
-- The SRAM macros' M4 supply bars are reached from the partitions' M5 straps.
-
-IR budget
-~~~~~~~~~
-
-The block's static IR limit is 3% per rail, split as 1.0% inside a partition and
-2.0% in the top, so the drop in the chip's grid above the M7 straps is not part
-of it. Each partition is judged by its own sign-off run, with every one of its
-M6 pins held at the supply. The two levels are then judged together by
-``scripts/ir``, which stands in for the sign-off command's check at the top: it
-solves the top's grid with each partition's power spread over that partition's
-own M6 pins and adds the partition's own drop there. The chip's bumps feed the
-M7 straps at the points of ``[power] sources`` in
-``signoff/row_update_engine.toml``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 25 25 20
-
-   * - Level
-     - ``VDD``
-     - ``VSS``
-     - Run
-   * - ``lane``, its own grid
-     - 0.58%
-     - 0.56%
-     - r12, r14
-   * - ``pivot``, its own grid
-     - 0.45%
-     - 0.47%
-     - r12, r14
-   * - top's grid at the lanes' pins
-     - 3.31 to 6.85%
-     - 3.50 to 5.44%
-     - r14, ``scripts/ir``
-   * - top's grid at the pivot partition's pins
-     - over 100% (no fed strap)
-     - 3.85%
-     - r14, ``scripts/ir``
-   * - top's own cells alone, partitions left out
-     - 1.94% (1.89% in sign-off)
-     - 1.83% (1.78% in sign-off)
-     - r14
-
-Sign-off reports 16.8 mW for the top's own cells on the testbench's workload
-(r14), and 34.7 mW for a lane and 19.5 mW for the pivot partition in their own
-runs (r12), about 175 mW for the block. These are estimates, because each SRAM
-macro is counted at a fixed power.
-
-The top's grid does not meet its share with the partitions' current. A lane
-is fed on 3 of its 9 or 10 straps per rail, and the M7 straps with the lane's
-M6 pins make a mesh of about 7 to 8 ohm a square per rail. The pivot
-partition's ``VDD`` pins (x = 235.08 to 272.88 um) are reached only by the
-straps at 241.32, 252.12 and 262.92 um, none of which has a feed point, so its
-current runs down them to the band. The sign-off check places each
-partition's whole power on one node and reads 35.2%. Its band cells under the
-pivot partition read 13.6% there, against 11.8% in ``scripts/ir``
-(``runs/r14_ir_over_levels.rst``).
-
-The M7 straps now stand at 4.32 um instead of 10.8 um, which puts 3 or 4 fed
-straps under each bump's pad and two fed ``VDD`` straps over the pivot
-partition's pins. On a regridded copy of r14's database the top's grid then
-reads 4.94% (``VDD``) and 3.84% (``VSS``) at its worst node, at partition pin
-ends about 30 um east or west of the nearest pad of their rail. Over a
-partition the only east-west path is that partition's own M6 pins, so no M7
-grid closes this. Only a feed nearer to those pin ends can
-(``runs/r15_top_grid.rst``).
-
-
-Clocks
-------
-
-``clk`` and ``axi_clk`` enter at the west end of the south edge. The chip must
-deliver ``axi_clk`` as ``clk`` divided by two with rising edges aligned, because
-the block times the paths between the two clocks as synchronous. In shift mode
-both run at 100 MHz.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 22 20 42
-
-   * - Clock
-     - Period
-     - Insertion limit
-     - Insertion over all levels at SS (r14)
-   * - ``clk``
-     - 1.0 ns
-     - 600 ps
-     - 611.9 ps, over the limit
-   * - ``axi_clk``
-     - 2.0 ns
-     - 700 ps
-     - 518.5 ps
-
-The limits match the memory controller's own tree, so the row streams need no
-crossing. Skew over all registers of both clocks, partitions included, is
-98.9 ps at SS, 106.5 ps at TT and 115.6 ps at FF against 100 ps (r14).
-
-Every port budget counts from the mean clock arrival at the block's registers.
-The SDCs name the register whose arrival is nearest that mean as the reference
-pin of each input and output delay. In the Liberty views the arcs of each port
-already contain the block's insertion delay.
-
-
-Resets
-------
-
-``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk`` domain.
-Both are active low, enter at the west end of the south edge next to the clocks
-and may be asserted asynchronously. Each passes a two-stage synchronizer in the
-top. The top's SDCs bound the wire from each reset port to its first
-synchronizer stage at 500 ps and time no hold on it. The minimum lengths, and
-what a reset of one domain alone does, are in *Row-update engine
-specification*, section "Resets".
-
-
-Scan
-----
-
-The block has 13 scan chains on ``scan_in[12:0]`` and ``scan_out[12:0]``. Chain
-12 holds the ``axi_clk`` flip-flops and the others hold ``clk`` flip-flops. Bits
-0 to 9 are the partitions' chains and bits 10 to 12 the top's, as listed in
-*Row-update engine specification*, section "Modes and scan".
-
-- In shift mode ``scan_en`` and ``test_mode`` are 1. In functional mode both
-  must be held at 0.
-- ``test_mode`` makes every clock gate pass every edge.
-- ``scan_out[9:0]`` pass AND gates with ``scan_en`` in the top and read 0
-  whenever ``scan_en`` is low.
-
-A shift through all 13 chains of the final netlists passed in runs r13 and r14.
-
-
-Routing layers
---------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20 40
-
-   * - Level
-     - Signal nets
-     - Clock nets
-     - Supply pins
-   * - ``lane``, ``pivot``
-     - M2 to M6
-     - M4 to M6
-     - M6 straps
-   * - top
-     - M2 to M7
-     - M4 to M7
-     - M7 straps
-
-M1 carries only cell pins and rails. Over a partition the top uses only M7, so
-every east-west wire of the top runs in the band. Each abstract LEF blocks every
-metal layer up to its level's top layer over nearly the whole outline, so the
-chip routes over the block on M8 and above.
-
-
-Hand-off views
---------------
-
-Each level has a folder of views, written from its final database. The top's
-views describe the whole block. The partitions' folders are needed where a run
-reads the block through its netlists, such as chip-level LVS or flat timing,
-because the top's netlist instantiates ``lane`` and ``pivot`` as cells.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - File
-     - Contents
-   * - ``LEVEL.gds``
-     - layout. The top's GDS contains the partitions' layouts.
-   * - ``LEVEL.lef``
-     - abstract with pins, supply pins and obstructions
-   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - timing model at each corner
-   * - ``LEVEL.v``
-     - final netlist
-   * - ``LEVEL.spef``
-     - parasitics of the level's own routed nets
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - constraints of each mode
-   * - ``manifest.txt``
-     - the commit that the views were built from and the SHA-256 of each file
-
-``make handoff`` writes the views of every level into ``build/handoff/LEVEL``,
-and ``make handoff-lane``, ``make handoff-pivot`` and ``make handoff-top`` write
-those of one level. Each waits for the level's final stage, so from a fresh
-checkout it runs the whole flow first. GDS, netlist, LEF and Liberty are copies
-of the final stage's own files. The SPEF and the SDCs are written by OpenROAD
-sessions on the final database. A file is rebuilt only when the content of its
-inputs changes. The manifest names the checkout's commit, with a note where the
-checkout had uncommitted changes.
-
-
-Timing views
-------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20 40
-
-   * - View
-     - Corner
-     - Supply, temperature
-     - Libraries
-   * - ``slow``
-     - SS
-     - 0.63 V, 100 C
-     - ASAP7 SS
-   * - ``typical``
-     - TT
-     - 0.7 V, 25 C
-     - ASAP7 TT
-   * - ``fast``
-     - FF
-     - 0.77 V, 0 C
-     - ASAP7 FF
-
-- The SRAM macros have only a typical model, which every corner uses. The
-  partitions' SDCs give the macros twice the 5% OCV derate for that reason, and
-  timing through a macro at SS and FF is an estimate.
-- Each Liberty view is written in an OpenROAD session with its corner alone,
-  since with several corners loaded the fast view would get the slow corner's
-  delays. Parasitics are extracted from the routed database with the
-  platform's RCX rules, and the clocks are propagated through the built tree.
-- The Liberty views come from the functional constraints without input drivers.
-  ``scan_en`` and ``test_mode`` are left free and the flow's multicycle paths on
-  them are dropped, so the test arcs keep the functional edge. A chip-level run
-  holds both pins by case analysis in each mode, as the block's own sign-off
-  does.
-- The SDCs hold ``scan_en`` and ``test_mode`` by case analysis (0 in ``func``,
-  1 in ``shift``) and set the clocks as propagated. They are written by the tool
-  and need no procedure or setting of the block's flow. Times are in ps and
-  capacitances in fF, the units of the ASAP7 libraries, since the files set no
-  units.
-- The platform's RCX rules hold one process corner, so one SPEF serves all
-  three views.
-
-
-Open items
-----------
-
-The block is not signed off at this commit. The misses that reach chip
-integration:
-
-- ``clk`` insertion 611.9 ps at SS against 600 ps, and skew over all levels
-  106.5 ps at TT and 115.6 ps at FF against 100 ps (r14).
-- Setup at SS is -18.3 ps on 11 endpoints inside the block, from the lanes'
-  ``out_tag`` into the read-request and dispatch logic (r14). Flat timing over
-  all levels reads -39.8 ps on 53 endpoints from the lanes through the fill
-  multiplexer into the pivot partition, which the partitions' Liberty views
-  read as met, because they characterise every input at an ideal edge (r14).
-  The top now registers both paths in the band. No layout has been built
-  with that change yet.
-- The r14 layout of the top fails routing, LVS and DRC where the router's
-  patches were dropped. The last clean layout of the top is r13's.
-- Static IR drop over the levels is over the limit (``scripts/ir``, r14): the
-  lanes reach 3.9 to 7.4% on ``VDD`` and 4.1 to 6.0% on ``VSS`` with their own
-  drop, and the pivot partition's ``VDD`` pins are reached by no fed strap.
-
-
-Ceded outline
--------------
-
-Once the neighbour to the east takes the strip from x = 508.8 um, chip
-integration uses the ceded revision of the block, 508.8 x 176 um (89,548.8
-um2). It is built as an ECO on the base's databases into
-``build/row_update_engine_ceded`` by ``make eco`` and checked against its own
-sign-off configuration, ``signoff/row_update_engine_ceded.toml``, with the
-same limits as the base. Its views carry the name ``row_update_engine``, as
-the base's do.
-
-What changes and what does not:
+The ceded revision is built by ``make eco`` into
+``build/row_update_engine_ceded`` and judged against its own sign-off
+configuration, with the same limits as the base. What changes and what does
+not:
 
 - The RTL, the ``lane`` and ``pivot`` layouts and the five partition
   instances (places and orientations) are those of the base.
@@ -401,11 +149,16 @@ What changes and what does not:
 - Every south and west pin keeps its name, layer and shape. The 34 trace pins
   move onto the new east edge with their layer, size and y, in the same order.
 
-The table below compares the pins of the two outlines. It was written by
+
+Pin comparison
+--------------
+
+The table compares the pins of the two outlines. It was written by
 ``scripts/ceded/database.py pins`` from the base's r14 final database and the
 revision's placed database (run record r16). ``make signoff`` writes the same
 table for the two final databases to
-``build/row_update_engine_ceded/checks/pins.txt``.
+``build/row_update_engine_ceded/checks/pins.txt``. That table has not been
+written yet, since the revision has no final database.
 
 .. list-table::
    :header-rows: 1
@@ -477,7 +230,7 @@ table for the two final databases to
 
 The supply pins are the M7 straps, which end at the new edge.
 
-Three checks of the project compare the revisions in ``make signoff``, on the
+Three checks of the project compare the outlines in ``make signoff``, on the
 two final databases and GDS files:
 
 - ``ceded_pins``: the table above, with every south and west pin equal in
@@ -490,11 +243,405 @@ two final databases and GDS files:
   cell and layer) in the two merged GDS files, and the five instances at the
   same origins and orientations in both GDS files and both databases.
 
-Open for the ceded revision (run record r16):
+Each passed on the revision's placed database and a GDS merged from it, and
+failed on an input changed on purpose (run record r16). None has run on a
+final layout of the revision.
 
-- It has been built through global routing only (no overflow, setup at SS
-  +49.2 ps, r16). Its detailed routing, its sign-off run and its own checks on
-  final layouts have not been run, and none of the base's open items has been
-  measured on it.
-- The top's hand-off views have not been written for it, and the hand-off
-  rules do not cover it yet. The partitions' views do not change.
+
+Power
+-----
+
+The block has one voltage domain with the supply nets ``VDD`` and ``VSS``. Its
+supply pins are the top's M7 straps, which run north to south over the whole
+die in ``VDD`` and ``VSS`` pairs, 0.544 um wide and 0.096 um apart, at a pitch
+of 4.32 um, and take 25% of M7. The chip's grid connects to them from M8. In
+the ceded outline the straps end at x = 508.8 um, and those west of it are
+where the base has them.
+
+Below the M7 straps:
+
+- The band has M1 and M2 rails on every row, M5 straps at a pitch of 5.4 um and
+  M6 straps at 10.8 um.
+- Each partition has the same rails and M5 straps, and M6 straps at 5.4 um that
+  are its supply pins. The top's M7 straps reach them through V6 arrays.
+- The SRAM macros' M4 supply bars are reached from the partitions' M5 straps.
+
+Sign-off reports 16.8 mW for the top's own cells on the testbench's workload
+(r14), and 34.7 mW for a lane and 19.5 mW for the pivot partition in their own
+runs (r12), about 175 mW for the block. These are estimates, because each SRAM
+macro is counted at a fixed power. The ceded revision's power has not been
+measured.
+
+IR budget
+~~~~~~~~~
+
+The block's static IR limit is 3% per rail, split as 1.0% inside a partition and
+2.0% in the top, so the drop in the chip's grid above the M7 straps is not part
+of it. The chip's bumps feed the M7 straps at the points of ``[power] sources``
+in ``signoff/row_update_engine.toml``. No bump stands over the ceded strip, so
+the ceded revision is fed at the same points, and its configuration lists them
+unchanged.
+
+Each partition is judged by its own sign-off run, with every one of its M6 pins
+held at the supply. The sign-off command's IR check at the top puts each
+partition's whole power on one node of its abstract, so it cannot judge the
+top's grid (a ``tool:`` row in ``signoff/pending``). ``scripts/ir`` stands in
+for it at both outlines. It solves the top's grid from the final database,
+with each partition's power from the partition's own run spread over its M6
+pins and the top's cells at the power of the top's own run, and adds the
+partition's own drop at its pins. The sum must stay within 3% and the top's
+grid within 2%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 34 20
+
+   * - Outline
+     - ``make signoff`` item
+     - Reads
+     - Feed points
+   * - base
+     - ``ir_drop``
+     - ``build/row_update_engine/final.odb``, ``build/signoff/row_update_engine``
+     - the base's
+   * - ceded
+     - ``ir_drop_ceded``
+     - ``build/row_update_engine_ceded/final.odb``,
+       ``build/signoff/row_update_engine_ceded``
+     - the base's
+
+Both read the partitions' runs in ``build/signoff/lane`` and
+``build/signoff/pivot``. Each fails when a figure is over its limit, when an
+input or run is missing or is not of the current database, and when the
+revision's configuration names other feed points than the base's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level, outline
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - ``lane``, its own grid
+     - 0.58%
+     - 0.56%
+     - r12, r14
+   * - ``pivot``, its own grid
+     - 0.45%
+     - 0.47%
+     - r12, r14
+   * - base, top's grid at the lanes' pins
+     - 3.31 to 6.85%
+     - 3.50 to 5.44%
+     - r14, ``scripts/ir``
+   * - base, top's grid at the pivot partition's pins
+     - over 100% (no fed strap)
+     - 3.85%
+     - r14, ``scripts/ir``
+   * - base, top's own cells alone
+     - 1.94% (1.89% in sign-off)
+     - 1.83% (1.78% in sign-off)
+     - r14
+   * - base, top's grid with the M7 straps at 4.32 um
+     - 4.94%
+     - 3.84%
+     - r15, regridded copy of r14
+   * - ceded, top's grid
+     - not measured
+     - not measured
+     - none
+
+The r14 figures are of the base's grid with its M7 straps at 10.8 um. A lane
+is fed on 3 of its 9 or 10 straps per rail there, and the pivot partition's
+``VDD`` pins (x = 235.08 to 272.88 um) are reached only by straps with no feed
+point, so its current runs down them to the band
+(``runs/r14_ir_over_levels.rst``). At 4.32 um every partition has fed straps,
+and the worst node is at partition pin ends about 30 um east or west of the
+nearest pad of their rail. Over a partition the only east-west path is that
+partition's own M6 pins, so no M7 grid closes this. Only a feed nearer to those
+pin ends can (``runs/r15_top_grid.rst``). The ceded revision has the same
+straps and feed points over the partitions, so we expect the same behaviour
+there, but it has no layout with the 4.32 um grid past its floorplan and no
+sign-off run to take power from (``runs/r17_ceded_handoff_ir.rst``).
+
+
+Clocks
+------
+
+``clk`` and ``axi_clk`` enter at the west end of the south edge in both
+outlines. The chip must deliver ``axi_clk`` as ``clk`` divided by two with
+rising edges aligned, because the block times the paths between the two clocks
+as synchronous. In shift mode both run at 100 MHz. The insertion limits match
+the memory controller's own tree, so the row streams need no crossing.
+
+Insertion is measured over all levels by ``scripts/clocks`` on the final
+layouts (items ``clock_tree`` and ``clock_tree_ceded`` of ``make signoff``),
+at the registers of the top and of every partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 16 27 27
+
+   * - Clock
+     - Period
+     - Insertion limit
+     - Base, SS (r14)
+     - Ceded, SS
+   * - ``clk``
+     - 1.0 ns
+     - 600 ps
+     - 611.9 ps, over the limit
+     - not measured
+   * - ``axi_clk``
+     - 2.0 ns
+     - 700 ps
+     - 518.5 ps
+     - not measured
+
+Skew over all registers of both clocks, partitions included, is 98.9 ps at SS,
+106.5 ps at TT and 115.6 ps at FF against 100 ps in the base (r14). For the
+ceded revision only the flow's own figure at global routing exists: ``clk``
+insertion 553.8 ps and skew 62.0 ps at SS, against 556.5 ps and 68.4 ps for the
+base at the same stage (r16). At that stage the base read 55 ps less than on
+its final layout, so the revision's figure says nothing about the limit.
+
+Every port budget counts from the mean clock arrival at the block's registers.
+The SDCs name the register whose arrival is nearest that mean as the reference
+pin of each input and output delay. In the Liberty views the arcs of each port
+already contain the block's insertion delay.
+
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk`` domain.
+Both are active low, enter at the west end of the south edge next to the clocks
+and may be asserted asynchronously. Each passes a two-stage synchronizer in the
+top. The top's SDCs bound the wire from each reset port to its first
+synchronizer stage at 500 ps and time no hold on it. The minimum lengths, and
+what a reset of one domain alone does, are in *Row-update engine
+specification*, section "Resets".
+
+
+Scan
+----
+
+The block has 13 scan chains on ``scan_in[12:0]`` and ``scan_out[12:0]``. Chain
+12 holds the ``axi_clk`` flip-flops and the others hold ``clk`` flip-flops. Bits
+0 to 9 are the partitions' chains and bits 10 to 12 the top's, as listed in
+*Row-update engine specification*, section "Modes and scan".
+
+- In shift mode ``scan_en`` and ``test_mode`` are 1. In functional mode both
+  must be held at 0.
+- ``test_mode`` makes every clock gate pass every edge.
+- ``scan_out[9:0]`` pass AND gates with ``scan_en`` in the top and read 0
+  whenever ``scan_en`` is low.
+
+A shift through all 13 chains of the base's final netlists passed in runs r13
+and r14. The ceded revision keeps the chain lengths (5,586, 5,586 and 110
+flip-flops in chains 10 to 12 after placement, r16), but the order within the
+top's chains is its own. Its shift (item ``scan_row_update_engine_ceded``) has
+not run, since it needs the final netlist.
+
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Level
+     - Signal nets
+     - Clock nets
+     - Supply pins
+   * - ``lane``, ``pivot``
+     - M2 to M6
+     - M4 to M6
+     - M6 straps
+   * - top
+     - M2 to M7
+     - M4 to M7
+     - M7 straps
+
+M1 carries only cell pins and rails. Over a partition the top uses only M7, so
+every east-west wire of the top runs in the band. Each abstract LEF blocks every
+metal layer up to its level's top layer over nearly the whole outline, so the
+chip routes over the block on M8 and above.
+
+
+Hand-off views
+--------------
+
+Each level and each outline has a folder of views, written from its final
+database. The top's views describe the whole block. The partitions' folders are
+needed where a run reads the block through its netlists, such as chip-level LVS
+or flat timing, because the top's netlist instantiates ``lane`` and ``pivot``
+as cells. They are the same for both outlines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Folder
+     - Views of
+   * - ``build/handoff/lane``, ``build/handoff/pivot``
+     - the partitions, for both outlines
+   * - ``build/handoff/row_update_engine``
+     - the base outline
+   * - ``build/handoff/row_update_engine_ceded``
+     - the ceded outline
+
+Each folder holds these files, named after the cell. The ceded folder's files
+are therefore named ``row_update_engine.*`` like the base's, and one folder can
+take the place of the other without renaming.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``CELL.gds``
+     - layout. The top's GDS contains the partitions' layouts.
+   * - ``CELL.lef``
+     - abstract with pins, supply pins and obstructions
+   * - ``CELL_slow.lib``, ``CELL_typical.lib``, ``CELL_fast.lib``
+     - timing model at each corner
+   * - ``CELL.v``
+     - final netlist
+   * - ``CELL.spef``
+     - parasitics of the level's own routed nets
+   * - ``CELL_func.sdc``, ``CELL_shift.sdc``
+     - constraints of each mode
+   * - ``manifest.txt``
+     - the level, the cell, the commit that the views were built from, and
+       the SHA-256 of each file
+
+``make handoff`` writes every folder. ``make handoff-lane``, ``make
+handoff-pivot``, ``make handoff-top`` and ``make handoff-ceded`` write one.
+Each waits for its level's final stage, so from a fresh checkout it runs the
+whole flow first, and ``handoff-ceded`` runs ``make eco`` as well. GDS,
+netlist, LEF and Liberty are copies of the final stage's own files. The
+ceded revision's final stage writes its LEF and Liberty views with the base's
+commands, in one OpenROAD session per corner. At this commit that step stops
+at both tops (section "Open items"). The SPEF and the SDCs are written by
+OpenROAD sessions on the final database. A file is rebuilt only when the
+content of its inputs changes.
+
+The SDCs are written by the tool from the mode's constraints and stand alone.
+They contain only SDC commands and object queries, with each port budget's
+reference register named, and need neither the block's flow nor the procedures
+that its own constraints source. ``flow/handoff/check_constraints.py`` checks
+this on every SDC that it writes, together with the test pins' case values of
+the mode.
+
+The manifest names the checkout's commit, with a note where the checkout had
+uncommitted changes. ``HANDOFF_FINAL=`` takes the final files as they stand,
+without the final stage, and the manifest then says that they were not
+checked against the commit. Such a folder is for trying the rules only.
+
+The ceded folder has not yet been written from a final layout of the revision.
+The rules ran once on a stand-in (r14's final top database and views copied
+into the revision's build folder), where both SDCs came out equal to the
+base's hand-off SDCs of that database (``runs/r17_ceded_handoff_ir.rst``).
+
+
+Timing views
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - View
+     - Corner
+     - Supply, temperature
+     - Libraries
+   * - ``slow``
+     - SS
+     - 0.63 V, 100 C
+     - ASAP7 SS
+   * - ``typical``
+     - TT
+     - 0.7 V, 25 C
+     - ASAP7 TT
+   * - ``fast``
+     - FF
+     - 0.77 V, 0 C
+     - ASAP7 FF
+
+- The SRAM macros have only a typical model, which every corner uses. The
+  partitions' SDCs give the macros twice the 5% OCV derate for that reason, and
+  timing through a macro at SS and FF is an estimate.
+- Each Liberty view is written in an OpenROAD session with its corner alone,
+  since with several corners loaded the fast view would get the slow corner's
+  delays. Parasitics are extracted from the routed database with the
+  platform's RCX rules, and the clocks are propagated through the built tree.
+- The Liberty views come from the functional constraints without input drivers.
+  ``scan_en`` and ``test_mode`` are left free and the flow's multicycle paths on
+  them are dropped, so the test arcs keep the functional edge. A chip-level run
+  holds both pins by case analysis in each mode, as the block's own sign-off
+  does.
+- The SDCs hold ``scan_en`` and ``test_mode`` by case analysis (0 in ``func``,
+  1 in ``shift``) and set the clocks as propagated. They are written by the tool
+  and need no procedure or setting of the block's flow. Times are in ps and
+  capacitances in fF, the units of the ASAP7 libraries, since the files set no
+  units.
+- The platform's RCX rules hold one process corner, so one SPEF serves all
+  three views.
+
+
+Open items
+----------
+
+Neither outline is signed off at this commit. The base's misses, measured on
+r13 and r14:
+
+- ``clk`` insertion 611.9 ps at SS against 600 ps, and skew over all levels
+  106.5 ps at TT and 115.6 ps at FF against 100 ps (r14).
+- Setup at SS is -18.3 ps on 11 endpoints inside the block, from the lanes'
+  ``out_tag`` into the read-request and dispatch logic (r14). Flat timing over
+  all levels reads -39.8 ps on 53 endpoints from the lanes through the fill
+  multiplexer into the pivot partition, which the partitions' Liberty views
+  read as met, because they characterise every input at an ideal edge (r14).
+  The top now registers both paths in the band. No layout has been built
+  with that change yet.
+- Slew over 320 ps on 3 pins at SS, worst 330.7 ps (r14).
+- The r14 layout of the top fails routing, LVS and DRC where the router's
+  patches were dropped. The route script now writes them back, and that has not
+  been rebuilt. The last clean layout of the top is r13's.
+- Static IR drop over the levels is over the limit (``scripts/ir``, r14): the
+  lanes reach 3.9 to 7.4% on ``VDD`` and 4.1 to 6.0% on ``VSS`` with their own
+  drop, and the pivot partition's ``VDD`` pins are reached by no fed strap. The
+  M7 straps at 4.32 um read 4.94% and 3.84% at the top's grid on a regridded
+  copy (r15), and no database has been built with them.
+- The top holds 34,447 logic cells against its size bar of 30,000 (r13, r14).
+- The final stage of either top cannot write its Liberty views at this commit.
+  The views are merged from models at an ideal and at a 150 ps input edge, and
+  the merge accepts no combinational arc that moves with the edge, while the
+  top's ``scan_en`` to ``scan_out[9]`` arc moves by 38.6 ps (r17). The top's
+  hand-off views of r14 were written before that merge.
+- Performance seen by the chip: the merge rate is under 0.95 at some workload
+  seeds (worst 0.9331 at seed 4 in the specification's condition), and pivots
+  whose descriptor arrives 1 to 13 cycles before their row's first compare
+  reach the lanes 71 to 94 cycles later instead of within 10. The sequencer
+  rule of the specification avoids the second case.
+
+Inside the block, and not seen at its boundary: the lane's own tree is 222.4 ps
+with 35.2 ps of skew against the plan's 200 ps and 30 ps, and one cell lies in a
+macro keep-out of the pivot partition's placed database (its final database is
+clean).
+
+The ceded revision's own items:
+
+- It has been built through global routing only, on copies of the r14 base and
+  before the base's M7 straps moved to 4.32 um (no overflow, setup at SS
+  +49.2 ps, r16). Its detailed routing, final stage, sign-off run and own
+  checks on a final layout have not run.
+- Its clock insertion and skew, flat timing, scan shift, IR drop and power have
+  not been measured. Until they are, every miss of the base above is taken to
+  apply to it as well, since it runs the base's settings on the same partitions.
+- Its hand-off views have been written only from a stand-in (r17), not from a
+  final layout of the revision.

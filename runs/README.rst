@@ -741,5 +741,8 @@ Records:
 - ``r16_ceded_strip_eco.rst``: the ceded-strip revision as an ECO on copies of
   r14's databases, through global routing on 4 threads, the scan order and
   frozen table, and its own checks on placed stand-ins and bad inputs.
+- ``r17_ceded_handoff_ir.rst``: hand-off rules and the IR check over the levels
+  for the ceded revision, tried on stand-ins; the final stage of either top
+  stops at its Liberty views since the views are merged at two input edges.
 
 The pictures in ``pictures/`` are written by ``scripts/layout_picture.py``.

@@ -18,9 +18,7 @@ import numpy as np  # noqa: E402
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
-TOP = "row_update_engine"
-CONFIG = ROOT / "signoff/row_update_engine.toml"
-LIMITS = ROOT / "signoff/row_update_engine.limits.toml"
+BASE_CONFIG = "signoff/row_update_engine.toml"
 TOTAL_LIMIT = 3.0                 # percent of the supply, top and partition together
 RAILS = ("VDD", "VSS")
 BUCKET = 2.0                      # um, the side of the shape index's squares
@@ -56,12 +54,22 @@ def sha256(path):
 
 
 # CONFIGURATION
-def configuration():
-    """The top's database, the partitions' views and the feed points, as the sign-off configuration names them."""
-    if not CONFIG.is_file():
-        raise CannotRun(f"{shown(CONFIG)} not found")
-    config = tomllib.loads(CONFIG.read_text())
-    settings = config.get("vars", {})
+def read_toml(path):
+    if not path.is_file():
+        raise CannotRun(f"{shown(path)} not found")
+    return tomllib.loads(path.read_text())
+
+
+def configuration(config_path, sources_path, overrides):
+    """The top's database, the partitions' views, the feed points and the top's limit.
+
+    Database and views come from the configuration under test, the feed points from the sources' configuration,
+    so that the ceded revision is fed at the base's points. A configuration that names feed points of its own must
+    name the same ones.
+    """
+    config = read_toml(config_path)
+    top = config.get("name", config_path.stem)
+    settings = dict(config.get("vars", {}), **overrides)
 
     def expand(text):
         for name, value in settings.items():
@@ -70,14 +78,21 @@ def configuration():
 
     odb = expand(config["files"]["odb"])
     views = {entry["name"]: expand(entry["lef"]) for entry in config.get("macro", []) if "lef" in entry}
-    sources = config.get("power", {}).get("sources", {})
+    sources = read_toml(sources_path).get("power", {}).get("sources", {})
     for rail in RAILS:
         if not sources.get(rail):
-            raise CannotRun(f"{shown(CONFIG)}: no [power] sources.{rail}")
-    top_limit = tomllib.loads(LIMITS.read_text()).get("limits", {}).get("ir_drop_pct")
+            raise CannotRun(f"{shown(sources_path)}: no [power] sources.{rail}")
+    own = config.get("power", {}).get("sources")
+    if own is not None and own != sources:
+        raise CannotRun(f"{shown(config_path)} feeds the grid at other points than {shown(sources_path)}")
+
+    includes = config.get("include", [])
+    top_limit = None
+    for include in [includes] if isinstance(includes, str) else includes:
+        top_limit = read_toml(ROOT / include).get("limits", {}).get("ir_drop_pct", top_limit)
     if top_limit is None:
-        raise CannotRun(f"{shown(LIMITS)}: no [limits] ir_drop_pct")
-    return odb, views, sources, float(top_limit)
+        raise CannotRun(f"{shown(config_path)}: no [limits] ir_drop_pct in its included limits")
+    return top, odb, views, sources, float(top_limit)
 
 
 def kit_resistances():
@@ -133,9 +148,9 @@ def partition_runs(blocks, supply_check):
     return runs
 
 
-def top_run(odb):
+def top_run(name, odb):
     """The top's own cells' power per instance, from the top's sign-off run, and its partitions' total."""
-    folder = ROOT / "build/signoff" / TOP
+    folder = ROOT / "build/signoff" / name
     report = read_json(folder / "report.json")
     power = report.get("checks", {}).get("power", {})
     if power.get("status") != "pass":
@@ -520,6 +535,11 @@ def solve(grid, fixed, current, tolerance=1e-10, limit=200000):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--config", default=BASE_CONFIG,
+                        help="the top's sign-off configuration, whose database and run are judged")
+    parser.add_argument("--sources", default=BASE_CONFIG, help="the configuration whose [power] sources feed the grid")
+    parser.add_argument("-D", dest="variables", action="append", default=[], metavar="NAME=VALUE",
+                        help="a [vars] entry of the configuration, as the sign-off command takes it")
     parser.add_argument("--out", default="build/own/ir")
     parser.add_argument("--scale", action="append", default=[], metavar="INSTANCE=FACTOR",
                         help="multiply a partition's current, to see the check fail")
@@ -536,8 +556,15 @@ def main():
         except ValueError:
             raise SystemExit(f"--scale takes INSTANCE=FACTOR, not {entry}")
 
+    overrides = {}
+    for entry in arguments.variables:
+        name, equals, value = entry.partition("=")
+        if not equals:
+            raise SystemExit(f"-D takes NAME=VALUE, not {entry}")
+        overrides[name] = value
+
     try:
-        return check(folder, scale, arguments.spread)
+        return check(folder, scale, arguments.spread, ROOT / arguments.config, ROOT / arguments.sources, overrides)
     except CannotRun as error:
         print(f"IR FAIL: {error}")
     except (OSError, KeyError, ValueError, IndexError, ZeroDivisionError, tomllib.TOMLDecodeError) as error:
@@ -545,10 +572,10 @@ def main():
     return 1
 
 
-def check(folder, scale, spread):
-    odb, views, sources, top_limit = configuration()
+def check(folder, scale, spread, config_path, sources_path, overrides):
+    top, odb, views, sources, top_limit = configuration(config_path, sources_path, overrides)
     sheet, cut = kit_resistances()
-    watts, top_power, macro_power, power_items = top_run(odb)
+    watts, top_power, macro_power, power_items = top_run(top, odb)
     text = dump(odb, folder)
     blocks_found, pins, wires, vias, cells, faults = parse_dump(text)
     if faults:
@@ -593,8 +620,9 @@ def check(folder, scale, spread):
                         f"do not add up to its {top_power:.2f} mW")
     workload = next((item["text"] for item in power_items if item.get("name") == "total"), "")
 
-    print(f"IR database {shown(odb)}, {len(blocks)} partitions, supply {volts * 1000:.1f} mV")
-    print(f"IR top's cells {own_power * 1000:.2f} mW from {shown(ROOT / 'build/signoff' / TOP / 'power/instances.tsv')} "
+    print(f"IR {top}: database {shown(odb)}, {len(blocks)} partitions, supply {volts * 1000:.1f} mV, "
+          f"feed points of {shown(sources_path)}")
+    print(f"IR top's cells {own_power * 1000:.2f} mW from {shown(ROOT / 'build/signoff' / top / 'power/instances.tsv')} "
           f"({workload})")
     for master, run in sorted(runs.items()):
         print(f"IR {master}: {run['power_mw']:.2f} mW, own drop VDD {run['drop_pct']['VDD']:.3f}% "
@@ -664,7 +692,7 @@ def check(folder, scale, spread):
           "own %: the partition's own run; total %: their sum")
     for fault in faults:
         print(f"IR ERROR {fault}")
-    print(f"IR {'FAIL' if faults else 'PASS'} {TOP}: {len(rows)} rows, {len(faults)} over the limit")
+    print(f"IR {'FAIL' if faults else 'PASS'} {top}: {len(rows)} rows, {len(faults)} over the limit")
     return 1 if faults else 0
 
 

@@ -29,7 +29,9 @@ configuration `signoff/row_update_engine_ceded.toml`. It has been taken through
 global routing on a copy of the r14 base (no overflow, setup at SS +49.2 ps),
 and its own pin, strip and partition checks have been tried on its placed
 database (`runs/r16_ceded_strip_eco.rst`). Its
-pin comparison is in `doc/integration.rst`, section "Ceded outline".
+pin comparison is in `doc/integration.rst`, section "Pin comparison". The
+hand-off rules and the IR check over the levels cover it too; both were tried
+on stand-ins only, since it has no final layout (`runs/r17_ceded_handoff_ir.rst`).
 
 RTL freeze was declared with r13 and holds. From here an RTL change needs a
 reason from a report, a review or a failing test. The die outline is 530 x
@@ -164,7 +166,7 @@ chains, and runs the mutants of the top.
 | `views-lane`, `views-pivot` | a partition's abstract LEF and Liberty views from its final layout, which the top reads |
 | `views-placed-lane`, `views-placed-pivot` | the same from the placed database, for CI |
 | `check-LEVEL` | the placed level against the floorplan and scan targets |
-| `make handoff`, `handoff-LEVEL` (`handoff-top`) | the hand-off views of every level, or of one, in `build/handoff/LEVEL` |
+| `make handoff`, `handoff-LEVEL` (`handoff-top`, `handoff-ceded`) | the hand-off views of every level and outline, or of one, in `build/handoff/LEVEL` |
 | `make eco` | the ceded-strip revision to GDS, in `build/row_update_engine_ceded` |
 | `eco-floorplan`, `eco-place`, `eco-cts`, `eco-global-route`, `eco-route`, `eco-final` | one stage of the ceded revision |
 | `eco-checks` | the ceded revision's pins, strip and partitions against the base |
@@ -182,7 +184,7 @@ targets (`scripts/check_floorplan.py`), a shift through every scan chain of the
 final netlists (`scripts/scan`), flat timing across the levels
 (`scripts/flat`), clock insertion, skew and slew over all levels
 (`scripts/clocks`) and the static IR drop over the levels (`scripts/ir`). For
-the ceded revision it runs the floorplan, scan, flat timing and clock checks
+the ceded revision it runs the floorplan, scan, flat timing, clock and IR checks
 again, and compares its pins, its empty strip and its partitions with the base
 (`scripts/ceded`).
 
@@ -195,4 +197,6 @@ The feed points are those of `[power] sources` and the resistances those of
 the kit's extraction rules. The partition's own drop is then added at its
 pins. The sum must stay within 3% and the top's grid within its 2%. With the
 partitions' current left out it reads the sign-off check's case within 0.06
-points (`runs/r14_ir_over_levels.rst`).
+points (`runs/r14_ir_over_levels.rst`). The ceded revision is judged the same
+way from its own final database and sign-off run, fed at the base's points
+(`scripts/ir/run.sh --config signoff/row_update_engine_ceded.toml`).
