@@ -52,10 +52,11 @@ combinational arcs. From ``scan_en`` through the AND gates to ``scan_out[9]``
 the slow model reads 764.5 ps at the ideal edge and 803.1 ps at 150 ps, at
 the smallest load. The r14 views of the top were written before that change.
 
-So neither top's final stage can write its views at this commit. The fix
-belongs in ``flow/final/write_views.tcl`` or ``bound_views.py``, which the
-final stage of every level hashes, and we left it out of this change, which
-must not move any base stamp.
+So neither top's final stage could write its views at this commit. The fix
+belongs in ``bound_views.py``, which the final stage of every level hashes,
+so it was left out of this change, which must not move any base stamp. It
+followed in ``2fe819a``: a delay arc related to a data input takes the larger
+value of the two models, and arcs related to a clock pin must still agree.
 
 The hand-off rules
 ------------------

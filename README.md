@@ -72,11 +72,6 @@ Open, with the run that measured each:
   cells at 1.89%.
 - Size: 34,447 logic cells in the top against the size bar of 30,000 (r13,
   r14).
-- The final stage of either top stops at its Liberty views: the views are
-  merged from models at an ideal and at a 150 ps input edge, and the merge
-  accepts no combinational arc that moves with the edge, while the top's
-  `scan_en` to `scan_out[9]` arc moves by 38.6 ps (r17). The fix is in
-  files that every level's final stage hashes and has not been made.
 - The lane's own tree is 222.4 ps (mean) with 35.2 ps of skew against the
   plan's internal budget of 200 ps and 30 ps; the pivot partition's is
   174.4 ps and 25.7 ps (signoff, r12).
