@@ -61,7 +61,7 @@ export SKIP_ANTENNA_REPAIR = 1
 # (after_detail_route.tcl), ECO_ROUNDS rounds of it, each with its own detailed
 # route. The margins cover the difference between the flow's timing and
 # sign-off's.
-export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/row_update_engine/after_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/route/after_detail_route.tcl
 # In r13 the second round's repairs were routed but not timed again, and left
 # -15.9 ps of setup at SS and -6.5 ps of hold at FF. Up to three rounds now
 # run, each after an extraction, and a last extraction times what the third

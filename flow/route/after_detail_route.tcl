@@ -151,11 +151,13 @@ proc cell_states {block} {
 # HOLD INTO THE PARTITIONS
 # Flat timing read hold into the lanes worse than their views did (r11:
 # u_lane1/load_data[118] at -11.1 ps flat and -8.4 ps through the view, at FF).
-# The partitions' clock pins take PARTITION_HOLD_UNCERTAINTY here, so that hold
-# repair leaves that margin at their inputs.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set_clock_uncertainty -hold $::env(PARTITION_HOLD_UNCERTAINTY) [get_pins [$inst getName]/clk]
+# At the top the partitions' clock pins take PARTITION_HOLD_UNCERTAINTY here,
+# so that hold repair leaves that margin at their inputs.
+if {[info exists ::env(PARTITION_HOLD_UNCERTAINTY)]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm clk] ne "NULL"} {
+      set_clock_uncertainty -hold $::env(PARTITION_HOLD_UNCERTAINTY) [get_pins [$inst getName]/clk]
+    }
   }
 }
 
@@ -188,10 +190,10 @@ for {set round 1} {$::env(ECO_ROUNDS) > 0} {incr round} {
   global_route -start_incremental
 
   # CLOCK BALANCE ON THE EXTRACTED ROUTES
-  # The tree was balanced on the placement estimate (after_tree.tcl). The
+  # The top's tree was balanced on the placement estimate (after_tree.tcl). The
   # first round pads each early sink group up to the latest group's extracted
   # arrival at SS, in front of the same pad points.
-  if {$round == 1} {
+  if {$round == 1 && [info exists ::env(CLOCK_BALANCE_TCL)]} {
     source $::env(CLOCK_BALANCE_TCL)
     source $::env(RESULTS_DIR)/4_clock_groups.tcl
     set pads [pad_groups $::clock_groups slow $::env(CLOCK_PAD_BUFFER) "eco round 1 clock" extracted]
