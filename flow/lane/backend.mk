@@ -24,3 +24,11 @@ export POST_CTS_TCL = $(FLOW_ROOT)/flow/cts/after_tree.tcl
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/route/after_global_route.tcl
+# One ECO round on the extracted detailed routes, as at the top. The routed
+# lane left one hold miss at FF (-1.1 ps into a row-store bank's write data,
+# behind its 50 ps hold) and 12 pins 1.7 ps over the slew limit at FF.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/route/after_detail_route.tcl
+export ECO_ROUNDS = 1
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 5
+export ECO_SPLIT_BUFFER = BUFx6f
