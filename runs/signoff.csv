@@ -1,34 +1,34 @@
 name,figure,value
 lane,bench_cycles,14332
-lane,bench_dependent_rate,0.4586
-lane,bench_merge_rate,0.9507
-lane,cell_area_um2,4468.35
+lane,bench_dependent_rate,0.4597
+lane,bench_merge_rate,0.9503
+lane,cell_area_um2,4426.3
 lane,core_area_um2,13130.6
 lane,die_area_um2,13650
 lane,excepted_endpoints,0
 lane,exceptions,4
-lane,hold_slack_ns,0.010492
+lane,hold_slack_ns,-0.00106
 lane,period_ns,1
-lane,power_mw,34.6714
-lane,setup_slack_ns,0.012616
-lane,synth_cells,28230
-lane,timed_endpoints,17970
-lane,wire_length_um,159892
+lane,power_mw,33.3591
+lane,setup_slack_ns,0.008752
+lane,synth_cells,28317
+lane,timed_endpoints,18034
+lane,wire_length_um,162649
 pivot,bench_cycles,14332
-pivot,bench_dependent_rate,0.4586
-pivot,bench_merge_rate,0.9507
-pivot,cell_area_um2,2071.89
+pivot,bench_dependent_rate,0.4597
+pivot,bench_merge_rate,0.9503
+pivot,cell_area_um2,2070.56
 pivot,core_area_um2,4827.44
 pivot,die_area_um2,5200
 pivot,excepted_endpoints,0
 pivot,exceptions,4
-pivot,hold_slack_ns,0.005794
+pivot,hold_slack_ns,0.007717
 pivot,period_ns,1
-pivot,power_mw,19.4867
-pivot,setup_slack_ns,0.078527
+pivot,power_mw,19.5409
+pivot,setup_slack_ns,0.075465
 pivot,synth_cells,12265
 pivot,timed_endpoints,9868
-pivot,wire_length_um,64141.1
+pivot,wire_length_um,64107.7
 row_update_engine,bench_cycles,14332
 row_update_engine,bench_dependent_rate,0.4586
 row_update_engine,bench_merge_rate,0.9507

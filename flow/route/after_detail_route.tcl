@@ -194,6 +194,9 @@ for {set round 1} {$::env(ECO_ROUNDS) > 0} {incr round} {
   # first round pads each early sink group up to the latest group's extracted
   # arrival at SS, in front of the same pad points.
   if {$round == 1 && [info exists ::env(CLOCK_BALANCE_TCL)]} {
+    # The route step reads the SDC that the flow wrote, which does not load
+    # the sign-off command's arrival procedures that the balance uses.
+    source /opt/signoff/sdc.tcl
     source $::env(CLOCK_BALANCE_TCL)
     source $::env(RESULTS_DIR)/4_clock_groups.tcl
     set pads [pad_groups $::clock_groups slow $::env(CLOCK_PAD_BUFFER) "eco round 1 clock" extracted]
