@@ -690,6 +690,36 @@ core for a partition and over the band's rows for the top.
      -
      -
      -
+   * - r18
+     - 2026-12-26
+     - ``3f6220e``
+     - lane
+     - final (signoff)
+     - +8.8
+     - 0
+     - +109.0
+     - 0
+     - 5.5 (FF)
+     - 0
+     - 0
+     -
+     - 4,427
+     - 52.1%
+   * - r18
+     - 2026-12-26
+     - ``2fe819a``
+     - pivot
+     - final (signoff)
+     - +75.5
+     - 0
+     - +168.5
+     - 0
+     - 7.7 (FF)
+     - 0
+     - 0
+     -
+     - 2,071
+     - 52.4%
 
 The r02 netlists are the latest synthesis of r01 (lane 28,580 cells, pivot
 partition 12,164, top 37,221), to which the floorplan adds scan flops, taps and
@@ -743,6 +773,10 @@ Records:
   frozen table, and its own checks on placed stand-ins and bad inputs.
 - ``r17_ceded_handoff_ir.rst``: hand-off rules and the IR check over the levels
   for the ceded revision, tried on stand-ins; the final stage of either top
-  stops at its Liberty views since the views are merged at two input edges.
+  stopped at its Liberty views since the views are merged at two input edges
+  (fixed in ``2fe819a``).
+- ``r18_closure_rebuild.rst``: every level rebuilt on the RTL revision (fill
+  and tag registers, lane holds) and the closure flow changes; both partitions
+  pass sign-off, and the top's rebuild is recorded to the stage it reached.
 
 The pictures in ``pictures/`` are written by ``scripts/layout_picture.py``.

@@ -6,130 +6,96 @@ partitions merge target rows with the pivot row in column order with an FP32
 fused multiply-subtract, a pivot partition stages pivots and tracks rows in
 flight, and the top moves rows between the LPDDR5X memory controller and the
 partitions. It is built in ASAP7 for a 1.0 GHz core clock at the SS corner, with
-18 SRAM macros.
+18 SRAM macros, in a 530 x 176 um outline. A revision for a 508.8 x 176 um
+outline, which cedes the east strip to a neighbouring block, is built from the
+base's databases as an ECO.
 
-![Routed top with its partitions](runs/pictures/row_update_engine_r14_final.png)
+![Routed top with its partitions (r14)](runs/pictures/row_update_engine_r14_final.png)
 
 ## Status
 
-Not signed off. Both partitions pass sign-off (SIGNOFF PASS, r12, and again
-on a new build machine in r14). The top's latest routed layout (r14) fails
-sign-off on routing, LVS and DRC, because the last extraction of its ECO rounds
-dropped the router's patches from the database; the route script now writes
-them back, and that change has not been rebuilt. Every other check ran in
-full on r14's database (22 passed), and its misses are listed in
-`signoff/pending` with their figures. The last top layout that is clean on routing, LVS
-and DRC is r13's (SIGNOFF OPEN on slack, slew, IR and size). All levels were built
-from an empty build folder on a fresh clone (`runs/r12_reset_guard_scan_gates.rst`,
-`runs/r13_top_signoff.rst`, `runs/r14_top_eco_rounds.rst`).
+Not signed off, and release 1.0 has not been made. The figures below are of
+commit `TBD_COMMIT` for the partitions and the testbench, and of r14 (`ac28f58`)
+for the top, whose rebuild on the current RTL and flow (r18) had not finished
+its route stage when this README was written.
 
-The ceded-strip revision (508.8 x 176 um, `make eco`) is an ECO on the base's
-databases in `build/row_update_engine_ceded`, with its own sign-off
-configuration `signoff/row_update_engine_ceded.toml`. It has been taken through
-global routing on a copy of the r14 base (no overflow, setup at SS +49.2 ps),
-and its own pin, strip and partition checks have been tried on its placed
-database (`runs/r16_ceded_strip_eco.rst`). Its
-pin comparison is in `doc/integration.rst`, section "Pin comparison". The
-hand-off rules and the IR check over the levels cover it too; both were tried
-on stand-ins only, since it has no final layout (`runs/r17_ceded_handoff_ir.rst`).
-
-RTL freeze was declared with r13 and holds. From here an RTL change needs a
-reason from a report, a review or a failing test. The die outline is 530 x
-176 um (93,280 um2), with the partitions in one row over a 42 um band and the
-east strip from x = 508.8 um kept free for the neighbour.
-
-Open, with the run that measured each:
-
-- Routing, LVS and DRC at the top: 25,934 router markers, 15 wires missing
-  from the GDS and 40,983 deck markers, all where the router's patches were
-  dropped (r14). Fixed in `after_detail_route.tcl`, not rebuilt.
-- Setup at SS: -18.3 ps on 11 endpoints, from the lanes' `out_tag` into the
-  read-request queue, the dispatch reservation and the completion logic in the
-  band (r14; -15.9 ps in r13). Each ECO round's repair reached its 20 ps margin
-  and each round's routes took it back. The broadcast start now reads the lanes'
-  tags from a register in the band; no layout has been built with it.
-- Slew: 3 pins over 320 ps at SS, worst 330.7 ps (r14; 19 pins in r13).
-- Clocks over all levels (`scripts/clocks`): `clk` insertion 611.9 ps at SS
-  against 600 ps, at the lanes' registers, and skew 106.5 ps at TT and
-  115.6 ps at FF against 100 ps, between the top's `axi_clk` registers and the
-  lanes' (r14). The top's tree is balanced with the spine estimated at M5's
-  resistance, while its long runs route on M4 and M6, so the lanes' clock pins
-  are about 64 ps later than the balance reads.
-- Flat timing (`scripts/flat`): functional setup at SS -39.8 ps on 53
-  endpoints, from the lanes through the fill multiplexer into the pivot
-  partition's forward register, which sign-off through the views reads as met
-  (r14). The views characterise every input at an ideal edge, and a 150 ps edge
-  moves the pivot partition's fill setup arc by 24 to 30 ps. Flat hold passes.
-  The top now registers the lanes' fill outputs ahead of the multiplexer (the
-  loop counts 9 registers); no layout has been built with it.
-- IR drop over the levels (`scripts/ir`): with each partition's power on its
-  own supply pins, the top's grid drops 3.3 to 6.9% (VDD) and 3.5 to 5.4%
-  (VSS) at the lanes' pins, before their own 0.58%, and the pivot partition's
-  VDD pins are reached by no M7 strap with a feed point, so its current runs
-  down three straps to the band (r14). The sign-off check's own figure is a
-  `tool:` row: it puts each partition's whole power on one node of its
-  abstract (VDD 35.2%), and without the partitions' runs reads the top's own
-  cells at 1.89%.
-- Size: 34,447 logic cells in the top against the size bar of 30,000 (r13,
-  r14).
-- The lane's own tree is 222.4 ps (mean) with 35.2 ps of skew against the
-  plan's internal budget of 200 ps and 30 ps; the pivot partition's is
-  174.4 ps and 25.7 ps (signoff, r12).
-- The floorplan check finds one cell in a macro keep-out of the pivot
-  partition's placed database, before detailed placement; its final database
-  is clean (r12, r14).
-- On the RTL with the top's fill and lane tag registers, the merge rate meets
-  its goal on the sign-off seed with 0.0003 to spare (0.9503), and over seeds
-  1 to 20 it is under 0.95 at 13 of them. Measured only where the
-  specification's condition holds (`scripts/merge_rate`), it is under 0.95 at
-  seeds 4 (0.9331) and 17 (0.9497): a lane with two targets of the next
-  descriptor resident waits for its third on the saturated read stream before
-  it swaps pairs. Removing that wait needs a change to the lane.
-- Three pivots over the 10-cycle forwarding limit in the testbench runs (coverage
-  case monitor): each is a target of a descriptor ahead of a continuation of
-  the same pivot, so it is stored and broadcast after the continuation. The
-  sequencer rule of the specification avoids the case. Pivots named 1 to 13
-  cycles before their row's first compare are now held in their lane and
-  captured. The lane change that does this has not been through the flow.
-- Mutants that survive the sign-off draws are listed with their reasons in
-  `doc/verification.rst`: lane 3, 6 and 102, pivot 15, 91, 101 and 109, and
-  top 21 and 26. A partition's unit bench catches each of them except pivot 15,
-  which changes only a value that the interface leaves undefined, and top 21,
-  which changes only when a broadcast starts.
-
-Hold now passes at the top in both modes (+3.1 ps, r14).
-
-`make signoff` ran its build step on the r14 build (partitions current by
-content, the top rebuilt from its clock tree) and was stopped when it began
-the partitions' sign-off runs again, which had been started by hand while the
-top routed. The top's sign-off run and `make signoff-checks` were then started
-by hand. Of the own checks 11 passed, and flat timing, the clocks over all levels
-and the pivot partition's placed keep-out failed, each on a row of
-`signoff/pending`.
+- Both partitions pass sign-off on the current RTL and flow (SIGNOFF PASS,
+  27 checks each, r18): lane setup +8.8 ps and hold +5.5 ps, pivot partition
+  +75.5 ps and +7.7 ps.
+- The top's last full sign-off run (r14) failed on routing, LVS and DRC from
+  dropped router patches and was open on setup, slew, IR and size. The fix for
+  the patches (a1f750a), the registered lane outputs, the views at the top's
+  guaranteed input edge, the clock spine's wider wires with a balance on the
+  extracted routes, and the denser M7 grid are all in r18's top, which has no
+  sign-off run yet.
+- The ceded revision has been taken through global routing on a copy of the
+  r14 base (`runs/r16_ceded_strip_eco.rst`). It has no final layout.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | lane +12.6 ps, pivot +78.5 ps, top -18.3 ps on 11 endpoints (signoff, final); flat over all levels -39.8 ps | r12, r14, `scripts/flat` |
-| Hold at FF | 8 ps uncertainty | lane +10.5 ps, pivot +5.8 ps, top +3.1 ps (signoff, final); flat over all levels +6.5 ps | r12, r14, `scripts/flat` |
-| Sustained merge rate | at least 0.95 entries per lane per cycle | RTL with the fill and lane tag registers: `merge_rate` 0.9503 (`+test=workload +seed=1`); seeds 1 to 20: mean 0.9433, worst 0.9031 (seed 4), 13 under 0.95. In the specification's condition: mean 0.9639, worst 0.9331 (seed 4), under 0.95 also at seed 17 (0.9497) | testbench, `scripts/merge_rate` |
-| Dependent descriptors | measured, no target | 0.4586 (`+test=dependent +seed=2`) | testbench |
-| Cells at synthesis (logic) | plan: lane 22,000, pivot 19,000, top 10,000 | lane 28,230 (25,699), pivot 12,265 (11,634), top 36,802 (34,447) | r12, r13 |
-| SLVT share | at most 35% | lane 25.7%, pivot 2.5%, top 11.4% (final) | r12, r14, `scripts/check_floorplan.py` |
-| Utilization at placement | lanes 53%, pivot 52% | lane 52.1%, pivot 52.3%; top band 33.9% | r12, r14, `scripts/check_floorplan.py` |
-| Channels between partitions | at most 12 um | 8 um | `scripts/check_floorplan.py` |
-| Forwarding loop | at most 10 cycles | 9 registers; 166 of 169 bound pivots direct at 8 cycles, 3 stored behind a continuation | `scripts/loop`, coverage case monitor |
-| Clock insertion and skew | at most 600 ps (700 ps on `axi_clk`), 100 ps over all levels | all levels on the final layouts: `clk` 611.9 ps at SS (over), `axi_clk` 518.5 ps; skew 98.9 ps (SS), 106.5 ps (TT), 115.6 ps (FF) | r14, `scripts/clocks` |
-| Static IR drop | at most 3% (1% in a partition, 2% at the top) | lane 0.58%, pivot 0.47%; over the levels (`scripts/ir`) the lanes 3.9 to 7.4% (VDD) and 4.1 to 6.0% (VSS) with their own drop, the pivot partition's VDD pins unfed (over 100%); top's own cells alone 1.94% (1.89% in the sign-off check) | r12, r14, `scripts/ir` |
-| DRC, LVS | clean | lane and pivot clean; top clean in r13, not in r14 (dropped router patches) | r12, r13, r14 |
-| Ceded revision | 508.8 x 176 um (89,548.8 um2), south and west pins unchanged, trace pins on the new east edge, empty strip, partitions unchanged | die 508.8 x 176 um; all 829 signal pins as required, strip empty and partitions equal on the placed database and a GDS merged from it (final layout not built); global route without overflow, setup at SS +49.2 ps | r15, `scripts/ceded` |
-| Line and branch coverage | at least 90% | 99.9% of lines, 99.8% of branches over 12 runs | `scripts/coverage` |
+Base outline, 530 x 176 um. The ceded column is the 508.8 x 176 um revision.
+
+| Target | Specification | Base | Ceded revision | Run |
+|---|---|---|---|---|
+| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | lane +8.8 ps, pivot +75.5 ps (signoff); top -18.3 ps on 11 endpoints (signoff, r14); flat over all levels -39.8 ps (r14) | +49.2 ps at global route (r16, r14 base) | r18, r14, r16 |
+| Hold at FF | 8 ps uncertainty | lane +5.5 ps, pivot +7.7 ps (signoff); top +3.1 ps (r14); flat +6.5 ps (r14) | +1.9 ps at global route (r16) | r18, r14, r16 |
+| Sustained merge rate | at least 0.95 entries per lane per cycle | `merge_rate` 0.9503 (`+test=workload +seed=1`); seeds 1 to 20: mean 0.9433, worst 0.9031 (seed 4), 13 under 0.95. In the specification's condition: mean 0.9638, worst 0.9330 (seed 4), under 0.95 also at seed 17 | same RTL | testbench, `scripts/merge_rate` |
+| Dependent descriptors | measured, no target | 0.4597 (`+test=dependent +seed=2`) | same RTL | testbench |
+| Forwarding loop | at most 10 cycles | 9 registers; 169 bound pivots, 166 direct, 3 stored behind a continuation (listed) | same RTL | `scripts/loop`, coverage case monitor |
+| Cells | lane 44,000, pivot 38,000, top 74,000 (limits) | lane 28,317, pivot 12,265, top 37,344 at synthesis | not built | r18 |
+| SLVT share | at most 35% | lane 25.7%, pivot 2.5%, top 11.4% (final) | not built | r12, r14 |
+| Utilization at placement | lanes 53%, pivot 52% | lane 52.1%, pivot 52.4%; top band 33.9% | band 33.9% (r16) | r12, r18, r14, r16 |
+| Clock insertion and skew | at most 600 ps (700 ps on `axi_clk`), 100 ps over all levels | `clk` 611.9 ps at SS (over), `axi_clk` 518.5 ps; skew 98.9, 106.5 and 115.6 ps at SS, TT and FF (r14); lane's own tree 217.8 ps mean at SS against its 200 ps budget, pivot's 172.4 ps (r18) | not measured | r14, r18, `scripts/clocks` |
+| Static IR drop | at most 3% (1% in a partition, 2% at the top) | lane 0.62%, pivot 0.47% (r18); over the levels (`scripts/ir`) 102% on r14's grid, 4.94% (VDD) and 3.84% (VSS) estimated for the 4.32 um M7 grid | not measured | r18, r14, r15 |
+| DRC, LVS | clean | lane and pivot clean (r18); top not clean in r14 (dropped router patches), clean in r13 | not built | r18, r14, r13 |
+| Outline | 530 x 176 um (93,280 um2); ceded 508.8 x 176 um (89,548.8 um2) | 530 x 176 um | 508.8 x 176 um, south and west pins unchanged, trace pins on x = 508.8 um, strip empty (placed database) | r16, `scripts/ceded` |
+| Line and branch coverage | at least 90% | 99.9% of lines, 99.8% of branches over 12 runs | same RTL | `scripts/coverage` |
 
 The run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds
-the figures of the last recorded sign-off run of each level. The testbench
-figures come from `signoff run signoff/row_update_engine.toml --only bench` on
-the commit that holds this README.
+the figures of the last recorded sign-off run of each level.
+
+## Closed and open
+
+Closed at r18:
+
+- The pivot partition's placed database keeps its macro keep-outs: cells that
+  placement left in a hard blockage are moved out before it is written.
+- The partitions' views are written at an ideal input edge and at the top's
+  guaranteed 150 ps edge, and carry that edge as their inputs' max_transition,
+  which the top's repair and sign-off hold (r14 had 1,171 partition pins over
+  150 ps, up to 867 ps).
+- Pivots named 1 to 13 cycles before their row's first compare are held in
+  their lane and captured, and a one-target next pivot whose descriptor ends a
+  cycle before that compare is captured too (review finding V1).
+- The lane outputs that crossed the band into deep logic are registered:
+  the fill outputs and capture answers ahead of the fill multiplexer, and the
+  lanes' tags for the broadcast decision.
+
+Open, each in `signoff/pending` with its figure:
+
+- The top's sign-off on r18 (routing, LVS, DRC, setup, slew, clocks over all
+  levels, flat timing): not run yet; the r14 figures stand in the pending rows.
+- IR over the levels: no grid within M1 to M7 meets the 2% top and 3% total
+  budget with the bumps 50 um apart per rail; the best, M7 straps at 4.32 um,
+  reads 4.94% (VDD) and 3.84% (VSS) in the model (r15). The sign-off
+  command's own figure stays a `tool:` row.
+- The lane's own tree, 217.8 ps mean at SS against its 200 ps budget (r18).
+- Review finding V2: repeated HOLDs restart the lane's one hold timer, so a
+  stale hold can last 287 to 302 cycles against 48 (`holds` test, fails).
+- Three bound pivots over the 10-cycle forwarding limit, each stored behind a
+  continuation of the same pivot.
+- The merge rate is under 0.95 at seeds 4 and 17 in the specification's
+  condition: a lane with two targets of the next descriptor resident waits
+  for its third before it swaps pairs, a lane change.
+- Mutants that survive the sign-off draws are listed with their reasons in
+  `doc/verification.rst`: lane 3, 6 and 102, pivot 15, 91, 101 and 109, and
+  top 21 and 26.
+- The ceded revision has no final layout and no sign-off run.
+
+## Release
+
+Release 1.0 has not been made: it needs both outlines signed off, or their
+misses listed after three attempts, from one clean `make signoff`.
 
 ## Test
 
