@@ -605,9 +605,10 @@ r13 and r14:
   ``out_tag`` into the read-request and dispatch logic (r14). Flat timing over
   all levels reads -39.8 ps on 53 endpoints from the lanes through the fill
   multiplexer into the pivot partition, which the partitions' Liberty views
-  read as met, because they characterise every input at an ideal edge (r14).
-  The top now registers both paths in the band. No layout has been built
-  with that change yet.
+  read as met, because they characterised every input at an ideal edge (r14).
+  The top now registers both paths in the band, and the partitions' views are
+  written at the top's guaranteed 150 ps edge (r18). The top's r18 layout had
+  no sign-off run at this commit.
 - Slew over 320 ps on 3 pins at SS, worst 330.7 ps (r14).
 - The r14 layout of the top fails routing, LVS and DRC where the router's
   patches were dropped. The route script now writes them back, and that has not
@@ -617,22 +618,19 @@ r13 and r14:
   drop, and the pivot partition's ``VDD`` pins are reached by no fed strap. The
   M7 straps at 4.32 um read 4.94% and 3.84% at the top's grid on a regridded
   copy (r15), and no database has been built with them.
-- The top holds 34,447 logic cells against its size bar of 30,000 (r13, r14).
-- The final stage of either top cannot write its Liberty views at this commit.
-  The views are merged from models at an ideal and at a 150 ps input edge, and
-  the merge accepts no combinational arc that moves with the edge, while the
-  top's ``scan_en`` to ``scan_out[9]`` arc moves by 38.6 ps (r17). The top's
-  hand-off views of r14 were written before that merge.
+- The top's Liberty views are merged from models at an ideal and at a 150 ps
+  input edge, like the partitions'. They therefore carry a max_transition of
+  150 ps on every constrained input, which the chip's drivers must meet.
 - Performance seen by the chip: the merge rate is under 0.95 at some workload
-  seeds (worst 0.9331 at seed 4 in the specification's condition), and pivots
-  whose descriptor arrives 1 to 13 cycles before their row's first compare
-  reach the lanes 71 to 94 cycles later instead of within 10. The sequencer
-  rule of the specification avoids the second case.
+  seeds (worst 0.9330 at seed 4 in the specification's condition). Three of the
+  169 pivots that the forwarding limit binds in the testbench runs are stored
+  behind a continuation of the same pivot and miss it. The sequencer rule of
+  the specification avoids that case. A descriptor whose pivot row is named
+  again by rejected descriptors can hold that row's lane longer than 48 cycles
+  (review finding V2).
 
-Inside the block, and not seen at its boundary: the lane's own tree is 222.4 ps
-with 35.2 ps of skew against the plan's 200 ps and 30 ps, and one cell lies in a
-macro keep-out of the pivot partition's placed database (its final database is
-clean).
+Inside the block, and not seen at its boundary: the lane's own tree reaches its
+port registers at 217.8 ps mean at SS against the plan's 200 ps (r18).
 
 The ceded revision's own items:
 
