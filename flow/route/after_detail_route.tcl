@@ -199,7 +199,31 @@ for {set round 1} {$::env(ECO_ROUNDS) > 0} {incr round} {
     source /opt/signoff/sdc.tcl
     source $::env(CLOCK_BALANCE_TCL)
     source $::env(RESULTS_DIR)/4_clock_groups.tcl
-    set pads [pad_groups $::clock_groups slow $::env(CLOCK_PAD_BUFFER) "eco round 1 clock" extracted]
+    # The pads' new nets have no extracted parasitics, so arrivals read after
+    # an insertion are wrong, and an iterated padding ran away (u_lane2 took 25
+    # pads, 829.6 ps against a target of 512.5 ps). Each group is padded once,
+    # at the pad's delay that the tree step measured, and by at most
+    # CLOCK_ECO_PADS.
+    set arrivals {}
+    set target 0.0
+    dict for {group loads} $::clock_groups {
+      dict set arrivals $group [group_arrival $group slow]
+      set target [expr {max($target, [dict get $arrivals $group])}]
+    }
+    set pads 0
+    dict for {group loads} $::clock_groups {
+      set arrival [dict get $arrivals $group]
+      set count [expr {min($::env(CLOCK_ECO_PADS), int(round(($target - $arrival) / 14e-12)))}]
+      for {set i 0} {$i < $count} {incr i} {
+        set iterm [sta::sta_to_db_pin [lindex [get_pins [lindex $loads 0]] 0]]
+        set location [lmap value [[$iterm getInst] getLocation] {ord::dbu_to_microns $value}]
+        insert_buffer -buffer_cell $::env(CLOCK_PAD_BUFFER) -net [[$iterm getNet] getName] -load_pins [get_pins $loads] \
+          -location $location -buffer_name clock_pad_ -net_name clock_pad_net_
+      }
+      incr pads [expr {max(0, $count)}]
+      puts [format "eco round 1 clock: %-8s %.1f ps at slow against %.1f ps, %d pads" $group \
+        [expr {$arrival * 1e12}] [expr {$target * 1e12}] [expr {max(0, $count)}]]
+    }
     puts "eco round 1: $pads clock pads on the extracted routes"
   }
   puts "eco round $round: [upsize_slew_drivers $block] slew drivers upsized"

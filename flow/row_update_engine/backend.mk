@@ -63,11 +63,13 @@ export SKIP_ANTENNA_REPAIR = 1
 # sign-off's.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/route/after_detail_route.tcl
 # In r13 the second round's repairs were routed but not timed again, and left
-# -15.9 ps of setup at SS and -6.5 ps of hold at FF. Up to three rounds now
-# run, each after an extraction, and a last extraction times what the third
-# routed. Routing a round's repairs moved setup by up to 29 ps and hold by
-# about 12 ps (r13), hence the margins.
-export ECO_ROUNDS ?= 3
+# -15.9 ps of setup at SS and -6.5 ps of hold at FF. Every round now runs
+# after an extraction, and a last extraction times what the last one routed.
+# Routing a round's repairs moved setup by up to 29 ps and hold by about 12 ps
+# (r13), hence the margins. With the lane outputs registered, the first
+# extraction read +7.1 ps of setup and -6.2 ps of hold (r18, against -38.0 and
+# -18.5 ps in r14), so two rounds are allowed.
+export ECO_ROUNDS ?= 2
 export ECO_SETUP_MARGIN = 20
 export ECO_HOLD_MARGIN = 10
 # The buffer that takes the farther half of a wire-limited net's loads.
@@ -75,6 +77,9 @@ export ECO_SPLIT_BUFFER = BUFx6f
 # The SDC's 8 ps, and 6 ps more at the partitions' clock pins, since hold
 # inside a block read 4 to 6 ps worse in flat timing than alone.
 export PARTITION_HOLD_UNCERTAINTY = 14
+# At most this many pads for one sink group in the balance on the extracted
+# routes, about 56 ps.
+export CLOCK_ECO_PADS = 4
 
 # FINAL
 # The partitions' routed layouts are merged into the top's GDS.
