@@ -43,8 +43,8 @@ Base outline, 530 x 176 um. The ceded column is the 508.8 x 176 um revision.
 | Dependent descriptors | measured, no target | 0.4597 (`+test=dependent +seed=2`) | same RTL | testbench |
 | Forwarding loop | at most 10 cycles | 9 registers; 169 bound pivots, 166 direct, 3 stored behind a continuation (listed) | same RTL | `scripts/loop`, coverage case monitor |
 | Cells | lane 44,000, pivot 38,000, top 74,000 (limits) | lane 28,317, pivot 12,265, top 37,344 at synthesis | not built | r18 |
-| SLVT share | at most 35% | lane 25.7%, pivot 2.5%, top 11.4% (final) | not built | r12, r14 |
-| Utilization at placement | lanes 53%, pivot 52% | lane 52.1%, pivot 52.4%; top band 33.9% | band 33.9% (r16) | r12, r18, r14, r16 |
+| SLVT share | at most 35% | lane 24.7%, pivot 2.6% (final, r18); top 11.4% (final, r14) | not built | r18, r14 |
+| Utilization at placement | lanes 53%, pivot 52% | lane 52.2%, pivot 52.4% (r18); top band 33.9% (r14) | band 33.9% (r16) | r18, r14, r16 |
 | Clock insertion and skew | at most 600 ps (700 ps on `axi_clk`), 100 ps over all levels | `clk` 611.9 ps at SS (over), `axi_clk` 518.5 ps; skew 98.9, 106.5 and 115.6 ps at SS, TT and FF (r14); lane's own tree 217.8 ps mean at SS against its 200 ps budget, pivot's 172.4 ps (r18) | not measured | r14, r18, `scripts/clocks` |
 | Static IR drop | at most 3% (1% in a partition, 2% at the top) | lane 0.62%, pivot 0.47% (r18); over the levels (`scripts/ir`) 102% on r14's grid, 4.94% (VDD) and 3.84% (VSS) estimated for the 4.32 um M7 grid | not measured | r18, r14, r15 |
 | DRC, LVS | clean | lane and pivot clean (r18); top not clean in r14 (dropped router patches), clean in r13 | not built | r18, r14, r13 |
