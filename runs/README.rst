@@ -704,7 +704,7 @@ core for a partition and over the band's rows for the top.
      - 0
      -
      - 4,427
-     - 52.1%
+     - 52.2%
    * - r18
      - 2026-12-26
      - ``2fe819a``
