@@ -118,6 +118,7 @@ chains, and runs the mutants of the top.
 - Verilator and Icarus Verilog
 - OpenSTA (`sta`), for flat timing across the levels
 - KLayout and its Python module, for the layout pictures
+- NumPy, for the IR check over the levels (`scripts/ir`)
 - rumur, for the protocol models (`make model`)
 - the installed `signoff` command, which is the project's sign-off
 
