@@ -14,22 +14,30 @@ base's databases as an ECO.
 
 ## Status
 
-Not signed off, and release 1.0 has not been made. The figures below are of
-commit `TBD_COMMIT` for the partitions and the testbench, and of r14 (`ac28f58`)
-for the top, whose rebuild on the current RTL and flow (r18) had not finished
-its route stage when this README was written.
+Not signed off, and release 1.0 has not been made. The partitions' figures below are of
+r18 (lane at `3f6220e`, pivot partition at `2fe819a`), the testbench figures of
+the commit that holds this README, and the top's sign-off figures of r14
+(`ac28f58`). The top's rebuild on the current RTL and flow (r18) was in its
+route stage, in the second ECO round, when this README was written, and it has
+no sign-off run.
 
 - Both partitions pass sign-off on the current RTL and flow (SIGNOFF PASS,
   27 checks each, r18): lane setup +8.8 ps and hold +5.5 ps, pivot partition
   +75.5 ps and +7.7 ps.
+- The top's r18 route stage read setup +7.1 ps and hold -6.2 ps on its first
+  extraction and +28.1 ps and +4.0 ps after the first ECO round (r14: -38.0
+  and -18.5 ps, then -36.9 and -8.3 ps). With the spine at double width and
+  spacing the lanes' extracted clock arrival is 12 to 17 ps after the
+  balance's estimate (r14: about 64 ps).
 - The top's last full sign-off run (r14) failed on routing, LVS and DRC from
-  dropped router patches and was open on setup, slew, IR and size. The fix for
-  the patches (a1f750a), the registered lane outputs, the views at the top's
-  guaranteed input edge, the clock spine's wider wires with a balance on the
-  extracted routes, and the denser M7 grid are all in r18's top, which has no
-  sign-off run yet.
-- The ceded revision has been taken through global routing on a copy of the
-  r14 base (`runs/r16_ceded_strip_eco.rst`). It has no final layout.
+  dropped router patches and was open on setup, slew and IR. The patch fix,
+  the registered lane outputs, the views at the top's guaranteed input edge,
+  the spine's wider wires with the balance on the extracted routes and the
+  denser M7 grid are all in r18's top, which has no sign-off run yet, so the
+  r14 rows in `signoff/pending` stand.
+- The ceded revision has been taken through global routing on the r18 base
+  (no overflow, setup at SS +47.0 ps, r18) and on a copy of the r14 base
+  (`runs/r16_ceded_strip_eco.rst`). It has no final layout.
 
 ## Targets and results
 
@@ -37,8 +45,8 @@ Base outline, 530 x 176 um. The ceded column is the 508.8 x 176 um revision.
 
 | Target | Specification | Base | Ceded revision | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | lane +8.8 ps, pivot +75.5 ps (signoff); top -18.3 ps on 11 endpoints (signoff, r14); flat over all levels -39.8 ps (r14) | +49.2 ps at global route (r16, r14 base) | r18, r14, r16 |
-| Hold at FF | 8 ps uncertainty | lane +5.5 ps, pivot +7.7 ps (signoff); top +3.1 ps (r14); flat +6.5 ps (r14) | +1.9 ps at global route (r16) | r18, r14, r16 |
+| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | lane +8.8 ps, pivot +75.5 ps (signoff); top -18.3 ps on 11 endpoints (signoff, r14); flat over all levels -39.8 ps (r14) | +47.0 ps at global route on the r18 base (r18); +49.2 ps on r14's (r16) | r18, r14, r16 |
+| Hold at FF | 8 ps uncertainty | lane +5.5 ps, pivot +7.7 ps (signoff); top +3.1 ps (r14); flat +6.5 ps (r14) | +3.9 ps at global route (r18) | r18, r14, r16 |
 | Sustained merge rate | at least 0.95 entries per lane per cycle | `merge_rate` 0.9503 (`+test=workload +seed=1`); seeds 1 to 20: mean 0.9433, worst 0.9031 (seed 4), 13 under 0.95. In the specification's condition: mean 0.9638, worst 0.9330 (seed 4), under 0.95 also at seed 17 | same RTL | testbench, `scripts/merge_rate` |
 | Dependent descriptors | measured, no target | 0.4597 (`+test=dependent +seed=2`) | same RTL | testbench |
 | Forwarding loop | at most 10 cycles | 9 registers; 169 bound pivots, 166 direct, 3 stored behind a continuation (listed) | same RTL | `scripts/loop`, coverage case monitor |
