@@ -18,15 +18,16 @@ Not signed off, and release 1.0 has not been made. The partitions' figures below
 r18 (lane at `3f6220e`, pivot partition at `2fe819a`), the testbench figures of
 the commit that holds this README, and the top's sign-off figures of r14
 (`ac28f58`). The top's rebuild on the current RTL and flow (r18) was in its
-route stage, in the second ECO round, when this README was written, and it has
-no sign-off run.
+route stage, in its last detailed route after two ECO rounds, when this
+README was written, and it has no final stage or sign-off run.
 
 - Both partitions pass sign-off on the current RTL and flow (SIGNOFF PASS,
   27 checks each, r18): lane setup +8.8 ps and hold +5.5 ps, pivot partition
   +75.5 ps and +7.7 ps.
 - The top's r18 route stage read setup +7.1 ps and hold -6.2 ps on its first
-  extraction and +28.1 ps and +4.0 ps after the first ECO round (r14: -38.0
-  and -18.5 ps, then -36.9 and -8.3 ps). With the spine at double width and
+  extraction, +28.1 ps and +4.0 ps after the first ECO round and +31.1 ps and
+  +8.4 ps after the second, with 4 pins over the slew limit (r14: -38.0 and
+  -18.5 ps at first, -18.3 and +8.7 ps at the end). With the spine at double width and
   spacing the lanes' extracted clock arrival is 12 to 17 ps after the
   balance's estimate (r14: about 64 ps).
 - The top's last full sign-off run (r14) failed on routing, LVS and DRC from
