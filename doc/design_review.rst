@@ -441,11 +441,16 @@ check an earlier form of a repair than the rule adopted, the row says so.
        its own target) extend an older hold: the row waits 287 and 302 cycles
        longer than with one HOLD (seeds 21 and 22). Found by the same review.
      - medium
-     - Not fixed in this build. The fix gives each slot and plan record a hold
-       age of its own, so a hold ends 48 cycles after its own HOLD, and
-       changes the lane.
-     - ``holds`` test, the rejected-HOLD case: fails, run by ``make signoff``
-       as the own check ``holds`` and listed in ``signoff/pending``.
+     - Each slot of the lane's context and each plan record of its merge
+       counts its own hold age from the HOLD that held it, and a HOLD that
+       finds its row already held does not restart the count. The lane's one
+       timer and its ``hold_end`` pulse are gone. With twelve rejected
+       descriptors the row's first write now comes 10 cycles earlier (seed 21)
+       and 21 cycles later (seed 22) than with one. The workload's
+       ``merge_rate`` stays 0.9503 at seed 1.
+     - ``holds`` test, the rejected-HOLD case: fails before the change (287
+       and 302 cycles over one HOLD), passes after it at seeds 21 and 22; run
+       by ``make signoff`` as the own check ``holds``.
 
 Merge-rate and timing changes
 -----------------------------

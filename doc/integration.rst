@@ -622,12 +622,10 @@ r13 and r14:
   input edge, like the partitions'. They therefore carry a max_transition of
   150 ps on every constrained input, which the chip's drivers must meet.
 - Performance seen by the chip: the merge rate is under 0.95 at some workload
-  seeds (worst 0.9330 at seed 4 in the specification's condition). Three of the
+  seeds (worst 0.9332 at seed 4 in the specification's condition). Three of the
   169 pivots that the forwarding limit binds in the testbench runs are stored
   behind a continuation of the same pivot and miss it. The sequencer rule of
-  the specification avoids that case. A descriptor whose pivot row is named
-  again by rejected descriptors can hold that row's lane longer than 48 cycles
-  (review finding V2).
+  the specification avoids that case.
 
 Inside the block, and not seen at its boundary: the lane's own tree reaches its
 port registers at 217.8 ps mean at SS against the plan's 200 ps (r18).

@@ -477,10 +477,13 @@ time is therefore held until its CAPTURE arrives.
   does not make its first step. Lanes without the row and rows that are not next
   are not delayed.
 - The CAPTURE of the row ends its hold, and the row then follows the capture
-  rules above. The lane ends every hold ``HOLD_CYCLES`` (48) cycles after the last
-  HOLD that found a row, so a HOLD whose CAPTURE never comes (a rejected
-  descriptor, a pivot that its lookup sends to memory or a busy capture engine) costs the lane at most
-  48 cycles, and only when no other target is left to merge. The HOLD compares
+  rules above. Each held row, in a slot or in a planned pass, counts its own
+  ``HOLD_CYCLES`` (48) cycles from the HOLD that held it and is released when
+  they run out. A HOLD that finds its row already held does not restart the
+  count. A HOLD whose CAPTURE never comes (a rejected descriptor, a pivot that
+  its lookup sends to memory or a busy capture engine) therefore delays its row
+  by at most 48 cycles, and costs the lane cycles only when no other target is
+  left to merge. Once released, the row can be held again by a later HOLD. The HOLD compares
   row ids only, so a row of the same id under another ``ROW_BASE`` can be held
   for nothing.
 - In the cycle in which a HOLD is in the lane's command register, no pass makes
@@ -667,12 +670,12 @@ from ``scripts/merge_rate`` over workload seeds 1 to 20.
      - at least 0.95
    * - ``merge_rate``
      - ``+test=workload``, seeds 1 to 20
-     - mean 0.9433, worst 0.9031 (seed 4)
+     - mean 0.9434, worst 0.9027 (seed 4)
      - 13 of the 20 seeds under 0.95
    * - rate in the condition
      - ``+test=workload +merge_monitor``, seeds 1 to 20
-     - mean 0.9639, worst 0.9331 (seed 4)
-     - seed 4 (0.9331) and seed 17 (0.9497) under 0.95; seed 1 0.9701
+     - mean 0.9637, worst 0.9332 (seed 4)
+     - seed 4 (0.9332) and seed 17 (0.9498) under 0.95; seed 1 0.9700
    * - ``dependent_rate``
      - ``+test=dependent +seed=2``
      - 0.4586

@@ -300,7 +300,8 @@ seeds 2, 3 and 20, the first at cycle 4404 of seed 2. In each of them one
 lane's registered tag still showed the descriptor before the previous one.
 
 Seeds 1 to 20 (``scripts/merge_rate/run.sh`` on the RTL with the top's fill and
-lane tag registers, design review rows T1 and T2), shares of the lane cycles of
+lane tag registers and the lanes' own hold ages, design review rows T1, T2 and
+V2), shares of the lane cycles of
 the window, and of those in which the condition held:
 
 .. list-table::
@@ -313,25 +314,25 @@ the window, and of those in which the condition held:
      - Condition, mean
      - Seed 4
    * - merged entry
-     - 0.9433
-     - 0.9792 (9)
-     - 0.9639
-     - 0.9036
+     - 0.9435
+     - 0.9799 (9)
+     - 0.9637
+     - 0.9031
    * - load: stream busy with other lanes' rows
-     - 0.0316
-     - 0.0596 (4)
+     - 0.0314
+     - 0.0593 (4)
      - 0.0206
-     - 0.0596
+     - 0.0593
    * - load: own beats arriving
      - 0.0101
-     - 0.0192 (4)
+     - 0.0191 (4)
      - 0.0067
-     - 0.0192
+     - 0.0191
    * - pivot broadcast in progress
      - 0.0064
-     - 0.0195 (3)
-     - 0.0009
-     - 0.0049
+     - 0.0196 (3)
+     - 0.0010
+     - 0.0056
    * - pass start, first entries from the banks
      - 0.0027
      - 0.0040 (4)
@@ -339,9 +340,9 @@ the window, and of those in which the condition held:
      - 0.0040
    * - load: held for a TARGET command, a load credit, not yet requested
      - 0.0016
-     - 0.0028 (4)
+     - 0.0029 (4)
      - 0.0016
-     - 0.0028
+     - 0.0029
    * - row swap
      - 0.0015
      - 0.0023 (4)
@@ -349,7 +350,7 @@ the window, and of those in which the condition held:
      - 0.0023
    * - pivot: fill wait, slower lane, capture, last entry, starting
      - 0.0014
-     - 0.0051 (3)
+     - 0.0053 (3)
      - 0.0001
      - 0.0012
    * - pass setup after planning
@@ -360,12 +361,17 @@ the window, and of those in which the condition held:
    * - write back-pressure, multiplier, cmd_aligned, reciprocal, pivot beat
        buffer
      - 0.0006
-     - 0.0013 (7)
-     - 0.0006
+     - 0.0014 (16)
+     - 0.0007
      - 0.0011
    * - pivot broadcast waits for a registered lane tag
      - 0.0000
      - 0.0001 (3)
+     - 0
+     - 0
+   * - row held for a named pivot's capture
+     - 0.0000
+     - 0.0001 (15)
      - 0
      - 0
    * - unclassified
@@ -384,12 +390,12 @@ The registered lane tags cost little. Their class took 8 lane cycles in the
 windows of all 20 seeds (6 at seed 3 and 2 at seed 2), none of them in the
 condition, and 3 more outside the window of seed 20.
 
-Over the 20 seeds ``merge_rate`` has a mean of 0.9433 and is 0.9031 at seed 4,
-with 13 seeds under 0.95. The rate in the condition has a mean of 0.9639 and is
-0.9331 at seed 4 and 0.9497 at seed 17, the only seeds under 0.95. Seed 1, the
-sign-off run, gives 0.9503 and 0.9701. The ``merge_rate`` of every seed is the
-same as with the monitor before the registered lane tag class, because the
-monitor changes no cycle of the design.
+Over the 20 seeds ``merge_rate`` has a mean of 0.9434 and is 0.9027 at seed 4,
+with 13 seeds under 0.95. The rate in the condition has a mean of 0.9637 and is
+0.9332 at seed 4 and 0.9498 at seed 17, the only seeds under 0.95. Seed 1, the
+sign-off run, gives 0.9503 and 0.9700. Before the lanes' own hold ages the same
+runs gave 0.9433, 0.9031, 0.9639 and 0.9331 (0.9497 at seed 17), and 0.9503 at
+seed 1. The monitor changes no cycle of the design.
 
 The loads account for about three quarters of the lost cycles. In nearly all of them the
 read stream delivers a beat in every cycle, to this lane or another, so the

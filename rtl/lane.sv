@@ -108,8 +108,6 @@ module lane
   logic capture_plan_hit;
   logic hold_valid;
   logic [TARGETS_PER_LANE-1:0] hold_slot_hit;
-  logic hold_plan_hit;
-  logic hold_end;
 
   lane_context u_context (
     .clk                  (clk),
@@ -163,9 +161,7 @@ module lane
     .capture_slot_hit     (capture_slot_hit),
     .capture_plan_hit     (capture_plan_hit),
     .hold_valid           (hold_valid),
-    .hold_slot_hit        (hold_slot_hit),
-    .hold_plan_hit        (hold_plan_hit),
-    .hold_end             (hold_end)
+    .hold_slot_hit        (hold_slot_hit)
   );
 
   // LOAD
@@ -264,8 +260,6 @@ module lane
     .capture_plan_hit     (capture_plan_hit),
     .hold_valid           (hold_valid),
     .hold_slot_hit        (hold_slot_hit),
-    .hold_plan_hit        (hold_plan_hit),
-    .hold_end             (hold_end),
     .read_valid           (read_valid),
     .read_address         (read_address),
     .read_entry           (read_entry),

@@ -68,9 +68,7 @@ module lane_context
 
   // HOLD
   output logic hold_valid,
-  output logic [TARGETS_PER_LANE-1:0] hold_slot_hit,
-  input  logic hold_plan_hit,
-  output logic hold_end
+  output logic [TARGETS_PER_LANE-1:0] hold_slot_hit
 );
 
   // Assertions are judged once this module's reset has been low for
@@ -247,32 +245,17 @@ module lane_context
     end
   end
 
-  // HOLD TIMER
-  // A HOLD that finds its row unstarted, here or in a planned pass, keeps every
-  // held row from starting until the timer runs out. The bound keeps a HOLD
-  // whose CAPTURE never comes from stopping the lane.
+  // HOLD AGE
+  // Each held row counts its own HOLD_CYCLES from the HOLD that held it, and a
+  // later HOLD of a row already held does not restart its count. A single
+  // timer shared by every held row would let repeated HOLDs whose CAPTURE never
+  // comes keep an older hold for as long as they arrive.
   localparam int HOLD_W = $clog2(HOLD_CYCLES + 1);
 
-  logic [HOLD_W-1:0] hold_timer;
-  logic hold_found;
+  logic [1:0][SLOTS-1:0][HOLD_W-1:0] hold_age;
 
-  assign hold_found = (|pair_hold) || hold_plan_hit;
   assign hold_valid = hold_command;
   assign hold_slot_hit = source_pair == fill_pair ? pair_hold[fill_pair] : pair_hold[read_pair];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_timer <= '0;
-      hold_end <= 1'b0;
-    end else begin
-      if (hold_found) begin
-        hold_timer <= HOLD_W'(HOLD_CYCLES);
-      end else if (hold_timer != '0) begin
-        hold_timer <= hold_timer - 1'b1;
-      end
-      hold_end <= !hold_found && hold_timer == HOLD_W'(1);
-    end
-  end
 
   // MULTIPLIER ISSUE
   logic [SLOTS-1:0] issue_ready;
@@ -423,6 +406,7 @@ module lane_context
       row_loaded <= '0;
       captured <= '0;
       held <= '0;
+      hold_age <= '0;
       planned <= '0;
       multiplier_issued <= '0;
       multiplier_done <= '0;
@@ -464,13 +448,17 @@ module lane_context
         end
       end
 
-      // holds in either pair, ended by a capture of the row or by the timer
+      // holds in either pair, ended by a capture of the row or by its age
       for (int p = 0; p < 2; p++) begin
         for (int s = 0; s < SLOTS; s++) begin
-          if (pair_hold[p][s]) begin
+          if (pair_hold[p][s] && !held[p][s]) begin
             held[p][s] <= 1'b1;
-          end else if (pair_hit[p][s] || hold_end) begin
-            held[p][s] <= 1'b0;
+            hold_age[p][s] <= HOLD_W'(HOLD_CYCLES);
+          end else if (held[p][s]) begin
+            if (pair_hit[p][s] || hold_age[p][s] == HOLD_W'(1)) begin
+              held[p][s] <= 1'b0;
+            end
+            hold_age[p][s] <= hold_age[p][s] - 1'b1;
           end
         end
       end

@@ -44,8 +44,6 @@ module merge
   // HOLD
   input  logic hold_valid,
   input  logic [TARGETS_PER_LANE-1:0] hold_slot_hit,
-  output logic hold_plan_hit,
-  input  logic hold_end,
 
   // ROW STORE
   output logic [BANKS-1:0] read_valid,
@@ -143,7 +141,6 @@ module merge
   assign following_valid = record_valid[!head];
   assign tail = current_valid ? !head : head;
   assign capture_plan_hit = |record_hit;
-  assign hold_plan_hit = |record_hold;
 
   // A HOLD carries its row on the capture row, and only an unstarted pass
   // that is not yet captured and has no error takes it.
@@ -251,20 +248,29 @@ module merge
     end
   end
 
+  // A planned pass counts its own hold age, as a slot does in the context.
+  localparam int HOLD_W = $clog2(HOLD_CYCLES + 1);
+
   for (genvar k = 0; k < 2; k++) begin : g_record
     pass_record_t slot_record;
+    logic [HOLD_W-1:0] hold_age;
 
     always_ff @(posedge clk) begin
       if (plan_take && tail == 1'(k)) begin
         slot_record <= new_record;
+        hold_age <= HOLD_W'(HOLD_CYCLES);
       end else begin
         if (record_hit[k]) begin
           slot_record.forward <= 1'b1;
         end
-        if (record_hold[k]) begin
+        if (record_hold[k] && !slot_record.held) begin
           slot_record.held <= 1'b1;
-        end else if (record_hit[k] || hold_end) begin
-          slot_record.held <= 1'b0;
+          hold_age <= HOLD_W'(HOLD_CYCLES);
+        end else if (slot_record.held) begin
+          if (record_hit[k] || hold_age == HOLD_W'(1)) begin
+            slot_record.held <= 1'b0;
+          end
+          hold_age <= hold_age - 1'b1;
         end
       end
     end

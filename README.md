@@ -48,7 +48,7 @@ Base outline, 530 x 176 um. The ceded column is the 508.8 x 176 um revision.
 |---|---|---|---|---|
 | Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | lane +8.8 ps, pivot +75.5 ps (signoff); top -18.3 ps on 11 endpoints (signoff, r14); flat over all levels -39.8 ps (r14) | +47.0 ps at global route on the r18 base (r18); +49.2 ps on r14's (r16) | r18, r14, r16 |
 | Hold at FF | 8 ps uncertainty | lane +5.5 ps, pivot +7.7 ps (signoff); top +3.1 ps (r14); flat +6.5 ps (r14) | +3.9 ps at global route (r18) | r18, r14, r16 |
-| Sustained merge rate | at least 0.95 entries per lane per cycle | `merge_rate` 0.9503 (`+test=workload +seed=1`); seeds 1 to 20: mean 0.9433, worst 0.9031 (seed 4), 13 under 0.95. In the specification's condition: mean 0.9638, worst 0.9330 (seed 4), under 0.95 also at seed 17 | same RTL | testbench, `scripts/merge_rate` |
+| Sustained merge rate | at least 0.95 entries per lane per cycle | `merge_rate` 0.9503 (`+test=workload +seed=1`); seeds 1 to 20: mean 0.9434, worst 0.9027 (seed 4), 13 under 0.95. In the specification's condition: mean 0.9637, worst 0.9332 (seed 4), under 0.95 also at seed 17 | same RTL | testbench, `scripts/merge_rate` |
 | Dependent descriptors | measured, no target | 0.4597 (`+test=dependent +seed=2`) | same RTL | testbench |
 | Forwarding loop | at most 10 cycles | 9 registers; 169 bound pivots, 166 direct, 3 stored behind a continuation (listed) | same RTL | `scripts/loop`, coverage case monitor |
 | Cells | lane 44,000, pivot 38,000, top 74,000 (limits) | lane 28,317, pivot 12,265, top 37,344 at synthesis | not built | r18 |
@@ -76,6 +76,9 @@ Closed at r18:
 - Pivots named 1 to 13 cycles before their row's first compare are held in
   their lane and captured, and a one-target next pivot whose descriptor ends a
   cycle before that compare is captured too (review finding V1).
+- Each held row in a lane counts its own 48 cycles from the HOLD that held it,
+  so repeated HOLDs whose CAPTURE never comes no longer keep an older hold
+  (review finding V2; the `holds` test passes, RTL after r18, no layout yet).
 - The lane outputs that crossed the band into deep logic are registered:
   the fill outputs and capture answers ahead of the fill multiplexer, and the
   lanes' tags for the broadcast decision.
@@ -89,8 +92,6 @@ Open, each in `signoff/pending` with its figure:
   reads 4.94% (VDD) and 3.84% (VSS) in the model (r15). The sign-off
   command's own figure stays a `tool:` row.
 - The lane's own tree, 217.8 ps mean at SS against its 200 ps budget (r18).
-- Review finding V2: repeated HOLDs restart the lane's one hold timer, so a
-  stale hold can last 287 to 302 cycles against 48 (`holds` test, fails).
 - Three bound pivots over the 10-cycle forwarding limit, each stored behind a
   continuation of the same pivot.
 - The merge rate is under 0.95 at seeds 4 and 17 in the specification's
