@@ -48,16 +48,24 @@ proc global_route {args} {
 # CLOCK NET RULES
 # The tree's double-spacing rule left global routing unable to clear the band
 # and made it drop the rule one net at a time, 30 iterations each (GRT-0273).
-# Every net takes the default rule, which also leaves the lanes' clock pins
-# reachable between their neighbours.
+# The tree's nets take the default rule, which also leaves the lanes' clock
+# pins reachable between their neighbours. The spine's few nets keep their
+# double width and spacing (after_tree.tcl), which r18 cleared here as well.
 set cleared 0
+set kept 0
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr cleared
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} {
+    continue
   }
+  if {[$rule getName] eq "clock_spine"} {
+    incr kept
+    continue
+  }
+  $net setNonDefaultRule NULL
+  incr cleared
 }
-puts "before_global_route: $cleared nets take the default rule"
+puts "before_global_route: $cleared nets take the default rule, $kept spine nets keep theirs"
 
 # SLEW MARGIN
 # The flow's repair after global route reads SLEW_MARGIN; placement's repair
