@@ -6,12 +6,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CELL GRID
 # Rails on M1 and M2, straps on M5 and M6. The M6 straps are the partition's
-# supply pins, which the top's M7 straps land on.
+# supply pins, which the top's M7 straps land on. Over a partition they are the
+# only east-west path of the top's grid, so they take the kit's widest M6
+# (0.544 um) at half the M5 pitch, 40% of M6, which the partitions' own routing
+# hardly uses (r19).
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

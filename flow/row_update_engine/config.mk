@@ -29,6 +29,7 @@ export CEDED_FRACTION = 0.04
 export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/floorplan/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/floorplan/top_partitions.tcl
 export PDN_TCL = $(FLOW_ROOT)/flow/floorplan/top_pdn.tcl
+export POST_PDN_TCL = $(FLOW_ROOT)/flow/floorplan/top_bridges.tcl
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
