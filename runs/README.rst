@@ -778,5 +778,9 @@ Records:
 - ``r18_closure_rebuild.rst``: every level rebuilt on the RTL revision (fill
   and tag registers, lane holds) and the closure flow changes; both partitions
   pass sign-off, and the top's rebuild is recorded to the stage it reached.
+- ``r19_grid_study.rst``: the partitions' M6 supply straps and M6 bridges
+  across the channels, tried with ``pdngen`` on copies of r14's top and r18's
+  partitions. The chosen pair reads 1.52% and 1.40% at the top's grid in the
+  model of ``scripts/ir``, against 2%; not built through the flow.
 
 The pictures in ``pictures/`` are written by ``scripts/layout_picture.py``.

@@ -87,9 +87,11 @@ Open, each in `signoff/pending` with its figure:
 
 - The top's sign-off on r18 (routing, LVS, DRC, setup, slew, clocks over all
   levels, flat timing): not run yet; the r14 figures stand in the pending rows.
-- IR over the levels: no grid within M1 to M7 meets the 2% top and 3% total
-  budget with the bumps 50 um apart per rail; the best, M7 straps at 4.32 um,
-  reads 4.94% (VDD) and 3.84% (VSS) in the model (r15). The sign-off
+- IR over the levels: the r18 grid (M7 straps at 4.32 um) reads 4.94% (VDD)
+  and 3.84% (VSS) in the model (r15), against 2% at the top. The partitions'
+  M6 straps at 0.544 um every 2.7 um with M6 bridges across the channels read
+  1.52% and 1.40%, and at most 1.98% with a partition's own drop (r19). Both
+  are in the scripts, but no level has been rebuilt with them. The sign-off
   command's own figure stays a `tool:` row.
 - The lane's own tree, 217.8 ps mean at SS against its 200 ps budget (r18).
 - Three bound pivots over the 10-cycle forwarding limit, each stored behind a
