@@ -82,6 +82,8 @@ names in ``top_bridges.tcl`` changed to the renamed views, and gave the same
 supply wiring as the variant run.
 
 Each OpenROAD run used 4 threads, one at a time. A variant took 30 to 45 s.
+The driver and the chosen variant's three databases are kept in the build
+folder. The other variants' databases were deleted after their grid dump.
 
 Results
 -------
@@ -333,6 +335,9 @@ Not checked
   shape of a via as one cut, also the long cuts of V5 under 0.288 um straps,
   which makes the current partition's own drop look higher than the chosen
   one's.
+- ``pdngen`` warns of 110 M4 to M5 vias that it cannot place on an SRAM of
+  the lane (PDN-0110, at x = 17.71 um), with the current script as with the
+  chosen one. We did not look into it.
 - The bridges' abutment with the pins was not checked in LVS, and the flow's
   router may see the pins' ends as blocked. Extending the partitions' M6
   straps to their outlines would avoid the abutment inside the outline.
