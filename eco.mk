@@ -16,92 +16,31 @@ eco_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f Makefile \
 	DESIGN_CONFIG=$(CURDIR)/eco/$(1).mk WORK_HOME=$(CURDIR)/build/$(CEDED) FLOW_VARIANT=ceded \
 	FLOW_RTL='$(abspath $(filter %.sv,$(RTL)))' NUM_CORES=$(NUM_CORES_$(CEDED)) DONT_USE_CELLS='$(DONT_USE)' \
 	OPENROAD_EXE=$(OPENROAD) OPENSTA_EXE=$(OPENROAD) YOSYS_EXE=$(YOSYS)
-eco_inputs = eco/ceded.mk eco/$(1).mk $(if $(filter backend,$(1)),$(call backend_inputs,row_update_engine,$(2)),\
-	flow/common.mk flow/row_update_engine/config.mk $(call hooks,row_update_engine,$(2)))
+eco_inputs = eco/ceded.mk eco/$(1).mk $(call backend_inputs,row_update_engine,$(2))
 eco_settings = $(DONT_USE) $(TOOL_VERSIONS) $(NUM_CORES_$(CEDED))
 
-.PHONY: eco eco-floorplan eco-place eco-cts eco-global-route eco-route eco-final eco-checks clean-eco
+.PHONY: eco eco-route eco-final eco-checks clean-eco
 eco: eco-final
-eco-floorplan: build/$(CEDED)/stamps/floorplan.done
-eco-place: build/$(CEDED)/stamps/place.done build/$(CEDED)/stamps/timing.done
-eco-cts: build/$(CEDED)/stamps/cts.done
-eco-global-route: build/$(CEDED)/stamps/global_route.done
 eco-route: build/$(CEDED)/stamps/route.done
 eco-final: build/$(CEDED)/stamps/final.done
 clean-eco:
-	rm -rf $(addprefix build/$(CEDED)/,$(FLOW_OUTPUTS) cts.odb global_route.odb route.odb final.odb final.gds \
-		final_views timing_final.txt checks)
+	rm -rf $(addprefix build/$(CEDED)/,$(FLOW_OUTPUTS) route.odb final.odb final.gds final_views timing_final.txt checks)
 
-# FLOORPLAN
-# New outline, rows, tracks, taps and power grid, the trace pins on the new
-# east edge and the partitions where the base's final database has them.
-build/$(CEDED)/stamps/floorplan.hash: $(ECO_BASE_STAGE) FORCE | build
-	$(call stamp,build/row_update_engine/floorplan.odb build/row_update_engine/final.odb $(BASE_RESULTS)/2_floorplan.sdc \
-		eco/floorplan.tcl $(call eco_inputs,config,floorplan),$(eco_settings))
-
-build/$(CEDED)/stamps/floorplan.done: build/$(CEDED)/stamps/floorplan.hash $(call missing,build/$(CEDED)/floorplan.odb)
-	rm -f $(CEDED_RESULTS)/2_floorplan.odb
-	$(call eco_orfs,config) run RUN_SCRIPT=$(CURDIR)/eco/floorplan.tcl RUN_LOG_NAME_STEM=2_eco_floorplan \
-		| grep -E '^(eco_floorplan|\[ERROR|Error)'
-	cp $(CEDED_RESULTS)/2_floorplan.odb build/$(CEDED)/floorplan.odb
-	cp $< $@
-
-# PLACEMENT
-build/$(CEDED)/stamps/place.hash: build/$(CEDED)/stamps/floorplan.done FORCE
-	$(call stamp,build/$(CEDED)/floorplan.odb $(CEDED_RESULTS)/2_floorplan.sdc $(call eco_inputs,config,place),$(eco_settings))
-
-build/$(CEDED)/stamps/place.done: build/$(CEDED)/stamps/place.hash $(call missing,build/$(CEDED)/place.odb)
-	cp build/$(CEDED)/floorplan.odb $(CEDED_RESULTS)/2_floorplan.odb
-	$(call eco_orfs,config) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	cp $(CEDED_RESULTS)/3_3_place_gp.odb build/$(CEDED)/place.odb
-	cp $< $@
-
-build/$(CEDED)/stamps/timing.hash: build/$(CEDED)/stamps/place.done FORCE
-	$(call stamp,build/$(CEDED)/place.odb constraints/row_update_engine/func.sdc constraints/row_update_engine/shift.sdc \
-		flow/place/report_timing.tcl $(call eco_inputs,config,place),$(TOOL_VERSIONS) $(NUM_CORES_$(CEDED)))
-
-build/$(CEDED)/stamps/timing.done: build/$(CEDED)/stamps/timing.hash $(call missing,build/$(CEDED)/timing_place.txt)
-	rm -f build/$(CEDED)/timing_place.txt
-	for mode in func shift; do \
-		$(call eco_orfs,config) run RUN_SCRIPT=$(CURDIR)/flow/place/report_timing.tcl RUN_LOG_NAME_STEM=3_9_timing_$$mode \
-			TIMING_ODB=$(CURDIR)/build/$(CEDED)/place.odb TIMING_SDC=$(CURDIR)/constraints/row_update_engine/$$mode.sdc \
-			TIMING_MODE=$$mode TIMING_REPORT=$(CURDIR)/build/$(CEDED)/timing_place.txt > /dev/null; \
-	done
-	grep -A12 "^== " build/$(CEDED)/timing_place.txt | grep -v "^Startpoint" || true
-	cp $< $@
-
-# CLOCK TREE
-build/$(CEDED)/stamps/cts.hash: build/$(CEDED)/stamps/place.done FORCE
-	$(call stamp,build/$(CEDED)/place.odb $(CEDED_RESULTS)/2_floorplan.sdc $(call eco_inputs,backend,cts),$(eco_settings))
-
-build/$(CEDED)/stamps/cts.done: build/$(CEDED)/stamps/cts.hash $(call missing,build/$(CEDED)/cts.odb)
-	cp build/$(CEDED)/place.odb $(CEDED_RESULTS)/3_3_place_gp.odb
-	$(call eco_orfs,backend) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
-	cp $(CEDED_RESULTS)/4_cts.odb build/$(CEDED)/cts.odb
-	head -5 $(CEDED_REPORTS)/4_cts_corners.txt
-	cp $< $@
-
-# ROUTING
-# Global routing is a stage of its own, so that its overflow and timing can be
-# judged before the detailed route of about three hours.
-build/$(CEDED)/stamps/global_route.hash: build/$(CEDED)/stamps/cts.done FORCE
-	$(call stamp,build/$(CEDED)/cts.odb $(CEDED_RESULTS)/4_cts.sdc $(call eco_inputs,backend,route) \
-		flow/cts/report_corners.tcl,$(eco_settings))
-
-build/$(CEDED)/stamps/global_route.done: build/$(CEDED)/stamps/global_route.hash $(call missing,build/$(CEDED)/global_route.odb)
-	cp build/$(CEDED)/cts.odb $(CEDED_RESULTS)/4_cts.odb
-	$(call eco_orfs,backend) do-5_1_grt
-	cp $(CEDED_RESULTS)/5_1_grt.odb build/$(CEDED)/global_route.odb
-	head -5 $(CEDED_REPORTS)/5_1_grt_corners.txt
-	cp $< $@
-
-build/$(CEDED)/stamps/route.hash: build/$(CEDED)/stamps/global_route.done FORCE
-	$(call stamp,build/$(CEDED)/global_route.odb $(CEDED_RESULTS)/5_1_grt.sdc $(CEDED_RESULTS)/route.guide \
+# STRIP
+# The base's final database loses the strip: new outline, rows and end caps,
+# the grid built again, the trace pins on the new east edge, and the nets that
+# the edge touches routed again. Every other cell and wire stays as signed off.
+build/$(CEDED)/stamps/route.hash: $(ECO_BASE_STAGE) FORCE | build
+	$(call stamp,build/row_update_engine/final.odb $(BASE_RESULTS)/6_final.sdc eco/strip.tcl \
 		$(call eco_inputs,backend,route),$(eco_settings))
 
 build/$(CEDED)/stamps/route.done: build/$(CEDED)/stamps/route.hash $(call missing,build/$(CEDED)/route.odb)
-	cp build/$(CEDED)/global_route.odb $(CEDED_RESULTS)/5_1_grt.odb
-	$(call eco_orfs,backend) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	mkdir -p $(CEDED_RESULTS)
+	rm -f $(CEDED_RESULTS)/5_2_route.odb
+	cp build/row_update_engine/final.odb $(CEDED_RESULTS)/5_1_strip_base.odb
+	cp $(BASE_RESULTS)/6_final.sdc $(CEDED_RESULTS)/5_1_strip_base.sdc
+	$(call eco_orfs,backend) run RUN_SCRIPT=$(CURDIR)/eco/strip.tcl RUN_LOG_NAME_STEM=5_2_eco_strip | grep -E '^(eco_strip|eco round|\[ERROR|Error)'
+	$(call eco_orfs,backend) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(CEDED_RESULTS)/5_route.odb build/$(CEDED)/route.odb
 	cp $< $@
 

@@ -70,6 +70,8 @@ signoff-levels:
 # parasitics that the sign-off runs extracted. The IR drop over the levels reads
 # the power and drop figures of the sign-off runs, so it runs after them. The
 # ceded revision's is fed at the base's points, with the same partitions' runs.
+# The ceded revision is not placed again, so its targets are judged on its
+# final database alone.
 signoff-checks:
 	mkdir -p $(OWN)
 	@$(call own_item,rtl_list,python3 scripts/check_rtl_list.py)
@@ -86,11 +88,11 @@ signoff-checks:
 	@$(call own_item,ir_drop,scripts/ir/run.sh)
 	@$(call own_item,holds,scripts/merge_rate/run.sh --test holds --first 21 --seeds 2 --no-table --out build/own/holds)
 	@$(call own_item,scan_row_update_engine_ceded,$(scan_top) SCAN_OUT=build/own/scan_ceded scripts/scan/run.sh \
-		row_update_engine $(CEDED_RESULTS)/6_final.v $(CEDED_REPORTS)/scan_chains.txt)
+		row_update_engine $(CEDED_RESULTS)/6_final.v $(call SCAN_REPORT,row_update_engine))
 	@$(call own_item,flat_timing_ceded,python3 scripts/flat/run.py --jobs 4 $(ceded_signoff_views) --out build/own/flat_ceded)
 	@$(call own_item,clock_tree_ceded,python3 scripts/clocks/run.py --jobs 4 $(ceded_signoff_views) --out build/own/clocks_ceded)
 	@$(call own_item,ir_drop_ceded,scripts/ir/run.sh --config signoff/$(CEDED).toml --out build/own/ir_ceded)
-	@$(foreach stage,place final,$(call own_item,targets_$(stage)_ceded,$(call check_targets_ceded,$(stage))); )
+	@$(call own_item,targets_final_ceded,$(call check_targets_ceded,final))
 	mkdir -p $(CEDED_CHECKS)
 	@$(call own_item,ceded_pins,$(check_pins_ceded))
 	@$(call own_item,ceded_strip,$(check_strip_ceded))

@@ -138,14 +138,16 @@ not:
 
 - The RTL, the ``lane`` and ``pivot`` layouts and the five partition
   instances (places and orientations) are those of the base.
-- The die and core end 21.2 um further west. The rows, taps and power grid are
+- The die and core end 21.2 um further west. The rows and power grid are
   built again on the new core, so the M7 supply straps end at the new edge.
   Every strap west of it keeps its base position, and the chip's bumps feed the
   same straps as in the base.
-- The top's own cells are placed, clocked and routed again with the base's
-  settings. The top's scan chains 10 to 12 are stitched again by location, so
-  their order differs from the base's, and scan patterns must be generated for
-  the revision.
+- The top's cells, clock tree and scan chains are the base's, in the same
+  places. The rows get new end caps at the new edge, and the few cells under
+  them move west. The nets of the moved pins and cells, and every net whose
+  route reached within 5 um of the new edge, are routed again, as is the
+  whole design's detailed routing from the base's global routes. Scan patterns
+  of the base serve the revision.
 - Every south and west pin keeps its name, layer and shape. The 34 trace pins
   move onto the new east edge with their layer, size and y, in the same order.
 

@@ -1254,9 +1254,11 @@ chip floorplan is fixed, so the outline shrinks to 508.8 x 176 um (about 3.1 to
 
 - The RTL and both partitions' layouts stay frozen, and the partitions' GDS is
   identical between the revisions.
-- Only the top is re-placed and re-routed. Its band becomes 508.8 x 42 um. Its
-  rows are about 4% shorter, so the same cells fill about 35% of them after
-  global placement instead of 34% (estimate).
+- Only the top changes, and only at its new east edge. Its band becomes
+  508.8 x 42 um. The base keeps no cell in the strip, so the revision keeps the
+  base's cells, clock tree and routes. The rows, end caps and grid end at the
+  new edge, and the nets of the trace pins and the few others routed near the
+  edge are routed again.
 - The south and west pins keep their coordinates and layers. The trace pins move
   onto the new east edge at x = 508.8.
 - ``u_lane3`` ends at x = 500, 8.8 um west of the new edge, so no partition moves.

@@ -6,8 +6,7 @@ export DIE_AREA = 0 0 508.8 176
 export CORE_AREA = 1.08 1.08 507.72 174.92
 export CEDED_FRACTION = 0
 
-# BASE DATABASES
-export ECO_BASE_ODB = $(FLOW_ROOT)/build/row_update_engine/floorplan.odb
-export ECO_BASE_SDC = $(FLOW_ROOT)/build/row_update_engine/results/asap7/row_update_engine/base/2_floorplan.sdc
-export ECO_FROZEN_ODB = $(FLOW_ROOT)/build/row_update_engine/final.odb
-
+# NETS NEAR THE EDGE
+# A net whose global route guides reach within 5 um of the new edge is routed
+# again, which covers the router's reach outside its guides.
+export STRIP_GUIDE_MARGIN = 5

@@ -5,29 +5,27 @@ design = "design.json"
 patience = 4
 
 [vars]
-stage = "final"                    # -D stage=place judges the placed database
 views = "views"                    # -D views=views_placed reads the partitions' placed views
 
 [files]
-synth = "build/row_update_engine/synth.v"          # the base's netlist, which the ECO places again
-odb = "build/row_update_engine_ceded/$stage.odb"
+synth = "build/row_update_engine/synth.v"          # the base's netlist
+odb = "build/row_update_engine_ceded/final.odb"
 gds = "build/row_update_engine_ceded/final.gds"
 
-# The revision keeps the base's ports, and its pins keep their edges and
-# order. Left out, since they change by design:
+# The revision is the base's final layout less the strip, so its netlist,
+# logic, clock tree and placement are the base's. Left out, since they change
+# by design:
 # - pins and outline: the die ends at x = 508.8 um and the trace pins move onto
 #   that edge (scripts/ceded checks every pin and the empty strip);
-# - logic: the top's chains are stitched again by location on the new
-#   placement, so the scan inputs of most of the top's registers change; the
-#   functional logic is proved by equiv against the base's netlist (files.synth);
-# - netlist and clock_tree: the top's repair buffers and clock tree are built
-#   again for the new placement;
-# - placement and base_layers: the top's cells are placed and routed again.
-# The partitions' layouts are compared with the base's by scripts/ceded.
+# - base_layers: the grid is built again on the new core and the nets at the
+#   new edge are routed again.
+# The end caps at the new row ends, the cells that they push west and the fill
+# are listed under except. The partitions' layouts are compared with the
+# base's by scripts/ceded.
 [frozen]
 start = "build/row_update_engine/final.odb"
-keep = ["ports", "pin_order"]
-reason = "the ceded-strip revision places, clocks and routes the top again in the narrower outline"
+keep = ["ports", "pin_order", "netlist", "logic", "clock_tree", "placement"]
+reason = "the ceded-strip revision is the base's final layout with the strip cut off and the edge's nets routed again"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,231 @@
+# BASE LAYOUT
+# The revision starts from the base's routed, filled database. Cells and clock
+# tree stay where they are, and only the nets that the new edge touches get new
+# global routes. The detailed router then routes every net again from its
+# guides, because it keeps no wire of a database that it did not route in the
+# same session.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_strip_base.odb 5_1_strip_base.sdc
+set block [ord::get_db_block]
+set base_die [$block getDieArea]
+set base_width [$base_die xMax]
+set die_width [ord::microns_to_dbu [lindex $::env(DIE_AREA) 2]]
+set core_right [ord::microns_to_dbu [lindex $::env(CORE_AREA) 2]]
+
+proc location_of {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [location_of $inst]
+}
+
+# FILL AND EAST END CAPS
+# Fill goes in again at the end. The end caps on the base's row ends are
+# replaced by new ones on the new row ends.
+remove_fillers
+set end_caps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME) && [[$inst getBBox] xMax] > $core_right} {
+    odb::dbInst_destroy $inst
+    incr end_caps
+  }
+}
+puts "eco_strip: $end_caps end caps removed from the base's row ends"
+
+# OUTLINE, ROWS AND TRACKS
+# The core keeps the base's origin, so every row keeps its sites and every
+# placed cell stays legal where the new rows reach.
+initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA) -site $::env(PLACE_SITE)
+foreach grid [$block getTrackGrids] {
+  odb::dbTrackGrid_destroy $grid
+}
+source $::env(MAKE_TRACKS)
+set band_top [ord::microns_to_dbu $::env(BAND_HEIGHT)]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] > $band_top} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# NEW END CAPS
+# One on the east end of each row, fixed, and the cells under them move west.
+set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+foreach row [$block getRows] {
+  set bbox [$row getBBox]
+  set inst [odb::dbInst_create $block $tap_master "eco_end_cap_[$row getName]"]
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr {[$bbox xMax] - [$tap_master getWidth]}] [$bbox yMin]
+  $inst setPlacementStatus FIRM
+}
+
+# Only cells near the new edge may move in legalisation.
+set edge_zone [expr {$core_right - [ord::microns_to_dbu 20]}]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getBBox] xMax] < $edge_zone} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# POWER GRID
+# The grid is built again on the new core by the base's script. West of the
+# edge it lies where the base's did.
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  foreach wire [$net getSWires] {
+    odb::dbSWire_destroy $wire
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+  }
+}
+source $::env(PDN_TCL)
+pdngen
+if {[info exists ::env(POST_PDN_TCL)]} {
+  source $::env(POST_PDN_TCL)
+}
+global_connect
+
+# EAST PINS
+# A pin on the base's east edge moves onto the new east edge with its layer,
+# size and y. Every other pin keeps its shape and must lie inside the new die.
+set die [$block getDieArea]
+set shift [expr {[$die xMax] - $base_width}]
+set moved_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes [lmap box [$bpin getBoxes] {list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    if {[lsearch -index 3 -integer $boxes $base_width] < 0} {
+      foreach box $boxes {
+        lassign $box layer x_min y_min x_max y_max
+        if {$x_min < [$die xMin] || $x_max > [$die xMax] || $y_min < [$die yMin] || $y_max > [$die yMax]} {
+          error "eco_strip: [$bterm getName] lies outside the new die"
+        }
+      }
+      continue
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      lassign $box layer x_min y_min x_max y_max
+      odb::dbBox_create $bpin $layer [expr {$x_min + $shift}] $y_min [expr {$x_max + $shift}] $y_max
+    }
+    $bpin setPlacementStatus $status
+    lappend moved_pins $bterm
+  }
+}
+puts "eco_strip: [llength $moved_pins] pins moved [ord::dbu_to_microns $shift] um onto the east edge"
+
+# NETS ROUTED AGAIN
+# The base's routing layers and adjustments, as in its global route.
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+# Those of the moved pins, of every cell that moved, new or gone, and every
+# net routed near or beyond the new edge.
+global_route -start_incremental
+set changed {}
+foreach bterm $moved_pins {
+  dict set changed [[$bterm getNet] getName] [$bterm getNet]
+}
+set moved_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [location_of $inst]} {
+    continue
+  }
+  if {[[$inst getMaster] getName] ne $::env(TAP_CELL_NAME)} {
+    incr moved_cells
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+# Tcl cannot read a wire's extent, so a net counts as beyond the edge when its
+# global route guides reach within STRIP_GUIDE_MARGIN of it. The router stays
+# inside its guides, and the strip check of the final layout catches a miss.
+set guide_limit [expr {$die_width - [ord::microns_to_dbu $::env(STRIP_GUIDE_MARGIN)]}]
+set beyond 0
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    if {[[$guide getBox] xMax] > $guide_limit} {
+      dict set changed [$net getName] $net
+      incr beyond
+      break
+    }
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco_strip: $moved_cells cells moved, $beyond nets routed near or beyond the new edge, [dict size $changed] nets routed again"
+global_route -end_incremental
+
+set arguments {}
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+set ::all_args [concat [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log] \
+  $arguments -verbose 1 -drc_report_iter_step 5]
+detailed_route {*}$::all_args
+if {![design_is_routed]} {
+  error "eco_strip: the design has unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+file copy -force $::env(RESULTS_DIR)/5_1_strip_base.sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+
+# TIMING ON THE NEW ROUTES
+# The routes are timed on extracted parasitics, as in the base's route stage.
+# Only if the edit left a violation does one repair round follow, and its
+# database replaces the one written above. Extraction drops the router's
+# patches from the database, which the round's last detailed route writes
+# back. The clock tree is the base's and is not balanced again.
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_2_route_strip.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+set slews [sta::max_slew_violation_count]
+puts [format "eco_strip: worst setup %.1f ps, worst hold %.1f ps, %d slew violations, extracted" \
+  [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews]
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+if {$setup < 0 || $hold < 0 || $slews > 0} {
+  unset -nocomplain ::env(CLOCK_BALANCE_TCL)
+  set ::env(ECO_ROUNDS) 1
+  source $::env(FLOW_ROOT)/flow/route/after_detail_route.tcl
+  if {![design_is_routed]} {
+    error "eco_strip: the design has unrouted nets after the repair round"
+  }
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+}

@@ -144,7 +144,7 @@ chains, and runs the mutants of the top.
 | `check-LEVEL` | the placed level against the floorplan and scan targets |
 | `make handoff`, `handoff-LEVEL` (`handoff-top`, `handoff-ceded`) | the hand-off views of every level and outline, or of one, in `build/handoff/LEVEL` |
 | `make eco` | the ceded-strip revision to GDS, in `build/row_update_engine_ceded` |
-| `eco-floorplan`, `eco-place`, `eco-cts`, `eco-global-route`, `eco-route`, `eco-final` | one stage of the ceded revision |
+| `eco-route`, `eco-final` | one stage of the ceded revision |
 | `eco-checks` | the ceded revision's pins, strip and partitions against the base |
 | `make signoff` | every level to GDS, `signoff` on each level, then the own checks |
 | `make ci` | the CI steps above |
