@@ -202,17 +202,11 @@ file copy -force $::env(RESULTS_DIR)/5_1_strip_base.sdc $::env(RESULTS_DIR)/5_1_
 # TIMING ON THE NEW ROUTES
 # The routes are timed on extracted parasitics, as in the base's route stage.
 # Only if the edit left a violation does one repair round follow, and its
-# database replaces the one written above. Extraction drops the router's
-# patches from the database, which the round's last detailed route writes
-# back. The clock tree is the base's and is not balanced again.
+# database replaces the one written above. The clock tree is the base's and is
+# not balanced again.
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_2_route_strip.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+source $::env(FLOW_ROOT)/flow/route/extract_routes.tcl
+extract_routes $::env(RESULTS_DIR)/5_2_route_strip.spef
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 set slews [sta::max_slew_violation_count]

@@ -161,15 +161,9 @@ if {[info exists ::env(PARTITION_HOLD_UNCERTAINTY)]} {
   }
 }
 
-set routed 1
+source $::env(FLOW_ROOT)/flow/route/extract_routes.tcl
 for {set round 1} {$::env(ECO_ROUNDS) > 0} {incr round} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set routed 0
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+  extract_routes $spef
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
   set slews [sta::max_slew_violation_count]
@@ -258,13 +252,5 @@ for {set round 1} {$::env(ECO_ROUNDS) > 0} {incr round} {
   puts "eco round $round: [dict size $changed] nets routed again"
   global_route -end_incremental
   global_connect
-  detailed_route {*}$::all_args
-  set routed 1
-}
-
-# Extraction drops the router's patches from the database, so a last detailed
-# route writes them back. In r14 the last round's extraction left 15,560
-# minimum-area markers on M2 and 15 wires missing from the GDS.
-if {$::env(ECO_ROUNDS) > 0 && !$routed} {
   detailed_route {*}$::all_args
 }
