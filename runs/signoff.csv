@@ -2,18 +2,18 @@ name,figure,value
 lane,bench_cycles,14332
 lane,bench_dependent_rate,0.4597
 lane,bench_merge_rate,0.9503
-lane,cell_area_um2,4426.72
+lane,cell_area_um2,4478.35
 lane,core_area_um2,13130.6
 lane,die_area_um2,13650
 lane,excepted_endpoints,0
 lane,exceptions,4
-lane,hold_slack_ns,0.005497
+lane,hold_slack_ns,0.007338
 lane,period_ns,1
-lane,power_mw,33.3604
-lane,setup_slack_ns,0.008832
-lane,synth_cells,28317
-lane,timed_endpoints,18034
-lane,wire_length_um,162652
+lane,power_mw,33.4692
+lane,setup_slack_ns,-0.002468
+lane,synth_cells,28405
+lane,timed_endpoints,18198
+lane,wire_length_um,165152
 pivot,bench_cycles,14332
 pivot,bench_dependent_rate,0.4597
 pivot,bench_merge_rate,0.9503

@@ -28,7 +28,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/route/after_global_route.tcl
 # lane left one hold miss at FF (-1.1 ps into a row-store bank's write data,
 # behind its 50 ps hold) and 12 pins 1.7 ps over the slew limit at FF.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/route/after_detail_route.tcl
+# The flow's extraction read setup 4 ps better than sign-off's on the lane
+# (r21: +1.5 against -2.5 ps, pivot_valid into the pivot beat clock gate's
+# enable), so the round repairs setup to a 10 ps margin.
 export ECO_ROUNDS = 1
-export ECO_SETUP_MARGIN = 0
+export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
 export ECO_SPLIT_BUFFER = BUFx6f
