@@ -71,7 +71,7 @@ proc upsize_slew_drivers {block} {
     set inst [$block findInst $name]
     set master [larger_master [[$inst getMaster] getName]]
     if {$master eq ""} {
-      puts "slew: $name ([[$inst getMaster] getName]) is not a buffer or inverter, left to repair_design"
+      puts "slew: $name ([[$inst getMaster] getName]) has no larger buffer or inverter size, left to repair_design"
       continue
     }
     replace_cell $name $master
@@ -85,7 +85,9 @@ proc upsize_slew_drivers {block} {
 # one of the largest, the wire's resistance sets the slew (r13: 12 D pins of a
 # write packer FIFO on one net of 13 loads behind a BUFx10), and a larger
 # driver no longer helps. The farther half of such a net's loads, by distance
-# from the driver, moves behind a new buffer at their centre.
+# from the driver, moves behind a new buffer at their centre. A net of fewer
+# than four loads gets a repeater halfway to their centre instead (r18: four
+# BUFx24 each 110 um from one partition pin, whose limit is 150 ps).
 proc split_wire_limited_nets {block} {
   set nets {}
   foreach name [slew_violator_drivers] {
@@ -117,11 +119,12 @@ proc split_wire_limited_nets {block} {
       lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y \
         "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
-    if {[llength $loads] < 4} {
-      puts "slew: $net_name has [llength $loads] loads, left as it is"
-      continue
+    set repeater [expr {[llength $loads] < 4}]
+    if {$repeater} {
+      set far $loads
+    } else {
+      set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
     }
-    set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
     set sum_x 0
     set sum_y 0
     set pins {}
@@ -131,7 +134,13 @@ proc split_wire_limited_nets {block} {
       set sum_y [expr {$sum_y + $y}]
       lappend pins $pin
     }
-    set location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]]
+    set centre_x [expr {double($sum_x) / [llength $far]}]
+    set centre_y [expr {double($sum_y) / [llength $far]}]
+    if {$repeater} {
+      set centre_x [expr {($centre_x + $driver_x) / 2.0}]
+      set centre_y [expr {($centre_y + $driver_y) / 2.0}]
+    }
+    set location [list [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]]
     incr count
     insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER)_$suffix -load_pins [get_pins $pins] -location $location \
       -buffer_name eco_split_$count -net_name eco_split_net_$count
