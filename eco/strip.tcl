@@ -34,24 +34,39 @@ foreach inst [$block getInsts] {
 puts "eco_strip: $end_caps end caps removed from the base's row ends"
 
 # OUTLINE, ROWS AND TRACKS
-# The core keeps the base's origin, so every row keeps its sites and every
-# placed cell stays legal where the new rows reach.
+# The base's rows are kept as they are, so rows that the base's floorplan cut
+# under the partitions' halos stay cut, and those that reach past the new core
+# end at its edge. The core keeps the base's origin, so every placed cell stays
+# on its sites.
+set rows {}
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  lappend rows [list [$row getName] [$row getSite] $x $y [$row getOrient] [$row getDirection] \
+    [$row getSiteCount] [$row getSpacing]]
+}
 initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA) -site $::env(PLACE_SITE)
+foreach row [$block getRows] {
+  odb::dbRow_destroy $row
+}
+set cut_rows {}
+foreach row $rows {
+  lassign $row name site x y orient direction count spacing
+  set kept [expr {min($count, ($core_right - $x) / $spacing)}]
+  set new_row [odb::dbRow_create $block $name $site $x $y $orient $direction $kept $spacing]
+  if {$kept < $count} {
+    lappend cut_rows $new_row
+  }
+}
 foreach grid [$block getTrackGrids] {
   odb::dbTrackGrid_destroy $grid
 }
 source $::env(MAKE_TRACKS)
-set band_top [ord::microns_to_dbu $::env(BAND_HEIGHT)]
-foreach row [$block getRows] {
-  if {[[$row getBBox] yMax] > $band_top} {
-    odb::dbRow_destroy $row
-  }
-}
 
 # NEW END CAPS
-# One on the east end of each row, fixed, and the cells under them move west.
+# One on the new east end of each cut row, fixed, and the cells under them
+# move west.
 set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
-foreach row [$block getRows] {
+foreach row $cut_rows {
   set bbox [$row getBBox]
   set inst [odb::dbInst_create $block $tap_master "eco_end_cap_[$row getName]"]
   $inst setOrient [$row getOrient]
@@ -214,7 +229,10 @@ puts [format "eco_strip: worst setup %.1f ps, worst hold %.1f ps, %d slew violat
   [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews]
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
-if {$setup < 0 || $hold < 0 || $slews > 0} {
+# The edit keeps every cell and size, so a repair round runs only for setup or
+# hold. Pins over the slew limit on unchanged nets are the base's, and its own
+# rows list them.
+if {$setup < 0 || $hold < 0} {
   unset -nocomplain ::env(CLOCK_BALANCE_TCL)
   set ::env(ECO_ROUNDS) 1
   source $::env(FLOW_ROOT)/flow/route/after_detail_route.tcl
