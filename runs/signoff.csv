@@ -17,18 +17,18 @@ lane,wire_length_um,165152
 pivot,bench_cycles,14332
 pivot,bench_dependent_rate,0.4597
 pivot,bench_merge_rate,0.9503
-pivot,cell_area_um2,2070.56
+pivot,cell_area_um2,2070.49
 pivot,core_area_um2,4827.44
 pivot,die_area_um2,5200
 pivot,excepted_endpoints,0
 pivot,exceptions,4
-pivot,hold_slack_ns,0.007717
+pivot,hold_slack_ns,0.006282
 pivot,period_ns,1
-pivot,power_mw,19.5409
-pivot,setup_slack_ns,0.075465
+pivot,power_mw,19.5493
+pivot,setup_slack_ns,0.071405
 pivot,synth_cells,12265
 pivot,timed_endpoints,9868
-pivot,wire_length_um,64107.7
+pivot,wire_length_um,64100.1
 row_update_engine,bench_cycles,14332
 row_update_engine,bench_dependent_rate,0.4586
 row_update_engine,bench_merge_rate,0.9507
