@@ -42,16 +42,6 @@ foreach name $row orientation {R0 R0 R0 MY MY} {
   set x [expr {$x + [ord::dbu_to_microns [[$inst getMaster] getWidth]] + $channel}]
 }
 
-# PLACEMENT BLOCKAGES
-# Global placement spreads cells over the partitions too, and only the
-# legalizer moved them into the band (r18: 1,662 cells on the partitions in the
-# placed database). A hard blockage over each partition lets the step after
-# global placement move them out to its edge.
-foreach name $row {
-  set box [[$block findInst $name] getBBox]
-  odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-
 # BAND ROWS
 # The top's cells stay in the band: rows above it would only give channel and
 # edge slivers that no tap reaches.

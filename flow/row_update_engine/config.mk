@@ -28,6 +28,7 @@ export PARTITION_CHANNEL = 8
 export CEDED_FRACTION = 0.04
 export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/floorplan/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/floorplan/top_partitions.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_ROOT)/flow/floorplan/top_blockages.tcl
 export PDN_TCL = $(FLOW_ROOT)/flow/floorplan/top_pdn.tcl
 export POST_PDN_TCL = $(FLOW_ROOT)/flow/floorplan/top_bridges.tcl
 export MAX_ROUTING_LAYER = M7
