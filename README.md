@@ -10,35 +10,30 @@ partitions. It is built in ASAP7 for a 1.0 GHz core clock at the SS corner, with
 outline, which cedes the east strip to a neighbouring block, is built from the
 base's databases as an ECO.
 
-![Routed top with its partitions (r14)](runs/pictures/row_update_engine_r14_final.png)
+![Routed top with its partitions (r18)](runs/pictures/row_update_engine_r18_final.png)
 
 ## Status
 
-Not signed off, and release 1.0 has not been made. The partitions' figures below are of
-r18 (lane at `3f6220e`, pivot partition at `2fe819a`), the testbench figures of
-the commit that holds this README, and the top's sign-off figures of r14
-(`ac28f58`). The top's rebuild on the current RTL and flow (r18) was in its
-route stage, in its last detailed route after two ECO rounds, when this
-README was written, and it has no final stage or sign-off run.
+Not signed off, and release 1.0 has not been made. The top's figures are of
+r18 (built at `3dcda0b`), the ceded revision's of r20 (the strip edit of
+r18's top), the partitions' of r21 (rebuilt with the lanes' hold ages and the
+wider M6 straps), and the testbench figures of the commit that holds this
+README. The top has not yet been built on the r21 partitions.
 
-- Both partitions pass sign-off on the current RTL and flow (SIGNOFF PASS,
-  27 checks each, r18): lane setup +8.8 ps and hold +5.5 ps, pivot partition
-  +75.5 ps and +7.7 ps.
-- The top's r18 route stage read setup +7.1 ps and hold -6.2 ps on its first
-  extraction, +28.1 ps and +4.0 ps after the first ECO round and +31.1 ps and
-  +8.4 ps after the second, with 4 pins over the slew limit (r14: -38.0 and
-  -18.5 ps at first, -18.3 and +8.7 ps at the end). With the spine at double width and
-  spacing the lanes' extracted clock arrival is 12 to 17 ps after the
-  balance's estimate (r14: about 64 ps).
-- The top's last full sign-off run (r14) failed on routing, LVS and DRC from
-  dropped router patches and was open on setup, slew and IR. The patch fix,
-  the registered lane outputs, the views at the top's guaranteed input edge,
-  the spine's wider wires with the balance on the extracted routes and the
-  denser M7 grid are all in r18's top, which has no sign-off run yet, so the
-  r14 rows in `signoff/pending` stand.
-- The ceded revision has been taken through global routing on the r18 base
-  (no overflow, setup at SS +47.0 ps, r18) and on a copy of the r14 base
-  (`runs/r16_ceded_strip_eco.rst`). It has no final layout.
+- The top's r18 sign-off fails only on its open items: setup (+33.4 ps at SS),
+  hold (+8.2 ps at FF), routing, DRC and LVS pass, as do flat timing over all
+  levels (+31.6 ps) and the clocks over all levels (`clk` 592.2 ps against
+  600 ps, skew 67.6 ps against 100 ps). Open: 4 lane input pins over their
+  150 ps slew limit, and static IR drop.
+- IR drop: the r18 grid drops 4.95% at the top's grid against 2% (`scripts/ir`
+  and the sign-off command alike). The grid change of r19 (the partitions' M6
+  straps at 0.544 um every 2.7 um, M6 bridges across the channels) reads
+  1.52% and 1.40% in the model. Its partition half is built (r21); its top
+  half is in the scripts and not yet in a routed top.
+- The partitions, r21: PIVOT_STATUS; LANE_STATUS.
+- The ceded revision is now an edit of the base's final layout, which keeps
+  the base's cells, clock tree and scan chains and routes again (about 45
+  minutes where the full rebuild took 2.5 hours). On r18: CEDED_STATUS.
 
 ## Targets and results
 
@@ -46,18 +41,18 @@ Base outline, 530 x 176 um. The ceded column is the 508.8 x 176 um revision.
 
 | Target | Specification | Base | Ceded revision | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | lane +8.8 ps, pivot +75.5 ps (signoff); top -18.3 ps on 11 endpoints (signoff, r14); flat over all levels -39.8 ps (r14) | +47.0 ps at global route on the r18 base (r18); +49.2 ps on r14's (r16) | r18, r14, r16 |
-| Hold at FF | 8 ps uncertainty | lane +5.5 ps, pivot +7.7 ps (signoff); top +3.1 ps (r14); flat +6.5 ps (r14) | +3.9 ps at global route (r18) | r18, r14, r16 |
+| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | top +33.4 ps (signoff, r18); flat over all levels +31.6 ps (r18); LANE_SETUP; pivot +71.4 ps (signoff, r21) | CEDED_SETUP | r18, r20, r21 |
+| Hold at FF | 8 ps uncertainty | top +8.2 ps (signoff, r18); flat +7.2 ps (r18); LANE_HOLD; pivot +6.3 ps (r21) | CEDED_HOLD | r18, r20, r21 |
 | Sustained merge rate | at least 0.95 entries per lane per cycle | `merge_rate` 0.9503 (`+test=workload +seed=1`); seeds 1 to 20: mean 0.9434, worst 0.9027 (seed 4), 13 under 0.95. In the specification's condition: mean 0.9637, worst 0.9332 (seed 4), under 0.95 also at seed 17 | same RTL | testbench, `scripts/merge_rate` |
 | Dependent descriptors | measured, no target | 0.4597 (`+test=dependent +seed=2`) | same RTL | testbench |
 | Forwarding loop | at most 10 cycles | 9 registers; 169 bound pivots, 166 direct, 3 stored behind a continuation (listed) | same RTL | `scripts/loop`, coverage case monitor |
-| Cells | lane 44,000, pivot 38,000, top 74,000 (limits) | lane 28,317, pivot 12,265, top 37,344 at synthesis | not built | r18 |
-| SLVT share | at most 35% | lane 24.7%, pivot 2.6% (final, r18); top 11.4% (final, r14) | not built | r18, r14 |
-| Utilization at placement | lanes 53%, pivot 52% | lane 52.2%, pivot 52.4% (r18); top band 33.9% (r14) | band 33.9% (r16) | r18, r14, r16 |
-| Clock insertion and skew | at most 600 ps (700 ps on `axi_clk`), 100 ps over all levels | `clk` 611.9 ps at SS (over), `axi_clk` 518.5 ps; skew 98.9, 106.5 and 115.6 ps at SS, TT and FF (r14); lane's own tree 217.8 ps mean at SS against its 200 ps budget, pivot's 172.4 ps (r18) | not measured | r14, r18, `scripts/clocks` |
-| Static IR drop | at most 3% (1% in a partition, 2% at the top) | lane 0.62%, pivot 0.47% (r18); over the levels (`scripts/ir`) 102% on r14's grid, 4.94% (VDD) and 3.84% (VSS) estimated for the 4.32 um M7 grid | not measured | r18, r14, r15 |
-| DRC, LVS | clean | lane and pivot clean (r18); top not clean in r14 (dropped router patches), clean in r13 | not built | r18, r14, r13 |
-| Outline | 530 x 176 um (93,280 um2); ceded 508.8 x 176 um (89,548.8 um2) | 530 x 176 um | 508.8 x 176 um, south and west pins unchanged, trace pins on x = 508.8 um, strip empty (placed database) | r16, `scripts/ceded` |
+| Cells | lane 44,000, pivot 38,000, top 74,000 (limits) | top 37,338 at synthesis, 34,915 logic cells (signoff, r18); LANE_CELLS; pivot 12,265 (r21) | the base's netlist | r18, r21 |
+| SLVT share | at most 35% | top 11.1% (final, r18); LANE_SLVT; pivot 2.6% (final, r21) | the base's cells | r18, r21 |
+| Utilization at placement | lanes 53%, pivot 52% | top band 35.7% (r18); LANE_UTIL; pivot 52.3% (r21) | not placed again | r18, r21 |
+| Clock insertion and skew | at most 600 ps (700 ps on `axi_clk`), 100 ps over all levels | `clk` 592.2 ps at SS, `axi_clk` 554.7 ps; skew 67.6 ps at SS (r18); lane's own tree LANE_TREE mean at SS against its 200 ps budget, pivot's 178.9 ps (r21) | CEDED_CLOCKS | r18, r20, r21, `scripts/clocks` |
+| Static IR drop | at most 3% (1% in a partition, 2% at the top) | over the levels (`scripts/ir`, r18): top's grid 4.95% (VDD) and 3.71% (VSS), 5.40% with the pivot partition's own drop; 1.52% and 1.40% in the model with r19's grid; partitions LANE_IR, pivot 0.38% and 0.36% (r21) | CEDED_IR | r18, r19, r20, r21 |
+| DRC, LVS | clean | top clean (r18); partitions clean (r21) | CEDED_DRC | r18, r20, r21 |
+| Outline | 530 x 176 um (93,280 um2); ceded 508.8 x 176 um (89,548.8 um2) | 530 x 176 um | 508.8 x 176 um, CEDED_OUTLINE | r20, `scripts/ceded` |
 | Line and branch coverage | at least 90% | 99.9% of lines, 99.8% of branches over 12 runs | same RTL | `scripts/coverage` |
 
 The run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds
@@ -65,44 +60,45 @@ the figures of the last recorded sign-off run of each level.
 
 ## Closed and open
 
-Closed at r18:
+Closed:
 
-- The pivot partition's placed database keeps its macro keep-outs: cells that
-  placement left in a hard blockage are moved out before it is written.
-- The partitions' views are written at an ideal input edge and at the top's
-  guaranteed 150 ps edge, and carry that edge as their inputs' max_transition,
-  which the top's repair and sign-off hold (r14 had 1,171 partition pins over
-  150 ps, up to 867 ps).
+- Flat timing over all levels (r18, `scripts/flat`): the register ahead of
+  the fill multiplexer took the miss of -39.8 ps to +31.6 ps.
+- The clocks over all levels (r18, `scripts/clocks`): 592.2 ps and 67.6 ps of
+  skew, where r14 read 611.9 ps and 115.6 ps.
+- The top's setup (+33.4 ps, r18), with the lanes' outputs registered where
+  they enter the band, and its routing, DRC and LVS, with the router's
+  patches kept.
+- Review finding V2: each held row in a lane counts its own 48 cycles from
+  the HOLD that held it, and the `holds` test passes (r21).
 - Pivots named 1 to 13 cycles before their row's first compare are held in
   their lane and captured, and a one-target next pivot whose descriptor ends a
   cycle before that compare is captured too (review finding V1).
-- Each held row in a lane counts its own 48 cycles from the HOLD that held it,
-  so repeated HOLDs whose CAPTURE never comes no longer keep an older hold
-  (review finding V2; the `holds` test passes, RTL after r18, no layout yet).
-- The lane outputs that crossed the band into deep logic are registered:
-  the fill outputs and capture answers ahead of the fill multiplexer, and the
-  lanes' tags for the broadcast decision.
+- The partitions' views are written at an ideal input edge and at the top's
+  guaranteed 150 ps edge, and carry that edge as their inputs'
+  max_transition.
 
 Open, each in `signoff/pending` with its figure:
 
-- The top's sign-off on r18 (routing, LVS, DRC, setup, slew, clocks over all
-  levels, flat timing): not run yet; the r14 figures stand in the pending rows.
-- IR over the levels: the r18 grid (M7 straps at 4.32 um) reads 4.94% (VDD)
-  and 3.84% (VSS) in the model (r15), against 2% at the top. The partitions'
-  M6 straps at 0.544 um every 2.7 um with M6 bridges across the channels read
-  1.52% and 1.40%, and at most 1.98% with a partition's own drop (r19). Both
-  are in the scripts, but no level has been rebuilt with them. The sign-off
-  command's own figure stays a `tool:` row.
-- The lane's own tree, 217.8 ps mean at SS against its 200 ps budget (r18).
+- IR over the levels (r18): 4.95% at the top's grid against 2%, and the
+  sign-off command's own check, which puts each partition's power at its
+  centre, stays a `tool:` row. The r19 grid reads 1.52% in the model and is
+  not yet in a routed top.
+- 4 lane input pins over their 150 ps slew limit at the top (r18), each a
+  single load 110 um from a BUFx24. The ECO rounds now place a repeater
+  halfway on such a net; not yet built at the top.
 - Three bound pivots over the 10-cycle forwarding limit, each stored behind a
   continuation of the same pivot.
+
+Open and listed, with no pending row:
+
 - The merge rate is under 0.95 at seeds 4 and 17 in the specification's
   condition: a lane with two targets of the next descriptor resident waits
-  for its third before it swaps pairs, a lane change.
+  for its third before it swaps pairs, which the plan's swap rule asks for.
+- The lane's own tree, LANE_TREE mean at SS against the plan's 200 ps (r21);
+  the clocks over all levels meet their limits.
 - Mutants that survive the sign-off draws are listed with their reasons in
-  `doc/verification.rst`: lane 3, 6 and 102, pivot 15, 91, 101 and 109, and
-  top 21 and 26.
-- The ceded revision has no final layout and no sign-off run.
+  `doc/verification.rst`.
 
 ## Release
 
