@@ -13,18 +13,17 @@ odb = "build/row_update_engine_ceded/final.odb"
 gds = "build/row_update_engine_ceded/final.gds"
 
 # The revision is the base's final layout less the strip, so its netlist,
-# logic, clock tree and placement are the base's. Left out, since they change
-# by design:
+# logic and clock tree are the base's. Left out, since they change by design:
 # - pins and outline: the die ends at x = 508.8 um and the trace pins move onto
 #   that edge (scripts/ceded checks every pin and the empty strip);
-# - base_layers: the grid is built again on the new core and the nets at the
-#   new edge are routed again.
-# The end caps at the new row ends, the cells that they push west and the fill
-# are listed under except. The partitions' layouts are compared with the
-# base's by scripts/ceded.
+# - placement: the cells under the new end caps move west, a few that depend
+#   on the base's placement (7 on r18's base, run record r20);
+# - base_layers: the grid is built again on the new core and the detailed
+#   router routes every net again.
+# The partitions' layouts are compared with the base's by scripts/ceded.
 [frozen]
 start = "build/row_update_engine/final.odb"
-keep = ["ports", "pin_order", "netlist", "logic", "clock_tree", "placement"]
+keep = ["ports", "pin_order", "netlist", "logic", "clock_tree"]
 reason = "the ceded-strip revision is the base's final layout with the strip cut off and the edge's nets routed again"
 
 [[mode]]
