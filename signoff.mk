@@ -99,10 +99,10 @@ $(eval $(call ITEM,flat_timing,signoff_row_update_engine,python3 scripts/flat/ru
 $(eval $(call ITEM,clock_tree,signoff_row_update_engine,python3 scripts/clocks/run.py --jobs 4))
 $(eval $(call ITEM,ir_drop,signoff_row_update_engine,scripts/ir/run.sh))
 $(eval $(call ITEM,scan_row_update_engine_ceded,build_ceded,$(scan_top) SCAN_OUT=build/own/scan_ceded scripts/scan/run.sh \
-	row_update_engine $(CEDED_RESULTS)/6_final.v $(call SCAN_REPORT,row_update_engine)))
+	row_update_engine $$(CEDED_RESULTS)/6_final.v $(call SCAN_REPORT,row_update_engine)))
 $(eval $(call ITEM,flat_timing_ceded,signoff_row_update_engine_ceded,python3 scripts/flat/run.py --jobs 4 $(ceded_signoff_views) --out build/own/flat_ceded))
 $(eval $(call ITEM,clock_tree_ceded,signoff_row_update_engine_ceded,python3 scripts/clocks/run.py --jobs 4 $(ceded_signoff_views) --out build/own/clocks_ceded))
-$(eval $(call ITEM,ir_drop_ceded,signoff_row_update_engine_ceded,scripts/ir/run.sh --config signoff/$(CEDED).toml --out build/own/ir_ceded))
+$(eval $(call ITEM,ir_drop_ceded,signoff_row_update_engine_ceded,scripts/ir/run.sh --config signoff/$$(CEDED).toml --out build/own/ir_ceded))
 $(eval $(call ITEM,targets_final_ceded,build_ceded,$$(call check_targets_ceded,final)))
 $(eval $(call ITEM,ceded_pins,build_ceded,mkdir -p $$(CEDED_CHECKS) && $$(check_pins_ceded)))
 $(eval $(call ITEM,ceded_strip,build_ceded,$$(check_strip_ceded)))
