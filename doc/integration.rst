@@ -155,12 +155,12 @@ not:
 Pin comparison
 --------------
 
-The table compares the pins of the two outlines. It was written by
+The table compares the pins of the two outlines. It was first written by
 ``scripts/ceded/database.py pins`` from the base's r14 final database and the
 revision's placed database (run record r16). ``make signoff`` writes the same
 table for the two final databases to
-``build/row_update_engine_ceded/checks/pins.txt``. That table has not been
-written yet, since the revision has no final database.
+``build/row_update_engine_ceded/checks/pins.txt``; on r18's top and its r20
+revision it compares 829 signal pins with the same result.
 
 .. list-table::
    :header-rows: 1
@@ -246,8 +246,8 @@ two final databases and GDS files:
   same origins and orientations in both GDS files and both databases.
 
 Each passed on the revision's placed database and a GDS merged from it, and
-failed on an input changed on purpose (run record r16). None has run on a
-final layout of the revision.
+failed on an input changed on purpose (run record r16). All three pass on the
+revision's final layout (r20).
 
 
 Power
@@ -388,25 +388,22 @@ at the registers of the top and of every partition.
    * - Clock
      - Period
      - Insertion limit
-     - Base, SS (r14)
-     - Ceded, SS
+     - Base, SS (r18)
+     - Ceded, SS (r20)
    * - ``clk``
      - 1.0 ns
      - 600 ps
-     - 611.9 ps, over the limit
-     - not measured
+     - 592.2 ps
+     - 592.2 ps
    * - ``axi_clk``
      - 2.0 ns
      - 700 ps
-     - 518.5 ps
-     - not measured
+     - 554.7 ps
+     - 554.7 ps
 
-Skew over all registers of both clocks, partitions included, is 98.9 ps at SS,
-106.5 ps at TT and 115.6 ps at FF against 100 ps in the base (r14). For the
-ceded revision only the flow's own figure at global routing exists: ``clk``
-insertion 553.8 ps and skew 62.0 ps at SS, against 556.5 ps and 68.4 ps for the
-base at the same stage (r16). At that stage the base read 55 ps less than on
-its final layout, so the revision's figure says nothing about the limit.
+Skew over all registers of both clocks, partitions included, is 67.6 ps at SS
+against 100 ps in both outlines (r18, r20; r14 read 115.6 ps at FF). The ceded
+revision keeps the base's clock tree.
 
 Every port budget counts from the mean clock arrival at the block's registers.
 The SDCs name the register whose arrival is nearest that mean as the reference
@@ -441,10 +438,8 @@ The block has 13 scan chains on ``scan_in[12:0]`` and ``scan_out[12:0]``. Chain
   whenever ``scan_en`` is low.
 
 A shift through all 13 chains of the base's final netlists passed in runs r13
-and r14. The ceded revision keeps the chain lengths (5,586, 5,586 and 110
-flip-flops in chains 10 to 12 after placement, r16), but the order within the
-top's chains is its own. Its shift (item ``scan_row_update_engine_ceded``) has
-not run, since it needs the final netlist.
+and r14. The ceded revision keeps the base's chains and their order, and the
+shift through its final netlist passes (r20).
 
 
 Routing layers
@@ -598,28 +593,22 @@ Timing views
 Open items
 ----------
 
-Neither outline is signed off at this commit. The base's misses, measured on
-r13 and r14:
+Neither outline is signed off at this commit. The base's top was last built
+at r18, before the lanes' hold ages and the wider M6 straps, and the ceded
+revision (r20) is the strip edit of that top. The partitions of this commit
+are r21's. The base's open items:
 
-- ``clk`` insertion 611.9 ps at SS against 600 ps, and skew over all levels
-  106.5 ps at TT and 115.6 ps at FF against 100 ps (r14).
-- Setup at SS is -18.3 ps on 11 endpoints inside the block, from the lanes'
-  ``out_tag`` into the read-request and dispatch logic (r14). Flat timing over
-  all levels reads -39.8 ps on 53 endpoints from the lanes through the fill
-  multiplexer into the pivot partition, which the partitions' Liberty views
-  read as met, because they characterised every input at an ideal edge (r14).
-  The top now registers both paths in the band, and the partitions' views are
-  written at the top's guaranteed 150 ps edge (r18). The top's r18 layout had
-  no sign-off run at this commit.
-- Slew over 320 ps on 3 pins at SS, worst 330.7 ps (r14).
-- The r14 layout of the top fails routing, LVS and DRC where the router's
-  patches were dropped. The route script now writes them back, and that has not
-  been rebuilt. The last clean layout of the top is r13's.
-- Static IR drop over the levels is over the limit (``scripts/ir``, r14): the
-  lanes reach 3.9 to 7.4% on ``VDD`` and 4.1 to 6.0% on ``VSS`` with their own
-  drop, and the pivot partition's ``VDD`` pins are reached by no fed strap. The
-  M7 straps at 4.32 um read 4.94% and 3.84% at the top's grid on a regridded
-  copy (r15), and no database has been built with them.
+- Static IR drop over the levels (``scripts/ir``, r18): the top's grid drops
+  4.95% on ``VDD`` at the pivot partition's west pin ends and 3.71% on
+  ``VSS`` against 2%, 5.40% and 4.31% with the partitions' own drop against
+  3%. The grid change of r19 reads 1.52% and 1.40% in the model; the
+  partitions carry its half (r21), and the top's M6 bridges across the
+  channels are in the scripts but not in a routed top.
+- 4 lane input pins over their 150 ps slew limit at the top (r18, worst
+  158.4 ps at ``u_lane3/load_data[227]``), each 110 um from a BUFx24.
+- The lane's setup at SS is -2.5 ps on one input port path,
+  ``pivot_valid`` into the pivot beat clock gate (r21), where r18's lane read
+  +8.8 ps.
 - The top's Liberty views are merged from models at an ideal and at a 150 ps
   input edge, like the partitions'. They therefore carry a max_transition of
   150 ps on every constrained input, which the chip's drivers must meet.
@@ -629,17 +618,19 @@ r13 and r14:
   behind a continuation of the same pivot and miss it. The sequencer rule of
   the specification avoids that case.
 
+On r18 the top's setup (+33.4 ps at SS), hold (+8.2 ps at FF), routing, DRC
+and LVS pass, and so do flat timing over all levels (+31.6 ps) and the clocks
+over all levels (``clk`` 592.2 ps at SS, ``axi_clk`` 554.7 ps, skew 67.6 ps).
+
 Inside the block, and not seen at its boundary: the lane's own tree reaches its
-port registers at 217.8 ps mean at SS against the plan's 200 ps (r18).
+port registers at 225.1 ps mean at SS against the plan's 200 ps (r21).
 
-The ceded revision's own items:
+The ceded revision's own items (r20, on r18's top):
 
-- It has been built through global routing only, on copies of the r14 base and
-  before the base's M7 straps moved to 4.32 um (no overflow, setup at SS
-  +49.2 ps, r16). Its detailed routing, final stage, sign-off run and own
-  checks on a final layout have not run.
-- Its clock insertion and skew, flat timing, scan shift, IR drop and power have
-  not been measured. Until they are, every miss of the base above is taken to
-  apply to it as well, since it runs the base's settings on the same partitions.
-- Its hand-off views have been written only from a stand-in (r17), not from a
-  final layout of the revision.
+- It is built on r18's top, so it shares the base's open items above: IR
+  (``scripts/ir`` reads the base's 4.95% and 3.71%), and the 4 lane input pins
+  over their slew limit.
+- Its sign-off run is SIGNOFF OPEN on those two items (setup +33.4 ps, hold
+  +8.2 ps, routing, DRC and LVS clean), and its pin, strip, partition, scan,
+  flat timing (+30.9 ps) and clock (592.2 ps, skew 67.6 ps) checks pass.
+- Its hand-off views have not been written from its final layout.

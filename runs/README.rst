@@ -720,6 +720,66 @@ core for a partition and over the band's rows for the top.
      -
      - 2,071
      - 52.4%
+   * - r18
+     - 2026-12-27
+     - ``3dcda0b``
+     - top
+     - final (signoff)
+     - +33.4
+     - 0
+     - +222.8
+     - 0
+     - 8.2 (FF)
+     - 0
+     - 0
+     - 37,338
+     - 8,464
+     - 35.7%
+   * - r20
+     - 2026-12-27
+     - ``3dcda0b`` and the strip edit
+     - top (ceded)
+     - final (signoff)
+     - +33.4
+     - 0
+     - +222.8
+     - 0
+     - 8.2 (FF)
+     - 0
+     - 0
+     - 37,338
+     - 8,464
+     -
+   * - r21
+     - 2026-12-27
+     - ``5f6d6ff``
+     - lane
+     - final (signoff)
+     - -2.5
+     - -2.5
+     - +108.6
+     - 0
+     - 7.3 (FF)
+     - 0
+     - 0
+     - 28,405
+     - 4,478
+     - 52.5%
+   * - r21
+     - 2026-12-27
+     - ``c1e319e``
+     - pivot
+     - final (signoff)
+     - +71.4
+     - 0
+     - +166.8
+     - 0
+     - 6.3 (FF)
+     - 0
+     - 0
+     - 12,265
+     - 2,070
+     - 52.3%
 
 The r02 netlists are the latest synthesis of r01 (lane 28,580 cells, pivot
 partition 12,164, top 37,221), to which the floorplan adds scan flops, taps and
@@ -782,5 +842,10 @@ Records:
   across the channels, tried with ``pdngen`` on copies of r14's top and r18's
   partitions. The chosen pair reads 1.52% and 1.40% at the top's grid in the
   model of ``scripts/ir``, against 2%; not built through the flow.
+- ``r20_ceded_strip_edit.rst``: the ceded revision as an edit of r18's final
+  top (new outline, rows cut at the new edge, grid built again, trace pins
+  moved, one detailed route), its sign-off run and own checks.
+- ``r21_partitions_hold_age_grid.rst``: both partitions rebuilt with the lanes'
+  hold ages and the wider M6 supply straps, and their sign-off runs.
 
 The pictures in ``pictures/`` are written by ``scripts/layout_picture.py``.

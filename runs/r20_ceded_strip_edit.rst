@@ -65,11 +65,62 @@ Two earlier attempts failed, and their causes are fixed:
 Sign-off of the revision
 ------------------------
 
-RESULTS_CEDED
+``signoff run signoff/row_update_engine_ceded.toml -j 8 --record`` (signoff
+1.6d, 48 minutes):
+
+::
+
+    SIGNOFF OPEN row_update_engine_ceded (not signed off): 28 passed; open: ir, electrical
+
+- ``frozen`` passes with ports, pin order, netlist, logic and clock tree held
+  to the base's final database. A first run that held placement too failed on
+  the 7 cells under the new end caps (for example ``wire2915``, moved from
+  x = 507.222 to 506.412 um), so placement is left out, with its reason in the
+  configuration.
+- Setup +33.4 ps at SS and hold +8.2 ps at FF, routing, DRC (191 of the 954
+  windows) and LVS pass; power 170.3 mW, as in the base.
+- Open, as in the base: the same 4 lane inputs over their 150 ps slew limit,
+  and the command's IR check at 4.95% (``tool:`` row).
+
+Own checks of the revision, on its final database and GDS and the base's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``ceded_pins``
+     - pass: 829 signal pins compared; the south and west pins unchanged, the
+       34 trace pins moved from x = 530 to 508.8 um in their order
+   * - ``ceded_strip``
+     - pass: no cell, wire, via, pin or fill east of x = 508.8 um, in the
+       database and the GDS
+   * - ``ceded_partitions``
+     - pass: the lane and pivot cells equal shape for shape in both GDS, the
+       five instances at the same places and orientations
+   * - ``targets_final_ceded``
+     - pass
+   * - ``scan_row_update_engine_ceded``
+     - pass: 13 chains shifted on the revision's final netlist
+   * - ``flat_timing_ceded``
+     - pass: setup +30.9 ps at SS, hold +14.1 ps at SS and +7.2 ps at FF
+   * - ``clock_tree_ceded``
+     - pass: ``clk`` 592.2 ps at SS, ``axi_clk`` 554.7 ps, skew 67.6 ps, as in
+       the base
+   * - ``ir_drop_ceded``
+     - fail: the base's figures, 4.95% (``VDD``) and 3.71% (``VSS``) at the
+       top's grid, 5.40% at the pivot partition with its own drop
+
+The scan item's first run through ``make signoff``'s new item rules got an
+empty netlist path, and the IR item had the same fault in its configuration
+name (both are set in ``eco.mk``, which is read after ``signoff.mk``). The
+rules now expand them when they run, and the results above are of the
+corrected commands, run from those rules' recipes by hand.
 
 Not run
 -------
 
 - The revision on a base with the r19 grid, the lanes' hold ages and the
   repeater fix: no such base is built yet.
-- ``make handoff`` for the revision, and ``signoff run --release``.
+- ``make handoff`` for the revision, and ``signoff run --release`` on either
+  outline.

@@ -43,7 +43,60 @@ below 0 ps, so a path that the flow's extraction reads a few picoseconds
 better than sign-off's is left. The round now repairs setup to a 10 ps margin
 (``flow/lane/backend.mk``), and the lane was built again from its clock tree.
 
-RESULTS_LANE
+The second build changed nothing on that path. Its ECO round read +8.7 ps
+before the repair and -0.5 ps on the routes after it, the final report +1.5 ps,
+and sign-off the same path at -2.5 ps::
+
+    SIGNOFF FAIL lane (not signed off): 26 passed; failed: slack
+    fail setup/func/SS: -0.002471 ns (at least 0), pivot_valid to u_load/u_pivot_gate.u_cell/ENA; 1 of 9003 endpoints miss
+
+The path is short, and its cost is where it sits in the tree::
+
+    0.9419   input external delay (0.7 ns after the port registers' reference)
+    1.0030   hold7661/Y (BUFx2_ASAP7_75t_R), +45.7 ps, a hold buffer
+    1.0323   u_load/u_pivot_gate.u_cell/ENA
+    1.1237   the clock gate's CLK, about 100 ps earlier in the tree than the
+             port registers, less 30 ps uncertainty and 63.8 ps of gate setup
+
+The clock gate takes the clock near the tree's root, so the port's budget,
+counted from the port registers, leaves the enable about 90 ps, and the hold
+buffer that the input needs at FF takes half of it. Repair does not trade the
+hold buffer for setup. The fix lies in the lane: a registered enable for the
+pivot beat gate, or the gate's clock taken later in the tree. Neither is in
+this build, and the lane stays listed in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (signoff)
+     - lane r18
+     - lane r21
+   * - verdict
+     - PASS (27)
+     - FAIL (26 passed, setup)
+   * - setup at SS
+     - +8.8 ps
+     - -2.5 ps (1 endpoint)
+   * - hold at FF
+     - +5.5 ps
+     - +7.3 ps
+   * - IR drop VDD, VSS
+     - 0.62%, 0.61%
+     - 0.60%, 0.57%
+   * - mean clock arrival at the port registers, SS
+     - 217.8 ps
+     - 225.1 ps
+   * - cells at synthesis
+     - 28,317
+     - 28,405
+   * - utilization at placement, SLVT share at final
+     - 52.2%, 24.7%
+     - 52.5%, 24.2%
+   * - power
+     - 33.36 mW
+     - 33.47 mW
+
+The hold ages add 88 cells at synthesis.
 
 Pivot partition
 ---------------
@@ -82,5 +135,5 @@ Not run
 - The top on these partitions, with r19's channel bridges: not built. The IR
   over the levels with both halves of the grid change is therefore still the
   model's figure of r19.
-- The lane's mutants in the lane's own draw ran in its sign-off run; the top's
-  draw covers the lane's RTL in CI.
+- A lane that passes sign-off with the hold ages: the fix of the enable path
+  above is not made.

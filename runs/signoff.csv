@@ -7,13 +7,13 @@ lane,core_area_um2,13130.6
 lane,die_area_um2,13650
 lane,excepted_endpoints,0
 lane,exceptions,4
-lane,hold_slack_ns,0.007338
+lane,hold_slack_ns,0.007339
 lane,period_ns,1
-lane,power_mw,33.4692
-lane,setup_slack_ns,-0.002468
+lane,power_mw,33.4693
+lane,setup_slack_ns,-0.002471
 lane,synth_cells,28405
 lane,timed_endpoints,18198
-lane,wire_length_um,165152
+lane,wire_length_um,165150
 pivot,bench_cycles,14332
 pivot,bench_dependent_rate,0.4597
 pivot,bench_merge_rate,0.9503
@@ -30,18 +30,34 @@ pivot,synth_cells,12265
 pivot,timed_endpoints,9868
 pivot,wire_length_um,64100.1
 row_update_engine,bench_cycles,14332
-row_update_engine,bench_dependent_rate,0.4586
-row_update_engine,bench_merge_rate,0.9507
-row_update_engine,cell_area_um2,8153.89
+row_update_engine,bench_dependent_rate,0.4597
+row_update_engine,bench_merge_rate,0.9503
+row_update_engine,cell_area_um2,8464.23
 row_update_engine,core_area_um2,91630.7
 row_update_engine,die_area_um2,93280
 row_update_engine,excepted_endpoints,8
 row_update_engine,exceptions,8
-row_update_engine,hold_slack_ns,0.003134
+row_update_engine,hold_slack_ns,0.008231
 row_update_engine,max_delays_ns,0.5
 row_update_engine,period_ns,1
-row_update_engine,power_mw,175.01
-row_update_engine,setup_slack_ns,-0.018325
-row_update_engine,synth_cells,36802
-row_update_engine,timed_endpoints,49416
-row_update_engine,wire_length_um,561777
+row_update_engine,power_mw,170.284
+row_update_engine,setup_slack_ns,0.033363
+row_update_engine,synth_cells,37338
+row_update_engine,timed_endpoints,50480
+row_update_engine,wire_length_um,554420
+row_update_engine_ceded,bench_cycles,14332
+row_update_engine_ceded,bench_dependent_rate,0.4597
+row_update_engine_ceded,bench_merge_rate,0.9503
+row_update_engine_ceded,cell_area_um2,8464.23
+row_update_engine_ceded,core_area_um2,87955.7
+row_update_engine_ceded,die_area_um2,89548.8
+row_update_engine_ceded,excepted_endpoints,8
+row_update_engine_ceded,exceptions,8
+row_update_engine_ceded,hold_slack_ns,0.008231
+row_update_engine_ceded,max_delays_ns,0.5
+row_update_engine_ceded,period_ns,1
+row_update_engine_ceded,power_mw,170.283
+row_update_engine_ceded,setup_slack_ns,0.033363
+row_update_engine_ceded,synth_cells,37338
+row_update_engine_ceded,timed_endpoints,50480
+row_update_engine_ceded,wire_length_um,553703

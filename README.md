@@ -30,10 +30,14 @@ README. The top has not yet been built on the r21 partitions.
   straps at 0.544 um every 2.7 um, M6 bridges across the channels) reads
   1.52% and 1.40% in the model. Its partition half is built (r21); its top
   half is in the scripts and not yet in a routed top.
-- The partitions, r21: PIVOT_STATUS; LANE_STATUS.
+- The partitions, r21: the pivot partition passes sign-off (27 checks, setup
+  +71.4 ps, hold +6.3 ps); the lane misses setup by 2.5 ps on one input
+  port path into a clock gate's enable, where r18's lane read +8.8 ps.
 - The ceded revision is now an edit of the base's final layout, which keeps
   the base's cells, clock tree and scan chains and routes again (about 45
-  minutes where the full rebuild took 2.5 hours). On r18: CEDED_STATUS.
+  minutes where the full rebuild took 2.5 hours). On r18 (r20): SIGNOFF OPEN with
+  the base's two open items, and its own pin, strip, partition, scan, flat
+  timing and clock checks pass.
 
 ## Targets and results
 
@@ -41,18 +45,18 @@ Base outline, 530 x 176 um. The ceded column is the 508.8 x 176 um revision.
 
 | Target | Specification | Base | Ceded revision | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | top +33.4 ps (signoff, r18); flat over all levels +31.6 ps (r18); LANE_SETUP; pivot +71.4 ps (signoff, r21) | CEDED_SETUP | r18, r20, r21 |
-| Hold at FF | 8 ps uncertainty | top +8.2 ps (signoff, r18); flat +7.2 ps (r18); LANE_HOLD; pivot +6.3 ps (r21) | CEDED_HOLD | r18, r20, r21 |
+| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | top +33.4 ps (signoff, r18); flat over all levels +31.6 ps (r18); lane -2.5 ps on 1 endpoint (signoff, r21); pivot +71.4 ps (signoff, r21) | +33.4 ps (signoff, r20); flat +30.9 ps | r18, r20, r21 |
+| Hold at FF | 8 ps uncertainty | top +8.2 ps (signoff, r18); flat +7.2 ps (r18); lane +7.3 ps (r21); pivot +6.3 ps (r21) | +8.2 ps (signoff, r20); flat +7.2 ps | r18, r20, r21 |
 | Sustained merge rate | at least 0.95 entries per lane per cycle | `merge_rate` 0.9503 (`+test=workload +seed=1`); seeds 1 to 20: mean 0.9434, worst 0.9027 (seed 4), 13 under 0.95. In the specification's condition: mean 0.9637, worst 0.9332 (seed 4), under 0.95 also at seed 17 | same RTL | testbench, `scripts/merge_rate` |
 | Dependent descriptors | measured, no target | 0.4597 (`+test=dependent +seed=2`) | same RTL | testbench |
 | Forwarding loop | at most 10 cycles | 9 registers; 169 bound pivots, 166 direct, 3 stored behind a continuation (listed) | same RTL | `scripts/loop`, coverage case monitor |
-| Cells | lane 44,000, pivot 38,000, top 74,000 (limits) | top 37,338 at synthesis, 34,915 logic cells (signoff, r18); LANE_CELLS; pivot 12,265 (r21) | the base's netlist | r18, r21 |
-| SLVT share | at most 35% | top 11.1% (final, r18); LANE_SLVT; pivot 2.6% (final, r21) | the base's cells | r18, r21 |
-| Utilization at placement | lanes 53%, pivot 52% | top band 35.7% (r18); LANE_UTIL; pivot 52.3% (r21) | not placed again | r18, r21 |
-| Clock insertion and skew | at most 600 ps (700 ps on `axi_clk`), 100 ps over all levels | `clk` 592.2 ps at SS, `axi_clk` 554.7 ps; skew 67.6 ps at SS (r18); lane's own tree LANE_TREE mean at SS against its 200 ps budget, pivot's 178.9 ps (r21) | CEDED_CLOCKS | r18, r20, r21, `scripts/clocks` |
-| Static IR drop | at most 3% (1% in a partition, 2% at the top) | over the levels (`scripts/ir`, r18): top's grid 4.95% (VDD) and 3.71% (VSS), 5.40% with the pivot partition's own drop; 1.52% and 1.40% in the model with r19's grid; partitions LANE_IR, pivot 0.38% and 0.36% (r21) | CEDED_IR | r18, r19, r20, r21 |
-| DRC, LVS | clean | top clean (r18); partitions clean (r21) | CEDED_DRC | r18, r20, r21 |
-| Outline | 530 x 176 um (93,280 um2); ceded 508.8 x 176 um (89,548.8 um2) | 530 x 176 um | 508.8 x 176 um, CEDED_OUTLINE | r20, `scripts/ceded` |
+| Cells | lane 44,000, pivot 38,000, top 74,000 (limits) | top 37,338 at synthesis, 34,915 logic cells (signoff, r18); lane 28,405 (r21); pivot 12,265 (r21) | the base's netlist | r18, r21 |
+| SLVT share | at most 35% | top 11.1% (final, r18); lane 24.2%; pivot 2.6% (final, r21) | the base's cells | r18, r21 |
+| Utilization at placement | lanes 53%, pivot 52% | top band 35.7% (r18); lane 52.5%; pivot 52.3% (r21) | not placed again | r18, r21 |
+| Clock insertion and skew | at most 600 ps (700 ps on `axi_clk`), 100 ps over all levels | `clk` 592.2 ps at SS, `axi_clk` 554.7 ps; skew 67.6 ps at SS (r18); lane's own tree 225.1 ps mean at SS against its 200 ps budget, pivot's 178.9 ps (r21) | `clk` 592.2 ps, `axi_clk` 554.7 ps, skew 67.6 ps (r20) | r18, r20, r21, `scripts/clocks` |
+| Static IR drop | at most 3% (1% in a partition, 2% at the top) | over the levels (`scripts/ir`, r18): top's grid 4.95% (VDD) and 3.71% (VSS), 5.40% with the pivot partition's own drop; 1.52% and 1.40% in the model with r19's grid; partitions lane 0.60% and 0.57%, pivot 0.38% and 0.36% (r21) | as the base: 4.95% and 3.71% at the top's grid (`scripts/ir`, r20) | r18, r19, r20, r21 |
+| DRC, LVS | clean | top clean (r18); partitions clean (r21) | clean (r20) | r18, r20, r21 |
+| Outline | 530 x 176 um (93,280 um2); ceded 508.8 x 176 um (89,548.8 um2) | 530 x 176 um | 508.8 x 176 um, south and west pins unchanged, trace pins on x = 508.8 um, strip empty, partitions equal to the base's (final layout) | r20, `scripts/ceded` |
 | Line and branch coverage | at least 90% | 99.9% of lines, 99.8% of branches over 12 runs | same RTL | `scripts/coverage` |
 
 The run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds
@@ -95,7 +99,7 @@ Open and listed, with no pending row:
 - The merge rate is under 0.95 at seeds 4 and 17 in the specification's
   condition: a lane with two targets of the next descriptor resident waits
   for its third before it swaps pairs, which the plan's swap rule asks for.
-- The lane's own tree, LANE_TREE mean at SS against the plan's 200 ps (r21);
+- The lane's own tree, 225.1 ps mean at SS against the plan's 200 ps (r21);
   the clocks over all levels meet their limits.
 - Mutants that survive the sign-off draws are listed with their reasons in
   `doc/verification.rst`.
@@ -103,7 +107,9 @@ Open and listed, with no pending row:
 ## Release
 
 Release 1.0 has not been made: it needs both outlines signed off, or their
-misses listed after three attempts, from one clean `make signoff`.
+misses listed after three attempts, from one clean `make signoff` with an
+empty build folder. `signoff run --release` has not been run on either
+configuration.
 
 ## Test
 
@@ -145,14 +151,15 @@ chains, and runs the mutants of the top.
 | `make eco` | the ceded-strip revision to GDS, in `build/row_update_engine_ceded` |
 | `eco-route`, `eco-final` | one stage of the ceded revision |
 | `eco-checks` | the ceded revision's pins, strip and partitions against the base |
-| `make signoff` | every level to GDS, `signoff` on each level, then the own checks |
+| `make signoff` | every level and the ceded revision to GDS, `signoff` on each, and the own checks, up to three items at once |
 | `make ci` | the CI steps above |
 | `make model` | the protocol models (outside CI, about six minutes) |
 | `clean`, `clean-LEVEL` | removes what the flow wrote |
 
 Every stage reruns only when the content of its inputs changes. The threads of
 each level's runs are pinned (lane 8, pivot 4, top 8, ceded revision 8), since
-results depend on the count. `make signoff` runs these own checks after `signoff`: the RTL list,
+results depend on the count. `make signoff` runs these own checks beside the builds and
+`signoff` runs that they read: the RTL list,
 the four-state reset simulation (`scripts/fourstate`), the forwarding loop's
 register count (`scripts/loop`), floorplan, utilization, channel, pin and SLVT
 targets (`scripts/check_floorplan.py`), a shift through every scan chain of the
