@@ -165,14 +165,6 @@ module load
   logic [ENTRY_W-1:0] pivot_port_entry;
   logic pivot_port_last;
   logic [STORED_W-1:0] pivot_index;               // row index of the registered entry
-  logic pivot_clk;
-
-  clock_gate u_pivot_gate (
-    .clk       (clk),
-    .enable    (pivot_valid),
-    .test_mode (test_mode),
-    .gated_clk (pivot_clk)
-  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -190,7 +182,12 @@ module load
     end
   end
 
-  always_ff @(posedge pivot_clk) begin
+  // The entry and its last flag are taken in every cycle, without a clock
+  // gate: every use is qualified by pivot_port_valid. A gate enabled by
+  // pivot_valid would take the port's input straight to its latch, which the
+  // clock tree reaches about 100 ps ahead of the port registers that the
+  // port's budget counts from (setup -2.5 ps at SS, r21).
+  always_ff @(posedge clk) begin
     pivot_port_entry <= pivot_entry;
     pivot_port_last <= pivot_last;
   end
