@@ -235,7 +235,24 @@ report_checks -path_delay min -group_path_count 3 -format end
 if {$setup < 0 || $hold < 0} {
   unset -nocomplain ::env(CLOCK_BALANCE_TCL)
   set ::env(ECO_ROUNDS) 1
-  source $::env(FLOW_ROOT)/flow/route/after_detail_route.tcl
+  # On r18's base the round's detailed route stopped with DRT-1231 (a pin
+  # without access point) on a register whose net the round had not touched.
+  # The router then gets every signal net again, from the guides that it
+  # already holds: it keeps no wire of a session that stopped.
+  if {[catch {source $::env(FLOW_ROOT)/flow/route/after_detail_route.tcl} message]} {
+    if {![string match "*DRT-1231*" $message]} {
+      error $message
+    }
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "eco_strip: the repair round's detailed route stopped on DRT-1231; $destroyed nets routed again"
+    detailed_route {*}$::all_args
+  }
   if {![design_is_routed]} {
     error "eco_strip: the design has unrouted nets after the repair round"
   }
