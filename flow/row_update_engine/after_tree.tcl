@@ -93,9 +93,12 @@ dict for {name net_name} $taps {
 estimate_parasitics -placement
 puts "after_tree: clock spine of $::spine_count buffers to [dict size $taps] partition clock pins"
 
-# The spine's nets take double width and spacing. In r14, at minimum width in
-# the band, a 100 um run had 1.2 to 1.5 times the estimate's capacitance and
-# twice its delay, and the lanes' pins came 64 ps later than the balance read.
+# The spine's nets take double width and spacing here. In r14, at minimum
+# width in the band, a 100 um run had 1.2 to 1.5 times the estimate's
+# capacitance and twice its delay, and the lanes' pins came 64 ps later than
+# the balance read. The rule is cleared again ahead of global routing
+# (before_global_route.tcl), since its wide wires did not route clean (r22); the
+# route stage's first ECO round pads the sink groups on the extracted routes.
 create_ndr -name clock_spine -width {M4:M7 *2} -spacing {M4:M7 *2}
 set spine_nets 0
 foreach net [$block getNets] {

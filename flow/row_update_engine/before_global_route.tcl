@@ -48,24 +48,22 @@ proc global_route {args} {
 # CLOCK NET RULES
 # The tree's double-spacing rule left global routing unable to clear the band
 # and made it drop the rule one net at a time, 30 iterations each (GRT-0273).
-# The tree's nets take the default rule, which also leaves the lanes' clock
-# pins reachable between their neighbours. The spine's few nets keep their
-# double width and spacing (after_tree.tcl), which r18 cleared here as well.
+# Every clock net, the spine's included, takes the default rule, which also
+# leaves the lanes' clock pins reachable between their neighbours. With the
+# spine's 23 nets kept at double width and spacing (r22), global routing dropped
+# the rule again on the five that reach a partition's clock pin, and detailed
+# routing stalled at 47 violations from its tenth iteration on, all on the
+# spine's wide wires: rect-only at their vias on M4 and M5, and spacing at the
+# partitions' clock pins. r18 routed clean with every rule cleared here, and its
+# clocks over all levels met their limits.
 set cleared 0
-set kept 0
 foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL"} {
-    continue
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
   }
-  if {[$rule getName] eq "clock_spine"} {
-    incr kept
-    continue
-  }
-  $net setNonDefaultRule NULL
-  incr cleared
 }
-puts "before_global_route: $cleared nets take the default rule, $kept spine nets keep theirs"
+puts "before_global_route: $cleared clock nets take the default rule"
 
 # SLEW MARGIN
 # The flow's repair after global route reads SLEW_MARGIN; placement's repair
