@@ -197,6 +197,18 @@ dict for {name net} $changed {
 puts "eco_strip: $moved_cells cells moved, $beyond nets routed near or beyond the new edge, [dict size $changed] nets routed again"
 global_route -end_incremental
 
+# The router takes every net again from its guides. The base's wires go first:
+# with them in place, pin access stopped on a register 350 um from the edge
+# that the edit had not touched (DRT-1231, r22).
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "eco_strip: $cleared nets cleared of the base's wires"
+
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1
 append_env_var arguments OR_SEED -or_seed 1
