@@ -268,9 +268,9 @@ Below the M7 straps:
   are its supply pins. The top's M7 straps reach them through V6 arrays.
 - The SRAM macros' M4 supply bars are reached from the partitions' M5 straps.
 
-Sign-off reports 16.8 mW for the top's own cells on the testbench's workload
-(r14), and 34.7 mW for a lane and 19.5 mW for the pivot partition in their own
-runs (r12), about 175 mW for the block. These are estimates, because each SRAM
+Sign-off reports 171.6 mW for the block on the testbench's workload (r22), of
+which 18.1 mW are the top's own cells, 33.5 mW each lane and 19.5 mW the pivot
+partition in their own runs. These are estimates, because each SRAM
 macro is counted at a fixed power. The ceded revision's power has not been
 measured.
 
@@ -286,9 +286,9 @@ unchanged.
 
 Each partition is judged by its own sign-off run, with every one of its M6 pins
 held at the supply. The sign-off command's IR check at the top puts each
-partition's whole power on one node of its abstract, so it cannot judge the
-top's grid (a ``tool:`` row in ``signoff/pending``). ``scripts/ir`` stands in
-for it at both outlines. It solves the top's grid from the final database,
+partition's whole power on one node of its abstract. It reads 1.69% (VDD) and
+1.61% (VSS) on r22's top against 2%. ``scripts/ir`` adds a check at both
+outlines that sees where each partition's current enters the top's grid. It solves the top's grid from the final database,
 with each partition's power from the partition's own run spread over its M6
 pins and the top's cells at the power of the top's own run, and adds the
 partition's own drop at its pins. The sum must stay within 3% and the top's
@@ -326,46 +326,37 @@ revision's configuration names other feed points than the base's.
      - ``VSS``
      - Run
    * - ``lane``, its own grid
-     - 0.58%
+     - 0.60%
      - 0.56%
-     - r12, r14
+     - r22
    * - ``pivot``, its own grid
-     - 0.45%
-     - 0.47%
-     - r12, r14
-   * - base, top's grid at the lanes' pins
-     - 3.31 to 6.85%
-     - 3.50 to 5.44%
-     - r14, ``scripts/ir``
-   * - base, top's grid at the pivot partition's pins
-     - over 100% (no fed strap)
-     - 3.85%
-     - r14, ``scripts/ir``
-   * - base, top's own cells alone
-     - 1.94% (1.89% in sign-off)
-     - 1.83% (1.78% in sign-off)
-     - r14
-   * - base, top's grid with the M7 straps at 4.32 um
-     - 4.94%
-     - 3.84%
-     - r15, regridded copy of r14
+     - 0.38%
+     - 0.36%
+     - r22
+   * - base, top's grid (``scripts/ir``)
+     - 1.29%
+     - 1.39%
+     - r22
+   * - base, worst sum with a partition's own drop (``scripts/ir``)
+     - 1.41% (u_lane3)
+     - 1.94% (u_lane0)
+     - r22
+   * - base, sign-off command
+     - 1.69%
+     - 1.61%
+     - r22
    * - ceded, top's grid
-     - not measured
-     - not measured
-     - none
+     - r22 in progress
+     - r22 in progress
+     -
 
-The r14 figures are of the base's grid with its M7 straps at 10.8 um. A lane
-is fed on 3 of its 9 or 10 straps per rail there, and the pivot partition's
-``VDD`` pins (x = 235.08 to 272.88 um) are reached only by straps with no feed
-point, so its current runs down them to the band
-(``runs/r14_ir_over_levels.rst``). At 4.32 um every partition has fed straps,
-and the worst node is at partition pin ends about 30 um east or west of the
-nearest pad of their rail. Over a partition the only east-west path is that
-partition's own M6 pins, so no M7 grid closes this. Only a feed nearer to those
-pin ends can (``runs/r15_top_grid.rst``). The ceded revision has the same
-straps and feed points over the partitions, so we expect the same behaviour
-there, but it has no layout with the 4.32 um grid past its floorplan and no
-sign-off run to take power from (``runs/r17_ceded_handoff_ir.rst``).
+Before r22 the worst node was at partition pin ends about 30 um east or west of
+the nearest pad of their rail, since over a partition the only east-west path
+was that partition's own M6 pins, and no M7 grid closed it (4.95% on r18's top,
+``runs/r15_top_grid.rst``). The partitions' M6 straps are now 0.544 um wide
+every 2.7 um, and M6 bridges join each partition's supply pins to its
+neighbour's across the channels, with V6 arrays onto the channels' M7 straps
+(``runs/r19_grid_study.rst``, built in r22).
 
 
 Clocks
@@ -388,22 +379,22 @@ at the registers of the top and of every partition.
    * - Clock
      - Period
      - Insertion limit
-     - Base, SS (r18)
-     - Ceded, SS (r20)
+     - Base, SS (r22)
+     - Ceded, SS (r20, on r18)
    * - ``clk``
      - 1.0 ns
      - 600 ps
-     - 592.2 ps
+     - 592.5 ps
      - 592.2 ps
    * - ``axi_clk``
      - 2.0 ns
      - 700 ps
-     - 554.7 ps
+     - 571.4 ps
      - 554.7 ps
 
-Skew over all registers of both clocks, partitions included, is 67.6 ps at SS
-against 100 ps in both outlines (r18, r20; r14 read 115.6 ps at FF). The ceded
-revision keeps the base's clock tree.
+Skew over all registers of both clocks, partitions included, is 59.3 ps at SS
+and 67.9 ps at FF against 100 ps in the base (r22). The ceded revision keeps
+the base's clock tree.
 
 Every port budget counts from the mean clock arrival at the block's registers.
 The SDCs name the register whose arrival is nearest that mean as the reference
@@ -593,44 +584,30 @@ Timing views
 Open items
 ----------
 
-Neither outline is signed off at this commit. The base's top was last built
-at r18, before the lanes' hold ages and the wider M6 straps, and the ceded
-revision (r20) is the strip edit of that top. The partitions of this commit
-are r21's. The base's open items:
+The base outline is signed off in the release build r22: the lane, the pivot
+partition and the top each give SIGNOFF PASS, and so do flat timing over all
+levels (+20.6 ps at SS, +5.8 ps of hold at FF), the clocks over all levels
+(``clk`` 592.5 ps at SS, ``axi_clk`` 571.4 ps, skew 67.9 ps at worst) and the
+IR over the levels (1.94% at worst). Items a user of the base will meet:
 
-- Static IR drop over the levels (``scripts/ir``, r18): the top's grid drops
-  4.95% on ``VDD`` at the pivot partition's west pin ends and 3.71% on
-  ``VSS`` against 2%, 5.40% and 4.31% with the partitions' own drop against
-  3%. The grid change of r19 reads 1.52% and 1.40% in the model; the
-  partitions carry its half (r21), and the top's M6 bridges across the
-  channels are in the scripts but not in a routed top.
-- 4 lane input pins over their 150 ps slew limit at the top (r18, worst
-  158.4 ps at ``u_lane3/load_data[227]``), each 110 um from a BUFx24.
-- The lane's setup at SS is -2.5 ps on one input port path,
-  ``pivot_valid`` into the pivot beat clock gate (r21), where r18's lane read
-  +8.8 ps.
 - The top's Liberty views are merged from models at an ideal and at a 150 ps
   input edge, like the partitions'. They therefore carry a max_transition of
   150 ps on every constrained input, which the chip's drivers must meet.
+- ``clk`` insertion leaves 7.5 ps below its 600 ps limit, so the memory
+  controller's tree gets little room from this block.
 - Performance seen by the chip: the merge rate is under 0.95 at some workload
   seeds (worst 0.9332 at seed 4 in the specification's condition). Three of the
   169 pivots that the forwarding limit binds in the testbench runs are stored
   behind a continuation of the same pivot and miss it. The sequencer rule of
   the specification avoids that case.
 
-On r18 the top's setup (+33.4 ps at SS), hold (+8.2 ps at FF), routing, DRC
-and LVS pass, and so do flat timing over all levels (+31.6 ps) and the clocks
-over all levels (``clk`` 592.2 ps at SS, ``axi_clk`` 554.7 ps, skew 67.6 ps).
-
 Inside the block, and not seen at its boundary: the lane's own tree reaches its
-port registers at 225.1 ps mean at SS against the plan's 200 ps (r21).
+port registers at 224.2 ps mean at SS against the plan's 200 ps (r22).
 
-The ceded revision's own items (r20, on r18's top):
+The ceded revision of r22 is the strip edit of r22's top. Its figures below are
+of r20, the same edit on r18's top, until its r22 sign-off run:
 
-- It is built on r18's top, so it shares the base's open items above: IR
-  (``scripts/ir`` reads the base's 4.95% and 3.71%), and the 4 lane input pins
-  over their slew limit.
-- Its sign-off run is SIGNOFF OPEN on those two items (setup +33.4 ps, hold
-  +8.2 ps, routing, DRC and LVS clean), and its pin, strip, partition, scan,
-  flat timing (+30.9 ps) and clock (592.2 ps, skew 67.6 ps) checks pass.
-- Its hand-off views have not been written from its final layout.
+- Its sign-off run on r18's top was SIGNOFF OPEN on the base's r18 items (IR
+  and 4 lane input pins over their slew limit), which r22's base no longer has.
+- Its pin, strip, partition, scan, flat timing (+30.9 ps) and clock (592.2 ps,
+  skew 67.6 ps) checks passed (r20).

@@ -780,6 +780,51 @@ core for a partition and over the band's rows for the top.
      - 12,265
      - 2,070
      - 52.3%
+   * - r22
+     - 2026-12-27
+     - ``5dba3ce``
+     - lane
+     - final (signoff)
+     - +10.5
+     - 0
+     - +107.4
+     - 0
+     - 8.6 (FF)
+     - 0
+     - 0
+     - 28,404
+     - 4,489
+     - 52.5%
+   * - r22
+     - 2026-12-27
+     - ``5dba3ce``
+     - pivot
+     - final (signoff)
+     - +71.4
+     - 0
+     - +166.8
+     - 0
+     - 6.3 (FF)
+     - 0
+     - 0
+     - 12,265
+     - 2,070
+     - 52.3%
+   * - r22
+     - 2026-12-27
+     - ``af2cd49``
+     - top
+     - final (signoff)
+     - +15.7
+     - 0
+     - +197.0
+     - 0
+     - 4.8 (FF)
+     - 0
+     - 0
+     - 37,338
+     - 8,536
+     - 35.6%
 
 The r02 netlists are the latest synthesis of r01 (lane 28,580 cells, pivot
 partition 12,164, top 37,221), to which the floorplan adds scan flops, taps and
@@ -847,5 +892,8 @@ Records:
   moved, one detailed route), its sign-off run and own checks.
 - ``r21_partitions_hold_age_grid.rst``: both partitions rebuilt with the lanes'
   hold ages and the wider M6 supply straps, and their sign-off runs.
+- ``r22_release_build.rst``: the release build from an empty folder, with the
+  lane's pivot beat gate removed and the top's grid bridges; the spine's
+  wide rule that stalled detailed routing; every level SIGNOFF PASS.
 
 The pictures in ``pictures/`` are written by ``scripts/layout_picture.py``.

@@ -10,34 +10,26 @@ partitions. It is built in ASAP7 for a 1.0 GHz core clock at the SS corner, with
 outline, which cedes the east strip to a neighbouring block, is built from the
 base's databases as an ECO.
 
-![Routed top with its partitions (r18)](runs/pictures/row_update_engine_r18_final.png)
+![Routed top with its partitions (r22)](runs/pictures/row_update_engine_r22_final.png)
 
 ## Status
 
-Not signed off, and release 1.0 has not been made. The top's figures are of
-r18 (built at `3dcda0b`), the ceded revision's of r20 (the strip edit of
-r18's top), the partitions' of r21 (rebuilt with the lanes' hold ages and the
-wider M6 straps), and the testbench figures of the commit that holds this
-README. The top has not yet been built on the r21 partitions.
+The base outline is signed off: the lane, the pivot partition and the top each
+give SIGNOFF PASS, and every own check passes, in the release build r22. That
+build ran `make signoff` from an empty build folder (see Release). The ceded
+revision of r22 is in progress; its column below still holds r20's figures,
+which were made on r18's base.
 
-- The top's r18 sign-off fails only on its open items: setup (+33.4 ps at SS),
-  hold (+8.2 ps at FF), routing, DRC and LVS pass, as do flat timing over all
-  levels (+31.6 ps) and the clocks over all levels (`clk` 592.2 ps against
-  600 ps, skew 67.6 ps against 100 ps). Open: 4 lane input pins over their
-  150 ps slew limit, and static IR drop.
-- IR drop: the r18 grid drops 4.95% at the top's grid against 2% (`scripts/ir`
-  and the sign-off command alike). The grid change of r19 (the partitions' M6
-  straps at 0.544 um every 2.7 um, M6 bridges across the channels) reads
-  1.52% and 1.40% in the model. Its partition half is built (r21); its top
-  half is in the scripts and not yet in a routed top.
-- The partitions, r21: the pivot partition passes sign-off (27 checks, setup
-  +71.4 ps, hold +6.3 ps); the lane misses setup by 2.5 ps on one input
-  port path into a clock gate's enable, where r18's lane read +8.8 ps.
-- The ceded revision is now an edit of the base's final layout, which keeps
-  the base's cells, clock tree and scan chains and routes again (about 45
-  minutes where the full rebuild took 2.5 hours). On r18 (r20): SIGNOFF OPEN with
-  the base's two open items, and its own pin, strip, partition, scan, flat
-  timing and clock checks pass.
+- Top (r22): setup +15.7 ps at SS, hold +4.8 ps at FF, routing, DRC and LVS
+  clean, 171.6 mW. The sign-off command's IR check reads 1.69% against 2%.
+- Over the levels (r22): flat timing +20.6 ps at SS and +5.8 ps of hold at FF;
+  `clk` insertion 592.5 ps against 600 ps and 59.3 to 67.9 ps of skew; static
+  IR 1.29% (VDD) and 1.39% (VSS) at the top's grid, 1.94% at worst with a
+  partition's own drop (`scripts/ir`).
+- Partitions (r22): the lane +10.5 ps and +8.6 ps, the pivot partition +71.4 ps
+  and +6.3 ps. The lane's pivot beat registers no longer sit behind a clock
+  gate that took `pivot_valid` straight to its enable, which missed setup by
+  2.5 ps in r21.
 
 ## Targets and results
 
@@ -45,17 +37,17 @@ Base outline, 530 x 176 um. The ceded column is the 508.8 x 176 um revision.
 
 | Target | Specification | Base | Ceded revision | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | top +33.4 ps (signoff, r18); flat over all levels +31.6 ps (r18); lane -2.5 ps on 1 endpoint (signoff, r21); pivot +71.4 ps (signoff, r21) | +33.4 ps (signoff, r20); flat +30.9 ps | r18, r20, r21 |
-| Hold at FF | 8 ps uncertainty | top +8.2 ps (signoff, r18); flat +7.2 ps (r18); lane +7.3 ps (r21); pivot +6.3 ps (r21) | +8.2 ps (signoff, r20); flat +7.2 ps | r18, r20, r21 |
+| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | top +15.7 ps (signoff); flat over all levels +20.6 ps; lane +10.5 ps; pivot +71.4 ps | +33.4 ps (signoff, r20); flat +30.9 ps | r22, r20 |
+| Hold at FF | 8 ps uncertainty | top +4.8 ps (signoff); flat +5.8 ps; lane +8.6 ps; pivot +6.3 ps | +8.2 ps (signoff, r20); flat +7.2 ps | r22, r20 |
 | Sustained merge rate | at least 0.95 entries per lane per cycle | `merge_rate` 0.9503 (`+test=workload +seed=1`); seeds 1 to 20: mean 0.9434, worst 0.9027 (seed 4), 13 under 0.95. In the specification's condition: mean 0.9637, worst 0.9332 (seed 4), under 0.95 also at seed 17 | same RTL | testbench, `scripts/merge_rate` |
 | Dependent descriptors | measured, no target | 0.4597 (`+test=dependent +seed=2`) | same RTL | testbench |
 | Forwarding loop | at most 10 cycles | 9 registers; 169 bound pivots, 166 direct, 3 stored behind a continuation (listed) | same RTL | `scripts/loop`, coverage case monitor |
-| Cells | lane 44,000, pivot 38,000, top 74,000 (limits) | top 37,338 at synthesis, 34,915 logic cells (signoff, r18); lane 28,405 (r21); pivot 12,265 (r21) | the base's netlist | r18, r21 |
-| SLVT share | at most 35% | top 11.1% (final, r18); lane 24.2%; pivot 2.6% (final, r21) | the base's cells | r18, r21 |
-| Utilization at placement | lanes 53%, pivot 52% | top band 35.7% (r18); lane 52.5%; pivot 52.3% (r21) | not placed again | r18, r21 |
-| Clock insertion and skew | at most 600 ps (700 ps on `axi_clk`), 100 ps over all levels | `clk` 592.2 ps at SS, `axi_clk` 554.7 ps; skew 67.6 ps at SS (r18); lane's own tree 225.1 ps mean at SS against its 200 ps budget, pivot's 178.9 ps (r21) | `clk` 592.2 ps, `axi_clk` 554.7 ps, skew 67.6 ps (r20) | r18, r20, r21, `scripts/clocks` |
-| Static IR drop | at most 3% (1% in a partition, 2% at the top) | over the levels (`scripts/ir`, r18): top's grid 4.95% (VDD) and 3.71% (VSS), 5.40% with the pivot partition's own drop; 1.52% and 1.40% in the model with r19's grid; partitions lane 0.60% and 0.57%, pivot 0.38% and 0.36% (r21) | as the base: 4.95% and 3.71% at the top's grid (`scripts/ir`, r20) | r18, r19, r20, r21 |
-| DRC, LVS | clean | top clean (r18); partitions clean (r21) | clean (r20) | r18, r20, r21 |
+| Cells | lane 44,000, pivot 38,000, top 74,000 (limits) | top 37,338 at synthesis, 34,915 logic cells; lane 28,404; pivot 12,265 | the base's netlist | r22 |
+| SLVT share | at most 35% | top 11.9%, lane 24.1%, pivot 2.6% (final) | the base's cells | r22 |
+| Utilization at placement | lanes 53%, pivot 52% | top band 35.6%; lane 52.5%; pivot 52.3% | not placed again | r22 |
+| Clock insertion and skew | at most 600 ps (700 ps on `axi_clk`), 100 ps over all levels | `clk` 592.5 ps at SS, `axi_clk` 571.4 ps; skew 59.3 ps at SS, 67.9 ps at FF; lane's own tree 224.2 ps mean at SS against its 200 ps budget, pivot's 178.9 ps | `clk` 592.2 ps, `axi_clk` 554.7 ps, skew 67.6 ps (r20) | r22, r20, `scripts/clocks` |
+| Static IR drop | at most 3% (1% in a partition, 2% at the top) | sign-off command at the top 1.69% (VDD), 1.61% (VSS); over the levels (`scripts/ir`) top's grid 1.29% and 1.39%, worst with a partition's own drop 1.94% (VSS, u_lane0); lane 0.60%, pivot 0.38% | 4.95% and 3.71% at the top's grid (`scripts/ir`, r20, r18's grid) | r22, r20 |
+| DRC, LVS | clean | every level clean | clean (r20) | r22, r20 |
 | Outline | 530 x 176 um (93,280 um2); ceded 508.8 x 176 um (89,548.8 um2) | 530 x 176 um | 508.8 x 176 um, south and west pins unchanged, trace pins on x = 508.8 um, strip empty, partitions equal to the base's (final layout) | r20, `scripts/ceded` |
 | Line and branch coverage | at least 90% | 99.9% of lines, 99.8% of branches over 12 runs | same RTL | `scripts/coverage` |
 
@@ -66,50 +58,44 @@ the figures of the last recorded sign-off run of each level.
 
 Closed:
 
-- Flat timing over all levels (r18, `scripts/flat`): the register ahead of
-  the fill multiplexer took the miss of -39.8 ps to +31.6 ps.
-- The clocks over all levels (r18, `scripts/clocks`): 592.2 ps and 67.6 ps of
-  skew, where r14 read 611.9 ps and 115.6 ps.
-- The top's setup (+33.4 ps, r18), with the lanes' outputs registered where
-  they enter the band, and its routing, DRC and LVS, with the router's
-  patches kept.
-- Review finding V2: each held row in a lane counts its own 48 cycles from
-  the HOLD that held it, and the `holds` test passes (r21).
-- Pivots named 1 to 13 cycles before their row's first compare are held in
-  their lane and captured, and a one-target next pivot whose descriptor ends a
-  cycle before that compare is captured too (review finding V1).
-- The partitions' views are written at an ideal input edge and at the top's
-  guaranteed 150 ps edge, and carry that edge as their inputs'
-  max_transition.
+- Every level of the base passes sign-off from one `make signoff` in an empty
+  build folder (r22), with every own check.
+- IR over the levels (r22): the partitions' M6 straps at 0.544 um every 2.7 um
+  and M6 bridges across the top's channels take the worst drop from 5.40% to
+  1.94%, and the sign-off command's own check passes, so its `tool:` row is
+  gone.
+- The lane input pins over their 150 ps slew limit at the top (4 in r18): the
+  route's ECO rounds put a repeater halfway on a single-load net behind the
+  largest buffer, and r22 has none.
+- The lane's setup miss on `pivot_valid` (r21): the pivot beat registers take
+  their entry in every cycle (r22, +10.5 ps).
+- Flat timing and the clocks over all levels (since r18).
+- Review findings V1 and V2, and the partitions' views at the top's
+  guaranteed 150 ps input edge.
 
 Open, each in `signoff/pending` with its figure:
 
-- IR over the levels (r18): 4.95% at the top's grid against 2%, and the
-  sign-off command's own check, which puts each partition's power at its
-  centre, stays a `tool:` row. The r19 grid reads 1.52% in the model and is
-  not yet in a routed top.
-- 4 lane input pins over their 150 ps slew limit at the top (r18), each a
-  single load 110 um from a BUFx24. The ECO rounds now place a repeater
-  halfway on such a net; not yet built at the top.
 - Three bound pivots over the 10-cycle forwarding limit, each stored behind a
   continuation of the same pivot.
+- The ceded revision's IR over the levels, until its r22 run.
 
 Open and listed, with no pending row:
 
 - The merge rate is under 0.95 at seeds 4 and 17 in the specification's
   condition: a lane with two targets of the next descriptor resident waits
   for its third before it swaps pairs, which the plan's swap rule asks for.
-- The lane's own tree, 225.1 ps mean at SS against the plan's 200 ps (r21);
-  the clocks over all levels meet their limits.
+- The lane's own tree, 224.2 ps mean at SS against the plan's 200 ps (r22);
+  the clocks over all levels meet their limits, with 7.5 ps to spare.
 - Mutants that survive the sign-off draws are listed with their reasons in
   `doc/verification.rst`.
 
 ## Release
 
-Release 1.0 has not been made: it needs both outlines signed off, or their
-misses listed after three attempts, from one clean `make signoff` with an
-empty build folder. `signoff run --release` has not been run on either
-configuration.
+Release 1.0 is being made from the build r22: `make signoff` in a fresh clone
+with an empty build folder. The base's levels are signed off there; the ceded
+revision's edit, its sign-off run and `signoff run --release` on the top's
+configurations are still to come. `signoff run --release` gives SIGNOFF PASS
+on the lane and the pivot partition (r22).
 
 ## Test
 
@@ -170,8 +156,8 @@ the ceded revision it runs the floorplan, scan, flat timing, clock and IR checks
 again, and compares its pins, its empty strip and its partitions with the base
 (`scripts/ceded`).
 
-`scripts/ir` stands in for the sign-off command's IR check at the top, which
-puts each partition's whole power on one node of its abstract. It solves the
+`scripts/ir` adds to the sign-off command's IR check at the top, which puts
+each partition's whole power on one node of its abstract. It solves the
 top's grid from the final database with each partition's power, from the
 partition's own sign-off run, spread over that partition's M6 supply pins by
 area, and the top's cells at their rails with the power of the top's own run.
