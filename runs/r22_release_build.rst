@@ -207,7 +207,41 @@ access::
 
 The register stands at x = 154.4 um, far from the edit. The router routes every
 net again from its guides in any case, so the strip now clears the base's
-wires ahead of it (``c642970``), and the edit was run again.
+wires ahead of it (``c642970``), and the edit was run again::
+
+    eco_strip: 34 pins moved -21.2 um onto the east edge
+    eco_strip: 9 cells moved, 46 nets routed near or beyond the new edge, 46 nets routed again
+    eco_strip: 55101 nets cleared of the base's wires
+    eco_strip: worst setup 16.8 ps, worst hold 5.5 ps, 3 slew violations, extracted
+
+Detailed routing reached 0 violations. The edit repairs only setup and hold, so
+the 3 pins over their slew limit on the new routes stay, and a pending row
+lists them. The sign-off run::
+
+    OPEN  electrical   7 of 13 items passed, 205 s
+            fail slew/func/SS: 3 pins over; worst u_lane3/load_slot[0] 0.1688 ns (at most 0.15), u_lane0/pivot_entry[5] 0.1567 ns (at most 0.15)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r20 (r18's base)
+     - r22
+   * - Setup at SS (signoff)
+     - +33.4 ps
+     - +17.5 ps
+   * - Hold at FF (signoff)
+     - +8.2 ps
+     - +4.7 ps
+   * - Lane input pins over 150 ps
+     - 4 (the base's)
+     - 3 (its own routes)
+   * - IR, sign-off command
+     - 4.95%
+     - 1.69% (VDD), 1.61% (VSS)
+   * - Pins, empty strip, partitions, targets, scan shift
+     - pass
+     - pass
 
 Not run or open
 ---------------
