@@ -345,10 +345,10 @@ revision's configuration names other feed points than the base's.
      - 1.69%
      - 1.61%
      - r22
-   * - ceded, top's grid
-     - r22 in progress
-     - r22 in progress
-     -
+   * - ceded, top's grid (``scripts/ir``)
+     - 1.28%
+     - 1.32%
+     - r22
 
 Before r22 the worst node was at partition pin ends about 30 um east or west of
 the nearest pad of their rail, since over a partition the only east-west path
@@ -380,21 +380,21 @@ at the registers of the top and of every partition.
      - Period
      - Insertion limit
      - Base, SS (r22)
-     - Ceded, SS (r20, on r18)
+     - Ceded, SS (r22)
    * - ``clk``
      - 1.0 ns
      - 600 ps
      - 592.5 ps
-     - 592.2 ps
+     - 591.8 ps
    * - ``axi_clk``
      - 2.0 ns
      - 700 ps
      - 571.4 ps
-     - 554.7 ps
+     - 570.8 ps
 
 Skew over all registers of both clocks, partitions included, is 59.3 ps at SS
-and 67.9 ps at FF against 100 ps in the base (r22). The ceded revision keeps
-the base's clock tree.
+and 67.9 ps at FF against 100 ps in the base, and 61.3 ps at worst in the ceded
+revision, which keeps the base's clock tree (r22).
 
 Every port budget counts from the mean clock arrival at the block's registers.
 The SDCs name the register whose arrival is nearest that mean as the reference
@@ -604,10 +604,15 @@ IR over the levels (1.94% at worst). Items a user of the base will meet:
 Inside the block, and not seen at its boundary: the lane's own tree reaches its
 port registers at 224.2 ps mean at SS against the plan's 200 ps (r22).
 
-The ceded revision of r22 is the strip edit of r22's top. Its figures below are
-of r20, the same edit on r18's top, until its r22 sign-off run:
+The ceded revision of r22 is the strip edit of r22's top. It keeps the base's
+cells, clock tree and scan chains, and routes every net again. Its sign-off
+run is SIGNOFF OPEN:
 
-- Its sign-off run on r18's top was SIGNOFF OPEN on the base's r18 items (IR
-  and 4 lane input pins over their slew limit), which r22's base no longer has.
-- Its pin, strip, partition, scan, flat timing (+30.9 ps) and clock (592.2 ps,
-  skew 67.6 ps) checks passed (r20).
+- Setup +17.5 ps at SS and hold +4.7 ps at FF, routing, DRC and LVS clean, and
+  the sign-off command's IR check at 1.69% (VDD) and 1.61% (VSS).
+- 3 lane input pins over their 150 ps slew limit, worst 168.8 ps at
+  ``u_lane3/load_slot[0]`` and 156.7 ps at ``u_lane0/pivot_entry[5]`` at SS.
+  The edit repairs only setup and hold, so a user of this outline should take
+  these pins as open until a slew repair in the edit is run.
+- Its pin, strip, partition, target, scan, flat timing, clock and IR checks
+  pass, except flat timing over all levels, which reads -1.1 ps of hold at SS on 2 endpoints (listed).

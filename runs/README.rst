@@ -825,6 +825,21 @@ core for a partition and over the band's rows for the top.
      - 37,338
      - 8,536
      - 35.6%
+   * - r22
+     - 2026-12-27
+     - ``c642970``
+     - top (ceded)
+     - final (signoff)
+     - +17.5
+     - 0
+     - +196.2
+     - 0
+     - 4.7 (FF)
+     - 0
+     - 0
+     - 37,338
+     - 8,536
+     -
 
 The r02 netlists are the latest synthesis of r01 (lane 28,580 cells, pivot
 partition 12,164, top 37,221), to which the floorplan adds scan flops, taps and

@@ -239,14 +239,42 @@ lists them. The sign-off run::
    * - IR, sign-off command
      - 4.95%
      - 1.69% (VDD), 1.61% (VSS)
+   * - Flat timing, setup at SS, hold at SS and FF
+     - +30.9 ps, +7.2 ps (FF)
+     - +22.9 ps, -1.1 ps (2 endpoints), +6.8 ps
+   * - ``clk`` insertion at SS, skew at worst
+     - 592.2 ps, 67.6 ps
+     - 591.8 ps, 61.3 ps
+   * - IR, ``scripts/ir``, top grid and worst sum
+     - 4.95%, 5.40%
+     - 1.28% (VDD), 1.32% (VSS), 1.94%
    * - Pins, empty strip, partitions, targets, scan shift
      - pass
      - pass
 
+The sign-off run::
+
+    SIGNOFF OPEN row_update_engine_ceded (not signed off): 30 passed; open: electrical; not applicable: antenna, rebuilt, faults
+
+Flat timing over all levels fails on hold at SS, on a lane's fill output into
+the top's fill register, which its views read with +4.7 ps at FF::
+
+    FLAT func   slow  hold  WNS      -1.1 ps  TNS        -1.1 ps  2 failing
+    u_lane2/u_fill_insert.out_entry[24]$_DFF_P_/CLK ... g_lane_register[2].entry[24]$_DFF_P_/D
+
+Both misses come from the new routes, which the edit repairs only where its
+own timing on the views reads a setup or hold miss. They are listed in
+``signoff/pending``. A repair round for slew and for a hold margin in the
+edit is the next step, and the ceded revision is not signed off.
+
 Not run or open
 ---------------
 
-- ``signoff run --release`` on each configuration and ``make handoff`` of both
-  outlines follow in the release notes of the README.
+- ``signoff run --release``: lane, pivot partition and top SIGNOFF PASS, each
+  in a folder of its own. The ceded revision's is recorded in the README.
+- ``make handoff`` wrote the views of the lane, the pivot partition, the top
+  and the ceded revision from this build.
 - The merge rate under the specification's condition and the three bound
   pivots over the forwarding limit are unchanged (RTL figures of r21).
+- This was not one uninterrupted ``make signoff``: the top's route and the
+  ceded items were run again after the fixes above, in the same folder.

@@ -14,11 +14,13 @@ base's databases as an ECO.
 
 ## Status
 
-The base outline is signed off: the lane, the pivot partition and the top each
-give SIGNOFF PASS, and every own check passes, in the release build r22. That
-build ran `make signoff` from an empty build folder (see Release). The ceded
-revision of r22 is in progress; its column below still holds r20's figures,
-which were made on r18's base.
+Release 1.0 (see Release). The base outline is signed off: the lane, the pivot
+partition and the top each give SIGNOFF PASS, and every own check passes, in
+the release build r22. The ceded revision, the strip edit of that top, gives
+SIGNOFF OPEN: it is open on 3 lane input pins over their 150 ps slew limit
+on its new routes, listed in `signoff/pending`, so it is not signed off. Its
+own pin, strip, partition, target, scan, flat timing, clock and IR checks
+pass, except flat timing over all levels, which reads -1.1 ps of hold at SS on 2 endpoints (listed).
 
 - Top (r22): setup +15.7 ps at SS, hold +4.8 ps at FF, routing, DRC and LVS
   clean, 171.6 mW. The sign-off command's IR check reads 1.69% against 2%.
@@ -30,6 +32,9 @@ which were made on r18's base.
   and +6.3 ps. The lane's pivot beat registers no longer sit behind a clock
   gate that took `pivot_valid` straight to its enable, which missed setup by
   2.5 ps in r21.
+- Ceded revision (r22): setup +17.5 ps, hold +4.7 ps, 3 pins over their slew
+  limit (worst 168.8 ps at `u_lane3/load_slot[0]`), since the edit routes every
+  net again and repairs only setup and hold.
 
 ## Targets and results
 
@@ -37,18 +42,18 @@ Base outline, 530 x 176 um. The ceded column is the 508.8 x 176 um revision.
 
 | Target | Specification | Base | Ceded revision | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | top +15.7 ps (signoff); flat over all levels +20.6 ps; lane +10.5 ps; pivot +71.4 ps | +33.4 ps (signoff, r20); flat +30.9 ps | r22, r20 |
-| Hold at FF | 8 ps uncertainty | top +4.8 ps (signoff); flat +5.8 ps; lane +8.6 ps; pivot +6.3 ps | +8.2 ps (signoff, r20); flat +7.2 ps | r22, r20 |
+| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | top +15.7 ps (signoff); flat over all levels +20.6 ps; lane +10.5 ps; pivot +71.4 ps | +17.5 ps (signoff); flat +22.9 ps | r22 |
+| Hold at FF | 8 ps uncertainty | top +4.8 ps (signoff); flat +5.8 ps; lane +8.6 ps; pivot +6.3 ps | +4.7 ps (signoff); flat -1.1 ps at SS on 2 endpoints (listed), +6.8 ps at FF | r22 |
 | Sustained merge rate | at least 0.95 entries per lane per cycle | `merge_rate` 0.9503 (`+test=workload +seed=1`); seeds 1 to 20: mean 0.9434, worst 0.9027 (seed 4), 13 under 0.95. In the specification's condition: mean 0.9637, worst 0.9332 (seed 4), under 0.95 also at seed 17 | same RTL | testbench, `scripts/merge_rate` |
 | Dependent descriptors | measured, no target | 0.4597 (`+test=dependent +seed=2`) | same RTL | testbench |
 | Forwarding loop | at most 10 cycles | 9 registers; 169 bound pivots, 166 direct, 3 stored behind a continuation (listed) | same RTL | `scripts/loop`, coverage case monitor |
 | Cells | lane 44,000, pivot 38,000, top 74,000 (limits) | top 37,338 at synthesis, 34,915 logic cells; lane 28,404; pivot 12,265 | the base's netlist | r22 |
 | SLVT share | at most 35% | top 11.9%, lane 24.1%, pivot 2.6% (final) | the base's cells | r22 |
 | Utilization at placement | lanes 53%, pivot 52% | top band 35.6%; lane 52.5%; pivot 52.3% | not placed again | r22 |
-| Clock insertion and skew | at most 600 ps (700 ps on `axi_clk`), 100 ps over all levels | `clk` 592.5 ps at SS, `axi_clk` 571.4 ps; skew 59.3 ps at SS, 67.9 ps at FF; lane's own tree 224.2 ps mean at SS against its 200 ps budget, pivot's 178.9 ps | `clk` 592.2 ps, `axi_clk` 554.7 ps, skew 67.6 ps (r20) | r22, r20, `scripts/clocks` |
-| Static IR drop | at most 3% (1% in a partition, 2% at the top) | sign-off command at the top 1.69% (VDD), 1.61% (VSS); over the levels (`scripts/ir`) top's grid 1.29% and 1.39%, worst with a partition's own drop 1.94% (VSS, u_lane0); lane 0.60%, pivot 0.38% | 4.95% and 3.71% at the top's grid (`scripts/ir`, r20, r18's grid) | r22, r20 |
-| DRC, LVS | clean | every level clean | clean (r20) | r22, r20 |
-| Outline | 530 x 176 um (93,280 um2); ceded 508.8 x 176 um (89,548.8 um2) | 530 x 176 um | 508.8 x 176 um, south and west pins unchanged, trace pins on x = 508.8 um, strip empty, partitions equal to the base's (final layout) | r20, `scripts/ceded` |
+| Clock insertion and skew | at most 600 ps (700 ps on `axi_clk`), 100 ps over all levels | `clk` 592.5 ps at SS, `axi_clk` 571.4 ps; skew 59.3 ps at SS, 67.9 ps at FF; lane's own tree 224.2 ps mean at SS against its 200 ps budget, pivot's 178.9 ps | `clk` 591.8 ps, `axi_clk` 570.8 ps, skew 61.3 ps at worst (the base's tree) | r22, `scripts/clocks` |
+| Static IR drop | at most 3% (1% in a partition, 2% at the top) | sign-off command at the top 1.69% (VDD), 1.61% (VSS); over the levels (`scripts/ir`) top's grid 1.29% and 1.39%, worst with a partition's own drop 1.94% (VSS, u_lane0); lane 0.60%, pivot 0.38% | sign-off command 1.69% (VDD), 1.61% (VSS); `scripts/ir` top's grid 1.28% and 1.32%, 1.94% at worst | r22 |
+| DRC, LVS | clean | every level clean | clean | r22 |
+| Outline | 530 x 176 um (93,280 um2); ceded 508.8 x 176 um (89,548.8 um2) | 530 x 176 um | 508.8 x 176 um, south and west pins unchanged, trace pins on x = 508.8 um, strip empty, partitions equal to the base's (final layout) | r22, `scripts/ceded` |
 | Line and branch coverage | at least 90% | 99.9% of lines, 99.8% of branches over 12 runs | same RTL | `scripts/coverage` |
 
 The run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds
@@ -77,7 +82,11 @@ Open, each in `signoff/pending` with its figure:
 
 - Three bound pivots over the 10-cycle forwarding limit, each stored behind a
   continuation of the same pivot.
-- The ceded revision's IR over the levels, until its r22 run.
+- The ceded revision's 3 lane input pins over their 150 ps slew limit (r22),
+  on routes that the strip edit made anew, and its flat hold of -1.1 ps at SS
+  on 2 endpoints from a lane's fill output into the top. A repair round in
+  the edit for slew and flat hold, with its new fallback for DRT-1231, has
+  not been run.
 
 Open and listed, with no pending row:
 
@@ -91,11 +100,35 @@ Open and listed, with no pending row:
 
 ## Release
 
-Release 1.0 is being made from the build r22: `make signoff` in a fresh clone
-with an empty build folder. The base's levels are signed off there; the ceded
-revision's edit, its sign-off run and `signoff run --release` on the top's
-configurations are still to come. `signoff run --release` gives SIGNOFF PASS
-on the lane and the pivot partition (r22).
+Release 1.0 is the commit tagged `v1.0`. Its layouts and figures are those of
+the build r22 (`runs/r22_release_build.rst`), which ran `make signoff` in a
+fresh clone with an empty build folder. That build was not one uninterrupted
+run. It started at `5dba3ce`, its top's route stage was stopped when the
+spine's wide rule stalled detailed routing in a parallel run, and `make signoff`
+ran again in the same folder at `af2cd49`. The ceded revision's edit then
+stopped in pin access, and its items ran again at `c642970`. Every stage in the
+folder is current with `v1.0` by the content of its inputs. The commits after
+`c642970` change documents and `signoff/pending` only.
+
+| Configuration | `make signoff` item | `signoff run --release` |
+|---|---|---|
+| `lane` | SIGNOFF PASS, 28 checks | SIGNOFF PASS |
+| `pivot` | SIGNOFF PASS, 28 checks | SIGNOFF PASS |
+| `row_update_engine` | SIGNOFF PASS, 30 checks | SIGNOFF PASS |
+| `row_update_engine_ceded` | SIGNOFF OPEN (slew) | not finished at this commit |
+
+`make handoff` wrote the views of every level and of both outlines from this
+build, each with a manifest.
+
+To reproduce it, check out `v1.0`, link `build` to an empty folder and run:
+
+```
+make signoff
+make handoff
+signoff run signoff/NAME.toml --release --out build/release/NAME
+```
+
+The whole build takes about five and a half hours on 15 cores.
 
 ## Test
 
