@@ -614,5 +614,7 @@ run is SIGNOFF OPEN:
   ``u_lane3/load_slot[0]`` and 156.7 ps at ``u_lane0/pivot_entry[5]`` at SS.
   The edit repairs only setup and hold, so a user of this outline should take
   these pins as open until a slew repair in the edit is run.
-- Its pin, strip, partition, target, scan, flat timing, clock and IR checks
-  pass, except flat timing over all levels, which reads -1.1 ps of hold at SS on 2 endpoints (listed).
+- Its pin, strip, partition, target, scan, clock and IR checks pass. Flat
+  timing over all levels reads -1.1 ps of hold at SS on 2 endpoints, from
+  ``u_lane2/u_fill_insert.out_entry[24]`` into the top's fill register
+  (listed).

@@ -19,8 +19,8 @@ partition and the top each give SIGNOFF PASS, and every own check passes, in
 the release build r22. The ceded revision, the strip edit of that top, gives
 SIGNOFF OPEN: it is open on 3 lane input pins over their 150 ps slew limit
 on its new routes, listed in `signoff/pending`, so it is not signed off. Its
-own pin, strip, partition, target, scan, flat timing, clock and IR checks
-pass, except flat timing over all levels, which reads -1.1 ps of hold at SS on 2 endpoints (listed).
+own pin, strip, partition, target, scan, clock and IR checks pass. Flat timing
+over all levels reads -1.1 ps of hold at SS on 2 endpoints (listed).
 
 - Top (r22): setup +15.7 ps at SS, hold +4.8 ps at FF, routing, DRC and LVS
   clean, 171.6 mW. The sign-off command's IR check reads 1.69% against 2%.
