@@ -271,7 +271,8 @@ Not run or open
 ---------------
 
 - ``signoff run --release``: lane, pivot partition and top SIGNOFF PASS, each
-  in a folder of its own. The ceded revision's is recorded in the README.
+  in a folder of its own. The ceded revision's run gives SIGNOFF FAIL, on the
+  electrical check alone (the 3 slew pins, 30 checks passed).
 - ``make handoff`` wrote the views of the lane, the pivot partition, the top
   and the ceded revision from this build.
 - The merge rate under the specification's condition and the three bound

@@ -115,7 +115,7 @@ folder is current with `v1.0` by the content of its inputs. The commits after
 | `lane` | SIGNOFF PASS, 28 checks | SIGNOFF PASS |
 | `pivot` | SIGNOFF PASS, 28 checks | SIGNOFF PASS |
 | `row_update_engine` | SIGNOFF PASS, 30 checks | SIGNOFF PASS |
-| `row_update_engine_ceded` | SIGNOFF OPEN (slew) | not finished at this commit |
+| `row_update_engine_ceded` | SIGNOFF OPEN (slew) | SIGNOFF FAIL (electrical: the 3 slew pins) |
 
 `make handoff` wrote the views of every level and of both outlines from this
 build, each with a manifest.
