@@ -241,12 +241,37 @@ puts [format "eco_strip: worst setup %.1f ps, worst hold %.1f ps, %d slew violat
   [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews]
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
-# The edit keeps every cell and size, so a repair round runs only for setup or
-# hold. Pins over the slew limit on unchanged nets are the base's, and its own
-# rows list them.
-if {$setup < 0 || $hold < 0} {
+# A repair round follows, as in the base's route stage, when the new routes
+# leave a pin over its slew limit, a setup miss, or hold under the base's
+# repair margin ECO_HOLD_MARGIN. On r22's base the routes left 3 lane input
+# pins over 150 ps and hold at +5.5 ps, and flat timing over all levels read
+# -1.1 ps of hold at SS into the top's fill register, where a block's hold
+# reads 4 to 6 ps worse than through its views. The round resizes and buffers
+# top cells only; the partitions and the clock tree stay as they are. The
+# round reads the base's margins and PARTITION_HOLD_UNCERTAINTY.
+if {$setup < 0 || $hold < $::env(ECO_HOLD_MARGIN) * 1e-12 || $slews > 0} {
   unset -nocomplain ::env(CLOCK_BALANCE_TCL)
   set ::env(ECO_ROUNDS) 1
+  # The clock tree's cells and sinks keep their places ([frozen] clock_tree in
+  # the revision's sign-off configuration): they are locked through the
+  # round's legalisation, which then moves new, resized and other data cells
+  # only.
+  set clock_cells {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set clock_cells [$inst getName] $inst
+      }
+    }
+  }
+  dict for {name inst} $clock_cells {
+    $inst setPlacementStatus LOCKED
+  }
+  puts "eco_strip: [dict size $clock_cells] clock tree cells and sinks locked through the repair round"
   # On r18's base the round's detailed route stopped with DRT-1231 (a pin
   # without access point) on a register whose net the round had not touched.
   # The router then gets every signal net again, from the guides that it
@@ -264,6 +289,9 @@ if {$setup < 0 || $hold < 0} {
     }
     puts "eco_strip: the repair round's detailed route stopped on DRT-1231; $destroyed nets routed again"
     detailed_route {*}$::all_args
+  }
+  dict for {name inst} $clock_cells {
+    $inst setPlacementStatus PLACED
   }
   if {![design_is_routed]} {
     error "eco_strip: the design has unrouted nets after the repair round"

@@ -12,8 +12,11 @@ synth = "build/row_update_engine/synth.v"          # the base's netlist
 odb = "build/row_update_engine_ceded/final.odb"
 gds = "build/row_update_engine_ceded/final.gds"
 
-# The revision is the base's final layout less the strip, so its netlist,
-# logic and clock tree are the base's. Left out, since they change by design:
+# The revision is the base's final layout less the strip, so its logic and
+# clock tree are the base's. Left out, since they change by design:
+# - netlist: the edit's repair round resizes and buffers top cells on the
+#   routes that it makes anew (logic, which allows only sizes and buffers,
+#   still holds);
 # - pins and outline: the die ends at x = 508.8 um and the trace pins move onto
 #   that edge (scripts/ceded checks every pin and the empty strip);
 # - placement: the cells under the new end caps move west, a few that depend
@@ -23,8 +26,8 @@ gds = "build/row_update_engine_ceded/final.gds"
 # The partitions' layouts are compared with the base's by scripts/ceded.
 [frozen]
 start = "build/row_update_engine/final.odb"
-keep = ["ports", "pin_order", "netlist", "logic", "clock_tree"]
-reason = "the ceded-strip revision is the base's final layout with the strip cut off and the edge's nets routed again"
+keep = ["ports", "pin_order", "logic", "clock_tree"]
+reason = "the ceded-strip revision is the base's final layout with the strip cut off, its nets routed again and repaired"
 
 [[mode]]
 name = "func"
