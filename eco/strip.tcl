@@ -246,15 +246,22 @@ report_checks -path_delay min -group_path_count 3 -format end
 # repair margin ECO_HOLD_MARGIN. On r22's base the routes left 3 lane input
 # pins over 150 ps and hold at +5.5 ps, and flat timing over all levels read
 # -1.1 ps of hold at SS into the top's fill register, where a block's hold
-# reads 4 to 6 ps worse than through its views. The round resizes and buffers
-# top cells only; the partitions and the clock tree stay as they are. The
-# round reads the base's margins and PARTITION_HOLD_UNCERTAINTY.
+# reads 4 to 6 ps worse than through its views. The repair resizes and
+# buffers top cells only; the partitions and the clock tree stay as they are.
+# It reads the base's margins and PARTITION_HOLD_UNCERTAINTY.
 if {$setup < 0 || $hold < $::env(ECO_HOLD_MARGIN) * 1e-12 || $slews > 0} {
   unset -nocomplain ::env(CLOCK_BALANCE_TCL)
-  set ::env(ECO_ROUNDS) 1
+  # Up to two rounds, as in the base's route stage; the second runs only if
+  # the first leaves a violation. A round's detailed route also routes again
+  # nets that it did not touch, beside those that it did, and their timing is
+  # read only by the next extraction. In the first trial on r22's base the one
+  # round met its margins, and its detailed route then gave the port net of
+  # row_rdata_data[208] a route 7 fF shorter, whose hold went from +12.9 ps to
+  # -2.1 ps.
+  set ::env(ECO_ROUNDS) 2
   # The clock tree's cells and sinks keep their places ([frozen] clock_tree in
   # the revision's sign-off configuration): they are locked through the
-  # round's legalisation, which then moves new, resized and other data cells
+  # rounds' legalisation, which then moves new, resized and other data cells
   # only.
   set clock_cells {}
   foreach net [$block getNets] {
@@ -271,7 +278,7 @@ if {$setup < 0 || $hold < $::env(ECO_HOLD_MARGIN) * 1e-12 || $slews > 0} {
   dict for {name inst} $clock_cells {
     $inst setPlacementStatus LOCKED
   }
-  puts "eco_strip: [dict size $clock_cells] clock tree cells and sinks locked through the repair round"
+  puts "eco_strip: [dict size $clock_cells] clock tree cells and sinks locked through the repair rounds"
   # On r18's base the round's detailed route stopped with DRT-1231 (a pin
   # without access point) on a register whose net the round had not touched.
   # The router then gets every signal net again, from the guides that it
@@ -294,7 +301,7 @@ if {$setup < 0 || $hold < $::env(ECO_HOLD_MARGIN) * 1e-12 || $slews > 0} {
     $inst setPlacementStatus PLACED
   }
   if {![design_is_routed]} {
-    error "eco_strip: the design has unrouted nets after the repair round"
+    error "eco_strip: the design has unrouted nets after the repair rounds"
   }
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 }
