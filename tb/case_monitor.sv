@@ -96,6 +96,8 @@ module case_monitor
   int bound_memory;
   int bound_worst;
   int bound_held;                                   // bound pivots whose row was held for the lookup
+  int bound_early;                                  // bound pivots in a descriptor ahead of a continuation
+  int bound_last_worst;                             // worst latency of the other bound pivots
   int free_error;                                   // pivots of the next descriptor that no limit binds, by cause
   int free_late;
   int free_older;
@@ -133,6 +135,7 @@ module case_monitor
   logic [1:0]       record_error [TAGS];
   logic             record_bound [TAGS];
   logic             record_held [TAGS];
+  logic             record_early [TAGS];
 
   // PER DESCRIPTOR TAG, FROM ITS CLAIM
   logic             tag_continues [TAGS];
@@ -207,6 +210,8 @@ module case_monitor
     free_timed = 0;
     free_latency_max = 0;
     bound_held = 0;
+    bound_early = 0;
+    bound_last_worst = 0;
     hold_cycles = 0;
     hold_events = 0;
     hold_history = '0;
@@ -331,6 +336,11 @@ module case_monitor
       end
       if (latency > bound_worst) begin
         bound_worst = latency;
+      end
+      if (record_early[t]) begin
+        bound_early++;
+      end else if (latency > bound_last_worst) begin
+        bound_last_worst = latency;
       end
       if (!record_memory[t] && (capture_margin_min < 0 || margin < capture_margin_min)) begin
         capture_margin_min = margin;
@@ -540,6 +550,7 @@ module case_monitor
             record_open[job_tag] <= 1'b1;
             record_bound[job_tag] <= from_pivot_before(index_tag[job_index], job_tag);
             record_held[job_tag] <= index_held[job_index];
+            record_early[job_tag] <= index_tag[job_index] != job_tag - 1'b1;
             record_index[job_tag] <= job_index;
             record_accept[job_tag] <= accepted_cycle[0];
             record_start[job_tag] <= index_start[job_index];
@@ -610,6 +621,8 @@ module case_monitor
     $display("CASE limit_free_timed %0d", free_timed);
     $display("CASE limit_free_latency_worst %0d", free_latency_max);
     $display("CASE limit_bound_held %0d", bound_held);
+    $display("CASE limit_bound_behind_continuation %0d", bound_early);
+    $display("CASE limit_bound_last_worst %0d", bound_last_worst);
     $display("CASE hold_events %0d", hold_events);
     $display("CASE hold_cycles %0d", hold_cycles);
   end

@@ -401,7 +401,8 @@ package stimulus_pkg;
       targets_for(next, 12, 0, targets);
       send(next, targets);
 
-      // Next pivot in the first descriptor of its pivot, so it goes through memory
+      // Next pivot in the first descriptor of its pivot. Its row is merged while the
+      // continuation fills every lane, so it is captured but stored.
       pivot = make_pivot(random_range(16, 30000), random_range(20, 60), 200);
       targets_for(pivot, 22, 0, targets);
       next = targets[random_range(0, 11)];
