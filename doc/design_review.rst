@@ -451,6 +451,33 @@ check an earlier form of a repair than the rule adopted, the row says so.
      - ``holds`` test, the rejected-HOLD case: fails before the change (287
        and 302 cycles over one HOLD), passes after it at seeds 21 and 22; run
        by ``make signoff`` as the own check ``holds``.
+   * - H3
+     - A bound pivot whose row is a target of an earlier descriptor of a
+       continued pivot misses the limit. Forward seed 3: D0 (pivot P, 12
+       targets with row T on lane 2), D1 (P, 10 targets, at least one on every
+       lane) and D2 (pivot T), D2 taken 193 cycles before T's first compare.
+       Lane 2 is the last to move on to D0 and merges T first, as the captured
+       row. D1's copy of P and its targets are already loading into every
+       lane's fill pair, so T is stored and broadcast once lane 2 has moved on
+       to D1, 244 cycles after the compare (130 at forward seed 8, 61 in the
+       F1 case of the protocol run).
+     - medium
+     - No fix in the RTL. When T leaves the merge, lane 2 reads D0 with T from
+       its read pair and holds D1 in its fill pair, and a pair that is read is
+       never written, so lane 2 has no pivot slot until it has left D0. Holding
+       T does not help, since lane 2 cannot leave D0 before T is merged. A fix
+       in the engine would let a lane skip a continuation's copy of the pivot,
+       load the continuation's targets into its read pair after the earlier
+       descriptor and stall meanwhile, and change the direct condition, the
+       swap rule and the read order of *Row-update engine specification*,
+       section "Operation". The smallest change is to the protocol instead: the
+       sequencer rule of *Row-update engine interface*, section "Requirements
+       on the sequencer", becomes a requirement of the limit, which then binds
+       a row of the last descriptor of the pivot only. That narrows the case
+       of C1, so it is proposed and not made.
+     - Case monitor of ``scripts/coverage``: ``limit_bound_behind_continuation``
+       3 of the 169 bound pivots, the three of the listed miss; the other 166
+       reach the lanes within 9 cycles (``limit_bound_last_worst``).
 
 Merge-rate and timing changes
 -----------------------------

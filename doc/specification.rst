@@ -452,10 +452,13 @@ The sequencer keeps the fast path common by putting the next pivot's row in the
 last descriptor of the current pivot, after any continuations. Without it the
 pivot still comes from memory after its write-back, or is captured and stored,
 at a lower rate but with the same result. A row that is a target of an earlier
-descriptor of the pivot is merged while every lane's fill pair holds the
-continuation's copy of the pivot, so it is stored and broadcast only after the
-continuation. Such a pivot misses the 10-cycle limit, and only the sequencer
-rule avoids it.
+descriptor of the pivot is merged while its own lane, and usually every lane,
+holds the continuation in its fill pair. It is stored, and broadcast once the
+last lane has moved on to the continuation. Such a pivot misses the 10-cycle
+limit, and only the sequencer rule avoids it. The lane that merges the row has
+no free pivot slot until it has left the earlier descriptor, because its read
+pair holds that descriptor with the row itself, its fill pair holds the
+continuation, and a pair that is read is never written.
 
 Holds
 ~~~~~

@@ -51,9 +51,13 @@ tied to 0) and with both as they are now, which add one directed late lookup:
 
 The three pivots that remain over the limit are targets of a descriptor ahead of
 a continuation of the same pivot (forward seeds 3 and 8, and the F1 case of the
-protocol run). They are stored and broadcast after the continuation, 129, 243
-and 60 cycles after the compare, and stand as the listed miss of
-``limit_violations`` in ``scripts/coverage/misses.txt``. The workload run
+protocol run). They are stored, and broadcast once the last lane has moved on
+to the continuation, 244, 130 and 61 cycles after the compare, and stand as the
+listed miss of ``limit_violations`` in ``scripts/coverage/misses.txt``. The
+case monitor counts the bound pivots of this kind apart
+(``limit_bound_behind_continuation``, 3 of the 169) and gives the worst latency
+of all other bound pivots (``limit_bound_last_worst``, 9 cycles). The RTL
+cannot bring them under the limit (*Design review*, row H3). The workload run
 (``+test=workload +seed=1``) holds no row and keeps its ``merge_rate`` of 0.9507.
 
 The workload at seeds 1 to 12 gives the same ``merge_rate`` to four places
