@@ -37,9 +37,9 @@ from and compared with, and it fits only a floorplan that leaves the strip to
 the block. A chip uses exactly one of the two, since both views name the cell
 ``row_update_engine``.
 
-Neither outline is signed off. The misses that chip integration sees are
-listed in section "Open items". Where a figure below has no run behind it, it
-is marked as not measured.
+Both outlines are signed off (run record r23). What chip integration still
+meets is listed in section "Open items". Where a figure below has no run
+behind it, it is marked as not measured.
 
 
 Outline
@@ -271,8 +271,8 @@ Below the M7 straps:
 Sign-off reports 171.6 mW for the block on the testbench's workload (r22), of
 which 18.1 mW are the top's own cells, 33.5 mW each lane and 19.5 mW the pivot
 partition in their own runs. These are estimates, because each SRAM
-macro is counted at a fixed power. The ceded revision's power has not been
-measured.
+macro is counted at a fixed power. The ceded revision reads 171.6 mW as well
+(r23).
 
 IR budget
 ~~~~~~~~~
@@ -348,7 +348,7 @@ revision's configuration names other feed points than the base's.
    * - ceded, top's grid (``scripts/ir``)
      - 1.28%
      - 1.32%
-     - r22
+     - r23
 
 Before r22 the worst node was at partition pin ends about 30 um east or west of
 the nearest pad of their rail, since over a partition the only east-west path
@@ -379,13 +379,13 @@ at the registers of the top and of every partition.
    * - Clock
      - Period
      - Insertion limit
-     - Base, SS (r22)
-     - Ceded, SS (r22)
+     - Base, SS (r22, r23)
+     - Ceded, SS (r23)
    * - ``clk``
      - 1.0 ns
      - 600 ps
      - 592.5 ps
-     - 591.8 ps
+     - 590.5 ps
    * - ``axi_clk``
      - 2.0 ns
      - 700 ps
@@ -393,8 +393,8 @@ at the registers of the top and of every partition.
      - 570.8 ps
 
 Skew over all registers of both clocks, partitions included, is 59.3 ps at SS
-and 67.9 ps at FF against 100 ps in the base, and 61.3 ps at worst in the ceded
-revision, which keeps the base's clock tree (r22).
+and 67.9 ps at FF against 100 ps in the base, and 63.3 ps at worst in the ceded
+revision, which keeps the base's clock tree (r23).
 
 Every port budget counts from the mean clock arrival at the block's registers.
 The SDCs name the register whose arrival is nearest that mean as the reference
@@ -513,8 +513,7 @@ Each waits for its level's final stage, so from a fresh checkout it runs the
 whole flow first, and ``handoff-ceded`` runs ``make eco`` as well. GDS,
 netlist, LEF and Liberty are copies of the final stage's own files. The
 ceded revision's final stage writes its LEF and Liberty views with the base's
-commands, in one OpenROAD session per corner. At this commit that step stops
-at both tops (section "Open items"). The SPEF and the SDCs are written by
+commands, in one OpenROAD session per corner. The SPEF and the SDCs are written by
 OpenROAD sessions on the final database. A file is rebuilt only when the
 content of its inputs changes.
 
@@ -530,10 +529,9 @@ uncommitted changes. ``HANDOFF_FINAL=`` takes the final files as they stand,
 without the final stage, and the manifest then says that they were not
 checked against the commit. Such a folder is for trying the rules only.
 
-The ceded folder has not yet been written from a final layout of the revision.
-The rules ran once on a stand-in (r14's final top database and views copied
-into the revision's build folder), where both SDCs came out equal to the
-base's hand-off SDCs of that database (``runs/r17_ceded_handoff_ir.rst``).
+In r23 the lane, pivot and top folders were written from the release build,
+and the ceded folder from the build of the revision's final edit (run record
+r23).
 
 
 Timing views
@@ -584,11 +582,13 @@ Timing views
 Open items
 ----------
 
-The base outline is signed off in the release build r22: the lane, the pivot
-partition and the top each give SIGNOFF PASS, and so do flat timing over all
-levels (+20.6 ps at SS, +5.8 ps of hold at FF), the clocks over all levels
-(``clk`` 592.5 ps at SS, ``axi_clk`` 571.4 ps, skew 67.9 ps at worst) and the
-IR over the levels (1.94% at worst). Items a user of the base will meet:
+The base outline is signed off in the release build r23, one uninterrupted
+``make signoff`` from an empty folder that gave r22's databases bit for bit:
+the lane, the pivot partition and the top each give SIGNOFF PASS, and so do
+flat timing over all levels (+20.6 ps at SS, +5.8 ps of hold at FF), the
+clocks over all levels (``clk`` 592.5 ps at SS, ``axi_clk`` 571.4 ps, skew
+67.9 ps at worst) and the IR over the levels (1.94% at worst). Items a user of
+either outline will meet:
 
 - The top's Liberty views are merged from models at an ideal and at a 150 ps
   input edge, like the partitions'. They therefore carry a max_transition of
@@ -604,17 +604,18 @@ IR over the levels (1.94% at worst). Items a user of the base will meet:
 Inside the block, and not seen at its boundary: the lane's own tree reaches its
 port registers at 224.2 ps mean at SS against the plan's 200 ps (r22).
 
-The ceded revision of r22 is the strip edit of r22's top. It keeps the base's
-cells, clock tree and scan chains, and routes every net again. Its sign-off
-run is SIGNOFF OPEN:
+The ceded revision of r23 is the strip edit of the base's top with up to two
+repair rounds on its new routes. It keeps the base's partitions, clock tree
+and scan chains, adds 255 buffers, moves 535 top cells and routes every net
+again. Its sign-off run gives SIGNOFF PASS (31 checks):
 
-- Setup +17.5 ps at SS and hold +4.7 ps at FF, routing, DRC and LVS clean, and
-  the sign-off command's IR check at 1.69% (VDD) and 1.61% (VSS).
-- 3 lane input pins over their 150 ps slew limit, worst 168.8 ps at
-  ``u_lane3/load_slot[0]`` and 156.7 ps at ``u_lane0/pivot_entry[5]`` at SS.
-  The edit repairs only setup and hold, so a user of this outline should take
-  these pins as open until a slew repair in the edit is run.
-- Its pin, strip, partition, target, scan, clock and IR checks pass. Flat
-  timing over all levels reads -1.1 ps of hold at SS on 2 endpoints, from
-  ``u_lane2/u_fill_insert.out_entry[24]`` into the top's fill register
-  (listed).
+- Setup +16.9 ps at SS and hold +8.5 ps at FF, routing, DRC and LVS clean, no
+  pin over its slew limit (the worst lane input pin at 149.9 ps against
+  150 ps), and the sign-off command's IR check at 1.69% (VDD) and 1.61% (VSS).
+- Its pin, strip, partition, target, scan, clock and IR checks pass, and flat
+  timing over all levels passes at +22.5 ps of setup at SS. Flat hold at SS is
+  0.0 ps on ``u_lane2/u_fill_insert.out_entry[24]`` into the top's fill
+  register, which passes with no margin (the base reads +6.1 ps there).
+- It was built by ``make eco-final`` on r22's build, whose databases equal the
+  release build's. The release build's own ceded items ran an earlier form of
+  the edit and fail, so no single ``make signoff`` has yet built both outlines.

@@ -681,7 +681,7 @@ from ``scripts/merge_rate`` over workload seeds 1 to 20.
      - seed 4 (0.9332) and seed 17 (0.9498) under 0.95; seed 1 0.9700
    * - ``dependent_rate``
      - ``+test=dependent +seed=2``
-     - 0.4586
+     - 0.4597
      - 30 / (38 + 26) = 0.47 at that run's mean read latency of 26 cycles
 
 The condition holds in 83% to 95% of the window's lane cycles. Outside it, the

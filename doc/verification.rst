@@ -47,7 +47,7 @@ tied to 0) and with both as they are now, which add one directed late lookup:
      - 23
    * - lane hold events and cycles (``hold_events``, ``hold_cycles``)
      - 0
-     - 32 and 370
+     - 32 and 388
 
 The three pivots that remain over the limit are targets of a descriptor ahead of
 a continuation of the same pivot (forward seeds 3 and 8, and the F1 case of the

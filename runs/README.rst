@@ -840,6 +840,66 @@ core for a partition and over the band's rows for the top.
      - 37,338
      - 8,536
      -
+   * - r23
+     - 2026-12-27
+     - ``c71f211``
+     - lane
+     - final (signoff)
+     - +10.5
+     - 0
+     - +107.4
+     - 0
+     - 8.6 (FF)
+     - 0
+     - 0
+     - 28,404
+     - 4,489
+     - 52.5%
+   * - r23
+     - 2026-12-27
+     - ``c71f211``
+     - pivot
+     - final (signoff)
+     - +71.4
+     - 0
+     - +166.8
+     - 0
+     - 6.3 (FF)
+     - 0
+     - 0
+     - 12,265
+     - 2,070
+     - 52.3%
+   * - r23
+     - 2026-12-27
+     - ``c71f211``
+     - top
+     - final (signoff)
+     - +15.7
+     - 0
+     - +197.0
+     - 0
+     - 4.8 (FF)
+     - 0
+     - 0
+     - 37,338
+     - 8,536
+     - 35.6%
+   * - r23
+     - 2026-12-27
+     - ``6841eea``
+     - top (ceded)
+     - final (signoff)
+     - +16.9
+     - 0
+     - +196.1
+     - 0
+     - 8.5 (FF)
+     - 0
+     - 0
+     - 37,338
+     - 8,554
+     - 
 
 The r02 netlists are the latest synthesis of r01 (lane 28,580 cells, pivot
 partition 12,164, top 37,221), to which the floorplan adds scan flops, taps and
@@ -910,5 +970,8 @@ Records:
 - ``r22_release_build.rst``: the release build from an empty folder, with the
   lane's pivot beat gate removed and the top's grid bridges; the spine's
   wide rule that stalled detailed routing; every level SIGNOFF PASS.
+- ``r23_release_build.rst``: one uninterrupted ``make signoff`` from an empty
+  folder, equal to r22 bit for bit, and the ceded revision's repair rounds,
+  SIGNOFF PASS.
 
 The pictures in ``pictures/`` are written by ``scripts/layout_picture.py``.

@@ -48,16 +48,16 @@ row_update_engine,wire_length_um,558800
 row_update_engine_ceded,bench_cycles,14332
 row_update_engine_ceded,bench_dependent_rate,0.4597
 row_update_engine_ceded,bench_merge_rate,0.9503
-row_update_engine_ceded,cell_area_um2,8535.6
+row_update_engine_ceded,cell_area_um2,8554.4
 row_update_engine_ceded,core_area_um2,87956
 row_update_engine_ceded,die_area_um2,89549
 row_update_engine_ceded,excepted_endpoints,8
 row_update_engine_ceded,exceptions,8
-row_update_engine_ceded,hold_slack_ns,0.004739
+row_update_engine_ceded,hold_slack_ns,0.008522
 row_update_engine_ceded,max_delays_ns,0.5
 row_update_engine_ceded,period_ns,1
-row_update_engine_ceded,power_mw,171.63
-row_update_engine_ceded,setup_slack_ns,0.017516
+row_update_engine_ceded,power_mw,171.65
+row_update_engine_ceded,setup_slack_ns,0.01687
 row_update_engine_ceded,synth_cells,37338
 row_update_engine_ceded,timed_endpoints,50480
-row_update_engine_ceded,wire_length_um,558250
+row_update_engine_ceded,wire_length_um,558680
