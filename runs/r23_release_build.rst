@@ -24,8 +24,9 @@ Base
 The partitions took 5,247 s to their final views (r22 4,565 s, on a machine
 shared with the strip trials) and the top 8,718 s. Every database of the three
 levels equals r22's. The final ``.odb`` files, the final netlists and the
-partitions' LEF views have the same SHA-256, and the GDS files differ only in
-the date fields of their library and structure headers::
+partitions' LEF and Liberty views that were compared have the same SHA-256,
+and the three GDS files differ only in the date fields of their library and
+structure headers (compared record by record)::
 
     top final.odb r23 d5d51f6989d4eb3b7d0205ec6e3307d2d8d4ad1b8c59c6370c74ab7d34fbbf67
     top final.odb r22 d5d51f6989d4eb3b7d0205ec6e3307d2d8d4ad1b8c59c6370c74ab7d34fbbf67
@@ -42,12 +43,13 @@ So every figure of the base is r22's, to the digit:
    * - ``signoff_pivot``
      - SIGNOFF PASS, 28 checks, +71.4 ps / +6.3 ps (1,222 s)
    * - ``signoff_row_update_engine``
-     - TOP_VERDICT
+     - SIGNOFF PASS, 30 checks, +15.7 ps / +4.8 ps (6,140 s)
    * - RTL list, four-state reset, forwarding loop, ``holds``, targets at
        placement and final, scan shift of each level
      - PASS
    * - ``flat_timing``, ``clock_tree``, ``ir_drop``
-     - BASE_OWN
+     - PASS: flat +20.6 ps at SS and +5.8 ps of hold at FF, ``clk`` 592.5 ps
+       and 59.3 ps of skew at SS, IR 12 rows within their limits
 
 Ceded revision, first trial
 ---------------------------
@@ -72,9 +74,18 @@ the net a different path::
 
 A round's detailed route also routes again nets near those it changed, and
 their timing is read only by the next extraction. The base's route stage runs
-up to two rounds for that reason, and the edit now does the same. The release
+up to two rounds, and the edit now does the same. The release
 build's own ceded build ran this first form of the edit, so it was stopped 18
-seconds in, and the ceded items of that ``make signoff`` fail.
+seconds in. Its sign-off run then had no layout to judge and was stopped too,
+after 510 s. The summary of that ``make signoff``::
+
+    FAIL build_ceded (18 s) build/own/signoff/build_ceded.log
+    FAIL (no verdict) signoff_row_update_engine_ceded (510 s) build/own/signoff/signoff_row_update_engine_ceded.log
+    PASS signoff_row_update_engine (6140 s) build/own/signoff/signoff_row_update_engine.log
+    22 passed, 10 failed, 0 open
+
+The 10 failed items are the ceded revision's, and every item of the base
+passes.
 
 Ceded revision, second trial
 ----------------------------
@@ -158,9 +169,9 @@ Release runs and hand-off
    * - ``pivot``
      - SIGNOFF PASS, 28 checks (release build)
    * - ``row_update_engine``
-     - TOP_RELEASE
+     - SIGNOFF PASS, 30 checks (release build)
    * - ``row_update_engine_ceded``
-     - CEDED_RELEASE
+     - SIGNOFF PASS, 31 checks (build of ``6841eea``)
 
 ``make handoff`` wrote the lane, pivot partition and top folders from the
 release build, and the ceded folder from the build of ``6841eea``.

@@ -115,7 +115,7 @@ revision signed off, and its figures come from the build r23
   copy of r22's build and signed off there with its own checks. The ceded
   build of r23's `make signoff` ran the edit of `c71f211`, whose one repair
   round left a hold miss in its trial, so it was stopped 18 seconds in, and
-  the ceded items of that run fail.
+  the 10 ceded items of that run fail (22 passed).
 - The commits after `6841eea` change documents, `signoff/pending`, the ceded
   rows of `runs/signoff.csv` and the case monitor's figures only.
 
@@ -123,8 +123,8 @@ revision signed off, and its figures come from the build r23
 |---|---|---|
 | `lane` | SIGNOFF PASS, 28 checks | SIGNOFF PASS |
 | `pivot` | SIGNOFF PASS, 28 checks | SIGNOFF PASS |
-| `row_update_engine` | TOP_ITEM | TOP_RELEASE |
-| `row_update_engine_ceded` | stopped (first form of the edit); SIGNOFF PASS, 31 checks, from `make eco-final` at `6841eea` | CEDED_RELEASE |
+| `row_update_engine` | SIGNOFF PASS, 30 checks | SIGNOFF PASS |
+| `row_update_engine_ceded` | stopped (first form of the edit); SIGNOFF PASS, 31 checks, from `make eco-final` at `6841eea` | SIGNOFF PASS (build of `6841eea`) |
 
 `make handoff` wrote the views of the lane, the pivot partition and the top
 from r23, and of the ceded revision from the build of `6841eea`, each with a
