@@ -142,9 +142,10 @@ make handoff
 signoff run signoff/NAME.toml --release --out build/release/NAME
 ```
 
-The whole build takes about six and a half hours on 15 cores, of which the
-ceded revision's edit, with its two repair rounds, and its sign-off run take
-the last two.
+The whole build takes about seven hours on 15 cores. In r23 the three levels
+took 3.9 hours to the top's final stage, and on the copy of r22's build the
+ceded edit with its two repair rounds took 2.0 hours and its sign-off run 47
+minutes, on a machine shared with other runs.
 
 ## Test
 
