@@ -22,7 +22,7 @@ Base
 ----
 
 The partitions took 5,247 s to their final views (r22 4,565 s, on a machine
-shared with the strip trials) and the top 8,718 s. Every database of the three
+busy with the strip trials) and the top 8,718 s. Every database of the three
 levels equals r22's. The final ``.odb`` files, the final netlists and the
 partitions' LEF and Liberty views that were compared have the same SHA-256,
 and the three GDS files differ only in the date fields of their library and
@@ -186,7 +186,7 @@ Not run or open
   build's base.
 - The machine ran both trials and the release build's items side by side,
   with a load of up to 45 on 15 cores, so the times above are not those of an
-  unshared machine. The ceded revision's clock check first ran into its
+  idle machine. The ceded revision's clock check first ran into its
   2,400 s limit on 4 of its 6 sessions under that load (``CLOCKS FAIL``, 4
   faults), and passed when it ran again with the load at about 26.
 - The ceded revision's own checks ran by their commands from the sign-off

@@ -145,7 +145,7 @@ signoff run signoff/NAME.toml --release --out build/release/NAME
 The whole build takes about seven hours on 15 cores. In r23 the three levels
 took 3.9 hours to the top's final stage, and on the copy of r22's build the
 ceded edit with its two repair rounds took 2.0 hours and its sign-off run 47
-minutes, on a machine shared with other runs.
+minutes, on a machine busy with other runs.
 
 ## Test
 
