@@ -27,6 +27,7 @@ module memory_controller_model (
   longint unsigned last_activity_cycle = 0;     // any transfer on the three streams
   int row_reads [int unsigned];                 // requests at the first beat of a row, by region
   longint unsigned first_beat_written [int unsigned];  // cycle of the latest beat 0 written, by region
+  longint unsigned last_beat_read [int unsigned];      // cycle of the latest read beat taken, by region
 
   // Rate window, set by the test
   bit rate_armed = 0;
@@ -50,6 +51,7 @@ module memory_controller_model (
   logic [255:0] pending_data [$];
   logic         pending_last [$];
   longint unsigned pending_time [$];
+  int unsigned  pending_region [$];
   longint unsigned last_ready_time;
 
   // Previous cycle, for the stream rules
@@ -130,6 +132,7 @@ module memory_controller_model (
       pending_data.push_back(row_reference::memory_beat((row_rreq_addr >> 5) + 32'(b)));
       pending_last.push_back(b == int'(row_rreq_beats) - 1);
       pending_time.push_back(ready_time + longint'(b));
+      pending_region.push_back(region);
     end
     last_ready_time = ready_time + longint'(row_rreq_beats);
   endtask
@@ -231,6 +234,7 @@ module memory_controller_model (
       pending_data.delete();
       pending_last.delete();
       pending_time.delete();
+      pending_region.delete();
       last_ready_time <= 0;
       rreq_ready_q <= 1'b0;
       rdata_valid_q <= 1'b0;
@@ -265,6 +269,7 @@ module memory_controller_model (
         void'(pending_data.pop_front());
         void'(pending_last.pop_front());
         void'(pending_time.pop_front());
+        last_beat_read[pending_region.pop_front()] = cycle;
         rdata_valid_q <= 1'b0;
       end
       if (!(row_rdata_valid && !row_rdata_ready)) begin

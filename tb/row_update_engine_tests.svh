@@ -635,6 +635,12 @@
     return u_memory.first_beat_written.exists(region) ? u_memory.first_beat_written[region] : 0;
   endfunction
 
+  function automatic longint unsigned last_read_of(input int unsigned id);
+    int unsigned region;
+    region = stimulus::region_of(id);
+    return u_memory.last_beat_read.exists(region) ? u_memory.last_beat_read[region] : 0;
+  endfunction
+
   task automatic wait_words_taken();
     while (descriptor_words.size() > 0) begin
       @(posedge clk);
@@ -898,8 +904,12 @@
     int unsigned pivot;
     int unsigned targets[$];
     int unsigned filled[$];
+    int latencies[3];
+    string arrangement;
+    longint gap;
     start(10, 5);
     configure(32'h0900_0000, 1'b1, 1'b1);
+    latencies = '{1, 20, 60};
 
     // Special target leads give special multipliers on a normal pivot.
     leads = '{32'h7FC0_0000, 32'hFFA0_0001, 32'h7F80_0001, 32'hFF80_0000, 32'h7F80_0000, 32'h0000_0001,
@@ -1001,6 +1011,40 @@
       wr_hold = 0;
       checkpoint("pivot at a full scoreboard", 50000);
     end
+
+    // Broadcast during the fill
+    // A memory pivot's broadcast starts once the fill's first entry is on the fill port
+    // and then trails the fill entry by entry, so it ends with the fill. Held until the
+    // fill's end, it would still send all 128 entries, one per cycle, after the last
+    // pivot beat was taken, and no lane could swap to the target before then. The
+    // target's first write must therefore follow that beat by less than the pivot's
+    // length. The pivot fills buffer 0 alone, and buffer 1 behind a short descriptor
+    // whose pivot still holds buffer 0 at the claim.
+    for (int round = 0; round < 6; round++) begin
+      read_latency_min = latencies[round / 2];
+      read_latency_max = latencies[round / 2];
+      arrangement = "alone";
+      if (round % 2 == 1) begin
+        arrangement = "behind a short descriptor";
+        pivot = stimulus::make_pivot(stimulus::random_range(16, 30000), 40, 80);
+        stimulus::make_targets(pivot, 1, 0, 1, 3, 80, targets);
+        stimulus::send(pivot, targets);
+      end
+      pivot = stimulus::make_pivot(stimulus::random_range(16, 30000), 128, 200);
+      stimulus::make_targets(pivot, 1, 0, 2, 4, 200, targets);
+      stimulus::send(pivot, targets);
+      checkpoint("broadcast during its fill", 20000);
+      gap = longint'(first_write_of(targets[0])) - longint'(last_read_of(pivot));
+      $display("broadcast during its fill: read latency %0d, %s, target written %0d cycles after the last pivot beat",
+               latencies[round / 2], arrangement, gap);
+      if (last_read_of(pivot) == 0 || first_write_of(targets[0]) == 0) begin
+        fail("broadcast during its fill: the pivot was not read or the target not written");
+      end else if (gap >= longint'(stimulus::length_of(pivot))) begin
+        fail($sformatf("broadcast during its fill: target written %0d cycles after the last pivot beat; expected under %0d",
+                       gap, stimulus::length_of(pivot)));
+      end
+    end
+    default_peers();
   endtask
 
   // HOLDS
