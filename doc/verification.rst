@@ -159,6 +159,46 @@ stimulus at the top's ports can show. It catches these:
      - scoreboard entry 31 never matches a lookup
      - writes held while three descriptors of equal rows fill all 32 entries, then
        a pivot at index 31, which is read from memory before its write
+   * - top 21
+     - ``fill_started`` of buffer 1 cleared in every cycle in which the
+       dispatch's buffer is 1, except in the cycle of a fill's claim
+     - broadcast during the fill: a 128-entry pivot read into buffer 1 behind a
+       short descriptor, whose target is then written 169 cycles after the last
+       pivot beat instead of 40 to 42
+
+Top 21 survived the draw in the first table, which ran before the broadcast
+rounds were added, and we have not run the draw again. The rounds check that a
+pivot's broadcast starts once the fill's first entry has reached the fill port
+and then trails the fill (*Row-update engine specification*, section
+"Operation", and *Row-update engine interface*, section "Pivot rules"). The
+broadcast sends one entry per cycle, so one held until the end of a 128-entry
+fill would still be sending for 128 cycles after the last pivot beat is taken.
+Each round therefore requires the target's first write less than the pivot's
+length after that beat. Three rounds put the pivot alone into buffer 0, and
+three put it into buffer 1 behind a descriptor whose 40-entry pivot still holds
+buffer 0, each at a read latency of 1, 20 and 60 cycles.
+
+The draw places the change in buffer 1's copy of the loop only. A broadcast of
+buffer 1 then waits for the end of its fill while buffer 1 is the last buffer
+claimed, which is the case for the newest descriptor's pivot. The data stay
+the same and only the timing changes. We applied the change by hand to a copy
+of the RTL and built the bench with Verilator on the copy and on the RTL:
+
+- ``+test=corners`` at seeds 14, 3 and 7 fails on the copy in each of the
+  three buffer 1 rounds (169 cycles) and passes on the RTL, where all six
+  rounds give 40 to 42 cycles.
+- The other eleven runs of ``design.json`` pass on the copy, as in the draw.
+  On the RTL all twelve pass, and every run but ``corners`` gives the same
+  cycle count and figures as before the rounds. ``corners`` grows from 45,330
+  to 49,338 cycles.
+
+The change can also leave the flag of buffer 1 set from an earlier fill
+through a claim that is granted in the first cycle after the dispatch turns to
+buffer 1, so that the broadcast starts before the fill's first entry. A copy
+that also prints each broadcast found no such start in the twelve runs. The
+same change in buffer 0's copy makes one in the first slot reuse round of
+``corners``, and that run then fails on a hang and 48 memory beats that differ
+from the reference.
 
 The mutants that survive have these reasons:
 
@@ -206,14 +246,6 @@ The mutants that survive have these reasons:
 - **top 26** (``empty_port`` ignored in the fill qualifier). ``fill_mux`` never
   raises ``fill_valid`` together with ``fill_empty``. The pivot unit bench drives
   both in its ``fill_empty`` test and catches it.
-- **top 21** (``fill_started`` cleared whenever the dispatch's buffer is that
-  buffer). A broadcast then waits for the end of its fill more often instead of
-  starting during it. The results are the same and only the rate moves, which
-  only the workload's bar on ``merge_rate`` sees. Before the fill and tag
-  registers of the top (design review rows T1 and T2) it lowered
-  ``merge_rate`` at seed 1 from 0.9507 to 0.9499 and failed the bar. Since
-  then it moves the rate from 0.9503 to 0.9505, so it survives. No bench
-  checks when a broadcast starts against its fill.
 
 
 Merge rate
