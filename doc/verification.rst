@@ -191,6 +191,8 @@ of the RTL and built the bench with Verilator on the copy and on the RTL:
   On the RTL all twelve pass, and every run but ``corners`` gives the same
   cycle count and figures as before the rounds. ``corners`` grows from 45,330
   to 49,338 cycles.
+- ``signoff run signoff/row_update_engine.toml --only bench`` passes its bench
+  check with the rounds in (16 of 16 items).
 
 The change can also leave the flag of buffer 1 set from an earlier fill
 through a claim that is granted in the first cycle after the dispatch turns to
