@@ -117,9 +117,9 @@ With the ``corners`` test in all three lists, the draws catch:
      - 17 of 20 (85%)
      - 15, 91, 101, 109
    * - top
-     - 28 of 30 (93.3%)
+     - 29 of 30 (96.7%)
      - 20 of 20 (100%)
-     - 21, 26
+     - 26
 
 The lane's list also has the ``protocol`` run (seed 11), since only that run
 names pivots just before their row starts. Without it the lane draw keeps a HOLD
@@ -166,8 +166,10 @@ stimulus at the top's ports can show. It catches these:
        short descriptor, whose target is then written 169 cycles after the last
        pivot beat instead of 40 to 42
 
-Top 21 survived the draw in the first table, which ran before the broadcast
-rounds were added, and we have not run the draw again. The rounds check that a
+Top 21 survived the top's draw until the broadcast rounds were added. With
+them the draw catches 29 of 30 mutants and 20 of 20 in control logic, and
+only top 26 survives (``signoff run signoff/row_update_engine.toml --only
+mutants``). The rounds check that a
 pivot's broadcast starts once the fill's first entry has reached the fill port
 and then trails the fill (*Row-update engine specification*, section
 "Operation", and *Row-update engine interface*, section "Pivot rules"). The
