@@ -82,7 +82,11 @@ $(eval $(call LEVEL_ITEM,row_update_engine_ceded,build_ceded signoff_lane signof
 # extracted, and the IR drop over the levels their power and drop figures, so
 # they follow the runs. The ceded revision's IR is fed at the base's points,
 # with the same partitions' runs. The revision is not placed again, so its
-# targets are judged on its final database alone.
+# targets are judged on its final database alone. Each flat timing or clock
+# item runs four timing sessions of about 3 GB, and the ceded revision's
+# detailed route takes up to 25 GB, so the base's flat timing waits for the
+# ceded build and every clock item for its flat timing. Two such items beside
+# that route ran the machine out of memory in r24.
 $(eval $(call ITEM,rtl_list,build_views,python3 scripts/check_rtl_list.py))
 $(eval $(call ITEM,fourstate,build_views,scripts/fourstate/run.sh))
 $(eval $(call ITEM,forwarding_loop,build_views,scripts/loop/run.sh))
@@ -95,13 +99,13 @@ $(eval $(call ITEM,scan_lane,build_partitions,scripts/scan/run.sh lane $(call FI
 $(eval $(call ITEM,scan_pivot,build_partitions,scripts/scan/run.sh pivot $(call FINAL_NETLIST,pivot) $(call SCAN_REPORT,pivot)))
 $(eval $(call ITEM,scan_row_update_engine,build_top,$(scan_top) scripts/scan/run.sh row_update_engine \
 	$(call FINAL_NETLIST,row_update_engine) $(call SCAN_REPORT,row_update_engine)))
-$(eval $(call ITEM,flat_timing,signoff_row_update_engine,python3 scripts/flat/run.py --jobs 4))
-$(eval $(call ITEM,clock_tree,signoff_row_update_engine,python3 scripts/clocks/run.py --jobs 4))
+$(eval $(call ITEM,flat_timing,signoff_row_update_engine build_ceded,python3 scripts/flat/run.py --jobs 4))
+$(eval $(call ITEM,clock_tree,flat_timing,python3 scripts/clocks/run.py --jobs 4))
 $(eval $(call ITEM,ir_drop,signoff_row_update_engine,scripts/ir/run.sh))
 $(eval $(call ITEM,scan_row_update_engine_ceded,build_ceded,$(scan_top) SCAN_OUT=build/own/scan_ceded scripts/scan/run.sh \
 	row_update_engine $$(CEDED_RESULTS)/6_final.v $(call SCAN_REPORT,row_update_engine)))
 $(eval $(call ITEM,flat_timing_ceded,signoff_row_update_engine_ceded,python3 scripts/flat/run.py --jobs 4 $(ceded_signoff_views) --out build/own/flat_ceded))
-$(eval $(call ITEM,clock_tree_ceded,signoff_row_update_engine_ceded,python3 scripts/clocks/run.py --jobs 4 $(ceded_signoff_views) --out build/own/clocks_ceded))
+$(eval $(call ITEM,clock_tree_ceded,flat_timing_ceded,python3 scripts/clocks/run.py --jobs 4 $(ceded_signoff_views) --out build/own/clocks_ceded))
 $(eval $(call ITEM,ir_drop_ceded,signoff_row_update_engine_ceded,scripts/ir/run.sh --config signoff/$$(CEDED).toml --out build/own/ir_ceded))
 $(eval $(call ITEM,targets_final_ceded,build_ceded,$$(call check_targets_ceded,final)))
 $(eval $(call ITEM,ceded_pins,build_ceded,mkdir -p $$(CEDED_CHECKS) && $$(check_pins_ceded)))
