@@ -475,9 +475,40 @@ check an earlier form of a repair than the rule adopted, the row says so.
        on the sequencer", becomes a requirement of the limit, which then binds
        a row of the last descriptor of the pivot only. That narrows the case
        of C1, so it is proposed and not made.
+       An engine change of the first kind was then built and run at the
+       bench, not in this design. The lane takes the bound row as a behind
+       row, merges it last in its pair and writes the pivot into a finished
+       slot of its read pair, and the top holds that lane's ``cmd_aligned``
+       and its next reads until the other lanes have moved on. A review of
+       it with only the requirements, the specification and the change found
+       four faults with failing cases: the row taken while planned first
+       (the next pivot then overwrites a slot still to be merged), a planned
+       row starting without ``cmd_aligned``, a refused CAPTURE that leaves
+       its row held until the timer, and one or two idle cycles on lanes
+       whose next row is not the pivot. A directed test of the case gave 232
+       misses in 2,882 bound pivots with the change and all 2,879 without
+       it. The change stays out of the design until these are mended.
      - Case monitor of ``scripts/coverage``: ``limit_bound_behind_continuation``
        3 of the 169 bound pivots, the three of the listed miss; the other 166
        reach the lanes within 9 cycles (``limit_bound_last_worst``).
+   * - H4
+     - A pivot named 12 cycles before its row's first compare is read from
+       memory and reaches the lanes 169 cycles after it (``+test=throttle
+       +seed=4``, in the descriptor gaps round, outside the 12 runs of the
+       case monitor). The descriptor's header is taken 579 cycles before its
+       last word. Its HOLD goes out with the header, before the row is a
+       target in its lane, so it holds nothing, and no HOLD follows the last
+       word. The lookup's CAPTURE then finds the row started and is refused.
+     - medium
+     - Not mended in this design. The fix is to send the HOLD again when the
+       packet's last word is taken, with the pivot row kept from the header,
+       so that the hold follows the lookup whatever the gap inside the
+       packet. On a copy of the RTL with that change, the same run gives no
+       violation and one hold.
+     - Case monitor on ``+test=throttle +seed=4``: ``limit_violations`` 1,
+       ``f3_refusals`` 1, ``hold_events`` 0. No test of the sign-off bench
+       fails on it, since the bench counts violations only through the case
+       monitor.
 
 Merge-rate and timing changes
 -----------------------------
