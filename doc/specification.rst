@@ -498,7 +498,11 @@ taken, and the earliest first compare that a HOLD can stop is at the second. A
 row whose first compare comes at the first edge cannot be held. That is the case
 only for a descriptor with one target whose last word is taken one cycle before
 the row's first compare. With more targets the header comes earlier, and every
-descriptor taken before its row's first compare is captured.
+descriptor taken before its row's first compare is captured, provided that the
+packet's words follow its header closely. The HOLD goes out with the header
+alone. When the sequencer pauses inside a packet, the HOLD can come before the
+row is a target in its lane, or more than ``HOLD_CYCLES`` before the CAPTURE, and
+the row then starts unheld and its pivot is read from memory (design review H4).
 
 Hold cycles are visible as ``hold_stall`` in each lane's merge unit, which is 1
 in every cycle in which a hold keeps the merge from its next step. The workload
