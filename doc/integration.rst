@@ -37,7 +37,7 @@ from and compared with, and it fits only a floorplan that leaves the strip to
 the block. A chip uses exactly one of the two, since both views name the cell
 ``row_update_engine``.
 
-Both outlines are signed off (run record r23). What chip integration still
+Both outlines are signed off (run records r23 and r24). What chip integration still
 meets is listed in section "Open items". Where a figure below has no run
 behind it, it is marked as not measured.
 
@@ -272,7 +272,7 @@ Sign-off reports 171.6 mW for the block on the testbench's workload (r22), of
 which 18.1 mW are the top's own cells, 33.5 mW each lane and 19.5 mW the pivot
 partition in their own runs. These are estimates, because each SRAM
 macro is counted at a fixed power. The ceded revision reads 171.6 mW as well
-(r23).
+(r23, r24).
 
 IR budget
 ~~~~~~~~~
@@ -380,7 +380,7 @@ at the registers of the top and of every partition.
      - Period
      - Insertion limit
      - Base, SS (r22, r23)
-     - Ceded, SS (r23)
+     - Ceded, SS (r23, r24)
    * - ``clk``
      - 1.0 ns
      - 600 ps
@@ -582,7 +582,7 @@ Timing views
 Open items
 ----------
 
-The base outline is signed off in the release build r23, one uninterrupted
+The base outline is signed off in the release builds r23 and r24, each a
 ``make signoff`` from an empty folder that gave r22's databases bit for bit:
 the lane, the pivot partition and the top each give SIGNOFF PASS, and so do
 flat timing over all levels (+20.6 ps at SS, +5.8 ps of hold at FF), the
@@ -599,12 +599,15 @@ either outline will meet:
   seeds (worst 0.9332 at seed 4 in the specification's condition). Three of the
   169 pivots that the forwarding limit binds in the testbench runs are stored
   behind a continuation of the same pivot and miss it. The sequencer rule of
-  the specification avoids that case.
+  the specification avoids that case. A pivot whose descriptor pauses for long
+  between its header and its last word can miss it too, read from memory
+  (169 cycles at ``+test=throttle +seed=4``, design review H4), so a sequencer
+  should send each packet's words back to back.
 
 Inside the block, and not seen at its boundary: the lane's own tree reaches its
 port registers at 224.2 ps mean at SS against the plan's 200 ps (r22).
 
-The ceded revision of r23 is the strip edit of the base's top with up to two
+The ceded revision of r23 and r24 is the strip edit of the base's top with up to two
 repair rounds on its new routes. It keeps the base's partitions, clock tree
 and scan chains, adds 255 buffers, moves 535 top cells and routes every net
 again. Its sign-off run gives SIGNOFF PASS (31 checks):
@@ -616,6 +619,7 @@ again. Its sign-off run gives SIGNOFF PASS (31 checks):
   timing over all levels passes at +22.5 ps of setup at SS. Flat hold at SS is
   0.0 ps on ``u_lane2/u_fill_insert.out_entry[24]`` into the top's fill
   register, which passes with no margin (the base reads +6.1 ps there).
-- It was built by ``make eco-final`` on r22's build, whose databases equal the
-  release build's. The release build's own ceded items ran an earlier form of
-  the edit and fail, so no single ``make signoff`` has yet built both outlines.
+- r24's ``make signoff`` built it from the base's final database and ran
+  every item of both outlines (its second pass, after the first ran out of
+  memory in the ceded build). Its database equals that of the edit's r23
+  trial bit for bit.

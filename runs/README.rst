@@ -900,6 +900,66 @@ core for a partition and over the band's rows for the top.
      - 37,338
      - 8,554
      - 
+   * - r24
+     - 2026-12-27
+     - ``fb493ab``
+     - lane
+     - final (signoff)
+     - +10.5
+     - 0
+     - +107.4
+     - 0
+     - 8.6 (FF)
+     - 0
+     - 0
+     - 28,404
+     - 4,489
+     - 52.5%
+   * - r24
+     - 2026-12-27
+     - ``fb493ab``
+     - pivot
+     - final (signoff)
+     - +71.4
+     - 0
+     - +166.8
+     - 0
+     - 6.3 (FF)
+     - 0
+     - 0
+     - 12,265
+     - 2,070
+     - 52.3%
+   * - r24
+     - 2026-12-27
+     - ``fb493ab``
+     - top
+     - final (signoff)
+     - +15.7
+     - 0
+     - +197.0
+     - 0
+     - 4.8 (FF)
+     - 0
+     - 0
+     - 37,338
+     - 8,536
+     - 35.6%
+   * - r24
+     - 2026-12-27
+     - ``9987513``
+     - top (ceded)
+     - final (signoff)
+     - +16.9
+     - 0
+     - +196.1
+     - 0
+     - 8.5 (FF)
+     - 0
+     - 0
+     - 37,338
+     - 8,554
+     - 
 
 The r02 netlists are the latest synthesis of r01 (lane 28,580 cells, pivot
 partition 12,164, top 37,221), to which the floorplan adds scan flops, taps and
@@ -973,5 +1033,8 @@ Records:
 - ``r23_release_build.rst``: one uninterrupted ``make signoff`` from an empty
   folder, equal to r22 bit for bit, and the ceded revision's repair rounds,
   SIGNOFF PASS.
+- ``r24_release_build.rst``: ``make signoff`` of both outlines, whose first
+  pass from an empty folder ran out of memory in the ceded build; the timing
+  items ordered, and the second pass with every item passing.
 
 The pictures in ``pictures/`` are written by ``scripts/layout_picture.py``.

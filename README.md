@@ -10,29 +10,34 @@ partitions. It is built in ASAP7 for a 1.0 GHz core clock at the SS corner, with
 outline, which cedes the east strip to a neighbouring block, is built from the
 base's databases as an ECO.
 
-![Routed top with its partitions (r22)](runs/pictures/row_update_engine_r22_final.png)
+![Routed top with its partitions (r24)](runs/pictures/row_update_engine_r24_final.png)
 
 ## Status
 
-Release 1.0.1 (see Release). Both outlines pass sign-off. The lane, the pivot
-partition and the top each give SIGNOFF PASS, and every own check of the base
-passes, in the release build r23, one uninterrupted `make signoff` from an
-empty folder, which reproduced r22's databases bit for bit. The ceded
-revision, the strip edit of that top with its new repair rounds, gives
-SIGNOFF PASS (31 checks), and its pin, strip, partition, target, scan, flat
-timing, clock and IR checks pass. It was built by `make eco-final` on r22's
-build, equal to r23's, and not by that `make signoff`, whose ceded items ran
-an earlier form of the edit and fail (r23 record).
+Release 1.0.2 (see Release). Both outlines pass sign-off in one `make
+signoff` (r24): the lane, the pivot partition, the top and the ceded revision
+each give SIGNOFF PASS, and every own check of both outlines passes. That run
+was the second pass of r24. The first, from an empty folder, built the base and
+passed every item of it, but its ceded build ran out of memory beside two
+timing checks. Once the sign-off makefile had been mended, the second pass
+found the base's stages up to date, built the ceded revision and ran every item
+again. Every database equals r23's, and the ceded revision's equals that of its
+r23 trial, bit for bit.
 
-- Top (r22, r23): setup +15.7 ps at SS, hold +4.8 ps at FF, routing, DRC and
+The design is not signed off against one requirement. Four pivots that the
+forwarding limit binds reach the lanes late, three stored behind a continuation
+of the same pivot and one read from memory after its HOLD came too early
+(design review H3 and H4, in `signoff/pending`).
+
+- Top (r22 to r24): setup +15.7 ps at SS, hold +4.8 ps at FF, routing, DRC and
   LVS clean, 171.6 mW. The sign-off command's IR check reads 1.69% against 2%.
-- Over the levels (r22, r23): flat timing +20.6 ps at SS and +5.8 ps of hold
+- Over the levels (r22 to r24): flat timing +20.6 ps at SS and +5.8 ps of hold
   at FF; `clk` insertion 592.5 ps against 600 ps and 59.3 to 67.9 ps of skew;
   static IR 1.29% (VDD) and 1.39% (VSS) at the top's grid, 1.94% at worst with
   a partition's own drop (`scripts/ir`).
-- Partitions (r22, r23): the lane +10.5 ps and +8.6 ps, the pivot partition
+- Partitions (r22 to r24): the lane +10.5 ps and +8.6 ps, the pivot partition
   +71.4 ps and +6.3 ps.
-- Ceded revision (r23): setup +16.9 ps, hold +8.5 ps, no pin over its slew
+- Ceded revision (r23, r24): setup +16.9 ps, hold +8.5 ps, no pin over its slew
   limit (the worst lane input pin at 149.9 ps against 150 ps). Flat timing
   over all levels reads +22.5 ps of setup and 0.0 ps of hold at SS, which
   passes with no margin on a lane's fill output into the top (listed).
@@ -43,18 +48,18 @@ Base outline, 530 x 176 um. The ceded column is the 508.8 x 176 um revision.
 
 | Target | Specification | Base | Ceded revision | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | top +15.7 ps (signoff); flat over all levels +20.6 ps; lane +10.5 ps; pivot +71.4 ps | +16.9 ps (signoff); flat +22.5 ps | r22, r23 (ceded) |
-| Hold at FF | 8 ps uncertainty | top +4.8 ps (signoff); flat +5.8 ps; lane +8.6 ps; pivot +6.3 ps | +8.5 ps (signoff); flat +8.5 ps at FF, 0.0 ps at SS (listed) | r22, r23 (ceded) |
+| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | top +15.7 ps (signoff); flat over all levels +20.6 ps; lane +10.5 ps; pivot +71.4 ps | +16.9 ps (signoff); flat +22.5 ps | r22 to r24 |
+| Hold at FF | 8 ps uncertainty | top +4.8 ps (signoff); flat +5.8 ps; lane +8.6 ps; pivot +6.3 ps | +8.5 ps (signoff); flat +8.5 ps at FF, 0.0 ps at SS (listed) | r22 to r24 |
 | Sustained merge rate | at least 0.95 entries per lane per cycle | `merge_rate` 0.9503 (`+test=workload +seed=1`); seeds 1 to 20: mean 0.9434, worst 0.9027 (seed 4), 13 under 0.95. In the specification's condition: mean 0.9637, worst 0.9332 (seed 4), under 0.95 also at seed 17 | same RTL | testbench, `scripts/merge_rate` |
 | Dependent descriptors | measured, no target | 0.4597 (`+test=dependent +seed=2`) | same RTL | testbench |
-| Forwarding loop | at most 10 cycles | 9 registers; 169 bound pivots, 166 direct, 3 stored behind a continuation (listed) | same RTL | `scripts/loop`, coverage case monitor |
+| Forwarding loop | at most 10 cycles | 9 registers; 169 bound pivots, 166 direct, 3 stored behind a continuation (listed); one more read from memory at `+test=throttle +seed=4` (listed) | same RTL | `scripts/loop`, coverage case monitor |
 | Cells | lane 44,000, pivot 38,000, top 74,000 (limits) | top 37,338 at synthesis, 34,915 logic cells; lane 28,404; pivot 12,265 | the base's netlist | r22 |
 | SLVT share | at most 35% | top 11.9%, lane 24.1%, pivot 2.6% (final) | the base's cells | r22 |
 | Utilization at placement | lanes 53%, pivot 52% | top band 35.6%; lane 52.5%; pivot 52.3% | not placed again | r22 |
-| Clock insertion and skew | at most 600 ps (700 ps on `axi_clk`), 100 ps over all levels | `clk` 592.5 ps at SS, `axi_clk` 571.4 ps; skew 59.3 ps at SS, 67.9 ps at FF; lane's own tree 224.2 ps mean at SS against its 200 ps budget, pivot's 178.9 ps | `clk` 590.5 ps, `axi_clk` 570.8 ps, skew 63.3 ps at worst (the base's tree) | r22, r23 (ceded), `scripts/clocks` |
-| Static IR drop | at most 3% (1% in a partition, 2% at the top) | sign-off command at the top 1.69% (VDD), 1.61% (VSS); over the levels (`scripts/ir`) top's grid 1.29% and 1.39%, worst with a partition's own drop 1.94% (VSS, u_lane0); lane 0.60%, pivot 0.38% | sign-off command 1.69% (VDD), 1.61% (VSS); `scripts/ir` top's grid 1.28% and 1.32%, 1.94% at worst | r22, r23 (ceded) |
-| DRC, LVS | clean | every level clean | clean | r22, r23 |
-| Outline | 530 x 176 um (93,280 um2); ceded 508.8 x 176 um (89,548.8 um2) | 530 x 176 um | 508.8 x 176 um, south and west pins unchanged, trace pins on x = 508.8 um, strip empty, partitions equal to the base's (final layout) | r23, `scripts/ceded` |
+| Clock insertion and skew | at most 600 ps (700 ps on `axi_clk`), 100 ps over all levels | `clk` 592.5 ps at SS, `axi_clk` 571.4 ps; skew 59.3 ps at SS, 67.9 ps at FF; lane's own tree 224.2 ps mean at SS against its 200 ps budget, pivot's 178.9 ps | `clk` 590.5 ps, `axi_clk` 570.8 ps, skew 63.3 ps at worst (the base's tree) | r22 to r24, `scripts/clocks` |
+| Static IR drop | at most 3% (1% in a partition, 2% at the top) | sign-off command at the top 1.69% (VDD), 1.61% (VSS); over the levels (`scripts/ir`) top's grid 1.29% and 1.39%, worst with a partition's own drop 1.94% (VSS, u_lane0); lane 0.60%, pivot 0.38% | sign-off command 1.69% (VDD), 1.61% (VSS); `scripts/ir` top's grid 1.28% and 1.32%, 1.94% at worst | r22 to r24 |
+| DRC, LVS | clean | every level clean | clean | r22 to r24 |
+| Outline | 530 x 176 um (93,280 um2); ceded 508.8 x 176 um (89,548.8 um2) | 530 x 176 um | 508.8 x 176 um, south and west pins unchanged, trace pins on x = 508.8 um, strip empty, partitions equal to the base's (final layout) | r23, r24, `scripts/ceded` |
 | Line and branch coverage | at least 90% | 99.9% of lines, 99.8% of branches over 12 runs | same RTL | `scripts/coverage` |
 
 The run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds
@@ -64,12 +69,14 @@ the figures of the last recorded sign-off run of each level.
 
 Closed:
 
-- Every level of the base passes sign-off from one uninterrupted `make
-  signoff` in an empty build folder (r23), with every own check of the base.
-- The ceded revision passes sign-off (r23). The strip edit now runs up to two
+- Both outlines pass sign-off from one `make signoff` (r24), with every own
+  check of both. Its first pass, from an empty folder, built and signed off the
+  base. The ceded build ran out of memory beside the base's flat timing and
+  clock checks, which now wait for it. The second pass built the ceded revision
+  and ran every item again.
+- The ceded revision passes sign-off (r23, r24). The strip edit runs up to two
   repair rounds when its new routes leave a slew pin, a setup miss or hold
-  under the base's margin. r22's 3 lane input pins over 150 ps and its flat
-  hold miss of -1.1 ps are gone, and their pending rows with them.
+  under the base's margin.
 - IR over the levels (r22): the partitions' M6 straps at 0.544 um every 2.7 um
   and M6 bridges across the top's channels take the worst drop from 5.40% to
   1.94%, and the sign-off command's own check passes.
@@ -78,6 +85,8 @@ Closed:
 - Flat timing and the clocks over all levels (since r18).
 - Review findings V1 and V2, and the partitions' views at the top's
   guaranteed 150 ps input edge.
+- Top mutant 21: the broadcast rounds of the `corners` test catch it, and the
+  top's draw catches 29 of 30.
 
 Open, in `signoff/pending` with its figure:
 
@@ -85,12 +94,16 @@ Open, in `signoff/pending` with its figure:
   continuation of the same pivot. The lane that merges such a row holds the
   continuation in its fill pair and has no pivot slot, so a fix needs a change
   to the lanes' pair rules or to the sequencer's part of the requirement
-  (design review H3).
+  (design review H3). A change of the first kind was run at the bench and
+  reviewed, and four faults that the review found keep it out of this design.
+- One bound pivot read from memory, 169 cycles after its row's first compare,
+  at `+test=throttle +seed=4`. The sequencer paused 579 cycles inside the
+  descriptor's packet, and its HOLD, sent with the header, came before the row
+  was loaded. Sending the HOLD again with the last word mends it on a copy of
+  the RTL (design review H4). It is not in this design.
 
 Open and listed, with no pending row:
 
-- No single `make signoff` has yet built and signed off both outlines: r23's
-  ran the first form of the repair round, whose ceded build was stopped.
 - The ceded revision's flat hold at SS is 0.0 ps on a lane's fill output into
   the top's fill register, which the lanes' views read with at least 11.9 ps.
 - The merge rate is under 0.95 at seeds 4 and 17 in the specification's
@@ -103,37 +116,39 @@ Open and listed, with no pending row:
 
 ## Release
 
-Release 1.0.1 is the commit tagged `v1.0.1`. It is release 1.0 with the ceded
-revision signed off, and its figures come from the build r23
-(`runs/r23_release_build.rst`):
+Release 1.0.2 is the commit tagged `v1.0.2`. Its design and flow are release
+1.0.1's, and its figures come from the build r24 (`runs/r24_release_build.rst`):
 
-- The base's layouts are r22's. r23 ran `make signoff` once, uninterrupted,
-  in a fresh clone of `c71f211` with an empty build folder, and every database
-  of the lane, the pivot partition and the top came out with r22's SHA-256
-  (the GDS files differ only in their date fields).
-- The ceded revision is the edit of `6841eea`, run by `make eco-final` on a
-  copy of r22's build and signed off there with its own checks. The ceded
-  build of r23's `make signoff` ran the edit of `c71f211`, whose one repair
-  round left a hold miss in its trial, so it was stopped 18 seconds in, and
-  the 10 ceded items of that run fail (22 passed).
-- The commits after `6841eea` change documents, `signoff/pending`, the ceded
-  rows of `runs/signoff.csv` and the case monitor's figures only.
+- r24's first `make signoff` ran in a fresh clone of `fb493ab` (`v1.0.1`)
+  with an empty build folder. The lane, the pivot partition and the top came
+  out with r23's SHA-256, and every item of the base passed. The ceded build
+  was killed when the machine ran out of memory, with the base's flat timing
+  and clock checks beside its detailed route.
+- `9987513` makes the base's flat timing wait for the ceded build and each
+  clock check for its flat timing. The second `make signoff`, at that commit in
+  the same folder, found every stage of the base up to date, built the ceded
+  revision (the SHA-256 of the edit's r23 trial) and ran every item again:
+  32 passed, 0 failed.
+- The commits after `fb493ab` add the broadcast rounds of the top's `corners`
+  test, order the sign-off makefile's timing items and change documents and
+  the text of the forwarding row in `signoff/pending`.
 
-| Configuration | `make signoff` item (r23) | `signoff run --release` |
+| Configuration | `make signoff` item (r24) | `signoff run --release` |
 |---|---|---|
-| `lane` | SIGNOFF PASS, 28 checks | SIGNOFF PASS |
-| `pivot` | SIGNOFF PASS, 28 checks | SIGNOFF PASS |
-| `row_update_engine` | SIGNOFF PASS, 30 checks | SIGNOFF PASS |
-| `row_update_engine_ceded` | stopped (first form of the edit); SIGNOFF PASS, 31 checks, from `make eco-final` at `6841eea` | SIGNOFF PASS (build of `6841eea`) |
+| `lane` | SIGNOFF PASS, 28 checks | SIGNOFF PASS (r24) |
+| `pivot` | SIGNOFF PASS, 28 checks | SIGNOFF PASS (r24) |
+| `row_update_engine` | SIGNOFF PASS, 30 checks | SIGNOFF PASS (r23, the same database) |
+| `row_update_engine_ceded` | SIGNOFF PASS, 31 checks | SIGNOFF PASS (r23 trial, the same database) |
 
 `make handoff` wrote the views of the lane, the pivot partition and the top
-from r23, and of the ceded revision from the build of `6841eea`, each with a
-manifest.
+from r23, and of the ceded revision from the edit's r23 trial, whose databases
+r24 reproduced, each with a manifest.
 
-Release 1.0 (tag `v1.0`) had the same base, from the build r22, and the ceded
-revision open on 3 slew pins.
+Release 1.0.1 (tag `v1.0.1`) had the same layouts, with the ceded revision
+built apart from its `make signoff`. Release 1.0 (tag `v1.0`) had the same base
+and the ceded revision open on 3 slew pins.
 
-To reproduce release 1.0.1, check out `v1.0.1`, link `build` to an empty
+To reproduce release 1.0.2, check out `v1.0.2`, link `build` to an empty
 folder and run:
 
 ```
@@ -142,10 +157,10 @@ make handoff
 signoff run signoff/NAME.toml --release --out build/release/NAME
 ```
 
-The whole build takes about seven hours on 15 cores. In r23 the three levels
-took 3.9 hours to the top's final stage, and on the copy of r22's build the
-ceded edit with its two repair rounds took 2.0 hours and its sign-off run 47
-minutes, on a machine busy with other runs.
+In r24 the partitions took 50 minutes to their final views, the top 1.7 hours
+and the ceded edit with its two repair rounds 1.5 hours, on 15 cores shared
+with simulations. With the sign-off runs and own checks, the whole build takes
+about five hours.
 
 ## Test
 
