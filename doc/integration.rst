@@ -529,9 +529,8 @@ uncommitted changes. ``HANDOFF_FINAL=`` takes the final files as they stand,
 without the final stage, and the manifest then says that they were not
 checked against the commit. Such a folder is for trying the rules only.
 
-In r23 the lane, pivot and top folders were written from the release build,
-and the ceded folder from the build of the revision's final edit (run record
-r23).
+In r24 all four folders were written from the release build (run record
+r24).
 
 
 Timing views

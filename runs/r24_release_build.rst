@@ -125,8 +125,9 @@ first pass, each in its own folder:
    * - ``row_update_engine_ceded``
      - SIGNOFF PASS on the r23 trial's build, the same database
 
-The hand-off folders of r23 and of the edit's trial were written from the same
-databases.
+``make handoff`` then wrote all four folders from this build (386 s). Their
+netlists and LEF views have the SHA-256 of those written in r23 and from the
+edit's trial, and the SPEF files differ only in their date line.
 
 Not run or open
 ---------------

@@ -140,9 +140,9 @@ Release 1.0.2 is the commit tagged `v1.0.2`. Its design and flow are release
 | `row_update_engine` | SIGNOFF PASS, 30 checks | SIGNOFF PASS (r23, the same database) |
 | `row_update_engine_ceded` | SIGNOFF PASS, 31 checks | SIGNOFF PASS (r23 trial, the same database) |
 
-`make handoff` wrote the views of the lane, the pivot partition and the top
-from r23, and of the ceded revision from the edit's r23 trial, whose databases
-r24 reproduced, each with a manifest.
+`make handoff` wrote the views of all four from r24's build at `9987513`,
+each with a manifest. They equal those of r23 and of the edit's r23 trial, the
+SPEF files but for their date line.
 
 Release 1.0.1 (tag `v1.0.1`) had the same layouts, with the ceded revision
 built apart from its `make signoff`. Release 1.0 (tag `v1.0`) had the same base
