@@ -108,8 +108,9 @@ of r22 and of the r23 trial.
 Release runs and hand-off
 -------------------------
 
-``signoff run --release`` ran on the lane and the pivot partition of the
-first pass, each in its own folder:
+``signoff run --release`` ran on the lane and the pivot partition after the
+first pass, and on the top and the ceded revision after the second, each in
+its own folder:
 
 .. list-table::
    :header-rows: 1
@@ -121,9 +122,9 @@ first pass, each in its own folder:
    * - ``pivot``
      - SIGNOFF PASS, 28 checks (527 s)
    * - ``row_update_engine``
-     - SIGNOFF PASS in r23, on the same database
+     - SIGNOFF PASS, 30 checks (1,971 s)
    * - ``row_update_engine_ceded``
-     - SIGNOFF PASS on the r23 trial's build, the same database
+     - SIGNOFF PASS, 31 checks (2,539 s)
 
 ``make handoff`` then wrote all four folders from this build (386 s). Their
 netlists and LEF views have the SHA-256 of those written in r23 and from the

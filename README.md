@@ -137,8 +137,8 @@ Release 1.0.2 is the commit tagged `v1.0.2`. Its design and flow are release
 |---|---|---|
 | `lane` | SIGNOFF PASS, 28 checks | SIGNOFF PASS (r24) |
 | `pivot` | SIGNOFF PASS, 28 checks | SIGNOFF PASS (r24) |
-| `row_update_engine` | SIGNOFF PASS, 30 checks | SIGNOFF PASS (r23, the same database) |
-| `row_update_engine_ceded` | SIGNOFF PASS, 31 checks | SIGNOFF PASS (r23 trial, the same database) |
+| `row_update_engine` | SIGNOFF PASS, 30 checks | SIGNOFF PASS (r24) |
+| `row_update_engine_ceded` | SIGNOFF PASS, 31 checks | SIGNOFF PASS (r24) |
 
 `make handoff` wrote the views of all four from r24's build at `9987513`,
 each with a manifest. They equal those of r23 and of the edit's r23 trial, the
