@@ -14,6 +14,7 @@ module intake
 
   input  logic               enable,
   input  logic [21:0]        row_base,
+  input  logic               hold_busy,
 
   // header word at the port, for the lanes' holds
   output logic               header_valid,
@@ -245,7 +246,8 @@ module intake
   // and the rest of a packet is taken without it. It also drops for the cycle
   // after each header, so that a packet's last word comes at least two cycles
   // after its header and the lanes' holds can act before a one-target
-  // descriptor's row starts.
+  // descriptor's row starts. A header also waits for a rejection and for
+  // dispatch's HOLDs to leave, so that each one reaches the lanes.
   logic packet_open_next;
 
   assign packet_open_next = accept ? !desc_last : packet_open;
@@ -255,7 +257,7 @@ module intake
       desc_ready <= 1'b0;
     end else begin
       desc_ready <= started & !held_next & !(accept & desc_last) & !header_accept & !finish
-                    & (packet_open_next | enable);
+                    & (packet_open_next | (enable & !reject_valid & !hold_busy));
     end
   end
 

@@ -108,6 +108,8 @@ module lane
   logic capture_plan_hit;
   logic hold_valid;
   logic [TARGETS_PER_LANE-1:0] hold_slot_hit;
+  logic [1:0] hold_bound;
+  logic release_valid;
 
   lane_context u_context (
     .clk                  (clk),
@@ -161,7 +163,9 @@ module lane
     .capture_slot_hit     (capture_slot_hit),
     .capture_plan_hit     (capture_plan_hit),
     .hold_valid           (hold_valid),
-    .hold_slot_hit        (hold_slot_hit)
+    .hold_slot_hit        (hold_slot_hit),
+    .hold_bound           (hold_bound),
+    .release_valid        (release_valid)
   );
 
   // LOAD
@@ -260,6 +264,8 @@ module lane
     .capture_plan_hit     (capture_plan_hit),
     .hold_valid           (hold_valid),
     .hold_slot_hit        (hold_slot_hit),
+    .hold_bound           (hold_bound),
+    .release_valid        (release_valid),
     .read_valid           (read_valid),
     .read_address         (read_address),
     .read_entry           (read_entry),

@@ -68,7 +68,9 @@ module lane_context
 
   // HOLD
   output logic hold_valid,
-  output logic [TARGETS_PER_LANE-1:0] hold_slot_hit
+  output logic [TARGETS_PER_LANE-1:0] hold_slot_hit,
+  output logic [1:0] hold_bound,                  // the HOLD binds the rows of this pair
+  output logic release_valid
 );
 
   // Assertions are judged once this module's reset has been low for
@@ -131,12 +133,14 @@ module lane_context
   logic target_command;
   logic capture_command;
   logic hold_command;
+  logic release_command;
   logic [STORED_W-1:0] command_stored;
 
   assign header_command = command_valid && command_op == CMD_HEADER;
   assign target_command = command_valid && command_op == CMD_TARGET;
   assign capture_command = command_valid && command_op == CMD_CAPTURE;
-  assign hold_command = command_hold;
+  assign hold_command = command_hold && !command_count[0];
+  assign release_command = command_hold && command_count[0];
   assign command_stored = STORED_W'(command_length - 1'b1);
 
   // RECIPROCAL PORT REGISTER
@@ -191,6 +195,7 @@ module lane_context
   logic [1:0][SLOTS-1:0] row_loaded;
   logic [1:0][SLOTS-1:0] captured;
   logic [1:0][SLOTS-1:0] held;
+  logic [1:0][SLOTS-1:0] bound;                  // held for the next descriptor's pivot, until its CAPTURE
   logic [1:0][SLOTS-1:0] planned;
   logic [1:0][SLOTS-1:0] multiplier_issued;
   logic [1:0][SLOTS-1:0] multiplier_done;
@@ -211,6 +216,7 @@ module lane_context
   logic [1:0][SLOTS-1:0] pair_match;
   logic [1:0][SLOTS-1:0] pair_hit;
   logic [1:0][SLOTS-1:0] pair_hold;
+  logic [1:0][SLOTS-1:0] pair_release;
 
   // CAPTURE and HOLD share the row compare. A row known to have a lead or
   // pivot error is not held, because it ends with no entries and its pivot is
@@ -224,9 +230,42 @@ module lane_context
         pair_match[p][s] = target_valid[p][s] && !planned[p][s] && target_row[p][s] == command_row;
         pair_hit[p][s] = capture_command && pair_match[p][s];
         pair_hold[p][s] = hold_command && pair_match[p][s] && !captured[p][s] && !known_error;
+        pair_release[p][s] = release_command && pair_match[p][s];
       end
     end
   end
+
+  // BOUND HOLDS
+  // A HOLD carries the tag of the descriptor before its own. A row of that
+  // descriptor stays held until the CAPTURE comes, however late, because
+  // its pivot is bound to the forwarding limit. The row's TARGET command can
+  // follow the HOLD, so the newest HOLD is kept and a matching TARGET arrives
+  // held. A RELEASE (a HOLD with count bit 0 set) ends the holds of a row
+  // whose descriptor was rejected and so sends no CAPTURE.
+  logic pending_valid;
+  logic [ROW_W-1:0] pending_row;
+  logic [TAG_W-1:0] pending_tag;
+  logic target_bound;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+    end else if (hold_command) begin
+      pending_valid <= 1'b1;
+    end else if (release_command) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_command) begin
+      pending_row <= command_row;
+      pending_tag <= command_tag;
+    end
+  end
+
+  assign target_bound = target_command && pending_valid && command_row == pending_row
+                        && command_tag == pending_tag;
 
   assign fill_hit = pair_hit[fill_pair];
   assign read_hit = pair_hit[read_pair];
@@ -255,6 +294,8 @@ module lane_context
   logic [1:0][SLOTS-1:0][HOLD_W-1:0] hold_age;
 
   assign hold_valid = hold_command;
+  assign hold_bound = {pair_tag[1] == command_tag, pair_tag[0] == command_tag};
+  assign release_valid = release_command;
   assign hold_slot_hit = source_pair == fill_pair ? pair_hold[fill_pair] : pair_hold[read_pair];
 
   // MULTIPLIER ISSUE
@@ -406,6 +447,7 @@ module lane_context
       row_loaded <= '0;
       captured <= '0;
       held <= '0;
+      bound <= '0;
       hold_age <= '0;
       planned <= '0;
       multiplier_issued <= '0;
@@ -448,19 +490,29 @@ module lane_context
         end
       end
 
-      // holds in either pair, ended by a capture of the row or by its age
+      // holds in either pair, ended by a capture of the row, a release or,
+      // unless bound, by its age
       for (int p = 0; p < 2; p++) begin
         for (int s = 0; s < SLOTS; s++) begin
           if (pair_hold[p][s] && !held[p][s]) begin
             held[p][s] <= 1'b1;
+            bound[p][s] <= hold_bound[p];
             hold_age[p][s] <= HOLD_W'(HOLD_CYCLES);
           end else if (held[p][s]) begin
-            if (pair_hit[p][s] || hold_age[p][s] == HOLD_W'(1)) begin
+            if (pair_hit[p][s] || pair_release[p][s] || (!bound[p][s] && hold_age[p][s] == HOLD_W'(1))) begin
               held[p][s] <= 1'b0;
+              bound[p][s] <= 1'b0;
+            end else if (pair_hold[p][s] && hold_bound[p]) begin
+              bound[p][s] <= 1'b1;
             end
             hold_age[p][s] <= hold_age[p][s] - 1'b1;
           end
         end
+      end
+
+      if (target_bound) begin
+        held[fill_pair][command_slot] <= 1'b1;
+        bound[fill_pair][command_slot] <= 1'b1;
       end
 
       // planning
@@ -479,6 +531,7 @@ module lane_context
         row_loaded[read_pair] <= '0;
         captured[read_pair] <= '0;
         held[read_pair] <= '0;
+        bound[read_pair] <= '0;
         planned[read_pair] <= '0;
         multiplier_issued[read_pair] <= '0;
         multiplier_done[read_pair] <= '0;

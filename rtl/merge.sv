@@ -44,6 +44,8 @@ module merge
   // HOLD
   input  logic hold_valid,
   input  logic [TARGETS_PER_LANE-1:0] hold_slot_hit,
+  input  logic [1:0] hold_bound,
+  input  logic release_valid,
 
   // ROW STORE
   output logic [BANKS-1:0] read_valid,
@@ -129,6 +131,7 @@ module merge
   logic tail;
   logic [1:0] record_hit;
   logic [1:0] record_hold;
+  logic [1:0] record_release;
   logic pass_done;                                // the compare step retires the head
   logic started;                                  // the head has made its first step
   logic [1:0] stream_free;                        // a stream nears the end of the head
@@ -150,6 +153,7 @@ module merge
       unstarted = record_valid[k] && record[k].row == capture_row && !(1'(k) == head && started);
       record_hit[k] = capture_valid && unstarted;
       record_hold[k] = hold_valid && unstarted && !record[k].forward && record[k].error == ERROR_NONE;
+      record_release[k] = release_valid && unstarted;
     end
   end
 
@@ -248,17 +252,20 @@ module merge
     end
   end
 
-  // A planned pass counts its own hold age, as a slot does in the context.
+  // A planned pass counts its own hold age, as a slot does in the context,
+  // and a bound hold waits for its CAPTURE or a RELEASE.
   localparam int HOLD_W = $clog2(HOLD_CYCLES + 1);
 
   for (genvar k = 0; k < 2; k++) begin : g_record
     pass_record_t slot_record;
     logic [HOLD_W-1:0] hold_age;
+    logic bound;
 
     always_ff @(posedge clk) begin
       if (plan_take && tail == 1'(k)) begin
         slot_record <= new_record;
         hold_age <= HOLD_W'(HOLD_CYCLES);
+        bound <= hold_slot_hit[plan_slot] && hold_bound[source_pair];
       end else begin
         if (record_hit[k]) begin
           slot_record.forward <= 1'b1;
@@ -266,9 +273,13 @@ module merge
         if (record_hold[k] && !slot_record.held) begin
           slot_record.held <= 1'b1;
           hold_age <= HOLD_W'(HOLD_CYCLES);
+          bound <= hold_bound[slot_record.pair];
         end else if (slot_record.held) begin
-          if (record_hit[k] || hold_age == HOLD_W'(1)) begin
+          if (record_hit[k] || record_release[k] || (!bound && hold_age == HOLD_W'(1))) begin
             slot_record.held <= 1'b0;
+            bound <= 1'b0;
+          end else if (record_hold[k] && hold_bound[slot_record.pair]) begin
+            bound <= 1'b1;
           end
           hold_age <= hold_age - 1'b1;
         end

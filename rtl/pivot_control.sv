@@ -190,6 +190,7 @@ module pivot_control
   logic [21:0]        c_region;
   logic [LEN_W-1:0]   c_len;
   logic [1:0]         c_lane;
+  logic               c_finish;
   logic               c_done;
 
   assign c_lane = c_index[INDEX_W-1 -: 2];
@@ -197,7 +198,7 @@ module pivot_control
 
   always_comb begin
     c_phase_next = c_phase;
-    c_done = 1'b0;
+    c_finish = 1'b0;
     case (c_phase)
       C_REQUEST: begin
         if (!c_reserved) begin
@@ -208,7 +209,7 @@ module pivot_control
       end
       C_ANSWER: begin
         if (capture_end) begin
-          c_done = !capture_end_empty_error;
+          c_finish = !capture_end_empty_error;
           c_phase_next = C_WAIT_RELEASE;
         end else if (lane_capture_valid[c_lane]) begin
           c_phase_next = lane_capture_ok[c_lane] ? C_ARMED : C_WAIT_RELEASE;
@@ -216,7 +217,7 @@ module pivot_control
       end
       C_ARMED: begin
         if (capture_end) begin
-          c_done = !capture_end_empty_error;
+          c_finish = !capture_end_empty_error;
           c_phase_next = C_WAIT_RELEASE;
         end
       end
@@ -231,10 +232,13 @@ module pivot_control
         end
       end
       default: begin
-        c_done = memory_fill_done & (memory_fill_buffer == c_buffer);
+        c_finish = memory_fill_done & (memory_fill_buffer == c_buffer);
       end
     endcase
   end
+
+  // The phase has no reset, so an idle engine's phase decides nothing.
+  assign c_done = capture_valid & c_finish;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -274,13 +278,14 @@ module pivot_control
   logic [INDEX_W-1:0] m_index;
   logic [21:0]        m_region;
   logic [LEN_W-1:0]   m_len;
+  logic               m_finish;
   logic               m_done;
 
   assign memory_reading = memory_valid & (m_phase == M_READ_REQUEST);
 
   always_comb begin
     m_phase_next = m_phase;
-    m_done = 1'b0;
+    m_finish = 1'b0;
     case (m_phase)
       M_WAIT_RELEASE: begin
         if (!m_reserved) begin
@@ -293,10 +298,12 @@ module pivot_control
         end
       end
       default: begin
-        m_done = memory_fill_done & (memory_fill_buffer == m_buffer);
+        m_finish = memory_fill_done & (memory_fill_buffer == m_buffer);
       end
     endcase
   end
+
+  assign m_done = memory_valid & m_finish;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

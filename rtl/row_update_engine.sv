@@ -498,6 +498,7 @@ module row_update_engine
   logic               desc_held;
   logic               header_valid;
   logic [ROW_W-1:0]   header_row;
+  logic               hold_busy;
   logic [ROW_W-1:0]   desc_pivot_row;
   logic [LEN_W-1:0]   desc_pivot_len;
   logic [3:0]         desc_target_count;
@@ -511,6 +512,8 @@ module row_update_engine
   logic [ROW_W-1:0]   reject_row;
   logic               intake_busy;
 
+  // The synchronized axi_clk reset falls an axi_clk cycle before it clears
+  // ENABLE and ROW_BASE, so no header is taken at a base that the reset set.
   intake u_intake (
     .clk           (clk),
     .rst_n         (core_rst_n),
@@ -519,8 +522,9 @@ module row_update_engine
     .desc_ready    (desc_ready),
     .desc_data     (desc_data),
     .desc_last     (desc_last),
-    .enable        (enable),
+    .enable        (enable & axi_core_rst_n),
     .row_base      (row_base),
+    .hold_busy     (hold_busy),
     .header_valid  (header_valid),
     .header_row    (header_row),
     .held          (desc_held),
@@ -600,6 +604,8 @@ module row_update_engine
     .desc_held                (desc_held),
     .header_valid             (header_valid),
     .header_row               (header_row),
+    .desc_reject              (reject_valid),
+    .hold_busy                (hold_busy),
     .desc_pivot_row           (desc_pivot_row),
     .desc_pivot_len           (desc_pivot_len),
     .desc_target_count        (desc_target_count),

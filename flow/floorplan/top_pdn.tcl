@@ -7,8 +7,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # BAND GRID
 # Rails on M1 and M2 and straps on M5 and M6 in the band, as in the partitions,
 # and M7 straps over the whole die, which are the top's supply pins. The M6
-# straps stand twice as far apart as the partitions' to leave M6 to the band's
-# east-west wires.
+# straps stand four times as far apart as the partitions' to leave M6 to the
+# band's east-west wires.
 # The M7 straps stand 4.32 um apart and take 25% of M7. Only the straps under a
 # bump's pad are fed, and over a partition its own M6 pins are the only path
 # across, so the fed straps must be many. At 10.8 um a lane had 3 per rail.

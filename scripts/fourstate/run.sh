@@ -16,8 +16,9 @@ done
 
 # SOURCES
 # Icarus rejects parts of this RTL, so Yosys elaborates it and Icarus simulates
-# the word-level netlist. An unknown if or case condition then gives an unknown
-# result instead of taking the else branch.
+# the word-level netlist. Every if and case becomes a multiplexer (pmuxtree
+# turns the parallel case multiplexers into trees), so an unknown condition or
+# selector gives an unknown result instead of taking an else or default branch.
 sources="$rtl/engine_pkg.sv $(ls $rtl/*.sv | grep -v '/engine_pkg.sv$' | sort | tr '\n' ' ')"
 cells="models/fakeram_256x64.sv models/fakeregfile_128x64.sv tb/cells/icg_model.sv"
 for file in $sources $cells; do
@@ -46,6 +47,7 @@ hierarchy -top $level
 proc
 memory_collect
 bwmuxmap
+pmuxtree
 write_verilog -noattr $out/$level.v
 EOF
   if ! timeout 300 yosys -q -l "$out/yosys.log" "$out/elaborate.ys" > /dev/null 2>&1; then

@@ -192,11 +192,11 @@ module lane_tb;
     capture_row_queue.push_back(row);
   endtask
 
-  task automatic push_hold(int row);
+  task automatic push_hold(int row, logic [TAG_W-1:0] tag, bit release_row);
     command_t command;
     command.op = CMD_HOLD;
-    command.tag = 4'(random_next());
-    command.count = 2'(random_next());
+    command.tag = tag;
+    command.count = {1'(random_next()), release_row};
     command.slot = 2'(random_next());
     command.row = ROW_W'(row);
     command.length = 8'(random_next());
@@ -687,25 +687,39 @@ module lane_tb;
             // A HOLD about 20 cycles before the pass ahead of the row ends. In every other
             // pair of descriptors its CAPTURE follows 6 cycles after that pass's token, by
             // which time the row would have started without the hold. Otherwise the row
-            // must wait for the lane's timer.
+            // waits for the lane's timer, or, when the HOLD carries the row's own tag, for
+            // a CAPTURE three timer lengths later, or for a RELEASE.
             if (target_capture[s] == CAPTURE_HOLD) begin
               int previous;
+              logic [TAG_W-1:0] other_tag;
               previous = s > 0 ? target_row[s - 1] : previous_last_row;
+              other_tag = TAG_W'(tag + 1 + d % 3);
               while (!row_started[previous]) begin
                 @(posedge clk);
               end
               repeat (expect_entries[previous] > 20 ? expect_entries[previous] - 20 : 0) @(negedge clk);
-              push_hold(target_row[s]);
               if (expect_error[target_row[s]] != ERROR_NONE) begin
+                push_hold(target_row[s], d % 2 ? TAG_W'(tag) : other_tag, 1'b0);
                 unheld_by[target_row[s]] = cycle + 40;
-              end else if (d % 4 < 2) begin
+              end else if (d % 8 < 4) begin
+                push_hold(target_row[s], d % 2 ? TAG_W'(tag) : other_tag, 1'b0);
                 while (!row_done[previous]) begin
                   @(posedge clk);
                 end
                 repeat (6) @(negedge clk);
                 push_capture(target_row[s], 1);
-              end else begin
+              end else if (d % 8 < 6) begin
+                push_hold(target_row[s], other_tag, 1'b0);
                 held_until[target_row[s]] = cycle + longint'(HOLD_CYCLES);
+              end else begin
+                push_hold(target_row[s], TAG_W'(tag), 1'b0);
+                held_until[target_row[s]] = cycle + longint'(3 * HOLD_CYCLES);
+                repeat (3 * HOLD_CYCLES) @(negedge clk);
+                if (d % 8 == 6) begin
+                  push_capture(target_row[s], 1);
+                end else begin
+                  push_hold(target_row[s], TAG_W'(tag), 1'b1);
+                end
               end
             end
           end
