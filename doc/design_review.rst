@@ -500,15 +500,16 @@ check an earlier form of a repair than the rule adopted, the row says so.
        target in its lane, so it holds nothing, and no HOLD follows the last
        word. The lookup's CAPTURE then finds the row started and is refused.
      - medium
-     - Not mended in this design. The fix is to send the HOLD again when the
-       packet's last word is taken, with the pivot row kept from the header,
-       so that the hold follows the lookup whatever the gap inside the
-       packet. On a copy of the RTL with that change, the same run gives no
-       violation and one hold.
-     - Case monitor on ``+test=throttle +seed=4``: ``limit_violations`` 1,
-       ``f3_refusals`` 1, ``hold_events`` 0. No test of the sign-off bench
-       fails on it, since the bench counts violations only through the case
-       monitor.
+     - Mended. The HOLD carries the tag of the descriptor before its own, and
+       a lane keeps a row of that descriptor held until its CAPTURE, with no
+       timer, in a slot or a planned pass. The lane keeps the newest HOLD, so
+       a row whose TARGET command comes after it arrives held. A HOLD sent
+       again with the last word would not be enough, because the TARGET
+       command can also come after the last word, and the descriptor can wait
+       at intake for longer than the timer (*Row-update engine
+       specification*, section "Holds").
+     - Case monitor on ``+test=throttle +seed=4``: ``limit_violations`` 0,
+       ``limit_bound_direct`` 14 of 14.
 
 Merge-rate and timing changes
 -----------------------------

@@ -596,12 +596,9 @@ either outline will meet:
   controller's tree gets little room from this block.
 - Performance seen by the chip: the merge rate is under 0.95 at some workload
   seeds (worst 0.9332 at seed 4 in the specification's condition). Three of the
-  169 pivots that the forwarding limit binds in the testbench runs are stored
-  behind a continuation of the same pivot and miss it. The sequencer rule of
-  the specification avoids that case. A pivot whose descriptor pauses for long
-  between its header and its last word can miss it too, read from memory
-  (169 cycles at ``+test=throttle +seed=4``, design review H4), so a sequencer
-  should send each packet's words back to back.
+  170 pivots that the forwarding limit binds in the sign-off testbench runs are
+  stored behind a continuation of the same pivot and miss it. The sequencer
+  rule of the specification avoids that case.
 
 Inside the block, and not seen at its boundary: the lane's own tree reaches its
 port registers at 224.2 ps mean at SS against the plan's 200 ps (r22).

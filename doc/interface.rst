@@ -649,8 +649,10 @@ of one domain alone does are given in *Row-update engine specification*, section
        ``row_wr_valid``, ``trace_valid``
      - 0 from edge 3 of the reset up to and including edge 4 after its release.
        ``desc_ready`` then rises if ``ENABLE`` is 1.
-     - unchanged, except that ``desc_ready`` falls between packets because
-       ``ENABLE`` returns to 0
+     - unchanged, except that ``desc_ready`` is 0 for a header from edge 3 of
+       the reset, when ``ENABLE`` and ``ROW_BASE`` return to 0, until the host
+       sets ``ENABLE`` again. The rest of a packet whose header was taken
+       before is still accepted.
    * - ``row_rreq_beats``, ``row_wr_mask``, ``scan_out``
      - known (0 or 1) from edge 3 of the reset on
      - unchanged
@@ -790,10 +792,12 @@ Lane inputs, from the top:
      - 0 HEADER, 1 TARGET, 2 CAPTURE, 3 HOLD
    * - ``cmd_tag``
      - ``TAG_W``
-     - descriptor tag (HEADER, TARGET)
+     - HEADER, TARGET: descriptor tag. HOLD: tag of the descriptor before the
+       HOLD's own
    * - ``cmd_count``
      - 2
-     - HEADER: number of this lane's targets in the descriptor, 0 to 3
+     - HEADER: number of this lane's targets in the descriptor, 0 to 3. HOLD:
+       bit 0 is 0 for a HOLD and 1 for a RELEASE
    * - ``cmd_slot``
      - 2
      - TARGET: slot 0 to 2 in the fill pair
@@ -934,11 +938,15 @@ Lane rules:
   row's first output, and may leave in the same cycle.
 - HOLD: if the row is in one of the lane's slots, in either pair, has not
   started to emit, is not marked by a CAPTURE and is not known to have a lead or
-  pivot error (its lead and the pair's reciprocal are in), the lane holds it. A held row is not merged until a CAPTURE marks it or
-  ``HOLD_CYCLES`` (48) cycles have passed since the last HOLD that found a row.
-  Other targets may be merged meanwhile. No row makes its first compare at the
-  edge after the lane's port register takes a HOLD. The lane sends no answer to
-  a HOLD.
+  pivot error (its lead and the pair's reciprocal are in), the lane holds it. A
+  held row is not merged until a CAPTURE marks it or a RELEASE names it. A row of
+  the descriptor that ``cmd_tag`` names stays held until then. Any other held row
+  is also released once ``HOLD_CYCLES`` (48) cycles have passed since the HOLD
+  that held it. The lane keeps the row and tag of the last HOLD until a RELEASE,
+  and a TARGET command with that row and tag is held as it arrives. Other targets
+  may be merged meanwhile. No row makes its first compare at the edge after the
+  lane's port register takes a HOLD. The lane sends no answer to a HOLD or a
+  RELEASE.
 - The ``pivot_`` inputs are registered once, in the lane's pivot-port register,
   and written to the fill pair's pivot slot.
 
@@ -1057,9 +1065,12 @@ The top drives these ports as follows:
   pivot job names from the job's push until the pivot is requested from memory
   or its captured fill has ended, so a target cannot take that index while the
   job still waits on it.
-- As it takes a descriptor's header, the top sends a HOLD with the pivot row to
-  every lane. A CAPTURE, HEADER or TARGET command to the same lane in that cycle
-  goes first, and the HOLD follows in the next cycle.
+- As it takes a descriptor's header, the top sends a HOLD with the pivot row and
+  the tag of the descriptor before to every lane. When intake rejects a packet,
+  it sends a RELEASE with the packet's pivot row. A CAPTURE, HEADER or TARGET
+  command to the same lane in that cycle goes first, and the HOLD or RELEASE
+  follows ahead of HEADER and TARGET commands. No header is taken while one
+  waits.
 - A continuation (as defined in "Where requests meet") claims the buffer of the
   previous descriptor and reads nothing. Any other descriptor waits for a free
   buffer, claims it and looks up its pivot. A hit in state waiting or resident

@@ -470,25 +470,34 @@ and the lane's command register. A row that would make its first compare in that
 time is therefore held until its CAPTURE arrives.
 
 - As a header is taken, the top loads its pivot row from the descriptor port into
-  the command register of every lane as a HOLD (``cmd_op`` 3). Any other command
-  to the same lane in that cycle goes first, so that the port does not reach the
-  issue logic, and the HOLD follows one cycle later, ahead of HEADER and TARGET
-  commands.
+  the command register of every lane as a HOLD (``cmd_op`` 3, ``cmd_count`` 0),
+  with the tag of the descriptor accepted before it. Any other command to the
+  same lane in that cycle goes first, so that the port does not reach the issue
+  logic, and the HOLD follows, ahead of HEADER and TARGET commands. No header is
+  taken while a HOLD waits for a lane's port.
 - A lane that has the row unstarted, not captured and not known to have a lead
-  or pivot error, in a slot of either pair or in a planned pass, marks it held. The planner
-  takes another target of the pair first, and a held pass that is already planned
-  does not make its first step. Lanes without the row and rows that are not next
-  are not delayed.
-- The CAPTURE of the row ends its hold, and the row then follows the capture
-  rules above. Each held row, in a slot or in a planned pass, counts its own
-  ``HOLD_CYCLES`` (48) cycles from the HOLD that held it and is released when
-  they run out. A HOLD that finds its row already held does not restart the
-  count. A HOLD whose CAPTURE never comes (a rejected descriptor, a pivot that
-  its lookup sends to memory or a busy capture engine) therefore delays its row
-  by at most 48 cycles, and costs the lane cycles only when no other target is
-  left to merge. Once released, the row can be held again by a later HOLD. The HOLD compares
-  row ids only, so a row of the same id under another ``ROW_BASE`` can be held
-  for nothing.
+  or pivot error, in a slot of either pair or in a planned pass, marks it held.
+  The lane keeps the newest HOLD, and a TARGET command of the tagged descriptor
+  that names its row arrives held. The planner takes another target of the pair
+  first, and a held pass that is already planned does not make its first step.
+  Lanes without the row and rows that are not next are not delayed.
+- A held row of the tagged descriptor is the case that section "Forwarding"
+  binds. It stays held until its CAPTURE arrives, however long the descriptor
+  waits at intake (for its descriptor slot, a staging buffer or an earlier
+  target) and however long its packet pauses after the header. The CAPTURE
+  always comes, because the lookup finds a held row waiting or resident, and
+  every wait ahead of the lookup is for older descriptors, which the hold does
+  not stop.
+- A held row of an older descriptor counts its own ``HOLD_CYCLES`` (48) cycles
+  from the HOLD that held it and is released when they run out. A HOLD that
+  finds its row already held does not restart the count. Its CAPTURE may never
+  come (a pivot that its lookup sends to memory, or a capture engine busy for
+  longer), so it delays its row by at most 48 cycles, and costs the lane cycles
+  only when no other target is left to merge. Once released, the row can be
+  held again by a later HOLD.
+- When intake rejects a packet, the top sends a RELEASE (``cmd_op`` 3,
+  ``cmd_count`` 1) with the packet's pivot row instead, which ends every hold of
+  that row.
 - In the cycle in which a HOLD is in the lane's command register, no pass makes
   its first step, because the row compare is known only at the end of that cycle.
   A lane loses that cycle only when a pass would have started in it.
@@ -498,18 +507,14 @@ taken, and the earliest first compare that a HOLD can stop is at the second. A
 row whose first compare comes at the first edge cannot be held. That is the case
 only for a descriptor with one target whose last word is taken one cycle before
 the row's first compare. With more targets the header comes earlier, and every
-descriptor taken before its row's first compare is captured, provided that the
-packet's words follow its header closely. The HOLD goes out with the header
-alone. When the sequencer pauses inside a packet, the HOLD can come before the
-row is a target in its lane, or more than ``HOLD_CYCLES`` before the CAPTURE, and
-the row then starts unheld and its pivot is read from memory (design review H4).
+descriptor taken before its row's first compare is captured.
 
 Hold cycles are visible as ``hold_stall`` in each lane's merge unit, which is 1
 in every cycle in which a hold keeps the merge from its next step. The workload
-run (``+test=workload +seed=1``) has no hold cycle. Most are in the protocol run
-(171 lane cycles) and in the ``index_reuse`` run (195 lane cycles in 6 holds),
-where the CAPTURE of a held row waits behind an earlier capture until the timer
-ends the hold.
+run (``+test=workload +seed=1``) has one hold cycle. Most are in the protocol run
+(``+test=protocol +seed=11``, 190 lane cycles in 23 holds) and in the
+``index_reuse`` run (``+seed=12``, 195 lane cycles in 6 holds), where the CAPTURE
+of a held row waits behind an earlier capture.
 
 A descriptor accepted after its pivot's row has made its first compare cannot be
 forwarded by any design, because the staging buffer would miss the entries
@@ -987,8 +992,13 @@ A reset of the ``clk`` domain alone does this:
 
 A reset of the ``axi_clk`` domain alone does this:
 
-- ``CONTROL`` and ``ROW_BASE`` return to 0. ``ENABLE`` drops, so no new descriptor
-  is accepted, and ``TRACE_ENABLE`` drops, so no new trace event is raised.
+- ``CONTROL`` and ``ROW_BASE`` return to 0 at edge 3. ``ENABLE`` drops, so no new
+  descriptor is accepted, and ``TRACE_ENABLE`` drops, so no new trace event is
+  raised. Intake takes ``ENABLE`` as 0 as soon as the synchronized reset falls,
+  so ``desc_ready`` is 0 for a header from one ``clk`` cycle before edge 3, and
+  no descriptor runs with the ``ROW_BASE`` that the reset set. A packet that
+  waits at the port is taken once the host has set ``ROW_BASE`` and ``ENABLE``
+  again.
 - The AXI channels drop their valid and ready outputs and lose any transaction in
   progress. The AXI master is reset with them.
 - The engine finishes every descriptor it has accepted, including a packet whose
