@@ -264,8 +264,9 @@ Below the M7 straps:
 
 - The band has M1 and M2 rails on every row, M5 straps at a pitch of 5.4 um and
   M6 straps at 10.8 um.
-- Each partition has the same rails and M5 straps, and M6 straps at 5.4 um that
-  are its supply pins. The top's M7 straps reach them through V6 arrays.
+- Each partition has the same rails and M5 straps, and M6 straps 0.544 um wide
+  every 2.7 um that are its supply pins. The top's M7 straps reach them through
+  V6 arrays.
 - The SRAM macros' M4 supply bars are reached from the partitions' M5 straps.
 
 Sign-off reports 171.6 mW for the block on the testbench's workload (r22), of
