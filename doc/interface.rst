@@ -342,8 +342,10 @@ its last word. The first word after a reset, and the first word after a word wit
 Intake accepts a header only while ``CONTROL.ENABLE`` is 1. Once a header has been
 accepted, the rest of its packet is accepted whatever ``ENABLE`` does. A change of
 ``ENABLE`` reaches ``desc_ready`` within 2 ``clk`` cycles of the ``axi_clk`` edge
-at which the write takes effect. The engine may hold ``desc_ready`` low at any
-other time as well.
+at which the write takes effect. A header at the edge at which the write takes
+effect, or at either of the next two ``clk`` edges, may see either value. Apart
+from its rise after a reset (*Row-update engine specification*, section
+"Resets"), the engine may hold ``desc_ready`` low at any other time as well.
 
 A descriptor uses the value of ``ROW_BASE`` at the edge at which its header is
 accepted. The scoreboard and forwarding know rows by their id alone, so the host
@@ -375,7 +377,8 @@ Reads touch only the rows that a descriptor names, never for a rejected one, and
 only the first ``ceil(len / 5)`` beats of each. The engine requests them in
 chunks of one or two beats (``row_rreq_beats`` is never 0 or 3) at ascending
 addresses within each row. A chunk never runs past the row's last beat. Chunks of
-different rows are requested in any order.
+different rows are requested in any order. Each use of a row, as a descriptor's
+pivot or as a target, reads each of its beats at most once.
 
 Each write transfer carries one beat with its own address. The beats of one row
 go in ascending order from beat 0, and beats of different rows may interleave.
@@ -400,7 +403,8 @@ Requirements on the memory controller
 -------------------------------------
 
 - Read responses return in request order. Each request gets exactly
-  ``row_rreq_beats`` beats, contiguous, with ``row_rdata_last`` on the last.
+  ``row_rreq_beats`` beats, with no beat of another request between them and
+  ``row_rdata_last`` on the last. ``row_rdata_valid`` may drop between them.
 - A read accepted after the last beat of a write to the same row has been accepted
   returns the written data.
 - A write stores the entry positions whose mask bit is set and bits [255:240], and
@@ -513,8 +517,13 @@ The registers are 32 bits wide and word aligned, on ``axi_clk``. Address bits
      - ``rst_n``
      - trace events dropped, saturating
 
-Counters are 32 bits. Wrapping counters go from 0xFFFFFFFF to 0, and saturating
-ones stop at 0xFFFFFFFF.
+Counters are 32 bits. ``DESC_DONE``, ``ROWS_DONE``, ``ERR_LEAD`` and
+``ERR_OVERFLOW`` count a target or descriptor when its finish is accounted
+(below), ``ERR_DESC`` a rejected packet once it has been consumed (accounted 2
+``clk`` cycles after its last word is accepted), ``ERR_PIVOT`` a descriptor at
+some time between its acceptance and its finish, and ``TRACE_DROPS`` an event at
+the edge at which it finds the trace buffer full. Wrapping counters go from
+0xFFFFFFFF to 0, and saturating ones stop at 0xFFFFFFFF.
 
 Access rules:
 
@@ -539,12 +548,30 @@ Access rules:
   same edge therefore return the value from before the write. A read at any later
   edge sees the write, counter clears included.
 
+An event is counted and raised when the engine accounts it, at a ``clk`` edge.
+Its count is added at the next edge, so a read sees it from the second edge on.
+The engine accounts finished targets one at a time, and a descriptor with its
+last target. A target is accounted at the second ``clk`` edge after its finish at
+the earliest, and a target that writes nothing at the third edge after the top
+takes in its token. The accounting comes later by at most 2 ``clk`` cycles for
+each target accounted before it (3 if that target finishes its descriptor), one
+cycle for each rejected packet, and every cycle in which the top issues a CLAIM,
+LOOKUP, RESERVE or BROADCAST command to the pivot partition, because these take
+the command port first.
+
+Each lane holds at most two targets that wait to be accounted, and the lanes
+take turns, so at most seven targets are accounted between the finish of a
+target that writes and its own accounting. A target that writes nothing is
+accounted only after the earlier targets of its lane, so it also waits for their
+writes. The largest lag from a finish to its accounting in the testbench is 18
+``clk`` cycles (``+test=workload +seed=1``).
+
 ``BUSY`` is 1 from the acceptance of a header until every accepted descriptor has
-finished or been rejected, and it can lag by up to 2 ``clk`` cycles. When a read
-returns ``BUSY`` = 0, every descriptor whose header was accepted more than 2
-``clk`` cycles before that read has finished, with its writes accepted, its counts
-in the counters and its trace events raised. Apart from that, a counter can lag
-its event by up to 2 ``clk`` cycles.
+been accounted or rejected, and falls at the edge at which the last one is
+accounted. When a read returns ``BUSY`` = 0, every descriptor whose header was
+accepted before that read has finished or been rejected, with its writes
+accepted. Every later read of a counter includes its counts, and no write that
+takes effect after that read changes which of its events are raised.
 
 
 Trace events
@@ -557,7 +584,7 @@ Trace events
    * - [31:28]
      - Event
      - [27:0]
-     - Raised when
+     - Raised after
    * - 1
      - row done
      - [27:20] result length, [19:0] target row id
@@ -579,15 +606,18 @@ Bits that the table does not name are 0. While ``TRACE_ENABLE`` is 1, every
 target of a descriptor that is not rejected raises exactly one row event, either
 row done or row error. The length of an empty result is 0.
 
-Events are raised only while ``TRACE_ENABLE`` is 1. An event that arises within 2
-``clk`` cycles of a change of ``TRACE_ENABLE`` may or may not be raised. A raised
-event goes into an 8-entry buffer, counting the one presented on ``trace_data``.
+Events are raised only while ``TRACE_ENABLE`` is 1. An event that the engine
+accounts (section "Control registers") at or after the edge at which a change of
+``TRACE_ENABLE`` takes effect follows the new value, and one accounted within the
+3 ``clk`` cycles before that edge may follow either value. A raised event goes
+into an 8-entry buffer, counting the one presented on ``trace_data``.
 An event that finds the buffer full is dropped and counted in ``TRACE_DROPS``.
 When several events arise in one cycle and fewer places are free, which of them
 are kept is free. An event that arises in the cycle in which a full buffer sends
 one may be kept or dropped. In every case, the events sent plus the events
-dropped equal the events raised. The order of events is free, and each raised
-event is either sent once or counted once.
+dropped equal the events raised. The order of events is free, except that a
+descriptor-done event follows the row events of its targets. Each raised event
+is either sent once or counted once.
 
 Trace events never stall the engine.
 
@@ -686,9 +716,11 @@ Where requests meet
        row has been accepted. Descriptors behind it wait too, and ``desc_ready``
        may stay low meanwhile. The result is sequential.
    * - the pivot of descriptor k is a target of an earlier descriptor
-     - The row is forwarded if it has not started to leave its lane, otherwise
-       it is read from memory after its write-back has been accepted. The result
-       is sequential either way. Only the rate differs.
+     - The row is forwarded if it has not started to leave its lane when the
+       descriptor's lookup reaches the lane, otherwise it is read from memory
+       after its write-back has been accepted. Only the case of *Row-update
+       engine specification*, section "Forwarding", is bound to be captured.
+       The result is sequential either way. Only the rate differs.
    * - a target of descriptor k is the pivot of an earlier descriptor
      - No conflict, because a pivot is only read. The reads may be outstanding
        together, in any order, and the target is written only after the earlier
@@ -721,8 +753,9 @@ Where requests meet
    * - AXI AW and W
      - Either order, or together. B follows both.
    * - a counter event and a clear
-     - An event that arises within one ``axi_clk`` cycle of the edge at which the
-       clear takes effect may or may not be counted.
+     - The clear takes effect at an ``axi_clk`` edge. The counter then holds the
+       events accounted from the next ``axi_clk`` edge on, and none accounted
+       before it.
    * - trace events and a full buffer
      - Extra events are dropped and counted. Which events of one cycle are kept
        is free.

@@ -178,9 +178,11 @@ In normal operation a descriptor passes through these steps:
    just before it (rejected descriptors do not count) and that descriptor has not
    finished yet. Every other descriptor stages its pivot again, and looks it up in
    the scoreboard first. A pivot that is a target of an earlier descriptor and
-   has not started to leave its lane is captured from that lane's output
-   (forwarding). Any other pivot is read from memory, after its write-back if it
-   is in flight. Either way it goes into a free staging buffer, its reciprocal is
+   has not started to leave its lane when the descriptor's lookup reaches the
+   lane is captured from that lane's output (forwarding). Only the case of
+   section "Forwarding" is bound to be captured. Any other pivot is read from
+   memory, after its write-back if it is in flight. Either way it goes into a
+   free staging buffer, its reciprocal is
    computed, and it is broadcast to all four lanes. The broadcast can start once
    the first entry of the fill has reached the fill port, and it then sends each
    entry as soon as it has been written.
@@ -661,7 +663,8 @@ the rate of such descriptors as a figure of its own.
 Measured with Verilator on the RTL with the top's fill and lane tag registers
 in the band (section "Lane outputs in the band"). The first and last rows are
 runs of the sign-off testbench (``signoff run --only bench``). The others come
-from ``scripts/merge_rate`` over workload seeds 1 to 20.
+from ``scripts/merge_rate`` over workload seeds 1 to 20. The figures are those of
+``IN_FLIGHT`` 8.
 
 .. list-table::
    :header-rows: 1
