@@ -88,6 +88,13 @@ package bench_pkg;
   // CYCLE COUNT
   longint unsigned cycle = 0;
 
+  // FORWARDING LIMIT
+  // Kept by the case monitor where scripts/coverage binds it, and left at 0 in the
+  // sign-off bench.
+  bit case_monitor_bound = 0;
+  int limit_violations = 0;
+  int limit_latency = 0;                // latency of the latest bound pivot over the limit
+
   // +show_transfers prints every transfer on the row and descriptor streams.
   bit show_transfers = 0;
 

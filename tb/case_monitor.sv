@@ -181,6 +181,7 @@ module case_monitor
   longint           answer_cycle;
 
   initial begin
+    bench_pkg::case_monitor_bound = 1'b1;
     now = 0;
     in_packet = 1'b0;
     answer_open = 1'b0;
@@ -350,6 +351,8 @@ module case_monitor
       end
       if (latency > LIMIT_CYCLES) begin
         violations++;
+        bench_pkg::limit_violations++;
+        bench_pkg::limit_latency = latency;
         if (violations <= 4) begin
           $display("ERROR: case_monitor: the pivot of tag %0d reached the lanes %0d cycles after its row's first compare (%s), against a limit of %0d; its descriptor was taken %0d cycles before that compare",
                    t, latency, record_memory[t] ? "read from memory" : record_direct[t] ? "direct" : "stored",

@@ -12,6 +12,7 @@ module descriptor_sequencer (
   longint unsigned words_accepted = 0;
   longint unsigned headers_accepted = 0;
   longint unsigned first_header_after_reset = 0;
+  longint unsigned last_header_cycle = 0;
   longint unsigned last_word_cycle = 0;
 
   logic [63:0] random_state;
@@ -57,6 +58,7 @@ module descriptor_sequencer (
         end
         if (!in_packet) begin
           headers_accepted++;
+          last_header_cycle = cycle;
           if (!header_seen_since_reset) begin
             first_header_after_reset = cycle;
           end

@@ -237,6 +237,69 @@ module row_update_engine_tb;
     end
   end
 
+  // HEADERS WHILE ENABLE IS CLEAR
+  // Armed by a test. CONTROL and ROW_BASE clear at the third axi_clk edge at which
+  // axi_rst_n is sampled low. From the next clk edge, until the port has taken both
+  // halves of a CONTROL write that sets ENABLE, a header taken is an error.
+  bit              enable_watch;
+  bit              enable_clear;
+  int              axi_low_edges;
+  bit              control_address_taken;
+  bit              enable_data_taken;
+  longint unsigned enable_clear_cycle;
+  int              headers_while_clear;
+
+  initial begin
+    enable_watch = 1'b0;
+    enable_clear = 1'b0;
+    axi_low_edges = 0;
+    control_address_taken = 1'b0;
+    enable_data_taken = 1'b0;
+    enable_clear_cycle = 0;
+    headers_while_clear = 0;
+  end
+
+  logic control_address_now;
+  logic enable_data_now;
+
+  assign control_address_now = control_address_taken || (axi_awvalid && axi_awready && axi_awaddr[11:2] == REG_CONTROL[11:2]);
+  assign enable_data_now = enable_data_taken || (axi_wvalid && axi_wready && axi_wdata[0] && axi_wstrb[0]);
+
+  always @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      axi_low_edges <= axi_low_edges + 1;
+      control_address_taken <= 1'b0;
+      enable_data_taken <= 1'b0;
+      if (axi_low_edges == 2 && enable_watch) begin
+        enable_clear <= 1'b1;
+        enable_clear_cycle <= cycle;
+      end
+    end else begin
+      axi_low_edges <= 0;
+      if (control_address_now && enable_data_now) begin
+        enable_clear <= 1'b0;
+      end
+      if (axi_awvalid && axi_awready) begin
+        control_address_taken <= axi_awaddr[11:2] == REG_CONTROL[11:2];
+      end
+      if (axi_wvalid && axi_wready) begin
+        enable_data_taken <= axi_wdata[0] && axi_wstrb[0];
+      end
+      if (axi_bvalid && axi_bready) begin
+        control_address_taken <= 1'b0;
+        enable_data_taken <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (enable_clear && desc_valid && desc_ready && !u_sequencer.in_packet) begin
+      headers_while_clear++;
+      fail($sformatf("header of row 0x%05h taken after axi_rst_n cleared ENABLE and ROW_BASE at cycle %0d, before the host set ENABLE again; no descriptor may be accepted until then",
+                     desc_data[19:0], enable_clear_cycle));
+    end
+  end
+
   // TIMING TASKS
   task automatic clk_cycles(input int count);
     repeat (count) @(posedge clk);
@@ -750,6 +813,8 @@ module row_update_engine_tb;
       "index_reuse_memory": test_index_reuse_memory();
       "corners": test_corners();
       "holds": test_holds();
+      "bound_wait": test_bound_wait();
+      "axi_reset_header": test_axi_reset_header();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1138,3 +1138,190 @@
     end
     default_peers();
   endtask
+
+  // BOUND PIVOTS AFTER A WAIT
+  // D1, D2, A1, A2 and B run with writes held. A2 continues A1, and B names T, the
+  // target of A2, as its pivot with the length that A2 leaves. B's tag shares D1's
+  // descriptor slot, so B waits at intake until D1's write-back, which comes only once
+  // writes resume. B can follow A2 later, its packet can pause after the header, and
+  // T's read beats can be held until B's last word. B is then taken before T's first
+  // beat, and so before the row's first compare.
+  task automatic bound_wait_round(input string label, input int before_header, input int after_header,
+                                  input bit hold_row, input int writes_after);
+    int unsigned pivot;
+    int unsigned row;
+    int unsigned target;
+    int unsigned targets[$];
+    logic [63:0] words[$];
+    longint unsigned headers;
+    longint unsigned taken;
+    longint unsigned resumed;
+    bit loaded;
+    int violations;
+
+    wr_hold = 1;
+    clk_cycles(8);
+    headers = u_sequencer.headers_accepted;
+    violations = limit_violations;
+
+    // D1 and D2
+    for (int d = 0; d < 2; d++) begin
+      pivot = stimulus::make_pivot(stimulus::random_range(16, 30000), 10, 60);
+      stimulus::make_targets(pivot, 1, 10, 9, 9, 60, targets);
+      stimulus::send(pivot, targets);
+    end
+
+    // A1 and A2
+    pivot = stimulus::make_pivot(stimulus::random_range(16, 30000), 8, 60);
+    stimulus::send(pivot, '{stimulus::fitting_target(pivot, 2)});
+    stimulus::make_targets(pivot, 1, 4, 3, 3, 60, targets);
+    row = targets[0];
+    stimulus::send(pivot, '{row});
+    if (hold_row) begin
+      while (reads_of(row) == 0) begin
+        @(posedge clk);
+      end
+      rdata_hold = 1;
+    end
+
+    // B
+    if (before_header > 0) begin
+      wait_words_taken();
+      clk_cycles(before_header);
+    end
+    target = stimulus::fitting_target(row, 5);
+    words = '{stimulus::word_of(row, stimulus::length_of(row)), stimulus::word_of(target, stimulus::length_of(target))};
+    if (after_header > 0) begin
+      void'(stimulus::send_header_first(words));
+      while (u_sequencer.headers_accepted < headers + 5) begin
+        @(posedge clk);
+      end
+      clk_cycles(after_header);
+      stimulus::queue_words(words[1:1]);
+    end else begin
+      void'(stimulus::send_words(words));
+    end
+    wait_words_taken();
+    taken = u_sequencer.last_word_cycle;
+    loaded = last_read_of(row) != 0;
+    rdata_hold = 0;
+    clk_cycles(writes_after);
+    wr_hold = 0;
+    resumed = cycle;
+    checkpoint(label, 20000);
+
+    $display("%s: B's header at cycle %0d, last word at %0d, writes resumed at %0d, T read %0d times and first written at %0d",
+             label, u_sequencer.last_header_cycle, taken, resumed, reads_of(row), first_write_of(row));
+    if (loaded) begin
+      fail($sformatf("%s: T was read before B's last word, so the round does not reach a pivot that the limit binds", label));
+    end else if (!taken_from_lane(row)) begin
+      fail($sformatf("%s: B's pivot T, a target of A2, was read from memory although B was taken before T's first compare; it must reach the lanes within 10 cycles of leaving the merge",
+                     label));
+    end
+    if (limit_violations != violations) begin
+      fail($sformatf("%s: B's pivot reached the lanes %0d cycles after its row's first compare, against a limit of 10",
+                     label, limit_latency));
+    end
+  endtask
+
+  task automatic test_bound_wait();
+    start(10, 5);
+    configure(32'h0A00_0000, 1'b1, 1'b1);
+    read_latency_min = 10;
+    read_latency_max = 10;
+    for (int resume = 20; resume <= 60; resume += 20) begin
+      bound_wait_round($sformatf("bound pivot behind a busy descriptor slot, writes %0d cycles after B", resume), 0, 0,
+                       1'b0, resume);
+    end
+    bound_wait_round("bound pivot with a pause after its header", 0, 400, 1'b1, 40);
+    bound_wait_round("bound pivot looked up over 48 cycles after its HOLD", 50, 0, 1'b1, 120);
+    if (!case_monitor_bound) begin
+      $display("bound wait: no case monitor bound, so only reads of the pivot are judged");
+    end
+    default_peers();
+  endtask
+
+  // HEADERS AT AN AXI RESET
+  // A one-target descriptor is taken and the next packet waits at the port while
+  // axi_rst_n clears CONTROL and ROW_BASE. The descriptors start on either phase of
+  // axi_clk and the reset a little later each round, so that ENABLE clears in each cycle
+  // around the one in which desc_ready rises for the waiting header.
+  localparam logic [31:0] AXI_RESET_BASE = 32'h1234_5C00;
+
+  task automatic axi_reset_round(input int phase, input int delay, output bit early);
+    int unsigned pivot;
+    int unsigned waiting;
+    int unsigned targets[$];
+    int none[$];
+    longint unsigned words;
+    longint unsigned headers;
+
+    configure(AXI_RESET_BASE, 1'b1, 1'b1);
+    drive_point(phase);
+    words = u_sequencer.words_accepted;
+    headers = u_sequencer.headers_accepted;
+    pivot = stimulus::make_pivot(stimulus::random_range(16, 30000), 20, 100);
+    stimulus::targets_for(pivot, 1, 1'b1, targets);
+    stimulus::send(pivot, targets);
+    waiting = stimulus::create_row(stimulus::random_range(16, 30000), stimulus::normal_value(), none);
+    stimulus::make_targets(waiting, 3, 12, 0, 0, 60, targets);
+    stimulus::send(waiting, targets);
+    while (u_sequencer.words_accepted < words + 2) begin
+      @(posedge clk);
+    end
+    while (cycle < u_sequencer.last_word_cycle + longint'(delay)) begin
+      @(posedge clk);
+    end
+    reset_axi(0, 4, 1'b1);
+    clk_cycles(40);
+    early = u_sequencer.headers_accepted == headers + 2;
+    $display("axi reset header: phase %0d, delay %0d, ENABLE cleared at cycle %0d, waiting header %s", phase, delay,
+             enable_clear_cycle, early ? $sformatf("taken at cycle %0d", u_sequencer.last_header_cycle) : "still offered");
+    if (headers_while_clear > 0) begin
+      return;
+    end
+
+    // The waiting packet runs at the restored base.
+    configure(AXI_RESET_BASE, 1'b1, 1'b1);
+    idle(20000);
+    check_memory("header after axi_rst_n");
+    check_counters();
+    u_trace.clear();
+    row_reference::expected_events.delete();
+    row_reference::expected_event_total = 0;
+    stimulus::segment_regions.delete();
+  endtask
+
+  task automatic test_axi_reset_header();
+    int early_count;
+    int late_count;
+    bit early;
+    start(10, 5);
+    read_latency_min = 20;
+    read_latency_max = 20;
+    early_count = 0;
+    late_count = 0;
+    enable_watch = 1'b1;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int delay = 4; delay <= 24; delay += 2) begin
+        axi_reset_round(phase, delay, early);
+        if (headers_while_clear > 0) begin
+          // Long enough for the descriptor's reads and writes to reach the memory model
+          clk_cycles(300);
+          return;
+        end
+        if (early) begin
+          early_count++;
+        end else begin
+          late_count++;
+        end
+      end
+    end
+    enable_watch = 1'b0;
+    $display("axi reset header: %0d waiting headers taken before ENABLE cleared, %0d after the host set it again",
+             early_count, late_count);
+    if (early_count == 0 || late_count == 0) begin
+      fail("axi reset header: the sweep did not reach both a header taken before the reset and one held until ENABLE was set again");
+    end
+    default_peers();
+  endtask

@@ -261,6 +261,14 @@ package stimulus_pkg;
       return row_reference::execute(words, current_base);
     endfunction
 
+    // Queues the header alone and runs the whole packet on the reference. The caller
+    // queues the other words later with queue_words, so the packet pauses after its header.
+    static function bit send_header_first(input logic [63:0] words[$]);
+      note_rows(words);
+      descriptor_words.push_back({1'b0, words[0]});
+      return row_reference::execute(words, current_base);
+    endfunction
+
     static function void send_loose(input logic [63:0] words[$]);
       note_rows(words);
       queue_words(words);
