@@ -19,9 +19,9 @@ the top, judges each pivot at its first broadcast entry against the rule of
 10-cycle limit when its row is a target of the pivot before it (continuations
 counted with it), its descriptor's last word was taken before the row's first
 compare, and the row has an updated result. Every other pivot whose row has
-started is timed as a figure only. Over the 12 runs of ``design.json``, with the
-RTL and testbench before the hold (the case monitor as it is now, its hold input
-tied to 0) and with both as they are now, which add one directed late lookup:
+started is timed as a figure only. Over the first 12 runs of ``design.json``,
+with the RTL and testbench before the hold (the case monitor as it is now, its
+hold input tied to 0) and with both as they are now:
 
 .. list-table::
    :header-rows: 1
@@ -29,13 +29,13 @@ tied to 0) and with both as they are now, which add one directed late lookup:
 
    * - Count
      - Before the hold
-     - With the hold
+     - Now
    * - bound pivots (``limit_bound``)
      - 168
-     - 169
+     - 170
    * - direct captures among them
      - 153
-     - 166
+     - 167
    * - read from memory among them
      - 12
      - 0
@@ -47,23 +47,23 @@ tied to 0) and with both as they are now, which add one directed late lookup:
      - 23
    * - lane hold events and cycles (``hold_events``, ``hold_cycles``)
      - 0
-     - 32 and 388
+     - 34 and 644
 
-The three pivots that remain over the limit are targets of a descriptor ahead of
-a continuation of the same pivot (forward seeds 3 and 8, and the F1 case of the
-protocol run). They are stored, and broadcast once the last lane has moved on
-to the continuation, 244, 130 and 61 cycles after the compare, and stand as the
-listed miss of ``limit_violations`` in ``scripts/coverage/misses.txt``. The
-case monitor counts the bound pivots of this kind apart
-(``limit_bound_behind_continuation``, 3 of the 169) and gives the worst latency
-of all other bound pivots (``limit_bound_last_worst``, 9 cycles). The RTL
-cannot bring them under the limit (*Design review*, row H3). The workload run
-(``+test=workload +seed=1``) holds no row and keeps its ``merge_rate`` of 0.9507.
-
-The workload at seeds 1 to 12 gives the same ``merge_rate`` to four places
-with and without the hold (0.9027 to 0.9790, 0.9507 at seed 1), with at most 3
-hold cycles in a run. These runs used a Verilator build of the bench with the
-case monitor bound, as ``scripts/coverage`` has it, without coverage.
+The two runs added for the bound holds (``bound_wait`` and
+``axi_reset_header``) bring 5 more bound pivots, all direct, so the 14 runs of
+``scripts/coverage`` give 175 bound pivots, 172 direct and 3 over the limit.
+The three are targets of a descriptor ahead of a continuation of the same pivot
+(forward seeds 3 and 8, and the F1 case of the protocol run). They are stored,
+and broadcast once the last lane has moved on to the continuation, 244, 130 and
+61 cycles after the compare, and stand as the listed miss of
+``limit_violations`` in ``scripts/coverage/misses.txt``. The case monitor counts
+the bound pivots of this kind apart (``limit_bound_behind_continuation``) and
+gives the worst latency of all other bound pivots (``limit_bound_last_worst``,
+9 cycles). The RTL cannot bring them under the limit (*Design review*, row H3).
+The workload run (``+test=workload +seed=1``) holds one row for one cycle and
+keeps its ``merge_rate`` of 0.9503. These runs used a Verilator build of the
+bench with the case monitor bound, as ``scripts/coverage`` has it, without
+coverage.
 
 A bench outside the sign-off list can classify merge cycles by the lanes'
 ``hold_stall`` (cycles held for a pending pivot lookup), as the case monitor does
@@ -71,13 +71,31 @@ for ``hold_cycles``. ``limit_bound_held`` counts bound pivots whose row started
 in the cycle after a held one (4), so it leaves out rows whose hold ended
 while their lane merged another target.
 
-The hold has two tests of its own that fail on the RTL without it. The
+The hold has tests of its own that fail on the RTL without it. The
 protocol run's capture sweep requires every pivot named 14 or more cycles before
 its row's first write to come from its lane (12 errors without the hold). The
 lane unit bench's ``capture_hold`` run sends a HOLD late in the pass ahead of a
-row, then a CAPTURE 6 cycles after that pass's token or no CAPTURE at all.
-Without the hold the CAPTURE is refused, and a row with no CAPTURE leaves 29
-cycles before the timer would have let it.
+row, then a CAPTURE 6 cycles after that pass's token or no CAPTURE at all, and
+in a quarter of its descriptors a HOLD under the row's own tag followed by a
+CAPTURE or a RELEASE three timer lengths later. Without the hold the CAPTURE is
+refused, and a row with no CAPTURE leaves 29 cycles before the timer would have
+let it. Without the bound hold of a planned pass, a bound row leaves 88 cycles
+before its CAPTURE.
+
+``+test=bound_wait`` sends the case of a bound pivot whose descriptor waits at
+intake: B's pivot is a target of the continuation before it, and B waits for
+its descriptor slot while writes are held, for 20, 40 and 60 cycles after its
+last word, then after a 400-cycle pause inside its packet, and once with its
+lookup about 140 cycles after its HOLD. A round fails when the row is read from
+memory as a pivot or, with the case monitor, reaches the lanes over the limit.
+On the RTL before the bound holds (release 1.0.2) four rounds read the row
+from memory, at 46 to 112 cycles (``+seed=3``, 8 errors with the case
+monitor). ``+test=axi_reset_header`` drives ``axi_rst_n`` low while a packet
+waits at the port, at 22 phases against the descriptors, and fails on a header
+taken after the reset has cleared ``ENABLE`` and ``ROW_BASE`` and before the
+host sets ``ENABLE`` again, or on a row read or written outside the named rows.
+On release 1.0.2 a header is taken in the cycle after the clear and its rows
+are read at ``ROW_BASE`` 0 (``+seed=4``, 8 errors).
 
 
 Mutants
