@@ -602,8 +602,9 @@ Write packers, completion and counters:
   only on earlier work, and a continuation's ``desc_slot_busy`` of the slot
   before can only belong to the descriptor before. The workload gives the same
   ``merge_rate`` as with eight slots at seeds 1 to 12 (0.9507 at seed 1).
-- A trace drop is counted two cycles after it, within the 2 cycles that
-  *Row-update engine interface* allows. Two AXI reads are at least four
+- A trace drop reaches ``TRACE_DROPS`` two cycles after the event that finds
+  the buffer full, as *Row-update engine interface*, section "Control
+  registers", states. Two AXI reads are at least four
   ``clk`` cycles apart, so a read after ``BUSY`` reads 0 sees the count.
 - Beat positions without a mask bit now carry stale data, which the interface
   leaves unspecified. Bits 255:240 are still written as 0.

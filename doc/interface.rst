@@ -730,8 +730,8 @@ Where requests meet
    * - consecutive descriptors with the same pivot (a continuation)
      - The staged pivot is reused and not read again when the descriptor's pivot
        row id and ``ROW_BASE`` equal those of the descriptor accepted just before
-       it (rejected descriptors do not count) and that descriptor has not
-       finished yet. Otherwise the pivot is staged again, read from memory or
+       it (rejected descriptors do not count) and the engine has not yet
+       accounted that descriptor's finish. Otherwise the pivot is staged again, read from memory or
        captured from a lane. Whether it is read again can thus depend on timing.
        The result does not.
    * - a row named twice in one descriptor, or the pivot named as a target

@@ -175,8 +175,8 @@ In normal operation a descriptor passes through these steps:
    of range is rejected and changes nothing.
 2. A continuation reuses the staged pivot. A descriptor is a continuation when
    its pivot row id and its ``ROW_BASE`` equal those of the descriptor accepted
-   just before it (rejected descriptors do not count) and that descriptor has not
-   finished yet. Every other descriptor stages its pivot again, and looks it up in
+   just before it (rejected descriptors do not count) and the engine has not yet
+   accounted that descriptor's finish. Every other descriptor stages its pivot again, and looks it up in
    the scoreboard first. A pivot that is a target of an earlier descriptor and
    has not started to leave its lane when the descriptor's lookup reaches the
    lane is captured from that lane's output (forwarding). Only the case of
