@@ -92,9 +92,7 @@
       "+test=protocol +seed=11",
       "+test=index_reuse +seed=12",
       "+test=index_reuse_memory +seed=13",
-      "+test=corners +seed=14",
-      "+test=bound_wait +seed=3",
-      "+test=axi_reset_header +seed=4"
+      "+test=corners +seed=14"
     ]
   },
   "spec": "doc/specification.rst",

@@ -49,9 +49,10 @@ hold input tied to 0) and with both as they are now:
      - 0
      - 34 and 644
 
-The two runs added for the bound holds (``bound_wait`` and
-``axi_reset_header``) bring 5 more bound pivots, all direct, so the 14 runs of
-``scripts/coverage`` give 175 bound pivots, 172 direct and 3 over the limit.
+The coverage step of ``make ci`` adds the directed tests ``bound_wait`` and
+``axi_reset_header`` to these runs, since the sign-off bench takes 12 runs at
+most. They bring 5 more bound pivots, all direct, so its 14 runs give 175 bound
+pivots, 172 direct and 3 over the limit.
 The three are targets of a descriptor ahead of a continuation of the same pivot
 (forward seeds 3 and 8, and the F1 case of the protocol run). They are stored,
 and broadcast once the last lane has moved on to the continuation, 244, 130 and

@@ -31,7 +31,12 @@ for level in lane pivot row_update_engine; do
 done
 
 # COVERAGE AND RESET
-step coverage scripts/coverage/run.sh --out build/coverage
+# The coverage runs add the directed tests of the bound holds and of a header
+# during an axi_clk reset to the sign-off bench's list, which holds 12 runs at
+# most.
+python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > build/ci/runs.txt
+printf '%s\n' '+test=bound_wait +seed=3' '+test=axi_reset_header +seed=4' >> build/ci/runs.txt
+step coverage scripts/coverage/run.sh --out build/coverage --runs build/ci/runs.txt
 step fourstate scripts/fourstate/run.sh
 
 # FLOW
