@@ -256,7 +256,8 @@ $(foreach level,$(LEVELS),$(eval $(call PICTURE,$(level))))
 .PHONY: $(foreach level,$(LEVELS),picture-$(level))
 
 # PROTOCOL MODELS
-# Outside CI: both models take about six minutes on four threads, compiling included.
+# Outside CI: the message model takes about ten minutes on two threads, the cycle
+# model about six, compiling included.
 include model/protocol/model.mk
 
 # SIGN-OFF

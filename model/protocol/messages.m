@@ -10,6 +10,7 @@ const
   ONE_CAPTURE: true;           -- CAPTURE only after the previous captured fill has ended
   RELEASE_LEVEL: true;         -- a release wait reads the index table, not a release event
   JOB_INDEX_HELD: true;        -- no RESERVE of an index that a waiting pivot job names
+  BOUND_HOLDS: true;           -- a HOLD keeps a row of the descriptor before until its CAPTURE
 
 type
   Row: scalarset(3);
@@ -69,6 +70,8 @@ type
     started: boolean;
     done: boolean;
     marked: boolean;
+    held: boolean;
+    bound: boolean;
   end;
 
   Pair: record
@@ -88,6 +91,9 @@ type
   LaneState: record
     read: 0..1;
     pair: array [0..1] of Pair;
+    pending: boolean;          -- the last HOLD, which a TARGET of its tag finds
+    prow: Row;
+    ptag: Tag;
   end;
 
   Entry: record
@@ -144,6 +150,8 @@ type
     caplocal: Local;
     capfilling: boolean;
     capdirect: boolean;
+    hold: boolean;             -- its HOLD has gone out
+    bound: boolean;            -- the HOLD found its pivot an unstarted target of k - 1
   end;
 
 var
@@ -578,6 +586,8 @@ begin
       s.started := false;
       s.done := false;
       s.marked := false;
+      s.held := lanes[l].pending & lanes[l].prow = c.row & lanes[l].ptag = c.tag;
+      s.bound := s.held;
       for i: Tslot do
         if i < desc[c.tag].targets then
           if desc[c.tag].target[i] = c.row then
@@ -594,11 +604,16 @@ begin
         if lanes[l].pair[q].header & s < lanes[l].pair[q].received then
           if lanes[l].pair[q].slot[s].row = c.row & !lanes[l].pair[q].slot[s].started then
             lanes[l].pair[q].slot[s].marked := true;
+            lanes[l].pair[q].slot[s].held := false;
+            lanes[l].pair[q].slot[s].bound := false;
             found := true;
           endif;
         endif;
       endfor;
     endfor;
+    if !found & desc[c.tag].bound then
+      error "bound pivot capture refused";
+    endif;
     undefine o;
     o.op := ANSWER;
     o.tag := c.tag;
@@ -718,6 +733,7 @@ begin
     endfor;
     -- after reset the read pair shows tag -1 and holds no target
     lanes[l].read := 0;
+    lanes[l].pending := false;
     lanes[l].pair[0].tag := -1;
     lanes[l].pair[0].header := true;
     lanes[l].pair[0].count := 0;
@@ -758,6 +774,8 @@ begin
   desc[k].capture := false;
   desc[k].capfilling := false;
   desc[k].capdirect := false;
+  desc[k].hold := false;
+  desc[k].bound := false;
 
   -- sequential reference
   desc[k].pversion := reference[p];
@@ -857,7 +875,7 @@ end;
 
 ruleset b: Buf do
 rule "dispatch: claim buffer and look up pivot"
-  phase = P_BUFFER & BufferFree(b) & !JobNext()
+  phase = P_BUFFER & BufferFree(b) & !JobNext() & (current = 0 | desc[current].hold)
 ==>
 begin
   SbClaim(b);
@@ -876,6 +894,9 @@ rule "dispatch: pivot lookup answer"
 var k: Desc;
 begin
   k := current;
+  if desc[k].bound & !(response.hit & (response.state = WAITING | response.state = RESIDENT)) then
+    error "bound pivot capture refused";
+  endif;
   if response.hit then
     desc[k].caplane := response.lane;
     desc[k].caplocal := response.local;
@@ -1014,6 +1035,102 @@ end;
 endruleset;
 
 
+-- HOLDS
+-- A descriptor's HOLD goes out as intake takes its header, which is once the
+-- descriptor before has reserved its targets and before its own lookup. A
+-- continuation's pivot is no target of the descriptor before, and its HOLD
+-- holds nothing, so it is left out.
+
+-- The HOLD finds the pivot as a target of k - 1 that has not started, or whose
+-- TARGET command is still to go out, and that will write entries. A row that
+-- ends with an error or empty has nothing to forward.
+function BoundUnstarted(k: Desc): boolean;
+var r: boolean;
+begin
+  r := false;
+  if desc[k - 1].punknown then
+    return false;
+  endif;
+  for i: Tslot do
+    if i < desc[k - 1].targets then
+      if desc[k - 1].target[i] = desc[k].pivot & desc[k - 1].outcome[i] = WRITES then
+        if current = k - 1 & phase = C_SEND & !sent[desc[k - 1].lane[i]] then
+          r := true;
+        endif;
+        for l: Lane do
+          for q: 0..1 do
+            if lanes[l].pair[q].header then
+              if lanes[l].pair[q].tag = k - 1 then
+                for s: Tslot do
+                  if s < lanes[l].pair[q].received then
+                    if lanes[l].pair[q].slot[s].row = desc[k].pivot
+                       & !lanes[l].pair[q].slot[s].started then
+                      r := true;
+                    endif;
+                  endif;
+                endfor;
+              endif;
+            endif;
+          endfor;
+        endfor;
+      endif;
+    endif;
+  endfor;
+  return r;
+end;
+
+-- A row whose lead or pivot error is known is not held.
+function KnownError(p: Pair; s: Tslot): boolean;
+begin
+  if !p.slot[s].loaded | !p.recip then
+    return false;
+  endif;
+  return p.perror | desc[p.tag].outcome[p.slot[s].target] != WRITES;
+end;
+
+ruleset k: Desc do
+rule "top: HOLD as the header is taken"
+  k > 0 & !desc[k].hold & !desc[k].continued
+  & ((current = k - 1 & phase = C_SEND) | (current = k & (phase = P_START | phase = P_BUFFER)))
+==>
+begin
+  desc[k].hold := true;
+  desc[k].bound := BoundUnstarted(k);
+  for l: Lane do
+    lanes[l].pending := BOUND_HOLDS;
+    lanes[l].prow := desc[k].pivot;
+    lanes[l].ptag := k - 1;
+    for q: 0..1 do
+      alias p: lanes[l].pair[q] do
+        if p.header then
+          for s: Tslot do
+            if s < p.received then
+              if p.slot[s].row = desc[k].pivot & !p.slot[s].started & !p.slot[s].marked
+                 & !KnownError(p, s) then
+                p.slot[s].held := true;
+                p.slot[s].bound := BOUND_HOLDS & p.tag = k - 1;
+              endif;
+            endif;
+          endfor;
+        endif;
+      endalias;
+    endfor;
+  endfor;
+end;
+endruleset;
+
+-- Any other hold runs out after HOLD_CYCLES, at any step here.
+ruleset l: Lane; q: 0..1; s: Tslot do
+rule "lane: hold runs out"
+  lanes[l].pair[q].header & s < lanes[l].pair[q].received
+  & lanes[l].pair[q].slot[s].held & !lanes[l].pair[q].slot[s].bound
+==>
+begin
+  lanes[l].pair[q].slot[s].held := false;
+end;
+endruleset;
+
+
 -- BROADCAST ORDER
 
 rule "top: broadcast stored pivot"
@@ -1098,7 +1215,7 @@ begin
       else
         for s: Tslot do
           if s < p.count & pick = MAXTARGETS then
-            if !p.slot[s].started & !p.slot[s].marked then
+            if !p.slot[s].started & !p.slot[s].marked & !p.slot[s].held then
               pick := s;
             endif;
           endif;
@@ -1286,3 +1403,33 @@ cover "F2: CAPTURE held until the previous captured fill has ended"
 cover "F2: pivot read from memory while an earlier capture is open"
   exists k: Desc do exists j: Desc do k < j & desc[k].capture & desc[j].claimed
     & !desc[j].continued & ready[desc[j].buf] endexists endexists;
+
+-- A held row in some lane, bound or not.
+function Held(bound: boolean): boolean;
+var r: boolean;
+begin
+  r := false;
+  for l: Lane do
+    for q: 0..1 do
+      if lanes[l].pair[q].header then
+        for s: Tslot do
+          if s < lanes[l].pair[q].received then
+            if lanes[l].pair[q].slot[s].held & lanes[l].pair[q].slot[s].bound = bound then
+              r := true;
+            endif;
+          endif;
+        endfor;
+      endif;
+    endfor;
+  endfor;
+  return r;
+end;
+
+cover "bound hold while the descriptor waits for a staging buffer"
+  Held(true) & phase = P_BUFFER;
+cover "bound hold while its TARGET commands still go out"
+  Held(true) & phase = C_SEND;
+cover "bound hold while a CAPTURE waits for the previous captured fill"
+  Held(true) & exists k: Desc do desc[k].job = J_CAPTURE_NEXT endexists;
+cover "hold of a row of an older descriptor"
+  Held(false);

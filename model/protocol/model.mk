@@ -2,7 +2,7 @@ MODEL_DIR := model/protocol
 MODEL_BUILD := build/model
 MODEL_NAMES := messages pipeline
 MODEL_THREADS := 4
-MODEL_TIMEOUT := 300
+MODEL_TIMEOUT := 1800
 RUMUR_FLAGS := --deadlock-detection stuttering --threads $(MODEL_THREADS) \
 	--set-capacity 2000000000 --pack-state off
 
@@ -17,7 +17,8 @@ MODEL_FAULTS := \
 	pipeline:ONE_CAPTURE:fill_port_carries_two_captured_rows \
 	pipeline:RELEASE_LEVEL:deadlock \
 	pipeline:JOB_INDEX_HELD:deadlock \
-	pipeline:SELECT_ON_SEND:forwarded_output_of_a_row_that_no_descriptor_captured
+	pipeline:SELECT_ON_SEND:forwarded_output_of_a_row_that_no_descriptor_captured \
+	messages:BOUND_HOLDS:bound_pivot_capture_refused
 
 .PHONY: model model-faults $(MODEL_NAMES:%=model-%)
 .PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%
