@@ -14,20 +14,32 @@ base's databases as an ECO.
 
 ## Status
 
-Release 1.0.2 (see Release). Both outlines pass sign-off in one `make
-signoff` (r24): the lane, the pivot partition, the top and the ceded revision
-each give SIGNOFF PASS, and every own check of both outlines passes. That run
-was the second pass of r24. The first, from an empty folder, built the base and
-passed every item of it, but its ceded build ran out of memory beside two
-timing checks. Once the sign-off makefile had been mended, the second pass
-found the base's stages up to date, built the ceded revision and ran every item
-again. Every database equals r23's, and the ceded revision's equals that of its
-r23 trial, bit for bit.
+The RTL on this branch is release 1.0.2's with three mends, which are not yet
+signed off as a release (release 1.1 in progress, see Release):
 
-The design is not signed off against one requirement. Four pivots that the
-forwarding limit binds reach the lanes late, three stored behind a continuation
-of the same pivot and one read from memory after its HOLD came too early
-(design review H3 and H4, in `signoff/pending`).
+- A pivot that the forwarding limit binds is held in its lane from the time
+  its row is a target there until its CAPTURE, however long its descriptor
+  waits at intake or its packet pauses (`ad02b9e`, design review H4).
+- No descriptor header is taken from the edge at which an `axi_clk` reset
+  clears `ENABLE` and `ROW_BASE`, so none runs at `ROW_BASE` 0.
+- The pivot control's fill engines decide nothing from their unreset phase
+  registers while idle, so no control output is unknown after reset. The
+  four-state check (`scripts/fourstate`) now propagates an unknown case
+  selector, and passes at all three levels.
+
+The release build of this RTL, r25 (`runs/r25_release_build.rst`), is one
+`make signoff` from an empty folder at `ad02b9e`. The pivot partition passes
+sign-off (SIGNOFF PASS) with release 1.0.2's figures. The lane is built, with
+setup +8.5 ps at SS and hold +6.8 ps at FF, below release 1.0.2's +10.5 ps and
++8.6 ps. Its sign-off run fails on its mutant draw, whose new survivors sit in
+the bound-hold logic (25 of 30 caught, at least 85% needed), and on the
+recorded cell count, which `runs/signoff.csv` now holds. The top and the
+ceded revision were still being built when this was written, so their figures
+below are release 1.0.2's (r22 to r24).
+
+The design is not signed off against one requirement. Three pivots that the
+forwarding limit binds reach the lanes late, stored behind a continuation of
+the same pivot (design review H3, in `signoff/pending`).
 
 - Top (r22 to r24): setup +15.7 ps at SS, hold +4.8 ps at FF, routing, DRC and
   LVS clean, 171.6 mW. The sign-off command's IR check reads 1.69% against 2%.
@@ -50,9 +62,9 @@ Base outline, 530 x 176 um. The ceded column is the 508.8 x 176 um revision.
 |---|---|---|---|---|
 | Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | top +15.7 ps (signoff); flat over all levels +20.6 ps; lane +10.5 ps; pivot +71.4 ps | +16.9 ps (signoff); flat +22.5 ps | r22 to r24 |
 | Hold at FF | 8 ps uncertainty | top +4.8 ps (signoff); flat +5.8 ps; lane +8.6 ps; pivot +6.3 ps | +8.5 ps (signoff); flat +8.5 ps at FF, 0.0 ps at SS (listed) | r22 to r24 |
-| Sustained merge rate | at least 0.95 entries per lane per cycle | At `IN_FLIGHT` 8: `merge_rate` 0.9503 (`+test=workload +seed=1`); seeds 1 to 20: mean 0.9434, worst 0.9027 (seed 4), 13 under 0.95. In the specification's condition: mean 0.9637, worst 0.9332 (seed 4), under 0.95 also at seed 17 | same RTL | testbench, `scripts/merge_rate` |
+| Sustained merge rate | at least 0.95 entries per lane per cycle | At `IN_FLIGHT` 8: `merge_rate` 0.9503 (`+test=workload +seed=1`); seeds 1 to 20: mean 0.9434, worst 0.9027 (seed 4), 13 under 0.95. In the specification's condition: mean 0.9637, worst 0.9332 (seed 4), under 0.95 also at seed 17. The same to four places with the bound holds (`ad02b9e`), which hold rows for under 0.0001 of the lane cycles | same RTL | testbench, `scripts/merge_rate` |
 | Dependent descriptors | measured, no target | 0.4597 (`+test=dependent +seed=2`) | same RTL | testbench |
-| Forwarding loop | at most 10 cycles | 9 registers; 169 bound pivots, 166 direct, 3 stored behind a continuation (listed); one more read from memory at `+test=throttle +seed=4` (listed) | same RTL | `scripts/loop`, coverage case monitor |
+| Forwarding loop | at most 10 cycles | 9 registers; over the 14 coverage runs of `make ci` 175 bound pivots, 172 direct, 3 stored behind a continuation (listed), none from memory | same RTL | `scripts/loop`, coverage case monitor (`ad02b9e`) |
 | Cells | lane 44,000, pivot 38,000, top 74,000 (limits) | top 37,338 at synthesis, 34,915 logic cells; lane 28,404; pivot 12,265 | the base's netlist | r22 |
 | SLVT share | at most 35% | top 11.9%, lane 24.1%, pivot 2.6% (final) | the base's cells | r22 |
 | Utilization at placement | lanes 53%, pivot 52% | top band 35.6%; lane 52.5%; pivot 52.3% | not placed again | r22 |
@@ -60,7 +72,7 @@ Base outline, 530 x 176 um. The ceded column is the 508.8 x 176 um revision.
 | Static IR drop | at most 3% (1% in a partition, 2% at the top) | sign-off command at the top 1.69% (VDD), 1.61% (VSS); over the levels (`scripts/ir`) top's grid 1.29% and 1.39%, worst with a partition's own drop 1.94% (VSS, u_lane0); lane 0.60%, pivot 0.38% | sign-off command 1.69% (VDD), 1.61% (VSS); `scripts/ir` top's grid 1.28% and 1.32%, 1.94% at worst | r22 to r24 |
 | DRC, LVS | clean | every level clean | clean | r22 to r24 |
 | Outline | 530 x 176 um (93,280 um2); ceded 508.8 x 176 um (89,548.8 um2) | 530 x 176 um | 508.8 x 176 um, south and west pins unchanged, trace pins on x = 508.8 um, strip empty, partitions equal to the base's (final layout) | r23, r24, `scripts/ceded` |
-| Line and branch coverage | at least 90% | 99.9% of lines, 99.8% of branches over 12 runs | same RTL | `scripts/coverage` |
+| Line and branch coverage | at least 90% | 99.8% of lines, 99.6% of branches over 14 runs | same RTL | `scripts/coverage` (`ad02b9e`) |
 
 The run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds
 the figures of the last recorded sign-off run of each level.
@@ -96,11 +108,14 @@ Open, in `signoff/pending` with its figure:
   to the lanes' pair rules or to the sequencer's part of the requirement
   (design review H3). A change of the first kind was run at the bench and
   reviewed, and four faults that the review found keep it out of this design.
-- One bound pivot read from memory, 169 cycles after its row's first compare,
-  at `+test=throttle +seed=4`. The sequencer paused 579 cycles inside the
-  descriptor's packet, and its HOLD, sent with the header, came before the row
-  was loaded. Sending the HOLD again with the last word mends it on a copy of
-  the RTL (design review H4). It is not in this design.
+
+Open on release 1.1, with no pending row yet:
+
+- The lane's mutant draw catches 25 of 30 (at least 85%): the new survivors
+  13, 21, 29 and control 110 change the bound or timed end of a hold, which no
+  run of the lane's list shows at the top's ports.
+- The lane's setup and hold margins (+8.5 ps, +6.8 ps) are below release
+  1.0.2's, and the top and the ceded revision of r25 are not yet signed off.
 
 Open and listed, with no pending row:
 
@@ -115,6 +130,12 @@ Open and listed, with no pending row:
   `doc/verification.rst`.
 
 ## Release
+
+Release 1.1 is in progress on this branch and has no tag yet. It is to be
+release 1.0.2 with the three RTL mends of Status, both outlines rebuilt by one
+`make signoff` from an empty folder (r25, started at `ad02b9e`) and signed off
+at every level, with release 1.0.2's margins or better. The later commits
+change only the testbench, the protocol models, CI and documents.
 
 Release 1.0.2 is the commit tagged `v1.0.2`. Its design and flow are release
 1.0.1's, and its figures come from the build r24 (`runs/r24_release_build.rst`):
@@ -204,7 +225,7 @@ chains, and runs the mutants of the top.
 | `eco-checks` | the ceded revision's pins, strip and partitions against the base |
 | `make signoff` | every level and the ceded revision to GDS, `signoff` on each, and the own checks, up to three items at once |
 | `make ci` | the CI steps above |
-| `make model` | the protocol models (outside CI, about six minutes) |
+| `make model` | the protocol models (outside CI, about a quarter of an hour on two threads) |
 | `clean`, `clean-LEVEL` | removes what the flow wrote |
 
 Every stage reruns only when the content of its inputs changes. The threads of
