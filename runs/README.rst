@@ -960,6 +960,36 @@ core for a partition and over the band's rows for the top.
      - 37,338
      - 8,554
      - 
+   * - r25
+     - 2026-12-28
+     - ``ad02b9e``
+     - lane
+     - final (signoff)
+     - +8.5
+     - 0
+     - +97.4
+     - 0
+     - 6.8 (FF)
+     - 0
+     - 0
+     - 29,362
+     - 4,553
+     - 53.2%
+   * - r25
+     - 2026-12-28
+     - ``ad02b9e``
+     - pivot
+     - final (signoff)
+     - +71.4
+     - 0
+     - +167.6
+     - 0
+     - 6.3 (FF)
+     - 0
+     - 0
+     - 12,265
+     - 2,070
+     - 52.3%
 
 The r02 netlists are the latest synthesis of r01 (lane 28,580 cells, pivot
 partition 12,164, top 37,221), to which the floorplan adds scan flops, taps and
@@ -1036,5 +1066,9 @@ Records:
 - ``r24_release_build.rst``: ``make signoff`` of both outlines, whose first
   pass from an empty folder ran out of memory in the ceded build; the timing
   items ordered, and the second pass with every item passing.
+- ``r25_release_build.rst``: ``make signoff`` from an empty folder of the RTL
+  with bound holds, the intake's reset guard and the qualified fill done terms;
+  the partitions so far, with the lane's new mutant survivors and lower
+  margins.
 
 The pictures in ``pictures/`` are written by ``scripts/layout_picture.py``.

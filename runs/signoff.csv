@@ -11,7 +11,7 @@ lane,hold_slack_ns,0.008648
 lane,period_ns,1
 lane,power_mw,33.507
 lane,setup_slack_ns,0.010478
-lane,synth_cells,28404
+lane,synth_cells,29362
 lane,timed_endpoints,18196
 lane,wire_length_um,167270
 pivot,bench_cycles,14332
