@@ -78,7 +78,8 @@
       "+test=axi +seed=6",
       "+test=resets +seed=10",
       "+test=protocol +seed=11",
-      "+test=corners +seed=14"
+      "+test=corners +seed=14",
+      "+test=hold_timer +seed=15"
     ],
     "instance": "dut.u_lane0"
   },

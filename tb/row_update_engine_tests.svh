@@ -1241,6 +1241,77 @@
     default_peers();
   endtask
 
+  // HOLD TIMERS
+  // D1 and D2 give every lane a target, A gives lane 0 its row T, alone or as the third of
+  // its three targets, and M has a pivot of its own. B names T as its pivot, so its HOLD
+  // finds T as a row of an older descriptor, held for HOLD_CYCLES at most. Writes are held,
+  // so B waits at intake for D1's descriptor slot, and its CAPTURE comes about 20 cycles
+  // after writes resume, within HOLD_CYCLES of its HOLD in every round. Each round has five
+  // descriptors, so T's pair alternates.
+  localparam int TIMER_RESUME_CAPTURED = 30;
+
+  task automatic hold_timer_round(input int slot, input int resume);
+    int unsigned pivot;
+    int unsigned row;
+    int unsigned targets[$];
+    bit forwarded;
+    string label;
+
+    label = $sformatf("hold timer, T in slot %0d, writes %0d cycles after B's header", slot, resume);
+    wr_hold = 1;
+    clk_cycles(8);
+
+    // D1 and D2
+    for (int d = 0; d < 2; d++) begin
+      pivot = stimulus::make_pivot(stimulus::random_range(16, 30000), 4, 40);
+      stimulus::make_targets(pivot, 4, 0, 2, 2, 40, targets);
+      stimulus::send(pivot, targets);
+    end
+
+    // A, whose equal targets go to the lanes in turn
+    pivot = stimulus::make_pivot(stimulus::random_range(16, 30000), 4, 40);
+    if (slot == 0) begin
+      row = stimulus::fitting_target(pivot, 3);
+      stimulus::send(pivot, '{row});
+    end else begin
+      stimulus::make_targets(pivot, 12, 0, 3, 3, 40, targets);
+      row = targets[4 * slot];
+      stimulus::send(pivot, targets);
+    end
+
+    // M and B
+    pivot = stimulus::make_pivot(stimulus::random_range(16, 30000), 4, 40);
+    stimulus::send(pivot, '{stimulus::fitting_target(pivot, 2)});
+    stimulus::send(row, '{stimulus::fitting_target(row, 2)});
+    wait_words_taken();
+    while (cycle < u_sequencer.last_header_cycle + longint'(resume)) begin
+      @(posedge clk);
+    end
+    wr_hold = 0;
+    checkpoint(label, 20000);
+
+    forwarded = taken_from_lane(row);
+    $display("%s: B's header at cycle %0d, T read %0d times and first written at %0d", label,
+             u_sequencer.last_header_cycle, reads_of(row), first_write_of(row));
+    if (resume <= TIMER_RESUME_CAPTURED && !forwarded) begin
+      fail($sformatf("%s: T was read from memory, so its hold ended before the CAPTURE that came within %0d cycles",
+                     label, engine_pkg::HOLD_CYCLES));
+    end
+  endtask
+
+  task automatic test_hold_timer();
+    start(10, 5);
+    configure(32'h0B00_0000, 1'b1, 1'b1);
+    read_latency_min = 10;
+    read_latency_max = 10;
+    for (int slot = 0; slot <= 2; slot += 2) begin
+      for (int resume = 10; resume <= TIMER_RESUME_CAPTURED; resume += 4) begin
+        hold_timer_round(slot, resume);
+      end
+    end
+    default_peers();
+  endtask
+
   // HEADERS AT AN AXI RESET
   // A one-target descriptor is taken and the next packet waits at the port while
   // axi_rst_n clears CONTROL and ROW_BASE. The descriptors start on either phase of
