@@ -1293,7 +1293,7 @@
     forwarded = taken_from_lane(row);
     $display("%s: B's header at cycle %0d, T read %0d times and first written at %0d", label,
              u_sequencer.last_header_cycle, reads_of(row), first_write_of(row));
-    if (resume <= TIMER_RESUME_CAPTURED && !forwarded) begin
+    if (!forwarded) begin
       fail($sformatf("%s: T was read from memory, so its hold ended before the CAPTURE that came within %0d cycles",
                      label, engine_pkg::HOLD_CYCLES));
     end
