@@ -128,9 +128,9 @@ With the ``corners`` test in all three lists, the draws catch:
      - Control logic
      - Survivors
    * - lane
-     - 28 of 30 (93.3%)
-     - 19 of 20 (95%)
-     - 3, 6, 102
+     - 26 of 30 (86.7%)
+     - 20 of 20 (100%)
+     - 3, 6, 13, 29
    * - pivot
      - 29 of 30 (96.7%)
      - 17 of 20 (85%)
@@ -140,10 +140,14 @@ With the ``corners`` test in all three lists, the draws catch:
      - 20 of 20 (100%)
      - 26
 
-The lane's list also has the ``protocol`` run (seed 11), since only that run
-names pivots just before their row starts. Without it the lane draw keeps a HOLD
-that never holds (lane 28) as a survivor. The lane and pivot draws were last run
-with the hold in place, the pivot draw before it.
+The lane's list also has the ``hold_timer`` run (seed 15), in which a row of an
+older descriptor must keep its timed hold until a CAPTURE that comes within
+``HOLD_CYCLES``. It catches lane 21 and control 110, which change the slot
+timer. The lane's list also has the ``protocol`` run (seed 11), since only that
+run names pivots just before their row starts. Without it the lane draw keeps a
+HOLD that never holds (lane 28) as a survivor. Every draw was last run on the
+RTL with the bound holds: the lane's at ``df3dc5e``, the pivot partition's in
+r25's sign-off run and the top's at ``ad02b9e``.
 
 The lane draw also sets aside two mutants that invert one bank address bit at
 every access, and proves two others equivalent. The top's control draw proves one
@@ -236,12 +240,13 @@ The mutants that survive have these reasons:
   The lane unit bench's ``capture_hold`` run holds rows with a lead or a pivot
   error and requires them to leave at once, and catches it, as it catches the
   same change to the lead error bit.
-- **lane 102** (pair 0 takes its tag on every cycle but the header's). The tag then
-  loads one cycle after the header with the same value, because dispatch sends the
-  header's tag with every TARGET command and a capture keeps it. It is read only at
-  the pair swap (``lane_context.sv:409``), which comes at least two cycles after the
-  header because ``fill_ready`` is registered. The lane unit bench catches it in
-  three capture runs.
+- **lane 13** and **lane 29** (a planned pass's bound flag inverted in plan
+  record 1, or taken from the other pair in record 0). They change a hold only
+  when a row of the descriptor before is already a planned pass, not started,
+  as its HOLD arrives, and its CAPTURE comes more than ``HOLD_CYCLES`` later. No
+  run of the lane's list makes that case in ``u_lane0``. The lane unit bench's
+  ``capture_hold`` run fails without the bound hold of a planned pass, but it is
+  not in the draw.
 - **pivot 15** (the reciprocal's NaN flag stuck at 0). A NaN ``p0`` then gives a
   zero reciprocal instead of the canonical NaN, but every NaN is a pivot error, the
   lanes leave the targets unchanged, and *Row-update engine interface* does not
