@@ -79,7 +79,8 @@
       "+test=resets +seed=10",
       "+test=protocol +seed=11",
       "+test=corners +seed=14",
-      "+test=hold_timer +seed=15"
+      "+test=hold_timer +seed=15",
+      "+test=planned_hold +seed=16"
     ],
     "instance": "dut.u_lane0"
   },

@@ -815,6 +815,7 @@ module row_update_engine_tb;
       "holds": test_holds();
       "bound_wait": test_bound_wait();
       "hold_timer": test_hold_timer();
+      "planned_hold": test_planned_hold();
       "axi_reset_header": test_axi_reset_header();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

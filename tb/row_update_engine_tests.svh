@@ -1312,6 +1312,107 @@
     default_peers();
   endtask
 
+  // PLANNED HOLDS
+  // Writes are held. D1 to D3 give every lane a short pass, and A gives lane 0 its long
+  // row R and then T, as A's five equal targets go to the lanes in turn. Lane 0 runs out
+  // of output credits near the end of R, so T is planned but unstarted when B, which names
+  // T as its pivot, is sent. B's HOLD is bound for T and taken by T's plan
+  // record. B waits at intake for D1's descriptor slot, and writes resume more than
+  // HOLD_CYCLES after its header, so T must stay held until B's CAPTURE. Record and pair
+  // of T alternate together from round to round, and a descriptor of eight targets between
+  // two sweeps changes which record goes with which pair.
+  localparam int PLANNED_HOLD_RESUME = 80;
+
+  task automatic planned_hold_round(input int extra, output int record_index,
+                                    output bit record_pair);
+    int unsigned pivot;
+    int unsigned row;
+    int unsigned targets[$];
+    longint unsigned headers;
+    longint unsigned header;
+    string label;
+
+    label = $sformatf("planned hold, %0d extra entries in R and T", extra);
+    wr_hold = 1;
+    clk_cycles(8);
+
+    // D1 to D3
+    for (int d = 0; d < 3; d++) begin
+      pivot = stimulus::make_pivot(stimulus::random_range(16, 30000), 4, 40);
+      stimulus::make_targets(pivot, 4, 0, 1, 1, 40, targets);
+      stimulus::send(pivot, targets);
+    end
+
+    // A
+    pivot = stimulus::make_pivot(stimulus::random_range(16, 30000), 4, 40);
+    stimulus::make_targets(pivot, 5, extra, 3, 3, 200, targets);
+    row = targets[4];
+    stimulus::send(pivot, targets);
+    wait_words_taken();
+    clk_cycles(400);
+
+    // B
+    record_index = -1;
+    headers = u_sequencer.headers_accepted;
+    stimulus::send(row, '{stimulus::fitting_target(row, 2)});
+    while (u_sequencer.headers_accepted == headers
+           || cycle < u_sequencer.last_header_cycle + longint'(PLANNED_HOLD_RESUME)) begin
+      @(posedge clk);
+      for (int k = 0; k < 2; k++) begin
+        if (dut.u_lane0.u_merge.record_hold[k] && !dut.u_lane0.u_merge.record[k].held) begin
+          record_index = k;
+          record_pair = dut.u_lane0.u_merge.record[k].pair;
+        end
+      end
+    end
+    header = u_sequencer.last_header_cycle;
+    wr_hold = 0;
+    checkpoint(label, 20000);
+
+    $display("%s: B's header at cycle %0d, T held in plan record %0d of pair %0d, read %0d times, first written at %0d",
+             label, header, record_index, record_pair, reads_of(row), first_write_of(row));
+    if (record_index < 0) begin
+      fail($sformatf("%s: B's HOLD did not find T planned and unstarted, so the round does not reach a plan record's hold",
+                     label));
+    end else if (!taken_from_lane(row)) begin
+      fail($sformatf("%s: T was read from memory, so its bound hold ended before B's CAPTURE", label));
+    end
+  endtask
+
+  task automatic test_planned_hold();
+    int unsigned pivot;
+    int unsigned targets[$];
+    int record_index;
+    bit record_pair;
+    bit [1:0][1:0] reached;
+    start(10, 5);
+    configure(32'h0C00_0000, 1'b1, 1'b1);
+    read_latency_min = 10;
+    read_latency_max = 10;
+    reached = '0;
+    for (int part = 0; part < 2; part++) begin
+      for (int extra = 14; extra <= 18; extra++) begin
+        planned_hold_round(extra, record_index, record_pair);
+        if (record_index >= 0) begin
+          reached[record_index][record_pair] = 1'b1;
+        end
+      end
+
+      // two passes per lane in one descriptor, so T's record changes for the same pair
+      pivot = stimulus::make_pivot(stimulus::random_range(16, 30000), 4, 40);
+      stimulus::make_targets(pivot, 8, 0, 1, 1, 40, targets);
+      stimulus::send(pivot, targets);
+      checkpoint("planned hold, a descriptor of eight targets", 20000);
+    end
+
+    // Record 0 of pair 0 is needed while pair 1 holds another tag.
+    if (!reached[1] || !reached[0][0]) begin
+      fail($sformatf("planned hold: T was held in plan records and pairs %b (bit 2k+p), against both records and record 0 of pair 0",
+                     reached));
+    end
+    default_peers();
+  endtask
+
   // HEADERS AT AN AXI RESET
   // A one-target descriptor is taken and the next packet waits at the port while
   // axi_rst_n clears CONTROL and ROW_BASE. The descriptors start on either phase of
