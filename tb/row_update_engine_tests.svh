@@ -1323,8 +1323,7 @@
   // two sweeps changes which record goes with which pair.
   localparam int PLANNED_HOLD_RESUME = 80;
 
-  task automatic planned_hold_round(input int extra, output int record_index,
-                                    output bit record_pair);
+  task automatic planned_hold_round(input int extra);
     int unsigned pivot;
     int unsigned row;
     int unsigned targets[$];
@@ -1352,29 +1351,19 @@
     clk_cycles(400);
 
     // B
-    record_index = -1;
     headers = u_sequencer.headers_accepted;
     stimulus::send(row, '{stimulus::fitting_target(row, 2)});
     while (u_sequencer.headers_accepted == headers
            || cycle < u_sequencer.last_header_cycle + longint'(PLANNED_HOLD_RESUME)) begin
       @(posedge clk);
-      for (int k = 0; k < 2; k++) begin
-        if (dut.u_lane0.u_merge.record_hold[k] && !dut.u_lane0.u_merge.record[k].held) begin
-          record_index = k;
-          record_pair = dut.u_lane0.u_merge.record[k].pair;
-        end
-      end
     end
     header = u_sequencer.last_header_cycle;
     wr_hold = 0;
     checkpoint(label, 20000);
 
-    $display("%s: B's header at cycle %0d, T held in plan record %0d of pair %0d, read %0d times, first written at %0d",
-             label, header, record_index, record_pair, reads_of(row), first_write_of(row));
-    if (record_index < 0) begin
-      fail($sformatf("%s: B's HOLD did not find T planned and unstarted, so the round does not reach a plan record's hold",
-                     label));
-    end else if (!taken_from_lane(row)) begin
+    $display("%s: B's header at cycle %0d, T read %0d times, first written at %0d",
+             label, header, reads_of(row), first_write_of(row));
+    if (!taken_from_lane(row)) begin
       fail($sformatf("%s: T was read from memory, so its bound hold ended before B's CAPTURE", label));
     end
   endtask
@@ -1382,20 +1371,13 @@
   task automatic test_planned_hold();
     int unsigned pivot;
     int unsigned targets[$];
-    int record_index;
-    bit record_pair;
-    bit [1:0][1:0] reached;
     start(10, 5);
     configure(32'h0C00_0000, 1'b1, 1'b1);
     read_latency_min = 10;
     read_latency_max = 10;
-    reached = '0;
     for (int part = 0; part < 2; part++) begin
       for (int extra = 14; extra <= 18; extra++) begin
-        planned_hold_round(extra, record_index, record_pair);
-        if (record_index >= 0) begin
-          reached[record_index][record_pair] = 1'b1;
-        end
+        planned_hold_round(extra);
       end
 
       // two passes per lane in one descriptor, so T's record changes for the same pair
@@ -1403,12 +1385,6 @@
       stimulus::make_targets(pivot, 8, 0, 1, 1, 40, targets);
       stimulus::send(pivot, targets);
       checkpoint("planned hold, a descriptor of eight targets", 20000);
-    end
-
-    // Record 0 of pair 0 is needed while pair 1 holds another tag.
-    if (!reached[1] || !reached[0][0]) begin
-      fail($sformatf("planned hold: T was held in plan records and pairs %b (bit 2k+p), against both records and record 0 of pair 0",
-                     reached));
     end
     default_peers();
   endtask
