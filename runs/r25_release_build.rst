@@ -122,3 +122,29 @@ Not done in this record
 The top and the ceded revision were still being built when this record was
 written, so their sign-off runs, the own checks of both outlines and the
 ``--release`` runs are not in it. No hand-off was written.
+
+Lane mutants after the build
+----------------------------
+
+``hold_timer`` (a row of an older descriptor keeps its timed hold until a
+CAPTURE within ``HOLD_CYCLES``) joined the lane's list. The lane's draw at
+``df3dc5e`` then catches 26 of 30 and 20 of 20 in control logic (PASS),
+with survivors 3, 6, 13 and 29. ``planned_hold`` (a bound row that is a
+planned, unstarted pass when its HOLD arrives, captured more than
+``HOLD_CYCLES`` later) fails on hand-made copies with 13 (5 errors) and 29
+(2 errors) and passes on the RTL.
+
+Top
+---
+
+The top's global route timed ``trace_data[17]`` at -280.9 ps, its last buffer
+driving the port through 407 ps, and its route stage's first ECO round
+reported::
+
+    eco round 1: worst setup -338.4 ps, worst hold -23.0 ps, 373 slew violations, extracted
+    trace_data[17] (output)              1073.40 1411.85 -338.44 (VIOLATED)
+    trace_data[21] (output)              1073.40 1315.08 -241.68 (VIOLATED)
+    u_dispatch.cmd_aligned[1]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1486.83 1652.89 -166.06 (VIOLATED)
+
+r22's first round read -8.4 ps, -10.1 ps and 9 slew violations. The cause was
+not found before this record was written.

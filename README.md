@@ -31,11 +31,16 @@ The release build of this RTL, r25 (`runs/r25_release_build.rst`), is one
 `make signoff` from an empty folder at `ad02b9e`. The pivot partition passes
 sign-off (SIGNOFF PASS) with release 1.0.2's figures. The lane is built, with
 setup +8.5 ps at SS and hold +6.8 ps at FF, below release 1.0.2's +10.5 ps and
-+8.6 ps. Its sign-off run fails on its mutant draw, whose new survivors sit in
-the bound-hold logic (25 of 30 caught, at least 85% needed), and on the
-recorded cell count, which `runs/signoff.csv` now holds. The top and the
-ceded revision were still being built when this was written, so their figures
-below are release 1.0.2's (r22 to r24).
++8.6 ps. Its sign-off run in `make signoff` failed on its mutant draw, whose
+new survivors sat in the bound-hold logic (25 of 30 caught, at least 85%
+needed), and on the recorded cell count, which `runs/signoff.csv` now holds.
+With the `hold_timer` test in the lane's list the draw catches 26 of 30 and
+20 of 20 (`df3dc5e`). The top's detailed route of r25 ended its first ECO
+round at -338.4 ps of setup and -23.0 ps of hold with 373 slew violations,
+against -8.4 ps, -10.1 ps and 9 in r22, on the top's trace outputs and the
+dispatch; the cause is not yet found. The top and the ceded revision are
+therefore not signed off, and their figures below are release 1.0.2's (r22 to
+r24).
 
 The design is not signed off against one requirement. Three pivots that the
 forwarding limit binds reach the lanes late, stored behind a continuation of
@@ -111,11 +116,14 @@ Open, in `signoff/pending` with its figure:
 
 Open on release 1.1, with no pending row yet:
 
-- The lane's mutant draw catches 25 of 30 (at least 85%): the new survivors
-  13, 21, 29 and control 110 change the bound or timed end of a hold, which no
-  run of the lane's list shows at the top's ports.
 - The lane's setup and hold margins (+8.5 ps, +6.8 ps) are below release
-  1.0.2's, and the top and the ceded revision of r25 are not yet signed off.
+  1.0.2's.
+- The top of r25 misses timing after its first route ECO round (-338.4 ps on
+  `trace_data[17]`, whose last buffer drives the port through 407 ps at
+  global route), and the ceded revision is not built.
+- The lane's survivors 13 and 29 (the bound flag of a planned pass) are caught
+  by `planned_hold` on copies of the RTL; the lane's draw with it in the list
+  was not finished when this was written.
 
 Open and listed, with no pending row:
 
