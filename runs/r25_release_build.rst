@@ -146,5 +146,12 @@ reported::
     trace_data[21] (output)              1073.40 1315.08 -241.68 (VIOLATED)
     u_dispatch.cmd_aligned[1]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1486.83 1652.89 -166.06 (VIOLATED)
 
-r22's first round read -8.4 ps, -10.1 ps and 9 slew violations. The cause was
-not found before this record was written.
+r22's first round read -8.4 ps, -10.1 ps and 9 slew violations. In the
+top's ``cts.odb`` the buffers that drive ``trace_data[17]`` and
+``trace_data[21]`` (``wire2979``, ``wire2969``, BUFx24) stand at x = 2.5 um
+and 4.3 um, at the die's west edge, while their pins are on the east edge at
+x = 529.6 um and the trace unit's 266 cells lie between x = 29.8 um and
+347.7 um. ``trace_data[0]``'s buffer stands at x = 380.3 um. So the port
+buffers of some trace outputs were legalized across the die. Why, and what
+else the 373 slew violations hold, was not found before this record was
+written.

@@ -119,8 +119,8 @@ Open on release 1.1, with no pending row yet:
 - The lane's setup and hold margins (+8.5 ps, +6.8 ps) are below release
   1.0.2's.
 - The top of r25 misses timing after its first route ECO round (-338.4 ps on
-  `trace_data[17]`, whose last buffer drives the port through 407 ps at
-  global route), and the ceded revision is not built.
+  `trace_data[17]`, whose port buffer stands at the die's west edge, 527 um
+  from its pin on the east edge), and the ceded revision is not built.
 - The lane's survivors 13 and 29 (the bound flag of a planned pass) are caught
   by `planned_hold` on copies of the RTL; the lane's draw with it in the list
   was not finished when this was written.
