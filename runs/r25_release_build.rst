@@ -119,9 +119,9 @@ round.
 Not done in this record
 -----------------------
 
-The top and the ceded revision were still being built when this record was
-written, so their sign-off runs, the own checks of both outlines and the
-``--release`` runs are not in it. No hand-off was written.
+The top's route stage failed (see Top), so the top and the ceded revision
+have no sign-off run, no own checks and no ``--release`` run. No hand-off was
+written.
 
 Lane mutants after the build
 ----------------------------
@@ -152,6 +152,22 @@ top's ``cts.odb`` the buffers that drive ``trace_data[17]`` and
 and 4.3 um, at the die's west edge, while their pins are on the east edge at
 x = 529.6 um and the trace unit's 266 cells lie between x = 29.8 um and
 347.7 um. ``trace_data[0]``'s buffer stands at x = 380.3 um. So the port
-buffers of some trace outputs were legalized across the die. Why, and what
-else the 373 slew violations hold, was not found before this record was
-written.
+buffers of some trace outputs were placed across the die. They stand there
+already in ``place.odb`` (x = 1.2 um and 3.0 um), so the placement stage put
+them there. Why, and what else the 373 slew violations hold, was not found
+before this record was written.
+
+The route stage then stopped in the first round's slew repair, after 10,719 s
+of ``build_top``::
+
+    slew: u_lane0 (lane) has no larger buffer or inverter size, left to repair_design
+    slew: place13566 (BUFx24_ASAP7_75t_L) has no larger buffer or inverter size, left to repair_design
+    Error: detail_route.tcl, 73 invalid command name "NULL"
+
+``upsize_slew_drivers`` (``flow/route/after_detail_route.tcl``) takes each
+driver that ``slew_violator_drivers`` names as an instance, and one of the
+names was not an instance of the block. The round had never met such a driver
+before. The top has no route database, so the ceded revision was not built
+and the sign-off items of both top-level outlines were not run. A change to
+``flow/route`` is an input of every level's route stage, so mending the
+script reruns the partitions' routes as well.

@@ -38,9 +38,10 @@ With the `hold_timer` test in the lane's list the draw catches 26 of 30 and
 20 of 20 (`df3dc5e`). The top's detailed route of r25 ended its first ECO
 round at -338.4 ps of setup and -23.0 ps of hold with 373 slew violations,
 against -8.4 ps, -10.1 ps and 9 in r22, on the top's trace outputs and the
-dispatch; the cause is not yet found. The top and the ceded revision are
-therefore not signed off, and their figures below are release 1.0.2's (r22 to
-r24).
+dispatch, and the route stage then stopped in its slew repair on a driver
+that is not an instance (`invalid command name "NULL"`). The top and the ceded
+revision are therefore not built or signed off on this RTL, and their figures
+below are release 1.0.2's (r22 to r24).
 
 The design is not signed off against one requirement. Three pivots that the
 forwarding limit binds reach the lanes late, stored behind a continuation of
@@ -119,8 +120,10 @@ Open on release 1.1, with no pending row yet:
 - The lane's setup and hold margins (+8.5 ps, +6.8 ps) are below release
   1.0.2's.
 - The top of r25 misses timing after its first route ECO round (-338.4 ps on
-  `trace_data[17]`, whose port buffer stands at the die's west edge, 527 um
-  from its pin on the east edge), and the ceded revision is not built.
+  `trace_data[17]`, whose port buffer the placement put at the die's west
+  edge, 527 um from its pin on the east edge), and its route stage stopped in
+  the slew repair of `flow/route/after_detail_route.tcl` on a driver name that
+  is not an instance. The ceded revision is not built.
 - The lane's survivors 13 and 29 (the bound flag of a planned pass) are caught
   by `planned_hold` on copies of the RTL; the lane's draw with it in the list
   was not finished when this was written.
