@@ -990,6 +990,21 @@ core for a partition and over the band's rows for the top.
      - 12,265
      - 2,070
      - 52.3%
+   * - r25
+     - 2026-12-28
+     - ``ad02b9e``
+     - top
+     - route, ECO round 1 (stopped)
+     - -338.4
+     -
+     -
+     -
+     - -23.0
+     -
+     -
+     -
+     -
+     - 
 
 The r02 netlists are the latest synthesis of r01 (lane 28,580 cells, pivot
 partition 12,164, top 37,221), to which the floorplan adds scan flops, taps and
