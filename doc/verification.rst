@@ -128,9 +128,9 @@ With the ``corners`` test in all three lists, the draws catch:
      - Control logic
      - Survivors
    * - lane
-     - 26 of 30 (86.7%)
+     - 28 of 30 (93.3%)
      - 20 of 20 (100%)
-     - 3, 6, 13, 29
+     - 3, 6
    * - pivot
      - 29 of 30 (96.7%)
      - 17 of 20 (85%)
@@ -143,10 +143,13 @@ With the ``corners`` test in all three lists, the draws catch:
 The lane's list also has the ``hold_timer`` run (seed 15), in which a row of an
 older descriptor must keep its timed hold until a CAPTURE that comes within
 ``HOLD_CYCLES``. It catches lane 21 and control 110, which change the slot
-timer. The lane's list also has the ``protocol`` run (seed 11), since only that
-run names pivots just before their row starts. Without it the lane draw keeps a
+timer. Its ``planned_hold`` run (seed 16), in which a bound row is a planned
+pass that has not started when its HOLD arrives and is captured more than
+``HOLD_CYCLES`` later, catches lane 13 and 29, which change the bound flag of a
+planned pass. The lane's list also has the ``protocol`` run (seed 11), since
+only that run names pivots just before their row starts. Without it the lane draw keeps a
 HOLD that never holds (lane 28) as a survivor. Every draw was last run on the
-RTL with the bound holds: the lane's at ``df3dc5e``, the pivot partition's in
+RTL with the bound holds: the lane's at ``1fa5b02``, the pivot partition's in
 r25's sign-off run and the top's at ``ad02b9e``.
 
 The lane draw also sets aside two mutants that invert one bank address bit at
@@ -240,13 +243,6 @@ The mutants that survive have these reasons:
   The lane unit bench's ``capture_hold`` run holds rows with a lead or a pivot
   error and requires them to leave at once, and catches it, as it catches the
   same change to the lead error bit.
-- **lane 13** and **lane 29** (a planned pass's bound flag inverted in plan
-  record 1, or taken from the other pair in record 0). They change a hold only
-  when a row of the descriptor before is already a planned pass, not started,
-  as its HOLD arrives, and its CAPTURE comes more than ``HOLD_CYCLES`` later. No
-  run of the lane's list makes that case in ``u_lane0``. The lane unit bench's
-  ``capture_hold`` run fails without the bound hold of a planned pass, but it is
-  not in the draw.
 - **pivot 15** (the reciprocal's NaN flag stuck at 0). A NaN ``p0`` then gives a
   zero reciprocal instead of the canonical NaN, but every NaN is a pivot error, the
   lanes leave the targets unchanged, and *Row-update engine interface* does not

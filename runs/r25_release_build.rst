@@ -132,7 +132,9 @@ CAPTURE within ``HOLD_CYCLES``) joined the lane's list. The lane's draw at
 with survivors 3, 6, 13 and 29. ``planned_hold`` (a bound row that is a
 planned, unstarted pass when its HOLD arrives, captured more than
 ``HOLD_CYCLES`` later) fails on hand-made copies with 13 (5 errors) and 29
-(2 errors) and passes on the RTL.
+(2 errors) and passes on the RTL. With both in the list, the lane's draw at
+``1fa5b02`` catches 28 of 30 (93.3%) and 20 of 20, with survivors 3 and 6 as
+in release 1.0.2.
 
 Top
 ---

@@ -34,8 +34,8 @@ setup +8.5 ps at SS and hold +6.8 ps at FF, below release 1.0.2's +10.5 ps and
 +8.6 ps. Its sign-off run in `make signoff` failed on its mutant draw, whose
 new survivors sat in the bound-hold logic (25 of 30 caught, at least 85%
 needed), and on the recorded cell count, which `runs/signoff.csv` now holds.
-With the `hold_timer` test in the lane's list the draw catches 26 of 30 and
-20 of 20 (`df3dc5e`). The top's detailed route of r25 ended its first ECO
+With the `hold_timer` and `planned_hold` tests in the lane's list the draw
+catches 28 of 30 and 20 of 20 (`1fa5b02`), as in release 1.0.2. The top's detailed route of r25 ended its first ECO
 round at -338.4 ps of setup and -23.0 ps of hold with 373 slew violations,
 against -8.4 ps, -10.1 ps and 9 in r22, on the top's trace outputs and the
 dispatch, and the route stage then stopped in its slew repair on a driver
@@ -124,9 +124,6 @@ Open on release 1.1, with no pending row yet:
   edge, 527 um from its pin on the east edge), and its route stage stopped in
   the slew repair of `flow/route/after_detail_route.tcl` on a driver name that
   is not an instance. The ceded revision is not built.
-- The lane's survivors 13 and 29 (the bound flag of a planned pass) are caught
-  by `planned_hold` on copies of the RTL; the lane's draw with it in the list
-  was not finished when this was written.
 
 Open and listed, with no pending row:
 
