@@ -156,8 +156,11 @@ x = 529.6 um and the trace unit's 266 cells lie between x = 29.8 um and
 347.7 um. ``trace_data[0]``'s buffer stands at x = 380.3 um. So the port
 buffers of some trace outputs were placed across the die. They stand there
 already in ``place.odb`` (x = 1.2 um and 3.0 um), so the placement stage put
-them there. Why, and what else the 373 slew violations hold, was not found
-before this record was written.
+them there. The band's rows end at the ceded strip's edge (x = 508.8 um,
+``top_partitions.tcl``), so no port buffer can sit next to a trace pin, and the
+nearest free sites decide where it goes. Why two of them went to the far west
+edge on this netlist, and what else the 373 slew violations hold, was not
+found before this record was written.
 
 The route stage then stopped in the first round's slew repair, after 10,719 s
 of ``build_top``::
