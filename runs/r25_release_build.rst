@@ -136,6 +136,11 @@ planned, unstarted pass when its HOLD arrives, captured more than
 ``1fa5b02`` catches 28 of 30 (93.3%) and 20 of 20, with survivors 3 and 6 as
 in release 1.0.2.
 
+``signoff run signoff/lane.toml`` on r25's lane at ``cc430ff`` (``hold_timer``
+in the list, before ``planned_hold``, with the recorded cell count) gives::
+
+    SIGNOFF PASS lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 Top
 ---
 

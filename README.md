@@ -35,7 +35,9 @@ setup +8.5 ps at SS and hold +6.8 ps at FF, below release 1.0.2's +10.5 ps and
 new survivors sat in the bound-hold logic (25 of 30 caught, at least 85%
 needed), and on the recorded cell count, which `runs/signoff.csv` now holds.
 With the `hold_timer` and `planned_hold` tests in the lane's list the draw
-catches 28 of 30 and 20 of 20 (`1fa5b02`), as in release 1.0.2. The top's detailed route of r25 ended its first ECO
+catches 28 of 30 and 20 of 20 (`1fa5b02`), as in release 1.0.2. A full
+sign-off run of r25's lane at `cc430ff`, with `hold_timer` in the list and the
+new cell count recorded, gives SIGNOFF PASS (28 checks). The top's detailed route of r25 ended its first ECO
 round at -338.4 ps of setup and -23.0 ps of hold with 373 slew violations,
 against -8.4 ps, -10.1 ps and 9 in r22, on the top's trace outputs and the
 dispatch, and the route stage then stopped in its slew repair on a driver
