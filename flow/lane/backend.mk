@@ -24,14 +24,18 @@ export POST_CTS_TCL = $(FLOW_ROOT)/flow/cts/after_tree.tcl
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/route/after_global_route.tcl
-# One ECO round on the extracted detailed routes, as at the top. The routed
+# ECO rounds on the extracted detailed routes, as at the top. The routed
 # lane left one hold miss at FF (-1.1 ps into a row-store bank's write data,
 # behind its 50 ps hold) and 12 pins 1.7 ps over the slew limit at FF.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/route/after_detail_route.tcl
 # The flow's extraction read setup 4 ps better than sign-off's on the lane
 # (r21: +1.5 against -2.5 ps, pivot_valid into the pivot beat clock gate's
-# enable), so the round repairs setup to a 10 ps margin.
-export ECO_ROUNDS = 1
-export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN = 5
+# enable). Routing a round's repairs took 2.1 ps of setup (r25: repaired to
+# the 10 ps margin, 7.9 ps after the round's routes, +8.5 ps at sign-off),
+# so the rounds repair setup to 16 ps and hold to 11 ps, for at least the
+# +10.5 ps and +8.6 ps of release 1.0.2. A second round runs where the first
+# round's routes leave a violation.
+export ECO_ROUNDS = 2
+export ECO_SETUP_MARGIN = 16
+export ECO_HOLD_MARGIN = 11
 export ECO_SPLIT_BUFFER = BUFx6f

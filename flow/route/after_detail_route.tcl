@@ -42,6 +42,21 @@ proc slew_violator_drivers {} {
   return [dict keys $drivers]
 }
 
+# A driver's name as the timer gives it, and else with its escapes taken out
+# (the timer escapes brackets, the database does not). r25's route stage
+# stopped on a name that the database did not find; one that neither form
+# finds is now reported and left to repair_design.
+proc db_instance {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $name]]
+  }
+  if {$inst eq "NULL"} {
+    puts "slew: $name is no instance of the block, left to repair_design"
+  }
+  return $inst
+}
+
 proc larger_master {name} {
   set families {
     BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
@@ -68,7 +83,10 @@ proc larger_master {name} {
 proc upsize_slew_drivers {block} {
   set count 0
   foreach name [slew_violator_drivers] {
-    set inst [$block findInst $name]
+    set inst [db_instance $block $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
     set master [larger_master [[$inst getMaster] getName]]
     if {$master eq ""} {
       puts "slew: $name ([[$inst getMaster] getName]) has no larger buffer or inverter size, left to repair_design"
@@ -91,7 +109,10 @@ proc upsize_slew_drivers {block} {
 proc split_wire_limited_nets {block} {
   set nets {}
   foreach name [slew_violator_drivers] {
-    set inst [$block findInst $name]
+    set inst [db_instance $block $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
     set master [[$inst getMaster] getName]
     if {![regexp {^(BUF|INV)x([0-9]+)f?_(ASAP7_75t_[A-Z]+)$} $master -> family size suffix]} {
       continue

@@ -11,6 +11,13 @@ export BACKEND_SDC = $(FLOW_ROOT)/constraints/$(DESIGN_NAME)/func.sdc
 export CORNER_REPORT_TCL = $(FLOW_ROOT)/flow/row_update_engine/report_corners.tcl
 export CLOCK_BALANCE_TCL = $(FLOW_ROOT)/flow/row_update_engine/clock_balance.tcl
 
+# PLACEMENT REPAIR
+# Chains of placement buffers that stray far from the straight line between
+# the pins that they join are set back on it ahead of the repair after
+# placement (before_resize.tcl).
+export PRE_RESIZE_TCL = $(FLOW_ROOT)/flow/row_update_engine/before_resize.tcl
+export STRAY_BUFFER_DETOUR = 50
+
 # CLOCK TREE
 # The tree builder clocks the top's own registers. The partitions' clock pins
 # leave the clock net before it runs and get a spine of their own after it,
