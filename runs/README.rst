@@ -1005,6 +1005,51 @@ core for a partition and over the band's rows for the top.
      -
      -
      - 
+   * - r26
+     - 2026-12-29
+     - ``91463fd``
+     - lane
+     - final (signoff)
+     - +16.6
+     - 0
+     - +107.4
+     - 0
+     - 11.0 (FF)
+     - 0
+     - 0
+     - 29,362
+     - 4,553
+     - 53.2%
+   * - r26
+     - 2026-12-29
+     - ``91463fd``
+     - pivot
+     - final (signoff)
+     - +71.4
+     - 0
+     - +167.6
+     - 0
+     - 6.3 (FF)
+     - 0
+     - 0
+     - 12,265
+     - 2,070
+     - 52.3%
+   * - r26
+     - 2026-12-29
+     - ``91463fd``
+     - top
+     - route, after 2 ECO rounds
+     - -74.4
+     -
+     -
+     -
+     - 2.3
+     -
+     -
+     -
+     -
+     -
 
 The r02 netlists are the latest synthesis of r01 (lane 28,580 cells, pivot
 partition 12,164, top 37,221), to which the floorplan adds scan flops, taps and
@@ -1085,5 +1130,9 @@ Records:
   with bound holds, the intake's reset guard and the qualified fill done terms;
   the partitions so far, with the lane's new mutant survivors and lower
   margins.
+- ``r26_release_build.rst``: ``make signoff`` from an empty folder with the
+  top's stray buffer chains set back, the slew repair's name guard and the
+  lane's larger ECO margins; the partitions pass with the lane above release
+  1.0.2's margins, and the top misses setup after its route stage.
 
 The pictures in ``pictures/`` are written by ``scripts/layout_picture.py``.

@@ -27,23 +27,25 @@ signed off as a release (release 1.1 in progress, see Release):
   four-state check (`scripts/fourstate`) now propagates an unknown case
   selector, and passes at all three levels.
 
-The release build of this RTL, r25 (`runs/r25_release_build.rst`), is one
-`make signoff` from an empty folder at `ad02b9e`. The pivot partition passes
-sign-off (SIGNOFF PASS) with release 1.0.2's figures. The lane is built, with
-setup +8.5 ps at SS and hold +6.8 ps at FF, below release 1.0.2's +10.5 ps and
-+8.6 ps. Its sign-off run in `make signoff` failed on its mutant draw, whose
-new survivors sat in the bound-hold logic (25 of 30 caught, at least 85%
-needed), and on the recorded cell count, which `runs/signoff.csv` now holds.
-With the `hold_timer` and `planned_hold` tests in the lane's list the draw
-catches 28 of 30 and 20 of 20 (`1fa5b02`), as in release 1.0.2. A full
-sign-off run of r25's lane at `cc430ff`, with `hold_timer` in the list and the
-new cell count recorded, gives SIGNOFF PASS (28 checks). The top's detailed route of r25 ended its first ECO
-round at -338.4 ps of setup and -23.0 ps of hold with 373 slew violations,
-against -8.4 ps, -10.1 ps and 9 in r22, on the top's trace outputs and the
-dispatch, and the route stage then stopped in its slew repair on a driver
-that is not an instance (`invalid command name "NULL"`). The top and the ceded
-revision are therefore not built or signed off on this RTL, and their figures
-below are release 1.0.2's (r22 to r24).
+The release builds of this RTL are r25 (`runs/r25_release_build.rst`, at
+`ad02b9e`) and r26 (`runs/r26_release_build.rst`), one `make signoff` from an
+empty folder at `91463fd`. That commit adds three flow changes: the top's
+repair after placement first sets back chains of placement buffers that
+stray far from the line between the pins they join (r26 moved 159 such
+chains, among them the trace port buffers that r25 left at the die's west
+edge), the route stage's slew repair leaves a driver name that the database
+does not find to `repair_design` (r25 stopped on one), and the lane's route
+ECO repairs to 16 ps of setup and 11 ps of hold.
+
+In r26 both partitions pass sign-off and `signoff run --release`: the lane
+with setup +16.6 ps at SS and hold +11.0 ps at FF, above release 1.0.2's
++10.5 ps and +8.6 ps, the pivot partition with release 1.0.2's figures. The
+top misses setup: its route stage ended at -74.4 ps at SS with hold +2.3 ps
+and 95 pins over their slew limit, led by the path from the `desc_valid` port
+through intake to the dispatch's HOLD command registers of lane 3, which
+spans the band in one cycle. `make signoff` was stopped in the top's final
+stage. The top and the ceded revision are therefore not signed off on this
+RTL, and their figures below are release 1.0.2's (r22 to r24).
 
 The design is not signed off against one requirement. Three pivots that the
 forwarding limit binds reach the lanes late, stored behind a continuation of
@@ -55,8 +57,9 @@ the same pivot (design review H3, in `signoff/pending`).
   at FF; `clk` insertion 592.5 ps against 600 ps and 59.3 to 67.9 ps of skew;
   static IR 1.29% (VDD) and 1.39% (VSS) at the top's grid, 1.94% at worst with
   a partition's own drop (`scripts/ir`).
-- Partitions (r22 to r24): the lane +10.5 ps and +8.6 ps, the pivot partition
-  +71.4 ps and +6.3 ps.
+- Partitions (r26, this RTL): the lane +16.6 ps and +11.0 ps, 29,362 cells,
+  33.7 mW; the pivot partition +71.4 ps and +6.3 ps, 19.5 mW. Release 1.0.2's
+  lane (r22 to r24): +10.5 ps and +8.6 ps.
 - Ceded revision (r23, r24): setup +16.9 ps, hold +8.5 ps, no pin over its slew
   limit (the worst lane input pin at 149.9 ps against 150 ps). Flat timing
   over all levels reads +22.5 ps of setup and 0.0 ps of hold at SS, which
@@ -65,6 +68,8 @@ the same pivot (design review H3, in `signoff/pending`).
 ## Targets and results
 
 Base outline, 530 x 176 um. The ceded column is the 508.8 x 176 um revision.
+The layout figures are release 1.0.2's, from the runs named in each row; this
+RTL's partitions are in Status (r26).
 
 | Target | Specification | Base | Ceded revision | Run |
 |---|---|---|---|---|
@@ -89,6 +94,9 @@ the figures of the last recorded sign-off run of each level.
 
 Closed:
 
+- The lane's margins on this RTL: +16.6 ps of setup at SS and +11.0 ps of
+  hold at FF (r26), above release 1.0.2's, with SIGNOFF PASS in `make
+  signoff` and with `--release`.
 - Both outlines pass sign-off from one `make signoff` (r24), with every own
   check of both. Its first pass, from an empty folder, built and signed off the
   base. The ceded build ran out of memory beside the base's flat timing and
@@ -119,13 +127,11 @@ Open, in `signoff/pending` with its figure:
 
 Open on release 1.1, with no pending row yet:
 
-- The lane's setup and hold margins (+8.5 ps, +6.8 ps) are below release
-  1.0.2's.
-- The top of r25 misses timing after its first route ECO round (-338.4 ps on
-  `trace_data[17]`, whose port buffer the placement put at the die's west
-  edge, 527 um from its pin on the east edge), and its route stage stopped in
-  the slew repair of `flow/route/after_detail_route.tcl` on a driver name that
-  is not an instance. The ceded revision is not built.
+- The top misses setup on this RTL (r26: -74.4 ps at SS after its route
+  stage's two ECO rounds, 95 slew violations). The path from `desc_valid` to
+  the HOLD command registers of the far lanes crosses the band in one cycle,
+  and the top's cells spread over the whole band, where release 1.0.2's stood
+  between x = 80 and 480 um. The ceded revision is not built on this RTL.
 
 Open and listed, with no pending row:
 
@@ -143,9 +149,9 @@ Open and listed, with no pending row:
 
 Release 1.1 is in progress on this branch and has no tag yet. It is to be
 release 1.0.2 with the three RTL mends of Status, both outlines rebuilt by one
-`make signoff` from an empty folder (r25, started at `ad02b9e`) and signed off
-at every level, with release 1.0.2's margins or better. The later commits
-change only the testbench, the protocol models, CI and documents.
+`make signoff` from an empty folder and signed off at every level, with
+release 1.0.2's margins or better. r25 (at `ad02b9e`) and r26 (at `91463fd`)
+signed off the partitions but not the top (see Status).
 
 Release 1.0.2 is the commit tagged `v1.0.2`. Its design and flow are release
 1.0.1's, and its figures come from the build r24 (`runs/r24_release_build.rst`):
