@@ -125,7 +125,10 @@ the HOLD that dispatch issues in the cycle in which intake takes a header
 (``header_valid`` into ``hold_here``), through about ten gates and buffers
 from the west edge to lane 3's command port. The path has the same form in
 release 1.0.2, where the mend added the OR with ``desc_reject`` and the tag
-select.
+select. In the routed database the port's first buffer
+(``wire9960``) stands at x = 142.1 um, 131 ps of wire from the pin at
+x = 0; the intake's 462 cells stand at a mean x of 148.6 um, and the path's
+last buffers at x = 288 to 299 um.
 
 The route stage's ECO rounds did not converge::
 
