@@ -47,7 +47,8 @@ spans the band in one cycle. `make signoff` was stopped in the top's final
 stage. The top and the ceded revision are therefore not signed off on this
 RTL, and their figures below are release 1.0.2's (r22 to r24).
 
-The design is not signed off against one requirement. Three pivots that the
+Besides the top's timing on this RTL, the design is not signed off against
+one requirement. Three pivots that the
 forwarding limit binds reach the lanes late, stored behind a continuation of
 the same pivot (design review H3, in `signoff/pending`).
 
