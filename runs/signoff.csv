@@ -2,18 +2,18 @@ name,figure,value
 lane,bench_cycles,14332
 lane,bench_dependent_rate,0.4597
 lane,bench_merge_rate,0.9503
-lane,cell_area_um2,4488.8
-lane,core_area_um2,13131
+lane,cell_area_um2,4553.48
+lane,core_area_um2,13130.6
 lane,die_area_um2,13650
 lane,excepted_endpoints,0
 lane,exceptions,4
-lane,hold_slack_ns,0.008648
+lane,hold_slack_ns,0.010958
 lane,period_ns,1
-lane,power_mw,33.507
-lane,setup_slack_ns,0.010478
+lane,power_mw,33.7017
+lane,setup_slack_ns,0.016625
 lane,synth_cells,29362
-lane,timed_endpoints,18196
-lane,wire_length_um,167270
+lane,timed_endpoints,18328
+lane,wire_length_um,167214
 pivot,bench_cycles,14332
 pivot,bench_dependent_rate,0.4597
 pivot,bench_merge_rate,0.9503
