@@ -393,14 +393,13 @@ check an earlier form of a repair than the rule adopted, the row says so.
        128-entry rows and about 1.8% at 40-entry rows, against a margin of
        0.07%, so the hold must be limited to the row that is named.
      - high
-     - The top sends each header's pivot row to every lane as a HOLD, loaded
-       from the descriptor port as the header is taken. A lane holds that row
+     - The top sends each header's pivot row to every lane as a HOLD, from a
+       register loaded as the header is taken (C6). A lane holds that row
        only if it is unstarted, and merges its other targets meanwhile, until
        the CAPTURE arrives or a timer of 48 cycles ends. No row starts in the
        cycle in which a HOLD is compared. This changes the lane's RTL but none of
-       its ports. Only a one-target descriptor whose last word comes exactly one
-       cycle before the compare stays out of reach, because the lane cannot act
-       on a header before the second edge after it.
+       its ports. Intake leaves the cycles after each header idle, so that the
+       HOLD is in the lanes before the packet's last word (V1).
      - protocol: the capture sweep requires every pivot named 14 or more cycles
        before its row's first write to come from the lane (12 errors without
        the hold, none with it). Case monitor: 169 bound pivots over the 12 runs,
@@ -431,7 +430,8 @@ check an earlier form of a repair than the rule adopted, the row says so.
      - Intake drops ``desc_ready`` for the cycle after each header, so a
        packet's last word comes at least two cycles after its header. Workload
        seed 1 keeps ``merge_rate`` 0.9503, and ``dependent_rate`` at seed 2
-       moves from 0.4586 to 0.4597.
+       moves from 0.4586 to 0.4597. Since C6 the HOLD leaves a cycle later and
+       intake drops ``desc_ready`` for the two cycles after each header.
      - ``holds`` test, the single-target sweep: fails before the change,
        passes after it at seeds 21 and 22.
    * - V2
@@ -619,7 +619,8 @@ Closure and ceded-outline plan
 ------------------------------
 
 The plan for closing every level and for the ceded-strip revision was worked
-through the same way before its changes were made. It found C1 to C5.
+through the same way before its changes were made. It found C1 to C5. C6 came
+from the top's layout of release 1.1 and was worked through the same way.
 
 .. list-table::
    :header-rows: 1
@@ -696,3 +697,26 @@ through the same way before its changes were made. It found C1 to C5.
        databases.
      - The ceded revision's own check of the partitions, seen to fail on a
        GDS with one shape moved.
+   * - C6
+     - The HOLD was loaded into every lane's command register in the cycle in
+       which intake took the header, so the path ran from ``desc_valid`` at the
+       west edge through intake and the HOLD select to lane 3's command
+       register, about 450 um, within the 550 ps that the descriptor budget
+       leaves. The top missed setup by 70.5 ps at global route on 110 such
+       endpoints in r26.
+     - high
+     - The header's row, tag and kind are registered in dispatch, and the HOLD
+       or RELEASE leaves from these registers a cycle later. Intake drops
+       ``desc_ready`` for the two cycles after each header, so the HOLD is
+       still in the lanes before the packet's last word. Worked through the
+       RTL edge by edge with only the requirements, the specification and the
+       change: no HOLD is lost, a rejection cannot meet a header, and the tag
+       is the one sampled before. A HEADER or TARGET followed by a CAPTURE to
+       the same lane would delay the HOLD by two edges. No run showed that
+       order and no test forces it (listed in the specification's
+       "Holds").
+     - ``holds`` test, the single-target sweep: with one idle cycle after the
+       header it fails at seeds 21 and 22 (pivot named 14 cycles before its
+       row's first write read from memory), with two it passes. Workload seeds
+       1 to 20 and ``dependent`` seed 2 in *Row-update engine specification*,
+       section "Performance and the known limitation".

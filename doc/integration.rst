@@ -596,7 +596,7 @@ either outline will meet:
 - ``clk`` insertion leaves 7.5 ps below its 600 ps limit, so the memory
   controller's tree gets little room from this block.
 - Performance seen by the chip: the merge rate is under 0.95 at some workload
-  seeds (worst 0.9332 at seed 4 in the specification's condition). Three of the
+  seeds (worst 0.9344 at seed 4 in the specification's condition). Three of the
   170 pivots that the forwarding limit binds in the sign-off testbench runs are
   stored behind a continuation of the same pivot and miss it. The sequencer
   rule of the specification avoids that case.

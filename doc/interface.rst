@@ -1098,12 +1098,12 @@ The top drives these ports as follows:
   pivot job names from the job's push until the pivot is requested from memory
   or its captured fill has ended, so a target cannot take that index while the
   job still waits on it.
-- As it takes a descriptor's header, the top sends a HOLD with the pivot row and
-  the tag of the descriptor before to every lane. When intake rejects a packet,
-  it sends a RELEASE with the packet's pivot row. A CAPTURE, HEADER or TARGET
-  command to the same lane in that cycle goes first, and the HOLD or RELEASE
-  follows ahead of HEADER and TARGET commands. No header is taken while one
-  waits.
+- In the cycle after it takes a descriptor's header, the top sends a HOLD with
+  the pivot row and the tag of the descriptor before to every lane. In the cycle
+  after intake rejects a packet, it sends a RELEASE with the packet's pivot row.
+  A CAPTURE, HEADER or TARGET command to the same lane in that cycle goes first,
+  and the HOLD or RELEASE follows ahead of HEADER and TARGET commands. No header
+  is taken while one is pending or waits.
 - A continuation (as defined in "Where requests meet") claims the buffer of the
   previous descriptor and reads nothing. Any other descriptor waits for a free
   buffer, claims it and looks up its pivot. A hit in state waiting or resident

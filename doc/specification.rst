@@ -471,12 +471,13 @@ scoreboard lookup through two partition boundaries and back, the capture engine
 and the lane's command register. A row that would make its first compare in that
 time is therefore held until its CAPTURE arrives.
 
-- As a header is taken, the top loads its pivot row from the descriptor port into
-  the command register of every lane as a HOLD (``cmd_op`` 3, ``cmd_count`` 0),
-  with the tag of the descriptor accepted before it. Any other command to the
-  same lane in that cycle goes first, so that the port does not reach the issue
-  logic, and the HOLD follows, ahead of HEADER and TARGET commands. No header is
-  taken while a HOLD waits for a lane's port.
+- As a header is taken, the top registers its pivot row from the descriptor port
+  with the tag of the descriptor accepted before it, and at the next edge loads
+  them into the command register of every lane as a HOLD (``cmd_op`` 3,
+  ``cmd_count`` 0). Any other command to the same lane in that cycle goes
+  first, so that the port does not reach the issue logic, and the HOLD follows,
+  ahead of HEADER and TARGET commands. No header is taken while a HOLD is
+  registered or waits for a lane's port.
 - A lane that has the row unstarted, not captured and not known to have a lead
   or pivot error, in a slot of either pair or in a planned pass, marks it held.
   The lane keeps the newest HOLD, and a TARGET command of the tagged descriptor
@@ -504,12 +505,19 @@ time is therefore held until its CAPTURE arrives.
   its first step, because the row compare is known only at the end of that cycle.
   A lane loses that cycle only when a pass would have started in it.
 
-The header reaches the lane's command register at the first edge after it is
-taken, and the earliest first compare that a HOLD can stop is at the second. A
-row whose first compare comes at the first edge cannot be held. That is the case
-only for a descriptor with one target whose last word is taken one cycle before
-the row's first compare. With more targets the header comes earlier, and every
-descriptor taken before its row's first compare is captured.
+The HOLD reaches the lanes' command registers at the second edge after its
+header is taken, or one edge later when another command to the lane goes first,
+and a lane stops a first compare from the edge after that on. Intake takes no
+word at the two edges after a header, so a packet's last word comes at the
+third edge after its header at the earliest, and every descriptor whose last
+word is taken before its row's first compare finds the row held. A HEADER or
+TARGET command followed by a CAPTURE to the same lane would delay the HOLD by
+two edges and could let such a row start. No testbench run has shown that order
+(the HOLD gave way for one cycle only, always to HEADER or TARGET), and no test
+forces it. The register
+ahead of the HOLD keeps the descriptor port's paths within the west end of the
+band. The second idle cycle of intake changes the merge rates below by less
+than 0.002.
 
 Hold cycles are visible as ``hold_stall`` in each lane's merge unit, which is 1
 in every cycle in which a hold keeps the merge from its next step. The workload
@@ -685,15 +693,15 @@ from ``scripts/merge_rate`` over workload seeds 1 to 20. The figures are those o
      - at least 0.95
    * - ``merge_rate``
      - ``+test=workload``, seeds 1 to 20
-     - mean 0.9434, worst 0.9027 (seed 4)
+     - mean 0.9434, worst 0.9040 (seed 4)
      - 13 of the 20 seeds under 0.95
    * - rate in the condition
      - ``+test=workload +merge_monitor``, seeds 1 to 20
-     - mean 0.9637, worst 0.9332 (seed 4)
-     - seed 4 (0.9332) and seed 17 (0.9498) under 0.95; seed 1 0.9700
+     - mean 0.9637, worst 0.9344 (seed 4)
+     - seed 4 (0.9344) and seed 17 (0.9498) under 0.95; seed 1 0.9700
    * - ``dependent_rate``
      - ``+test=dependent +seed=2``
-     - 0.4597
+     - 0.4591
      - 30 / (38 + 26) = 0.47 at that run's mean read latency of 26 cycles
 
 The condition holds in 83% to 95% of the window's lane cycles. Outside it, the

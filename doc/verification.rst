@@ -21,7 +21,8 @@ counted with it), its descriptor's last word was taken before the row's first
 compare, and the row has an updated result. Every other pivot whose row has
 started is timed as a figure only. Over the first 12 runs of ``design.json``,
 with the RTL and testbench before the hold (the case monitor as it is now, its
-hold input tied to 0) and with both as they are now:
+hold input tied to 0) and with both as they are now (the HOLD sent from its
+register, design review C6):
 
 .. list-table::
    :header-rows: 1
@@ -32,10 +33,10 @@ hold input tied to 0) and with both as they are now:
      - Now
    * - bound pivots (``limit_bound``)
      - 168
-     - 170
+     - 169
    * - direct captures among them
      - 153
-     - 167
+     - 166
    * - read from memory among them
      - 12
      - 0
@@ -44,15 +45,15 @@ hold input tied to 0) and with both as they are now:
      - 3
    * - late lookups (``limit_free_late_lookup``)
      - 23
-     - 23
+     - 24
    * - lane hold events and cycles (``hold_events``, ``hold_cycles``)
      - 0
-     - 34 and 644
+     - 565 and 1,169
 
 The coverage step of ``make ci`` adds the directed tests ``bound_wait`` and
 ``axi_reset_header`` to these runs, since the sign-off bench takes 12 runs at
-most. They bring 5 more bound pivots, all direct, so its 14 runs give 175 bound
-pivots, 172 direct and 3 over the limit.
+most. They bring 5 more bound pivots, all direct, so its 14 runs give 174 bound
+pivots, 171 direct and 3 over the limit.
 The three are targets of a descriptor ahead of a continuation of the same pivot
 (forward seeds 3 and 8, and the F1 case of the protocol run). They are stored,
 and broadcast once the last lane has moved on to the continuation, 244, 130 and
@@ -450,10 +451,15 @@ The registered lane tags cost little. Their class took 8 lane cycles in the
 windows of all 20 seeds (6 at seed 3 and 2 at seed 2), none of them in the
 condition, and 3 more outside the window of seed 20.
 
-Over the 20 seeds ``merge_rate`` has a mean of 0.9434 and is 0.9027 at seed 4,
+Over the 20 seeds ``merge_rate`` has a mean of 0.9434 and is 0.9040 at seed 4,
 with 13 seeds under 0.95. The rate in the condition has a mean of 0.9637 and is
-0.9332 at seed 4 and 0.9498 at seed 17, the only seeds under 0.95. Seed 1, the
-sign-off run, gives 0.9503 and 0.9700. Before the lanes' own hold ages the same
+0.9344 at seed 4 and 0.9498 at seed 17, the only seeds under 0.95. Seed 1, the
+sign-off run, gives 0.9503 and 0.9700. These are the figures with the HOLD
+sent from a register a cycle after its header and intake idle for two cycles
+after each header. With the HOLD sent in the header's cycle and one idle cycle
+the same runs gave 0.9027 and 0.9332 at seed 4 and the same to four places
+elsewhere, and ``+test=dependent +seed=2`` gave 0.4597 where it now gives
+0.4591. Before the lanes' own hold ages the same
 runs gave 0.9433, 0.9031, 0.9639 and 0.9331 (0.9497 at seed 17), and 0.9503 at
 seed 1. The monitor changes no cycle of the design.
 

@@ -827,30 +827,28 @@ module dispatch
   logic [LANES-1:0]      hold_here;
 
   // PIVOT HOLDS
-  // Each header's pivot row goes to every lane as a HOLD, loaded from the
-  // descriptor port as the header is taken, long before its lookup can send a
-  // CAPTURE. A lane that holds the row unstarted keeps it back until that
-  // CAPTURE, so a pivot named just before its row starts is still captured.
+  // Each header's pivot row goes to every lane as a HOLD, long before its
+  // lookup can send a CAPTURE. A lane that holds the row unstarted keeps it
+  // back until that CAPTURE, so a pivot named just before its row starts is
+  // still captured. The HOLD leaves from registers a cycle after the header,
+  // because the descriptor port at the west edge cannot reach the far lanes'
+  // command registers in one cycle. Intake takes no word in the two cycles
+  // after a header, so the HOLD is in the lanes before the packet's last word.
   // The HOLD carries the tag of the descriptor before, whose rows stay held
   // however late the CAPTURE comes. A rejected packet's row is released
   // instead, by a HOLD with count 1. Any other command to the lane in that
   // cycle goes first, because the port must not reach the issue state, and
   // the HOLD then waits in hold_wait ahead of HEADER and TARGET commands.
-  // No header is taken while a HOLD waits, so none is lost.
+  // No header is taken while a HOLD is pending or waits, so none is lost.
   logic [LANES-1:0] hold_wait;
   logic             hold_event;
+  logic             hold_pending;
   logic [ROW_W-1:0] hold_row;
-  logic [ROW_W-1:0] hold_source;
   logic [TAG_W-1:0] hold_tag;
-  logic [TAG_W-1:0] hold_tag_source;
   logic             hold_release;
-  logic             release_source;
 
   assign hold_event = header_valid | desc_reject;
-  assign hold_source = header_valid ? header_row : hold_row;
-  assign hold_tag_source = header_valid ? tag - 1'b1 : hold_tag;
-  assign release_source = !header_valid & (desc_reject | hold_release);
-  assign hold_busy = |hold_wait;
+  assign hold_busy = hold_pending | (|hold_wait);
 
   always_ff @(posedge clk) begin
     if (header_valid) begin
@@ -861,9 +859,13 @@ module dispatch
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      hold_pending <= 1'b0;
       hold_release <= 1'b0;
-    end else if (hold_event) begin
-      hold_release <= !header_valid;
+    end else begin
+      hold_pending <= hold_event;
+      if (hold_event) begin
+        hold_release <= !header_valid;
+      end
     end
   end
 
@@ -875,7 +877,7 @@ module dispatch
     assign send_header[l] = issue_active & !header_sent[l] & !capture_here[l] & !hold_wait[l]
                           & (lane_out_tag[l] == issue_previous_tag);
     assign send_target[l] = issue_active & header_sent[l] & !lane_done[l] & !capture_here[l] & !hold_wait[l];
-    assign hold_here[l] = (hold_wait[l] | hold_event) & !capture_here[l] & !send_header[l] & !send_target[l];
+    assign hold_here[l] = (hold_wait[l] | hold_pending) & !capture_here[l] & !send_header[l] & !send_target[l];
     assign local_index = list_local[l][sent_count[l]];
 
     always_ff @(posedge clk) begin
@@ -901,7 +903,7 @@ module dispatch
         hold_wait[l] <= 1'b0;
       end else begin
         cmd_valid[l] <= send_header[l] | send_target[l] | capture_here[l] | hold_here[l];
-        hold_wait[l] <= (hold_event | hold_wait[l]) & !hold_here[l];
+        hold_wait[l] <= (hold_pending | hold_wait[l]) & !hold_here[l];
       end
     end
 
@@ -911,9 +913,9 @@ module dispatch
         cmd_row[l] <= capture_row;
       end else if (hold_here[l]) begin
         cmd_op[l] <= CMD_HOLD;
-        cmd_row[l] <= hold_source;
-        cmd_tag[l] <= hold_tag_source;
-        cmd_count[l] <= {1'b0, release_source};
+        cmd_row[l] <= hold_row;
+        cmd_tag[l] <= hold_tag;
+        cmd_count[l] <= {1'b0, hold_release};
       end else if (send_header[l]) begin
         cmd_op[l] <= CMD_HEADER;
         cmd_tag[l] <= issue_tag;

@@ -74,7 +74,8 @@ module intake
   assign header_accept = accept & !packet_open;
 
   // The header's pivot row leaves from the port, ahead of the word register,
-  // so that a lane's hold can act two cycles after the header is taken.
+  // for dispatch's HOLD register, so that a lane's hold can act three cycles
+  // after the header is taken.
   assign header_valid = header_accept;
   assign header_row = desc_data[ROW_W-1:0];
 
@@ -243,20 +244,30 @@ module intake
   // READY
   // desc_ready drops with the last word and stays low while that word is
   // checked and while the buffer waits for dispatch. A header needs ENABLE,
-  // and the rest of a packet is taken without it. It also drops for the cycle
-  // after each header, so that a packet's last word comes at least two cycles
-  // after its header and the lanes' holds can act before a one-target
-  // descriptor's row starts. A header also waits for a rejection and for
-  // dispatch's HOLDs to leave, so that each one reaches the lanes.
+  // and the rest of a packet is taken without it. It also drops for the two
+  // cycles after each header, so that a packet's last word comes at least
+  // three cycles after its header and the lanes' holds, which leave dispatch a
+  // cycle after the header, can act before a one-target descriptor's row
+  // starts. A header also waits for a rejection and for dispatch's HOLDs to
+  // leave, so that each one reaches the lanes.
   logic packet_open_next;
+  logic header_taken;                             // a header was taken at the last edge
 
   assign packet_open_next = accept ? !desc_last : packet_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      header_taken <= 1'b0;
+    end else begin
+      header_taken <= header_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       desc_ready <= 1'b0;
     end else begin
-      desc_ready <= started & !held_next & !(accept & desc_last) & !header_accept & !finish
+      desc_ready <= started & !held_next & !(accept & desc_last) & !header_accept & !header_taken & !finish
                     & (packet_open_next | (enable & !reject_valid & !hold_busy));
     end
   end

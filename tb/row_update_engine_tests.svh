@@ -1049,8 +1049,8 @@
 
   // HOLDS
   // The next pivot's descriptor has a single target, and it follows a little later each
-  // time. Its header is taken one cycle before its last word, which is the least time that
-  // a HOLD has before the row's first compare.
+  // time. Its header is taken three cycles before its last word, the least that intake
+  // allows, which is the least time that a HOLD has before the row's first compare.
   task automatic single_target_sweep(input int low, input int high, output int forwarded, output int read_again);
     longint unsigned taken;
     longint gap;

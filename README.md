@@ -76,9 +76,9 @@ RTL's partitions are in Status (r26).
 |---|---|---|---|---|
 | Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | top +15.7 ps (signoff); flat over all levels +20.6 ps; lane +10.5 ps; pivot +71.4 ps | +16.9 ps (signoff); flat +22.5 ps | r22 to r24 |
 | Hold at FF | 8 ps uncertainty | top +4.8 ps (signoff); flat +5.8 ps; lane +8.6 ps; pivot +6.3 ps | +8.5 ps (signoff); flat +8.5 ps at FF, 0.0 ps at SS (listed) | r22 to r24 |
-| Sustained merge rate | at least 0.95 entries per lane per cycle | At `IN_FLIGHT` 8: `merge_rate` 0.9503 (`+test=workload +seed=1`); seeds 1 to 20: mean 0.9434, worst 0.9027 (seed 4), 13 under 0.95. In the specification's condition: mean 0.9637, worst 0.9332 (seed 4), under 0.95 also at seed 17. The same to four places with the bound holds (`ad02b9e`), which hold rows for under 0.0001 of the lane cycles | same RTL | testbench, `scripts/merge_rate` |
-| Dependent descriptors | measured, no target | 0.4597 (`+test=dependent +seed=2`) | same RTL | testbench |
-| Forwarding loop | at most 10 cycles | 9 registers; over the 14 coverage runs of `make ci` 175 bound pivots, 172 direct, 3 stored behind a continuation (listed), none from memory | same RTL | `scripts/loop`, coverage case monitor (`ad02b9e`) |
+| Sustained merge rate | at least 0.95 entries per lane per cycle | At `IN_FLIGHT` 8: `merge_rate` 0.9503 (`+test=workload +seed=1`); seeds 1 to 20: mean 0.9434, worst 0.9040 (seed 4), 13 under 0.95. In the specification's condition: mean 0.9637, worst 0.9344 (seed 4), under 0.95 also at seed 17. The bound holds hold rows for under 0.0001 of the lane cycles. The HOLD sent from a register a cycle after its header moved seed 4 from 0.9027 to 0.9040 (0.9332 to 0.9344 in the condition) and left every other figure the same to four places | same RTL | testbench, `scripts/merge_rate` |
+| Dependent descriptors | measured, no target | 0.4591 (`+test=dependent +seed=2`) | same RTL | testbench |
+| Forwarding loop | at most 10 cycles | 9 registers; over the 14 coverage runs of `make ci` 174 bound pivots, 171 direct, 3 stored behind a continuation (listed), none from memory | same RTL | `scripts/loop`, coverage case monitor |
 | Cells | lane 44,000, pivot 38,000, top 74,000 (limits) | top 37,338 at synthesis, 34,915 logic cells; lane 28,404; pivot 12,265 | the base's netlist | r22 |
 | SLVT share | at most 35% | top 11.9%, lane 24.1%, pivot 2.6% (final) | the base's cells | r22 |
 | Utilization at placement | lanes 53%, pivot 52% | top band 35.6%; lane 52.5%; pivot 52.3% | not placed again | r22 |
@@ -86,7 +86,7 @@ RTL's partitions are in Status (r26).
 | Static IR drop | at most 3% (1% in a partition, 2% at the top) | sign-off command at the top 1.69% (VDD), 1.61% (VSS); over the levels (`scripts/ir`) top's grid 1.29% and 1.39%, worst with a partition's own drop 1.94% (VSS, u_lane0); lane 0.60%, pivot 0.38% | sign-off command 1.69% (VDD), 1.61% (VSS); `scripts/ir` top's grid 1.28% and 1.32%, 1.94% at worst | r22 to r24 |
 | DRC, LVS | clean | every level clean | clean | r22 to r24 |
 | Outline | 530 x 176 um (93,280 um2); ceded 508.8 x 176 um (89,548.8 um2) | 530 x 176 um | 508.8 x 176 um, south and west pins unchanged, trace pins on x = 508.8 um, strip empty, partitions equal to the base's (final layout) | r23, r24, `scripts/ceded` |
-| Line and branch coverage | at least 90% | 99.8% of lines, 99.6% of branches over 14 runs | same RTL | `scripts/coverage` (`ad02b9e`) |
+| Line and branch coverage | at least 90% | 99.8% of lines, 99.6% of branches over 14 runs | same RTL | `scripts/coverage` |
 
 The run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds
 the figures of the last recorded sign-off run of each level.
