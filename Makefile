@@ -195,6 +195,32 @@ BACKEND_LEVELS := $(patsubst flow/%/backend.mk,%,$(wildcard flow/*/backend.mk))
 backend = $(subst flow/$(1)/config.mk,flow/$(1)/backend.mk,$(call orfs,$(1)))
 backend_inputs = flow/common.mk flow/$(1)/config.mk flow/$(1)/backend.mk constraints/$(1)/func.sdc $(sort $(wildcard flow/$(2)/*.tcl flow/$(1)/*.tcl))$(if $(filter final,$(2)), flow/views/bound_views.py)
 
+# ROUTE ECO
+# A level in ROUTE_ECO_LEVELS takes ROUTE_ECO_ROUNDS more repair rounds on its
+# routed database (flow/route_eco) before its final stage. They are a stage of
+# their own, so that the route stage's database, which took the top 2.5 hours
+# in r27, is not routed again. In r27 the top's route stage ended at -19.5 ps of
+# setup at SS and 26 pins over their slew limit after its two rounds.
+ROUTE_ECO_LEVELS := row_update_engine
+ROUTE_ECO_ROUNDS := 2
+routed = $(if $(filter $(1),$(ROUTE_ECO_LEVELS)),route_eco,route)
+
+define ROUTE_ECO
+route-eco-$(1): build/$(1)/stamps/route_eco.done
+
+build/$(1)/stamps/route_eco.hash: build/$(1)/stamps/route.done FORCE
+	$$(call stamp,build/$(1)/route.odb $(call results,$(1))/5_route.sdc $$(call backend_inputs,$(1),route_eco) \
+		flow/route/after_detail_route.tcl flow/route/extract_routes.tcl,$$(DONT_USE) $$(TOOL_VERSIONS) $(NUM_CORES_$(1)) $(ROUTE_ECO_ROUNDS))
+
+build/$(1)/stamps/route_eco.done: build/$(1)/stamps/route_eco.hash $$(call missing,build/$(1)/route_eco.odb)
+	cp build/$(1)/route.odb $(call results,$(1))/5_route.odb
+	$$(call backend,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/route_eco/eco_rounds.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
+		ECO_ROUNDS=$(ROUTE_ECO_ROUNDS)
+	cp $(call results,$(1))/5_4_route_eco.odb build/$(1)/route_eco.odb
+	cp $$< $$@
+endef
+$(foreach level,$(ROUTE_ECO_LEVELS),$(eval $(call ROUTE_ECO,$(level))))
+
 define BACKEND
 cts-$(1): build/$(1)/stamps/cts.done
 route-$(1): build/$(1)/stamps/route.done
@@ -221,11 +247,11 @@ build/$(1)/stamps/route.done: build/$(1)/stamps/route.hash $$(call missing,build
 	cp $(call results,$(1))/5_route.odb build/$(1)/route.odb
 	cp $$< $$@
 
-build/$(1)/stamps/final.hash: build/$(1)/stamps/route.done FORCE
-	$$(call stamp,build/$(1)/route.odb $(call results,$(1))/5_route.sdc $$(call backend_inputs,$(1),final),$$(DONT_USE) $$(TOOL_VERSIONS) $(NUM_CORES_$(1)))
+build/$(1)/stamps/final.hash: build/$(1)/stamps/$(call routed,$(1)).done FORCE
+	$$(call stamp,build/$(1)/$(call routed,$(1)).odb $(call results,$(1))/5_route.sdc $$(call backend_inputs,$(1),final),$$(DONT_USE) $$(TOOL_VERSIONS) $(NUM_CORES_$(1)))
 
 build/$(1)/stamps/final.done: build/$(1)/stamps/final.hash $$(call missing,build/$(1)/final.gds)
-	cp build/$(1)/route.odb $(call results,$(1))/5_route.odb
+	cp build/$(1)/$(call routed,$(1)).odb $(call results,$(1))/5_route.odb
 	$$(call backend,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(call results,$(1))/6_final.odb build/$(1)/final.odb
 	cp $(call results,$(1))/6_final.gds build/$(1)/final.gds
