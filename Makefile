@@ -203,7 +203,7 @@ backend_inputs = flow/common.mk flow/$(1)/config.mk flow/$(1)/backend.mk constra
 # setup at SS and 26 pins over their slew limit after its two rounds.
 ROUTE_ECO_LEVELS := row_update_engine
 ROUTE_ECO_ROUNDS := 2
-routed = $(if $(filter $(1),$(ROUTE_ECO_LEVELS)),route_eco,route)
+routed = $(if $(filter $(1),$(ROUTE_ECO_LEVELS)),route_fix,route)
 
 define ROUTE_ECO
 route-eco-$(1): build/$(1)/stamps/route_eco.done
@@ -219,7 +219,24 @@ build/$(1)/stamps/route_eco.done: build/$(1)/stamps/route_eco.hash $$(call missi
 	cp $(call results,$(1))/5_4_route_eco.odb build/$(1)/route_eco.odb
 	cp $$< $$@
 endef
+
+# The paths still short of setup after those rounds get a repeater on their
+# longest wire (flow/route_fix), on the database of the rounds.
+define ROUTE_FIX
+route-fix-$(1): build/$(1)/stamps/route_fix.done
+
+build/$(1)/stamps/route_fix.hash: build/$(1)/stamps/route_eco.done FORCE
+	$$(call stamp,build/$(1)/route_eco.odb $(call results,$(1))/5_route.sdc $$(call backend_inputs,$(1),route_fix) \
+		flow/route/extract_routes.tcl flow/route/extract_child.tcl,$$(DONT_USE) $$(TOOL_VERSIONS) $(NUM_CORES_$(1)))
+
+build/$(1)/stamps/route_fix.done: build/$(1)/stamps/route_fix.hash $$(call missing,build/$(1)/route_fix.odb)
+	cp build/$(1)/route_eco.odb $(call results,$(1))/5_route.odb
+	$$(call backend,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/route_fix/fix_paths.tcl RUN_LOG_NAME_STEM=5_5_route_fix
+	cp $(call results,$(1))/5_5_route_fix.odb build/$(1)/route_fix.odb
+	cp $$< $$@
+endef
 $(foreach level,$(ROUTE_ECO_LEVELS),$(eval $(call ROUTE_ECO,$(level))))
+$(foreach level,$(ROUTE_ECO_LEVELS),$(eval $(call ROUTE_FIX,$(level))))
 
 define BACKEND
 cts-$(1): build/$(1)/stamps/cts.done

@@ -1050,6 +1050,81 @@ core for a partition and over the band's rows for the top.
      -
      -
      -
+   * - r27
+     - 2026-12-29
+     - ``7228129``
+     - lane
+     - final (signoff)
+     - +16.6
+     - 0
+     - +107.4
+     - 0
+     - 11.0 (FF)
+     - 0
+     - 0
+     - 29,362
+     - 4,553
+     - 53.2%
+   * - r27
+     - 2026-12-29
+     - ``7228129``
+     - pivot
+     - final (signoff)
+     - +71.4
+     - 0
+     - +167.6
+     - 0
+     - 6.3 (FF)
+     - 0
+     - 0
+     - 12,265
+     - 2,070
+     - 52.3%
+   * - r27
+     - 2026-12-29
+     - ``7228129``
+     - top
+     - global route
+     - +41.7
+     - 0
+     - +206.1
+     - 0
+     - 3.1 (FF)
+     - 0
+     -
+     - 37,001
+     -
+     -
+   * - r27
+     - 2026-12-29
+     - ``7228129``
+     - top
+     - route, after 2 ECO rounds
+     - -19.5
+     - -21.9
+     - +199.8
+     - 0
+     - 0.8 (FF)
+     -
+     -
+     -
+     -
+     -
+   * - r27
+     - 2026-12-29
+     - ``a3569dc``
+     - top
+     - route ECO stage, 2 rounds
+     - -24.2
+     -
+     -
+     -
+     - 10.0
+     -
+     -
+     -
+     -
+     -
 
 The r02 netlists are the latest synthesis of r01 (lane 28,580 cells, pivot
 partition 12,164, top 37,221), to which the floorplan adds scan flops, taps and
@@ -1134,5 +1209,9 @@ Records:
   top's stray buffer chains set back, the slew repair's name guard and the
   lane's larger ECO margins; the partitions pass with the lane above release
   1.0.2's margins, and the top misses setup after its route stage.
+- ``r27_release_build.rst``: ``make signoff`` from an empty folder with the
+  HOLD sent from a register; the partitions pass as in r26, the top meets
+  setup at global route and misses it by 24.2 ps on two endpoints after its
+  route ECO stage.
 
 The pictures in ``pictures/`` are written by ``scripts/layout_picture.py``.

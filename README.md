@@ -27,24 +27,20 @@ signed off as a release (release 1.1 in progress, see Release):
   four-state check (`scripts/fourstate`) now propagates an unknown case
   selector, and passes at all three levels.
 
-The release builds of this RTL are r25 (`runs/r25_release_build.rst`, at
-`ad02b9e`) and r26 (`runs/r26_release_build.rst`), one `make signoff` from an
-empty folder at `91463fd`. That commit adds three flow changes: the top's
-repair after placement first sets back chains of placement buffers that
-stray far from the line between the pins they join (r26 moved 159 such
-chains, among them the trace port buffers that r25 left at the die's west
-edge), the route stage's slew repair leaves a driver name that the database
-does not find to `repair_design` (r25 stopped on one), and the lane's route
-ECO repairs to 16 ps of setup and 11 ps of hold.
-
-In r26 both partitions pass sign-off and `signoff run --release`: the lane
-with setup +16.6 ps at SS and hold +11.0 ps at FF, above release 1.0.2's
-+10.5 ps and +8.6 ps, the pivot partition with release 1.0.2's figures. The
-top misses setup: its route stage ended at -74.4 ps at SS with hold +2.3 ps
-and 95 pins over their slew limit, led by the path from the `desc_valid` port
-through intake to the dispatch's HOLD command registers of lane 3, which
-spans the band in one cycle. `make signoff` was stopped in the top's final
-stage. The top and the ceded revision are therefore not signed off on this
+The HOLD is now sent from a register a cycle after its header, and intake
+takes no word in the two cycles after a header (`7228129`, design review C6).
+In r26 the top missed setup by 70.5 ps at global route on the HOLD's path
+from `desc_valid` across the band. The release build of this RTL is r27
+(`runs/r27_release_build.rst`), one `make signoff` from an empty folder.
+Both partitions pass sign-off in it with r26's figures: the lane with setup
++16.6 ps at SS and hold +11.0 ps at FF, above release 1.0.2's +10.5 ps and
++8.6 ps, the pivot partition with release 1.0.2's figures. The top met setup
+at global route (+41.7 ps) but its extracted routes did not: after the route
+stage's rounds and a route ECO stage of two more (`flow/route_eco`), two
+endpoints of the read request's address are short by 24.2 ps and 2.2 ps at
+SS, with hold met and no slew violation. A stage that puts repeaters on
+those paths' longest wires (`flow/route_fix`) was running when this was
+written. The top and the ceded revision are therefore not signed off on this
 RTL, and their figures below are release 1.0.2's (r22 to r24).
 
 Besides the top's timing on this RTL, the design is not signed off against
@@ -58,7 +54,7 @@ the same pivot (design review H3, in `signoff/pending`).
   at FF; `clk` insertion 592.5 ps against 600 ps and 59.3 to 67.9 ps of skew;
   static IR 1.29% (VDD) and 1.39% (VSS) at the top's grid, 1.94% at worst with
   a partition's own drop (`scripts/ir`).
-- Partitions (r26, this RTL): the lane +16.6 ps and +11.0 ps, 29,362 cells,
+- Partitions (r26 and r27, this RTL): the lane +16.6 ps and +11.0 ps, 29,362 cells,
   33.7 mW; the pivot partition +71.4 ps and +6.3 ps, 19.5 mW. Release 1.0.2's
   lane (r22 to r24): +10.5 ps and +8.6 ps.
 - Ceded revision (r23, r24): setup +16.9 ps, hold +8.5 ps, no pin over its slew
@@ -70,7 +66,7 @@ the same pivot (design review H3, in `signoff/pending`).
 
 Base outline, 530 x 176 um. The ceded column is the 508.8 x 176 um revision.
 The layout figures are release 1.0.2's, from the runs named in each row; this
-RTL's partitions are in Status (r26).
+RTL's partitions are in Status (r27).
 
 | Target | Specification | Base | Ceded revision | Run |
 |---|---|---|---|---|
@@ -96,7 +92,7 @@ the figures of the last recorded sign-off run of each level.
 Closed:
 
 - The lane's margins on this RTL: +16.6 ps of setup at SS and +11.0 ps of
-  hold at FF (r26), above release 1.0.2's, with SIGNOFF PASS in `make
+  hold at FF (r26, r27), above release 1.0.2's, with SIGNOFF PASS in `make
   signoff` and with `--release`.
 - Both outlines pass sign-off from one `make signoff` (r24), with every own
   check of both. Its first pass, from an empty folder, built and signed off the
@@ -128,11 +124,9 @@ Open, in `signoff/pending` with its figure:
 
 Open on release 1.1, with no pending row yet:
 
-- The top misses setup on this RTL (r26: -74.4 ps at SS after its route
-  stage's two ECO rounds, 95 slew violations). The path from `desc_valid` to
-  the HOLD command registers of the far lanes crosses the band in one cycle,
-  and the top's cells spread over the whole band, where release 1.0.2's stood
-  between x = 80 and 480 um. The ceded revision is not built on this RTL.
+- The top misses setup on this RTL (r27: -24.2 ps at SS on two read request
+  address registers after the route ECO stage, hold met, no slew violation).
+  The ceded revision is not built on this RTL.
 
 Open and listed, with no pending row:
 
@@ -151,7 +145,7 @@ Open and listed, with no pending row:
 Release 1.1 is in progress on this branch and has no tag yet. It is to be
 release 1.0.2 with the three RTL mends of Status, both outlines rebuilt by one
 `make signoff` from an empty folder and signed off at every level, with
-release 1.0.2's margins or better. r25 (at `ad02b9e`) and r26 (at `91463fd`)
+release 1.0.2's margins or better. r25 (at `ad02b9e`), r26 (at `91463fd`) and r27 (at `7228129`)
 signed off the partitions but not the top (see Status).
 
 Release 1.0.2 is the commit tagged `v1.0.2`. Its design and flow are release
