@@ -1125,6 +1125,21 @@ core for a partition and over the band's rows for the top.
      -
      -
      -
+   * - r27
+     - 2026-12-29
+     - ``b53b918``
+     - top
+     - route fix, 3 repeaters
+     - -10.3
+     -
+     -
+     -
+     - 10.0
+     -
+     -
+     -
+     -
+     -
 
 The r02 netlists are the latest synthesis of r01 (lane 28,580 cells, pivot
 partition 12,164, top 37,221), to which the floorplan adds scan flops, taps and
@@ -1211,7 +1226,7 @@ Records:
   1.0.2's margins, and the top misses setup after its route stage.
 - ``r27_release_build.rst``: ``make signoff`` from an empty folder with the
   HOLD sent from a register; the partitions pass as in r26, the top meets
-  setup at global route and misses it by 24.2 ps on two endpoints after its
-  route ECO stage.
+  setup at global route and misses it on two endpoints after its route ECO
+  and route fix stages (-10.3 ps).
 
 The pictures in ``pictures/`` are written by ``scripts/layout_picture.py``.

@@ -136,17 +136,57 @@ changed nets again. On the route ECO stage's database it placed three::
     route_fix: _51523_/B1 behind route_fix_3 at 260.733 15.804 (95.60 ps of wire from place10685/Y)
     route_fix: 3 repeaters, 5 nets routed again
 
-Its result, the top's final stage and every sign-off item of the top and the
-ceded revision were not yet run when this record was written.
+After the new routes were extracted::
+
+    route_fix: after, worst setup -10.3 ps, worst hold 10.0 ps, 0 slew violations
+    u_read_request.request_address[19]$_DFFE_PP_/D  1462.78 1473.12  -10.35 (VIOLATED)
+    u_read_request.request_address[17]$_DFFE_PP_/D  1457.69 1463.93   -6.23 (VIOLATED)
+
+The repeaters took 13.9 ps off ``[19]`` but added 4.0 ps to ``[17]``. The
+top's final stage and every sign-off item of the top and the ceded revision
+were not run on this database, since it still misses setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, slow corner
+     - Setup
+     - Hold (worst corner)
+     - Slew pins
+   * - Global route
+     - +41.7 ps
+     - +3.1 ps
+     - 0
+   * - Route stage, 2 rounds
+     - -19.5 ps
+     - +8.5 ps
+     - 26
+   * - Route ECO stage, 2 rounds
+     - -24.2 ps
+     - +10.0 ps
+     - 0
+   * - Route fix, 3 repeaters
+     - -10.3 ps
+     - +10.0 ps
+     - 0
+
+.. image:: pictures/row_update_engine_r27_route.png
+
+The top's cells again fill the band from the west edge to the strip, as in
+r26. The three repeaters stand at x = 155, 261 and 266 um, halfway along
+their wires; where the failing path's other cells stand was not read.
 
 Not done in this record
 -----------------------
 
 - The top's and the ceded revision's sign-off runs, own checks,
   ``--release`` runs and hand-off on this RTL.
-- The clock pads on lane 3's ``start_clk`` branch that make the failing
-  path's launch late were not examined; they come from the tree step's
-  balancing.
+- The five clock pads on lane 3's ``start_clk`` branch put the failing
+  path's launch 78 ps after its capture. They come from the tree step's
+  balancing on the placement estimate, and were not examined further. Taking
+  some of them out, or padding the capture group instead, is the next thing
+  to try on these two endpoints, with the hold of the flops behind that
+  branch read at FF.
 - The Murphi models were not run again. The HOLD still comes before the
   claim of its descriptor and keeps its order against HEADER and TARGET
   commands, which is what the message model checks; only its cycle moved.

@@ -39,8 +39,8 @@ at global route (+41.7 ps) but its extracted routes did not: after the route
 stage's rounds and a route ECO stage of two more (`flow/route_eco`), two
 endpoints of the read request's address are short by 24.2 ps and 2.2 ps at
 SS, with hold met and no slew violation. A stage that puts repeaters on
-those paths' longest wires (`flow/route_fix`) was running when this was
-written. The top and the ceded revision are therefore not signed off on this
+those paths' longest wires (`flow/route_fix`) took them to -10.3 ps and
+-6.2 ps. The top and the ceded revision are therefore not signed off on this
 RTL, and their figures below are release 1.0.2's (r22 to r24).
 
 Besides the top's timing on this RTL, the design is not signed off against
@@ -124,8 +124,10 @@ Open, in `signoff/pending` with its figure:
 
 Open on release 1.1, with no pending row yet:
 
-- The top misses setup on this RTL (r27: -24.2 ps at SS on two read request
-  address registers after the route ECO stage, hold met, no slew violation).
+- The top misses setup on this RTL (r27: -10.3 ps at SS on two read request
+  address registers after the route ECO and route fix stages, hold met, no
+  slew violation). The worst path launches from a clock branch with five
+  pads, 78 ps after its capture.
   The ceded revision is not built on this RTL.
 
 Open and listed, with no pending row:
