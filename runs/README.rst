@@ -1140,6 +1140,51 @@ core for a partition and over the band's rows for the top.
      -
      -
      -
+   * - r28
+     - 2026-12-30
+     - ``56a81ef``
+     - top
+     - route fix, 3 repeaters and 6 capture clock pads
+     - +22.1
+     -
+     -
+     -
+     - 10.0
+     -
+     -
+     -
+     -
+     -
+   * - r28
+     - 2026-12-30
+     - ``56a81ef``
+     - top
+     - final (signoff; clock slew fails)
+     - +20.5
+     -
+     -
+     -
+     - 4.6 (FF)
+     -
+     -
+     -
+     -
+     -
+   * - r28
+     - 2026-12-30
+     - trial patch
+     - top
+     - final, clock sink pads (signoff fails)
+     - +14.5
+     -
+     -
+     -
+     - -21.1 (FF)
+     -
+     -
+     -
+     -
+     -
 
 The r02 netlists are the latest synthesis of r01 (lane 28,580 cells, pivot
 partition 12,164, top 37,221), to which the floorplan adds scan flops, taps and
@@ -1228,5 +1273,8 @@ Records:
   HOLD sent from a register; the partitions pass as in r26, the top meets
   setup at global route and misses it on two endpoints after its route ECO
   and route fix stages (-10.3 ps).
+- ``r28_route_fix_signoff.rst``: the route fix stage's capture clock pads meet
+  setup at the top (+20.5 ps in sign-off), which then fails its clock slew
+  check on 88 pins; a trial of clock sink pads after routing fails hold.
 
 The pictures in ``pictures/`` are written by ``scripts/layout_picture.py``.

@@ -30,17 +30,22 @@ signed off as a release (release 1.1 in progress, see Release):
 The HOLD is now sent from a register a cycle after its header, and intake
 takes no word in the two cycles after a header (`7228129`, design review C6).
 In r26 the top missed setup by 70.5 ps at global route on the HOLD's path
-from `desc_valid` across the band. The release build of this RTL is r27
-(`runs/r27_release_build.rst`), one `make signoff` from an empty folder.
-Both partitions pass sign-off in it with r26's figures: the lane with setup
-+16.6 ps at SS and hold +11.0 ps at FF, above release 1.0.2's +10.5 ps and
-+8.6 ps, the pivot partition with release 1.0.2's figures. The top met setup
-at global route (+41.7 ps) but its extracted routes did not: after the route
-stage's rounds and a route ECO stage of two more (`flow/route_eco`), two
-endpoints of the read request's address are short by 24.2 ps and 2.2 ps at
-SS, with hold met and no slew violation. A stage that puts repeaters on
-those paths' longest wires (`flow/route_fix`) took them to -10.3 ps and
--6.2 ps. The top and the ceded revision are therefore not signed off on this
+from `desc_valid` across the band. r27 (`runs/r27_release_build.rst`), one
+`make signoff` from an empty folder, signed off both partitions: the lane
+with setup +16.6 ps at SS and hold +11.0 ps at FF, above release 1.0.2's
++10.5 ps and +8.6 ps, the pivot partition with release 1.0.2's figures. Its
+top met setup at global route (+41.7 ps) and missed it by 10.3 ps after
+detailed routing and the route ECO and route fix stages.
+
+r28 (`runs/r28_route_fix_signoff.rst`) extends the route fix stage
+(`flow/route_fix`, `56a81ef`): registers whose inputs are still under the
+ECO setup margin get clock pads of their own. On r27's databases the top then
+reads setup +20.5 ps at SS and hold +4.6 ps at FF in sign-off, but fails its
+clock slew check: 88 of 11,553 clock pins over 60 ps at TT, up to 240.5 ps,
+on write packer registers that the tree step left up to 136 um from their
+leaf drivers. A trial that buffers those pins after routing (kept as
+`runs/r28_clock_sink_trial.patch`, not in the flow) failed hold by 21.1 ps
+instead. The top and the ceded revision are therefore not signed off on this
 RTL, and their figures below are release 1.0.2's (r22 to r24).
 
 Besides the top's timing on this RTL, the design is not signed off against
@@ -124,10 +129,9 @@ Open, in `signoff/pending` with its figure:
 
 Open on release 1.1, with no pending row yet:
 
-- The top misses setup on this RTL (r27: -10.3 ps at SS on two read request
-  address registers after the route ECO and route fix stages, hold met, no
-  slew violation). The worst path launches from a clock branch with five
-  pads, 78 ps after its capture.
+- The top fails the sign-off clock slew check on this RTL (r28: 88 clock
+  pins over 60 ps at TT after the route fix stage, which met setup with
+  +20.5 ps). Its hold there, +4.6 ps at FF, is 0.2 ps under release 1.0.2's.
   The ceded revision is not built on this RTL.
 
 Open and listed, with no pending row:
