@@ -109,6 +109,16 @@ foreach net [$block getNets] {
 }
 puts "after_tree: $spine_nets spine nets at double width and spacing"
 
+# SINK SPLIT
+# Leaves whose registers spread too far for the clock slew limit are cut into
+# groups, each behind a buffer of its own, ahead of the trim that balances
+# them (clock_balance.tcl).
+foreach clock {clk axi_clk} {
+  lassign [split_slow_leaves $clock $::env(CLOCK_SLEW_TARGET) $::env(CLOCK_SPLIT_DIAMETER) $::env(CLOCK_SPLIT_SINKS) \
+    $::env(CLOCK_SPLIT_BUFFER)] nets buffers
+  puts "after_tree: $clock, $nets leaf nets split with $buffers buffers"
+}
+
 # LEAF TRIM
 set added [trim_leaves clk $scene $pad_cell]
 puts "after_tree: $added pads on the leaves of clk"

@@ -29,6 +29,15 @@ export CLOCK_SPINE_BUFFER = BUFx16f_ASAP7_75t_SL
 export CLOCK_SPINE_SEGMENT = 100
 export CLOCK_SPINE_Y = 39.9
 export CLOCK_PAD_BUFFER = BUFx4f_ASAP7_75t_SL
+# Leaves whose slowest register clock pin is over CLOCK_SLEW_TARGET (ps, at
+# SS on the placement estimate, under the sign-off's 60 ps at TT for the
+# routes' extra load) are cut into groups of at most CLOCK_SPLIT_SINKS
+# registers within CLOCK_SPLIT_DIAMETER (um, width plus height), each behind
+# a CLOCK_SPLIT_BUFFER (after_tree.tcl).
+export CLOCK_SLEW_TARGET = 45
+export CLOCK_SPLIT_DIAMETER = 40
+export CLOCK_SPLIT_SINKS = 24
+export CLOCK_SPLIT_BUFFER = BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/row_update_engine/before_tree.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/row_update_engine/after_tree.tcl
 # The database before after_tree.tcl is kept, so that the spine can be rebuilt

@@ -276,3 +276,108 @@ proc pad_groups {pads scene pad_cell tag {source placement}} {
   }
   return $total
 }
+
+# SINK SPLIT
+# The tree builder clusters a clock net's registers only from about 200 sinks
+# up. Below that, the H-tree of a gated net ends in leaves that drive every
+# register of their region, and where the registers behind one gate spread
+# along the band (the write packer's FIFO entries lie from x = 300 to 500 um),
+# a leaf drives clock pins up to 136 um away: 246 ps of slew at SS on the
+# extracted routes, against the clock slew limit of 60 ps (r28). Every leaf
+# net of a clock whose slowest register clock pin is over the target at the
+# placement estimate has all its register clock pins cut into groups no wider
+# than the diameter (width plus height) and no larger than the sink count,
+# each behind a buffer of its own at the group's centre, so that every
+# register of the net stays at one depth. The leaf trim that follows pads each
+# group's buffer like any other leaf. Returns the counts of nets split and of
+# buffers added.
+proc pin_location {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Groups of {pin x y}: each starts from the remaining pin farthest from the
+# remaining pins' centre and takes the nearest pins while the group's box
+# stays within the diameter.
+proc sink_groups {entries diameter sinks} {
+  set groups {}
+  while {[llength $entries]} {
+    set cx [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 2}]] / [llength $entries]}]
+    set seed [lindex [lsort -real -decreasing -index 0 [lmap entry $entries {
+      list [expr {abs([lindex $entry 1] - $cx) + abs([lindex $entry 2] - $cy)}] $entry
+    }]] 0 1]
+    lassign $seed pin sx sy
+    set by_distance [lsort -real -index 0 [lmap entry $entries {
+      list [expr {abs([lindex $entry 1] - $sx) + abs([lindex $entry 2] - $sy)}] $entry
+    }]]
+    lassign [list $sx $sx $sy $sy] x0 x1 y0 y1
+    set group {}
+    set rest {}
+    foreach item $by_distance {
+      lassign [lindex $item 1] pin x y
+      set nx0 [expr {min($x0, $x)}]
+      set nx1 [expr {max($x1, $x)}]
+      set ny0 [expr {min($y0, $y)}]
+      set ny1 [expr {max($y1, $y)}]
+      if {[llength $group] < $sinks && ($nx1 - $nx0) + ($ny1 - $ny0) <= $diameter} {
+        lappend group [lindex $item 1]
+        lassign [list $nx0 $nx1 $ny0 $ny1] x0 x1 y0 y1
+      } else {
+        lappend rest [lindex $item 1]
+      }
+    }
+    lappend groups $group
+    set entries $rest
+  }
+  return $groups
+}
+
+proc split_slow_leaves {clock target diameter sinks cell} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set leaves {}
+  dict for {pin corners} $pins {
+    if {[[sta::sta_to_db_pin $pin] getInst] ne "NULL" && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      dict lappend leaves [get_full_name [$pin net]] $pin
+    }
+  }
+  set split 0
+  set added 0
+  dict for {net loads} $leaves {
+    set worst 0.0
+    foreach pin $loads {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $target} {
+      continue
+    }
+    set entries [lmap pin $loads {list $pin {*}[pin_location $pin]}]
+    set groups [sink_groups $entries $diameter $sinks]
+    foreach group $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+      insert_buffer -buffer_cell $cell -net $net -load_pins [lmap entry $group {lindex $entry 0}] \
+        -location [list $x $y] -buffer_name clock_split_ -net_name clock_split_net_
+      incr added
+    }
+    puts [format "clock_balance: %s %d register clock pins, slowest %.1f ps, in %d groups" $net [llength $loads] \
+      $worst [llength $groups]]
+    incr split
+  }
+  estimate_parasitics -placement
+  set worst 0.0
+  set over 0
+  dict for {net loads} $leaves {
+    foreach pin $loads {
+      set slew [get_property $pin slew_max]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $target} {
+        incr over
+      }
+    }
+  }
+  puts [format "clock_balance: %s after the split, slowest register clock pin %.1f ps, %d over %.1f ps" $clock \
+    $worst $over $target]
+  return [list $split $added]
+}
