@@ -1185,6 +1185,66 @@ core for a partition and over the band's rows for the top.
      -
      -
      -
+   * - r29
+     - 2026-12-31
+     - ``da13ae1``
+     - lane
+     - final (signoff)
+     - +16.6
+     - 0
+     - +107.4
+     - 0
+     - 11.0 (FF)
+     - 0
+     - 0
+     - 29,362
+     - 4,553
+     - 53.2%
+   * - r29
+     - 2026-12-31
+     - ``da13ae1``
+     - pivot
+     - final (signoff)
+     - +71.4
+     - 0
+     - +167.6
+     - 0
+     - 6.3 (FF)
+     - 0
+     - 0
+     - 12,265
+     - 2,070
+     - 52.3%
+   * - r29
+     - 2026-12-31
+     - ``dd56987``
+     - top
+     - tree, 49 leaves split
+     - +8.3
+     - 0
+     - +183.9
+     - 0
+     - -0.4 (FF)
+     -
+     -
+     -
+     -
+     -
+   * - r29
+     - 2026-12-31
+     - ``dd56987``
+     - top
+     - global route
+     - +44.4
+     - 0
+     - +195.6
+     - 0
+     - 1.6 (FF)
+     - 0
+     -
+     - 37,001
+     -
+     -
 
 The r02 netlists are the latest synthesis of r01 (lane 28,580 cells, pivot
 partition 12,164, top 37,221), to which the floorplan adds scan flops, taps and
@@ -1276,5 +1336,9 @@ Records:
 - ``r28_route_fix_signoff.rst``: the route fix stage's capture clock pads meet
   setup at the top (+20.5 ps in sign-off), which then fails its clock slew
   check on 88 pins; a trial of clock sink pads after routing fails hold.
+- ``r29_tree_split.rst``: the tree step splits the leaves of spread gated
+  registers, leaving no register clock pin over 44.6 ps at SS on the
+  estimate; ``make signoff`` from an empty folder signs off the partitions
+  again and takes the top through global route (+44.4 ps).
 
 The pictures in ``pictures/`` are written by ``scripts/layout_picture.py``.

@@ -1,0 +1,115 @@
+===================================================================
+r29: the tree step splits the leaves of spread gated registers
+===================================================================
+
+r28 failed the top's sign-off clock slew check: 88 of 11,553 clock pins over
+60 ps at TT, up to 240.45 ps, on write packer registers up to 136 um from
+their leaf drivers. r29 mends the tree step (``dd56987``) and starts
+``make signoff`` from an empty folder.
+
+The cause
+---------
+
+The tree builder clusters a clock net's registers only on large nets: in
+this run's tree log, every net of 185 sinks or more was clustered and none of
+110 or fewer. A gated net with fewer registers gets an H-tree whose leaves
+drive every register of their region. The write packer's FIFO entry gates
+(55 registers each) and beat position gates (48) feed registers that
+placement spreads along the band, from x = 300 to 500 um, so a leaf of such
+a net drove pins up to 150 um away.
+
+The tree database of this run, before ``after_tree.tcl`` (the snapshot
+``4_1_pre_repair_hold_setup.odb``), read with the placement estimate and
+the slowest corner::
+
+    11558 pins, 175 more than 40 um from their driver, 37 more than 60 um (28 nets)
+    register clock pins over 45 ps: 281, over 50 ps: 171, over 60 ps: 63
+    worst 161.9 ps at u_write_packer.g_lane[3].u_packer_lane.g_position[4].stored[46]
+    farthest 149.4 um at u_write_packer.g_lane[2].u_packer_lane.g_position[3].stored[47]
+
+The mend
+--------
+
+``after_tree.tcl`` now cuts every leaf net of ``clk`` and ``axi_clk`` whose
+slowest register clock pin is over ``CLOCK_SLEW_TARGET`` (45 ps at SS on the
+placement estimate) into groups of at most ``CLOCK_SPLIT_SINKS`` (24)
+registers within ``CLOCK_SPLIT_DIAMETER`` (40 um, width plus height), each
+behind a BUFx12 at its centre, so that every register of a split net stays at
+one depth. It runs before the leaf trim, which then pads each new leaf like
+any other, and before hold repair and routing, so nothing after the tree
+sees a change. The target leaves 15 ps of the 60 ps limit for the routes and
+is set at the slow corner, where the slew is largest. The rule is the same
+for every leaf of both clocks, gated or not; the ceded revision keeps the
+base's tree.
+
+The tree step of this run::
+
+    clock_balance: clk after the split, slowest register clock pin 44.9 ps, 0 over 45.0 ps
+    after_tree: clk, 49 leaf nets split with 111 buffers
+    after_tree: axi_clk, 0 leaf nets split with 0 buffers
+    clock_balance: clk trim round 0 to 497.3 ps, 880 leaves padded
+    after_tree: 2646 pads on the leaves of clk
+    after_tree: insertion target 498.4 ps at slow
+    [INFO RSZ-0032] Inserted 7921 hold buffers.
+
+Of the 49 nets, 41 were leaves of the write packer's FIFO entry (28) and
+position (13) gates, 35 of them in lane 3 and 6 in lane 2; the others were
+five leaves of the intake's target slots, one of a dispatch table, one of
+the write packer's skid gate and one of the ungated tree
+(``clknet_leaf_126_clk_regs``, 67.7 ps). The tree database (``4_cts.odb``) then read, as above::
+
+    11558 pins, 60 more than 40 um from their driver, 1 more than 60 um (62.7 um)
+    register clock pins over 45 ps: 0; worst 44.6 ps at u_intake.g_target[5].slot_row[6]
+
+The partitions' trees were left as they are. On their sign-off runs the
+lane's slowest clock pin reads 47.2 ps at TT and the pivot partition's
+17.7 ps; read at SS on the lane's extracted routes (``SS.spef`` of its
+sign-off run) the lane's slowest register clock pin is 53.1 ps
+(``u_merge/tag_queue[7]``), 7 pins over 50 ps and none over 55 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, top
+     - r27 setup SS
+     - r29 setup SS
+     - r27 hold SS / FF
+     - r29 hold SS / FF
+   * - After the tree (placement estimate)
+     - +8.3 ps
+     - +8.3 ps
+     - +6.2 / -0.1 ps
+     - +5.0 / -0.4 ps
+   * - Global route, after repair
+     - +41.7 ps
+     - +44.4 ps
+     - +9.3 / +3.1 ps
+     - +9.2 / +1.6 ps
+
+Global routing had no overflow. Its slew repair found 263 violations and
+added 59 buffers, and its hold repair 1,593 buffers.
+
+The folder
+----------
+
+``make signoff`` started in a fresh clone of ``da13ae1`` with an empty build
+folder. ``dd56987`` was pulled into the clone while the top was being
+placed, before the tree stage's content hash was taken. That commit changes
+only inputs of the top's tree stage and later stages (``after_tree.tcl``,
+``clock_balance.tcl``, ``backend.mk``), so the partitions' builds and the
+top's synthesis, floorplan and placement ran on the same inputs as at
+``dd56987``. The partitions passed every item, with r27's figures:
+
+- lane: SIGNOFF PASS, setup +16.6 ps at SS, hold +11.0 ps at FF;
+- pivot partition: SIGNOFF PASS, setup +71.4 ps, hold +6.3 ps;
+- their builds took 3,759 s, side by side.
+
+Not done in this record
+-----------------------
+
+- The top's detailed route, route ECO, route fix and final stages, its
+  sign-off run, the ceded revision and the ``--release`` runs had not
+  finished when this record was written; the clock slew check on the routed
+  top is therefore not yet measured with the split.
+- Whether the route fix stage's capture clock pads are still needed with the
+  split tree was not studied.

@@ -45,8 +45,25 @@ clock slew check: 88 of 11,553 clock pins over 60 ps at TT, up to 240.5 ps,
 on write packer registers that the tree step left up to 136 um from their
 leaf drivers. A trial that buffers those pins after routing (kept as
 `runs/r28_clock_sink_trial.patch`, not in the flow) failed hold by 21.1 ps
-instead. The top and the ceded revision are therefore not signed off on this
-RTL, and their figures below are release 1.0.2's (r22 to r24).
+instead. The patch applies to `flow/route_fix/fix_paths.tcl` at `56a81ef`
+and is outside the build and CI.
+
+r29 (`runs/r29_tree_split.rst`) mends the far clock pins in the tree step
+(`dd56987`): every leaf net whose slowest register clock pin is over 45 ps at
+SS on the placement estimate is cut into groups within 40 um, each behind a
+buffer of its own, before the leaf trim, hold repair and routing. On r29's
+tree the split took 49 leaf nets (41 of them behind the write packer's FIFO
+entry and position gates) and left no register clock pin over 44.6 ps,
+where 63 had read over 60 ps, up to 161.9 ps. r29's `make signoff` from an
+empty folder signed off both partitions again with r27's figures, and its
+top met setup at global route with +44.4 ps; its detailed routing, the
+top's sign-off run and the ceded revision had not finished when this was
+written.
+
+The last finished layout is therefore release 1.0.2's (`635aecd`, tag
+`v1.0.2`), and the three mends are in no signed-off layout of the top or
+the ceded revision. The figures of both outlines below are release 1.0.2's
+(r22 to r24).
 
 Besides the top's timing on this RTL, the design is not signed off against
 one requirement. Three pivots that the
@@ -127,12 +144,14 @@ Open, in `signoff/pending` with its figure:
   (design review H3). A change of the first kind was run at the bench and
   reviewed, and four faults that the review found keep it out of this design.
 
-Open on release 1.1, with no pending row yet:
+Open on release 1.1:
 
-- The top fails the sign-off clock slew check on this RTL (r28: 88 clock
-  pins over 60 ps at TT after the route fix stage, which met setup with
-  +20.5 ps). Its hold there, +4.6 ps at FF, is 0.2 ps under release 1.0.2's.
-  The ceded revision is not built on this RTL.
+- The top's sign-off clock slew check, in `signoff/pending` with r28's
+  figure: 88 clock pins over 60 ps at TT after the route fix stage, which
+  met setup with +20.5 ps. The tree step's split (r29) is not yet measured
+  on a routed top.
+- The top's hold in r28, +4.6 ps at FF, is 0.2 ps under release 1.0.2's.
+- The ceded revision is not built on this RTL.
 
 Open and listed, with no pending row:
 
@@ -151,8 +170,9 @@ Open and listed, with no pending row:
 Release 1.1 is in progress on this branch and has no tag yet. It is to be
 release 1.0.2 with the three RTL mends of Status, both outlines rebuilt by one
 `make signoff` from an empty folder and signed off at every level, with
-release 1.0.2's margins or better. r25 (at `ad02b9e`), r26 (at `91463fd`) and r27 (at `7228129`)
-signed off the partitions but not the top (see Status).
+release 1.0.2's margins or better. r25 (at `ad02b9e`), r26 (at `91463fd`),
+r27 (at `7228129`) and r29 (at `da13ae1` and `dd56987`) signed off the partitions but not
+the top (see Status).
 
 Release 1.0.2 is the commit tagged `v1.0.2`. Its design and flow are release
 1.0.1's, and its figures come from the build r24 (`runs/r24_release_build.rst`):
