@@ -1245,6 +1245,21 @@ core for a partition and over the band's rows for the top.
      - 37,001
      -
      -
+   * - r29
+     - 2026-12-31
+     - ``dd56987``
+     - top
+     - route, after 2 ECO rounds
+     - -22.0
+     -
+     -
+     -
+     - 7.6
+     -
+     - 0
+     -
+     -
+     -
 
 The r02 netlists are the latest synthesis of r01 (lane 28,580 cells, pivot
 partition 12,164, top 37,221), to which the floorplan adds scan flops, taps and

@@ -89,6 +89,24 @@ sign-off run) the lane's slowest register clock pin is 53.1 ps
 Global routing had no overflow. Its slew repair found 263 violations and
 added 59 buffers, and its hold repair 1,593 buffers.
 
+Detailed routing and the route stage's two ECO rounds took 2 h 13 min
+(7,974 s, 8 threads) and ended with no DRC violation and, on the extracted
+routes::
+
+    eco round 1: worst setup -60.4 ps, worst hold -23.0 ps, 395 slew violations, extracted
+    eco round 1: 9 clock pads on the extracted routes
+    [INFO RSZ-0032] Inserted 4311 hold buffers.
+    eco round 1: 12368 nets routed again
+    eco round 2: worst setup -47.1 ps, worst hold 3.0 ps, 204 slew violations, extracted
+    eco round 2: 1453 nets routed again
+    eco round 3: worst setup -22.0 ps, worst hold 7.6 ps, 55 slew violations, extracted
+
+r27's route stage ended at -19.5 ps, 8.5 ps and 26 slew violations. One
+endpoint is left under zero, ``u_read_request.request_address[26]``
+(-22.05 ps), a register of the same read request address that r27 left
+short; the next, ``request_address[19]``, reads +3.4 ps. The route ECO and
+route fix stages that follow are the flow's answer to such endpoints.
+
 The folder
 ----------
 
@@ -107,9 +125,9 @@ top's synthesis, floorplan and placement ran on the same inputs as at
 Not done in this record
 -----------------------
 
-- The top's detailed route, route ECO, route fix and final stages, its
-  sign-off run, the ceded revision and the ``--release`` runs had not
-  finished when this record was written; the clock slew check on the routed
-  top is therefore not yet measured with the split.
+- The top's route ECO, route fix and final stages, its sign-off run, the
+  ceded revision and the ``--release`` runs had not finished when this record
+  was written; the clock slew check on the routed top is therefore not yet
+  measured with the split.
 - Whether the route fix stage's capture clock pads are still needed with the
   split tree was not studied.
