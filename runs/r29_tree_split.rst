@@ -107,6 +107,17 @@ endpoint is left under zero, ``u_read_request.request_address[26]``
 short; the next, ``request_address[19]``, reads +3.4 ps. The route ECO and
 route fix stages that follow are the flow's answer to such endpoints.
 
+The route stage's database (``route.odb``), extracted in a probe run with
+the flow's own extraction (``flow/route/extract_routes.tcl``) and read at
+the slow corner, has no register clock pin over 60 ps::
+
+    11558 pins, 60 more than 40 um from their driver, 1 more than 60 um (62.7 um)
+    register clock pins over 45 ps: 142, over 50 ps: 62, over 60 ps: 0
+    worst 57.7 ps at u_intake.g_target[9].slot_row[16]
+
+This is the flow's extraction at SS, not the sign-off command's check at TT,
+which has not run on this layout.
+
 The folder
 ----------
 

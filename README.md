@@ -55,10 +55,13 @@ buffer of its own, before the leaf trim, hold repair and routing. On r29's
 tree the split took 49 leaf nets (41 of them behind the write packer's FIFO
 entry and position gates) and left no register clock pin over 44.6 ps,
 where 63 had read over 60 ps, up to 161.9 ps. r29's `make signoff` from an
-empty folder signed off both partitions again with r27's figures, and its
-top met setup at global route with +44.4 ps; its detailed routing, the
-top's sign-off run and the ceded revision had not finished when this was
-written.
+empty folder signed off both partitions again with r27's figures. Its top
+met setup at global route with +44.4 ps and ended its route stage at
+-22.0 ps on one read request address register, DRC clean, ahead of the
+route ECO and route fix stages. On that routed database the flow's own
+extraction reads no register clock pin over 60 ps at SS (worst 57.7 ps).
+The top's later stages, its sign-off run and the ceded revision had not
+finished when this was written.
 
 The last finished layout is therefore release 1.0.2's (`635aecd`, tag
 `v1.0.2`), and the three mends are in no signed-off layout of the top or
@@ -148,8 +151,9 @@ Open on release 1.1:
 
 - The top's sign-off clock slew check, in `signoff/pending` with r28's
   figure: 88 clock pins over 60 ps at TT after the route fix stage, which
-  met setup with +20.5 ps. The tree step's split (r29) is not yet measured
-  on a routed top.
+  met setup with +20.5 ps. With the tree step's split (r29), the routed top
+  reads no register clock pin over 60 ps at SS in the flow's own
+  extraction; the sign-off check has not run on it.
 - The top's hold in r28, +4.6 ps at FF, is 0.2 ps under release 1.0.2's.
 - The ceded revision is not built on this RTL.
 
