@@ -118,6 +118,12 @@ the slow corner, has no register clock pin over 60 ps::
 This is the flow's extraction at SS, not the sign-off command's check at TT,
 which has not run on this layout.
 
+.. image:: pictures/row_update_engine_r29_route.png
+
+The routed top (``scripts/layout_picture.py`` on ``route.odb``): the write
+packer's cells, whose gated registers the split serves, fill the band east
+of x = 300 um.
+
 The folder
 ----------
 
