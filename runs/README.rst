@@ -1260,6 +1260,21 @@ core for a partition and over the band's rows for the top.
      -
      -
      -
+   * - r29
+     - 2026-12-31
+     - ``dd56987``
+     - top
+     - route ECO stage, stopped (DRT-1231)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The r02 netlists are the latest synthesis of r01 (lane 28,580 cells, pivot
 partition 12,164, top 37,221), to which the floorplan adds scan flops, taps and
@@ -1354,6 +1369,8 @@ Records:
 - ``r29_tree_split.rst``: the tree step splits the leaves of spread gated
   registers, leaving no register clock pin over 44.6 ps at SS on the
   estimate; ``make signoff`` from an empty folder signs off the partitions
-  again and takes the top through global route (+44.4 ps).
+  again and takes the top through its route stage (-22.0 ps, no register
+  clock pin over 60 ps at SS), where the route ECO stage stops on two pins
+  without an access point.
 
 The pictures in ``pictures/`` are written by ``scripts/layout_picture.py``.

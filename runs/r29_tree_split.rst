@@ -124,6 +124,50 @@ The routed top (``scripts/layout_picture.py`` on ``route.odb``): the write
 packer's cells, whose gated registers the split serves, fill the band east
 of x = 300 um.
 
+Top: route ECO stage
+--------------------
+
+The route ECO stage (``flow/route_eco``) read the route stage's figures
+again, upsized 9 slew drivers, split 2 wire-limited nets, added 60 hold
+buffers and took 237 nets back to routing, and then stopped in its first
+round's detailed route, 7 minutes in::
+
+    eco round 1: worst setup -22.0 ps, worst hold 7.6 ps, 55 slew violations, extracted
+    eco round 1: 237 nets routed again
+    [ERROR DRT-1231] Pin u_read_router.load_entries\[66\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_write_packer.g_lane\[0\].u_packer_lane.fifo\[141\]$_DFF_P_/SE does not have access point
+    Error: eco_rounds.tcl, 29 DRT-1231
+
+The item ``build_top`` of ``make signoff`` failed on it, and the ceded
+build, which asks for the base's final database, started the same stage
+again; we stopped ``make signoff`` there. r27's route ECO stage, on its own
+routed database, had passed the same step.
+
+A probe run of the stage, stopped just before that detailed route, shows
+that neither register nor any cell within 1 um of it moved: their places and
+orientations are those of the route stage's database, where both pins were
+routed. Both registers sit at y = 37.3 and 38.1 um, in the band's top rows
+under the partitions. The nets of both ``SE`` pins (``net25858``, 20 pins, and
+``net14008``, 24 pins) kept their wires: they are not among the 237 nets that
+the stage routes again. Why the router then finds no access point on a pin
+whose wire it drew in the route stage was not found in this run.
+
+Two probe runs of that detailed route alone, on the probe's database, 6
+threads each:
+
+- as the stage runs it, the route stops again with the same two errors, at
+  the same violation counts (701 at 60%, 852 at 80%), so the failure repeats
+  exactly;
+- with the wires of the two registers' other nets (8 nets, the clock left
+  alone) destroyed as well, so that the router draws them again, its first
+  iteration ends with no DRT-1231 (1,039 violations at 100%, then 1,144 after
+  the iteration's last pass) and the route goes on into its optimization
+  iterations.
+
+A mend in the stage would route the nets of such pins again; it is not in
+the flow, and the second probe's route had not ended when this record was
+written.
+
 The folder
 ----------
 
@@ -142,9 +186,9 @@ top's synthesis, floorplan and placement ran on the same inputs as at
 Not done in this record
 -----------------------
 
-- The top's route ECO, route fix and final stages, its sign-off run, the
-  ceded revision and the ``--release`` runs had not finished when this record
-  was written; the clock slew check on the routed top is therefore not yet
-  measured with the split.
+- The route ECO stage failed (above), so the top's route fix and final
+  stages, its sign-off run, the ceded revision and the ``--release`` runs did
+  not run; the sign-off clock slew check is therefore not yet measured on a
+  top with the split.
 - Whether the route fix stage's capture clock pads are still needed with the
   split tree was not studied.

@@ -57,11 +57,12 @@ entry and position gates) and left no register clock pin over 44.6 ps,
 where 63 had read over 60 ps, up to 161.9 ps. r29's `make signoff` from an
 empty folder signed off both partitions again with r27's figures. Its top
 met setup at global route with +44.4 ps and ended its route stage at
--22.0 ps on one read request address register, DRC clean, ahead of the
-route ECO and route fix stages. On that routed database the flow's own
-extraction reads no register clock pin over 60 ps at SS (worst 57.7 ps).
-The top's later stages, its sign-off run and the ceded revision had not
-finished when this was written.
+-22.0 ps on one read request address register, DRC clean. On that routed
+database the flow's own extraction reads no register clock pin over 60 ps at
+SS (worst 57.7 ps). The route ECO stage that follows then stopped in its
+first detailed route, finding no access point on the scan enable pins of two
+registers whose nets had kept their wires (DRT-1231), so the top's route fix
+and final stages, its sign-off run and the ceded revision did not run.
 
 The last finished layout is therefore release 1.0.2's (`635aecd`, tag
 `v1.0.2`), and the three mends are in no signed-off layout of the top or
@@ -154,6 +155,9 @@ Open on release 1.1:
   met setup with +20.5 ps. With the tree step's split (r29), the routed top
   reads no register clock pin over 60 ps at SS in the flow's own
   extraction; the sign-off check has not run on it.
+- The top's route ECO stage stops on DRT-1231 on r29's routed database
+  (two register scan enable pins without an access point); a probe that
+  routes those registers' nets again passes the point where it stopped.
 - The top's hold in r28, +4.6 ps at FF, is 0.2 ps under release 1.0.2's.
 - The ceded revision is not built on this RTL.
 
