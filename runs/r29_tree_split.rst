@@ -161,12 +161,14 @@ threads each:
 - with the wires of the two registers' other nets (8 nets, the clock left
   alone) destroyed as well, so that the router draws them again, its first
   iteration ends with no DRT-1231 (1,039 violations at 100%, then 1,144 after
-  the iteration's last pass) and the route goes on into its optimization
-  iterations.
+  the iteration's last pass), but the next iteration, at 70 violations,
+  stops on another pin of a routed net::
 
-A mend in the stage would route the nets of such pins again; it is not in
-the flow, and the second probe's route had not ended when this record was
-written.
+      [ERROR DRT-1231] Pin u_dispatch.cmd_op\[4\]$_SDFFE_PP0P_/D does not have access point
+
+So routing again the nets of the pins that one run names is no mend: the
+router loses the access points of pins on kept wires elsewhere too. No mend
+is in the flow.
 
 The folder
 ----------

@@ -156,8 +156,9 @@ Open on release 1.1:
   reads no register clock pin over 60 ps at SS in the flow's own
   extraction; the sign-off check has not run on it.
 - The top's route ECO stage stops on DRT-1231 on r29's routed database
-  (two register scan enable pins without an access point); a probe that
-  routes those registers' nets again passes the point where it stopped.
+  (two register scan enable pins without an access point, on nets that
+  kept their wires); a probe that routes those registers' nets again stops
+  one iteration later on another pin.
 - The top's hold in r28, +4.6 ps at FF, is 0.2 ps under release 1.0.2's.
 - The ceded revision is not built on this RTL.
 
